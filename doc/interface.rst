@@ -65,7 +65,7 @@ No port accepts a transfer while the logic behind it is in reset.
 
 ``port_rstN_n``
   The port side of partition N returns to reset. ``axisN_tvalid`` is 0 while
-  it is in reset. The partition's two-clock FIFO is emptied on both sides; the
+  it is in reset. The partition's two-clock FIFO is emptied on both sides. The
   core side drops the rest of the frame that it was writing and reports its job
   with ``job_done`` and ``job_dropped``. Jobs dealt to the partition while its
   port side is in reset are dropped the same way. The first frame sent after
@@ -120,9 +120,9 @@ A PRB holds 12 REs and arrives as three beats for each layer: beat b carries REs
 
 * Within a symbol, PRBs arrive in ascending order.
 * For each PRB, each layer that is present brings its three beats in
-  consecutive accepted beats. Layers within one PRB may come in any order; a
-  layer may be absent from a PRB.
-* Symbols arrive in order; ``re_last`` marks the last beat of a symbol.
+  consecutive accepted beats. Layers within one PRB may come in any order, and
+  a layer may be absent from a PRB.
+* Symbols arrive in order, and ``re_last`` marks the last beat of a symbol.
 
 A beat belongs to the current slot if the latest ``sym_strobe`` of that slot
 had ``sym_symbol`` greater than or equal to ``re_symbol``, otherwise to the
@@ -143,7 +143,7 @@ Descriptors (west edge)
 
 ``desc_valid``, ``desc_ready`` and ``desc_data[63:0]`` carry section
 descriptors from the C-plane handler. A descriptor is accepted when both valid
-and ready are 1. The store holds 128 descriptors; ``desc_ready`` is 0 when it
+and ready are 1. The store holds 128 descriptors, and ``desc_ready`` is 0 when it
 is full and during core reset.
 
 .. list-table::
@@ -216,7 +216,9 @@ rotation starts at the lowest port in service. With no port in service a job
 is dropped at once. A layer's next job is dealt only after its previous job
 has ended, so each layer's ring is read and released in window order.
 
-Each layer has a sequence counter (8 bits, reset to 0). A job takes the
+Each layer has a sequence counter (8 bits, reset to 0), which serves the
+layer's eAxC. ``EAXC_ID`` values must differ between layers; two layers given
+one ID keep separate counters, so that eAxC's sequence is not continuous. A job takes the
 counter's value as its first ``ecpriSeqid`` and advances it by the job's frame
 count when it is dealt, also when the job is dropped later.
 
@@ -351,7 +353,7 @@ the pin. Times below are counted in ``core_clk`` cycles at the partition's pins.
      - the AXI4-Stream port (section "AXI4-Stream ports")
 
 A partition holds one job at a time: ``job_ready`` is 1 only when it holds no
-job. ``job_valid`` is a one-cycle pulse with ``job_data``; the top sends it only
+job. ``job_valid`` is a one-cycle pulse with ``job_data``. The top sends it only
 while it sees ``job_ready`` at 1 and holds no job of that partition that has
 not ended, and the partition takes every job so sent. The job ends with
 ``job_done``; the top deals the partition's next job no earlier than the cycle
@@ -400,11 +402,13 @@ Read requests and credits
 
 The partition reads the job's 3n words in order, from the first word address
 upward, modulo 256. It holds 16 credits after reset, spends one for each
-request and regains one with each ``rd_valid``; the top's request queue for the
+request and regains one with each ``rd_valid``. The top's request queue for the
 partition holds 16 entries, so it never overflows. Each request returns exactly
 one ``rd_valid``, in request order. Without contention the word reaches the
 partition's input register on the fifth ``core_clk`` edge after the request
-leaves its register, and on the seventh at most.
+leaves its register. A request that meets an ingest write at its bank waits
+one cycle more for each write ahead of it (see "Bank access"); a single request
+without contention arrives on the seventh edge at most.
 
 The partition raises ``job_done`` only after every requested word has
 returned.
@@ -415,7 +419,7 @@ Register bus
 The top issues one access at a time on the shared bus, with ``reg_sel`` for
 one partition. The partition answers with ``reg_ack`` within 8 cycles. Writes to
 a read-only or unmapped address are ignored and reads of an unmapped address
-return 0; both are acknowledged.
+return 0. Both are acknowledged.
 
 AXI4-Stream ports (north edge)
 ------------------------------
@@ -424,13 +428,20 @@ Each partition drives ``axisN_tdata[63:0]``, ``axisN_tkeep[7:0]``,
 ``axisN_tlast``, ``axisN_tuser`` and ``axisN_tvalid`` and receives
 ``axisN_tready``, all in ``port_clkN``, with AXI4-Stream rules: once
 ``tvalid`` is 1 it stays 1, with the beat unchanged, until ``tready`` is 1.
-Byte i of a beat is ``tdata[8i+7:8i]``; the first byte of a frame is byte 0 of
-its first beat. Every beat but the last of a frame has ``tkeep`` = 8'hFF; the
+Byte i of a beat is ``tdata[8i+7:8i]``, and the first byte of a frame is byte 0 of
+its first beat. Every beat but the last of a frame has ``tkeep`` = 8'hFF. The
 last keeps the low ``L mod 8`` bytes (all 8 when that is 0), where L is the
 frame length in bytes. ``tuser`` is 1 only on an abort beat. ``tvalid`` never
 falls inside a frame while the core side keeps up, because the port side starts
 a frame only when the whole frame is in the FIFO or at least ``START_WORDS``
 of it are.
+
+A stall drop happens when ``tvalid`` has been 1 with ``tready`` 0 for
+``STALL_TIMEOUT`` consecutive ``port_clk`` cycles. The port side then aborts
+the frame it is sending, discards every later word of the job already in the
+FIFO, and tells the core side, which stops reading, ends the job with
+``job_done`` and ``job_dropped``, and drops every job it is dealt until the port
+side has acknowledged the abort. Frames of later jobs are sent whole.
 
 An abort ends a frame early: the beat already offered is held until
 accepted, then one abort beat follows with ``tdata`` = 0, ``tkeep`` = 8'h01,
@@ -489,13 +500,13 @@ Every frame carries one section of one job, for one eAxC:
      - frame
    * - 28
      - ``subframeId``, ``slotId[5:2]``
-     - subframe in bits 7:4
+     - subframe in bits 7:4, slot bits 5:2 in bits 3:0
    * - 29
      - ``slotId[1:0]``, ``symbolId``
      - slot bits 1:0 in bits 7:6, symbol in bits 5:0
    * - 30-31
      - ``sectionId``, ``rb``, ``symInc``, ``startPrbu[9:8]``
-     - section ID in bits 15:4 of the pair, rb and symInc 0
+     - section ID in bits 15:4 of the pair, rb and symInc 0, start PRB bits 9:8 in bits 1:0
    * - 32
      - ``startPrbu[7:0]``
      - start PRB of the frame
@@ -504,7 +515,7 @@ Every frame carries one section of one job, for one eAxC:
      - PRBs in the frame
    * - 34
      - ``udCompHdr``
-     - width in bits 7:4 (0 for 16), method in bits 3:0 (1 block floating point, 4 mu-law)
+     - width in bits 7:4 (0 for 16), method in bits 3:0 (1 block floating point, 3 mu-law)
    * - 35
      - reserved
      - 0x00
@@ -548,7 +559,7 @@ Top registers
 -------------
 
 Registers are 32 bits wide and reached over the register ring. Top registers
-have addresses 0x000 to 0x0FF; partition p's register a has address
+have addresses 0x000 to 0x0FF, and partition p's register a has address
 ``0x100 + 0x40 * p + a``.
 
 .. list-table::
@@ -660,7 +671,7 @@ Partition registers
      - ``STALL_TIMEOUT``
      - RW
      - 0x10000
-     - bits 23:0, ``port_clk`` cycles of ``tvalid`` with ``tready`` low before the job is dropped; 0 disables
+     - bits 23:0, consecutive ``port_clk`` cycles of ``tvalid`` with ``tready`` low before the job is dropped; 0 disables
    * - 0x06
      - ``START_WORDS``
      - RW
@@ -716,14 +727,16 @@ response bit set, and the read data (or the written data for a write). Only
 one access is outstanding at a time: a request that arrives while one is
 outstanding is returned at once with the response and error bits set and its
 data unchanged, and so is one that arrives while the core is in reset. The
-response is sent in the first three free cycles of ``ring_out``; frames that
+response is sent in the first three free cycles of ``ring_out``. Frames that
 arrive meanwhile are delayed behind it, and the ring master must leave gaps.
 
 Register writes from the ring take effect in one ``core_clk`` cycle. The order
 between a register write and a job or window already under way is free: a
 change of ``LAYER_ENABLE`` or ``FRAME_BYTES`` applies from the next window
 decided after the write, and ``PORTS_IN_SERVICE`` from the next job dealt.
-A port taken out of service while it holds a job finishes that job.
+A port taken out of service while it holds a job completes the frame it is
+writing into its FIFO, sends no further frame of the job, and ends the job with
+``job_done`` and ``job_dropped``.
 
 Symbol strobe and regional clock gating
 ---------------------------------------
@@ -750,7 +763,7 @@ Scan and test
 the south edge. Chains 2p and 2p+1 run through partition p (its ``core_clk``
 and ``port_clk`` chains), chains 8 to 10 through the top's ``core_clk``
 registers and chain 11 through its ``ring_clk`` registers. The chains are
-stitched after placement; in the RTL, ``scan_out`` is 0.
+stitched after placement, so in the RTL ``scan_out`` is 0.
 
 Where requests meet
 -------------------
@@ -767,7 +780,7 @@ Where requests meet
    * - register write from the ring and the logic using it
      - the order is free; the new value applies from the next window or job
    * - descriptor write and walker read of the store
-     - both proceed in one cycle; a descriptor written in cycle t can be read from cycle t+2
+     - the write goes first and the read follows in a later cycle; a descriptor written in cycle t can be read from cycle t+2
    * - two jobs for one partition
      - the partition takes one at a time; the next waits in the rotation
    * - ring request while another is outstanding

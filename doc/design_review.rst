@@ -1,0 +1,196 @@
+Design review
+=============
+
+Before design work started, the plan was reviewed against the requirements by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Every finding below comes with a case that fails, and
+the plan was changed wherever the finding stood. Rows R12 to R15 were found
+when the revised plan went through the same review. Any later change to the
+architecture is reviewed the same way and adds its rows here.
+
+Severity is high for a hang, lost or wrong data, or a missed target, medium for
+a wrong field or a budget that could fail, and low for arithmetic that did not
+change a conclusion. A row is closed when the named run of the top-level
+testbench (``+test=NAME``) passes, or when the record of the named flow run in
+``runs/`` shows the figure. R7 and R9 need a routed database and close with the
+first full pass; every other row closes with the trial netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 256-word ring (85 PRBs) cannot hold an 80-PRB section and the next
+       one. At 16 layers and 16-bit BFP the section takes 3.84 us to arrive,
+       and the stream stops 5 PRBs into the next section until the last layer
+       is released. The ports then idle about 3.6 us of every 8.6 us (58% busy,
+       74% for one port at 8 bits). A stream sent layer by layer could fill a
+       ring before any decision and hang.
+     - high
+     - Layers are chosen per window of at most 40 PRBs (120 words), so the
+       window being sent and the next one fit in the ring. A longer section is
+       sent as several windows under its own section ID. The stream order is
+       stated in the interface specification.
+     - ``+test=workload``, with sections of 80 PRBs and more and all layers
+       chosen, four-port and single-port phases, ``port_busy_pct`` at least 99
+   * - R2
+     - A read and an ingest write meet at one bank. The three writes of a PRB
+       against back-to-back requests leave two requests for a one-entry hold
+       with no ready, so a request is lost (or an RE beat, if reads win). The
+       partition then builds PRBs from shifted words or waits for ever,
+       ``job_done`` never comes and ``re_ready`` stays low.
+     - high
+     - The write has priority at the bank. Each partition's requests wait in
+       an in-order queue at the top, and the partition issues only against
+       credits that cover the latency and the wait. R12 later made writes and
+       reads alternate.
+     - ``+test=contention``, reading layer L while the stream writes layer L
+       at full rate, checked word for word, with an assertion that no queued
+       request or beat is overwritten
+   * - R3
+     - The regional enables ignore register accesses, late ingest beats and
+       the hand-off race. A ring read of a gated partition in a downlink slot,
+       or before the TDD pattern is written, never gets ``reg_ack`` and the
+       ring hangs. REs of the last uplink symbol that arrive after the slot
+       ends are written into a stopped bank group. A job dealt as the slot ends
+       can be captured while a stale ``idle`` lets the gate close, and then
+       waits up to a frame.
+     - high
+     - Pending counters for each region at the top (jobs dealt and not ended,
+       register access outstanding, ingest beats in the write pipeline),
+       raised before the transfer. Every requester waits for two cycles of
+       enable.
+     - ``+test=regs`` reads every partition in a downlink slot and before the
+       TDD pattern is written. ``+test=tdd`` delivers the last uplink symbol
+       after the slot boundary and deals a job in the last cycle of an uplink
+       slot.
+   * - R4
+     - Round-robin dealing sends one layer's windows through several ports,
+       but each partition numbered ``ecpriSeqid`` itself, so one eAxC shows
+       0, 1, 2, 0, 1, 2.
+     - medium
+     - The walker keeps a sequence counter per eAxC, works out each job's frame
+       count, and passes the first sequence ID in the job.
+     - ``+test=workload``, with chosen-layer counts that are not multiples of
+       four and the model checking continuity per eAxC across all ports
+   * - R5
+     - A reset of one domain alone corrupts the port FIFO. A port reset zeroes
+       the read pointers while the write side keeps 50 words and 5 frame
+       lengths, so stale frames are sent again, and the gray read pointer
+       jumps several bits at once. A core reset zeroes the write pointer while
+       the reader still sees 108 stale words.
+     - high
+     - The FIFO and side FIFO reset in both domains together, through a
+       handshake. A core reset alone ends the frame in flight with ``tlast``
+       and ``tuser``. A port reset alone makes the core side drop the rest of
+       the frame and report the job as dropped.
+     - ``+test=reset_core`` and ``+test=reset_port``, each reset alone in mid
+       frame and an access in the first cycle after it ends; the scoreboard
+       fails on a repeated, stale or unmarked truncated frame.
+       ``+test=reset_ring`` does the same for the ring domain.
+   * - R6
+     - One stalled MAC stops all four ports. Port 2 holds ``tready`` low, its
+       job never ends, layer 9's ring is never released, and ``re_ready``
+       falls for the whole shared stream.
+     - high
+     - A drop path. A port reset or ``tready`` low past the stall time-out
+       ends the job with ``job_dropped``, and with no port in service the
+       walker drops each job at once. The walker frees the ring and counts the
+       job.
+     - ``+test=stall`` holds one port's ``tready`` low past the time-out in
+       mid frame, and the other three ports return to at least 99% busy.
+       ``+test=backpressure`` shows that shorter ``tready`` gaps drop nothing.
+   * - R7
+     - Enable registers clocked from the trunk tap sit about 260 ps into the
+       tree while partition registers sit near 535 ps, so the domain's skew is
+       at least 275 ps against 100 ps.
+     - high
+     - The enable register is clocked from the balanced tree and placed beside
+       its gate. Its short path to the gate keeps over 500 ps of slack.
+     - The skew script over every ``core_clk`` register, enable registers
+       included, at most 100 ps, and positive enable slack at every gate, on
+       the first full pass
+   * - R8
+     - The 12 um channel has about 437 east-west tracks on M4 and M6, against
+       512 crossbar bits, 36 request bits, the trunk and about 600 job and
+       register bits.
+     - high
+     - The crossbar buses and write data run on M6 over the bank row (about
+       690 of 1,312 tracks), with OR and repeater stages in the pair channels
+       and no M6 straps over the row. The job and register buses are shared by
+       the partitions.
+     - The top's global route after global placement, with no overflow in the
+       channel or bank-row tiles
+   * - R9
+     - The insertion budget (535 ps) left out the 5% late derate (562 ps) and
+       assumed a trunk of 0.57 ps/um over 460 um. At 0.65 ps/um it reaches
+       601 ps against 595 ps.
+     - medium
+     - The budget now includes the derate: trunk 250 ps, gate 45 ps, region
+       tree at most 200 ps, 520 ps derated. The trunk is wide and
+       double-spaced on M6 and M7.
+     - The insertion script after the first top-level clock tree, derated
+       latency to the farthest register of ``u_port0`` at most 595 ps
+   * - R10
+     - The partition outline (about 90 x 85 um at 54%) holds about 27,800
+       cells. A synthesized partition of 42,000 cells would need a width near
+       140 um and a die near 600 um.
+     - low
+     - The locked cell settings stay at twice the estimates. Beyond about
+       96 um of partition width the die grows and keeps about 2:1, and nothing
+       is cut to fit.
+     - The cell count of the first synthesis run and the utilization check in
+       CI
+   * - R11
+     - The plan took 25.6 bits/ns for a port. 64 bits at 390.625 MHz is
+       25.0 bits/ns. The conclusions hold.
+     - low
+     - Corrected.
+     - ``+test=workload`` (``port_busy_pct``) and ``+test=widths``
+   * - R12
+     - Single-layer traffic starves bank reads. With one active layer every PRB
+       writes the same bank. A 40-PRB window with the next symbol back to back
+       leaves reads without a grant for 136 ns, while the port needs 53 words,
+       so ``tvalid`` drops inside a frame.
+     - high
+     - Under contention, writes and reads alternate at a bank. The ingest holds
+       the beat that yielded, with ``re_ready`` low while its holding register
+       is full.
+     - ``+test=contention``, one active layer with back-to-back symbols, no
+       ``tvalid`` gap inside a frame and ``UNDERRUNS`` at 0
+   * - R13
+     - A job dropped on stall time-out leaves an unfinished frame in the port
+       FIFO. The MAC holds ``tready`` low during a 1,500-byte frame of 188
+       words. When ``tready`` returns the port side still expects about 120
+       words that will not come.
+     - high
+     - A stall drop passes an abort to the port side. It holds the offered
+       beat until accepted, then ends the frame with ``tlast`` and ``tuser``.
+       The core side drops new jobs until the abort is acknowledged.
+     - ``+test=stall``
+   * - R14
+     - A late or out-of-order descriptor blocks the walker or is matched to the
+       next slot's data. For example, section A's PRBs 50 to 99 are written
+       before section B's PRBs 0 to 49 of the same symbol. The walker then
+       waits for data that has already passed, or takes the next slot's PRBs
+       0 to 49 for section B.
+     - high
+     - Every beat gets a full air time. Descriptors must arrive in air-time
+       order and before their first PRB. A descriptor whose first PRB has
+       passed is discarded and counted in ``DESC_DROPPED``.
+     - ``+test=limits``
+   * - R15
+     - Window energy is compared with a threshold that does not scale with the
+       window. A 100-PRB section cut as 40, 40 and 20 PRBs, with energy 1 per
+       PRB and threshold 30, keeps its layers in the first two windows and
+       loses them in the last.
+     - medium
+     - The threshold is an energy per PRB, and a window of n PRBs is compared
+       with threshold times n.
+     - ``+test=threshold``

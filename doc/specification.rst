@@ -1,0 +1,646 @@
+Lanarkite-ULP specification
+===========================
+
+Lanarkite-ULP is the uplink section packetizer of a 64T64R massive-MIMO radio
+unit. It takes beam-domain resource elements (REs) from the beamforming engine,
+keeps the most recent 1,024 REs of every uplink layer in its own SRAM, picks the
+layers of each section by their beam energy, and sends the picked layers as
+compressed O-RAN U-plane packets on four 25G Ethernet ports. The block is built
+in ASAP7 for a 1.0 GHz core clock as one top level, ``ulp_top``, holding four
+copies of a hardened port partition, ``ulp_port`` (instances ``u_port0`` in the
+west to ``u_port3`` in the east). We expect about 123,000 placed cells and 21
+SRAM macros.
+
+What is seen at the pins and registers (formats, register map, reset behaviour
+and the outcome wherever two requests meet) is defined in the interface
+specification. This page describes how the design delivers it and derives the
+sizes, budgets and margins that the implementation is held to. Figures marked
+*first estimate* are replaced by measured ones from the first run that gives
+them, and that run is named in its record under ``runs/``.
+
+Data flow
+---------
+
+REs arrive on the west edge as a 128-bit stream, four REs a beat, each beat
+tagged with its layer, PRB and symbol. A PRB of one layer is three consecutive
+beats. The ingest writes every beat into its layer's ring, a 256-word SRAM
+bank, and adds the beat's energy (I squared plus Q squared of its four REs) to
+that layer's accumulator for the current decision window.
+
+Section descriptors from the C-plane handler arrive on the west edge too and
+wait in the descriptor store. The section walker cuts each section into
+windows of at most 40 PRBs. When the last PRB of a window has arrived, the
+walker compares each layer's window energy with the descriptor's threshold
+times the window's PRB count, and every layer that passes becomes a job. Jobs
+are dealt round-robin to the partitions in service.
+
+A partition reads its job's words from the owning bank through the crossbar,
+gathers each PRB (three words, 24 samples), compresses it with block floating
+point or mu-law at 8 to 16 bits, and packs the variable-width fields behind
+Ethernet, VLAN, eCPRI and O-RAN headers. Finished words go through a two-clock
+FIFO into the port clock and leave on a 64-bit AXI4-Stream toward the MAC.
+
+As an example, take a 100-PRB section at 9-bit block floating point. The
+walker cuts it into windows of 40, 40 and 20 PRBs. Suppose layers 2 and 7 pass
+the threshold in the first window. Two jobs of 40 PRBs go out, say to ports 1
+and 2. At 9 bits a PRB takes 1 + 3 x 9 = 28 bytes, so with the reset frame size
+of 1,514 bytes a frame holds up to 52 PRBs, and each job is one frame of
+36 + 40 x 28 = 1,156 bytes. Each partition reads 120 words, sends its frame and
+reports ``job_done``, and the walker then releases the 120 words of that layer's
+ring.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Job
+   * - ingest
+     - Registers the RE stream, computes each beat's energy and writes the beat
+       into its layer's bank. It lowers ``re_ready`` when the next write would
+       overwrite words that a pending window still needs, while the beat's bank
+       group wakes up, and while its holding register is full.
+   * - energy accumulators
+     - One per layer for the window being received. A window closes when a
+       later PRB or ``re_last`` arrives.
+   * - descriptor store
+     - A 128x64 SRAM, written in arrival order and read in order by the walker.
+   * - section walker
+     - Splits sections into windows and windows into jobs, keeps the eCPRI
+       sequence counters, releases ring space when a job ends or is dropped,
+       and drives the regional clock enables together with the TDD schedule.
+   * - bank allocator
+     - Makes a job's partition the owner of the layer's bank for the life of
+       the job. A slice per bank grants the SRAM each cycle to the ingest write
+       or to the owner's oldest queued read, and drives the SRAM address in the
+       same cycle.
+   * - crossbar
+     - 16-to-4, built as four 128-bit AND-OR buses along the bank row, one per
+       partition, each selected by the banks' registered owner codes.
+   * - register node
+     - The ring node in ``ring_clk``, a request/acknowledge crossing into
+       ``core_clk``, the top's registers, and one register bus shared by the
+       partitions with a select and acknowledge for each.
+   * - clock control
+     - Eight regional clock gates (four partitions, four bank groups) with
+       their enable registers and pending counters.
+
+The job
+-------
+
+A job hands a partition one layer of one window. It carries the layer, the
+ring address of its first word, the start PRB and PRB count, the section ID,
+the air time (frame, subframe, slot, symbol), the compression method and
+width, the eAxC ID, the PRBs per frame and the first ``ecpriSeqid``. The bit
+layout is in the interface specification, section "Job bus".
+
+The walker works out the job's frame count from the PRBs per frame and
+advances that layer's sequence counter by it when it deals the job. Because of
+this, one eAxC keeps a continuous sequence even though its windows are spread
+over several ports. While a job runs, its partition owns the layer's bank, so
+two partitions never read the same bank and the crossbar needs no arbitration.
+A layer's jobs run one at a time in window order, which lets its ring be
+released in order.
+
+Jobs travel on one job bus shared by the four partitions, with a valid and
+ready for each. A job ends with ``job_done``, or with ``job_done`` and
+``job_dropped`` when the partition could not send it, because its port side
+was in reset or ``tready`` stayed low past the stall time-out. With no port in
+service the walker drops each job at once. A dropped job still frees its
+layer's ring, so one stalled MAC does not stop the RE stream for the other
+three ports.
+
+Port partition
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Unit
+     - Clock
+     - Job
+   * - job and request
+     - ``core_clk``
+     - Takes a job, issues the job's 3n read requests in order against its
+       credits, and reports the job done or dropped.
+   * - PRB gather
+     - ``core_clk``
+     - Collects three returned words into one PRB of 24 samples.
+   * - compressor
+     - ``core_clk``
+     - Block floating point (PRB exponent from the largest magnitude, every
+       sample shifted by it) or mu-law (PRB scaled up, then the companding
+       curve). Either gives one parameter byte and 24 samples of W bits.
+   * - packer
+     - ``core_clk``
+     - Builds the headers, joins the variable-width fields into 64-bit words,
+       and splits a job into frames no longer than ``FRAME_BYTES``.
+   * - FIFO write side
+     - ``core_clk``
+     - Writes words into the 64x64 two-clock macro and each frame's length
+       into a small flip-flop side FIFO, because the macro has no spare bits.
+   * - port side
+     - ``port_clk``
+     - FIFO read logic, side FIFO read pointer, stall counter and the output
+       register. It starts a frame only when the whole frame, or
+       ``START_WORDS`` of it, is in the FIFO.
+   * - registers
+     - ``core_clk``
+     - The partition's register block on the shared register bus.
+
+The port side is kept small on purpose. It holds only what must run in
+``port_clk``, which keeps the ``port_clk`` tree small and its skew easy to meet.
+
+Every signal that crosses the partition boundary is registered on both sides,
+with the register placed beside its pin. That leaves each boundary path a
+short wire and lets the two levels be timed apart.
+
+Read pipeline
+-------------
+
+A read request becomes data at the partition's input register in five
+``core_clk`` edges, counted from the register that launches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 27 65
+
+   * - Edge
+     - Where
+     - What happens
+   * - 0
+     - partition
+     - ``rd_req_valid`` and ``rd_req_addr`` leave a register beside the
+       partition pins.
+   * - 1
+     - top, under the partition
+     - Request register. The request is queued and broadcast along the bank
+       row.
+   * - 2
+     - bank slice
+     - Grant and address mux, the one-cycle grant-to-address path. The SRAM
+       latches the address.
+   * - 3
+     - bank slice
+     - SRAM read data captured in the bank's output register, with the owner
+       code beside it.
+   * - 4
+     - top, under the partition
+     - Crossbar bus captured in the partition's crossbar register.
+   * - 5
+     - partition
+     - Input register.
+
+Seven cycles are allowed, so two edges are spare. We keep them for
+a repeater stage on the long buses in case the first routed run shows that one
+is needed.
+
+When a read meets an ingest write at the same bank, the write goes first and
+the two then alternate, so a read waits at most one cycle behind a write and
+neither the request nor the beat is lost. A read that waits stays in the
+partition's in-order queue at the top.
+
+The partition issues only against credits. Without contention a request and
+its returning word are in flight for five cycles, and the credit can be spent
+again in the sixth, so six credits keep one word a cycle flowing. We give each
+partition 16. That covers a repeater stage and write waits with room to spare,
+and since the top's queue has the same depth it cannot overflow.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 10 15 30
+
+   * - Memory
+     - Macro
+     - Count
+     - Where
+     - Note
+   * - layer ring, 256 words of four REs
+     - ``fakeram_256x128``, 16.72 x 84 um, pins on one long edge (M4)
+     - ``LAYERS``
+     - top, bank row
+     - Typical-only timing view, so its arcs are timed with a 10% derate and
+       their figures are estimates.
+   * - section descriptors
+     - ``fakeram7_128x64``, 16.72 x 21.6 um
+     - 1
+     - top, west end
+     - The PDK ships no simulation model, so the project provides one.
+   * - port FIFO
+     - ``fakeregfile_64x64``, 8.36 x 28 um, ``wclk`` and ``rclk``
+     - 1 per partition
+     - partition, north side
+     - The PDK model has the wrong ports, so the project provides one.
+
+Each macro sits behind a wrapper module in the RTL. SRAM clock pins are taken
+off the macro clock tree and hung on the register tree of their region, so
+they are balanced with the registers that talk to them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 20 50
+
+   * - Clock
+     - Period
+     - Source
+     - Reaches
+   * - ``core_clk``
+     - 1.0 ns
+     - neighbouring clock generator, south-east corner pin
+     - every core unit, the SRAMs, the partitions' core side
+   * - ``port_clk0`` .. ``port_clk3``
+     - 2.56 ns
+     - one per MAC, north edge above its partition
+     - the port side of one partition
+   * - ``ring_clk``
+     - 10 ns
+     - east edge
+     - the register node's ring side
+
+All clocks are asynchronous to each other. In shift mode every clock pin runs
+at 10 ns.
+
+``core_clk`` enters near the south-east corner and runs west on a buffered
+trunk on M6 and M7 with a non-default rule, in the channel between the
+partitions and the bank row. The trunk has one tap per partition clock pin and
+one per bank group. Each tap feeds a regional clock gate placed beside the pin
+or group, and the near taps carry extra delay so that the inputs of all eight
+gates arrive within 20 ps of each other.
+
+Below each gate sits that region's own tree. A partition's tree is built to a
+fixed target latency, and the top balances its registers that talk to a
+partition against the latency given by the partition's timing view.
+``port_clkp`` has its own small tree in the north of partition p, and
+``ring_clk`` serves only the register node.
+
+Clock gating
+------------
+
+Uplink idles in downlink slots, so each partition's core region and each
+group of four banks has a regional gate on the trunk. Group g holds banks 4g to
+4g+3 and lies below partition g. Synthesis adds fine-grained gates on register
+enables below the regional gates, so that at least 90% of ``core_clk`` flops
+sit behind a gate.
+
+A regional enable is high during reset, in uplink slots of the TDD pattern, and
+while anything is pending for the region. The TDD position is tracked from the
+symbol strobe and the ``TDD_*`` registers. The pending terms are counters at
+the top:
+
+* For a partition, jobs dealt and not yet ended, a register access not yet
+  acknowledged, or ``idle`` low.
+* For a bank group, ingest beats in the write pipeline for one of its banks,
+  or a job that owns one of them.
+
+Each requester (walker, register node, ingest) raises the count before it
+sends, so a stale ``idle`` cannot close a gate under a job that is on its way.
+It then waits until the enable has been high for two cycles before the
+transfer. The gate passes its first edge in the cycle after the enable rises,
+and the region's pin registers need that edge before they can take data. The
+ingest holds ``re_ready`` low during the wait.
+
+The enable register is placed beside its gate and clocked from the balanced
+tree like every other register, so it counts in the domain's skew. Its short
+path to the gate therefore sees the gate's clock about 250 ps early (derived
+under "Clock insertion and skew") and still has over 500 ps of slack.
+
+Resets
+------
+
+All resets are active low. ``core_rst_n`` is synchronized once in the top and
+then reaches every core unit, the partitions included, through the same number
+of register stages, so every ``core_clk`` unit leaves reset in the same cycle.
+Each port reset is synchronized inside its partition and the ring reset in the
+register node.
+
+The ASAP7 scan flops have no asynchronous reset, so functional flops use
+synchronous reset. Only the synchronizers use ``DFFASRHQNx1``.
+
+The port FIFO and its side FIFO are reset in both domains together. A reset
+of either side holds both sides in reset, through a handshake, until the other
+side has seen it. That is what keeps a reset of one domain from leaving stale
+pointers or frames behind. The behaviour of each reset alone is given in the
+interface specification, section "What each reset does alone".
+
+Clock domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - FIFO data words
+     - ``core_clk`` to ``port_clk``
+     - two-clock macro, gray-coded pointers through two-flop synchronizers
+   * - frame lengths (side FIFO)
+     - ``core_clk`` to ``port_clk``
+     - flip-flop FIFO, gray-coded pointers
+   * - FIFO reset
+     - both ways
+     - request/acknowledge handshake
+   * - stall drop and abort
+     - both ways
+     - request/acknowledge handshake
+   * - ``in_service``, port reset state, single status bits
+     - either way
+     - two-flop synchronizer
+   * - ``STALL_TIMEOUT``, ``START_WORDS``, ``UNDERRUNS``
+     - both ways
+     - request/acknowledge handshake on the register access
+   * - register ring access
+     - ``ring_clk`` and ``core_clk``
+     - request/acknowledge handshake, data held stable until acknowledged
+
+Every crossing path carries a ``set_max_delay`` of at most one ``core_clk``
+period, with its reason given in the constraints.
+
+Scan
+----
+
+Flops are swapped to ``SDFH*`` scan flops after the floorplan and stitched by
+location after global placement, in each partition and at the top. Every chain
+stays inside one clock domain, so no chain needs a lockup latch. Synchronizer
+flops have no scan equivalent and stay out of the chains. A partition has one
+``core_clk`` chain and one ``port_clk`` chain, which reach the top's
+``scan_in`` and ``scan_out`` through the top. The regional gates take their
+test enable from ``scan_en``, so every region shifts. The chain numbering is
+in the interface specification, section "Scan and test".
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1, near 420 x 195 um (first estimate). The
+four partitions stand side by side along the north edge, ``u_port0`` in the
+west, with their AXI4-Stream pins on the north edge and each MAC just beyond
+it. Below them a channel runs the full width, carrying the trunk, the request
+broadcast and the shared job and register buses. The bank row fills the south.
+
+.. code-block:: text
+
+                 port 0 pins       port 1 pins       port 2 pins       port 3 pins
+            +-------------------------------------------------------------------------+
+            |  +-------------+  +-------------+  +-------------+  +-------------+     |
+            |  |  u_port0    |  |  u_port1    |  |  u_port2    |  |  u_port3    |     |
+   west     |  +-------------+  +-------------+  +-------------+  +-------------+     |  east
+   RE,      |  channel: clock trunk, request broadcast, job and register buses        |  ring
+   desc,    |--------+-------------+-------------+-------------+-------------+--------|  pins
+   strobe   | ingest |  bank       |  bank       |  bank       |  bank       |  reg   |
+            | walker |  group 0    |  group 1    |  group 2    |  group 3    |  node  |
+            | desc   |  (2 pairs)  |  (2 pairs)  |  (2 pairs)  |  (2 pairs)  |        |
+            +-------------------------------------------------------------------------+  core_clk
+                                  scan and test pins (south)
+
+The bank row holds eight pairs of banks. The two banks of a pair face each
+other with their pins toward a 12 um channel, which holds both banks' slices
+(owner register, address mux, output register, crossbar AND-OR). Pairs stand
+back to back. Bank group g (two pairs) lies below partition g, so each
+partition's own group is nearest. Ingest, the energy unit, the walker and the
+descriptor SRAM stand at the west end beside their pins, and the register node
+at the east end. Data therefore flows west to east along the row and south to
+north into the partitions and out to the MACs.
+
+Inside a partition the job, request and input logic sit on the south side,
+compression and packing in the middle, and the FIFO macro at the north with
+its pins facing the logic, next to the AXI4-Stream pins.
+
+Partitions route signals on M1 to M5 and keep their power grid on M1 to M5,
+with their M5 straps as supply pins. The top routes signals on M1 to M7. Its
+grid has M1/M2 rails, M5 straps over the macros (whose supply pins are on M4),
+M6 and M7 straps that land on the partitions' M5, and an M8/M9 mesh fed from
+bumps on a regular pitch. Over the bank row M6 carries no straps, only via
+landing pads between the macros' M5 straps and the mesh, because M6 is
+needed there for the crossbar. SLVT cells are limited to 25% of all cells.
+
+Sizes
+~~~~~
+
+The first-estimate sizes follow from the cell counts and the macros. We assume
+0.14 um² per placed cell on average, a mix of ASAP7 logic and scan flops, and
+replace it with the cell area of the first scan netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Quantity
+     - Working
+     - Result
+   * - partition area
+     - (26,000 x 0.14 um² + 234 um² FIFO macro) / 0.54
+     - 7,170 um²
+   * - partition outline
+     - width 90 um to sit over its bank group (2 pairs of 45.4 um), height
+       7,170 / 90 = 80 um plus 6% margin
+     - 90 x 85 um
+   * - most cells at 54% in 90 x 85 um
+     - (7,650 x 0.54 - 234) / 0.14
+     - about 27,800
+   * - bank pair
+     - 2 x 16.72 um + 12 um channel
+     - 45.4 um
+   * - bank row length
+     - 8 pairs x 45.4 um, plus about 40 um at the west end and 16 um at the
+       east end
+     - 420 um
+   * - die width
+     - 4 x 90 um partitions + 3 gaps of 12 um + 12 um at each end
+     - 420 um
+   * - die height
+     - 8 um north strip + 85 um partition + 12 um channel + 84 um bank row +
+       6 um south strip
+     - 195 um
+   * - top's own cells
+     - 19,000 x 0.14 um², against about 20,000 um² of channels, gaps and row
+       ends
+     - 2,700 um²
+
+The top's own density is low, so the top is limited by routing in the channels,
+not by area. A partition can widen to 96 um (about 29,800 cells) before the
+12 um end margins are used up. If the first synthesis gives more than that, the
+die grows and keeps about 2:1. Neither the function nor the cell count is cut
+to fit.
+
+Routing tracks
+~~~~~~~~~~~~~~
+
+East-west routing in the 12 um channel uses M4 (48 nm pitch, 250 tracks) and
+M6 (64 nm pitch, 187 tracks), about 437 tracks in all. At its busiest cut the
+channel carries about 250 signals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Signals
+   * - job bus with valid and ready per partition
+     - 104
+   * - register bus, write direction and selects
+     - 43
+   * - register read data (ORed along the channel) and acknowledges
+     - 36
+   * - read request broadcast, 4 x 9
+     - 36
+   * - ``job_done``, ``job_dropped``, ``idle``, ``in_service``
+     - 16
+   * - trunk, reset and test fan-out
+     - about 15
+
+That is about 57% of the tracks. The crossbar and the write data cannot fit
+there as well, so they run east-west on M6 over the bank row. The row is 84 um
+tall and gives 1,312 M6 tracks, against four 128-bit crossbar buses, the
+128-bit write data and about 50 address, enable and owner lines, about 690
+signals or 53%. Their OR and repeater stages sit in the pair channels.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+Setup is checked at SS, 0.63 V, 100 C with 5% OCV and an uncertainty of 3% of
+the period, hold at SS and FF with 10 ps. For ``core_clk`` this leaves 0.97 ns
+before derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Path
+     - Budget
+     - Basis
+   * - grant-to-address, one cycle
+     - about 0.40 ns of 0.97 ns: request register, 300 um broadcast, 4:1
+       mux, SRAM address setup 55 ps
+     - first estimate
+   * - crossbar bus
+     - about 0.40 ns: bank output register, AND-OR over eight pairs, 300 um
+     - first estimate
+   * - SRAM read
+     - 240 ps clock to data, then 20 um to the output register
+     - typical view, 10% derate
+   * - read latency
+     - 5 of the 7 cycles allowed
+     - read pipeline
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay is counted from the corner pin to every sink, at SS with the
+5% late derate. The worst sink is in ``u_port0``, which is about 460 um of
+trunk from the south-east corner (about 360 um west and 100 um north).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Delay
+     - Basis
+   * - trunk to the farthest gate, 460 um
+     - 250 ps
+     - first estimate
+   * - regional gate
+     - 45 ps
+     - first estimate
+   * - region tree
+     - 200 ps
+     - partition target
+   * - total
+     - 495 ps
+     -
+   * - total with 5% derate
+     - 520 ps
+     - limit 595 ps
+
+The 75 ps margin covers a trunk slower than planned. For example, at 0.65 ps/um
+instead of 0.54 the trunk takes 300 ps, and the derated total is 572 ps, still
+inside the limit. We keep the trunk wide and double-spaced on M6 and M7 to
+hold it near 0.54 ps/um.
+
+The skew budget follows from the trunk design. The eight gate inputs arrive
+within 20 ps of each other, and each region's tree is held to 80 ps, which is
+also the limit within a partition or the bank field. Together that gives the
+100 ps allowed across the domain.
+
+The regional enable registers sit at the end of the balanced tree, about
+495 ps after the corner, while their gate samples at the trunk tap, about
+250 ps after it. The enable path therefore loses about 250 ps of the 0.97 ns,
+and with its register beside the gate it still has over 500 ps of slack. The
+slack and clock-pin latency of every regional gate are measured from the routed
+database.
+
+``port_clk`` has its own limits of 350 ps insertion and 80 ps skew within each
+partition, which a small tree in the north of the partition meets easily.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drops of the two levels add, so the 3% per rail is shared out: 0.5% in a
+partition (3.2 mV at 0.63 V) and 2.5% at the top (15.8 mV). The macros are
+taken at 6 mW per ring bank, 3 mW for the descriptor SRAM and 2 mW per FIFO
+macro. The bank row draws most of it, 96 mW of the 107 mW in macros, which is
+why the M5 straps run over the macros and land on the M8/M9 mesh through the
+pads left on M6. The logic's share comes from the workload run's activity.
+
+Throughput
+~~~~~~~~~~
+
+A PRB compressed to width W is 24W + 8 bits (24 samples and a parameter byte)
+and comes from three crossbar words. At one word a cycle a partition therefore
+produces at least 200 / 3 = 66.7 bits/ns at 8 bits. A port takes 64 bits at
+390.625 MHz, which is 25.0 bits/ns, so a single partition fills its port at
+every width with a wide margin.
+
+All four ports together are limited by the RE stream, which brings at most one
+128-bit word per nanosecond. Four full ports need 100 bits/ns, so a word must
+carry at least 100 bits after compression, (24W + 8) / 3 >= 100, which holds
+for W of 13 bits or more. Below 13 bits all four ports cannot be kept busy at
+once, and the walker's round-robin shares the stream among them.
+
+When a single layer is active, every PRB writes the same bank that its jobs
+read, and reads and writes alternate. A partition then gets half a word a
+cycle, 33 bits/ns at 8 bits, which still exceeds the port.
+
+The workload run measures the figure ``port_busy_pct`` and prints it as
+``FIGURE port_busy_pct N``. It is the least, over the measured ports and
+phases, of the share of ``port_clk`` cycles with ``tready`` high that carry a
+beat, counted from the port's first beat of the phase to the end of its
+stimulus. The target is at least 99. The run has a phase with all four ports
+at 16-bit block floating point and phases with each port alone (the others out
+of service) at 8-bit block floating point and at 8-bit mu-law.
+
+Ring and windows
+~~~~~~~~~~~~~~~~
+
+A ring holds 256 words, 1,024 REs or 85 PRBs. A whole section of 80 PRBs and
+the one after it would not fit, and the stream would stop halfway through the
+next section until the first was sent. That is why layer choice works on
+windows. A window of at most 40 PRBs is 120 words, so the window being sent and
+the one being received take 240 words and leave 16 spare. A longer section is
+sent as several windows, each under the section's own ID and with its own
+layer choice.
+
+Size parameter
+~~~~~~~~~~~~~~
+
+``LAYERS`` sets the number of layers held on chip, one bank each and one bank
+group per four layers. It is planned at 16 and may be set from 12 to 16, at
+every value of which the per-partition throughput holds. The value is fixed
+after the first synthesis, at the one that brings the placed count nearest
+123,000, that is 4 x 26,000 partition cells plus 19,000 of the top's own. The
+run records will give the count that was measured and the value chosen. The
+floorplan above is drawn for 16.
