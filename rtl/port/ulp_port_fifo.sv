@@ -1,0 +1,360 @@
+// Two-clock word FIFO with its frame-length side FIFO, the pointer crossings and the reset handshake.
+// A side that leaves reset, or the port side after a stall time-out, asks the other side to empty the FIFO
+// with a four-phase request and acknowledge. A published pointer is not reset with its side but cleared
+// while the other side is known to hold, and the request falls only after that, so the other side sees the
+// zero first. Each side starts again only when it sees the other's pointers at zero.
+module ulp_port_fifo (
+  // Core side
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        core_sync_rst_n,
+  input  logic        write_valid,
+  input  logic [63:0] write_data,
+  input  logic        side_push,
+  input  logic [8:0]  side_words,
+  input  logic [2:0]  side_tail,
+  output logic        write_room,
+  output logic        side_room,
+  output logic        port_blocked,
+  output logic        write_run,
+  output logic        core_empty,
+
+  // Port side
+  input  logic        port_clk,
+  input  logic        port_rst_n,
+  input  logic        port_sync_rst_n,
+  input  logic        read_issue,
+  input  logic        side_pop,
+  input  logic        stall_flush,
+  input  logic        output_busy,
+  output logic [63:0] read_data,
+  output logic [6:0]  read_avail,
+  output logic        head_valid,
+  output logic [8:0]  head_words,
+  output logic [2:0]  head_tail,
+  output logic        read_run,
+  output logic        core_reset_seen,
+  output logic        flushing
+);
+
+  // Handshake phases. The acknowledge synchronizers reset to 1, so a side that leaves reset first waits
+  // for the other's real acknowledge to be low.
+  typedef enum logic [1:0] {
+    Run,
+    Clear,
+    Request,
+    Release
+  } phase_t;
+
+  function automatic logic [6:0] gray7(input logic [6:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [3:0] gray4(input logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [6:0] binary7(input logic [6:0] value);
+    logic [6:0] result;
+    result[6] = value[6];
+    for (int i = 5; i >= 0; i--) begin
+      result[i] = result[i + 1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] binary4(input logic [3:0] value);
+    logic [3:0] result;
+    result[3] = value[3];
+    for (int i = 2; i >= 0; i--) begin
+      result[i] = result[i + 1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  phase_t      core_phase;
+  logic        core_req;
+  logic        core_ack;
+  logic        port_req_seen;
+  logic        port_ack_seen;
+  logic        core_run;
+  logic        core_clear;
+  logic        write_enable;
+  logic [6:0]  write_ptr;
+  logic [6:0]  write_gray;
+  logic [6:0]  read_gray_seen;
+  logic [6:0]  read_seen;
+  logic [6:0]  fill;
+  logic [11:0] side_entry [8];
+  logic [3:0]  side_write_ptr;
+  logic [3:0]  side_write_gray;
+  logic [3:0]  side_read_gray_seen;
+  logic [3:0]  side_read_seen;
+  logic [3:0]  side_fill;
+
+  phase_t      port_phase;
+  logic        port_req;
+  logic        port_ack;
+  logic        core_req_seen;
+  logic        core_ack_seen;
+  logic        port_clear;
+  logic [6:0]  read_ptr;
+  logic [6:0]  read_gray;
+  logic [6:0]  write_gray_seen;
+  logic [6:0]  write_seen;
+  logic [3:0]  side_read_ptr;
+  logic [3:0]  side_read_gray;
+  logic [3:0]  side_write_gray_seen;
+  logic [3:0]  side_write_seen;
+
+  // Core side handshake
+  ulp_sync_bit u_port_req_sync (
+    .clk      (core_clk),
+    .rst_n    (core_sync_rst_n),
+    .async_in (port_req),
+    .sync_out (port_req_seen)
+  );
+
+  ulp_sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_port_ack_sync (
+    .clk      (core_clk),
+    .rst_n    (core_sync_rst_n),
+    .async_in (port_ack),
+    .sync_out (port_ack_seen)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_phase <= Clear;
+      core_req   <= 1'b0;
+      core_ack   <= 1'b0;
+    end else begin
+      core_ack <= port_req_seen || (core_ack && (read_gray_seen != 7'd0 || side_read_gray_seen != 4'd0));
+      case (core_phase)
+        Clear: begin
+          if (!port_ack_seen) begin
+            core_phase <= Request;
+            core_req   <= 1'b1;
+          end
+        end
+        Request: begin
+          if (port_ack_seen && write_gray == 7'd0 && side_write_gray == 4'd0) begin
+            core_phase <= Release;
+            core_req   <= 1'b0;
+          end
+        end
+        Release: begin
+          if (!port_ack_seen && read_gray_seen == 7'd0 && side_read_gray_seen == 4'd0) begin
+            core_phase <= Run;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign core_run = core_phase == Run && !port_req_seen && !core_ack;
+  assign core_clear = (core_phase == Request && port_ack_seen) || core_phase == Release || port_req_seen || core_ack;
+  assign port_blocked = port_req_seen || core_ack;
+  assign write_run = core_run;
+
+  // Write pointers. The Gray copies keep their value through a core reset until they may be cleared.
+  assign write_enable = write_valid && core_run;
+
+  always_ff @(posedge core_clk) begin
+    if (core_clear) begin
+      write_ptr       <= '0;
+      write_gray      <= '0;
+      side_write_ptr  <= '0;
+      side_write_gray <= '0;
+    end else if (!core_rst_n) begin
+      write_ptr      <= '0;
+      side_write_ptr <= '0;
+    end else if (core_run) begin
+      if (write_enable) begin
+        write_ptr  <= write_ptr + 7'd1;
+        write_gray <= gray7(write_ptr + 7'd1);
+      end
+      if (side_push) begin
+        side_write_ptr  <= side_write_ptr + 4'd1;
+        side_write_gray <= gray4(side_write_ptr + 4'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (side_push && core_run) begin
+      side_entry[side_write_ptr[2:0]] <= {side_words, side_tail};
+    end
+  end
+
+  for (genvar i = 0; i < 7; i++) begin : g_read_ptr_sync
+    ulp_sync_bit u_sync (
+      .clk      (core_clk),
+      .rst_n    (core_sync_rst_n),
+      .async_in (read_gray[i]),
+      .sync_out (read_gray_seen[i])
+    );
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_side_read_ptr_sync
+    ulp_sync_bit u_sync (
+      .clk      (core_clk),
+      .rst_n    (core_sync_rst_n),
+      .async_in (side_read_gray[i]),
+      .sync_out (side_read_gray_seen[i])
+    );
+  end
+
+  // Room is decided a cycle early, so it leaves space for the word being formed and the one in the register
+  assign fill = write_ptr + {6'd0, write_enable} - read_seen;
+  assign side_fill = side_write_ptr - side_read_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_seen      <= '0;
+      side_read_seen <= '0;
+      write_room     <= 1'b0;
+      side_room      <= 1'b0;
+    end else begin
+      read_seen      <= binary7(read_gray_seen);
+      side_read_seen <= binary4(side_read_gray_seen);
+      write_room     <= core_run && fill <= 7'd62;
+      side_room      <= core_run && side_fill <= 4'd6;
+    end
+  end
+
+  assign core_empty = write_ptr == read_seen && side_write_ptr == side_read_seen && !write_valid;
+
+  // Storage
+  ulp_fifo_ram_64x64 u_ram (
+    .write_clk    (core_clk),
+    .write_enable (write_enable),
+    .write_addr   (write_ptr[5:0]),
+    .write_data   (write_data),
+    .read_clk     (port_clk),
+    .read_enable  (read_issue),
+    .read_addr    (read_ptr[5:0]),
+    .read_data    (read_data)
+  );
+
+  // Port side handshake
+  ulp_sync_bit u_core_req_sync (
+    .clk      (port_clk),
+    .rst_n    (port_sync_rst_n),
+    .async_in (core_req),
+    .sync_out (core_req_seen)
+  );
+
+  ulp_sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_core_ack_sync (
+    .clk      (port_clk),
+    .rst_n    (port_sync_rst_n),
+    .async_in (core_ack),
+    .sync_out (core_ack_seen)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (!port_rst_n) begin
+      port_phase <= Clear;
+      port_req   <= 1'b0;
+      port_ack   <= 1'b0;
+    end else begin
+      port_ack <= core_req_seen || (port_ack && (write_gray_seen != 7'd0 || side_write_gray_seen != 4'd0));
+      case (port_phase)
+        Run: begin
+          if (stall_flush) begin
+            port_phase <= Clear;
+          end
+        end
+        Clear: begin
+          if (!core_ack_seen) begin
+            port_phase <= Request;
+            port_req   <= 1'b1;
+          end
+        end
+        // After a stall time-out the request stays up until the held beat and the abort beat are sent
+        Request: begin
+          if (core_ack_seen && read_gray == 7'd0 && side_read_gray == 4'd0 && !output_busy) begin
+            port_phase <= Release;
+            port_req   <= 1'b0;
+          end
+        end
+        default: begin
+          if (!core_ack_seen && write_gray_seen == 7'd0 && side_write_gray_seen == 4'd0) begin
+            port_phase <= Run;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign read_run = port_phase == Run && !core_req_seen && !port_ack;
+  assign port_clear = (port_phase == Request && core_ack_seen) || port_phase == Release || core_req_seen || port_ack;
+  assign core_reset_seen = core_req_seen;
+  assign flushing = port_phase != Run;
+
+  // Read pointers, cleared under the same rule as the write pointers
+  always_ff @(posedge port_clk) begin
+    if (port_clear) begin
+      read_ptr       <= '0;
+      read_gray      <= '0;
+      side_read_ptr  <= '0;
+      side_read_gray <= '0;
+    end else if (!port_rst_n) begin
+      read_ptr      <= '0;
+      side_read_ptr <= '0;
+    end else if (read_run) begin
+      if (read_issue) begin
+        read_ptr  <= read_ptr + 7'd1;
+        read_gray <= gray7(read_ptr + 7'd1);
+      end
+      if (side_pop) begin
+        side_read_ptr  <= side_read_ptr + 4'd1;
+        side_read_gray <= gray4(side_read_ptr + 4'd1);
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 7; i++) begin : g_write_ptr_sync
+    ulp_sync_bit u_sync (
+      .clk      (port_clk),
+      .rst_n    (port_sync_rst_n),
+      .async_in (write_gray[i]),
+      .sync_out (write_gray_seen[i])
+    );
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_side_write_ptr_sync
+    ulp_sync_bit u_sync (
+      .clk      (port_clk),
+      .rst_n    (port_sync_rst_n),
+      .async_in (side_write_gray[i]),
+      .sync_out (side_write_gray_seen[i])
+    );
+  end
+
+  always_ff @(posedge port_clk) begin
+    if (!port_rst_n) begin
+      write_seen      <= '0;
+      side_write_seen <= '0;
+    end else begin
+      write_seen      <= binary7(write_gray_seen);
+      side_write_seen <= binary4(side_write_gray_seen);
+    end
+  end
+
+  assign read_avail = write_seen - read_ptr;
+  assign head_valid = side_write_seen != side_read_ptr;
+  assign {head_words, head_tail} = side_entry[side_read_ptr[2:0]];
+
+  a_no_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !write_enable || 7'(write_ptr - read_seen) < 7'd64);
+  a_side_no_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !(side_push && core_run) || 4'(side_write_ptr - side_read_seen) < 4'd8);
+  a_no_underflow: assert property (@(posedge port_clk) disable iff (!port_rst_n)
+    !read_issue || (read_avail != 7'd0 && read_avail <= 7'd64));
+
+endmodule
