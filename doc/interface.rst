@@ -56,8 +56,9 @@ No port accepts a transfer while the logic behind it is in reset.
 ``core_rst_n``
   Every core unit returns to its reset state: descriptor store empty, every
   ring empty, no window or job, every sequence counter 0, every register at its
-  reset value. ``re_ready`` and ``desc_ready`` are 0 from the cycle the reset is
-  seen until the fourth ``core_clk`` cycle after the synchronized reset ends.
+  reset value. ``re_ready`` and ``desc_ready`` are 0 from the second
+  ``core_clk`` edge after ``core_rst_n`` falls until the eighth edge after it
+  rises.
   Each port side that was sending a frame ends it with one abort beat
   (``tlast`` = 1, ``tuser`` = 1) and then sends nothing until a new frame is
   complete. Register requests that arrive on the ring while the core is in
@@ -411,7 +412,10 @@ one cycle more for each write ahead of it (see "Bank access"); a single request
 without contention arrives on the seventh edge at most.
 
 The partition raises ``job_done`` only after every requested word has
-returned.
+returned and the job's last frame is in its FIFO. A job that arrives while the
+partition is out of service, while its port side is in reset or still emptying
+after a reset, or with a PRB count of 0, ends at once with ``job_done`` and
+``job_dropped``. A PRBs-per-frame field of 0 is taken as 1.
 
 Register bus
 ~~~~~~~~~~~~
@@ -443,7 +447,8 @@ FIFO, and tells the core side, which stops reading, ends the job with
 ``job_done`` and ``job_dropped``, and drops every job it is dealt until the port
 side has acknowledged the abort. Frames of later jobs are sent whole.
 
-An abort ends a frame early: the beat already offered is held until
+An abort is needed only while a frame is partly sent: once its last beat has
+been offered, the frame completes normally. An abort ends a frame early: the beat already offered is held until
 accepted, then one abort beat follows with ``tdata`` = 0, ``tkeep`` = 8'h01,
 ``tlast`` = 1 and ``tuser`` = 1. The rest of the frame is discarded. A MAC
 drops such a frame.
@@ -694,7 +699,14 @@ Partition registers
      - times ``tvalid`` fell inside a frame
 
 ``STALL_TIMEOUT`` and ``START_WORDS`` are read in the ``port_clk`` domain and
-must be written only while the port carries no traffic.
+must be written only while the port carries no traffic. They reach the port side within
+about 10 ``port_clk`` cycles of the write. A ``START_WORDS`` of 0 lets a frame
+start as soon as its length is known. ``FRAMES_SENT`` wraps, while
+``JOBS_DROPPED`` and ``UNDERRUNS`` saturate; all three clear only on core reset.
+The MAC address registers hold the address most significant byte first:
+``MAC_DA_HI[15:8]`` is byte 0 of the frame and ``MAC_DA_LO[31:24]`` byte 2.
+``reg_ack`` follows ``reg_sel`` by two cycles, and ``reg_rdata`` is 0 on a
+write.
 
 Register ring (east edge)
 -------------------------

@@ -1,0 +1,207 @@
+// Job dealing to the partitions in strict rotation, with bank ownership.
+// The staged job goes to the next port in service after the one that took
+// the previous job, and waits while that port holds a job or its layer has
+// one running. The partition's and the bank group's pending terms are raised
+// first, and the job is sent once both regions have been awake for two cycles.
+// With no port in service the job is dropped.
+module ulp_dealer (
+  input  logic             core_clk,
+  input  logic             rst_n,
+
+  // Walker
+  input  logic             job_valid,
+  input  logic [95:0]      job_word,
+  input  logic [8:0]       job_end_pointer,
+  output logic             job_take,
+  output logic             job_drop_now,
+  output logic [3:0]       end_valid,
+  output logic [3:0][3:0]  end_layer,
+  output logic [3:0][8:0]  end_pointer,
+
+  // Registers
+  input  logic [3:0]       ports_in_service,
+  output logic [31:0]      jobs_dropped,
+
+  // Clock regions
+  input  logic [3:0]       part_ready,
+  input  logic [3:0]       group_ready,
+  output logic [3:0]       part_job_pending,
+  output logic [3:0]       group_job_pending,
+
+  // Partition links
+  output logic [3:0]       job_send,
+  output logic [95:0]      job_bus,
+  input  logic [3:0]       job_ready,
+  input  logic [3:0]       job_done,
+  input  logic [3:0]       job_dropped,
+
+  // Bank ownership
+  output logic [3:0]       own_set,
+  output logic [3:0][3:0]  own_layer,
+  output logic [3:0]       own_clear
+);
+
+  logic [3:0]       held;
+  logic [3:0][3:0]  held_layer;
+  logic [3:0][8:0]  held_end;
+  logic             started;
+  logic [1:0]       last_port;
+  logic [1:0]       target_port;
+  logic             any_in_service;
+  logic [3:0]       job_layer;
+  logic [1:0]       job_group;
+  logic             layer_busy;
+  logic             want;
+  logic             deal;
+  logic [3:0]       finished;
+  logic [2:0]       drop_count;
+
+  assign job_layer = job_word[3:0];
+  assign job_group = job_layer[3:2];
+
+  // Rotation
+  // After reset the search starts at port 0, later at the port after the
+  // one that took the last job.
+  always_comb begin
+    logic [1:0] candidate;
+    logic       found;
+    target_port = 2'd0;
+    found       = 1'b0;
+    for (int step = 0; step < 4; step++) begin
+      candidate = started ? (last_port + 2'(step + 1)) : 2'(step);
+      if (!found && ports_in_service[candidate]) begin
+        target_port = candidate;
+        found       = 1'b1;
+      end
+    end
+  end
+
+  assign any_in_service = ports_in_service != 4'd0;
+
+  // Dealing
+  always_comb begin
+    layer_busy = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      if (held[p] && (held_layer[p] == job_layer)) begin
+        layer_busy = 1'b1;
+      end
+    end
+  end
+
+  assign want         = job_valid && !layer_busy && any_in_service;
+  assign deal         = want && !held[target_port] && job_ready[target_port]
+                        && part_ready[target_port] && group_ready[job_group];
+  assign job_drop_now = job_valid && !layer_busy && !any_in_service;
+  assign job_take     = deal || job_drop_now;
+
+  // Pending terms, raised from the moment the job waits for its port
+  always_comb begin
+    part_job_pending  = held;
+    group_job_pending = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (held[p]) begin
+        group_job_pending[held_layer[p][3:2]] = 1'b1;
+      end
+    end
+    if (want) begin
+      part_job_pending[target_port] = 1'b1;
+      group_job_pending[job_group]  = 1'b1;
+    end
+  end
+
+  // Send registers
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      job_send <= '0;
+      own_set  <= '0;
+      started  <= 1'b0;
+      last_port <= '0;
+    end else begin
+      job_send <= deal ? (4'd1 << target_port) : 4'd0;
+      own_set  <= deal ? (4'd1 << target_port) : 4'd0;
+      if (deal) begin
+        started   <= 1'b1;
+        last_port <= target_port;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (deal) begin
+      job_bus <= job_word;
+    end
+  end
+
+  // Held jobs
+  assign finished = job_done & held;
+
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        held[p] <= 1'b0;
+      end else if (deal && (target_port == 2'(p))) begin
+        held[p] <= 1'b1;
+      end else if (finished[p]) begin
+        held[p] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (deal && (target_port == 2'(p))) begin
+        held_layer[p] <= job_layer;
+        held_end[p]   <= job_end_pointer;
+        own_layer[p]  <= job_layer;
+      end
+    end
+
+    // Releases reach the walker a cycle after job_done
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        end_valid[p] <= 1'b0;
+      end else begin
+        end_valid[p] <= finished[p];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (finished[p]) begin
+        end_layer[p]   <= held_layer[p];
+        end_pointer[p] <= held_end[p];
+      end
+    end
+  end
+
+  assign own_clear = finished;
+
+  // Drop counter
+  always_comb begin
+    drop_count = {2'd0, job_drop_now};
+    for (int p = 0; p < 4; p++) begin
+      drop_count = drop_count + {2'd0, finished[p] && job_dropped[p]};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      jobs_dropped <= '0;
+    end else if (jobs_dropped > 32'hFFFF_FFFF - {29'd0, drop_count}) begin
+      jobs_dropped <= 32'hFFFF_FFFF;
+    end else begin
+      jobs_dropped <= jobs_dropped + {29'd0, drop_count};
+    end
+  end
+
+  // Checks
+  no_double_deal: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    !(deal && held[target_port]))
+    else $error("job dealt to a partition that holds one");
+
+  for (genvar p = 0; p < 4; p++) begin : g_owner_check
+    for (genvar q = p + 1; q < 4; q++) begin : g_pair
+      one_owner: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+        !(held[p] && held[q] && (held_layer[p] == held_layer[q])))
+        else $error("two partitions hold jobs of one layer");
+    end
+  end
+
+endmodule

@@ -1,0 +1,127 @@
+// Section descriptor FIFO in the 128x64 SRAM, with a registered head.
+// Descriptors are registered at the pins and written in the next cycle. The
+// SRAM has one port, so the walker's read goes in a cycle without a write, and
+// desc_ready drops for a cycle whenever a read is held back, so that a steady
+// descriptor stream cannot starve the walker.
+module ulp_desc_store (
+  input  logic        core_clk,
+  input  logic        rst_n,
+  input  logic        core_in_reset,
+
+  // C-plane handler
+  input  logic        desc_valid,
+  output logic        desc_ready,
+  input  logic [63:0] desc_data,
+
+  // Walker
+  output logic        head_valid,
+  output logic [63:0] head_data,
+  input  logic        head_take,
+  output logic        busy
+);
+
+  localparam int ENTRIES = 128;
+
+  logic        in_valid;
+  logic [63:0] in_data;
+  logic [6:0]  write_ptr;
+  logic [6:0]  read_ptr;
+  logic [7:0]  stored;
+  logic [7:0]  stored_next;
+  logic        read_inflight;
+  logic        read_wanted;
+  logic        read_start;
+  logic        ready_q;
+  logic [63:0] ram_read_data;
+
+  // Pin register
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= desc_valid && ready_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (ready_q) begin
+      in_data <= desc_data;
+    end
+  end
+
+  // Read scheduling
+  assign read_wanted = (stored != 8'd0) && !read_inflight && (!head_valid || head_take);
+  assign read_start  = read_wanted && !in_valid;
+  assign stored_next = stored + {7'd0, in_valid} - {7'd0, read_start};
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      write_ptr     <= '0;
+      read_ptr      <= '0;
+      stored        <= '0;
+      read_inflight <= 1'b0;
+    end else begin
+      stored        <= stored_next;
+      read_inflight <= read_start;
+      if (in_valid) begin
+        write_ptr <= write_ptr + 7'd1;
+      end
+      if (read_start) begin
+        read_ptr <= read_ptr + 7'd1;
+      end
+    end
+  end
+
+  // Ready
+  // A descriptor accepted now is written a cycle later, so room is counted
+  // for it as well as for the one that the current ready may bring. Ready
+  // drops as soon as the core reset is seen.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= (stored_next + {7'd0, ready_q} < 8'(ENTRIES)) && !(read_wanted && in_valid) && !core_in_reset;
+    end
+  end
+
+  assign desc_ready = ready_q;
+
+  // SRAM
+  ulp_ram_128x64 u_ram (
+    .clk        (core_clk),
+    .enable     (in_valid || read_start),
+    .write      (in_valid),
+    .addr       (in_valid ? write_ptr : read_ptr),
+    .write_data (in_data),
+    .read_data  (ram_read_data)
+  );
+
+  // Head register
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (read_inflight) begin
+      head_valid <= 1'b1;
+    end else if (head_take) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_inflight) begin
+      head_data <= ram_read_data;
+    end
+  end
+
+  assign busy = in_valid || (stored != 8'd0) || read_inflight || head_valid;
+
+  // Checks
+  no_overflow: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    !in_valid || (stored < 8'(ENTRIES)))
+    else $error("descriptor store overflow");
+
+  head_free_for_read: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    !(read_inflight && head_valid))
+    else $error("descriptor read into a full head register");
+
+endmodule

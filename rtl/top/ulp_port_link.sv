@@ -1,0 +1,93 @@
+// Top registers beside one partition's pins, on the ungated core clock
+module ulp_port_link (
+  input  logic        core_clk,
+  input  logic        rst_n,
+
+  // From the top units
+  input  logic        job_send,
+  input  logic [95:0] job_bus,
+  input  logic        in_service,
+  input  logic        reg_select,
+  input  logic        reg_write,
+  input  logic [5:0]  reg_address,
+  input  logic [31:0] reg_write_data,
+
+  // Toward the top units
+  output logic        job_ready,
+  output logic        job_done,
+  output logic        job_dropped,
+  output logic        idle,
+  output logic        reg_ack,
+  output logic [31:0] reg_read_data,
+
+  // Partition pins
+  output logic        port_job_valid,
+  output logic [95:0] port_job_data,
+  output logic        port_in_service,
+  output logic        port_reg_sel,
+  output logic        port_reg_we,
+  output logic [5:0]  port_reg_addr,
+  output logic [31:0] port_reg_wdata,
+  input  logic        port_job_ready,
+  input  logic        port_job_done,
+  input  logic        port_job_dropped,
+  input  logic        port_idle,
+  input  logic        port_reg_ack,
+  input  logic [31:0] port_reg_rdata
+);
+
+  // Outbound controls
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      port_job_valid  <= 1'b0;
+      port_in_service <= 1'b0;
+      port_reg_sel    <= 1'b0;
+    end else begin
+      port_job_valid  <= job_send;
+      port_in_service <= in_service;
+      port_reg_sel    <= reg_select;
+    end
+  end
+
+  // Outbound data
+  always_ff @(posedge core_clk) begin
+    if (job_send) begin
+      port_job_data <= job_bus;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reg_select) begin
+      port_reg_we    <= reg_write;
+      port_reg_addr  <= reg_address;
+      port_reg_wdata <= reg_write_data;
+    end
+  end
+
+  // Inbound controls
+  // Idle starts low so that the region stays awake until the partition has
+  // reported after reset.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      job_ready   <= 1'b0;
+      job_done    <= 1'b0;
+      job_dropped <= 1'b0;
+      idle        <= 1'b0;
+      reg_ack     <= 1'b0;
+    end else begin
+      job_ready   <= port_job_ready;
+      job_done    <= port_job_done;
+      job_dropped <= port_job_dropped;
+      idle        <= port_idle;
+      reg_ack     <= port_reg_ack;
+    end
+  end
+
+  // Inbound data
+  always_ff @(posedge core_clk) begin
+    if (port_reg_ack) begin
+      reg_read_data <= port_reg_rdata;
+    end
+  end
+
+endmodule
