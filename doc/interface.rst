@@ -445,7 +445,10 @@ A stall drop happens when ``tvalid`` has been 1 with ``tready`` 0 for
 the frame it is sending, discards every later word of the job already in the
 FIFO, and tells the core side, which stops reading, ends the job with
 ``job_done`` and ``job_dropped``, and drops every job it is dealt until the port
-side has acknowledged the abort. Frames of later jobs are sent whole.
+side has acknowledged the abort. Frames of later jobs are sent whole. A job
+whose last frame had already been written when the stall fired keeps its
+``job_done`` without ``job_dropped`` and is not counted in ``JOBS_DROPPED``,
+although its last frame ends with the abort beat.
 
 An abort is needed only while a frame is partly sent: once its last beat has
 been offered, the frame completes normally. An abort ends a frame early: the beat already offered is held until

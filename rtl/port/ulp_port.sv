@@ -2,8 +2,9 @@
 // The core side takes one layer job at a time, reads its ring words against credits, codes each PRB with
 // block floating point or mu-law and packs the samples behind the Ethernet, eCPRI and O-RAN headers into
 // 64-bit words. The words cross into port_clk through a two-clock FIFO, and the port side sends a frame
-// once all of it, or START_WORDS of it, is in the FIFO. A reset of either side or a stall time-out empties
-// the FIFO on both sides and drops the job being written.
+// once all of it, or START_WORDS of it, is in the FIFO. A reset of either side empties the FIFO on both
+// sides and drops the job being written. A stall time-out drops only the job of the stalled frame, and
+// empties the FIFO only when the core side is still writing that job.
 module ulp_port (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -96,6 +97,7 @@ module ulp_port (
   logic [15:0]  plan_payload;
   logic [7:0]   plan_seqid;
   logic [9:0]   plan_start_prb;
+  logic         plan_job_first;
   logic         plan_job_last;
   logic         plan_take;
   logic [287:0] header;
@@ -121,16 +123,18 @@ module ulp_port (
   logic [5:0]   port_start_words;
   logic         read_issue;
   logic         side_pop;
-  logic         stall_flush;
+  logic         stall_drop;
+  logic [3:0]   stall_tag;
   logic         output_busy;
   logic [63:0]  read_data;
   logic [6:0]   read_avail;
   logic         head_valid;
+  logic         head_first;
   logic [8:0]   head_words;
   logic [2:0]   head_tail;
   logic         read_run;
   logic         core_reset_seen;
-  logic         flushing;
+  logic         stall_busy;
   logic         underrun;
 
   assign scan_out = 2'b00;
@@ -257,6 +261,7 @@ module ulp_port (
     .plan_payload   (plan_payload),
     .plan_seqid     (plan_seqid),
     .plan_start_prb (plan_start_prb),
+    .plan_job_first (plan_job_first),
     .plan_job_last  (plan_job_last)
   );
 
@@ -337,8 +342,10 @@ module ulp_port (
     .write_valid     (write_valid),
     .write_data      (write_data),
     .side_push       (plan_take),
+    .side_first      (plan_job_first),
     .side_words      (plan_words),
     .side_tail       (plan_tail),
+    .job_running     (job_running),
     .write_room      (write_room),
     .side_room       (side_room),
     .port_blocked    (port_blocked),
@@ -349,16 +356,18 @@ module ulp_port (
     .port_sync_rst_n (port_sync_rst_n),
     .read_issue      (read_issue),
     .side_pop        (side_pop),
-    .stall_flush     (stall_flush),
+    .stall_drop      (stall_drop),
+    .stall_tag       (stall_tag),
     .output_busy     (output_busy),
     .read_data       (read_data),
     .read_avail      (read_avail),
     .head_valid      (head_valid),
+    .head_first      (head_first),
     .head_words      (head_words),
     .head_tail       (head_tail),
     .read_run        (read_run),
     .core_reset_seen (core_reset_seen),
-    .flushing        (flushing)
+    .stall_busy      (stall_busy)
   );
 
   ulp_port_settings u_settings (
@@ -385,15 +394,17 @@ module ulp_port (
     .stall_timeout   (port_stall_timeout),
     .read_run        (read_run),
     .core_reset_seen (core_reset_seen),
-    .flushing        (flushing),
+    .stall_busy      (stall_busy),
     .read_avail      (read_avail),
     .read_data       (read_data),
     .head_valid      (head_valid),
+    .head_first      (head_first),
     .head_words      (head_words),
     .head_tail       (head_tail),
     .read_issue      (read_issue),
     .side_pop        (side_pop),
-    .stall_flush     (stall_flush),
+    .stall_drop      (stall_drop),
+    .stall_tag       (stall_tag),
     .output_busy     (output_busy),
     .underrun        (underrun),
     .axis_tdata      (axis_tdata),

@@ -2,7 +2,8 @@
 // A frame starts once its length is in the side FIFO and either all of its words or START_WORDS of them are
 // in the FIFO. Reads run up to three beats ahead of the output register, which covers the read latency of
 // the macro. A core reset or a stall time-out in mid-frame replaces the rest of the frame with the abort
-// beat, after the beat on offer has been taken.
+// beat, after the beat on offer has been taken. After a stall time-out the beats behind it are discarded
+// up to the first beat of the next job, which is marked from the side FIFO.
 module ulp_port_axis (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,15 +13,17 @@ module ulp_port_axis (
   // FIFO
   input  logic        read_run,
   input  logic        core_reset_seen,
-  input  logic        flushing,
+  input  logic        stall_busy,
   input  logic [6:0]  read_avail,
   input  logic [63:0] read_data,
   input  logic        head_valid,
+  input  logic        head_first,
   input  logic [8:0]  head_words,
   input  logic [2:0]  head_tail,
   output logic        read_issue,
   output logic        side_pop,
-  output logic        stall_flush,
+  output logic        stall_drop,
+  output logic [3:0]  stall_tag,
   output logic        output_busy,
   output logic        underrun,
 
@@ -40,14 +43,17 @@ module ulp_port_axis (
   logic [9:0]  beyond;
   logic        start_ok;
   logic        frame_start;
+  logic        start_pending;
 
   logic        in_flight;
   logic        in_flight_last;
+  logic        in_flight_start;
   logic [7:0]  in_flight_keep;
 
   logic [63:0] buffer_data [4];
   logic [7:0]  buffer_keep [4];
   logic [3:0]  buffer_last;
+  logic [3:0]  buffer_start;
   logic [1:0]  buffer_write;
   logic [1:0]  buffer_read;
   logic [2:0]  buffer_count;
@@ -60,6 +66,11 @@ module ulp_port_axis (
   logic        abort_pending;
   logic        frame_open;
   logic        take_buffer;
+  logic        head_start;
+  logic        discard;
+  logic        drop_beat;
+  logic        send_ready;
+  logic [3:0]  send_tag;
 
   logic        ready_q;
   logic        valid_q;
@@ -93,14 +104,17 @@ module ulp_port_axis (
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
-      frame_left <= head_words;
-      frame_tail <= head_tail;
+      frame_left    <= head_words;
+      frame_tail    <= head_tail;
+      start_pending <= head_first;
     end else if (read_issue) begin
-      frame_left <= frame_left - 9'd1;
+      frame_left    <= frame_left - 9'd1;
+      start_pending <= 1'b0;
     end
     if (read_issue) begin
-      in_flight_last <= frame_left == 9'd1;
-      in_flight_keep <= (frame_left == 9'd1) ? tail_keep : 8'hFF;
+      in_flight_last  <= frame_left == 9'd1;
+      in_flight_start <= start_pending;
+      in_flight_keep  <= (frame_left == 9'd1) ? tail_keep : 8'hFF;
     end
   end
 
@@ -126,6 +140,7 @@ module ulp_port_axis (
       buffer_data[buffer_write] <= read_data;
       buffer_keep[buffer_write] <= in_flight_keep;
       buffer_last[buffer_write] <= in_flight_last;
+      buffer_start[buffer_write] <= in_flight_start;
     end
   end
 
@@ -141,10 +156,25 @@ module ulp_port_axis (
   assign trigger = (core_reset_seen && !reset_seen_before) || stall_fire;
   assign abort_now = abort_pending || (trigger && frame_open);
 
+  // Discard after a stall drop
+  assign head_start = buffer_start[buffer_read];
+  assign drop_beat = discard && buffer_ready && !head_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !read_run) begin
+      discard <= 1'b0;
+    end else if (stall_drop) begin
+      discard <= 1'b1;
+    end else if (buffer_ready && head_start) begin
+      discard <= 1'b0;
+    end
+  end
+
   // Output register. axis_tready only opens its enable, as the AXI handshake needs it in the same cycle.
   assign load = !axis_tvalid || axis_tready;
   assign buffer_ready = buffer_count != 3'd0 && read_run && !trigger;
-  assign take_buffer = load && !abort_now && buffer_ready;
+  assign send_ready = buffer_ready && (!discard || head_start);
+  assign take_buffer = (load && !abort_now && send_ready) || drop_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,14 +188,14 @@ module ulp_port_axis (
     end else begin
       abort_pending <= abort_now && !load;
       if (load) begin
-        axis_tvalid <= abort_now || buffer_ready;
+        axis_tvalid <= abort_now || send_ready;
         if (abort_now) begin
           axis_tdata <= '0;
           axis_tkeep <= 8'h01;
           axis_tlast <= 1'b1;
           axis_tuser <= 1'b1;
           frame_open <= 1'b0;
-        end else if (buffer_ready) begin
+        end else if (send_ready) begin
           axis_tdata <= buffer_data[buffer_read];
           axis_tkeep <= buffer_keep[buffer_read];
           axis_tlast <= buffer_last[buffer_read];
@@ -178,10 +208,20 @@ module ulp_port_axis (
 
   assign output_busy = axis_tvalid || abort_pending;
 
+  // Job count of the beat in the output register, matched against the core side's count of first frames
+  always_ff @(posedge clk) begin
+    if (!rst_n || !read_run) begin
+      send_tag <= '0;
+    end else if (take_buffer && head_start) begin
+      send_tag <= send_tag + 4'd1;
+    end
+  end
+
   // Stall timer
   assign stalled = valid_q && !ready_q;
-  assign stall_fire = stalled && stall_timeout != 24'd0 && stall_count == stall_timeout - 24'd1 && !flushing;
-  assign stall_flush = stall_fire;
+  assign stall_fire = stalled && stall_timeout != 24'd0 && stall_count == stall_timeout - 24'd1 && !stall_busy;
+  assign stall_drop = stall_fire;
+  assign stall_tag = send_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

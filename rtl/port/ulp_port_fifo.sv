@@ -1,8 +1,8 @@
-// Two-clock word FIFO with its frame-length side FIFO, the pointer crossings and the reset handshake.
-// A side that leaves reset, or the port side after a stall time-out, asks the other side to empty the FIFO
-// with a four-phase request and acknowledge. A published pointer is not reset with its side but cleared
-// while the other side is known to hold, and the request falls only after that, so the other side sees the
-// zero first. Each side starts again only when it sees the other's pointers at zero.
+// Two-clock word FIFO with its frame-length side FIFO, the pointer crossings and the reset and stall handshakes.
+// A side that leaves reset asks the other side to empty the FIFO with a four-phase request and acknowledge.
+// A published pointer is not reset with its side but cleared while the other side is known to hold, and
+// the request falls only after that, so the other side sees the zero first. After a stall time-out the FIFO
+// is emptied the same way only when the core side is still writing the aborted job.
 module ulp_port_fifo (
   // Core side
   input  logic        core_clk,
@@ -11,8 +11,10 @@ module ulp_port_fifo (
   input  logic        write_valid,
   input  logic [63:0] write_data,
   input  logic        side_push,
+  input  logic        side_first,
   input  logic [8:0]  side_words,
   input  logic [2:0]  side_tail,
+  input  logic        job_running,
   output logic        write_room,
   output logic        side_room,
   output logic        port_blocked,
@@ -25,16 +27,18 @@ module ulp_port_fifo (
   input  logic        port_sync_rst_n,
   input  logic        read_issue,
   input  logic        side_pop,
-  input  logic        stall_flush,
+  input  logic        stall_drop,
+  input  logic [3:0]  stall_tag,
   input  logic        output_busy,
   output logic [63:0] read_data,
   output logic [6:0]  read_avail,
   output logic        head_valid,
+  output logic        head_first,
   output logic [8:0]  head_words,
   output logic [2:0]  head_tail,
   output logic        read_run,
   output logic        core_reset_seen,
-  output logic        flushing
+  output logic        stall_busy
 );
 
   // Handshake phases. The acknowledge synchronizers reset to 1, so a side that leaves reset first waits
@@ -85,12 +89,23 @@ module ulp_port_fifo (
   logic [6:0]  read_gray_seen;
   logic [6:0]  read_seen;
   logic [6:0]  fill;
-  logic [11:0] side_entry [8];
+  logic [12:0] side_entry [8];
   logic [3:0]  side_write_ptr;
   logic [3:0]  side_write_gray;
   logic [3:0]  side_read_gray_seen;
   logic [3:0]  side_read_seen;
   logic [3:0]  side_fill;
+  logic        stall_req_seen;
+  logic        stall_req_late;
+  logic [3:0]  stall_tag_seen;
+  logic        stall_decide;
+  logic        stall_own;
+  logic        stall_ack;
+  logic        stall_hit;
+  logic        stall_hold;
+  logic        first_push;
+  logic [3:0]  write_tag;
+  logic        tag_open;
 
   phase_t      port_phase;
   logic        port_req;
@@ -106,6 +121,12 @@ module ulp_port_fifo (
   logic [3:0]  side_read_gray;
   logic [3:0]  side_write_gray_seen;
   logic [3:0]  side_write_seen;
+  logic        stall_req;
+  logic [3:0]  stall_tag_held;
+  logic        stall_ack_seen;
+  logic        stall_ack_late;
+  logic        stall_hit_seen;
+  logic        stall_answer;
 
   // Core side handshake
   ulp_sync_bit u_port_req_sync (
@@ -156,8 +177,65 @@ module ulp_port_fifo (
 
   assign core_run = core_phase == Run && !port_req_seen && !core_ack;
   assign core_clear = (core_phase == Request && port_ack_seen) || core_phase == Release || port_req_seen || core_ack;
-  assign port_blocked = port_req_seen || core_ack;
+  assign port_blocked = port_req_seen || core_ack || stall_hold;
   assign write_run = core_run;
+
+  // Stall drop, core side. Both sides count job starts, this side as first frames are pushed and the port
+  // side as first beats are loaded, so the port side can name the aborted job by its count. The tag bits
+  // are steady while the request is up and are compared a cycle after it is seen, once every bit has passed
+  // its synchronizer. A job that is no longer being written is left to the port side, which discards the
+  // rest of its frames itself.
+  ulp_sync_bit u_stall_req_sync (
+    .clk      (core_clk),
+    .rst_n    (core_sync_rst_n),
+    .async_in (stall_req),
+    .sync_out (stall_req_seen)
+  );
+
+  for (genvar i = 0; i < 4; i++) begin : g_stall_tag_sync
+    ulp_sync_bit u_sync (
+      .clk      (core_clk),
+      .rst_n    (core_sync_rst_n),
+      .async_in (stall_tag_held[i]),
+      .sync_out (stall_tag_seen[i])
+    );
+  end
+
+  assign stall_decide = stall_req_seen && stall_req_late && !stall_ack;
+  assign stall_own = job_running && tag_open && write_tag == stall_tag_seen;
+  assign first_push = side_push && side_first && core_run;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stall_req_late <= 1'b0;
+      stall_ack      <= 1'b0;
+      stall_hit      <= 1'b0;
+      stall_hold     <= 1'b0;
+    end else begin
+      stall_req_late <= stall_req_seen;
+      if (stall_decide) begin
+        stall_ack <= 1'b1;
+        stall_hit <= stall_own;
+      end else if (!stall_req_seen) begin
+        stall_ack <= 1'b0;
+      end
+      // Jobs are dropped from the verdict until the port side's empty request arrives
+      stall_hold <= !port_req_seen && (stall_hold || (stall_decide && stall_own));
+    end
+  end
+
+  // Job count of the frames pushed, and whether the held job has pushed its first frame
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || core_clear) begin
+      write_tag <= '0;
+      tag_open  <= 1'b0;
+    end else begin
+      if (first_push) begin
+        write_tag <= write_tag + 4'd1;
+      end
+      tag_open <= first_push || (tag_open && job_running);
+    end
+  end
 
   // Write pointers. The Gray copies keep their value through a core reset until they may be cleared.
   assign write_enable = write_valid && core_run;
@@ -185,7 +263,7 @@ module ulp_port_fifo (
 
   always_ff @(posedge core_clk) begin
     if (side_push && core_run) begin
-      side_entry[side_write_ptr[2:0]] <= {side_words, side_tail};
+      side_entry[side_write_ptr[2:0]] <= {side_first, side_words, side_tail};
     end
   end
 
@@ -265,7 +343,7 @@ module ulp_port_fifo (
       port_ack <= core_req_seen || (port_ack && (write_gray_seen != 7'd0 || side_write_gray_seen != 4'd0));
       case (port_phase)
         Run: begin
-          if (stall_flush) begin
+          if (stall_answer && stall_hit_seen) begin
             port_phase <= Clear;
           end
         end
@@ -294,7 +372,41 @@ module ulp_port_fifo (
   assign read_run = port_phase == Run && !core_req_seen && !port_ack;
   assign port_clear = (port_phase == Request && core_ack_seen) || port_phase == Release || core_req_seen || port_ack;
   assign core_reset_seen = core_req_seen;
-  assign flushing = port_phase != Run;
+
+  // Stall drop, port side. The verdict is read one cycle after the acknowledge is seen, for the same
+  // reason as the tag on the core side.
+  ulp_sync_bit u_stall_ack_sync (
+    .clk      (port_clk),
+    .rst_n    (port_sync_rst_n),
+    .async_in (stall_ack),
+    .sync_out (stall_ack_seen)
+  );
+
+  ulp_sync_bit u_stall_hit_sync (
+    .clk      (port_clk),
+    .rst_n    (port_sync_rst_n),
+    .async_in (stall_hit),
+    .sync_out (stall_hit_seen)
+  );
+
+  assign stall_answer = stall_req && stall_ack_seen && stall_ack_late;
+  assign stall_busy = port_phase != Run || stall_req || stall_ack_seen;
+
+  always_ff @(posedge port_clk) begin
+    if (!port_rst_n) begin
+      stall_req      <= 1'b0;
+      stall_tag_held <= '0;
+      stall_ack_late <= 1'b0;
+    end else begin
+      stall_ack_late <= stall_ack_seen;
+      if (stall_drop) begin
+        stall_req      <= 1'b1;
+        stall_tag_held <= stall_tag;
+      end else if (stall_answer) begin
+        stall_req <= 1'b0;
+      end
+    end
+  end
 
   // Read pointers, cleared under the same rule as the write pointers
   always_ff @(posedge port_clk) begin
@@ -348,7 +460,7 @@ module ulp_port_fifo (
 
   assign read_avail = write_seen - read_ptr;
   assign head_valid = side_write_seen != side_read_ptr;
-  assign {head_words, head_tail} = side_entry[side_read_ptr[2:0]];
+  assign {head_first, head_words, head_tail} = side_entry[side_read_ptr[2:0]];
 
   a_no_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n)
     !write_enable || 7'(write_ptr - read_seen) < 7'd64);

@@ -20,6 +20,7 @@ module ulp_port_frame (
   output logic [15:0] plan_payload,
   output logic [7:0]  plan_seqid,
   output logic [9:0]  plan_start_prb,
+  output logic        plan_job_first,
   output logic        plan_job_last
 );
 
@@ -138,6 +139,7 @@ module ulp_port_frame (
       plan_payload   <= {4'd0, length - EcpriOffset};
       plan_seqid     <= next_seqid;
       plan_start_prb <= next_prb;
+      plan_job_first <= left == prb_count;
       plan_job_last  <= size == left;
     end
   end
