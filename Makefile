@@ -1,0 +1,142 @@
+# Lanarkite-ULP build: synthesis and layout of ulp_port and ulp_top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+THREADS ?= 8
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+
+include flow/common/kit.mk
+include tools/tools.mk
+
+LEVELS = ulp_port ulp_top
+STAGES = floorplan pdn place groute
+
+RTL_SHARED = rtl/lib/ulp_clock_gate.sv rtl/lib/ulp_reset_sync.sv rtl/lib/ulp_sync_bit.sv \
+             rtl/mem/ulp_fifo_ram_64x64.sv rtl/mem/ulp_ram_128x64.sv rtl/mem/ulp_ram_256x128.sv
+rtl_files = $(sort $(filter %_pkg.sv,$(wildcard $(1)))) $(sort $(filter-out %_pkg.sv,$(wildcard $(1))))
+RTL_ulp_port ?= $(RTL_SHARED) $(call rtl_files,rtl/port/*.sv)
+RTL_ulp_top  ?= $(RTL_SHARED) $(call rtl_files,rtl/port/*.sv) $(call rtl_files,rtl/top/*.sv)
+SDC_ulp_port ?= constraints/ulp_port.func.sdc constraints/drive.sdc
+SDC_ulp_top  ?= constraints/ulp_top.func.sdc constraints/drive.sdc
+SDC_HELPERS  ?= /opt/signoff
+BLACKBOX_ulp_top = ulp_port
+sdc_inputs = $(SDC_$(1)) $(wildcard constraints/$(1).*.sdc)
+
+.PHONY: all synth floorplan pdn place groute ci signoff sim handoff FORCE
+# The top's layout scripts are not written yet, so its flow ends at synthesis
+all: ulp_port-groute ulp_top-synth
+
+# Stamps hold a hash of their inputs' content and are rewritten only when it changes,
+# so a stage is redone when an input changed, not when it was merely touched.
+# stamp FILE INPUTS WORDS
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "$(3)"; } | sed 's|  .*/| |' | sha256sum > $(1).new
+	@cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1)
+endef
+
+# Variables that every layout stage reads
+layout_env = FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$(1))" \
+  SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(call macro_libs,$(1))" DONT_USE="$(DONT_USE)" \
+  SDC="$(abspath $(SDC_$(1)))" NETLIST=$(abspath $(BUILD)/$(1)/synth/netlist.v)
+
+FLOW_COMMON = flow/common/libs.tcl flow/common/open.tcl flow/common/report.tcl \
+              flow/common/scan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
+              flow/common/gate.tcl
+
+define level_rules
+$(1)-synth: $(BUILD)/$(1)/synth/netlist.v
+$(BUILD)/$(1)/synth.stamp: FORCE
+	$$(call stamp,$$@,$$(RTL_$(1)) $$(call sdc_inputs,$(1)) tools/synth.tcl tools/tools.mk,$$(DONT_USE) $$(SLOW_LIBS))
+$(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth.stamp
+	$$(call run_synth,$(BUILD)/$(1)/synth,$(1),$$(abspath $$(SDC_$(1))),$$(abspath $$(RTL_$(1))))
+	@grep -h 'FLOW-040' $(BUILD)/$(1)/synth/synth.log
+
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/netlist.v FORCE
+	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl)
+$(BUILD)/$(1)/pdn.stamp: $(BUILD)/$(1)/floorplan.odb FORCE
+	$$(call stamp,$$@,$$< flow/$(1)/settings.tcl flow/$(1)/pdn.tcl)
+$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/pdn.odb FORCE
+	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/place.tcl)
+$(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/place.odb FORCE
+	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/groute.tcl)
+
+$(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.stamp
+	$$(call run_pnr,flow/$(1)/$$*.tcl,$(BUILD)/$(1)/$$*.log,$$(call layout_env,$(1)) \
+	  STAGE_IN=$$(abspath $(BUILD)/$(1)/$$(PREVIOUS_$$*)) STAGE_OUT=$$(abspath $(BUILD)/$(1)/$$*))
+
+$(foreach stage,$(STAGES),$(1)-$(stage): $(BUILD)/$(1)/$(stage).odb
+)
+endef
+PREVIOUS_pdn = floorplan
+PREVIOUS_place = pdn
+PREVIOUS_groute = place
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth: $(foreach level,$(LEVELS),$(level)-synth)
+floorplan pdn place groute: %: $(foreach level,$(LEVELS),$(level)-%)
+
+FORCE:
+
+# Equivalence of the placed netlist against the RTL
+CLOCKS_ulp_port = core_clk port_clk
+CLOCKS_ulp_top  = core_clk port_clk0 port_clk1 port_clk2 port_clk3 ring_clk
+RESETS_ulp_port = core_rst_n=0 port_rst_n=0
+RESETS_ulp_top  = core_rst_n=0 port_rst0_n=0 port_rst1_n=0 port_rst2_n=0 port_rst3_n=0 ring_rst_n=0
+$(foreach level,$(LEVELS),$(eval $(level)-equivalence: $(BUILD)/$(level)/place.odb ; \
+  $$(call run_equivalence,$(BUILD)/$(level)/equivalence,$(level),$(BUILD)/$(level)/place.v,$$(abspath $$(RTL_$(level))),$$(CLOCKS_$(level)),$$(RESETS_$(level)))))
+
+# Layout pictures from the DEF of each stage
+$(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
+	$(call run_picture,flow/common/picture.tcl,$(BUILD)/$*.picture.log,TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	  MACRO_LEFS="$(call macro_lefs,$(notdir $(patsubst %/,%,$(dir $*))))" PICTURE_DEF=$(realpath $<) \
+	  PICTURE_OUT=$(realpath $(dir $<))/$(notdir $@) PICTURE_RESOLUTION=0.06)
+
+# Floorplan and scan targets on the placed design
+$(foreach level,$(LEVELS),$(eval $(level)-check: $(BUILD)/$(level)/groute.odb ; \
+  python3 flow/check_layout.py --level $(level) --settings flow/$(level)/settings.tcl \
+    --floorplan $(BUILD)/$(level)/floorplan.def --placed $(BUILD)/$(level)/place.def \
+    --guides $(BUILD)/$(level)/groute.guides --lef $(CELL_LEFS) $$(call macro_lefs,$(level))))
+
+# Continuous integration. Mutants are off until the testbench passes (MUTANTS=1 turns them on).
+CI_OUT = $(BUILD)/ci
+MUTANTS ?= 0
+ci:
+	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT); passed=0; failed=0; \
+	step() { name=$$1; shift; echo "== $$name"; \
+	  if "$$@" > $(CI_OUT)/$$name.log 2>&1; then echo "PASS $$name"; passed=$$((passed + 1)); \
+	  else echo "FAIL $$name"; tail -20 $(CI_OUT)/$$name.log; failed=$$((failed + 1)); fi; }; \
+	for level in $(LEVELS); do \
+	  step $$level-bench signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level-bench; \
+	  if [ "$(MUTANTS)" = 1 ]; then \
+	    step $$level-mutants signoff run signoff/$$level.toml --only mutants --out $(CI_OUT)/$$level-mutants; fi; \
+	done; \
+	step model python3 -m pytest -q model; \
+	step ulp_port-place $(MAKE) --no-print-directory ulp_port-place; \
+	step ulp_port-equivalence $(MAKE) --no-print-directory ulp_port-equivalence; \
+	step ulp_port-early signoff run signoff/ulp_port.toml --early $(BUILD)/ulp_port/place.def --out $(CI_OUT)/ulp_port-early; \
+	step ulp_port-check $(MAKE) --no-print-directory ulp_port-check; \
+	step ulp_top-synth $(MAKE) --no-print-directory ulp_top-synth; \
+	step ulp_top-early signoff run signoff/ulp_top.toml --early $(BUILD)/ulp_top/synth/netlist.v --out $(CI_OUT)/ulp_top-early; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Testbench, with the files and runs that design.json names
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+BENCH_TOP   = $(call design_field,d["bench"]["top"])
+BENCH_FILES = $(wildcard rtl/macros/*.sv) $(call design_field," ".join(d["files"] + d["bench"]["files"]))
+BENCH_RUNS  = $(call design_field," ".join(a.replace(" ", ",") for a in d["bench"]["plusargs"]))
+sim:
+	$(call run_sim,$(BUILD)/sim,$(BENCH_TOP),$(BENCH_FILES))
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  $(BUILD)/sim/V$(BENCH_TOP) $${run//,/ } +period_ns=1 > $(BUILD)/sim/$${run//[+=,]/_}.log 2>&1; \
+	  if tail -1 $(BUILD)/sim/$${run//[+=,]/_}.log | grep -q 'BENCH PASS'; then echo "PASS $$run"; \
+	  else echo "FAIL $$run"; failed=$$((failed + 1)); fi; done; [ $$failed -eq 0 ]
+
+# Later stages are not written yet: clock tree, routing, GDS and the hand-off views
+# (GDS, LEF, Liberty, netlist, SPEF, SDC). These targets say so and fail.
+signoff handoff:
+	@echo "$@: the flow ends at global route for now; clock tree, routing and views are still to come"
+	@false

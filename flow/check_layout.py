@@ -1,0 +1,369 @@
+#!/usr/bin/env python3
+"""Holds a level's floorplan, placed design and flow settings to its floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+# Targets of each level
+TARGETS = {
+    "ulp_port": {
+        "utilization": (0.53, 0.55),
+        "placed_utilization_max": 0.72,
+        "top_layer": "M5",
+        "grid_pin_layer": "M5",
+        "tap_distance_max": 30.0,
+        "macros": {"fakeregfile_64x64": {"orientations": {"N"}, "edge": "top"}},
+        "pin_edges": {
+            "bottom": ["core_clk", "core_rst_n", "in_service", "job_*", "rd_*", "reg_*",
+                       "idle", "scan_en", "test_mode", "scan_in*", "scan_out*"],
+            "top": ["port_clk", "port_rst_n", "axis_*"],
+        },
+        "middle": ["core_clk", "core_rst_n", "port_clk", "port_rst_n"],
+        "chains": ["core_clk", "port_clk"],
+        "gated_clock": "core_clk",
+        "gated_share_min": 0.90,
+        "slvt_share_max": 0.25,
+    },
+}
+
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
+BUFFER_INPUTS = {"A"}
+DEF_ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E"}
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail=""):
+        print(f"{'PASS' if ok else 'FAIL'} {name}{': ' + detail if detail else ''}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def read_settings(path):
+    settings = {}
+    text = Path(path).read_text()
+    for match in re.finditer(r"^set\s+(\w+)\s+(\{.*?\}|\S+)\s*$", text, re.M | re.S):
+        settings[match.group(1)] = match.group(2).strip("{}").split()
+    return settings
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.M | re.S)
+    if not match:
+        raise SystemExit(f"check_layout: no {section} section")
+    return [" ".join(part.split()) for part in match.group(1).split(";") if part.strip().startswith("-")]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {"path": path}
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) / design["dbu"] for value in die.groups())
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        x, y, count, step = (int(value) for value in match.groups())
+        rows.append((x, y, x + count * step))
+    design["rows"] = rows
+
+    components = {}
+    for statement in statements(text, "COMPONENTS"):
+        words = statement.split()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        components[words[1]] = {
+            "master": words[2],
+            "x": int(place.group(2)) / design["dbu"] if place else None,
+            "y": int(place.group(3)) / design["dbu"] if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for statement in statements(text, "PINS"):
+        words = statement.split()
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        pins[words[1].replace("\\", "")] = {
+            "net": words[4],
+            "x": int(place.group(2)) / design["dbu"] if place else None,
+            "y": int(place.group(3)) / design["dbu"] if place else None,
+            "layer": layer.group(1) if layer else None,
+            "special": "USE POWER" in statement or "USE GROUND" in statement,
+            "input": "DIRECTION INPUT" in statement,
+        }
+    design["pins"] = pins
+
+    nets = {}
+    for statement in statements(text, "NETS"):
+        name = statement.split()[1]
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+    design["nets"] = nets
+
+    design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d) ", text.split("SPECIALNETS")[-1]))
+    return design
+
+
+def layer_index(layer):
+    return LAYER_ORDER.index(layer)
+
+
+def matches(name, patterns):
+    return any(re.fullmatch(pattern.replace("[", r"\[").replace("*", ".*"), name) for pattern in patterns)
+
+
+def connectivity(design):
+    """Net of each component pin, and the loads and driver of each net."""
+    pin_net = {}
+    loads = {}
+    driver = {}
+    for net, terminals in design["nets"].items():
+        for owner, pin in terminals:
+            if owner == "PIN":
+                port = pin.replace("\\", "")
+                if design["pins"].get(port, {}).get("input"):
+                    driver[net] = ("PIN", port)
+                continue
+            pin_net[(owner, pin)] = net
+            if pin in OUTPUT_PINS:
+                driver[net] = (owner, pin)
+            else:
+                loads.setdefault(net, []).append((owner, pin))
+    return pin_net, loads, driver
+
+
+def clock_path(design, pin_net, driver, owner):
+    """Clock port that reaches a flop's clock pin, and whether a clock gate lies on the way."""
+    net = pin_net.get((owner, "CLK"))
+    gated = False
+    for _ in range(64):
+        source = driver.get(net) if net else None
+        if source is None:
+            return None, gated
+        if source[0] == "PIN":
+            return source[1], gated
+        gated = gated or design["components"][source[0]]["master"].startswith("ICG")
+        net = pin_net.get((source[0], "CLK")) or pin_net.get((source[0], "A"))
+    return None, gated
+
+
+def clock_port(design, pin_net, driver, owner):
+    return clock_path(design, pin_net, driver, owner)[0]
+
+
+def check_floorplan(report, targets, settings, floorplan, sizes):
+    core_x0 = min(row[0] for row in floorplan["rows"]) / floorplan["dbu"]
+    core_y0 = min(row[1] for row in floorplan["rows"]) / floorplan["dbu"]
+    core_x1 = max(row[2] for row in floorplan["rows"]) / floorplan["dbu"]
+    row_height = float(settings["row_height"][0])
+    core_y1 = max(row[1] for row in floorplan["rows"]) / floorplan["dbu"] + row_height
+    core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
+    cells = macros = 0.0
+    for component in floorplan["components"].values():
+        width, height = sizes[component["master"]]
+        if component["master"].startswith("TAPCELL"):
+            continue
+        if component["master"] in targets["macros"]:
+            macros += width * height
+        else:
+            cells += width * height
+    utilization = (cells + macros) / core_area
+    low, high = targets["utilization"]
+    report.check("start utilization", low <= utilization <= high,
+                 f"{utilization:.3f} of a {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um core "
+                 f"({cells:.0f} um2 cells, {macros:.0f} um2 macros)")
+    return (core_x0, core_y0, core_x1, core_y1)
+
+
+def check_placed(report, targets, settings, placed, sizes, core):
+    core_x0, core_y0, core_x1, core_y1 = core
+    die_x0, die_y0, die_x1, die_y1 = placed["die"]
+    halo = float(settings["macro_halo"][0])
+
+    # Macros: orientation, edge, pin edge toward the logic
+    macros = {name: c for name, c in placed["components"].items() if c["master"] in targets["macros"]}
+    for master, rule in targets["macros"].items():
+        found = [name for name, c in macros.items() if c["master"] == master]
+        report.check(f"macro {master} present", len(found) == 1, f"{len(found)} instances")
+    for name, macro in macros.items():
+        rule = targets["macros"][macro["master"]]
+        width, height = sizes[macro["master"]]
+        report.check(f"macro {name} orientation", macro["orient"] in rule["orientations"],
+                     f"{macro['orient']}, expected {sorted(rule['orientations'])}")
+        setting = DEF_ORIENT.get(settings.get("fifo_orientation", ["R0"])[0])
+        report.check(f"macro {name} orientation setting", setting in rule["orientations"], f"{setting}")
+        if rule["edge"] == "top":
+            gap = core_y1 - (macro["y"] + height)
+            report.check(f"macro {name} at the north", abs(gap) < 0.3, f"{gap:.2f} um below the core top")
+        pin_side = macro["x"] if macro["orient"] in ("N", "FS") else macro["x"] + width
+        report.check(f"macro {name} pins face the logic", pin_side - core_x0 > 0.25 * (core_x1 - core_x0),
+                     f"pin edge at x {pin_side:.2f} um")
+
+        # Keep-out: no standard cell inside the halo
+        x0, y0 = macro["x"] - halo, macro["y"] - halo
+        x1, y1 = macro["x"] + width + halo, macro["y"] + height + halo
+        intruders = []
+        for other, component in placed["components"].items():
+            if other == name or component["x"] is None:
+                continue
+            cw, ch = sizes[component["master"]]
+            if component["x"] < x1 and component["x"] + cw > x0 and component["y"] < y1 and component["y"] + ch > y0:
+                intruders.append(other)
+        report.check(f"macro {name} keep-out of {halo} um", not intruders,
+                     f"{len(intruders)} cells inside, first {intruders[:3]}")
+
+    # Pins: side of the die and the middle for clocks and resets
+    misplaced = []
+    for port, pin in placed["pins"].items():
+        if pin["special"]:
+            continue
+        for edge, patterns in targets["pin_edges"].items():
+            if matches(port, patterns):
+                y_target = die_y1 if edge == "top" else die_y0
+                if pin["y"] is None or abs(pin["y"] - y_target) > 0.2:
+                    misplaced.append(f"{port}@{pin['y']}")
+                break
+        else:
+            misplaced.append(f"{port}:no side")
+    report.check("pins on their edge", not misplaced, f"{len(misplaced)} off, first {misplaced[:4]}")
+    middle = (die_x0 + die_x1) / 2
+    off_middle = [port for port in targets["middle"]
+                  if abs(placed["pins"][port]["x"] - middle) > 0.05 * (die_x1 - die_x0)]
+    report.check("clock and reset pins in the middle", not off_middle, f"off: {off_middle}")
+
+    # Routing layers of pins, grid and settings
+    top = layer_index(targets["top_layer"])
+    high_pins = [port for port, pin in placed["pins"].items() if pin["layer"] and layer_index(pin["layer"]) > top]
+    report.check(f"pins on {targets['top_layer']} or below", not high_pins, f"{high_pins[:4]}")
+    high_grid = sorted(layer for layer in placed["special_layers"] if layer_index(layer) > top)
+    report.check(f"grid on {targets['top_layer']} or below", not high_grid, f"{high_grid}")
+    signal_top = settings["signal_layers"][0].split("-")[-1]
+    report.check("signal layer setting", signal_top == targets["top_layer"], f"signal_layers up to {signal_top}")
+    report.check("grid pin layer setting", settings["grid_pin_layer"][0] == targets["grid_pin_layer"],
+                 settings["grid_pin_layer"][0])
+    supply_pins = [pin for pin in placed["pins"].values() if pin["special"]]
+    supply_layers = sorted({pin["layer"] for pin in placed["pins"].values() if pin["special"]})
+    report.check("supply pins", supply_layers == [targets["grid_pin_layer"]], f"layers {supply_layers}")
+    report.check("tap distance setting", float(settings["tap_distance"][0]) <= targets["tap_distance_max"],
+                 settings["tap_distance"][0])
+    report.check("utilization setting", abs(float(settings["core_utilization"][0]) - 0.54) < 1e-6,
+                 settings["core_utilization"][0])
+
+    # Placed utilization
+    core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
+    used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed["components"].values())
+    report.check("placed utilization", used / core_area <= targets["placed_utilization_max"],
+                 f"{used / core_area:.3f} with taps, buffers and macros")
+
+    cells = [c["master"] for c in placed["components"].values()
+             if c["master"].endswith(("_R", "_L", "_SL")) and not c["master"].startswith("TAPCELL")]
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    report.check("SLVT share", slvt <= targets["slvt_share_max"] * len(cells),
+                 f"{slvt} of {len(cells)} cells, {100 * slvt / max(len(cells), 1):.1f}%")
+
+
+def check_scan(report, targets, settings, placed):
+    pin_net, loads, driver = connectivity(placed)
+    components = placed["components"]
+    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    plain_flops = [name for name, c in components.items() if re.match(r"DFFH|DFFL", c["master"])]
+    report.check("no plain flop outside the chains", not plain_flops, f"{plain_flops[:3]}")
+    report.check("chain setting", settings["scan_chain_clocks"] == targets["chains"], f"{settings['scan_chain_clocks']}")
+
+    seen = set()
+    for index, clock in enumerate(targets["chains"]):
+        net = placed["pins"].get(f"scan_in[{index}]", {}).get("net")
+        chain = []
+        problem = ""
+        for _ in range(len(components) + 1):
+            successors = [(owner, pin) for owner, pin in loads.get(net, []) if pin == "SI"]
+            buffers = [(owner, pin) for owner, pin in loads.get(net, [])
+                       if pin in BUFFER_INPUTS and components[owner]["master"].startswith(("BUF", "HB"))]
+            if successors:
+                owner = successors[0][0]
+                if owner in seen:
+                    problem = f"{owner} twice"
+                    break
+                seen.add(owner)
+                chain.append(owner)
+                net = pin_net.get((owner, "QN"))
+            elif buffers:
+                net = pin_net.get((buffers[0][0], "Y"))
+            else:
+                break
+        ends = [pin for owner, pin in placed["nets"].get(net, []) if owner == "PIN"]
+        ends = [pin.replace("\\", "") for pin in ends]
+        report.check(f"chain {index} ends on scan_out[{index}]", f"scan_out[{index}]" in ends and not problem,
+                     f"{len(chain)} flops{', ' + problem if problem else ''}")
+        domains = {clock_port(placed, pin_net, driver, owner) for owner in chain}
+        report.check(f"chain {index} stays on {clock}", domains == {clock}, f"clocks {sorted(map(str, domains))}")
+        async_flops = [owner for owner in chain if "ASR" in components[owner]["master"]]
+        report.check(f"chain {index} holds no synchronizer", not async_flops, f"{async_flops[:3]}")
+    missing = scan_flops - seen
+    report.check("every scan flop in a chain", not missing, f"{len(missing)} left out, first {sorted(missing)[:3]}")
+
+    # Gated share of the main clock's flops
+    clock = targets["gated_clock"]
+    flops = [clock_path(placed, pin_net, driver, name) for name, c in components.items()
+             if c["master"].startswith(("SDFH", "DFF"))]
+    flops = [gated for port, gated in flops if port == clock]
+    gated = [flag for flag in flops if flag]
+    share = len(gated) / len(flops) if flops else 0.0
+    report.check(f"{clock} flops behind a clock gate", share >= targets["gated_share_min"],
+                 f"{len(gated)} of {len(flops)}, {100 * share:.1f}%")
+
+
+def check_guides(report, targets, guides):
+    layers = set(re.findall(r"^\S+ \S+ \S+ \S+ (M\d+)", Path(guides).read_text(), re.M))
+    high = sorted(layer for layer in layers if layer_index(layer) > layer_index(targets["top_layer"]))
+    report.check(f"global routes on {targets['top_layer']} or below", bool(layers) and not high,
+                 f"layers {sorted(layers)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
+    parser.add_argument("--placed", required=True, help="DEF of a placed stage")
+    parser.add_argument("--guides", help="route guides of the global route")
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    targets = TARGETS[args.level]
+    settings = read_settings(args.settings)
+    sizes = lef_sizes(args.lef)
+    report = Report()
+    floorplan = read_def(args.floorplan)
+    placed = read_def(args.placed)
+    core = check_floorplan(report, targets, settings, floorplan, sizes)
+    check_placed(report, targets, settings, placed, sizes, core)
+    check_scan(report, targets, settings, placed)
+    if args.guides:
+        check_guides(report, targets, args.guides)
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

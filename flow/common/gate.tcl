@@ -1,0 +1,55 @@
+# Stops the flow on unconstrained endpoints, an illegal macro or an unconnected supply
+
+set findings {}
+
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set setup_report [string trim [sta::redirect_string_end]]
+if {$setup_report ne ""} {
+  puts $setup_report
+  lappend findings "constraints leave endpoints or clocks open"
+}
+
+# Macros placed, inside the core, clear of each other
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![$inst isPlaced]} {
+    lappend findings "macro [$inst getName] is not placed"
+  } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend findings "macro [$inst getName] lies outside the core"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend findings "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+
+# Every supply pin on its net, and each net in one piece
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend findings "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    lappend findings "grid of $net is cut off in places"
+  }
+}
+
+if {[llength $findings] > 0} {
+  error "gate: [join [lsort -unique $findings] {; }]"
+}
+puts "gate: constraints, macros and supplies pass"

@@ -1,0 +1,51 @@
+# ulp_port settings, by stage
+
+# Floorplan
+set core_utilization 0.54
+set core_aspect 0.944
+set core_margin 1.08
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 2.0
+set fifo_master fakeregfile_64x64
+set fifo_orientation R0
+set fifo_west_fraction 0.56
+
+# Pins, as fractions of the edge from its west end
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_groups {
+  bottom 0.02 0.07 {scan_en test_mode scan_in* scan_out*}
+  bottom 0.08 0.47 {in_service job_valid job_ready job_data* job_done job_dropped}
+  bottom 0.53 0.80 {rd_req_valid rd_req_addr* rd_valid rd_data*}
+  bottom 0.82 0.98 {reg_sel reg_we reg_addr* reg_wdata* reg_rdata* reg_ack idle}
+  top    0.18 0.485 {axis_*}
+}
+set pin_fixed {
+  core_clk   bottom 0.49
+  core_rst_n bottom 0.51
+  port_clk   top    0.50
+  port_rst_n top    0.52
+}
+
+# Power grid
+set grid_pin_layer M5
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 2.7
+
+# Placement
+set signal_layers M2-M5
+set clock_layers M4-M5
+set place_density 0.70
+set scan_chain_clocks {core_clk port_clk}
+set scan_column_width 12.0
+
+# Global route
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3}
