@@ -19,14 +19,6 @@ been routed in detail yet, so no run has a DRC count.
      - Overflow
      - DRC
      - Area
-   * - ``stub-1``
-     - global route
-     - +15.3 / +8.9
-     - 0
-     - +29.8
-     - 154
-     - not routed
-     - stand-in, 65.3 x 61.8 um
    * - ``port-1``
      - global route
      - +45.3 / n.a.
@@ -52,6 +44,6 @@ been routed in detail yet, so no run has a DRC count.
      - not routed
      - 90.3 x 85.6 um, 22,680 cells
 
-Records: ``stub-1.rst`` (power grid over the FIFO macro), ``port-1.rst``
+Records: ``port-1.rst``
 (crossing constraints, equivalence from reset), ``port-3.rst`` (clock gate
 share, new crossings).
