@@ -53,7 +53,14 @@ module ulp_port (
   input  logic         axis_tready
 );
 
-  logic         rst_n;
+  logic         job_rst_n;
+  logic         gather_rst_n;
+  logic         compress_rst_n;
+  logic         frame_rst_n;
+  logic         packer_rst_n;
+  logic         regs_rst_n;
+  logic         fifo_rst_n;
+  logic         settings_rst_n;
   logic         sync_rst_n;
   logic         port_logic_rst_n;
   logic         port_sync_rst_n;
@@ -140,10 +147,19 @@ module ulp_port (
   assign scan_out = 2'b00;
 
   // Resets. The synchronizers take their asynchronous reset from a register or reset synchronizer of their
-  // own, so that no net is both an asynchronous and a synchronous reset.
+  // own, so that no net is both an asynchronous and a synchronous reset. Each unit gets its own copy of the
+  // input reset register, which keeps the reset fan-out short. Every copy is the same stage of the top's
+  // reset tree, so all units still leave reset in the same cycle.
   always_ff @(posedge core_clk) begin
-    rst_n      <= core_rst_n;
-    sync_rst_n <= core_rst_n;
+    job_rst_n      <= core_rst_n;
+    gather_rst_n   <= core_rst_n;
+    compress_rst_n <= core_rst_n;
+    frame_rst_n    <= core_rst_n;
+    packer_rst_n   <= core_rst_n;
+    regs_rst_n     <= core_rst_n;
+    fifo_rst_n     <= core_rst_n;
+    settings_rst_n <= core_rst_n;
+    sync_rst_n     <= core_rst_n;
   end
 
   ulp_reset_sync u_port_reset (
@@ -160,7 +176,7 @@ module ulp_port (
 
   // Ring word input register
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!gather_rst_n) begin
       rd_valid_q <= 1'b0;
     end else begin
       rd_valid_q <= rd_valid;
@@ -176,7 +192,7 @@ module ulp_port (
   // Core side
   ulp_port_job u_job (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (job_rst_n),
     .job_valid      (job_valid),
     .job_data       (job_data[95:4]),
     .in_service     (in_service),
@@ -215,7 +231,7 @@ module ulp_port (
 
   ulp_port_gather u_gather (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (gather_rst_n),
     .flush        (datapath_flush),
     .word_valid   (rd_valid_q && job_running),
     .word         (rd_data_q),
@@ -231,7 +247,7 @@ module ulp_port (
 
   ulp_port_compress u_compress (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (compress_rst_n),
     .flush      (datapath_flush),
     .method     (method),
     .width      (width),
@@ -245,7 +261,7 @@ module ulp_port (
 
   ulp_port_frame u_frame (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (frame_rst_n),
     .flush          (datapath_flush),
     .job_start      (job_start),
     .prb_count      (prb_count),
@@ -286,7 +302,7 @@ module ulp_port (
 
   ulp_port_packer u_packer (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (packer_rst_n),
     .flush          (datapath_flush),
     .width          (width),
     .stop           (job_stopping),
@@ -309,7 +325,7 @@ module ulp_port (
 
   ulp_port_regs u_regs (
     .clk           (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (regs_rst_n),
     .reg_sel       (reg_sel),
     .reg_we        (reg_we),
     .reg_addr      (reg_addr),
@@ -327,7 +343,7 @@ module ulp_port (
   );
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!job_rst_n) begin
       idle <= 1'b0;
     end else begin
       idle <= !job_held && reads_idle && core_empty;
@@ -337,7 +353,7 @@ module ulp_port (
   // Clock crossing
   ulp_port_fifo u_fifo (
     .core_clk        (core_clk),
-    .core_rst_n      (rst_n),
+    .core_rst_n      (fifo_rst_n),
     .core_sync_rst_n (sync_rst_n),
     .write_valid     (write_valid),
     .write_data      (write_data),
@@ -372,7 +388,7 @@ module ulp_port (
 
   ulp_port_settings u_settings (
     .core_clk           (core_clk),
-    .core_rst_n         (rst_n),
+    .core_rst_n         (settings_rst_n),
     .core_sync_rst_n    (sync_rst_n),
     .stall_timeout      (stall_timeout),
     .start_words        (start_words),

@@ -79,6 +79,7 @@ module ulp_port_fifo (
   phase_t      core_phase;
   logic        core_req;
   logic        core_ack;
+  logic        emptying;
   logic        port_req_seen;
   logic        port_ack_seen;
   logic        core_run;
@@ -145,13 +146,17 @@ module ulp_port_fifo (
     .sync_out (port_ack_seen)
   );
 
+  // The core side reads emptying, a twin of core_ack, so that core_ack drives only its synchronizer.
+  // Synthesis leaves an enable ungated when it reads the launch register of a timing exception.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_phase <= Clear;
       core_req   <= 1'b0;
       core_ack   <= 1'b0;
+      emptying   <= 1'b0;
     end else begin
       core_ack <= port_req_seen || (core_ack && (read_gray_seen != 7'd0 || side_read_gray_seen != 4'd0));
+      emptying <= port_req_seen || (emptying && (read_gray_seen != 7'd0 || side_read_gray_seen != 4'd0));
       case (core_phase)
         Clear: begin
           if (!port_ack_seen) begin
@@ -175,9 +180,9 @@ module ulp_port_fifo (
     end
   end
 
-  assign core_run = core_phase == Run && !port_req_seen && !core_ack;
-  assign core_clear = (core_phase == Request && port_ack_seen) || core_phase == Release || port_req_seen || core_ack;
-  assign port_blocked = port_req_seen || core_ack || stall_hold;
+  assign core_run = core_phase == Run && !port_req_seen && !emptying;
+  assign core_clear = (core_phase == Request && port_ack_seen) || core_phase == Release || port_req_seen || emptying;
+  assign port_blocked = port_req_seen || emptying || stall_hold;
   assign write_run = core_run;
 
   // Stall drop, core side. Both sides count job starts, this side as first frames are pushed and the port
@@ -261,8 +266,9 @@ module ulp_port_fifo (
     end
   end
 
+  // An entry written while the pointer holds lies past the published pointer, and the port side never reads it
   always_ff @(posedge core_clk) begin
-    if (side_push && core_run) begin
+    if (side_push) begin
       side_entry[side_write_ptr[2:0]] <= {side_first, side_words, side_tail};
     end
   end

@@ -27,6 +27,8 @@ module ulp_port_gather (
   logic [127:0]      head;
   logic [14:0]       head_or;
   logic              pop;
+  logic              load;
+  logic              fill;
 
   logic [2:0][127:0] words;
   logic [1:0]        held;
@@ -38,10 +40,13 @@ module ulp_port_gather (
   logic [3:0]        shift;
   logic [7:0]        param;
 
+  // The data registers load without the flush term, which only clears the counts that decide what is read
   assign head = buffer[read_ptr];
-  assign launch = held == 2'd3 && pending != 2'd2 && !flush;
-  assign pop = buffer_count != 4'd0 && (held != 2'd3 || launch) && !flush;
-  assign target = launch ? 2'd0 : held;
+  assign load = held == 2'd3 && pending != 2'd2;
+  assign fill = buffer_count != 4'd0 && (held != 2'd3 || load);
+  assign launch = load && !flush;
+  assign pop = fill && !flush;
+  assign target = load ? 2'd0 : held;
 
   // Word buffer
   always_ff @(posedge clk) begin
@@ -92,7 +97,7 @@ module ulp_port_gather (
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (fill) begin
       words[target] <= head;
       magnitude_or  <= (target == 2'd0) ? head_or : (magnitude_or | head_or);
     end
@@ -116,7 +121,7 @@ module ulp_port_gather (
 
   // Launch register
   always_ff @(posedge clk) begin
-    if (launch) begin
+    if (load) begin
       prb_samples <= samples;
       prb_shift   <= shift;
       prb_param   <= param;

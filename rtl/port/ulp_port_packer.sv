@@ -176,12 +176,13 @@ module ulp_port_packer (
       residue_place <= 8'd1;
       tail_pending  <= 1'b0;
     end else if (advance) begin
+      // Bytes of joined from total upward are zero. Taking the upper half after a last chunk that fits
+      // therefore clears the residue, and keeps the byte compare out of the select of the 64 residue bits.
+      residue <= (total[3] || chunk_last) ? joined[127:64] : joined[63:0];
       if (chunk_last && total <= 4'd8) begin
-        residue       <= '0;
         residue_bytes <= '0;
         residue_place <= 8'd1;
       end else begin
-        residue       <= total[3] ? joined[127:64] : joined[63:0];
         residue_bytes <= total[2:0];
         residue_place <= 8'd1 << total[2:0];
         tail_pending  <= chunk_last;
@@ -210,6 +211,8 @@ module ulp_port_packer (
   end
 
   a_queue_bound: assert property (@(posedge clk) disable iff (!rst_n) queue_count <= 2'd2);
+  a_residue_clear: assert property (@(posedge clk) disable iff (!rst_n)
+    !(advance && chunk_last && total <= 4'd8) || joined[127:64] == 64'd0);
   a_queue_room: assert property (@(posedge clk) disable iff (!rst_n) !prb_valid || queue_count != 2'd2 || take_prb);
 
 endmodule
