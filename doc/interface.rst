@@ -62,7 +62,10 @@ No port accepts a transfer while the logic behind it is in reset.
   Each port side that was sending a frame ends it with one abort beat
   (``tlast`` = 1, ``tuser`` = 1) and then sends nothing until a new frame is
   complete. Register requests that arrive on the ring while the core is in
-  reset are answered with the error bit set.
+  reset are answered with the error bit set. The ring side sees the core's reset through a
+  two-flop synchronizer, so requests can still be refused for about three
+  ``ring_clk`` cycles after the core leaves reset, and a request taken just as
+  the reset starts is carried out after it ends.
 
 ``port_rstN_n``
   The port side of partition N returns to reset. ``axisN_tvalid`` is 0 while
@@ -75,7 +78,11 @@ No port accepts a transfer while the logic behind it is in reset.
 ``ring_rst_n``
   The ring node's ``ring_clk`` side returns to reset and forgets a frame in
   progress. A register access already passed to the core side completes there,
-  and its response is discarded. ``ring_out_valid`` is 0 while in reset.
+  and its response is discarded. ``ring_out_valid`` is 0 while in reset. The node takes
+  no frame until it has seen one idle ``ring_clk`` cycle after its reset ends,
+  so the tail of a cut frame is never read as a header. A frame can therefore
+  start from the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, after an
+  idle cycle.
 
 RE stream (west edge)
 ---------------------
@@ -597,7 +604,7 @@ have addresses 0x000 to 0x0FF, and partition p's register a has address
      - ``TDD_PERIOD``
      - RW
      - 1
-     - bits 5:0, pattern length in slots, 1 to 64 (0 reads as 1)
+     - bits 5:0, pattern length in slots, 1 to 63; a write of 0 is stored as 1
    * - 0x004
      - ``TDD_UPLINK_LO``
      - RW
@@ -633,6 +640,9 @@ have addresses 0x000 to 0x0FF, and partition p's register a has address
      - RW
      - l
      - bits 15:0, eAxC ID of layer l
+
+With ``LAYERS`` below 16, the ``LAYER_ENABLE`` bits and ``EAXC_ID``
+registers of absent layers read 0 and ignore writes.
 
 The TDD pattern position counts slots: it is 0 at a ``sym_strobe`` with
 subframe 0, slot 0 and symbol 0, and advances at every other strobe with symbol
