@@ -27,7 +27,14 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_po
 foreach module $::env(SYNTH_BLACKBOX) {
   read_rtl -blackbox $module
 }
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
+# Parameter overrides of the top, for size studies outside the flow
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_RTL)
 foreach sdc $::env(SYNTH_SDC) {
   read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
 }
