@@ -24,8 +24,7 @@ BLACKBOX_ulp_top = ulp_port
 sdc_inputs = $(SDC_$(1)) $(wildcard constraints/$(1).*.sdc)
 
 .PHONY: all synth floorplan pdn place groute ci signoff sim handoff FORCE
-# The top's layout scripts are not written yet, so its flow ends at synthesis
-all: ulp_port-groute ulp_top-synth
+all: ulp_port-groute ulp_top-groute
 
 # Stamps hold a hash of their inputs' content and are rewritten only when it changes,
 # so a stage is redone when an input changed, not when it was merely touched.
@@ -36,10 +35,22 @@ define stamp
 	@cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1)
 endef
 
+# Partition views for the top: abstract LEF and one Liberty file per corner, each corner
+# in a session of its own. VIEW_SOURCE names the partition stage they are taken from.
+VIEWS = $(BUILD)/ulp_port/views
+VIEW_SOURCE ?= place
+VIEW_SDC = constraints/ulp_port.func.sdc
+VIEW_CORNERS = slow fast typical
+view_libs_slow = $(SLOW_LIBS)
+view_libs_fast = $(FAST_LIBS)
+view_libs_typical = $(TYPICAL_LIBS)
+LEVEL_LEFS_ulp_top = $(VIEWS)/ulp_port.lef
+LEVEL_LIBS_ulp_top = $(VIEWS)/ulp_port_slow.lib
+
 # Variables that every layout stage reads
 layout_env = FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) \
-  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$(1))" \
-  SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(call macro_libs,$(1))" DONT_USE="$(DONT_USE)" \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$(1)) $(abspath $(LEVEL_LEFS_$(1)))" \
+  SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(call macro_libs,$(1)) $(abspath $(LEVEL_LIBS_$(1)))" DONT_USE="$(DONT_USE)" \
   SDC="$(abspath $(SDC_$(1)))" NETLIST=$(abspath $(BUILD)/$(1)/synth/netlist.v)
 
 FLOW_COMMON = flow/common/libs.tcl flow/common/open.tcl flow/common/report.tcl \
@@ -54,14 +65,14 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth.stamp
 	$$(call run_synth,$(BUILD)/$(1)/synth,$(1),$$(abspath $$(SDC_$(1))),$$(abspath $$(RTL_$(1))))
 	@grep -h 'FLOW-040' $(BUILD)/$(1)/synth/synth.log
 
-$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/netlist.v FORCE
-	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl)
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/netlist.v $(LEVEL_LEFS_$(1)) $(LEVEL_LIBS_$(1)) FORCE
+	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $(LEVEL_LEFS_$(1)))
 $(BUILD)/$(1)/pdn.stamp: $(BUILD)/$(1)/floorplan.odb FORCE
 	$$(call stamp,$$@,$$< flow/$(1)/settings.tcl flow/$(1)/pdn.tcl)
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/pdn.odb FORCE
-	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/place.tcl)
+	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/place.tcl $(LEVEL_LIBS_$(1)))
 $(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/place.odb FORCE
-	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/groute.tcl)
+	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/groute.tcl $(LEVEL_LIBS_$(1)))
 
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.stamp
 	$$(call run_pnr,flow/$(1)/$$*.tcl,$(BUILD)/$(1)/$$*.log,$$(call layout_env,$(1)) \
@@ -75,6 +86,18 @@ PREVIOUS_place = pdn
 PREVIOUS_groute = place
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition views
+ulp_port-views: $(VIEWS)/ulp_port.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ulp_port_$(corner).lib)
+$(VIEWS)/view.stamp: $(BUILD)/ulp_port/$(VIEW_SOURCE).odb FORCE
+	$(call stamp,$@,$< $(VIEW_SDC) flow/ulp_port/abstract.tcl flow/ulp_port/timing_view.tcl,$(VIEW_SOURCE))
+$(VIEWS)/ulp_port.lef: $(VIEWS)/view.stamp
+	$(call run_pnr,flow/ulp_port/abstract.tcl,$(VIEWS)/abstract.log,$(call layout_env,ulp_port) \
+	  STAGE_IN=$(abspath $(BUILD)/ulp_port/$(VIEW_SOURCE)) VIEW_LEF=$(abspath $@))
+$(VIEWS)/ulp_port_%.lib: $(VIEWS)/view.stamp
+	$(call run_pnr,flow/ulp_port/timing_view.tcl,$(VIEWS)/$*.log,$(call layout_env,ulp_port) \
+	  STAGE_IN=$(abspath $(BUILD)/ulp_port/$(VIEW_SOURCE)) SDC=$(abspath $(VIEW_SDC)) \
+	  VIEW_LIBS="$(view_libs_$*)" VIEW_CORNER=$* VIEW_LIB=$(abspath $@))
 
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 floorplan pdn place groute: %: $(foreach level,$(LEVELS),$(level)-%)
@@ -90,16 +113,20 @@ $(foreach level,$(LEVELS),$(eval $(level)-equivalence: $(BUILD)/$(level)/place.o
   $$(call run_equivalence,$(BUILD)/$(level)/equivalence,$(level),$(BUILD)/$(level)/place.v,$$(abspath $$(RTL_$(level))),$$(CLOCKS_$(level)),$$(RESETS_$(level)))))
 
 # Layout pictures from the DEF of each stage
+level_of = $(notdir $(patsubst %/,%,$(dir $(1))))
 $(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
 	$(call run_picture,flow/common/picture.tcl,$(BUILD)/$*.picture.log,TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-	  MACRO_LEFS="$(call macro_lefs,$(notdir $(patsubst %/,%,$(dir $*))))" PICTURE_DEF=$(realpath $<) \
+	  MACRO_LEFS="$(call macro_lefs,$(call level_of,$*)) $(abspath $(LEVEL_LEFS_$(call level_of,$*)))" PICTURE_DEF=$(realpath $<) \
 	  PICTURE_OUT=$(realpath $(dir $<))/$(notdir $@) PICTURE_RESOLUTION=0.06)
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets on the placed design. The top's clock domain counts the
+# partition's flops, from the placed partition that its views come from.
+CHECK_ARGS_ulp_top = --partition $(BUILD)/ulp_port/$(VIEW_SOURCE).def
 $(foreach level,$(LEVELS),$(eval $(level)-check: $(BUILD)/$(level)/groute.odb ; \
   python3 flow/check_layout.py --level $(level) --settings flow/$(level)/settings.tcl \
     --floorplan $(BUILD)/$(level)/floorplan.def --placed $(BUILD)/$(level)/place.def \
-    --guides $(BUILD)/$(level)/groute.guides --lef $(CELL_LEFS) $$(call macro_lefs,$(level))))
+    --guides $(BUILD)/$(level)/groute.guides $(CHECK_ARGS_$(level)) \
+    --lef $(CELL_LEFS) $$(call macro_lefs,$(level)) $(LEVEL_LEFS_$(level))))
 
 # Continuous integration. Mutants are off until the testbench passes (MUTANTS=1 turns them on).
 CI_OUT = $(BUILD)/ci
@@ -121,6 +148,9 @@ ci:
 	step ulp_port-check $(MAKE) --no-print-directory ulp_port-check; \
 	step ulp_top-synth $(MAKE) --no-print-directory ulp_top-synth; \
 	step ulp_top-early signoff run signoff/ulp_top.toml --early $(BUILD)/ulp_top/synth/netlist.v --out $(CI_OUT)/ulp_top-early; \
+	step ulp_port-views $(MAKE) --no-print-directory ulp_port-views; \
+	step ulp_top-place $(MAKE) --no-print-directory ulp_top-place; \
+	step ulp_top-check $(MAKE) --no-print-directory ulp_top-check; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Testbench, with the files and runs that design.json names
@@ -136,7 +166,8 @@ sim:
 	  else echo "FAIL $$run"; failed=$$((failed + 1)); fi; done; [ $$failed -eq 0 ]
 
 # Later stages are not written yet: clock tree, routing, GDS and the hand-off views
-# (GDS, LEF, Liberty, netlist, SPEF, SDC). These targets say so and fail.
+# (GDS, netlist, SPEF, SDC; the partition's LEF and Liberty come from ulp_port-views).
+# These targets say so and fail.
 signoff handoff:
 	@echo "$@: the flow ends at global route for now; clock tree, routing and views are still to come"
 	@false

@@ -24,6 +24,31 @@ TARGETS = {
         "chains": ["core_clk", "port_clk"],
         "gated_clock": "core_clk",
         "gated_share_min": 0.90,
+        "gated_by_top": True,
+        "slvt_share_max": 0.25,
+    },
+    "ulp_top": {
+        "top_layer": "M7",
+        "grid_top_layer": "M9",
+        "grid_pin_layer": "M9",
+        "tap_distance_max": 30.0,
+        "bank_pairs": {"master": "fakeram_256x128", "count": 16, "channel": 12.0},
+        "descriptor_ram": "fakeram7_128x64",
+        "partition": "ulp_port",
+        "partition_count": 4,
+        "channel_max": 12.0,
+        "north_strip_max": 8.0,
+        "pin_edges": {
+            "left": ["re_*", "desc_*", "sym_*"],
+            "right": ["ring_*", "core_clk", "core_rst_n"],
+            "top": ["axis*", "port_clk*", "port_rst*"],
+            "bottom": ["scan_en", "test_mode", "scan_in*", "scan_out*"],
+        },
+        "corner_pins": {"core_clk": 5.0, "core_rst_n": 5.0},
+        "chains": ["core_clk", "core_clk", "core_clk", "ring_clk"],
+        "first_chain": 8,
+        "gated_clock": "core_clk",
+        "gated_share_min": 0.90,
         "slvt_share_max": 0.25,
     },
 }
@@ -152,9 +177,9 @@ def connectivity(design):
     return pin_net, loads, driver
 
 
-def clock_path(design, pin_net, driver, owner):
-    """Clock port that reaches a flop's clock pin, and whether a clock gate lies on the way."""
-    net = pin_net.get((owner, "CLK"))
+def clock_path(design, pin_net, driver, owner, pin="CLK"):
+    """Clock port that reaches a clock pin, and whether a clock gate lies on the way."""
+    net = pin_net.get((owner, pin))
     gated = False
     for _ in range(64):
         source = driver.get(net) if net else None
@@ -291,26 +316,34 @@ def check_scan(report, targets, settings, placed):
     report.check("chain setting", settings["scan_chain_clocks"] == targets["chains"], f"{settings['scan_chain_clocks']}")
 
     seen = set()
-    for index, clock in enumerate(targets["chains"]):
+    report.check("first chain setting", int(settings.get("scan_first_chain", ["0"])[0]) == targets.get("first_chain", 0),
+                 f"{settings.get('scan_first_chain')}")
+    for index, clock in enumerate(targets["chains"], start=targets.get("first_chain", 0)):
         net = placed["pins"].get(f"scan_in[{index}]", {}).get("net")
         chain = []
         problem = ""
         for _ in range(len(components) + 1):
-            successors = [(owner, pin) for owner, pin in loads.get(net, []) if pin == "SI"]
-            buffers = [(owner, pin) for owner, pin in loads.get(net, [])
-                       if pin in BUFFER_INPUTS and components[owner]["master"].startswith(("BUF", "HB"))]
-            if successors:
-                owner = successors[0][0]
-                if owner in seen:
-                    problem = f"{owner} twice"
+            # Repair may split a flop's output over several buffers; the chain goes on
+            # through the one that leads to a scan input or the scan output
+            reached = [net]
+            successors = []
+            for reach in reached:
+                successors = [(owner, pin) for owner, pin in loads.get(reach, []) if pin == "SI"]
+                if successors or any(owner == "PIN" and pin.replace("\\", "") == f"scan_out[{index}]"
+                                     for owner, pin in placed["nets"].get(reach, [])):
+                    net = reach
                     break
-                seen.add(owner)
-                chain.append(owner)
-                net = pin_net.get((owner, "QN"))
-            elif buffers:
-                net = pin_net.get((buffers[0][0], "Y"))
-            else:
+                reached.extend(pin_net.get((owner, "Y")) for owner, pin in loads.get(reach, [])
+                               if pin in BUFFER_INPUTS and components[owner]["master"].startswith(("BUF", "HB")))
+            if not successors:
                 break
+            owner = successors[0][0]
+            if owner in seen:
+                problem = f"{owner} twice"
+                break
+            seen.add(owner)
+            chain.append(owner)
+            net = pin_net.get((owner, "QN"))
         ends = [pin for owner, pin in placed["nets"].get(net, []) if owner == "PIN"]
         ends = [pin.replace("\\", "") for pin in ends]
         report.check(f"chain {index} ends on scan_out[{index}]", f"scan_out[{index}]" in ends and not problem,
@@ -322,15 +355,173 @@ def check_scan(report, targets, settings, placed):
     missing = scan_flops - seen
     report.check("every scan flop in a chain", not missing, f"{len(missing)} left out, first {sorted(missing)[:3]}")
 
-    # Gated share of the main clock's flops
+
+
+def domain_flops(design, clock):
+    """Gated flag of every flop on a clock, and the flops whose clock reaches no port."""
+    pin_net, loads, driver = connectivity(design)
+    flops = {name: clock_path(design, pin_net, driver, name) for name, c in design["components"].items()
+             if c["master"].startswith(("SDFH", "DFF"))}
+    return [gated for port, gated in flops.values() if port == clock], [name for name, (port, _) in flops.items() if port is None]
+
+
+def check_gated(report, targets, placed, partition):
+    """Share of the domain's flops behind a clock gate, regional gates included."""
     clock = targets["gated_clock"]
-    flops = [clock_path(placed, pin_net, driver, name) for name, c in components.items()
-             if c["master"].startswith(("SDFH", "DFF"))]
-    flops = [gated for port, gated in flops if port == clock]
-    gated = [flag for flag in flops if flag]
-    share = len(gated) / len(flops) if flops else 0.0
+    own, lost = domain_flops(placed, clock)
+    report.check("every flop clocked from a port", not lost, f"{len(lost)} untraced, first {lost[:3]}")
+    own_gated = sum(own)
+    if targets.get("gated_by_top"):
+        # Inside a partition the whole core_clk domain sits below the top's regional gate,
+        # so the partition's own gates are reported for information and the domain-wide
+        # share is judged at the top.
+        share = own_gated / len(own) if own else 0.0
+        print(f"INFO {clock} flops behind the partition's own gates: {own_gated} of {len(own)}, {100 * share:.1f}%")
+        report.check(f"{clock} flops behind a clock gate", bool(own),
+                     f"{len(own)} of {len(own)}, 100% counted as behind the regional gate that the top "
+                     f"puts in front of {clock}; the domain-wide share is checked at the top")
+        return
+
+    pin_net, loads, driver = connectivity(placed)
+    regional = {}
+    for name, component in placed["components"].items():
+        if component["master"] == targets["partition"]:
+            port, gated = clock_path(placed, pin_net, driver, name, pin=clock)
+            regional[name] = port == clock and gated
+    report.check("every partition behind a regional gate",
+                 len(regional) == targets["partition_count"] and all(regional.values()),
+                 f"{sum(regional.values())} of {len(regional)}")
+    if partition is None:
+        report.check(f"{clock} flops behind a clock gate", False, "no placed partition given, so the domain is incomplete")
+        return
+    inside, _ = domain_flops(partition, clock)
+    total = len(own) + len(inside) * len(regional)
+    gated = own_gated + len(inside) * sum(regional.values())
+    share = gated / total if total else 0.0
     report.check(f"{clock} flops behind a clock gate", share >= targets["gated_share_min"],
-                 f"{len(gated)} of {len(flops)}, {100 * share:.1f}%")
+                 f"{gated} of {total}, {100 * share:.1f}% (top {own_gated} of {len(own)}, "
+                 f"{sum(regional.values())} of {len(regional)} partitions of {len(inside)} flops behind their regional gates)")
+
+
+def edge_of(pin, die):
+    die_x0, die_y0, die_x1, die_y1 = die
+    if pin["x"] is None:
+        return None
+    for edge, distance in (("left", pin["x"] - die_x0), ("right", die_x1 - pin["x"]),
+                           ("bottom", pin["y"] - die_y0), ("top", die_y1 - pin["y"])):
+        if abs(distance) <= 0.2:
+            return edge
+    return None
+
+
+def check_top(report, targets, settings, placed, sizes):
+    """Floorplan of the top: partitions, bank pairs, channels, keep-outs, pins and layers."""
+    die = placed["die"]
+    die_x0, die_y0, die_x1, die_y1 = die
+    components = placed["components"]
+
+    def box(name):
+        component = components[name]
+        width, height = sizes[component["master"]]
+        if component["orient"] in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+    # Partitions along the north edge, west to east
+    partitions = sorted((c["x"], name) for name, c in components.items() if c["master"] == targets["partition"])
+    names = [name for _, name in partitions]
+    report.check("partitions along the north, u_port0 in the west",
+                 names == [f"u_port{index}" for index in range(targets["partition_count"])], f"{names}")
+    strips = [die_y1 - box(name)[3] for name in names]
+    report.check(f"north strip at most {targets['north_strip_max']} um", bool(strips) and max(strips) <= targets["north_strip_max"],
+                 f"{max(strips, default=0):.2f} um")
+    gaps = [box(east)[0] - box(west)[2] for west, east in zip(names, names[1:])]
+    report.check(f"partition gaps at most {targets['channel_max']} um", bool(gaps) and max(gaps) <= targets["channel_max"],
+                 ", ".join(f"{gap:.2f}" for gap in gaps))
+
+    # Bank pairs: the even bank mirrored, pins facing a channel of the planned width
+    rule = targets["bank_pairs"]
+    banks = {}
+    for name, component in components.items():
+        match = re.search(r"g_bank\\?\[(\d+)\\?\]", name)
+        if component["master"] == rule["master"] and match:
+            banks[int(match.group(1))] = name
+    report.check("bank count", len(banks) == rule["count"], f"{len(banks)} of {rule['count']}")
+    wrong = [index for index, name in banks.items() if components[name]["orient"] != ("FN" if index % 2 == 0 else "N")]
+    report.check("banks face their pair channel", not wrong, f"wrong orientation: {wrong}")
+    widths = []
+    for pair in range(len(banks) // 2):
+        if 2 * pair in banks and 2 * pair + 1 in banks:
+            widths.append(box(banks[2 * pair + 1])[0] - box(banks[2 * pair])[2])
+    report.check(f"pair channels of {rule['channel']} um", bool(widths) and all(abs(w - rule["channel"]) < 0.1 for w in widths),
+                 f"{min(widths, default=0):.3f} to {max(widths, default=0):.3f} um")
+    bank_top = max((box(name)[3] for name in banks.values()), default=0.0)
+    channel = min((box(name)[1] for name in names), default=0.0) - bank_top
+    report.check(f"channel below the partitions at most {targets['channel_max']} um",
+                 0 < channel <= targets["channel_max"], f"{channel:.2f} um")
+    descriptor = [name for name, c in components.items() if c["master"] == targets["descriptor_ram"]]
+    west_end = min((box(name)[0] for name in banks.values()), default=0.0)
+    report.check("descriptor SRAM at the west end, pins east",
+                 len(descriptor) == 1 and box(descriptor[0])[2] <= west_end and components[descriptor[0]]["orient"] == "FN",
+                 f"{descriptor}")
+
+    # Keep-outs: no standard cell inside a block's halo
+    halo = {targets["partition"]: float(settings["partition_halo"][0])}
+    blocks = [name for name, c in components.items() if c["master"] in (rule["master"], targets["descriptor_ram"], targets["partition"])]
+    cells = [(name, c) for name, c in components.items() if c["master"] in sizes and c["x"] is not None and name not in blocks]
+    intruders = []
+    for block in blocks:
+        margin = halo.get(components[block]["master"], float(settings["macro_halo"][0])) - 0.01
+        x0, y0, x1, y1 = box(block)
+        for name, component in cells:
+            width, height = sizes[component["master"]]
+            if component["x"] < x1 + margin and component["x"] + width > x0 - margin and \
+                    component["y"] < y1 + margin and component["y"] + height > y0 - margin:
+                intruders.append(name)
+    report.check("keep-outs around blocks and macros", not intruders, f"{len(intruders)} cells inside, first {intruders[:3]}")
+
+    # Pins: edges, the corner pins, and each port's pins above its partition
+    misplaced = []
+    for port, pin in placed["pins"].items():
+        if pin["special"]:
+            continue
+        for edge, patterns in targets["pin_edges"].items():
+            if matches(port, patterns):
+                if edge_of(pin, die) != edge:
+                    misplaced.append(f"{port}@{pin['x']},{pin['y']}")
+                break
+        else:
+            misplaced.append(f"{port}:no side")
+    report.check("pins on their edge", not misplaced, f"{len(misplaced)} off, first {misplaced[:4]}")
+    far = [port for port, limit in targets["corner_pins"].items()
+           if placed["pins"][port]["x"] is None or
+           ((die_x1 - placed["pins"][port]["x"]) ** 2 + (placed["pins"][port]["y"] - die_y0) ** 2) ** 0.5 > limit]
+    report.check("core clock pins at the south-east corner", not far, f"farther than 5 um: {far}")
+    astray = []
+    for index, name in enumerate(names):
+        x0, _, x1, _ = box(name)
+        for port, pin in placed["pins"].items():
+            if re.fullmatch(rf"(axis{index}_.*|port_clk{index}|port_rst{index}_n)", port) and not x0 <= pin["x"] <= x1:
+                astray.append(port)
+    report.check("port pins above their partition", not astray, f"{len(astray)} astray, first {astray[:3]}")
+
+    # Layers of pins, grid and settings
+    top = layer_index(targets["top_layer"])
+    high_pins = [port for port, pin in placed["pins"].items()
+                 if pin["layer"] and not pin["special"] and layer_index(pin["layer"]) > top]
+    report.check(f"signal pins on {targets['top_layer']} or below", not high_pins, f"{high_pins[:4]}")
+    high_grid = sorted(layer for layer in placed["special_layers"] if layer_index(layer) > layer_index(targets["grid_top_layer"]))
+    report.check(f"grid on {targets['grid_top_layer']} or below", not high_grid, f"{high_grid}")
+    signal_top = settings["signal_layers"][0].split("-")[-1]
+    report.check("signal layer setting", signal_top == targets["top_layer"], f"signal_layers up to {signal_top}")
+    report.check("grid pin layer setting", settings["grid_pin_layer"][0] == targets["grid_pin_layer"], settings["grid_pin_layer"][0])
+    report.check("tap distance setting", float(settings["tap_distance"][0]) <= targets["tap_distance_max"], settings["tap_distance"][0])
+
+    standard = [c["master"] for c in components.values()
+                if c["master"].endswith(("_R", "_L", "_SL")) and not c["master"].startswith("TAPCELL")]
+    slvt = sum(1 for master in standard if master.endswith("_SL"))
+    report.check("SLVT share", slvt <= targets["slvt_share_max"] * len(standard),
+                 f"{slvt} of {len(standard)} cells, {100 * slvt / max(len(standard), 1):.1f}%")
 
 
 def check_guides(report, targets, guides):
@@ -347,6 +538,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of a placed stage")
     parser.add_argument("--guides", help="route guides of the global route")
+    parser.add_argument("--partition", help="placed DEF of the partition, for the top's clock domain")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -354,11 +546,14 @@ def main():
     settings = read_settings(args.settings)
     sizes = lef_sizes(args.lef)
     report = Report()
-    floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
-    core = check_floorplan(report, targets, settings, floorplan, sizes)
-    check_placed(report, targets, settings, placed, sizes, core)
+    if "utilization" in targets:
+        core = check_floorplan(report, targets, settings, read_def(args.floorplan), sizes)
+        check_placed(report, targets, settings, placed, sizes, core)
+    else:
+        check_top(report, targets, settings, placed, sizes)
     check_scan(report, targets, settings, placed)
+    check_gated(report, targets, placed, read_def(args.partition) if args.partition else None)
     if args.guides:
         check_guides(report, targets, args.guides)
     print(f"{report.passed} passed, {report.failed} failed")

@@ -49,7 +49,9 @@ foreach net {VDD VSS} {
   }
 }
 
+# A stage that fails here leaves its layout beside the database it would have written
 if {[llength $findings] > 0} {
+  write_def $::env(STAGE_OUT).failed.def
   error "gate: [join [lsort -unique $findings] {; }]"
 }
 puts "gate: constraints, macros and supplies pass"

@@ -15,6 +15,7 @@ corner_libs = $(foreach vt,$(VT_FLAVORS), \
 
 SLOW_LIBS = $(call corner_libs,SS)
 FAST_LIBS = $(call corner_libs,FF)
+TYPICAL_LIBS = $(call corner_libs,TT)
 
 TECH_LEF  = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS = $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \

@@ -6,4 +6,9 @@ foreach sdc $::env(SDC) {
   read_sdc $sdc
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform leaves M8 and M9 without resistance, which the grid analysis refuses.
+# These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $::env(DONT_USE)

@@ -48,10 +48,18 @@ foreach inst [$block getInsts] {
   lappend flops($clock) [list $column [expr {$column % 2 ? -$y : $y}] $inst]
 }
 
-set chain 0
-foreach chain_clock $scan_chain_clocks {
+# A clock with several chains has its flops shared out among them in column order
+foreach chain_clock [lsort -unique $scan_chain_clocks] {
   set order [lsort -integer -index 1 $flops($chain_clock)]
-  set order [lsort -integer -index 0 $order]
+  set remaining($chain_clock) [lsort -integer -index 0 $order]
+  set chain_count [llength [lsearch -all -exact $scan_chain_clocks $chain_clock]]
+  set chain_length($chain_clock) [expr {int(ceil(double([llength $order]) / $chain_count))}]
+}
+
+set chain $scan_first_chain
+foreach chain_clock $scan_chain_clocks {
+  set order [lrange $remaining($chain_clock) 0 [expr {$chain_length($chain_clock) - 1}]]
+  set remaining($chain_clock) [lrange $remaining($chain_clock) $chain_length($chain_clock) end]
 
   set previous [port_net $block "scan_in\[$chain\]"]
   foreach entry $order {

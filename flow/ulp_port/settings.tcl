@@ -44,6 +44,7 @@ set strap_offset 2.7
 set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.70
+set scan_first_chain 0
 set scan_chain_clocks {core_clk port_clk}
 set scan_column_width 12.0
 

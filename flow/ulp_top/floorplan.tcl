@@ -1,0 +1,245 @@
+# ulp_top floorplan: partitions along the north edge, bank pairs in the south, pins by interface
+
+source $::env(FLOW_DIR)/common/libs.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/ulp_top/settings.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design ulp_top
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
+
+set block [ord::get_db_block]
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+# Instances by master, keyed by the index in their name
+proc instances_by_index {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName] -> index]} {
+      dict set found $index $inst
+    }
+  }
+  return $found
+}
+
+set partitions [instances_by_index $partition_master {^u_port(\d+)$}]
+set banks [instances_by_index $bank_master {g_bank\\?\[(\d+)\\?\]}]
+set descriptor_ram [dict values [instances_by_index $descriptor_master {^(.*)$}]]
+if {[dict size $partitions] != 4 || [llength $descriptor_ram] != 1} {
+  error "floorplan: expected four partitions and the descriptor SRAM"
+}
+lassign [master_size $partition_master] partition_width partition_height
+lassign [master_size $bank_master] bank_width bank_height
+
+# Bank row: pairs of banks facing a channel, pairs back to back, two pairs a group
+set pair_pitch [snap_up [expr {2 * $bank_width + $bank_channel}] $site_width]
+set east_offset [snap_up [expr {$bank_width + $bank_channel}] $site_width]
+set group_width [expr {2 * $pair_pitch}]
+
+# Each partition stands over its own bank group; a wider partition spreads the groups
+set unit_pitch [expr {max($group_width, $partition_width + $partition_gap_min)}]
+set bank_x0 [snap_up $west_end $placement_grid_x]
+set bank_y0 [snap_up [expr {$core_margin + $south_strip}] $placement_grid_y]
+set bank_top [expr {$bank_y0 + $bank_height}]
+set partition_y [snap_up [expr {$bank_top + $partition_channel}] $placement_grid_y]
+set partition_top [expr {$partition_y + $partition_height}]
+
+# Die on whole sites and rows
+set row_end [expr {$bank_x0 + 3 * $unit_pitch + $group_width}]
+set core_width [snap_up [expr {$row_end + $east_end - 2 * $core_margin}] $site_width]
+set core_height [snap_up [expr {$partition_top + $north_strip - 2 * $core_margin}] $row_height]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: die %.3f x %.3f um, pair pitch %.3f, partition pitch %.3f" \
+  $die_width $die_height $pair_pitch $unit_pitch]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Partitions, u_port0 in the west
+set gaps {}
+set previous_east ""
+foreach index [lsort -integer [dict keys $partitions]] {
+  set inst [dict get $partitions $index]
+  set centre [expr {$bank_x0 + $index * $unit_pitch + $group_width / 2.0}]
+  set x [snap [expr {$centre - $partition_width / 2.0}] $placement_grid_x]
+  place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  if {$previous_east ne ""} {
+    lappend gaps [format %.3f [expr {$x - $previous_east}]]
+  }
+  set previous_east [expr {$x + $partition_width}]
+}
+set strip [expr {$die_height - $partition_top}]
+set channel [expr {$partition_y - $bank_top}]
+puts [format "floorplan: partition gaps %s um, north strip %.3f um, channel %.3f um" [join $gaps ", "] $strip $channel]
+foreach gap $gaps {
+  if {$gap > $partition_gap_max} {
+    error "floorplan: a partition gap of $gap um is wider than $partition_gap_max"
+  }
+}
+
+# Bank pairs: the even bank is mirrored so that both pin edges face the pair channel
+dict for {index inst} $banks {
+  set pair [expr {$index / 2}]
+  set group [expr {$pair / 2}]
+  set x [expr {$bank_x0 + $group * $unit_pitch + ($pair % 2) * $pair_pitch}]
+  if {$index % 2 == 0} {
+    set orientation MY
+  } else {
+    set orientation R0
+    set x [expr {$x + $east_offset}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $bank_y0] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+puts "floorplan: [dict size $banks] banks from x $bank_x0 to [format %.3f $row_end] um"
+
+# Descriptor SRAM at the west end above the channel, beside the descriptor pins, pins facing east
+set descriptor_x [snap_up [expr {$core_margin + $macro_halo}] $site_width]
+place_macro -macro_name [$descriptor_ram getName] -location [list $descriptor_x $partition_y] -orientation MY -exact
+$descriptor_ram setPlacementStatus FIRM
+
+# Keep-outs around every block and macro
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set halo [ord::microns_to_dbu [expr {[$master getName] eq $partition_master ? $partition_halo : $macro_halo}]]
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# Scan flops and the gates' test enables
+source $::env(FLOW_DIR)/common/scan_swap.tcl
+
+# Placement regions for registers whose place the data flow fixes. Only registers keep
+# their source names, and the router's placer closes a region to every other cell, so
+# each region is a narrow strip that leaves room beside it for the logic. They come
+# after the scan swap, which makes the flops anew.
+proc add_region {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[regexp $pattern $inst_name]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "floorplan: region $name holds $members instances"
+}
+
+# West end: the walker and the dealer, which talk to each other every cycle, in two
+# strips beside the channel, with room for their logic between and around them
+set dealer_x1 [expr {$bank_x0 - $macro_halo}]
+set dealer_x0 [expr {$dealer_x1 - $dealer_strip}]
+add_region dealer [list $dealer_x0 [expr {$bank_top - 20.0}] $dealer_x1 [expr {$partition_y + 20.0}]] {^u_dealer\.}
+set walker_x1 [expr {$dealer_x0 - $west_strip_gap}]
+add_region walker [list [expr {$walker_x1 - $walker_strip}] [expr {$bank_top - 45.0}] $walker_x1 [expr {$partition_y + 45.0}]] {^u_walker\.}
+
+# Regional clock gates, each with its enable register: one below each partition's
+# clock pin, one in the channel above the middle of each bank group
+dict for {index inst} $partitions {
+  set pin [[$inst findITerm core_clk] getBBox]
+  set gate_x($index) [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  set gate_y0($index) [expr {$partition_y - $partition_halo - $gate_box_height}]
+  set gate_name($index) "g_part_gate\\\[$index\\\]"
+}
+foreach group {0 1 2 3} {
+  set index [expr {4 + $group}]
+  set gate_x($index) [expr {$bank_x0 + $group * $unit_pitch + $group_width / 2.0}]
+  set gate_y0($index) [expr {$bank_top + $macro_halo}]
+  set gate_name($index) "g_group_gate\\\[$group\\\]"
+}
+
+foreach index [lsort -integer [array names gate_x]] {
+  set x $gate_x($index)
+  add_region gate$index [list [expr {$x - $gate_box_width / 2.0}] $gate_y0($index) \
+    [expr {$x + $gate_box_width / 2.0}] [expr {$gate_y0($index) + $gate_box_height}]] \
+    [list "^u_clock_ctrl\\.region_enable\\\[$index\\\]" "^u_clock_ctrl\\.$gate_name($index)\\."]
+}
+
+# Taps, with rows cut around the blocks
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# North pins straight above the partition pins they feed
+set placed 0
+dict for {index inst} $partitions {
+  set origin_x [ord::dbu_to_microns [lindex [$inst getOrigin] 0]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    set box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
+    if {[ord::dbu_to_microns [$box yMax]] < $partition_height - 0.01} {
+      continue
+    }
+    set x [expr {$origin_x + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    foreach bterm [$net getBTerms] {
+      place_pin -pin_name [$bterm getName] -layer $pin_layer_vertical -location [list $x $die_height] \
+        -force_to_die_boundary
+      incr placed
+    }
+  }
+}
+puts "floorplan: $placed north pins above their partitions"
+
+# Core clock and reset at the south-east corner
+foreach {port y} $core_clock_pins {
+  place_pin -pin_name $port -layer $pin_layer_horizontal -location [list $die_width $y] -force_to_die_boundary
+}
+
+# Other pins on stretches of their edge
+set edge_length(left) $die_height
+set edge_length(right) $die_height
+set edge_length(bottom) $die_width
+foreach {edge from to patterns} $pin_groups {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  set region "$edge:[format %.3f [expr {$from * $edge_length($edge)}]]-[format %.3f [expr {$to * $edge_length($edge)}]]"
+  set_io_pin_constraint -pin_names $names -region $region
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def

@@ -1,0 +1,86 @@
+# ulp_top settings, by stage
+
+# Floorplan
+set core_margin 1.08
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set partition_master ulp_port
+set bank_master fakeram_256x128
+set descriptor_master fakeram7_128x64
+
+# Blocks and macros are placed on this grid, a common multiple of the site and the
+# M1, M3 and M5 track pitches, so the partitions' M5 pins sit on the top's tracks.
+set placement_grid_x 0.432
+set placement_grid_y 2.16
+
+# Strips and channels, in um
+set south_strip 5.4
+set bank_channel 12.0
+set partition_channel 11.0
+set partition_gap_min 0.5
+set partition_gap_max 12.0
+set north_strip 6.0
+set west_end 40.0
+set east_end 16.0
+set macro_halo 1.0
+set partition_halo 0.5
+
+# Placement regions: register strips of the dealer and the walker at the west end,
+# and a box for each regional clock gate with its enable register
+set dealer_strip 5.0
+set walker_strip 9.0
+set west_strip_gap 4.0
+set gate_box_width 8.0
+set gate_box_height 2.5
+
+# Pins, as fractions of the edge from its south or west end
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_groups {
+  left   0.04 0.44 {re_valid re_ready re_data* re_layer* re_prb* re_symbol* re_last}
+  left   0.46 0.50 {sym_*}
+  left   0.53 0.66 {desc_valid desc_ready desc_data*}
+  right  0.06 0.44 {ring_*}
+  bottom 0.03 0.20 {scan_en test_mode scan_in* scan_out*}
+}
+set core_clock_pins {core_clk 2.0 core_rst_n 3.5}
+
+# Power grid
+set grid_pin_layer M9
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 2.7
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 2.7
+set m7_width 0.544
+set m7_spacing 0.128
+set m7_pitch 10.8
+set m7_offset 5.4
+set m8_width 1.6
+set m8_spacing 1.0
+set m8_pitch 21.6
+set m8_offset 10.8
+set m9_width 1.6
+set m9_spacing 1.0
+set m9_pitch 21.6
+set m9_offset 10.8
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set scan_first_chain 8
+set scan_chain_clocks {core_clk core_clk core_clk ring_clk}
+set scan_column_width 12.0
+
+# Global route
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
