@@ -21,6 +21,9 @@ define run_synth
 	$(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; false)
 endef
 
+# Settings of the router's own, by level, which the layout stages source after the constraints
+LAYOUT_HOOKS_ulp_top = tools/ulp_top.layout.tcl
+
 # Layout stages: run_pnr SCRIPT LOG VARIABLES. The messages below are the timer's for a name
 # in the constraints that matches no port, pin, instance, net, clock or library cell.
 PNR_UNMATCHED = STA-03(49|51|54|61|63|66)
