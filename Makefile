@@ -51,7 +51,8 @@ LEVEL_LIBS_ulp_top = $(VIEWS)/ulp_port_slow.lib
 layout_env = FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$(1)) $(abspath $(LEVEL_LEFS_$(1)))" \
   SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(call macro_libs,$(1)) $(abspath $(LEVEL_LIBS_$(1)))" DONT_USE="$(DONT_USE)" \
-  SDC="$(abspath $(SDC_$(1)))" NETLIST=$(abspath $(BUILD)/$(1)/synth/netlist.v)
+  SDC="$(abspath $(SDC_$(1)))" NETLIST=$(abspath $(BUILD)/$(1)/synth/netlist.v) \
+  LAYOUT_HOOKS="$(abspath $(LAYOUT_HOOKS_$(1)))"
 
 FLOW_COMMON = flow/common/libs.tcl flow/common/open.tcl flow/common/report.tcl \
               flow/common/scan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
@@ -70,9 +71,9 @@ $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/netlist.v $(LEVEL_LEFS_$(1)) 
 $(BUILD)/$(1)/pdn.stamp: $(BUILD)/$(1)/floorplan.odb FORCE
 	$$(call stamp,$$@,$$< flow/$(1)/settings.tcl flow/$(1)/pdn.tcl)
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/pdn.odb FORCE
-	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/place.tcl $(LEVEL_LIBS_$(1)))
+	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/place.tcl $(LEVEL_LIBS_$(1)) $(LAYOUT_HOOKS_$(1)))
 $(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/place.odb FORCE
-	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/groute.tcl $(LEVEL_LIBS_$(1)))
+	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/groute.tcl $(LEVEL_LIBS_$(1)) $(LAYOUT_HOOKS_$(1)))
 
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.stamp
 	$$(call run_pnr,flow/$(1)/$$*.tcl,$(BUILD)/$(1)/$$*.log,$$(call layout_env,$(1)) \

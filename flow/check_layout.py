@@ -323,18 +323,28 @@ def check_scan(report, targets, settings, placed):
         chain = []
         problem = ""
         for _ in range(len(components) + 1):
-            # Repair may split a flop's output over several buffers; the chain goes on
-            # through the one that leads to a scan input or the scan output
-            reached = [net]
+            # Repair may split a flop's output over several buffers, or over pairs of
+            # inverters; the chain goes on through the one that leads to a scan input or
+            # the scan output with the flop's own polarity
+            reached = [(net, 0)]
             successors = []
-            for reach in reached:
-                successors = [(owner, pin) for owner, pin in loads.get(reach, []) if pin == "SI"]
-                if successors or any(owner == "PIN" and pin.replace("\\", "") == f"scan_out[{index}]"
-                                     for owner, pin in placed["nets"].get(reach, [])):
-                    net = reach
+            for reach, inverted in reached:
+                if not inverted:
+                    successors = [(owner, pin) for owner, pin in loads.get(reach, []) if pin == "SI"]
+                    if successors or any(owner == "PIN" and pin.replace("\\", "") == f"scan_out[{index}]"
+                                         for owner, pin in placed["nets"].get(reach, [])):
+                        net = reach
+                        break
+                for owner, pin in loads.get(reach, []):
+                    if pin not in BUFFER_INPUTS or owner == "PIN":
+                        continue
+                    master = components[owner]["master"]
+                    if master.startswith(("BUF", "HB")):
+                        reached.append((pin_net.get((owner, "Y")), inverted))
+                    elif master.startswith(("INV", "CKINV")):
+                        reached.append((pin_net.get((owner, "Y")), 1 - inverted))
+                if len(reached) > 10000:
                     break
-                reached.extend(pin_net.get((owner, "Y")) for owner, pin in loads.get(reach, [])
-                               if pin in BUFFER_INPUTS and components[owner]["master"].startswith(("BUF", "HB")))
             if not successors:
                 break
             owner = successors[0][0]

@@ -92,13 +92,125 @@ been routed in detail yet, so no run has a DRC count.
      - 88,082
      - not routed
      - 419.96 x 190.89 um, 69,151 cells
+   * - ``top-6``
+     - global route
+     - -239.6 / -630.4
+     - -16,202 / -101,610
+     - +7.3 / +7.3
+     - 49,516
+     - not routed
+     - 419.96 x 190.89 um, 46,682 cells
+   * - ``top-7``
+     - global route
+     - +57.8 / -550.1
+     - 0 / -19,252
+     - +18.6 / +18.5
+     - 54,858
+     - not routed
+     - 419.96 x 190.89 um, 46,791 cells
+   * - ``top-8``
+     - global route
+     - -522.2 / -703.7
+     - -15,652 / -83,277
+     - +15.7 / +14.9
+     - 69,447
+     - not routed
+     - 419.96 x 190.89 um, 48,321 cells
+   * - ``top-9``
+     - global route
+     - -666.1 / -1,015.8
+     - -50,961 / -309,233
+     - +16.5 / +15.5
+     - 356,292
+     - not routed
+     - 419.96 x 190.89 um, 47,819 cells
+   * - ``top-10``
+     - global route
+     - -103.4 / -452.3
+     - -181 / -70,332
+     - +16.1 / +15.2
+     - 58,687
+     - not routed
+     - 419.96 x 190.89 um, 46,785 cells
+   * - ``top-11``
+     - global route
+     - -741.8 / -1,108.2
+     - -4,614 / -26,252
+     - +16.8 / +16.0
+     - 10,698
+     - not routed
+     - 419.96 x 190.89 um, 45,216 cells
+   * - ``top-12``
+     - global route
+     - +25.8 / -315.8
+     - 0 / -13,421
+     - +16.5 / +15.8
+     - 7,558
+     - not routed
+     - 419.96 x 190.89 um, 45,220 cells
+   * - ``top-13``
+     - global route
+     - +59.2 / -87.0
+     - 0 / -664
+     - +14.6 / +14.5
+     - 5,609
+     - not routed
+     - 428.17 x 190.89 um, 43,673 cells
+   * - ``top-14``
+     - global route
+     - +30.3 / -398.4
+     - 0 / -37,395
+     - +18.4 / +18.4
+     - 21,247
+     - not routed
+     - 428.17 x 186.57 um, 47,084 cells
+   * - ``top-15``
+     - global route
+     - +42.6 / -93.0
+     - 0 / -1,450
+     - +16.9 / +16.0
+     - 3,591
+     - not routed
+     - 428.17 x 195.21 um, 44,015 cells
+   * - ``top-16``
+     - global route
+     - +99.1 / -652.1
+     - 0 / -119,423
+     - +18.3 / +18.0
+     - 147,275
+     - not routed
+     - 428.17 x 195.21 um, 45,903 cells
+   * - ``top-17``
+     - global route
+     - +46.5 / -817.6
+     - 0 / -78,600
+     - +15.0 / +14.5
+     - 101,170
+     - not routed
+     - 428.17 x 195.21 um, 45,120 cells
+   * - ``top-18``
+     - global route
+     - +57.4 / -485.4
+     - 0 / -42,359
+     - +18.3 / +18.3
+     - 64,222
+     - not routed
+     - 428.17 x 195.21 um, 49,138 cells
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
 across the partition edge is an estimate. Their cell count is the top's own
-(taps and end caps left out). The top's runs read one more constraint file,
-kept in the build folder, that bounds the port resets from their pins (see
-``top-1.rst``).
+(taps and end caps left out). Runs ``top-1`` to ``top-5`` read one more
+constraint file, kept in the build folder, that bounded the port resets from
+their pins (see ``top-1.rst``). From ``top-6`` on the constraints are the
+committed ones, and the placement gate lets the four partition reset pins
+pass with its written reason.
+
+Runs ``top-10`` to ``top-15`` synthesize the top with the crossbar written
+differently from ``rtl/top`` (its OR levels kept apart in ``top-10``, a chain
+toward each partition from ``top-11`` on). They test the floorplan against
+the crossbar that it expects. ``top-16`` and ``top-17`` run the committed RTL, and ``top-18`` the RTL
+with the crossbar's half-row stage that followed it.
 
 Cell counts
 -----------
@@ -107,7 +219,9 @@ The estimates are 26,000 cells a partition, 19,000 of the top's own and
 123,000 placed. ``port-4`` placed 19,783 partition cells (18,386 from
 synthesis) and ``top-5`` 69,151 of the top's own (35,575 from synthesis), so
 the placed total is 4 x 19,783 + 69,151 = 148,283. The top's repair buffers
-(about 30,000) make most of the difference.
+(about 30,000) made most of the difference. Without the crosstalk buffers and
+with the larger west end, ``top-17`` placed 45,120 of the top's own, for a
+total of 124,252.
 
 The top's own synthesized count at other values of ``LAYERS``, from a scratch
 synthesis with only that parameter changed:
@@ -131,4 +245,7 @@ synthesis with only that parameter changed:
 Records: ``port-1.rst``
 (crossing constraints, equivalence from reset), ``port-3.rst`` (clock gate
 share, new crossings), ``top-1.rst`` (first placement of the top),
-``top-3.rst`` (placement regions at the top).
+``top-3.rst`` (placement regions at the top), ``top-6.rst`` (repair at the
+top), ``top-8.rst`` (crossbar and pair channels), ``top-13.rst`` (size of
+the west end and the south strip), ``top-16.rst`` (the committed RTL and the
+half-row stage on the new floorplan).

@@ -3,11 +3,43 @@
 set findings {}
 
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
 set setup_report [string trim [sta::redirect_string_end]]
 if {$setup_report ne ""} {
   puts $setup_report
-  lappend findings "constraints leave endpoints or clocks open"
+  lappend findings "constraints leave clocks open"
+}
+
+# Unconstrained endpoints, less the level's own list of pins that are known to be open
+if {![info exists gate_open_endpoints]} {
+  set gate_open_endpoints {}
+}
+foreach pin $gate_open_endpoints {
+  if {[llength [get_pins -quiet $pin]] != 1} {
+    lappend findings "open endpoint $pin in the settings is no pin of the design"
+  }
+}
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set endpoint_report [string trim [sta::redirect_string_end]]
+set skipped 0
+foreach line [split $endpoint_report "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
+    continue
+  }
+  if {![regexp {^\S+$} $line]} {
+    puts "gate: unparsed line: $line"
+    lappend findings "check_setup printed a line that the gate cannot read"
+  } elseif {$line in $gate_open_endpoints} {
+    incr skipped
+  } else {
+    puts "gate: unconstrained endpoint $line"
+    lappend findings "constraints leave endpoints open"
+  }
+}
+if {$skipped > 0} {
+  puts "gate: $skipped unconstrained endpoints skipped as the settings list them"
 }
 
 # Macros placed, inside the core, clear of each other

@@ -135,11 +135,10 @@ foreach inst [$block getInsts] {
 # Scan flops and the gates' test enables
 source $::env(FLOW_DIR)/common/scan_swap.tcl
 
-# Placement regions for registers whose place the data flow fixes. Only registers keep
-# their source names, and the router's placer closes a region to every other cell, so
-# each region is a narrow strip that leaves room beside it for the logic. They come
+# Placement regions for the cells whose place the data flow fixes. The placer closes a
+# region to every other cell, so a region holds all that belongs in its box. They come
 # after the scan swap, which makes the flops anew.
-proc add_region {name box patterns} {
+proc add_region {name box patterns {instances {}}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -160,6 +159,10 @@ proc add_region {name box patterns} {
       }
     }
   }
+  foreach inst $instances {
+    $group addInst $inst
+    incr members
+  }
   puts "floorplan: region $name holds $members instances"
 }
 
@@ -170,6 +173,170 @@ set dealer_x0 [expr {$dealer_x1 - $dealer_strip}]
 add_region dealer [list $dealer_x0 [expr {$bank_top - 20.0}] $dealer_x1 [expr {$partition_y + 20.0}]] {^u_dealer\.}
 set walker_x1 [expr {$dealer_x0 - $west_strip_gap}]
 add_region walker [list [expr {$walker_x1 - $walker_strip}] [expr {$bank_top - 45.0}] $walker_x1 [expr {$partition_y + 45.0}]] {^u_walker\.}
+
+# Pair channels hold both banks' slices, the crossbar's gates and each bank's own
+# address logic. Only registers keep their names, so the gates are found by tracing:
+# a crossbar gate is fed by slice registers alone and leads to the registers of one
+# partition's bus, and it goes to the pair channel of its banks that lies nearest
+# that partition. Address logic leads to the inputs of a single SRAM.
+proc driver_inst {net} {
+  set iterm [$net getFirstOutput]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  return [$iterm getInst]
+}
+
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![regexp {^(SDFH|DFF|ICG|TAP|TIE)} [$master getName]]}]
+}
+
+# Banks whose slice registers feed a gate, with -1 for any other source
+proc source_banks {inst} {
+  global source_memo
+  set key [$inst getName]
+  if {[info exists source_memo($key)]} {
+    return $source_memo($key)
+  }
+  set source_memo($key) {-1}
+  set banks {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set driver [driver_inst $net]
+    if {$driver eq ""} {
+      set banks {-1}
+      break
+    }
+    set driver_name [string map {\\ {}} [$driver getName]]
+    if {[regexp {^u_bank_field\.g_bank\[(\d+)\]\.g_present\.u_slice\.out_} $driver_name -> bank]} {
+      lappend banks $bank
+    } elseif {[is_logic $driver]} {
+      lappend banks {*}[source_banks $driver]
+    } elseif {![string match TIE* [[$driver getMaster] getName]]} {
+      lappend banks -1
+    }
+  }
+  set source_memo($key) [lsort -unique -integer $banks]
+  return $source_memo($key)
+}
+
+# What a gate leads to: bus:P for a crossbar register of partition P's bus, bank:K
+# for an input of bank K's SRAM, other for anything else
+proc sinks {inst} {
+  global sink_memo bank_master
+  set key [$inst getName]
+  if {[info exists sink_memo($key)]} {
+    return $sink_memo($key)
+  }
+  set sink_memo($key) other
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      lappend found other
+    }
+    foreach load [$net getITerms] {
+      if {$load eq $iterm || ![$load isInputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      set load_name [string map {\\ {}} [$load_inst getName]]
+      if {[[$load_inst getMaster] getName] eq $bank_master &&
+          [regexp {g_bank\[(\d+)\]} $load_name -> bank]} {
+        lappend found bank:$bank
+      } elseif {[regexp {^u_bank_field\.u_crossbar\.rd_data\[(\d+)\]} $load_name -> bit]} {
+        lappend found bus:[expr {$bit / 128}]
+      } elseif {[regexp {^u_bank_field\.u_crossbar\.g_bus\[(\d+)\]\.} $load_name -> bus]} {
+        lappend found bus:$bus
+      } elseif {[is_logic $load_inst]} {
+        lappend found {*}[sinks $load_inst]
+      } else {
+        lappend found other
+      }
+    }
+  }
+  set sink_memo($key) [lsort -unique $found]
+  return $sink_memo($key)
+}
+
+# Middle of each pair channel and of each partition
+foreach pair {0 1 2 3 4 5 6 7} {
+  set west [[dict get $banks [expr {2 * $pair}]] getBBox]
+  set east [[dict get $banks [expr {2 * $pair + 1}]] getBBox]
+  set pair_x0($pair) [expr {[ord::dbu_to_microns [$west xMax]] + $macro_halo}]
+  set pair_x1($pair) [expr {[ord::dbu_to_microns [$east xMin]] - $macro_halo}]
+  set pair_members($pair) {}
+}
+dict for {index inst} $partitions {
+  set box [$inst getBBox]
+  set partition_x($index) [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+set crossbar_gates 0
+set address_gates 0
+foreach inst [$block getInsts] {
+  if {![is_logic $inst]} {
+    continue
+  }
+  set leads [sinks $inst]
+  if {[llength $leads] != 1} {
+    continue
+  }
+  if {[regexp {^bank:(\d+)$} $leads -> bank]} {
+    lappend pair_members([expr {$bank / 2}]) $inst
+    incr address_gates
+  } elseif {[regexp {^bus:(\d+)$} $leads -> bus]} {
+    set fed [source_banks $inst]
+    if {[llength $fed] == 0 || -1 in $fed} {
+      continue
+    }
+    # A gate whose pairs leave a hole joins banks from apart and has no one place
+    set pairs [lsort -integer -unique [lmap bank $fed {expr {$bank / 2}}]]
+    if {[lindex $pairs end] - [lindex $pairs 0] + 1 != [llength $pairs]} {
+      continue
+    }
+    set target [lindex $pairs 0]
+    foreach pair $pairs {
+      if {abs(($pair_x0($pair) + $pair_x1($pair)) / 2.0 - $partition_x($bus)) <
+          abs(($pair_x0($target) + $pair_x1($target)) / 2.0 - $partition_x($bus))} {
+        set target $pair
+      }
+    }
+    lappend pair_members($target) $inst
+    incr crossbar_gates
+  }
+}
+puts "floorplan: $crossbar_gates crossbar gates and $address_gates address gates go to the pair channels"
+
+foreach pair {0 1 2 3 4 5 6 7} {
+  set even [expr {2 * $pair}]
+  set odd [expr {2 * $pair + 1}]
+  add_region pair$pair [list $pair_x0($pair) $bank_y0 $pair_x1($pair) $bank_top] \
+    [list "^u_bank_field\\.g_bank\\\[($even|$odd)\\\]\\.g_present\\.u_slice\\."] $pair_members($pair)
+}
+
+# Crossbar registers and read queue of each partition in the channel, below its read pins
+dict for {index inst} $partitions {
+  set x [ord::dbu_to_microns [lindex [$inst getOrigin] 0]]
+  set y1 [expr {$partition_y - $partition_halo}]
+  set bits {}
+  for {set bit [expr {128 * $index}]} {$bit < 128 * ($index + 1)} {incr bit} {
+    lappend bits $bit
+  }
+  set bits [join $bits |]
+  add_region read$index [list [expr {$x + $read_strip_from * $partition_width}] [expr {$y1 - $read_strip_height}] \
+    [expr {$x + $read_strip_to * $partition_width}] $y1] \
+    [list "^u_bank_field\\.g_queue\\\[$index\\\]\\." \
+          "^u_bank_field\\.u_crossbar\\.(rd_valid|arriving)\\\[$index\\\]" \
+          "^u_bank_field\\.u_crossbar\\.rd_data\\\[($bits)\\\]"]
+}
 
 # Regional clock gates, each with its enable register: one below each partition's
 # clock pin, one in the channel above the middle of each bank group

@@ -12,9 +12,21 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 # Chains by location, then the ports and the long nets get their buffers
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
+# The regions are dropped once global placement has put their cells in place. A
+# repair buffer joins its driver's region, so a buffer on a net that leaves a
+# region would be legalized back into it, far from the wire it should drive.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 estimate_parasitics -placement
 buffer_ports
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement
 

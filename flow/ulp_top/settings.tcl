@@ -16,23 +16,29 @@ set descriptor_master fakeram7_128x64
 set placement_grid_x 0.432
 set placement_grid_y 2.16
 
-# Strips and channels, in um
-set south_strip 5.4
+# Strips and channels, in um. The south strip is a routing strip for the crossbar
+# and write data below the banks, and the west end is sized for the ingest,
+# energy and walker logic at about 40% once placed.
+set south_strip 9.72
 set bank_channel 12.0
 set partition_channel 11.0
 set partition_gap_min 0.5
 set partition_gap_max 12.0
 set north_strip 6.0
-set west_end 40.0
+set west_end 48.0
 set east_end 16.0
 set macro_halo 1.0
 set partition_halo 0.5
 
-# Placement regions: register strips of the dealer and the walker at the west end,
-# and a box for each regional clock gate with its enable register
+# Placement regions: strips of the dealer and the walker at the west end, a strip
+# under each partition's read pins, and a box for each regional clock gate with its
+# enable register. The pair channels take their whole width between keep-outs.
 set dealer_strip 5.0
 set walker_strip 9.0
 set west_strip_gap 4.0
+set read_strip_height 4.0
+set read_strip_from 0.40
+set read_strip_to 0.90
 set gate_box_width 8.0
 set gate_box_height 2.5
 
@@ -82,5 +88,14 @@ set scan_first_chain 8
 set scan_chain_clocks {core_clk core_clk core_clk ring_clk}
 set scan_column_width 12.0
 
+# Placement gate
+# The partition's timing view checks only the release of port_rst_n (its recovery
+# against port_clk), so the falling edge at each partition pin has no check. The
+# constraints bound the port resets as crossings, and the partition's own run
+# times the synchronizer behind the pin, so the gate lets these four pins pass.
+set gate_open_endpoints {u_port0/port_rst_n u_port1/port_rst_n u_port2/port_rst_n u_port3/port_rst_n}
+
 # Global route
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
+# M2 and M3 carry the cells' pin access and keep more in hand. M4 to M7 take the
+# platform's own 0.25.
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
