@@ -1,53 +1,64 @@
 // 16-to-4 read crossbar with the partitions' crossbar registers.
 // Each partition has its own 128-bit AND-OR bus over the bank output registers,
-// selected by each bank's owner code. The OR tree joins neighbours only (bank
-// pair, bank group, half row), so every level can sit in the pair channels on
-// its way along the row. CROSSBAR_STAGE adds one register after the tree.
+// selected by each bank's owner code, which the slice keeps once per lane of
+// 32 bits. The OR tree joins neighbours only (bank pair, bank group, half
+// row), so every level can sit in the pair channels on its way along the row.
+// CROSSBAR_STAGE registers each half row's result, which takes one edge more
+// and leaves each cycle half the row's length of wire.
 module ulp_crossbar #(
-  parameter bit CROSSBAR_STAGE = 1'b0
+  parameter bit CROSSBAR_STAGE = 1'b0,
+  parameter int LANES          = 4
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic [15:0][3:0]       bank_next_owner,
-  input  logic [15:0][3:0]       bank_owner,
-  input  logic [15:0][127:0]     bank_data,
-  output logic [3:0]             rd_valid,
-  output logic [3:0][127:0]      rd_data
+  input  logic                        clk,
+  input  logic [3:0]                  rst_n,
+  input  logic [15:0][3:0]            bank_next_owner,
+  input  logic [15:0][LANES-1:0][3:0] bank_owner,
+  input  logic [15:0][127:0]          bank_data,
+  output logic [3:0]                  rd_valid,
+  output logic [3:0][127:0]           rd_data
 );
 
-  logic [3:0][15:0]         select;
-  logic [3:0][15:0]         next_select;
-  logic [3:0]               arriving;
-  logic [3:0][7:0][127:0]   pair_data;
-  logic [3:0][3:0][127:0]   group_data;
-  logic [3:0][1:0][127:0]   half_data;
-  logic [3:0][127:0]        bus_data;
-  logic [3:0]               stage_valid;
-  logic [3:0][127:0]        stage_data;
+  localparam int LANE_BITS = 128 / LANES;
+
+  logic [3:0][LANES-1:0][15:0] select;
+  logic [3:0][15:0]            next_select;
+  logic [3:0][1:0]             half_arriving;
+  logic [3:0][7:0][127:0]      pair_data;
+  logic [3:0][3:0][127:0]      group_data;
+  logic [3:0][1:0][127:0]      half_data;
+  logic [3:0]                  bus_valid;
+  logic [3:0][127:0]           bus_data;
 
   for (genvar p = 0; p < 4; p++) begin : g_bus
 
     for (genvar l = 0; l < 16; l++) begin : g_select
-      assign select[p][l]      = bank_owner[l][p];
+      for (genvar k = 0; k < LANES; k++) begin : g_lane
+        assign select[p][k][l] = bank_owner[l][k][p];
+      end
       assign next_select[p][l] = bank_next_owner[l][p];
     end
 
-    // Valid one edge ahead
-    // The bus valid is taken from the slices' read tags a cycle early and
-    // registered here, so the wide crossbar register gets its enable from a
-    // flop and not from the end of a 16-input OR.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        arriving[p] <= 1'b0;
-      end else begin
-        arriving[p] <= next_select[p] != '0;
+    // Valid one edge ahead, per half row
+    // The valid is taken from the slices' read tags a cycle early and
+    // registered here, so the wide registers get their enables from flops and
+    // not from the end of a wide OR.
+    for (genvar h = 0; h < 2; h++) begin : g_early
+      always_ff @(posedge clk) begin
+        if (!rst_n[p]) begin
+          half_arriving[p][h] <= 1'b0;
+        end else begin
+          half_arriving[p][h] <= next_select[p][8*h +: 8] != '0;
+        end
       end
     end
 
     // Bank pairs
     for (genvar k = 0; k < 8; k++) begin : g_pair
-      assign pair_data[p][k] = ({128{select[p][2*k]}} & bank_data[2*k])
-                             | ({128{select[p][2*k+1]}} & bank_data[2*k+1]);
+      for (genvar j = 0; j < LANES; j++) begin : g_lane
+        assign pair_data[p][k][j*LANE_BITS +: LANE_BITS] =
+            ({LANE_BITS{select[p][j][2*k]}} & bank_data[2*k][j*LANE_BITS +: LANE_BITS])
+          | ({LANE_BITS{select[p][j][2*k+1]}} & bank_data[2*k+1][j*LANE_BITS +: LANE_BITS]);
+      end
     end
 
     // Bank groups
@@ -60,51 +71,77 @@ module ulp_crossbar #(
       assign half_data[p][h] = group_data[p][2*h] | group_data[p][2*h+1];
     end
 
-    assign bus_data[p]  = half_data[p][0] | half_data[p][1];
-
-    // Optional repeater stage
     if (CROSSBAR_STAGE) begin : g_stage
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          stage_valid[p] <= 1'b0;
-        end else begin
-          stage_valid[p] <= arriving[p];
+      logic [1:0][127:0]   stage_data;
+      logic [LANES-1:0]    stage_east;
+      logic                stage_valid;
+
+      // Half-row registers
+      // A register keeps its last word while the other half answers, so the
+      // join below picks one half instead of ORing them. The pick is kept
+      // once per lane, like the owner codes.
+      for (genvar h = 0; h < 2; h++) begin : g_half_stage
+        logic [127:0] data;
+
+        always_ff @(posedge clk) begin
+          if (half_arriving[p][h]) begin
+            data <= half_data[p][h];
+          end
         end
+
+        assign stage_data[h] = data;
       end
 
       always_ff @(posedge clk) begin
-        if (arriving[p]) begin
-          stage_data[p] <= bus_data[p];
+        if (!rst_n[p]) begin
+          stage_valid <= 1'b0;
+          stage_east  <= '0;
+        end else begin
+          stage_valid <= half_arriving[p] != '0;
+          stage_east  <= {LANES{half_arriving[p][1]}};
         end
       end
+
+      for (genvar j = 0; j < LANES; j++) begin : g_join
+        assign bus_data[p][j*LANE_BITS +: LANE_BITS] = stage_east[j] ? stage_data[1][j*LANE_BITS +: LANE_BITS]
+                                                                     : stage_data[0][j*LANE_BITS +: LANE_BITS];
+      end
+
+      assign bus_valid[p] = stage_valid;
     end else begin : g_direct
-      assign stage_valid[p] = arriving[p];
-      assign stage_data[p]  = bus_data[p];
+      assign bus_valid[p] = half_arriving[p] != '0;
+      assign bus_data[p]  = half_data[p][0] | half_data[p][1];
     end
 
     // Crossbar register
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n[p]) begin
         rd_valid[p] <= 1'b0;
       end else begin
-        rd_valid[p] <= stage_valid[p];
+        rd_valid[p] <= bus_valid[p];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (stage_valid[p]) begin
-        rd_data[p] <= stage_data[p];
+      if (bus_valid[p]) begin
+        rd_data[p] <= bus_data[p];
       end
     end
 
     // Checks
-    one_bank_per_partition: assert property (@(posedge clk) disable iff (!rst_n)
-      $onehot0(select[p]))
+    one_bank_per_partition: assert property (@(posedge clk) disable iff (!rst_n[p])
+      (select[p][0] & (select[p][0] - 16'd1)) == '0)
       else $error("two banks answer one partition in one cycle");
 
-    valid_matches_owner: assert property (@(posedge clk) disable iff (!rst_n)
-      arriving[p] == (select[p] != '0))
+    valid_matches_owner: assert property (@(posedge clk) disable iff (!rst_n[p])
+      half_arriving[p] == {select[p][0][15:8] != '0, select[p][0][7:0] != '0})
       else $error("early valid differs from the owner codes");
+
+    for (genvar k = 1; k < LANES; k++) begin : g_lane_check
+      lanes_agree: assert property (@(posedge clk) disable iff (!rst_n[p])
+        select[p][k] == select[p][0])
+        else $error("owner code copies differ");
+    end
 
   end
 

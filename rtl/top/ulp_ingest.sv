@@ -96,6 +96,60 @@ module ulp_ingest
     add_three[1] = ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
+  // The same at the width of a beat's energy
+  function automatic logic [1:0][33:0] add_three_wide(input logic [33:0] first, input logic [33:0] second,
+                                                      input logic [33:0] third);
+    add_three_wide[0] = first ^ second ^ third;
+    add_three_wide[1] = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
+  // The sixteen words of a beat's squares reduced to two without a carry
+  // chain. The words are summed modulo 2^34, which is exact because the
+  // energy of a beat is below 2^33.
+  function automatic logic [1:0][33:0] reduce_words(input logic [7:0][1:0][30:0] square);
+    logic [33:0]      words [16];
+    logic [33:0]      level1 [11];
+    logic [33:0]      level2 [8];
+    logic [33:0]      level3 [6];
+    logic [33:0]      level4 [4];
+    logic [33:0]      level5 [3];
+    logic [1:0][33:0] pair;
+    for (int j = 0; j < 8; j++) begin
+      words[2 * j]     = {3'd0, square[j][0]};
+      words[2 * j + 1] = {3'd0, square[j][1]};
+    end
+    for (int g = 0; g < 5; g++) begin
+      pair              = add_three_wide(words[3 * g], words[3 * g + 1], words[3 * g + 2]);
+      level1[2 * g]     = pair[0];
+      level1[2 * g + 1] = pair[1];
+    end
+    level1[10] = words[15];
+    for (int g = 0; g < 3; g++) begin
+      pair              = add_three_wide(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
+      level2[2 * g]     = pair[0];
+      level2[2 * g + 1] = pair[1];
+    end
+    level2[6] = level1[9];
+    level2[7] = level1[10];
+    for (int g = 0; g < 2; g++) begin
+      pair              = add_three_wide(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
+      level3[2 * g]     = pair[0];
+      level3[2 * g + 1] = pair[1];
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int g = 0; g < 2; g++) begin
+      pair              = add_three_wide(level3[3 * g], level3[3 * g + 1], level3[3 * g + 2]);
+      level4[2 * g]     = pair[0];
+      level4[2 * g + 1] = pair[1];
+    end
+    pair      = add_three_wide(level4[0], level4[1], level4[2]);
+    level5[0] = pair[0];
+    level5[1] = pair[1];
+    level5[2] = level4[3];
+    reduce_words = add_three_wide(level5[0], level5[1], level5[2]);
+  endfunction
+
   // Square of a signed sample, as two words whose sum is x^2. With m the
   // magnitude (x, or -x - 1 when x is negative), x^2 = m^2, plus 2m + 1 when
   // x is negative. The folded rows of m^2 and that correction are reduced
@@ -248,12 +302,16 @@ module ulp_ingest
   logic [3:0]   s1_layer;
   logic         s1_in_window;
   logic [7:0][1:0][30:0] s1_square;
-  logic [33:0]  beat_sum;
   logic         s2_valid;
   logic         s2_token;
   logic [3:0]   s2_layer;
   logic         s2_in_window;
-  logic [33:0]  s2_energy;
+  logic [1:0][33:0] s2_words;
+  logic         s3_valid;
+  logic         s3_token;
+  logic [3:0]   s3_layer;
+  logic         s3_in_window;
+  logic [33:0]  s3_energy;
 
   // Symbol strobe
   always_ff @(posedge core_clk) begin
@@ -658,7 +716,7 @@ module ulp_ingest
     end
   end
 
-  // Energy stage two: the beat's sum
+  // Energy stage two: the beat's sixteen words reduced to two
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
@@ -669,26 +727,38 @@ module ulp_ingest
     end
   end
 
-  always_comb begin
-    beat_sum = '0;
-    for (int j = 0; j < 8; j++) begin
-      beat_sum = beat_sum + {3'd0, s1_square[j][0]} + {3'd0, s1_square[j][1]};
-    end
-  end
-
   always_ff @(posedge core_clk) begin
     if (s1_valid) begin
       s2_layer     <= s1_layer;
       s2_in_window <= s1_in_window;
-      s2_energy    <= beat_sum;
+      s2_words     <= reduce_words(s1_square);
     end
   end
 
-  assign energy_valid     = s2_valid;
-  assign energy_layer     = s2_layer;
-  assign energy_value     = s2_energy;
-  assign energy_in_window = s2_in_window;
-  assign energy_close     = s2_token;
+  // Energy stage three: the beat's sum
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+      s3_token <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+      s3_token <= s2_token;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (s2_valid) begin
+      s3_layer     <= s2_layer;
+      s3_in_window <= s2_in_window;
+      s3_energy    <= s2_words[0] + s2_words[1];
+    end
+  end
+
+  assign energy_valid     = s3_valid;
+  assign energy_layer     = s3_layer;
+  assign energy_value     = s3_energy;
+  assign energy_in_window = s3_in_window;
+  assign energy_close     = s3_token;
 
   // Checks
   fifo_room: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)

@@ -36,28 +36,40 @@ module ulp_port_link (
   input  logic [31:0] port_reg_rdata
 );
 
+  logic send_seen;
+  logic select_seen;
+  logic ack_due;
+
   // Outbound controls
+  // The dealer and the register node stand at the ends of the row, so their
+  // send and select are registered here first and then enable the pin
+  // registers from a local flop. Both buses hold their value for at least the
+  // cycle after a send or select.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      send_seen       <= 1'b0;
+      select_seen     <= 1'b0;
       port_job_valid  <= 1'b0;
       port_in_service <= 1'b0;
       port_reg_sel    <= 1'b0;
     end else begin
-      port_job_valid  <= job_send;
+      send_seen       <= job_send;
+      select_seen     <= reg_select;
+      port_job_valid  <= send_seen;
       port_in_service <= in_service;
-      port_reg_sel    <= reg_select;
+      port_reg_sel    <= select_seen;
     end
   end
 
   // Outbound data
   always_ff @(posedge core_clk) begin
-    if (job_send) begin
+    if (send_seen) begin
       port_job_data <= job_bus;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (reg_select) begin
+    if (select_seen) begin
       port_reg_we    <= reg_write;
       port_reg_addr  <= reg_address;
       port_reg_wdata <= reg_write_data;
@@ -84,8 +96,21 @@ module ulp_port_link (
   end
 
   // Inbound data
+  // The read data is taken in every cycle from the select to the acknowledge,
+  // so that reg_ack is not an enable straight from the partition pin. The
+  // register node takes it with reg_ack.
   always_ff @(posedge core_clk) begin
-    if (port_reg_ack) begin
+    if (!rst_n) begin
+      ack_due <= 1'b0;
+    end else if (port_reg_sel) begin
+      ack_due <= 1'b1;
+    end else if (reg_ack) begin
+      ack_due <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (ack_due) begin
       reg_read_data <= port_reg_rdata;
     end
   end

@@ -1,9 +1,10 @@
 // In-order read queue of one partition, placed under the partition.
-// A request from the partition pins goes straight into the issue register when
+// A request from the partition pins goes straight to the issue registers when
 // nothing is stored and its bank is free, and into the 16-entry store otherwise.
-// The issue register drives the bank row directly. The head is issued only when
-// the write pipeline will not hand a write to the owned bank in the cycle the
-// read arrives there.
+// The issue registers stand at the bank groups, outside this module, and take
+// the issue, the owned bank and the address from here. The head is issued
+// only when the write pipeline will not hand a write to the owned bank in the
+// cycle the read arrives there.
 module ulp_read_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,34 +20,60 @@ module ulp_read_queue (
   input  logic        req_valid,
   input  logic [7:0]  req_addr,
 
-  output logic        issue_valid,
-  output logic [7:0]  issue_addr,
-  output logic        waiting,
-  output logic        direct
+  output logic            issue,
+  output logic [7:0]      issue_addr,
+  output logic            waiting_seen,
+  output logic            direct,
+  input  logic            issued
 );
 
   localparam int DEPTH = 16;
 
   logic [3:0]  owned_layer;
+  logic        set_seen;
+  logic [3:0]  set_layer_seen;
+  logic        clear_seen;
+  logic        waiting;
   logic        notice_valid;
   logic [3:0]  notice_layer;
   logic [7:0]  entry [DEPTH];
   logic [3:0]  read_ptr;
+  logic [3:0]  read_next;
+  logic [7:0]  head_addr;
+  logic [7:0]  stored_head;
   logic [3:0]  write_ptr;
   logic [4:0]  count;
   logic        stored;
   logic        blocked;
-  logic        issue;
   logic        push;
   logic        pop;
 
   // Ownership
+  // The dealer stands at the west end, so its set and clear are registered
+  // here first. The partition's first request comes at least two cycles after
+  // the owned bank is set.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_seen   <= 1'b0;
+      clear_seen <= 1'b0;
+    end else begin
+      set_seen   <= own_set;
+      clear_seen <= own_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (own_set) begin
+      set_layer_seen <= own_layer;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owned_bank <= '0;
-    end else if (own_set) begin
-      owned_bank <= 16'(1) << own_layer;
-    end else if (own_clear) begin
+    end else if (set_seen) begin
+      owned_bank <= 16'(1) << set_layer_seen;
+    end else if (clear_seen) begin
       owned_bank <= '0;
     end
   end
@@ -54,8 +81,8 @@ module ulp_read_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owned_layer <= '0;
-    end else if (own_set) begin
-      owned_layer <= own_layer;
+    end else if (set_seen) begin
+      owned_layer <= set_layer_seen;
     end
   end
 
@@ -106,11 +133,26 @@ module ulp_read_queue (
     end
   end
 
+  assign read_next = pop ? read_ptr + 4'd1 : read_ptr;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_ptr <= '0;
-    end else if (pop) begin
-      read_ptr <= read_ptr + 4'd1;
+    end else begin
+      read_ptr <= read_next;
+    end
+  end
+
+  // Head entry
+  // The head's address is kept in a register of its own, so the issue
+  // registers at the far bank groups see a 2:1 choice and not the store's
+  // 16:1 read. A request written into the new head's entry in this cycle is
+  // taken straight from the pins.
+  always_ff @(posedge clk) begin
+    if (req_valid && (write_ptr == read_next)) begin
+      head_addr <= req_addr;
+    end else begin
+      head_addr <= entry[read_next];
     end
   end
 
@@ -124,36 +166,38 @@ module ulp_read_queue (
     end
   end
 
-  // Issue register
+  assign issue_addr = stored ? head_addr : req_addr;
+
+  // Read notice to the ingest, registered here and again beside the ingest
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_valid <= 1'b0;
+      waiting_seen <= 1'b0;
     end else begin
-      issue_valid <= issue;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stored || req_valid) begin
-      issue_addr <= stored ? entry[read_ptr] : req_addr;
+      waiting_seen <= waiting;
     end
   end
 
   // Checks
+  assign stored_head = entry[read_ptr];
+
+  head_matches_store: assert property (@(posedge clk) disable iff (!rst_n)
+    !stored || (head_addr == stored_head))
+    else $error("head register differs from the store");
+
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     !(count == 5'(DEPTH) && push && !pop))
     else $error("read queue overflow");
 
   request_needs_owner: assert property (@(posedge clk) disable iff (!rst_n)
-    req_valid |-> (owned_bank != '0))
+    !req_valid || (owned_bank != '0))
     else $error("read request without an owned bank");
 
   owner_changes_when_empty: assert property (@(posedge clk) disable iff (!rst_n)
-    (own_set || own_clear) |-> (!stored && !issue_valid))
+    !(set_seen || clear_seen) || (!stored && !issued))
     else $error("ownership changed with reads in the queue");
 
   one_job_at_a_time: assert property (@(posedge clk) disable iff (!rst_n)
-    (own_set && !own_clear) |-> (owned_bank == '0))
+    !(set_seen && !clear_seen) || (owned_bank == '0))
     else $error("new owner before the previous job ended");
 
 endmodule

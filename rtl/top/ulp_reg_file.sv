@@ -17,7 +17,8 @@ module ulp_reg_file #(
   output logic [15:0][15:0]  eaxc_id,
   input  logic [31:0]        desc_dropped,
   input  logic [31:0]        jobs_dropped,
-  input  logic [31:0]        windows_done
+  input  logic [31:0]        windows_done,
+  output logic               settings_written
 );
 
   localparam logic [31:0] BLOCK_ID       = 32'h554C_5001;
@@ -100,6 +101,16 @@ module ulp_reg_file #(
       end
     end else begin : g_absent
       assign eaxc_id[l] = '0;
+    end
+  end
+
+  // The walker keeps its own copies of LAYER_ENABLE and FRAME_BYTES, and
+  // reloads them after this pulse
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settings_written <= 1'b0;
+    end else begin
+      settings_written <= write && ((addr == ADDR_LAYER_ENABLE) || (addr == ADDR_FRAME_BYTES));
     end
   end
 

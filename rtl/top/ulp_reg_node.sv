@@ -25,6 +25,7 @@ module ulp_reg_node #(
   input  logic [31:0]        desc_dropped,
   input  logic [31:0]        jobs_dropped,
   input  logic [31:0]        windows_done,
+  output logic               settings_written,
   output logic [3:0]         part_reg_pending,
   input  logic [3:0]         part_clock_ready,
   output logic [3:0]         part_reg_sel,
@@ -59,6 +60,9 @@ module ulp_reg_node #(
   logic [1:0]       access_port;
   logic [31:0]      top_read_data;
   logic [3:0]       ack_in;
+  logic [31:0]      desc_dropped_seen;
+  logic [31:0]      jobs_dropped_seen;
+  logic [31:0]      windows_done_seen;
   logic [3:0][31:0] rdata_in;
 
   // Ring side
@@ -141,6 +145,15 @@ module ulp_reg_node #(
   assign access_top  = !access_addr[8];
   assign access_port = access_addr[7:6];
 
+  // Counter copies
+  // The counters stand at the west end, so they are registered here before
+  // the read mux. A read returns the value of one cycle before.
+  always_ff @(posedge core_clk) begin
+    desc_dropped_seen <= desc_dropped;
+    jobs_dropped_seen <= jobs_dropped;
+    windows_done_seen <= windows_done;
+  end
+
   // Top registers
   ulp_reg_file #(
     .LAYERS (LAYERS)
@@ -157,9 +170,10 @@ module ulp_reg_node #(
     .tdd_uplink       (tdd_uplink),
     .frame_bytes      (frame_bytes),
     .eaxc_id          (eaxc_id),
-    .desc_dropped     (desc_dropped),
-    .jobs_dropped     (jobs_dropped),
-    .windows_done     (windows_done)
+    .desc_dropped     (desc_dropped_seen),
+    .jobs_dropped     (jobs_dropped_seen),
+    .windows_done     (windows_done_seen),
+    .settings_written (settings_written)
   );
 
   // Partition bus
@@ -238,7 +252,7 @@ module ulp_reg_node #(
 
   // Checks
   select_after_wake: assert property (@(posedge core_clk) disable iff (!rst_n)
-    (part_reg_sel != '0) |-> ($past(part_reg_pending) == part_reg_sel))
+    (part_reg_sel == '0) || ($past(part_reg_pending) == part_reg_sel))
     else $error("partition selected without its pending bit");
 
 endmodule

@@ -86,10 +86,28 @@ module ulp_top #(
   output logic [11:0]   scan_out
 );
 
-  // Reset
-  logic              unit_rst_n;
+  // Reset, one copy of the last stage per unit
+  localparam int RST_CLOCK   = 0;
+  localparam int RST_REGS    = 1;
+  localparam int RST_DESC    = 2;
+  localparam int RST_INGEST  = 3;
+  localparam int RST_ENERGY  = 4;
+  localparam int RST_WALKER  = 5;
+  localparam int RST_DEALER  = 6;
+  localparam int RST_BANKS   = 7;
+  localparam int RST_GROUP   = 8;
+  localparam int RST_READ    = 12;
+  localparam int RST_LINK    = 16;
+  localparam int RESET_UNITS = 20;
+
+  localparam int WATCH_CLOCK  = 0;
+  localparam int WATCH_REGS   = 1;
+  localparam int WATCH_DESC   = 2;
+  localparam int WATCH_INGEST = 3;
+
+  logic [RESET_UNITS-1:0] unit_rst_n;
   logic [3:0]        port_core_rst_n;
-  logic              core_in_reset;
+  logic [3:0]        core_in_reset;
 
   // Clock regions
   logic [3:0]        part_clk;
@@ -113,6 +131,7 @@ module ulp_top #(
   logic [31:0]       desc_dropped;
   logic [31:0]       jobs_dropped;
   logic [31:0]       windows_done;
+  logic              settings_written;
   logic [3:0]        part_reg_pending;
   logic [3:0]        part_reg_sel;
   logic              part_reg_we;
@@ -214,7 +233,10 @@ module ulp_top #(
   assign scan_out[11:8] = 4'd0;
 
   // Reset and clocks
-  ulp_reset_ctrl u_reset_ctrl (
+  ulp_reset_ctrl #(
+    .UNITS   (RESET_UNITS),
+    .WATCHES (4)
+  ) u_reset_ctrl (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .unit_rst_n    (unit_rst_n),
@@ -224,8 +246,8 @@ module ulp_top #(
 
   ulp_clock_ctrl u_clock_ctrl (
     .core_clk            (core_clk),
-    .rst_n               (unit_rst_n),
-    .core_in_reset       (core_in_reset),
+    .rst_n               (unit_rst_n[RST_CLOCK]),
+    .core_in_reset       (core_in_reset[WATCH_CLOCK]),
     .scan_en             (scan_en),
     .strobe_seen         (strobe_seen),
     .strobe_frame_start  (strobe_frame_start),
@@ -254,8 +276,8 @@ module ulp_top #(
     .ring_out_valid   (ring_out_valid),
     .ring_out_data    (ring_out_data),
     .core_clk         (core_clk),
-    .rst_n            (unit_rst_n),
-    .core_in_reset    (core_in_reset),
+    .rst_n            (unit_rst_n[RST_REGS]),
+    .core_in_reset    (core_in_reset[WATCH_REGS]),
     .ports_in_service (ports_in_service),
     .layer_enable     (layer_enable),
     .tdd_period       (tdd_period),
@@ -265,6 +287,7 @@ module ulp_top #(
     .desc_dropped     (desc_dropped),
     .jobs_dropped     (jobs_dropped),
     .windows_done     (windows_done),
+    .settings_written (settings_written),
     .part_reg_pending (part_reg_pending),
     .part_clock_ready (part_ready),
     .part_reg_sel     (part_reg_sel),
@@ -278,8 +301,8 @@ module ulp_top #(
   // Descriptor store
   ulp_desc_store u_desc_store (
     .core_clk      (core_clk),
-    .rst_n         (unit_rst_n),
-    .core_in_reset (core_in_reset),
+    .rst_n         (unit_rst_n[RST_DESC]),
+    .core_in_reset (core_in_reset[WATCH_DESC]),
     .desc_valid    (desc_valid),
     .desc_ready    (desc_ready),
     .desc_data     (desc_data),
@@ -294,8 +317,8 @@ module ulp_top #(
     .LAYERS (LAYERS)
   ) u_ingest (
     .core_clk            (core_clk),
-    .rst_n               (unit_rst_n),
-    .core_in_reset       (core_in_reset),
+    .rst_n               (unit_rst_n[RST_INGEST]),
+    .core_in_reset       (core_in_reset[WATCH_INGEST]),
     .re_valid            (re_valid),
     .re_ready            (re_ready),
     .re_data             (re_data),
@@ -350,7 +373,7 @@ module ulp_top #(
 
   ulp_energy u_energy (
     .core_clk       (core_clk),
-    .rst_n          (unit_rst_n),
+    .rst_n          (unit_rst_n[RST_ENERGY]),
     .beat_valid     (energy_valid),
     .beat_layer     (energy_layer),
     .beat_energy    (energy_value),
@@ -366,7 +389,7 @@ module ulp_top #(
     .LAYERS (LAYERS)
   ) u_walker (
     .core_clk         (core_clk),
-    .rst_n            (unit_rst_n),
+    .rst_n            (unit_rst_n[RST_WALKER]),
     .desc_valid       (desc_head_valid),
     .desc_data        (desc_head_data),
     .store_busy       (store_busy),
@@ -400,6 +423,7 @@ module ulp_top #(
     .layer_enable     (layer_enable),
     .frame_bytes      (frame_bytes),
     .eaxc_id          (eaxc_id),
+    .settings_written (settings_written),
     .desc_dropped     (desc_dropped),
     .windows_done     (windows_done),
     .job_valid        (job_valid),
@@ -414,7 +438,7 @@ module ulp_top #(
 
   ulp_dealer u_dealer (
     .core_clk          (core_clk),
-    .rst_n             (unit_rst_n),
+    .rst_n             (unit_rst_n[RST_DEALER]),
     .job_valid         (job_valid),
     .job_word          (job_word),
     .job_end_pointer   (job_end_pointer),
@@ -440,12 +464,17 @@ module ulp_top #(
   );
 
   // Bank row
+  // The crossbar register stage is used, so a read reaches the partition's
+  // input register on the sixth edge.
   ulp_bank_field #(
-    .LAYERS (LAYERS)
+    .LAYERS         (LAYERS),
+    .CROSSBAR_STAGE (1'b1)
   ) u_bank_field (
     .core_clk     (core_clk),
     .group_clk    (group_clk),
-    .rst_n        (unit_rst_n),
+    .rst_n        (unit_rst_n[RST_BANKS]),
+    .group_rst_n  (unit_rst_n[RST_GROUP +: 4]),
+    .read_rst_n   (unit_rst_n[RST_READ +: 4]),
     .wr_valid     (wr_valid),
     .wr_layer     (wr_layer),
     .wr_addr      (wr_addr),
@@ -464,7 +493,7 @@ module ulp_top #(
   for (genvar p = 0; p < 4; p++) begin : g_link
     ulp_port_link u_link (
       .core_clk         (core_clk),
-      .rst_n            (unit_rst_n),
+      .rst_n            (unit_rst_n[RST_LINK + p]),
       .job_send         (job_send[p]),
       .job_bus          (job_bus),
       .in_service       (ports_in_service[p]),

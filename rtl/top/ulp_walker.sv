@@ -53,6 +53,7 @@ module ulp_walker
   input  logic [15:0]       layer_enable,
   input  logic [13:0]       frame_bytes,
   input  logic [15:0][15:0] eaxc_id,
+  input  logic              settings_written,
   output logic [31:0]       desc_dropped,
   output logic [31:0]       windows_done,
 
@@ -87,6 +88,11 @@ module ulp_walker
     DIVIDE_COUNT,
     DIVIDE_DONE
   } divide_state_t;
+
+  // Copies of the settings
+  logic              settings_seen;
+  logic [15:0]       layer_enable_copy;
+  logic [13:0]       frame_bytes_copy;
 
   // Descriptor fields
   logic [11:0] desc_section;
@@ -178,6 +184,25 @@ module ulp_walker
   // Counters
   logic        passed_seen;
   logic [1:0]  windows_step;
+
+  // Settings copies
+  // The register file stands at the east end. Its window settings are copied
+  // here after each write to them, two cycles late, and follow it through
+  // reset.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      settings_seen <= 1'b0;
+    end else begin
+      settings_seen <= settings_written;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || settings_seen) begin
+      layer_enable_copy <= layer_enable;
+      frame_bytes_copy  <= frame_bytes;
+    end
+  end
 
   // Descriptor checks
   assign desc_section   = desc_data[63:52];
@@ -279,7 +304,7 @@ module ulp_walker
 
   always_ff @(posedge core_clk) begin
     prb_bytes     <= 6'd1 + 6'(3 * width_bits);
-    payload_bytes <= {1'b0, frame_bytes} - 15'(HEADER_BYTES);
+    payload_bytes <= {1'b0, frame_bytes_copy} - 15'(HEADER_BYTES);
   end
 
   assign payload_short = payload_bytes[14] || (payload_bytes[13:0] < {8'd0, prb_bytes});
@@ -366,7 +391,7 @@ module ulp_walker
 
   // Decision and emission
   assign decide_now = (walk_state == WALK_DECIDE) && decision_valid;
-  assign chosen     = energy_ok & dec_complete & layer_enable & LAYER_MASK;
+  assign chosen     = energy_ok & dec_complete & layer_enable_copy & LAYER_MASK;
   assign stage_free = !job_valid || job_take;
   assign stage_load = (walk_state == WALK_EMIT) && stage_free && (emit_mask != 16'd0);
 
