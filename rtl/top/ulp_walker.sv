@@ -1,10 +1,12 @@
 // Section walker: descriptor matching, windows, layer choice, jobs and ring release.
 // The walker takes the oldest usable descriptor as its section and offers the
 // section's next window of at most 40 PRBs to the ingest as a target. When
-// the ingest closes a window, the walker waits for the energy decision, then
-// hands one job per chosen layer to the dealer in ascending layer order. It
-// also keeps, per layer, the oldest ring word that a window or job still
-// needs, which the ingest must not overwrite.
+// the ingest closes a window, the walker waits for the energy decision and
+// passes the chosen layers to the emit stage, which hands one job per layer
+// to the dealer in ascending layer order. A decided window waits while the
+// emit stage is busy, so the next window can close behind the one being
+// dealt. The walker also keeps, per layer, the oldest ring word that a
+// window or job still needs, which the ingest must not overwrite.
 module ulp_walker
   import ulp_pkg::*;
 #(
@@ -76,7 +78,7 @@ module ulp_walker
   typedef enum logic [1:0] {
     WALK_IDLE,
     WALK_DECIDE,
-    WALK_EMIT
+    WALK_HOLD
   } walk_state_t;
 
   typedef enum logic [2:0] {
@@ -165,6 +167,21 @@ module ulp_walker
   logic [9:0]  limit_base;
   logic        decide_now;
   logic [15:0] chosen;
+  logic [15:0] held_mask;
+  logic        emit_free;
+  logic        hand_over;
+
+  // Window being emitted
+  logic [11:0] emit_section;
+  logic [13:0] emit_time;
+  logic [7:0]  emit_frame;
+  logic        emit_method;
+  logic [3:0]  emit_width;
+  logic [8:0]  emit_first;
+  logic [5:0]  emit_count;
+  logic [5:0]  emit_per_frame;
+  logic [5:0]  emit_frames;
+  logic [15:0][8:0] emit_start;
   logic [15:0] emit_mask;
   logic [3:0]  emit_layer;
   logic        stage_free;
@@ -393,7 +410,13 @@ module ulp_walker
   assign decide_now = (walk_state == WALK_DECIDE) && decision_valid;
   assign chosen     = energy_ok & dec_complete & layer_enable_copy & LAYER_MASK;
   assign stage_free = !job_valid || job_take;
-  assign stage_load = (walk_state == WALK_EMIT) && stage_free && (emit_mask != 16'd0);
+  assign stage_load = stage_free && (emit_mask != 16'd0);
+
+  // The emit stage takes the next window once its last job is staged. The
+  // job word is a register by then, and the sequence update that follows
+  // the last staging still reads the old emit_frames in the hand-over cycle.
+  assign emit_free = emit_mask == 16'd0;
+  assign hand_over = emit_free && (decide_now || (walk_state == WALK_HOLD));
 
   always_comb begin
     emit_layer = 4'd0;
@@ -423,14 +446,12 @@ module ulp_walker
             complete_seen <= 1'b1;
           end
           if (decision_valid) begin
-            walk_state <= WALK_EMIT;
-            emit_mask  <= chosen;
+            walk_state <= emit_free ? WALK_IDLE : WALK_HOLD;
+            held_mask  <= chosen;
           end
         end
-        WALK_EMIT: begin
-          if (stage_load) begin
-            emit_mask[emit_layer] <= 1'b0;
-          end else if (stage_free) begin
+        WALK_HOLD: begin
+          if (emit_free) begin
             walk_state <= WALK_IDLE;
           end
         end
@@ -438,6 +459,11 @@ module ulp_walker
           walk_state <= WALK_IDLE;
         end
       endcase
+      if (hand_over) begin
+        emit_mask <= decide_now ? chosen : held_mask;
+      end else if (stage_load) begin
+        emit_mask[emit_layer] <= 1'b0;
+      end
       if (stage_load) begin
         job_valid <= 1'b1;
       end else if (job_take) begin
@@ -467,6 +493,21 @@ module ulp_walker
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (hand_over) begin
+      emit_section   <= dec_section;
+      emit_time      <= dec_time;
+      emit_frame     <= dec_frame;
+      emit_method    <= dec_method;
+      emit_width     <= dec_width;
+      emit_first     <= dec_first;
+      emit_count     <= dec_count;
+      emit_per_frame <= dec_per_frame;
+      emit_frames    <= dec_frames;
+      emit_start     <= closing_start;
+    end
+  end
+
   // Window limit, threshold * n with the threshold as mantissa << (2 * exponent)
   assign limit_base = 10'(dec_threshold[3:0] * dec_count);
 
@@ -477,21 +518,21 @@ module ulp_walker
   // Job staging
   always_ff @(posedge core_clk) begin
     if (stage_load) begin
-      job_word <= {dec_per_frame,
+      job_word <= {emit_per_frame,
                    eaxc_id[emit_layer],
                    sequence_id[emit_layer],
-                   dec_width,
-                   dec_method,
-                   dec_time[3:0],
-                   dec_time[9:4],
-                   dec_time[13:10],
-                   dec_frame,
-                   dec_section,
-                   dec_count,
-                   dec_first,
-                   closing_start[emit_layer][7:0],
+                   emit_width,
+                   emit_method,
+                   emit_time[3:0],
+                   emit_time[9:4],
+                   emit_time[13:10],
+                   emit_frame,
+                   emit_section,
+                   emit_count,
+                   emit_first,
+                   emit_start[emit_layer][7:0],
                    emit_layer};
-      job_start_high <= closing_start[emit_layer][8];
+      job_start_high <= emit_start[emit_layer][8];
     end
   end
 
@@ -510,7 +551,7 @@ module ulp_walker
     end
   end
 
-  assign sequence_next = job_word[73:66] + {2'd0, dec_frames};
+  assign sequence_next = job_word[73:66] + {2'd0, emit_frames};
 
   for (genvar l = 0; l < 16; l++) begin : g_sequence
     always_ff @(posedge core_clk) begin
@@ -524,10 +565,10 @@ module ulp_walker
 
   // Ring release
   // A layer's protected words start at its oldest job that has not ended,
-  // else at the window being decided, else at the window being received,
-  // else nothing is protected. A job that ends while a later one of its
-  // layer waits frees up to its own end, which keeps the words of unchosen
-  // windows in between until the later job ends.
+  // counted from its decision, else at the window being decided, else at
+  // the window being received, else nothing is protected. A job that ends
+  // while a later one of its layer waits frees up to its own end, which
+  // keeps the words of unchosen windows in between until the later job ends.
   for (genvar l = 0; l < 16; l++) begin : g_release
     logic       ended;
     logic [8:0] ended_pointer;
@@ -604,9 +645,10 @@ module ulp_walker
       (9'(write_pointer[l] - free_now[l]) <= 9'd256))
       else $error("ring write pointer passed a protected word");
 
+    // One job running, one in the emit stage and one in a held window
     job_count_bound: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-      (job_count[l] != 2'd3))
-      else $error("more than two jobs of one layer outstanding");
+      !(chosen_here && (count_after_end == 2'd3)))
+      else $error("more than three jobs of one layer outstanding");
   end
 
   // Counters
