@@ -152,9 +152,11 @@ module ulp_ingest
 
   // Square of a signed sample, as two words whose sum is x^2. With m the
   // magnitude (x, or -x - 1 when x is negative), x^2 = m^2, plus 2m + 1 when
-  // x is negative. The folded rows of m^2 and that correction are reduced
-  // to two words without a carry chain, which stage two resolves. Every
-  // partial word is below 2^31, so nothing is lost at the top bit.
+  // x is negative. Row i of the folded m^2 is m[i] * (4^i + 4^(i+1) * (m >> (i+1))),
+  // which holds the square term and both copies of every cross term. The rows
+  // and the correction are reduced to two words without a carry chain, which
+  // stage two resolves. Every partial word is below 2^31, so nothing is lost
+  // at the top bit.
   function automatic logic [1:0][30:0] square_words(input logic [14:0] magnitude, input logic negative);
     logic [30:0]      rows [16];
     logic [30:0]      level1 [11];
@@ -164,7 +166,7 @@ module ulp_ingest
     logic [30:0]      level5 [3];
     logic [1:0][30:0] pair;
     for (int i = 0; i < 15; i++) begin
-      rows[i] = {31{magnitude[i]}} & (((31'(magnitude) >> (i + 1)) << (2 * i + 1)) | (31'd1 << (2 * i)));
+      rows[i] = {31{magnitude[i]}} & (((31'(magnitude) >> (i + 1)) << (2 * i + 2)) | (31'd1 << (2 * i)));
     end
     rows[15] = negative ? {15'd0, magnitude, 1'b1} : 31'd0;
     for (int g = 0; g < 5; g++) begin

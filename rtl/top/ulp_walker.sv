@@ -195,7 +195,7 @@ module ulp_walker
   logic [15:0][8:0] open_start;
   logic [15:0][8:0] closing_start;
   logic [15:0][8:0] job_free;
-  logic [15:0][1:0] job_count;
+  logic [15:0][2:0] job_count;
   logic [15:0][8:0] free_now;
 
   // Counters
@@ -570,35 +570,44 @@ module ulp_walker
   // while a later one of its layer waits frees up to its own end, which
   // keeps the words of unchosen windows in between until the later job ends.
   for (genvar l = 0; l < 16; l++) begin : g_release
+    logic       port_ended;
+    logic [8:0] port_pointer;
+    logic       drop_ended;
     logic       ended;
     logic [8:0] ended_pointer;
-    logic [1:0] count_after_end;
+    logic [2:0] count_after_end;
     logic       chosen_here;
 
     always_comb begin
-      ended         = job_take && job_drop_now && (job_word[3:0] == 4'(l));
-      ended_pointer = job_end_pointer;
+      port_ended   = 1'b0;
+      port_pointer = end_pointer[0];
       for (int p = 0; p < 4; p++) begin
         if (end_valid[p] && (end_layer[p] == 4'(l))) begin
-          ended         = 1'b1;
-          ended_pointer = end_pointer[p];
+          port_ended   = 1'b1;
+          port_pointer = end_pointer[p];
         end
       end
     end
 
-    assign count_after_end = job_count[l] - {1'b0, ended};
+    // A job dropped from the stage can end in the same cycle as the layer's
+    // previous job reports from its partition, once the ports have all left
+    // service. Both are counted, and the staged job's end is the later one.
+    assign drop_ended      = job_take && job_drop_now && (job_word[3:0] == 4'(l));
+    assign ended           = port_ended || drop_ended;
+    assign ended_pointer   = drop_ended ? job_end_pointer : port_pointer;
+    assign count_after_end = job_count[l] - {2'd0, port_ended} - {2'd0, drop_ended};
     assign chosen_here     = decide_now && chosen[l];
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         job_count[l] <= '0;
       end else begin
-        job_count[l] <= count_after_end + {1'b0, chosen_here};
+        job_count[l] <= count_after_end + {2'd0, chosen_here};
       end
     end
 
     always_ff @(posedge core_clk) begin
-      if (chosen_here && (count_after_end == 2'd0)) begin
+      if (chosen_here && (count_after_end == 3'd0)) begin
         job_free[l] <= closing_start[l];
       end else if (ended) begin
         job_free[l] <= ended_pointer;
@@ -621,7 +630,7 @@ module ulp_walker
     // Nothing else is protected for it then, so the few beats written in
     // that time cannot reach a needed word.
     always_comb begin
-      if (job_count[l] != 2'd0) begin
+      if (job_count[l] != 3'd0) begin
         free_now[l] = job_free[l];
       end else if (walk_state == WALK_DECIDE) begin
         free_now[l] = closing_start[l];
@@ -645,10 +654,17 @@ module ulp_walker
       (9'(write_pointer[l] - free_now[l]) <= 9'd256))
       else $error("ring write pointer passed a protected word");
 
-    // One job running, one in the emit stage and one in a held window
+    // A layer can have one job dealt or ending, one in the stage register,
+    // one in the emit stage's window and one in the held window. The held
+    // window is empty whenever a decision is made, so at most three are left
+    // when the fourth is chosen.
     job_count_bound: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-      !(chosen_here && (count_after_end == 2'd3)))
-      else $error("more than three jobs of one layer outstanding");
+      !(chosen_here && (count_after_end > 3'd3)))
+      else $error("more than four jobs of one layer outstanding");
+
+    job_count_floor: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+      !(ended && (job_count[l] < ({2'd0, port_ended} + {2'd0, drop_ended}))))
+      else $error("job of a layer ended with none outstanding");
   end
 
   // Counters
