@@ -1,0 +1,1785 @@
+// Top-level testbench of ulp_top
+`timescale 1ns/1ps
+
+module ulp_tb;
+  import ulp_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+  // ---------------------------------------------------------------------------
+
+  real        core_period;
+  logic       core_clk;
+  logic [3:0] port_clk;
+  logic       ring_clk;
+  logic       core_rst_n;
+  logic [3:0] port_rst_n;
+  logic       ring_rst_n;
+
+  initial begin
+    string text;
+    core_period = 1.0;
+    core_clk = 1'b0;
+    if ($value$plusargs("period_ns=%s", text)) core_period = text.atoreal();
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // The four MAC clocks differ by a few hundred ppm so that their phases walk.
+  for (genvar p = 0; p < 4; p++) begin : gen_port_clock
+    localparam real PERIOD = 2.560 + 0.0005 * ((p == 0) ? -1 : (p == 1) ? 1 : (p == 2) ? -2 : 2);
+    initial begin
+      port_clk[p] = 1'b0;
+      #(0.37 + 0.61 * p);
+      forever #(PERIOD / 2.0) port_clk[p] = ~port_clk[p];
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #2.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Design
+  // ---------------------------------------------------------------------------
+
+  logic         re_valid;
+  logic         re_ready;
+  logic [127:0] re_data;
+  logic [3:0]   re_layer;
+  logic [8:0]   re_prb;
+  logic [3:0]   re_symbol;
+  logic         re_last;
+  logic         desc_valid;
+  logic         desc_ready;
+  logic [63:0]  desc_data;
+  logic         sym_strobe;
+  logic [7:0]   sym_frame;
+  logic [3:0]   sym_subframe;
+  logic [5:0]   sym_slot;
+  logic [3:0]   sym_symbol;
+  logic [63:0]  axis_tdata [4];
+  logic [7:0]   axis_tkeep [4];
+  logic [3:0]   axis_tlast;
+  logic [3:0]   axis_tuser;
+  logic [3:0]   axis_tvalid;
+  logic [3:0]   axis_tready;
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic [11:0]  scan_out;
+
+  ulp_top dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .port_clk0      (port_clk[0]),
+    .port_clk1      (port_clk[1]),
+    .port_clk2      (port_clk[2]),
+    .port_clk3      (port_clk[3]),
+    .port_rst0_n    (port_rst_n[0]),
+    .port_rst1_n    (port_rst_n[1]),
+    .port_rst2_n    (port_rst_n[2]),
+    .port_rst3_n    (port_rst_n[3]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .re_valid       (re_valid),
+    .re_ready       (re_ready),
+    .re_data        (re_data),
+    .re_layer       (re_layer),
+    .re_prb         (re_prb),
+    .re_symbol      (re_symbol),
+    .re_last        (re_last),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .sym_strobe     (sym_strobe),
+    .sym_frame      (sym_frame),
+    .sym_subframe   (sym_subframe),
+    .sym_slot       (sym_slot),
+    .sym_symbol     (sym_symbol),
+    .axis0_tdata    (axis_tdata[0]),
+    .axis0_tkeep    (axis_tkeep[0]),
+    .axis0_tlast    (axis_tlast[0]),
+    .axis0_tuser    (axis_tuser[0]),
+    .axis0_tvalid   (axis_tvalid[0]),
+    .axis0_tready   (axis_tready[0]),
+    .axis1_tdata    (axis_tdata[1]),
+    .axis1_tkeep    (axis_tkeep[1]),
+    .axis1_tlast    (axis_tlast[1]),
+    .axis1_tuser    (axis_tuser[1]),
+    .axis1_tvalid   (axis_tvalid[1]),
+    .axis1_tready   (axis_tready[1]),
+    .axis2_tdata    (axis_tdata[2]),
+    .axis2_tkeep    (axis_tkeep[2]),
+    .axis2_tlast    (axis_tlast[2]),
+    .axis2_tuser    (axis_tuser[2]),
+    .axis2_tvalid   (axis_tvalid[2]),
+    .axis2_tready   (axis_tready[2]),
+    .axis3_tdata    (axis_tdata[3]),
+    .axis3_tkeep    (axis_tkeep[3]),
+    .axis3_tlast    (axis_tlast[3]),
+    .axis3_tuser    (axis_tuser[3]),
+    .axis3_tvalid   (axis_tvalid[3]),
+    .axis3_tready   (axis_tready[3]),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (12'd0),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run state
+  // ---------------------------------------------------------------------------
+
+  string  test_name;
+  bit     judge;
+  bit     case_mode;
+  bit     finishing;
+  longint core_cycle;
+  longint watchdog_cycles;
+  int     phase;
+  logic [1:0]  tready_mode [4];
+  logic [31:0] tready_seed [4];
+  int          tready_serial [4];
+  longint      busy_ready [4];
+  longint      busy_beats [4];
+  int          busy_gaps [4];
+  int          busy_longest [4];
+  logic [3:0]  measured_ports;
+  real         least_busy;
+  int          busy_samples;
+
+  // Frame scoreboard, for runs whose stimulus the bench makes
+  frame_t      expected [4][$];
+  int          next_index [4];
+  int          epoch_floor [4];
+  realtime     epoch_time [4];
+  logic [73:0] rx_beats [4][$];
+  realtime     rx_start [4];
+  bit          need_later_job [4];
+  int          last_job_seen [4];
+  int          frames_whole [4];
+  int          frames_aborted [4];
+  int          frames_cut [4];
+  int          frames_dropped [4];
+
+  // Beat scoreboard, for runs from a case folder
+  logic [79:0] case_beats [4][$];
+  int          case_index [4];
+  int          case_frames [4];
+
+  // Reference state of the design, as the bench drives it
+  logic [3:0]  model_ports;
+  logic [15:0] model_layer_enable;
+  int          model_frame_bytes;
+  logic [15:0] model_eaxc [16];
+  logic [47:0] model_mac_da [4];
+  logic [47:0] model_mac_sa [4];
+  logic [15:0] model_vlan [4];
+  logic [7:0]  model_seq [16];
+  int          model_last_port;
+  int          model_jobs;
+  int          model_windows;
+  int          model_desc_dropped;
+  int          model_frames [4];
+
+  bit          stream_stop;
+  int          beats_sent;
+  int          descriptors_sent;
+  airtime_t    air_now;
+
+  initial begin
+    judge = 0;
+    case_mode = 0;
+    finishing = 0;
+    core_cycle = 0;
+    watchdog_cycles = 200000;
+    phase = 0;
+    measured_ports = 4'h0;
+    least_busy = 100.0;
+    busy_samples = 0;
+    stream_stop = 0;
+    beats_sent = 0;
+    descriptors_sent = 0;
+    air_now = '{frame: 8'd3, subframe: 4'd0, slot: 6'd0, symbol: 4'd0};
+    for (int p = 0; p < 4; p++) begin
+      tready_mode[p] = 2'd0;
+      tready_seed[p] = 32'h0;
+      tready_serial[p] = 0;
+      next_index[p] = 0;
+      epoch_floor[p] = 0;
+      epoch_time[p] = 0.0;
+      rx_start[p] = 0.0;
+      need_later_job[p] = 0;
+      last_job_seen[p] = -1;
+      frames_whole[p] = 0;
+      frames_aborted[p] = 0;
+      frames_cut[p] = 0;
+      frames_dropped[p] = 0;
+      case_index[p] = 0;
+      case_frames[p] = 0;
+    end
+    model_reset();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset windows and unknown outputs
+  // ---------------------------------------------------------------------------
+
+  int edges_since_fall;
+  int edges_since_rise;
+  int stored_at_most;
+  int desc_low;
+  int ring_low;
+  int ring_high;
+  int ring_resets;
+
+  initial begin
+    edges_since_fall = 0;
+    edges_since_rise = 0;
+    stored_at_most = 0;
+    desc_low = 0;
+    ring_low = 0;
+    ring_high = 0;
+    ring_resets = 0;
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    if (core_cycle == watchdog_cycles) fail($sformatf("watchdog: run still going after %0d core_clk cycles", watchdog_cycles));
+    if (failed && !finishing) finish_run();
+    if (!core_rst_n) begin
+      edges_since_fall++;
+      edges_since_rise = 0;
+    end else begin
+      edges_since_rise++;
+      edges_since_fall = 0;
+    end
+  end
+
+  // re_ready and desc_ready are low from the second edge after core_rst_n
+  // falls until the eighth after it rises. Outside that window desc_ready
+  // may dip for a cycle or two, but not stay low, while the store cannot be
+  // full.
+  always @(negedge core_clk) begin
+    if (core_rst_n && desc_ready === 1'b0) desc_low++;
+    else desc_low = 0;
+    if (judge) begin
+      if ($isunknown({re_ready, desc_ready})) fail("re_ready or desc_ready unknown");
+      if (((!core_rst_n && edges_since_fall >= 2) || (core_rst_n && edges_since_rise < 8))
+          && (re_ready !== 1'b0 || desc_ready !== 1'b0)) begin
+        fail($sformatf("re_ready or desc_ready high %0d edges after core_rst_n %s",
+                       core_rst_n ? edges_since_rise : edges_since_fall, core_rst_n ? "rose" : "fell"));
+      end
+      if (edges_since_rise >= 8 && stored_at_most < 128 && desc_low > 3) begin
+        fail($sformatf("desc_ready low for %0d cycles with at most %0d descriptors stored", desc_low, stored_at_most));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Stream ports
+  // ---------------------------------------------------------------------------
+
+  for (genvar p = 0; p < 4; p++) begin : gen_port
+    bit reset_before;
+
+    initial reset_before = 0;
+
+    ulp_tb_axis_sink #(.PORT(p)) u_sink (
+      .clk         (port_clk[p]),
+      .rst_n       (port_rst_n[p]),
+      .judge       (judge),
+      .tdata       (axis_tdata[p]),
+      .tkeep       (axis_tkeep[p]),
+      .tlast       (axis_tlast[p]),
+      .tuser       (axis_tuser[p]),
+      .tvalid      (axis_tvalid[p]),
+      .tready      (axis_tready[p]),
+      .mode        (tready_mode[p]),
+      .seed        (tready_seed[p]),
+      .mode_serial (tready_serial[p]),
+      .phase       (phase),
+      .busy_ready  (busy_ready[p]),
+      .busy_beats  (busy_beats[p]),
+      .gaps        (busy_gaps[p]),
+      .longest_gap (busy_longest[p])
+    );
+
+    always @(negedge port_clk[p]) begin
+      if (!port_rst_n[p]) begin
+        if (!reset_before && judge) need_later_job[p] = 1;
+        reset_before = 1;
+        if (!case_mode && rx_beats[p].size() > 0) check_frame(p, 1);
+      end else begin
+        reset_before = 0;
+        if (judge && axis_tvalid[p] === 1'b1 && axis_tready[p] === 1'b1) begin
+          if (case_mode) begin
+            case_beat(p, {axis_tuser[p], axis_tlast[p], axis_tkeep[p], axis_tdata[p]});
+          end else begin
+            if (rx_beats[p].size() == 0) rx_start[p] = $realtime;
+            rx_beats[p].push_back({axis_tuser[p], axis_tlast[p], axis_tkeep[p], axis_tdata[p]});
+            if (axis_tlast[p]) check_frame(p, 0);
+          end
+        end
+      end
+    end
+  end
+
+  function automatic void case_beat(input int p, input logic [73:0] beat);
+    logic [79:0] want;
+    if (case_index[p] >= case_beats[p].size()) begin
+      fail($sformatf("port %0d: beat %0d beyond the %0d expected: %h", p, case_index[p],
+                     case_beats[p].size(), beat));
+      return;
+    end
+    want = case_beats[p][case_index[p]];
+    if (beat !== want[73:0]) begin
+      fail($sformatf("port %0d: beat %0d (frame %0d) got user %b last %b keep %02h data %016h, expected user %b last %b keep %02h data %016h",
+                     p, case_index[p], case_frames[p], beat[73], beat[72], beat[71:64], beat[63:0],
+                     want[73], want[72], want[71:64], want[63:0]));
+    end
+    case_index[p]++;
+    if (beat[72]) case_frames[p]++;
+  endfunction
+
+  // Header of a received frame, for messages
+  function automatic string rx_header(input int p);
+    logic [7:0] header [40];
+    int count;
+    count = rx_beats[p].size();
+    for (int i = 0; i < 40; i++) header[i] = 8'h00;
+    for (int j = 0; j < 5 && j < count; j++) begin
+      for (int i = 0; i < 8; i++) header[8 * j + i] = rx_beats[p][j][8 * i +: 8];
+    end
+    return $sformatf("%0d beats, eAxC %02h%02h seq %0d air %0d/%0h%02h start %0d num %0d comp %02h",
+                     count, header[22], header[23], header[24], header[27], header[28], header[29],
+                     {header[31][1:0], header[32]}, header[33], header[34]);
+  endfunction
+
+  // A received frame must be the next expected frame of its port, or a later
+  // one when the frames in between may be dropped. A frame that was aborted
+  // or cut by a port reset must start like one that may be dropped.
+  function automatic void check_frame(input int p, input bit cut);
+    logic [7:0] bytes [FRAME_MAX];
+    int   count;
+    int   prefix;
+    int   length;
+    int   low;
+    int   found;
+    int   frame_beats;
+    bit   aborted;
+    bit   partial;
+    bit   match;
+
+    count = rx_beats[p].size();
+    aborted = !cut && rx_beats[p][count - 1][73];
+    partial = cut || aborted;
+    prefix = aborted ? count - 1 : count;
+
+    if (aborted && rx_beats[p][count - 1] !== {1'b1, 1'b1, 8'h01, 64'h0}) begin
+      fail($sformatf("port %0d: malformed abort beat %h", p, rx_beats[p][count - 1]));
+    end
+    if (aborted && prefix == 0) begin
+      fail($sformatf("port %0d: abort beat outside a frame", p));
+    end
+
+    low = next_index[p];
+    if (rx_start[p] > epoch_time[p] && low < epoch_floor[p]) low = epoch_floor[p];
+    found = -1;
+    for (int i = low; i < expected[p].size() && found < 0; i++) begin
+      length = build_frame(expected[p][i], bytes);
+      frame_beats = (length + 7) / 8;
+      if (partial ? (prefix < frame_beats) : (prefix == frame_beats)) begin
+        match = 1;
+        for (int j = 0; j < prefix && match; j++) begin
+          if (rx_beats[p][j] !== frame_beat(bytes, length, j)) match = 0;
+        end
+        if (match) found = i;
+      end
+    end
+
+    if (found < 0) begin
+      if (next_index[p] < expected[p].size()) begin
+        length = build_frame(expected[p][next_index[p]], bytes);
+        for (int j = 0; j < count; j++) begin
+          if (j * 8 < length && rx_beats[p][j] !== frame_beat(bytes, length, j)) begin
+            $display("  port %0d beat %0d got %h expected %h", p, j, rx_beats[p][j], frame_beat(bytes, length, j));
+            break;
+          end
+        end
+        fail($sformatf("port %0d: %s frame (%s) matches no expected frame; next expected %s",
+                       p, cut ? "cut" : aborted ? "aborted" : "whole", rx_header(p),
+                       frame_name(expected[p][next_index[p]])));
+      end else begin
+        fail($sformatf("port %0d: %s frame (%s) after every expected frame",
+                       p, cut ? "cut" : aborted ? "aborted" : "whole", rx_header(p)));
+      end
+      rx_beats[p].delete();
+      return;
+    end
+
+    for (int i = next_index[p]; i < found; i++) begin
+      if (!expected[p][i].droppable) begin
+        fail($sformatf("port %0d: frame %s missing, %s came instead",
+                       p, frame_name(expected[p][i]), frame_name(expected[p][found])));
+      end
+      frames_dropped[p]++;
+    end
+    if (partial && !expected[p][found].droppable) begin
+      fail($sformatf("port %0d: frame %s %s", p, frame_name(expected[p][found]),
+                     cut ? "cut short" : "aborted"));
+    end
+    if (need_later_job[p] && !cut) begin
+      if (partial) begin
+        fail($sformatf("port %0d: first frame after a port reset is not whole", p));
+      end else if (expected[p][found].job <= last_job_seen[p]) begin
+        fail($sformatf("port %0d: first frame after a port reset (%s) belongs to a job already on the wire",
+                       p, frame_name(expected[p][found])));
+      end
+      need_later_job[p] = 0;
+    end
+
+    last_job_seen[p] = expected[p][found].job;
+    next_index[p] = found + 1;
+    if (cut) frames_cut[p]++;
+    else if (aborted) frames_aborted[p]++;
+    else frames_whole[p]++;
+    rx_beats[p].delete();
+  endfunction
+
+  function automatic int frames_outstanding();
+    int count;
+    count = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = next_index[p]; i < expected[p].size(); i++) begin
+        if (!expected[p][i].droppable) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void mark_droppable(input logic [3:0] ports);
+    for (int p = 0; p < 4; p++) begin
+      if (ports[p]) begin
+        for (int i = next_index[p]; i < expected[p].size(); i++) expected[p][i].droppable = 1;
+      end
+    end
+  endfunction
+
+  task automatic wait_frames_done(input int timeout);
+    int cycles;
+    cycles = 0;
+    while (frames_outstanding() > 0) begin
+      core_edge();
+      cycles++;
+      if (cycles > timeout) begin
+        fail($sformatf("%0d expected frames still outstanding after %0d cycles", frames_outstanding(), timeout));
+        return;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register ring
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    logic [15:0] header;
+    logic [31:0] data;
+    int          start;
+  } ring_frame_t;
+
+  ring_frame_t ring_pass [$];
+  ring_frame_t ring_responses [$];
+  int          ring_cycle;
+  int          ring_beat;
+  ring_frame_t ring_rx;
+  int          ring_response_start;
+
+  initial begin
+    ring_cycle = 0;
+    ring_beat = 0;
+    ring_rx = '{header: 16'h0, data: 32'h0, start: 0};
+    ring_response_start = -100;
+  end
+
+  always @(negedge ring_clk) begin
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      ring_low++;
+      ring_high = 0;
+    end else begin
+      ring_high++;
+      if (ring_low > 0) ring_resets++;
+      ring_low = 0;
+    end
+
+    if (judge) begin
+      if ($isunknown(ring_out_valid)) fail("ring_out_valid unknown");
+      if (ring_out_valid === 1'b1 && ((!ring_rst_n && ring_low >= 3) || (ring_rst_n && ring_resets > 0 && ring_high <= 1))) begin
+        fail("ring_out_valid high during ring reset");
+      end
+      if (!ring_rst_n) begin
+        ring_beat = 0;
+      end else if (ring_out_valid === 1'b1) begin
+        if ($isunknown(ring_out_data)) fail("ring_out_data unknown in a valid beat");
+        case (ring_beat)
+          0: begin
+            ring_rx.header = ring_out_data;
+            ring_rx.start = ring_cycle;
+          end
+          1: ring_rx.data[31:16] = ring_out_data;
+          default: ring_rx.data[15:0] = ring_out_data;
+        endcase
+        ring_beat++;
+        if (ring_beat == 3) begin
+          ring_beat = 0;
+          ring_frame_out(ring_rx);
+        end
+      end else if (ring_beat != 0) begin
+        fail("ring frame on ring_out shorter than three beats");
+        ring_beat = 0;
+      end
+    end
+  end
+
+  // A frame on ring_out is either the next frame sent for passing through,
+  // three cycles after it went in unless a response held it back, or a
+  // response to the access under way.
+  function automatic void ring_frame_out(input ring_frame_t frame);
+    int latency;
+    if (ring_pass.size() > 0 && frame.header == ring_pass[0].header && frame.data == ring_pass[0].data) begin
+      latency = frame.start - ring_pass[0].start;
+      if (latency != 3 && !(ring_response_start > ring_pass[0].start && latency > 3 && latency <= 9)) begin
+        fail($sformatf("ring: frame %04h %08h passed through in %0d cycles", frame.header, frame.data, latency));
+      end
+      ring_pass.pop_front();
+    end else if (frame.header[15:12] == 4'd1 && frame.header[10]) begin
+      ring_responses.push_back(frame);
+      ring_response_start = frame.start;
+    end else begin
+      fail($sformatf("ring: unexpected frame %04h %08h", frame.header, frame.data));
+    end
+  endfunction
+
+  // Inputs change a little after the edge. A flop in Verilator can see a
+  // value that a resumed process writes on its own edge.
+  task automatic core_edge();
+    @(posedge core_clk);
+    #0.1;
+  endtask
+
+  task automatic ring_edge();
+    @(posedge ring_clk);
+    #0.1;
+  endtask
+
+  task automatic port_edge(input int p);
+    @(posedge port_clk[p]);
+    #0.1;
+  endtask
+
+  // Ring tasks start and end just after a ring_clk edge.
+  task automatic ring_send(input logic [15:0] header, input logic [31:0] data, input bit pass_through);
+    if (pass_through) ring_pass.push_back('{header: header, data: data, start: ring_cycle + 1});
+    ring_in_valid <= 1'b1;
+    ring_in_data <= header;
+    ring_edge();
+    ring_in_data <= data[31:16];
+    ring_edge();
+    ring_in_data <= data[15:0];
+    ring_edge();
+    ring_in_valid <= 1'b0;
+    ring_in_data <= 16'h0;
+  endtask
+
+  task automatic ring_idle(input int cycles);
+    ring_in_valid <= 1'b0;
+    ring_in_data <= 16'h0;
+    repeat (cycles) ring_edge();
+  endtask
+
+  task automatic ring_wait_response(input int timeout, output ring_frame_t frame, output bit arrived);
+    arrived = 0;
+    frame = '{header: 16'h0, data: 32'h0, start: 0};
+    for (int i = 0; i < timeout && !arrived; i++) begin
+      @(negedge ring_clk);
+      if (ring_responses.size() > 0) begin
+        frame = ring_responses.pop_front();
+        arrived = 1;
+      end
+    end
+    ring_edge();
+  endtask
+
+  task automatic reg_access(input bit write, input logic [8:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    ring_frame_t response;
+    bit          arrived;
+    logic [15:0] header;
+
+    header = {4'd1, write, 1'b0, 1'b0, address};
+    if (ring_responses.size() != 0) fail("ring: response without a request");
+    ring_edge();
+    ring_send(header, data, 0);
+    ring_wait_response(400, response, arrived);
+    read_data = response.data;
+    if (!arrived) begin
+      fail($sformatf("ring: no response to %s of %03h", write ? "write" : "read", address));
+    end else if (response.header !== (header | 16'h0400)) begin
+      fail($sformatf("ring: %s of %03h answered with header %04h", write ? "write" : "read", address, response.header));
+    end else if (write && response.data !== data) begin
+      fail($sformatf("ring: write of %03h answered with data %08h, not %08h", address, response.data, data));
+    end
+    if (write) model_register_write(address, data);
+    core_edge();
+  endtask
+
+  task automatic reg_write(input logic [8:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [8:0] address, input logic [31:0] want, input logic [31:0] mask);
+    logic [31:0] value;
+    reg_access(0, address, 32'h0, value);
+    if ((value & mask) !== (want & mask)) begin
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, value, want, mask));
+    end
+  endtask
+
+  function automatic logic [8:0] port_register(input int p, input int offset);
+    return 9'(32'h100 + 32'h40 * p + offset);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reference state
+  // ---------------------------------------------------------------------------
+
+  function automatic void model_reset();
+    model_ports = 4'h0;
+    model_layer_enable = 16'hffff;
+    model_frame_bytes = 1514;
+    for (int l = 0; l < 16; l++) begin
+      model_eaxc[l] = 16'(l);
+      model_seq[l] = 8'h0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      model_mac_da[p] = 48'h0;
+      model_mac_sa[p] = 48'h0;
+      model_vlan[p] = 16'h0;
+      model_frames[p] = 0;
+    end
+    model_last_port = 3;
+    model_jobs = 0;
+    model_windows = 0;
+    model_desc_dropped = 0;
+  endfunction
+
+  function automatic void model_register_write(input logic [8:0] address, input logic [31:0] data);
+    int p;
+    if (address == 9'h001) model_ports = data[3:0];
+    if (address == 9'h002) model_layer_enable = data[15:0];
+    if (address == 9'h006) model_frame_bytes = int'(data[13:0]);
+    if (address >= 9'h010 && address < 9'h020) model_eaxc[address - 9'h010] = data[15:0];
+    if (address >= 9'h100) begin
+      p = (address - 9'h100) / 9'h040;
+      case (address[5:0])
+        6'h00: model_mac_da[p][47:32] = data[15:0];
+        6'h01: model_mac_da[p][31:0] = data;
+        6'h02: model_mac_sa[p][47:32] = data[15:0];
+        6'h03: model_mac_sa[p][31:0] = data;
+        6'h04: model_vlan[p] = data[15:0];
+        default: ;
+      endcase
+    end
+  endfunction
+
+  function automatic int model_next_port();
+    for (int i = 1; i <= 4; i++) begin
+      if (model_ports[(model_last_port + i) % 4]) begin
+        model_last_port = (model_last_port + i) % 4;
+        return model_last_port;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Jobs and frames that the sections of one symbol give, in dealing order.
+  // Every present layer brings all three beats of every PRB from first_prb
+  // to last_prb.
+  function automatic void plan_symbol(input airtime_t air, input section_t sections[$],
+                                      input logic [15:0] present, input int first_prb, input int last_prb);
+    int     previous_end;
+    int     width;
+    int     count;
+    int     k;
+    int     frames;
+    int     port;
+    longint energy;
+    frame_t f;
+
+    previous_end = 0;
+    foreach (sections[s]) begin
+      if ((sections[s].width >= 1 && sections[s].width <= 7) || sections[s].num_prb == 0
+          || sections[s].start_prb + sections[s].num_prb > 273 || sections[s].start_prb < previous_end) begin
+        model_desc_dropped++;
+        continue;
+      end
+      previous_end = sections[s].start_prb + sections[s].num_prb;
+      width = sample_width(sections[s].width);
+
+      for (int start = sections[s].start_prb; start < previous_end; start += WINDOW_PRBS) begin
+        count = (previous_end - start < WINDOW_PRBS) ? previous_end - start : WINDOW_PRBS;
+        model_windows++;
+        for (int l = 0; l < 16; l++) begin
+          if (!model_layer_enable[l] || !present[l] || start < first_prb || start + count - 1 > last_prb) continue;
+          energy = 0;
+          for (int prb = start; prb < start + count; prb++) energy += prb_energy(air, l, prb);
+          if (energy < threshold_value(sections[s].threshold) * count) continue;
+
+          port = model_next_port();
+          if (port < 0) begin
+            fail("bench: a job planned with no port in service");
+            return;
+          end
+          k = prbs_per_frame(model_frame_bytes, width);
+          frames = (count + k - 1) / k;
+          for (int i = 0; i < frames; i++) begin
+            f.job = model_jobs;
+            f.layer = l;
+            f.eaxc = model_eaxc[l];
+            f.seqid = 8'(model_seq[l] + i);
+            f.section_id = sections[s].section_id;
+            f.air = air;
+            f.start_prb = start + i * k;
+            f.num_prb = (count - i * k < k) ? count - i * k : k;
+            f.method = sections[s].method;
+            f.width = width;
+            f.mac_da = model_mac_da[port];
+            f.mac_sa = model_mac_sa[port];
+            f.vlan = model_vlan[port];
+            f.droppable = 0;
+            expected[port].push_back(f);
+          end
+          model_seq[l] = 8'(model_seq[l] + frames);
+          model_frames[port] += frames;
+          model_jobs++;
+        end
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stream, descriptors and strobe (tasks start and end just after a core_clk edge)
+  // ---------------------------------------------------------------------------
+
+  task automatic drive_beat(input logic [127:0] data, input int layer, input int prb,
+                            input int symbol, input bit last);
+    bit taken;
+    re_valid <= 1'b1;
+    re_data <= data;
+    re_layer <= 4'(layer);
+    re_prb <= 9'(prb);
+    re_symbol <= 4'(symbol);
+    re_last <= last;
+    taken = 0;
+    while (!taken && !stream_stop) begin
+      @(negedge core_clk);
+      taken = (re_ready === 1'b1);
+      core_edge();
+    end
+    if (taken) beats_sent++;
+  endtask
+
+  task automatic drive_desc(input logic [63:0] data);
+    bit taken;
+    desc_valid <= 1'b1;
+    desc_data <= data;
+    taken = 0;
+    while (!taken && !stream_stop) begin
+      @(negedge core_clk);
+      taken = (desc_ready === 1'b1);
+      core_edge();
+    end
+    desc_valid <= 1'b0;
+    if (taken) begin
+      descriptors_sent++;
+      stored_at_most++;
+    end
+  endtask
+
+  task automatic strobe(input airtime_t air);
+    sym_strobe <= 1'b1;
+    sym_frame <= air.frame;
+    sym_subframe <= air.subframe;
+    sym_slot <= air.slot;
+    sym_symbol <= air.symbol;
+    core_edge();
+    sym_strobe <= 1'b0;
+  endtask
+
+  task automatic core_idle(input int cycles);
+    re_valid <= 1'b0;
+    desc_valid <= 1'b0;
+    repeat (cycles) core_edge();
+  endtask
+
+  task automatic stream(input airtime_t air, input logic [15:0] present, input int first_prb, input int last_prb);
+    int last_layer;
+    last_layer = 0;
+    for (int l = 0; l < 16; l++) if (present[l]) last_layer = l;
+    for (int prb = first_prb; prb <= last_prb && !stream_stop; prb++) begin
+      for (int l = 0; l < 16 && !stream_stop; l++) begin
+        if (!present[l]) continue;
+        for (int b = 0; b < 3 && !stream_stop; b++) begin
+          drive_beat(re_word(air, l, prb, b), l, prb, air.symbol, prb == last_prb && l == last_layer && b == 2);
+        end
+      end
+    end
+    re_valid <= 1'b0;
+  endtask
+
+  task automatic send_symbol(input airtime_t air, input section_t sections[$], input logic [15:0] present,
+                             input int first_prb, input int last_prb);
+    plan_symbol(air, sections, present, first_prb, last_prb);
+    foreach (sections[s]) drive_desc(descriptor(sections[s], air));
+    strobe(air);
+    stream(air, present, first_prb, last_prb);
+  endtask
+
+  function automatic airtime_t next_symbol(input airtime_t air);
+    airtime_t next;
+    next = air;
+    next.symbol++;
+    if (next.symbol == 4'd14) begin
+      next.symbol = 4'd0;
+      next.slot++;
+      if (next.slot == 6'd2) begin
+        next.slot = 6'd0;
+        next.subframe++;
+        if (next.subframe == 4'd10) begin
+          next.subframe = 4'd0;
+          next.frame++;
+        end
+      end
+    end
+    return next;
+  endfunction
+
+  function automatic airtime_t next_slot(input airtime_t air);
+    airtime_t next;
+    next = air;
+    next.symbol = 4'd13;
+    next = next_symbol(next);
+    return next;
+  endfunction
+
+  function automatic section_t make_section(input int id, input int start, input int count,
+                                            input bit method, input int width);
+    section_t s;
+    s.section_id = 12'(id);
+    s.start_prb = start;
+    s.num_prb = count;
+    s.method = method;
+    s.width = width;
+    s.threshold = 8'h00;
+    return s;
+  endfunction
+
+  // One symbol carrying one section over PRBs first..first+count-1
+  task automatic traffic_symbol(input int id, input int first, input int count, input bit method,
+                                input int width, input logic [15:0] present);
+    section_t sections[$];
+    sections.push_back(make_section(id, first, count, method, width));
+    air_now = next_symbol(air_now);
+    send_symbol(air_now, sections, present, first, first + count - 1);
+  endtask
+
+  task automatic set_tready(input int p, input logic [1:0] mode, input logic [31:0] seed);
+    tready_mode[p] = mode;
+    tready_seed[p] = seed;
+    tready_serial[p]++;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Common set-up and closing checks
+  // ---------------------------------------------------------------------------
+
+  task automatic initial_reset();
+    core_rst_n = 1'b0;
+    port_rst_n = 4'h0;
+    ring_rst_n = 1'b0;
+    re_valid = 1'b0;
+    re_data = '0;
+    re_layer = '0;
+    re_prb = '0;
+    re_symbol = '0;
+    re_last = 1'b0;
+    desc_valid = 1'b0;
+    desc_data = '0;
+    sym_strobe = 1'b0;
+    sym_frame = '0;
+    sym_subframe = '0;
+    sym_slot = '0;
+    sym_symbol = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    #100;
+    judge = 1;
+    #100;
+    core_edge();
+    #0.3;
+    core_rst_n = 1'b1;
+    port_rst_n = 4'hf;
+    ring_rst_n = 1'b1;
+    repeat (40) core_edge();
+  endtask
+
+  // Every partition, with its own addresses and an eAxC map that is not the
+  // identity, so that a frame from the wrong port or layer cannot pass.
+  task automatic configure_ports(input logic [3:0] ports);
+    for (int p = 0; p < 4; p++) begin
+      reg_write(port_register(p, 0), 32'h0000_0200 + p);
+      reg_write(port_register(p, 1), 32'h5a00_1000 + 32'h11 * p);
+      reg_write(port_register(p, 2), 32'h0000_0c00 + p);
+      reg_write(port_register(p, 3), 32'h3c00_2000 + 32'h101 * p);
+      reg_write(port_register(p, 4), 32'h0000_e000 + 32'h10 * p);
+    end
+    for (int l = 0; l < 16; l++) reg_write(9'(9'h010 + l), 32'h0000_7100 + 32'h1F * l);
+    reg_write(9'h001, {28'h0, ports});
+  endtask
+
+  task automatic check_counters(input bit exact_frames);
+    reg_read(9'h007, model_desc_dropped, 32'hffff_ffff);
+    reg_read(9'h008, 32'h0, 32'hffff_ffff);
+    reg_read(9'h009, model_windows, 32'hffff_ffff);
+    for (int p = 0; p < 4; p++) begin
+      if (exact_frames) reg_read(port_register(p, 7), model_frames[p], 32'hffff_ffff);
+      reg_read(port_register(p, 8), 32'h0, 32'hffff_ffff);
+      reg_read(port_register(p, 9), 32'h0, 32'hffff_ffff);
+    end
+  endtask
+
+  task automatic finish_run();
+    finishing = 1;
+    if (!case_mode && !failed) begin
+      for (int p = 0; p < 4; p++) begin
+        if (rx_beats[p].size() != 0) fail($sformatf("port %0d: frame unfinished at the end (%s)", p, rx_header(p)));
+        for (int i = next_index[p]; i < expected[p].size(); i++) begin
+          if (!expected[p][i].droppable) begin
+            fail($sformatf("port %0d: frame %s never came", p, frame_name(expected[p][i])));
+            break;
+          end
+          frames_dropped[p]++;
+        end
+      end
+    end
+    if (!failed && ring_pass.size() != 0) fail("ring: a frame did not pass through");
+    if (!failed && ring_responses.size() != 0) fail("ring: response without a request");
+
+    for (int p = 0; p < 4; p++) begin
+      if (case_mode) begin
+        $display("port %0d: %0d frames, %0d of %0d beats", p, case_frames[p], case_index[p], case_beats[p].size());
+      end else begin
+        $display("port %0d: %0d whole frames, %0d aborted, %0d cut by reset, %0d dropped",
+                 p, frames_whole[p], frames_aborted[p], frames_cut[p], frames_dropped[p]);
+      end
+    end
+    $display("RE beats %0d, descriptors %0d, core_clk cycles %0d", beats_sent, descriptors_sent, core_cycle);
+    if (failed) $display("BENCH FAIL %s: %s", test_name, fail_reason);
+    else $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Busy share of every measured port that sent in the phase just ended
+  function automatic void close_phase();
+    real share;
+    for (int p = 0; p < 4; p++) begin
+      if (measured_ports[p] && busy_beats[p] > 0) begin
+        share = 100.0 * busy_beats[p] / busy_ready[p];
+        $display("phase %0d port %0d: %0d beats in %0d ready cycles, %0.2f%% busy, %0d gaps, longest %0d",
+                 phase, p, busy_beats[p], busy_ready[p], share, busy_gaps[p], busy_longest[p]);
+        if (share < least_busy) least_busy = share;
+        busy_samples++;
+      end
+    end
+    phase++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Case folder runs
+  // ---------------------------------------------------------------------------
+
+  logic [191:0] stim [262144];
+  logic [79:0]  port_file [131072];
+  logic [127:0] case_config [1];
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  task automatic load_case(input string folder);
+    string path;
+    bit    closed;
+
+    path = {folder, "/config.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("case file %s missing", path));
+      return;
+    end
+    case_config[0] = '0;
+    $readmemh(path, case_config);
+    watchdog_cycles = core_cycle + case_config[0][31:0];
+    measured_ports = case_config[0][35:32];
+
+    path = {folder, "/stim.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("case file %s missing", path));
+      return;
+    end
+    for (int i = 0; i < 262144; i++) stim[i] = '0;
+    $readmemh(path, stim);
+
+    for (int p = 0; p < 4; p++) begin
+      path = {folder, $sformatf("/port%0d.hex", p)};
+      if (!file_exists(path)) begin
+        fail($sformatf("case file %s missing", path));
+        return;
+      end
+      for (int i = 0; i < 131072; i++) port_file[i] = {1'b1, 79'h0};
+      $readmemh(path, port_file);
+      closed = 0;
+      for (int i = 0; i < 131072 && !closed; i++) begin
+        if (port_file[i][79]) closed = 1;
+        else case_beats[p].push_back(port_file[i]);
+      end
+      if (!closed) fail($sformatf("%s has no end marker", path));
+    end
+  endtask
+
+  task automatic run_case(input string name);
+    logic [191:0] command;
+    logic [31:0]  value;
+    bit           done;
+    int           cycles;
+
+    case_mode = 1;
+    load_case({"tests/cases/", name});
+    done = failed;
+    for (int i = 0; i < 262144 && !done; i++) begin
+      command = stim[i];
+      if (command[191:188] != 4'd1) re_valid <= 1'b0;
+      case (command[191:188])
+        4'd0: done = 1;
+        4'd1: drive_beat(command[127:0], int'(command[131:128]), int'(command[140:132]),
+                         int'(command[144:141]), command[145]);
+        4'd2: drive_desc(command[63:0]);
+        4'd3: strobe('{frame: command[7:0], subframe: command[11:8], slot: command[17:12], symbol: command[21:18]});
+        4'd4: reg_write(command[8:0], command[63:32]);
+        4'd5: core_idle(int'(command[31:0]));
+        4'd6: reg_read(command[8:0], command[63:32], command[95:64]);
+        4'd7: begin
+          cycles = 0;
+          while (!failed && !(case_frames[0] >= command[47:32] && case_frames[1] >= command[63:48]
+                              && case_frames[2] >= command[79:64] && case_frames[3] >= command[95:80])) begin
+            core_edge();
+            cycles++;
+            if (cycles > command[31:0]) begin
+              fail($sformatf("command %0d: frames %0d %0d %0d %0d after %0d cycles, expected %0d %0d %0d %0d",
+                             i, case_frames[0], case_frames[1], case_frames[2], case_frames[3], cycles,
+                             command[47:32], command[63:48], command[79:64], command[95:80]));
+            end
+          end
+          close_phase();
+        end
+        4'd8: set_tready(int'(command[1:0]), command[3:2], command[63:32]);
+        default: fail($sformatf("command %0d: unknown opcode %0d", i, command[191:188]));
+      endcase
+      if (failed) done = 1;
+    end
+    re_valid <= 1'b0;
+
+    // Drain, then allow time for any extra beat
+    while (!failed && !(case_index[0] == case_beats[0].size() && case_index[1] == case_beats[1].size()
+                        && case_index[2] == case_beats[2].size() && case_index[3] == case_beats[3].size())) begin
+      core_edge();
+    end
+    core_idle(2000);
+    if (measured_ports != 4'h0) begin
+      close_phase();
+      if (busy_samples == 0) fail("no phase measured a port");
+      else $display("FIGURE port_busy_pct %0.1f", $floor(least_busy * 10.0) / 10.0);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ring: registers, ring protocol and the ring reset
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    logic [8:0]  address;
+    logic [31:0] reset_value;
+    logic [31:0] field;
+    bit          writable;
+  } register_t;
+
+  register_t registers [$];
+
+  function automatic void add_register(input logic [8:0] address, input logic [31:0] reset_value,
+                                       input logic [31:0] field, input bit writable);
+    registers.push_back('{address: address, reset_value: reset_value, field: field, writable: writable});
+  endfunction
+
+  function automatic void list_registers();
+    registers.delete();
+    add_register(9'h000, 32'h554c5001, 32'hffff_ffff, 0);
+    add_register(9'h001, 32'h0, 32'h0000_000f, 1);
+    add_register(9'h002, 32'hffff, 32'h0000_ffff, 1);
+    add_register(9'h003, 32'h1, 32'h0000_003f, 1);
+    add_register(9'h004, 32'h0, 32'hffff_ffff, 1);
+    add_register(9'h005, 32'h0, 32'hffff_ffff, 1);
+    add_register(9'h006, 32'd1514, 32'h0000_3fff, 1);
+    add_register(9'h007, 32'h0, 32'hffff_ffff, 0);
+    add_register(9'h008, 32'h0, 32'hffff_ffff, 0);
+    add_register(9'h009, 32'h0, 32'hffff_ffff, 0);
+    for (int l = 0; l < 16; l++) add_register(9'(9'h010 + l), 32'(l), 32'h0000_ffff, 1);
+    for (int p = 0; p < 4; p++) begin
+      add_register(port_register(p, 0), 32'h0, 32'h0000_ffff, 1);
+      add_register(port_register(p, 1), 32'h0, 32'hffff_ffff, 1);
+      add_register(port_register(p, 2), 32'h0, 32'h0000_ffff, 1);
+      add_register(port_register(p, 3), 32'h0, 32'hffff_ffff, 1);
+      add_register(port_register(p, 4), 32'h0, 32'h0000_ffff, 1);
+      add_register(port_register(p, 5), 32'h0001_0000, 32'h00ff_ffff, 1);
+      add_register(port_register(p, 6), 32'd32, 32'h0000_003f, 1);
+      add_register(port_register(p, 7), 32'h0, 32'hffff_ffff, 0);
+      add_register(port_register(p, 8), 32'h0, 32'hffff_ffff, 0);
+      add_register(port_register(p, 9), 32'h0, 32'hffff_ffff, 0);
+    end
+  endfunction
+
+  function automatic bit mapped(input logic [8:0] address);
+    if (address < 9'h00a) return 1;
+    if (address >= 9'h010 && address < 9'h020) return 1;
+    if (address >= 9'h100 && address[5:0] < 6'h0a) return 1;
+    return 0;
+  endfunction
+
+  // Pattern for a register; TDD_PERIOD never gets 0 here because 0 reads as 1
+  function automatic logic [31:0] pattern(input logic [8:0] address, input bit invert);
+    logic [31:0] value;
+    value = mix32({23'h0, address}) ^ (invert ? 32'hffff_ffff : 32'h0);
+    if (address == 9'h003 && value[5:0] == 6'h0) value[0] = 1'b1;
+    return value;
+  endfunction
+
+  task automatic run_ring();
+    logic [8:0]  neighbour;
+    logic [8:0]  probes [$];
+    logic [31:0] value;
+    ring_frame_t response;
+    bit          arrived;
+    bit          listed;
+    logic [1:0]  busy_answers;
+    int          finished;
+    int          delay;
+
+    watchdog_cycles = 120000;
+    list_registers();
+
+    // Reset values, read before the TDD pattern is written, so every region is gated
+    foreach (registers[r]) reg_read(registers[r].address, registers[r].reset_value,
+                                    registers[r].writable ? registers[r].field : 32'hffff_ffff);
+
+    // Unmapped addresses one bit away from a mapped one read 0
+    foreach (registers[r]) begin
+      for (int b = 0; b < 9; b++) begin
+        neighbour = registers[r].address ^ 9'(1 << b);
+        if (!mapped(neighbour) && (registers[r].address < 9'h100 || registers[r].address[7:6] == 2'd1
+                                   || b >= 6)) begin
+          listed = 0;
+          foreach (probes[i]) if (probes[i] == neighbour) listed = 1;
+          if (!listed) probes.push_back(neighbour);
+        end
+      end
+    end
+    foreach (probes[i]) reg_read(probes[i], 32'h0, 32'hffff_ffff);
+
+    // Every writable bit both ways, then all read back to catch aliasing
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (registers[r]) begin
+        if (!registers[r].writable) continue;
+        reg_write(registers[r].address, pattern(registers[r].address, pass == 1));
+        reg_read(registers[r].address, pattern(registers[r].address, pass == 1), registers[r].field);
+      end
+    end
+    foreach (registers[r]) begin
+      if (registers[r].writable) reg_read(registers[r].address, pattern(registers[r].address, 1), registers[r].field);
+    end
+
+    // Writes to read-only and unmapped addresses are acknowledged and ignored
+    foreach (registers[r]) begin
+      if (!registers[r].writable) begin
+        reg_write(registers[r].address, 32'hffff_ffff);
+        reg_read(registers[r].address, registers[r].reset_value, 32'hffff_ffff);
+      end
+    end
+    foreach (probes[i]) begin
+      if (i % 4 == 0) begin
+        reg_write(probes[i], 32'hffff_ffff);
+        reg_read(probes[i], 32'h0, 32'hffff_ffff);
+      end
+    end
+    reg_write(9'h003, 32'h0);
+    reg_read(9'h003, 32'h1, 32'h3f);
+
+    // Frames for other nodes, and responses, pass through unchanged
+    ring_edge();
+    for (int i = 0; i < 16; i++) begin
+      value = mix32(32'h5151 + i);
+      if (i == 1) ring_send({4'd1, value[11], 1'b1, value[9:0] & 10'h1ff}, value, 1);
+      else ring_send({4'(i), value[11:0]}, value, 1);
+      ring_idle(i % 3);
+    end
+    ring_idle(20);
+
+    // A request while another is outstanding is returned with the error bit,
+    // and a write so returned changes nothing
+    reg_write(9'h002, 32'h0000_a5c3);
+    ring_edge();
+    ring_send({4'd1, 1'b0, 2'b00, port_register(3, 1)}, 32'h1234_5678, 0);
+    ring_send({4'd1, 1'b1, 2'b00, 9'h002}, 32'h0000_0f0f, 0);
+    busy_answers = 0;
+    for (int i = 0; i < 2; i++) begin
+      ring_wait_response(400, response, arrived);
+      if (arrived && response.header === {4'd1, 1'b1, 1'b1, 1'b1, 9'h002} && response.data === 32'h0000_0f0f) begin
+        busy_answers[0] = 1;
+      end else if (arrived && response.header === {4'd1, 1'b0, 1'b1, 1'b0, port_register(3, 1)}
+                   && response.data === pattern(port_register(3, 1), 1)) begin
+        busy_answers[1] = 1;
+      end else begin
+        fail($sformatf("ring: request during an access, response %0d is %04h %08h", i, response.header, response.data));
+      end
+    end
+    if (busy_answers != 2'b11) fail("ring: request during an access not answered with the error bit");
+    reg_read(9'h002, 32'h0000_a5c3, 32'hffff);
+
+    // Pass-through frames queued behind a response
+    ring_edge();
+    ring_send({4'd1, 1'b0, 2'b00, 9'h000}, 32'h0, 0);
+    for (int i = 0; i < 4; i++) begin
+      ring_idle(3);
+      ring_send({4'd2, 12'h0a0 + 12'(i)}, 32'hc0de_0000 + i, 1);
+    end
+    ring_wait_response(400, response, arrived);
+    if (!arrived || response.header !== {4'd1, 1'b0, 1'b1, 1'b0, 9'h000} || response.data !== 32'h554c5001) begin
+      fail($sformatf("ring: read of ID among other frames answered with %04h %08h", response.header, response.data));
+    end
+    ring_idle(20);
+    core_edge();
+
+    // Registers for traffic
+    configure_ports(4'hf);
+    reg_write(9'h002, 32'hffff);
+    reg_write(9'h006, 32'd700);
+    for (int p = 0; p < 4; p++) begin
+      reg_write(port_register(p, 5), 32'h0001_0000);
+      reg_write(port_register(p, 6), 32'd32);
+    end
+
+    // Ring reset in mid-traffic: a request cut after its header, a write
+    // already passed to the core, and a read in the first cycle after it
+    fork
+      begin
+        traffic_symbol(1, 0, 24, 0, 9, 16'hffff);
+        traffic_symbol(2, 30, 12, 1, 11, 16'h0ff0);
+      end
+      begin
+        repeat (300) ring_edge();
+        ring_in_valid <= 1'b1;
+        ring_in_data <= {4'd1, 1'b1, 2'b00, 9'h004};
+        ring_edge();
+        ring_in_data <= 16'hdead;
+        ring_edge();
+        ring_rst_n <= 1'b0;
+        ring_in_data <= 16'hbeef;
+        ring_edge();
+        ring_idle(9);
+        ring_rst_n <= 1'b1;
+        ring_send({4'd1, 1'b0, 2'b00, 9'h000}, 32'h0, 0);
+        ring_wait_response(100, response, arrived);
+        if (arrived && (response.header !== {4'd1, 1'b0, 1'b1, 1'b0, 9'h000} || response.data !== 32'h554c5001)) begin
+          fail($sformatf("ring: read in the first cycle after ring reset answered with %04h %08h",
+                         response.header, response.data));
+        end
+        $display("read in the first ring cycle after ring reset: %s", arrived ? "answered" : "not taken");
+        reg_read(9'h000, 32'h554c5001, 32'hffff_ffff);
+
+        // Time a write's response, then reset the ring side two cycles
+        // before the response to the next write would start. The core has
+        // acknowledged that write by then, so it must have taken effect.
+        ring_send({4'd1, 1'b1, 2'b00, 9'h005}, 32'h2468_ace0, 0);
+        finished = ring_cycle;
+        ring_wait_response(100, response, arrived);
+        delay = response.start - finished;
+        if (!arrived || delay < 3) fail($sformatf("ring: write of 005 answered after %0d cycles", delay));
+        ring_idle(5);
+        ring_send({4'd1, 1'b1, 2'b00, 9'h005}, 32'h1357_9bdf, 0);
+        ring_idle(delay - 2);
+        ring_rst_n <= 1'b0;
+        ring_idle(10);
+        ring_rst_n <= 1'b1;
+        ring_idle(100);
+        if (ring_responses.size() != 0) fail("ring: response of an access cut by ring reset was sent");
+        reg_read(9'h005, 32'h1357_9bdf, 32'hffff_ffff);
+        reg_read(9'h004, pattern(9'h004, 1), 32'hffff_ffff);
+      end
+    join
+    wait_frames_done(40000);
+    core_idle(500);
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tdd: regional gating through uplink and downlink slots
+  // ---------------------------------------------------------------------------
+
+  task automatic run_tdd();
+    section_t sections[$];
+    airtime_t uplink;
+    airtime_t late;
+
+    watchdog_cycles = 150000;
+    configure_ports(4'hf);
+    reg_write(9'h003, 32'd2);
+    reg_write(9'h004, 32'h1);
+    reg_write(9'h005, 32'h0);
+    reg_write(9'h006, 32'd300);
+    set_tready(1, 2'd1, 32'h1111_0001);
+    set_tready(3, 2'd1, 32'h3333_0003);
+
+    // Slots alternate uplink and downlink. Each uplink slot ends a few cycles
+    // after its last beat, a cycle later each time, so that some job is dealt
+    // in the last cycle of an uplink slot.
+    air_now = '{frame: 8'd9, subframe: 4'd0, slot: 6'd0, symbol: 4'd0};
+    for (int i = 0; i < 18; i++) begin
+      uplink = air_now;
+      sections.delete();
+      sections.push_back(make_section(100 + i, 4 + i, 2, i % 2, 8 + i % 9));
+      send_symbol(uplink, sections, 16'hffff, 4 + i, 5 + i);
+      core_idle(i);
+      air_now = next_slot(uplink);
+      strobe(air_now);
+      reg_read(port_register(i % 4, 1), model_mac_da[i % 4][31:0], 32'hffff_ffff);
+      if (i % 6 == 5) begin
+        wait_frames_done(20000);
+        core_idle(200);
+        for (int p = 0; p < 4; p++) reg_read(port_register(p, 7), model_frames[p], 32'hffff_ffff);
+      end
+      air_now = next_slot(air_now);
+      strobe(air_now);
+    end
+
+    // The last uplink symbol arrives after its slot has ended
+    for (int i = 0; i < 2; i++) begin
+      late = air_now;
+      late.symbol = 4'd13;
+      sections.delete();
+      sections.push_back(make_section(200 + i, 100, 6, i, 16));
+      plan_symbol(late, sections, 16'hffff, 100, 105);
+      drive_desc(descriptor(sections[0], late));
+      strobe(late);
+      air_now = next_slot(air_now);
+      strobe(air_now);
+      core_idle(50);
+      stream(late, 16'hffff, 100, 105);
+      air_now = next_slot(air_now);
+      strobe(air_now);
+    end
+
+    wait_frames_done(40000);
+    core_idle(500);
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // descriptors: store full, out of order, late, invalid
+  // ---------------------------------------------------------------------------
+
+  task automatic run_descriptors();
+    section_t sections[$];
+    airtime_t air;
+    int       taken;
+
+    watchdog_cycles = 150000;
+    configure_ports(4'hf);
+    reg_write(9'h006, 32'd200);
+    for (int p = 0; p < 4; p++) set_tready(p, 2'd1, 32'h2468_0000 + p);
+
+    // 140 one-PRB sections in one symbol. With no beat yet, the store fills:
+    // 128 descriptors, and at most two more if the walker has taken the
+    // first ones out. Then one more for each section the walker retires.
+    air_now = next_symbol(air_now);
+    air = air_now;
+    for (int s = 0; s < 140; s++) sections.push_back(make_section(s, s, 1, s % 3 == 0, 8 + s % 9));
+    plan_symbol(air, sections, 16'h0201, 0, 139);
+    fork
+      foreach (sections[s]) drive_desc(descriptor(sections[s], air));
+      begin
+        wait (descriptors_sent == 128);
+        repeat (100) core_edge();
+        taken = descriptors_sent;
+        $display("store took %0d descriptors before the stream", taken);
+        if (taken > 130) fail($sformatf("store took %0d descriptors", taken));
+        repeat (100) begin
+          @(negedge core_clk);
+          if (desc_ready !== 1'b0) fail("desc_ready high with the store full");
+        end
+        core_edge();
+        strobe(air);
+        for (int prb = 0; prb < 140 && !failed; prb++) begin
+          while (descriptors_sent <= prb) core_edge();
+          for (int b = 0; b < 3; b++) drive_beat(re_word(air, 0, prb, b), 0, prb, air.symbol, 0);
+          for (int b = 0; b < 3; b++) drive_beat(re_word(air, 9, prb, b), 9, prb, air.symbol, prb == 139 && b == 2);
+        end
+        re_valid <= 1'b0;
+      end
+    join
+    set_tready(2, 2'd2, 32'h0);
+    core_idle(2500);
+    set_tready(2, 2'd1, 32'h2468_0002);
+    wait_frames_done(60000);
+
+    // Out of order: the section at PRB 20 comes after the one at PRB 50
+    sections.delete();
+    sections.push_back(make_section(300, 50, 10, 0, 12));
+    sections.push_back(make_section(301, 20, 5, 0, 12));
+    sections.push_back(make_section(302, 70, 3, 1, 10));
+    air_now = next_symbol(air_now);
+    send_symbol(air_now, sections, 16'h000e, 0, 79);
+
+    // Late: a descriptor after its PRBs, never matched to the same symbol of
+    // the next frame
+    sections.delete();
+    sections.push_back(make_section(310, 0, 10, 0, 14));
+    air_now = next_symbol(air_now);
+    air = air_now;
+    send_symbol(air, sections, 16'h0030, 0, 29);
+    drive_desc(descriptor(make_section(311, 5, 5, 0, 14), air));
+    model_desc_dropped++;
+    air.frame++;
+    sections.delete();
+    strobe(air);
+    stream(air, 16'h0030, 0, 29);
+
+    // Invalid fields around a valid section
+    sections.delete();
+    sections.push_back(make_section(320, 0, 4, 0, 3));
+    sections.push_back(make_section(321, 4, 0, 0, 8));
+    sections.push_back(make_section(322, 10, 8, 1, 0));
+    sections.push_back(make_section(323, 270, 4, 0, 8));
+    air_now = next_symbol(air);
+    send_symbol(air_now, sections, 16'h8001, 0, 272);
+
+    wait_frames_done(60000);
+    core_idle(500);
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained four-port traffic for the stall and reset runs
+  // ---------------------------------------------------------------------------
+
+  task automatic four_port_traffic(input int symbols, input int width, input int prbs);
+    for (int i = 0; i < symbols && !stream_stop; i++) begin
+      traffic_symbol(400 + i, 0, prbs, i % 2 == 1 && width < 16, width, 16'hffff);
+    end
+  endtask
+
+  task automatic wait_mid_frame(input int p, input int beats);
+    while (rx_beats[p].size() < beats) core_edge();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // stall: one port's tready low past the stall time-out
+  // ---------------------------------------------------------------------------
+
+  task automatic run_stall();
+    real         share;
+    logic [31:0] dropped;
+
+    watchdog_cycles = 150000;
+    configure_ports(4'hf);
+    reg_write(port_register(2, 5), 32'd64);
+    for (int p = 0; p < 4; p++) measured_ports[p] = (p != 2);
+
+    fork
+      four_port_traffic(4, 16, 80);
+      begin
+        wait_mid_frame(0, 40);
+        core_edge();
+        set_tready(0, 2'd2, 32'h0);
+        repeat (120) port_edge(0);
+        set_tready(0, 2'd0, 32'h0);
+        wait_mid_frame(2, 30);
+        set_tready(2, 2'd2, 32'h0);
+        repeat (1500) port_edge(2);
+        mark_droppable(4'h4);
+        set_tready(2, 2'd0, 32'h0);
+      end
+    join
+    wait_frames_done(60000);
+    core_idle(500);
+
+    for (int p = 0; p < 4; p++) begin
+      if (p == 2) continue;
+      share = 100.0 * busy_beats[p] / busy_ready[p];
+      $display("port %0d: %0d beats in %0d ready cycles, %0.2f%% busy, %0d gaps, longest %0d",
+               p, busy_beats[p], busy_ready[p], share, busy_gaps[p], busy_longest[p]);
+      if (share < 99.0) fail($sformatf("port %0d only %0.2f%% busy while port 2 stalled", p, share));
+    end
+    if (frames_aborted[2] == 0) fail("port 2: the stalled frame did not end with an abort beat");
+    reg_read(9'h009, model_windows, 32'hffff_ffff);
+    for (int p = 0; p < 4; p++) begin
+      reg_read(port_register(p, 9), 32'h0, 32'hffff_ffff);
+      if (p != 2) reg_read(port_register(p, 8), 32'h0, 32'hffff_ffff);
+    end
+    reg_access(0, port_register(2, 8), 32'h0, dropped);
+    if (dropped < 1) fail("port 2: no job dropped after the stall");
+    reg_read(9'h008, dropped, 32'hffff_ffff);
+    $display("port 2: %0d jobs dropped", dropped);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_core: the core reset alone, twice, in mid-frame
+  // ---------------------------------------------------------------------------
+
+  task automatic core_reset_pulse(input int wait_port);
+    ring_frame_t response;
+    bit          arrived;
+
+    wait_mid_frame(wait_port, 12);
+    #0.3;
+    core_rst_n = 1'b0;
+    stream_stop = 1;
+    mark_droppable(4'hf);
+    for (int p = 0; p < 4; p++) begin
+      epoch_floor[p] = expected[p].size();
+      epoch_time[p] = $realtime + 64.0;
+    end
+    model_reset();
+    stored_at_most = 0;
+
+    // A request while the core is in reset comes back with the error bit.
+    // It is sent once the ring side has had time to see the reset.
+    repeat (5) ring_edge();
+    ring_send({4'd1, 1'b0, 2'b00, 9'h000}, 32'hfeed_f00d, 0);
+    ring_wait_response(100, response, arrived);
+    if (!arrived || response.header !== {4'd1, 1'b0, 1'b1, 1'b1, 9'h000} || response.data !== 32'hfeed_f00d) begin
+      fail($sformatf("ring: request during core reset answered with %04h %08h", response.header, response.data));
+    end
+    core_edge();
+    re_valid <= 1'b0;
+    desc_valid <= 1'b0;
+    repeat (20) core_edge();
+    stream_stop = 0;
+  endtask
+
+  // A request in the first ring cycle after core reset may still find the
+  // core in reset, as the ring side sees the reset through a synchronizer.
+  // Either answer is accepted, but nothing else.
+  task automatic first_ring_request();
+    ring_frame_t response;
+    bit          arrived;
+    ring_edge();
+    ring_send({4'd1, 1'b0, 2'b00, 9'h000}, 32'h0bad_cafe, 0);
+    ring_wait_response(100, response, arrived);
+    if (arrived && response.header === {4'd1, 1'b0, 1'b1, 1'b0, 9'h000} && response.data === 32'h554c5001) begin
+      $display("ring request in the first cycle after core reset: answered");
+    end else if (arrived && response.header === {4'd1, 1'b0, 1'b1, 1'b1, 9'h000} && response.data === 32'h0bad_cafe) begin
+      $display("ring request in the first cycle after core reset: returned with the error bit");
+    end else begin
+      fail($sformatf("ring: request in the first cycle after core reset answered with %04h %08h",
+                     response.header, response.data));
+    end
+    repeat (10) ring_edge();
+    core_edge();
+  endtask
+
+  task automatic run_reset_core();
+    section_t sections[$];
+    airtime_t air;
+    int       waited;
+    bit       taken;
+
+    watchdog_cycles = 150000;
+    configure_ports(4'hf);
+
+    // Reset one: a descriptor offered in the first cycle after it ends
+    fork
+      four_port_traffic(3, 10, 40);
+      core_reset_pulse(1);
+    join
+    air_now = next_slot(air_now);
+    air = air_now;
+    sections.push_back(make_section(500, 0, 20, 1, 9));
+    #0.3;
+    core_rst_n = 1'b1;
+    desc_valid = 1'b1;
+    desc_data = descriptor(sections[0], air);
+    fork
+      begin
+        waited = 0;
+        do begin
+          @(negedge core_clk);
+          taken = (desc_ready === 1'b1);
+          core_edge();
+          waited++;
+        end while (!taken && waited < 40);
+        desc_valid <= 1'b0;
+        if (waited != 9) fail($sformatf("descriptor offered from core reset taken at edge %0d, not 9", waited));
+        descriptors_sent++;
+        stored_at_most++;
+      end
+      first_ring_request();
+    join
+
+    // Reset state, then the registers again
+    reg_read(9'h001, 32'h0, 32'hf);
+    reg_read(9'h009, 32'h0, 32'hffff_ffff);
+    reg_read(port_register(1, 1), 32'h0, 32'hffff_ffff);
+    configure_ports(4'hf);
+    plan_symbol(air, sections, 16'hffff, 0, 19);
+    strobe(air);
+    stream(air, 16'hffff, 0, 19);
+    wait_frames_done(20000);
+    reg_read(9'h007, 32'h0, 32'hffff_ffff);
+    reg_read(9'h009, 32'h1, 32'hffff_ffff);
+
+    // Reset two: RE beats that no descriptor covers, offered in the first cycle
+    fork
+      four_port_traffic(3, 12, 40);
+      core_reset_pulse(3);
+    join
+    #0.3;
+    core_rst_n = 1'b1;
+    re_valid = 1'b1;
+    re_data = re_word(air, 0, 0, 0);
+    re_layer = 4'd0;
+    re_prb = 9'd0;
+    re_symbol = 4'd0;
+    re_last = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      taken = (re_ready === 1'b1);
+      core_edge();
+      waited++;
+    end while (!taken && waited < 40);
+    if (!taken) fail("RE beat offered from core reset not taken within 40 edges");
+    if (waited < 9) fail($sformatf("RE beat offered from core reset taken at edge %0d", waited));
+    beats_sent++;
+    $display("RE beat offered from core reset taken at edge %0d", waited);
+    drive_beat(re_word(air, 0, 0, 1), 0, 0, 0, 0);
+    drive_beat(re_word(air, 0, 0, 2), 0, 0, 0, 1);
+    re_valid <= 1'b0;
+    repeat (10) ring_edge();
+    core_edge();
+
+    // Clean traffic after both resets, every frame whole
+    configure_ports(4'hf);
+    air_now = next_slot(next_slot(air_now));
+    four_port_traffic(2, 16, 40);
+    wait_frames_done(60000);
+    core_idle(500);
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_port: each port reset alone, in mid-frame
+  // ---------------------------------------------------------------------------
+
+  task automatic run_reset_port();
+    int cycles_idle;
+
+    watchdog_cycles = 150000;
+    configure_ports(4'hf);
+    for (int p = 0; p < 4; p++) begin
+      fork
+        four_port_traffic(2, 8 + 2 * p, 40);
+        begin
+          wait_mid_frame(p, 10);
+          port_edge(p);
+          port_rst_n[p] = 1'b0;
+          mark_droppable(4'(1 << p));
+          repeat (12) port_edge(p);
+          port_rst_n[p] = 1'b1;
+
+          // tready is high in the first cycle after the reset ends; no beat
+          // may be offered until a new frame is complete
+          cycles_idle = 0;
+          repeat (3) begin
+            @(negedge port_clk[p]);
+            if (axis_tready[p] !== 1'b1) fail("bench: tready low after port reset");
+            if (axis_tvalid[p] !== 1'b0) fail($sformatf("port %0d: beat offered %0d cycles after port reset", p, cycles_idle));
+            cycles_idle++;
+          end
+        end
+      join
+      wait_frames_done(60000);
+    end
+
+    // Clean traffic, every frame whole
+    four_port_traffic(2, 16, 40);
+    wait_frames_done(60000);
+    core_idle(500);
+    reg_read(9'h009, model_windows, 32'hffff_ffff);
+    for (int p = 0; p < 4; p++) reg_read(port_register(p, 9), 32'h0, 32'hffff_ffff);
+    check_drop_sum();
+  endtask
+
+  // JOBS_DROPPED of the top is the sum of the partitions'
+  task automatic check_drop_sum();
+    logic [31:0] value;
+    logic [31:0] sum;
+    sum = 0;
+    for (int p = 0; p < 4; p++) begin
+      reg_access(0, port_register(p, 8), 32'h0, value);
+      sum += value;
+    end
+    reg_read(9'h008, sum, 32'hffff_ffff);
+    $display("jobs dropped: %0d", sum);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+
+  initial begin : main
+    $timeformat(-9, 3, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    initial_reset();
+    case (test_name)
+      "ring":        run_ring();
+      "tdd":         run_tdd();
+      "descriptors": run_descriptors();
+      "stall":       run_stall();
+      "reset_core":  run_reset_core();
+      "reset_port":  run_reset_port();
+      default:       run_case(test_name);
+    endcase
+    if (!finishing) finish_run();
+  end
+
+endmodule
