@@ -196,6 +196,46 @@ been routed in detail yet, so no run has a DRC count.
      - 64,222
      - not routed
      - 428.17 x 195.21 um, 49,138 cells
+   * - ``top-19``
+     - global route
+     - -859.7 / -872.3
+     - -7,969 / -77,575
+     - +18.4 / +18.3
+     - 63,110
+     - not routed
+     - 428.17 x 195.21 um, 51,155 cells
+   * - ``top-20``
+     - global route
+     - +26.7 / -239.1
+     - 0 / -5,652
+     - +17.7 / +16.3
+     - 18,176
+     - not routed
+     - 428.17 x 195.21 um, 52,186 cells
+   * - ``top-21``
+     - global route
+     - +68.4 / -108.3
+     - 0 / -3,334
+     - +18.6 / +18.4
+     - 24,579
+     - not routed
+     - 428.17 x 195.21 um, 51,424 cells
+   * - ``top-22``
+     - global route
+     - +68.4 / -2.7
+     - 0 / -3
+     - +18.6 / +18.4
+     - 20,667
+     - not routed
+     - 428.17 x 195.21 um, 53,212 cells
+   * - ``top-23``
+     - global route
+     - +61.3 / -16.1
+     - 0 / -32
+     - +19.3 / +19.3
+     - 26,015
+     - not routed
+     - 428.17 x 195.21 um, 54,599 cells
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -210,7 +250,11 @@ Runs ``top-10`` to ``top-15`` synthesize the top with the crossbar written
 differently from ``rtl/top`` (its OR levels kept apart in ``top-10``, a chain
 toward each partition from ``top-11`` on). They test the floorplan against
 the crossbar that it expects. ``top-16`` and ``top-17`` run the committed RTL, and ``top-18`` the RTL
-with the crossbar's half-row stage that followed it.
+with the crossbar's half-row stage that followed it. ``top-19`` runs that RTL
+again, and ``top-20`` to ``top-23`` the crossbar built as chains, with the
+half-row registers at the ends of the chains. The global route of ``top-22``
+and ``top-23`` repairs on routed wires, so its figures are taken after that
+repair, and the cell count is the routed one.
 
 Cell counts
 -----------
@@ -248,4 +292,5 @@ share, new crossings), ``top-1.rst`` (first placement of the top),
 ``top-3.rst`` (placement regions at the top), ``top-6.rst`` (repair at the
 top), ``top-8.rst`` (crossbar and pair channels), ``top-13.rst`` (size of
 the west end and the south strip), ``top-16.rst`` (the committed RTL and the
-half-row stage on the new floorplan).
+half-row stage on the new floorplan), ``top-19.rst`` (the chained crossbar,
+regions for the pipeline registers, repeaters and repair at global route).

@@ -137,7 +137,8 @@ source $::env(FLOW_DIR)/common/scan_swap.tcl
 
 # Placement regions for the cells whose place the data flow fixes. The placer closes a
 # region to every other cell, so a region holds all that belongs in its box. They come
-# after the scan swap, which makes the flops anew.
+# after the scan swap, which makes the flops anew. An instance joins the first region
+# that claims it.
 proc add_region {name box patterns {instances {}}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -147,7 +148,7 @@ proc add_region {name box patterns {instances {}}} {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
       continue
     }
     set inst_name [string map {\\ {}} [$inst getName]]
@@ -160,8 +161,10 @@ proc add_region {name box patterns {instances {}}} {
     }
   }
   foreach inst $instances {
-    $group addInst $inst
-    incr members
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr members
+    }
   }
   puts "floorplan: region $name holds $members instances"
 }
@@ -178,7 +181,7 @@ add_region walker [list [expr {$walker_x1 - $walker_strip}] [expr {$bank_top - 4
 # address logic. Only registers keep their names, so the gates are found by tracing:
 # a crossbar gate is fed by slice registers alone and leads to the registers of one
 # partition's bus, and it goes to the pair channel of its banks that lies nearest
-# that partition. Address logic leads to the inputs of a single SRAM.
+# the end of its chain. Address logic leads to the inputs of a single SRAM.
 proc driver_inst {net} {
   set iterm [$net getFirstOutput]
   if {$iterm eq "NULL"} {
@@ -266,17 +269,31 @@ proc sinks {inst} {
   return $sink_memo($key)
 }
 
-# Middle of each pair channel and of each partition
+# Each half row's chain of bus P ends at the pair nearest to partition P: the middle
+# pair of its own group, or the near end of the other half. The half-row register
+# and its early valid stand there too.
+proc end_pair {bus half} {
+  if {$bus / 2 == $half} {
+    return [expr {$bus % 2 == 0 ? 2 * $bus + 1 : 2 * $bus}]
+  }
+  return [expr {$bus / 2 > $half ? 4 * $half + 3 : 4 * $half}]
+}
+
+# Middle of each pair channel
 foreach pair {0 1 2 3 4 5 6 7} {
   set west [[dict get $banks [expr {2 * $pair}]] getBBox]
   set east [[dict get $banks [expr {2 * $pair + 1}]] getBBox]
   set pair_x0($pair) [expr {[ord::dbu_to_microns [$west xMax]] + $macro_halo}]
   set pair_x1($pair) [expr {[ord::dbu_to_microns [$east xMin]] - $macro_halo}]
   set pair_members($pair) {}
+  set pair_patterns($pair) {}
 }
-dict for {index inst} $partitions {
-  set box [$inst getBBox]
-  set partition_x($index) [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+foreach bus {0 1 2 3} {
+  foreach half {0 1} {
+    lappend pair_patterns([end_pair $bus $half]) \
+      "^u_bank_field\\.u_crossbar\\.g_bus\\\[$bus\\\]\\.g_stage\\.g_half_stage\\\[$half\\\]\\." \
+      "^u_bank_field\\.u_crossbar\\.half_arriving\\\[[expr {2 * $bus + $half}]\\\]"
+  }
 }
 
 set crossbar_gates 0
@@ -297,15 +314,16 @@ foreach inst [$block getInsts] {
     if {[llength $fed] == 0 || -1 in $fed} {
       continue
     }
-    # A gate whose pairs leave a hole joins banks from apart and has no one place
+    # A gate whose pairs leave a hole or span both halves has no one place
     set pairs [lsort -integer -unique [lmap bank $fed {expr {$bank / 2}}]]
-    if {[lindex $pairs end] - [lindex $pairs 0] + 1 != [llength $pairs]} {
+    set half [expr {[lindex $pairs 0] / 4}]
+    if {[lindex $pairs end] - [lindex $pairs 0] + 1 != [llength $pairs] || [lindex $pairs end] / 4 != $half} {
       continue
     }
+    set end [end_pair $bus $half]
     set target [lindex $pairs 0]
     foreach pair $pairs {
-      if {abs(($pair_x0($pair) + $pair_x1($pair)) / 2.0 - $partition_x($bus)) <
-          abs(($pair_x0($target) + $pair_x1($target)) / 2.0 - $partition_x($bus))} {
+      if {abs($pair - $end) < abs($target - $end)} {
         set target $pair
       }
     }
@@ -319,7 +337,8 @@ foreach pair {0 1 2 3 4 5 6 7} {
   set even [expr {2 * $pair}]
   set odd [expr {2 * $pair + 1}]
   add_region pair$pair [list $pair_x0($pair) $bank_y0 $pair_x1($pair) $bank_top] \
-    [list "^u_bank_field\\.g_bank\\\[($even|$odd)\\\]\\.g_present\\.u_slice\\."] $pair_members($pair)
+    [concat [list "^u_bank_field\\.g_bank\\\[($even|$odd)\\\]\\.g_present\\.u_slice\\."] $pair_patterns($pair)] \
+    $pair_members($pair)
 }
 
 # Crossbar registers and read queue of each partition in the channel, below its read pins
@@ -335,6 +354,7 @@ dict for {index inst} $partitions {
     [expr {$x + $read_strip_to * $partition_width}] $y1] \
     [list "^u_bank_field\\.g_queue\\\[$index\\\]\\." \
           "^u_bank_field\\.u_crossbar\\.(rd_valid|arriving)\\\[$index\\\]" \
+          "^u_bank_field\\.u_crossbar\\.g_bus\\\[$index\\\]\\.g_stage\\.stage_" \
           "^u_bank_field\\.u_crossbar\\.rd_data\\\[($bits)\\\]"]
 }
 
@@ -359,6 +379,37 @@ foreach index [lsort -integer [array names gate_x]] {
     [expr {$x + $gate_box_width / 2.0}] [expr {$gate_y0($index) + $gate_box_height}]] \
     [list "^u_clock_ctrl\\.region_enable\\\[$index\\\]" "^u_clock_ctrl\\.$gate_name($index)\\."]
 }
+
+# Request and write registers of each bank group in the channel above it, over the
+# gate box. They drive the address and data pins of the group's four SRAMs.
+set group_box_y0 [expr {$bank_top + $macro_halo + $gate_box_height}]
+foreach group {0 1 2 3} {
+  set x $gate_x([expr {4 + $group}])
+  set half [expr {$group / 2}]
+  set slot [expr {$group % 2}]
+  add_region group$group [list [expr {$x - $group_box_width / 2.0}] $group_box_y0 \
+    [expr {$x + $group_box_width / 2.0}] [expr {$group_box_y0 + $group_box_height}]] \
+    [list "^u_bank_field\\.g_request\\\[$group\\\]\\." \
+          "^u_bank_field\\.g_write_half\\\[$half\\\]\\.g_write_group\\\[$slot\\\]\\."]
+}
+
+# First write stage of each half row between its two groups, where the half's
+# groups meet. Stage zero stands with the west half's, which puts about 120 um of
+# wire before it and 180 um after it.
+foreach half {0 1} {
+  set x [expr {$bank_x0 + (2 * $half + 1) * $unit_pitch - ($unit_pitch - $group_width) / 2.0}]
+  set y0 [expr {$bank_top + $macro_halo}]
+  set patterns [list "^u_bank_field\\.g_write_half\\\[$half\\\]\\.(bank|addr|data)"]
+  if {$half == 0} {
+    lappend patterns "^u_bank_field\\.(write_(valid|layer|addr|data)|next_group)"
+  }
+  add_region write$half [list [expr {$x - $write_box_width / 2.0}] $y0 \
+    [expr {$x + $write_box_width / 2.0}] [expr {$y0 + $write_box_height}]] $patterns
+}
+
+# Read notice beside the ingest, below the walker strip
+lassign $waiting_box x0 y0 x1 y1
+add_region waiting [list $x0 $y0 $x1 $y1] [list "^u_bank_field\\.rd_waiting"]
 
 # Taps, with rows cut around the blocks
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \

@@ -10,6 +10,20 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 global_route -congestion_report_file $::env(STAGE_OUT).congestion.rpt -allow_congestion -verbose
+
+# Repair on routed wires
+# Repair at placement sees straight wires, and the top's long register-to-register
+# wires come out longer once they are routed round the banks and through the channel.
+# Only the nets that repair and legalization touch are routed again.
+estimate_parasitics -global_routing
+puts "groute: setup WNS before repair [time_ui [sta::worst_slack_cmd max]]"
+global_route -start_incremental
+repair_design
+repair_timing -setup
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_OUT).congestion.rpt -allow_congestion
+check_placement
+
 write_guides $::env(STAGE_OUT).guides
 
 estimate_parasitics -global_routing

@@ -32,15 +32,26 @@ set partition_halo 0.5
 
 # Placement regions: strips of the dealer and the walker at the west end, a strip
 # under each partition's read pins, and a box for each regional clock gate with its
-# enable register. The pair channels take their whole width between keep-outs.
+# enable register. The pair channels take their whole width between keep-outs, and
+# hold the crossbar's half-row registers at the end of each chain.
 set dealer_strip 5.0
 set walker_strip 9.0
 set west_strip_gap 4.0
 set read_strip_height 4.0
-set read_strip_from 0.40
-set read_strip_to 0.90
+set read_strip_from 0.30
+set read_strip_to 0.95
 set gate_box_width 8.0
 set gate_box_height 2.5
+
+# Boxes in the channel for each bank group's request and write registers (about 190
+# flops), and for each half row's first write stage (138 flops, and 141 more of
+# stage zero in the west half), with room for repair buffers. The read notice box
+# lies in the west end between the ingest and the walker strip.
+set group_box_width 40.0
+set group_box_height 3.0
+set write_box_width 30.0
+set write_box_height 5.5
+set waiting_box {30.0 42.0 40.0 45.0}
 
 # Pins, as fractions of the edge from its south or west end
 set pin_layer_vertical M5

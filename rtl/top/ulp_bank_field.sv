@@ -55,7 +55,7 @@ module ulp_bank_field #(
   logic [3:0][3:0][3:0]     group_select;
   logic [3:0][3:0][7:0]     group_addr;
   logic [3:0]               issued;
-  logic [3:0]               queue_waiting;
+  logic [3:0][15:0]         queue_waiting;
   logic [3:0]               direct;
   logic [15:0][3:0]         bank_owner;
   logic [15:0][3:0]         read_owner;
@@ -150,7 +150,7 @@ module ulp_bank_field #(
       .req_addr     (rd_req_addr[p]),
       .issue        (issue[p]),
       .issue_addr   (issue_addr[p]),
-      .waiting_seen (queue_waiting[p]),
+      .waiting_bank (queue_waiting[p]),
       .direct       (direct[p]),
       .issued       (issued[p])
     );
@@ -223,8 +223,7 @@ module ulp_bank_field #(
     if (!rst_n) begin
       rd_waiting <= '0;
     end else begin
-      rd_waiting <= ({16{queue_waiting[0]}} & owned_bank[0]) | ({16{queue_waiting[1]}} & owned_bank[1])
-                  | ({16{queue_waiting[2]}} & owned_bank[2]) | ({16{queue_waiting[3]}} & owned_bank[3]);
+      rd_waiting <= queue_waiting[0] | queue_waiting[1] | queue_waiting[2] | queue_waiting[3];
     end
   end
 

@@ -1,10 +1,10 @@
 // 16-to-4 read crossbar with the partitions' crossbar registers.
 // Each partition has its own 128-bit AND-OR bus over the bank output registers,
 // selected by each bank's owner code, which the slice keeps once per lane of
-// 32 bits. The OR tree joins neighbours only (bank pair, bank group, half
-// row), so every level can sit in the pair channels on its way along the row.
-// CROSSBAR_STAGE registers each half row's result, which takes one edge more
-// and leaves each cycle half the row's length of wire.
+// 32 bits. In each half row the bus is a chain of pair stages that runs toward
+// the partition and ends in a register at the pair nearest to it, so the bus
+// crosses every cut of the row once. CROSSBAR_STAGE keeps that register, which
+// takes one edge more and leaves each cycle at most half a row of wire.
 module ulp_crossbar #(
   parameter bit CROSSBAR_STAGE = 1'b0,
   parameter int LANES          = 4
@@ -23,11 +23,14 @@ module ulp_crossbar #(
   logic [3:0][LANES-1:0][15:0] select;
   logic [3:0][15:0]            next_select;
   logic [3:0][1:0]             half_arriving;
-  logic [3:0][7:0][127:0]      pair_data;
-  logic [3:0][3:0][127:0]      group_data;
   logic [3:0][1:0][127:0]      half_data;
   logic [3:0]                  bus_valid;
   logic [3:0][127:0]           bus_data;
+
+  // Synthesis must keep these nets, or it rebuilds the chains into wide gates
+  // that join banks from both ends of the row.
+  (* keep *) logic [3:0][7:0][127:0] pair_data;
+  (* keep *) logic [3:0][7:0][127:0] chain_data;
 
   for (genvar p = 0; p < 4; p++) begin : g_bus
 
@@ -61,14 +64,37 @@ module ulp_crossbar #(
       end
     end
 
-    // Bank groups
-    for (genvar g = 0; g < 4; g++) begin : g_group
-      assign group_data[p][g] = pair_data[p][2*g] | pair_data[p][2*g+1];
-    end
-
-    // Half rows
+    // Chains toward the partition
+    // Each half row's chain ends at its pair nearest to partition p: the near
+    // end of a far half, or the middle pair of the partition's own bank
+    // group. Pairs west of the end pass east, pairs east of it pass west.
     for (genvar h = 0; h < 2; h++) begin : g_half
-      assign half_data[p][h] = group_data[p][2*h] | group_data[p][2*h+1];
+      localparam int FIRST = 4 * h;
+      localparam int LAST  = 4 * h + 3;
+      localparam int END   = (p / 2 == h) ? ((p % 2 == 0) ? 2 * p + 1 : 2 * p)
+                           : (p / 2 > h) ? LAST : FIRST;
+
+      for (genvar k = FIRST; k <= LAST; k++) begin : g_link
+        if (k == END) begin : g_end
+          if (k == FIRST && k == LAST) begin : g_alone
+            assign chain_data[p][k] = pair_data[p][k];
+          end else if (k == FIRST) begin : g_from_east
+            assign chain_data[p][k] = pair_data[p][k] | chain_data[p][k+1];
+          end else if (k == LAST) begin : g_from_west
+            assign chain_data[p][k] = chain_data[p][k-1] | pair_data[p][k];
+          end else begin : g_from_both
+            assign chain_data[p][k] = chain_data[p][k-1] | pair_data[p][k] | chain_data[p][k+1];
+          end
+        end else if (k == FIRST || k == LAST) begin : g_start
+          assign chain_data[p][k] = pair_data[p][k];
+        end else if (k < END) begin : g_east
+          assign chain_data[p][k] = chain_data[p][k-1] | pair_data[p][k];
+        end else begin : g_west
+          assign chain_data[p][k] = pair_data[p][k] | chain_data[p][k+1];
+        end
+      end
+
+      assign half_data[p][h] = chain_data[p][END];
     end
 
     if (CROSSBAR_STAGE) begin : g_stage
@@ -76,7 +102,7 @@ module ulp_crossbar #(
       logic [LANES-1:0]    stage_east;
       logic                stage_valid;
 
-      // Half-row registers
+      // Half-row registers, at the end pair of each chain
       // A register keeps its last word while the other half answers, so the
       // join below picks one half instead of ORing them. The pick is kept
       // once per lane, like the owner codes.

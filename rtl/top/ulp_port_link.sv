@@ -36,9 +36,10 @@ module ulp_port_link (
   input  logic [31:0] port_reg_rdata
 );
 
-  logic send_seen;
-  logic select_seen;
-  logic ack_due;
+  logic        send_seen;
+  logic [95:0] job_seen;
+  logic        select_seen;
+  logic        ack_due;
 
   // Outbound controls
   // The dealer and the register node stand at the ends of the row, so their
@@ -62,9 +63,18 @@ module ulp_port_link (
   end
 
   // Outbound data
+  // The job word passes a repeater register on its way from the west end,
+  // loaded in the same cycle as send_seen, so the pin register still loads
+  // one edge after the send.
+  always_ff @(posedge core_clk) begin
+    if (job_send) begin
+      job_seen <= job_bus;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (send_seen) begin
-      port_job_data <= job_bus;
+      port_job_data <= job_seen;
     end
   end
 

@@ -22,7 +22,7 @@ module ulp_read_queue (
 
   output logic            issue,
   output logic [7:0]      issue_addr,
-  output logic            waiting_seen,
+  output logic [15:0]     waiting_bank,
   output logic            direct,
   input  logic            issued
 );
@@ -30,6 +30,9 @@ module ulp_read_queue (
   localparam int DEPTH = 16;
 
   logic [3:0]  owned_layer;
+  logic        set_arrived;
+  logic [3:0]  layer_arrived;
+  logic        clear_arrived;
   logic        set_seen;
   logic [3:0]  set_layer_seen;
   logic        clear_seen;
@@ -39,6 +42,9 @@ module ulp_read_queue (
   logic [7:0]  entry [DEPTH];
   logic [3:0]  read_ptr;
   logic [3:0]  read_next;
+  logic [3:0]  read_after;
+  logic [7:0]  this_head;
+  logic [7:0]  next_head;
   logic [7:0]  head_addr;
   logic [7:0]  stored_head;
   logic [3:0]  write_ptr;
@@ -49,22 +55,34 @@ module ulp_read_queue (
   logic        pop;
 
   // Ownership
-  // The dealer stands at the west end, so its set and clear are registered
-  // here first. The partition's first request comes at least two cycles after
-  // the owned bank is set.
+  // The dealer stands at the west end, so its set and clear pass two
+  // registers here, the first a repeater on the long wire. Set and clear are
+  // delayed alike, so their order holds, and the job reaches the partition
+  // through the link in two edges, so its first request still finds the bank
+  // owned (request_needs_owner).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      set_seen   <= 1'b0;
-      clear_seen <= 1'b0;
+      set_arrived   <= 1'b0;
+      clear_arrived <= 1'b0;
+      set_seen      <= 1'b0;
+      clear_seen    <= 1'b0;
     end else begin
-      set_seen   <= own_set;
-      clear_seen <= own_clear;
+      set_arrived   <= own_set;
+      clear_arrived <= own_clear;
+      set_seen      <= set_arrived;
+      clear_seen    <= clear_arrived;
     end
   end
 
   always_ff @(posedge clk) begin
     if (own_set) begin
-      set_layer_seen <= own_layer;
+      layer_arrived <= own_layer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (set_arrived) begin
+      set_layer_seen <= layer_arrived;
     end
   end
 
@@ -108,7 +126,6 @@ module ulp_read_queue (
   assign blocked = notice_valid && (notice_layer == owned_layer);
 
   // Issue decision
-  assign stored  = (count != 5'd0);
   assign issue   = !blocked && (stored || req_valid);
   assign direct  = req_valid && !stored && !blocked;
   assign push    = req_valid && !direct;
@@ -133,7 +150,8 @@ module ulp_read_queue (
     end
   end
 
-  assign read_next = pop ? read_ptr + 4'd1 : read_ptr;
+  assign read_after = read_ptr + 4'd1;
+  assign read_next  = pop ? read_after : read_ptr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,33 +165,40 @@ module ulp_read_queue (
   // The head's address is kept in a register of its own, so the issue
   // registers at the far bank groups see a 2:1 choice and not the store's
   // 16:1 read. A request written into the new head's entry in this cycle is
-  // taken straight from the pins.
-  always_ff @(posedge clk) begin
-    if (req_valid && (write_ptr == read_next)) begin
-      head_addr <= req_addr;
-    end else begin
-      head_addr <= entry[read_next];
-    end
-  end
+  // taken straight from the pins. Both candidates are read ahead of the pop,
+  // which arrives late from the write compare and picks only between them.
+  assign this_head = (req_valid && (write_ptr == read_ptr)) ? req_addr : entry[read_ptr];
+  assign next_head = (req_valid && (write_ptr == read_after)) ? req_addr : entry[read_after];
 
   always_ff @(posedge clk) begin
+    head_addr <= pop ? next_head : this_head;
+  end
+
+  // The store's empty flag is a flop of its own, because it selects the
+  // issue address that crosses the row to the far bank groups.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
+      count  <= '0;
+      stored <= 1'b0;
     end else if (push && !pop) begin
-      count <= count + 5'd1;
+      count  <= count + 5'd1;
+      stored <= 1'b1;
     end else if (pop && !push) begin
-      count <= count - 5'd1;
+      count  <= count - 5'd1;
+      stored <= count != 5'd1;
     end
   end
 
   assign issue_addr = stored ? head_addr : req_addr;
 
-  // Read notice to the ingest, registered here and again beside the ingest
+  // Read notice to the ingest, registered here as the owned bank and again
+  // beside the ingest, so the wire across the row starts and ends in flops.
+  // The owned bank changes only while the queue is empty, when no read waits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      waiting_seen <= 1'b0;
+      waiting_bank <= '0;
     end else begin
-      waiting_seen <= waiting;
+      waiting_bank <= waiting ? owned_bank : '0;
     end
   end
 

@@ -1,9 +1,10 @@
 // Register node: ring side, crossing into core_clk, top registers and the
 // shared partition register bus.
 // The ring side holds one request on a level handshake. The core side captures
-// it, serves a top register in one cycle or runs one access on the partition
-// bus once the partition's clock region is awake, then holds the answer on
-// acknowledge until the request falls.
+// it, reads a top register or runs one access on the partition bus once the
+// partition's clock region is awake, takes the answer into the response
+// register one cycle later, then holds it on acknowledge until the request
+// falls.
 module ulp_reg_node #(
   parameter int LAYERS = 16
 ) (
@@ -41,6 +42,7 @@ module ulp_reg_node #(
     ACCESS,
     WAIT_CLOCK,
     WAIT_ACK,
+    ANSWER,
     DONE
   } state_t;
 
@@ -59,6 +61,7 @@ module ulp_reg_node #(
   logic             access_top;
   logic [1:0]       access_port;
   logic [31:0]      top_read_data;
+  logic [31:0]      read_word;
   logic [3:0]       ack_in;
   logic [31:0]      desc_dropped_seen;
   logic [31:0]      jobs_dropped_seen;
@@ -106,7 +109,7 @@ module ulp_reg_node #(
         end
         ACCESS: begin
           if (access_top) begin
-            state <= DONE;
+            state <= ANSWER;
           end else begin
             state <= WAIT_CLOCK;
           end
@@ -118,8 +121,11 @@ module ulp_reg_node #(
         end
         WAIT_ACK: begin
           if (ack_in[access_port]) begin
-            state <= DONE;
+            state <= ANSWER;
           end
+        end
+        ANSWER: begin
+          state <= DONE;
         end
         DONE: begin
           if (!request_seen) begin
@@ -230,20 +236,31 @@ module ulp_reg_node #(
   end
 
   // Answer
+  // The top registers' read mux ends in a register of its own, and the
+  // answer is chosen a cycle later from flops only. The ring side sees one
+  // cycle more before the acknowledge.
   always_ff @(posedge core_clk) begin
-    if (state == ACCESS && access_top) begin
-      response_data <= access_write ? access_data : top_read_data;
-    end else if (state == WAIT_ACK && ack_in[access_port]) begin
-      response_data <= access_write ? access_data : rdata_in[access_port];
+    if (state == ACCESS) begin
+      read_word <= top_read_data;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (state == ANSWER) begin
+      if (access_write) begin
+        response_data <= access_data;
+      end else if (access_top) begin
+        response_data <= read_word;
+      end else begin
+        response_data <= rdata_in[access_port];
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-    end else if (state == ACCESS && access_top) begin
-      acknowledge <= 1'b1;
-    end else if (state == WAIT_ACK && ack_in[access_port]) begin
+    end else if (state == ANSWER) begin
       acknowledge <= 1'b1;
     end else if (state == DONE && !request_seen) begin
       acknowledge <= 1'b0;
