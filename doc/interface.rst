@@ -143,8 +143,10 @@ that changes within its three beats) is still written, and marks its layer as
 incomplete for the window it falls in, which removes that layer from the
 window's choice. ``re_ready`` is 0 during core reset, while the next write would
 overwrite a word that a pending window still needs, while the bank group of the
-beat's layer is waking up, and while the bank is yielding a cycle to a read
-(see "Bank access").
+beat's layer is waking up, while the bank is yielding a cycle to a read
+(see "Bank access"), and while a complete window must wait to be decided
+because the walker already holds one decided window behind the one whose jobs
+it is dealing.
 
 Descriptors (west edge)
 -----------------------
@@ -250,9 +252,9 @@ Bank access
 
 Per bank and cycle, one access is granted. An ingest write has priority over a
 read, except that a write that follows a write granted to the same bank in the
-cycle before yields when the bank's owner has a read waiting. Under contention,
-reads and writes therefore alternate, and a read never waits more than one
-cycle behind a write. The ingest holds the yielded beat, and ``re_ready`` is 0
+cycle before yields when the bank's owner has a read waiting. The ingest
+learns of a waiting read two cycles late, so up to two further writes of the
+same bank can go ahead of it; after that, reads and writes alternate. The ingest holds the yielded beat, and ``re_ready`` is 0
 while its holding register is full. No request and no beat is lost.
 
 A bank's owner is the partition that holds the layer's current job. Only the
@@ -413,10 +415,9 @@ upward, modulo 256. It holds 16 credits after reset, spends one for each
 request and regains one with each ``rd_valid``. The top's request queue for the
 partition holds 16 entries, so it never overflows. Each request returns exactly
 one ``rd_valid``, in request order. Without contention the word reaches the
-partition's input register on the fifth ``core_clk`` edge after the request
+partition's input register on the sixth ``core_clk`` edge after the request
 leaves its register. A request that meets an ingest write at its bank waits
-one cycle more for each write ahead of it (see "Bank access"); a single request
-without contention arrives on the seventh edge at most.
+one cycle more for each write ahead of it (see "Bank access").
 
 The partition raises ``job_done`` only after every requested word has
 returned and the job's last frame is in its FIFO. A job that arrives while the

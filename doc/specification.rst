@@ -162,7 +162,7 @@ short wire and lets the two levels be timed apart.
 Read pipeline
 -------------
 
-A read request becomes data at the partition's input register in five
+A read request becomes data at the partition's input register in six
 ``core_clk`` edges, counted from the register that launches it.
 
 .. list-table::
@@ -177,9 +177,11 @@ A read request becomes data at the partition's input register in five
      - ``rd_req_valid`` and ``rd_req_addr`` leave a register beside the
        partition pins.
    * - 1
-     - top, under the partition
-     - Request register. The request is queued and broadcast along the bank
-       row.
+     - top, at the bank group
+     - Issue register of the owned bank's group. The partition's in-order
+       queue, placed under the partition, passes a request straight through
+       when nothing is stored and the bank is free, and otherwise stores it
+       and issues it from its head.
    * - 2
      - bank slice
      - Grant and address mux, the one-cycle grant-to-address path. The SRAM
@@ -189,26 +191,31 @@ A read request becomes data at the partition's input register in five
      - SRAM read data captured in the bank's output register, with the owner
        code beside it.
    * - 4
-     - top, under the partition
-     - Crossbar bus captured in the partition's crossbar register.
+     - pair channel nearest the partition
+     - Half-row crossbar register, at the end of a chain of pair stages that
+       crosses each cut of the bank row once.
    * - 5
+     - top, under the partition
+     - Crossbar register.
+   * - 6
      - partition
      - Input register.
 
-Seven cycles are allowed, so two edges are spare. We keep them for
-a repeater stage on the long buses in case the first routed run shows that one
-is needed.
+Seven cycles are allowed. The half-row register took one of the two spare
+edges, because the AND-OR over a whole row of about 300 um did not fit one
+cycle after placement (runs ``top-5`` and ``top-23`` in ``runs/``).
 
-When a read meets an ingest write at the same bank, the write goes first and
-the two then alternate, so a read waits at most one cycle behind a write and
-neither the request nor the beat is lost. A read that waits stays in the
-partition's in-order queue at the top.
+When a read meets an ingest write at the same bank, the write goes first. The
+ingest learns of the waiting read two cycles late, so up to two more writes of
+that bank can go ahead, and after that the two alternate. Neither the request
+nor the beat is lost, and a read that waits stays in the partition's in-order
+queue.
 
 The partition issues only against credits. Without contention a request and
-its returning word are in flight for five cycles, and the credit can be spent
-again in the sixth, so six credits keep one word a cycle flowing. We give each
-partition 16. That covers a repeater stage and write waits with room to spare,
-and since the top's queue has the same depth it cannot overflow.
+its returning word are in flight for six cycles, and the credit can be spent
+again in the seventh, so seven credits keep one word a cycle flowing. We give
+each partition 16. That covers the write waits with room to spare, and since
+the top's queue has the same depth it cannot overflow.
 
 Memories
 --------
@@ -382,7 +389,7 @@ in the interface specification, section "Scan and test".
 Floorplan
 ---------
 
-The die is a rectangle of about 2:1, near 420 x 195 um (first estimate). The
+The die is a rectangle of about 2:1, near 420 x 195 um as first estimated and 428.17 x 195.21 um as built (see "Measured sizes"). The
 four partitions stand side by side along the north edge, ``u_port0`` in the
 west, with their AXI4-Stream pins on the north edge and each MAC just beyond
 it. Below them a channel runs the full width, carrying the trunk, the request
@@ -472,6 +479,30 @@ not by area. A partition can widen to 96 um (about 29,800 cells) before the
 12 um end margins are used up. If the first synthesis gives more than that, the
 die grows and keeps about 2:1. Neither the function nor the cell count is cut
 to fit.
+
+Measured sizes
+~~~~~~~~~~~~~~
+
+The first runs replaced these estimates. A partition synthesizes to 18,386
+cells and places 19,783 (run ``port-4``), below its estimate, in a core of
+87.75 x 83.16 um at 54% starting utilization. The top's own logic came out far
+above its estimate: 35,537 cells from synthesis and 52,738 placed (run
+``top-23``), because the long wires of the bank row and the west end needed
+pipeline registers, repeater registers and repair buffers. The placed total is
+4 x 19,783 + 52,738 = 131,870 against the estimate of 123,000. These are the
+corrected planned sizes.
+
+``LAYERS`` stays at 16. A scratch synthesis at 14 and 12 layers gives 1,848
+and 3,104 fewer top cells, so even 12 layers would leave the placed total near
+127,000: the excess lies in the top's pipelining, not in per-layer logic, and
+fewer layers would cut the function without reaching the estimate.
+
+The top's logic did not fit the estimate's floorplan, so the die grew to
+428.17 x 195.21 um (2.19:1, run ``top-23``). The west end grew from 40 to
+48 um, where ingest and energy had filled 53% of the area once placed, and a
+9.72 um strip south of the bank row carries wires below the banks. The channel
+below the partitions is 11.04 um, the gaps between partitions 2.97 to 3.40 um,
+and each pair channel 12.008 um, all within the 12 um limit.
 
 Routing tracks
 ~~~~~~~~~~~~~~
