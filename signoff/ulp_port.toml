@@ -75,6 +75,15 @@ output_ns = [0.0, 3.0]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# The top's SRAMs, which the top's testbench builds around the partition
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
 # Structure
 [[allow]]
 what = "unread_input"
