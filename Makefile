@@ -23,7 +23,7 @@ SDC_HELPERS  ?= /opt/signoff
 BLACKBOX_ulp_top = ulp_port
 sdc_inputs = $(SDC_$(1)) $(wildcard constraints/$(1).*.sdc)
 
-.PHONY: all synth floorplan pdn place groute ci signoff sim handoff FORCE
+.PHONY: all synth floorplan pdn place groute ci signoff sim handoff ulp_port-cts ulp_port-hold ulp_port-route ulp_port-final FORCE
 all: ulp_port-groute ulp_top-groute
 
 # Stamps hold a hash of their inputs' content and are rewritten only when it changes,
@@ -87,6 +87,31 @@ PREVIOUS_place = pdn
 PREVIOUS_groute = place
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition clock trees, routing and the final layout, which the sign-off configuration reads
+PORT_FINAL = $(BUILD)/ulp_port/final/ulp_port
+PREVIOUS_cts = place
+PREVIOUS_hold = cts
+PREVIOUS_route = hold
+$(BUILD)/ulp_port/cts.stamp: $(BUILD)/ulp_port/place.odb FORCE
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/common/macro_clock.tcl flow/ulp_port/settings.tcl flow/ulp_port/cts.tcl)
+$(BUILD)/ulp_port/hold.stamp: $(BUILD)/ulp_port/cts.odb FORCE
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) flow/ulp_port/settings.tcl flow/ulp_port/hold.tcl,$(FAST_LIBS))
+$(BUILD)/ulp_port/hold.odb: $(BUILD)/ulp_port/hold.stamp
+	$(call run_pnr,flow/ulp_port/hold.tcl,$(BUILD)/ulp_port/hold.log,$(call layout_env,ulp_port) FAST_LIBS="$(FAST_LIBS)" \
+	  STAGE_IN=$(abspath $(BUILD)/ulp_port/cts) STAGE_OUT=$(abspath $(BUILD)/ulp_port/hold))
+$(BUILD)/ulp_port/route.stamp: $(BUILD)/ulp_port/hold.odb FORCE
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/ulp_port/settings.tcl flow/ulp_port/route.tcl)
+$(BUILD)/ulp_port/final.stamp: $(BUILD)/ulp_port/route.odb FORCE
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/ulp_port/settings.tcl flow/ulp_port/final.tcl)
+$(PORT_FINAL).odb: $(BUILD)/ulp_port/final.stamp
+	@mkdir -p $(dir $@)
+	$(call run_pnr,flow/ulp_port/final.tcl,$(BUILD)/ulp_port/final.log,$(call layout_env,ulp_port) \
+	  STAGE_IN=$(abspath $(BUILD)/ulp_port/route) STAGE_OUT=$(abspath $(PORT_FINAL)))
+ulp_port-cts: $(BUILD)/ulp_port/cts.odb
+ulp_port-hold: $(BUILD)/ulp_port/hold.odb
+ulp_port-route: $(BUILD)/ulp_port/route.odb
+ulp_port-final: $(PORT_FINAL).odb
 
 # Partition views
 ulp_port-views: $(VIEWS)/ulp_port.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ulp_port_$(corner).lib)

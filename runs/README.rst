@@ -5,8 +5,11 @@ Each run is one pass of the flow on the RTL and constraints of its day, named
 after its level and its number. Slack is at the slow corner with 5% OCV, the
 setup uncertainty and ideal clocks, in ps. WNS is that of ``core_clk`` paths
 inside the clock, at placement and after global route (routed wire estimates).
-Overflow is in tracks on gcell edges over the adjusted capacity. No run has
-been routed in detail yet, so no run has a DRC count.
+Overflow is in tracks on gcell edges over the adjusted capacity. From
+``port-5`` on the partition also has a clock tree and a detailed route. Its
+WNS then adds the routed value (extracted wires, propagated clocks), its hold
+is given at the slow and the fast corner, and DRC counts the router's
+violations at the end of the route.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +55,14 @@ been routed in detail yet, so no run has a DRC count.
      - 158
      - not routed
      - 87.75 x 83.16 um, 19,783 cells
+   * - ``port-5``
+     - final (tree, route, fill)
+     - +129.8 / +115.3 / +118.8 routed
+     - 0
+     - +20.9 slow / -0.3 fast
+     - 86
+     - 0
+     - 87.75 x 83.16 um, 20,914 cells
    * - ``top-1``
      - placement
      - -692.9 / n.a.
@@ -236,6 +247,70 @@ been routed in detail yet, so no run has a DRC count.
      - 26,015
      - not routed
      - 428.17 x 195.21 um, 54,599 cells
+   * - ``top-24``
+     - global route
+     - +57.8 / -94.5
+     - 0 / -8,828
+     - +19.3 / +19.3
+     - 23,613
+     - not routed
+     - 428.17 x 195.21 um, 54,565 cells
+   * - ``top-25``
+     - global route
+     - +54.1 / -11.6
+     - 0 / -12
+     - +18.8 / +18.7
+     - 14,499
+     - not routed
+     - 428.17 x 198.18 um, 53,295 cells
+   * - ``top-26``
+     - global route
+     - +68.9 / +27.5
+     - 0 / 0
+     - +18.6 / +18.5
+     - 12,387
+     - not routed
+     - 428.17 x 198.18 um, 52,344 cells
+   * - ``top-27``
+     - global route
+     - +70.1 / -53.9
+     - 0 / -54
+     - +18.3 / +18.3
+     - 12,059
+     - not routed
+     - 428.17 x 198.18 um, 52,372 cells
+   * - ``top-28``
+     - global route
+     - +29.2 / +39.1
+     - 0 / 0
+     - +19.0 / +19.0
+     - 12,089
+     - not routed
+     - 428.17 x 198.18 um, 52,727 cells
+   * - ``top-29``
+     - global route
+     - -68.7 / +40.5
+     - -98 / 0
+     - +18.6 / +18.6
+     - 10,994
+     - not routed
+     - 428.17 x 198.18 um, 52,722 cells
+   * - ``top-30``
+     - global route
+     - +71.2 / -36.4
+     - 0 / -36
+     - +18.9 / +19.1
+     - 6,579
+     - not routed
+     - 428.17 x 198.18 um, 53,917 cells
+   * - ``top-31``
+     - global route
+     - +41.8 / -20.2
+     - 0 / -41
+     - +18.4 / +18.5
+     - 14,722
+     - not routed
+     - 428.17 x 198.18 um, 54,378 cells
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -254,7 +329,8 @@ with the crossbar's half-row stage that followed it. ``top-19`` runs that RTL
 again, and ``top-20`` to ``top-23`` the crossbar built as chains, with the
 half-row registers at the ends of the chains. The global route of ``top-22``
 and ``top-23`` repairs on routed wires, so its figures are taken after that
-repair, and the cell count is the routed one.
+repair, and the cell count is the routed one. ``top-24`` to ``top-31`` run the
+RTL of ``top-23`` and change only the top's floorplan, grid and placement.
 
 Cell counts
 -----------
@@ -287,10 +363,13 @@ synthesis with only that parameter changed:
      - 9,435
 
 Records: ``port-1.rst``
-(crossing constraints, equivalence from reset), ``port-3.rst`` (clock gate
+(crossing constraints, equivalence from reset), ``port-5.rst`` (the
+partition's clock trees and first detailed route), ``port-3.rst`` (clock gate
 share, new crossings), ``top-1.rst`` (first placement of the top),
 ``top-3.rst`` (placement regions at the top), ``top-6.rst`` (repair at the
 top), ``top-8.rst`` (crossbar and pair channels), ``top-13.rst`` (size of
 the west end and the south strip), ``top-16.rst`` (the committed RTL and the
 half-row stage on the new floorplan), ``top-19.rst`` (the chained crossbar,
-regions for the pipeline registers, repeaters and repair at global route).
+regions for the pipeline registers, repeaters and repair at global route),
+``top-24.rst`` (overflow in the bank row and the channel: wider strip and
+channel, crossbar gates by bit along the pair channels).

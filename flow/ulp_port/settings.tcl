@@ -50,3 +50,27 @@ set scan_column_width 12.0
 
 # Global route
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3}
+
+# Clock tree
+# Low-Vt buffers bring the core_clk tree under the 200 ps that the top allows the
+# partition. Regular-Vt ones gave 241 to 265 ps.
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_wire_layers {M4 M5}
+# 10 ps under the 80 ps that both clocks may spread, kept for the fast corner and
+# the detailed route, which the tree builder does not see.
+set cts_max_skew 70
+# Clock pins must stay under 60 ps of slew at the typical corner, so the tree aims at
+# that figure at the slow corner, where it builds.
+set cts_max_slew 60
+# Hold reads a few ps worse in flat timing at the top than in the partition alone,
+# so repair keeps 10 ps in hand.
+set hold_margin 10
+
+# Routing
+set route_bottom_layer M2
+set route_top_layer M5
+# A route that has not closed in 30 minutes is stopped with its violations left
+set route_time_limit 1800
+# The placer fills a gap only with a filler of its neighbours' Vt, so every flavour is given
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -59,7 +59,10 @@ set unit_pitch [expr {max($group_width, $partition_width + $partition_gap_min)}]
 set bank_x0 [snap_up $west_end $placement_grid_x]
 set bank_y0 [snap_up [expr {$core_margin + $south_strip}] $placement_grid_y]
 set bank_top [expr {$bank_y0 + $bank_height}]
-set partition_y [snap_up [expr {$bank_top + $partition_channel}] $placement_grid_y]
+# The partitions have M5 pins alone, so only x must sit on the top's tracks, and y
+# goes on whole rows. That gives an 11.85 um channel where the 2.16 um grid had
+# 11.04 or 13.2.
+set partition_y [snap_up [expr {$bank_top + $partition_channel}] $row_height]
 set partition_top [expr {$partition_y + $partition_height}]
 
 # Die on whole sites and rows
@@ -117,7 +120,8 @@ puts "floorplan: [dict size $banks] banks from x $bank_x0 to [format %.3f $row_e
 
 # Descriptor SRAM at the west end above the channel, beside the descriptor pins, pins facing east
 set descriptor_x [snap_up [expr {$core_margin + $macro_halo}] $site_width]
-place_macro -macro_name [$descriptor_ram getName] -location [list $descriptor_x $partition_y] -orientation MY -exact
+set descriptor_y [snap_up $partition_y $placement_grid_y]
+place_macro -macro_name [$descriptor_ram getName] -location [list $descriptor_x $descriptor_y] -orientation MY -exact
 $descriptor_ram setPlacementStatus FIRM
 
 # Keep-outs around every block and macro
@@ -227,6 +231,35 @@ proc source_banks {inst} {
   return $source_memo($key)
 }
 
+# Highest slice data bit that feeds a gate, -1 for none
+proc source_bit {inst} {
+  global bit_memo
+  set key [$inst getName]
+  if {[info exists bit_memo($key)]} {
+    return $bit_memo($key)
+  }
+  set bit_memo($key) -1
+  set highest -1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set driver [driver_inst $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_name [string map {\\ {}} [$driver getName]]
+    if {[regexp {\.u_slice\.out_data\[(\d+)\]} $driver_name -> bit]} {
+      set highest [expr {max($highest, $bit)}]
+    } elseif {[is_logic $driver]} {
+      set highest [expr {max($highest, [source_bit $driver])}]
+    }
+  }
+  set bit_memo($key) $highest
+  return $highest
+}
+
 # What a gate leads to: bus:P for a crossbar register of partition P's bus, bank:K
 # for an input of bank K's SRAM, other for anything else
 proc sinks {inst} {
@@ -287,6 +320,9 @@ foreach pair {0 1 2 3 4 5 6 7} {
   set pair_x1($pair) [expr {[ord::dbu_to_microns [$east xMin]] - $macro_halo}]
   set pair_members($pair) {}
   set pair_patterns($pair) {}
+  foreach {first from to} $crossbar_bands {
+    set pair_band($pair,$first) {}
+  }
 }
 foreach bus {0 1 2 3} {
   foreach half {0 1} {
@@ -327,11 +363,32 @@ foreach inst [$block getInsts] {
         set target $pair
       }
     }
-    lappend pair_members($target) $inst
+    set band ""
+    foreach {first from to} $crossbar_bands {
+      if {[source_bit $inst] >= $first} {
+        set band $first
+      }
+    }
+    if {$band eq ""} {
+      lappend pair_members($target) $inst
+    } else {
+      lappend pair_band($target,$band) $inst
+    }
     incr crossbar_gates
   }
 }
 puts "floorplan: $crossbar_gates crossbar gates and $address_gates address gates go to the pair channels"
+
+# The SRAMs have all their read pins in the lowest 37 um, so the gates of the upper
+# bits are lifted into boxes higher up the pair channel. Otherwise every hop of the
+# chains runs over the banks at the height of the read pins, and the bus bits share
+# the M6 tracks of that third of the bank instead of all of them.
+foreach pair {0 1 2 3 4 5 6 7} {
+  foreach {first from to} $crossbar_bands {
+    add_region pair${pair}_bit$first [list $pair_x0($pair) [expr {$bank_y0 + $from}] $pair_x1($pair) [expr {$bank_y0 + $to}]] \
+      {} $pair_band($pair,$first)
+  }
+}
 
 foreach pair {0 1 2 3 4 5 6 7} {
   set even [expr {2 * $pair}]

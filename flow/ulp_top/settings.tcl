@@ -18,10 +18,12 @@ set placement_grid_y 2.16
 
 # Strips and channels, in um. The south strip is a routing strip for the crossbar
 # and write data below the banks, and the west end is sized for the ingest,
-# energy and walker logic at about 40% once placed.
-set south_strip 9.72
+# energy and walker logic at about 40% once placed. The strip and the channel
+# below the partitions take the widest step under the 12 um channel limit: the
+# strip on the banks' 2.16 um grid, the channel on whole rows.
+set south_strip 11.88
 set bank_channel 12.0
-set partition_channel 11.0
+set partition_channel 11.85
 set partition_gap_min 0.5
 set partition_gap_max 12.0
 set north_strip 6.0
@@ -52,6 +54,10 @@ set group_box_height 3.0
 set write_box_width 30.0
 set write_box_height 5.5
 set waiting_box {30.0 42.0 40.0 45.0}
+
+# Crossbar gates by the slice data bit that feeds them: from each first bit on, the
+# gates stand in a box of the pair channel between two heights above the bank's foot
+set crossbar_bands {43 28.0 56.0 86 56.0 82.0}
 
 # Pins, as fractions of the edge from its south or west end
 set pin_layer_vertical M5
@@ -94,7 +100,7 @@ set m8_m9_cut_pitch 0.114
 # Placement
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.60
+set place_density 0.55
 set scan_first_chain 8
 set scan_chain_clocks {core_clk core_clk core_clk ring_clk}
 set scan_column_width 12.0

@@ -1,0 +1,74 @@
+# Macro clock pins off the tree builder, then onto a leaf of the register tree
+
+# Each detached pin is kept as {instance pin net sinks}, where sinks are the flops that
+# shared its net, so that their leaf nets can be found once the tree is built.
+proc detach_macro_clocks {} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set detached {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isOutputSignal]} {
+        continue
+      }
+      set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+      if {[llength [lmap port $ports {expr {$port in $clock_ports ? $port : [continue]}}]] == 0} {
+        continue
+      }
+      set sinks {}
+      foreach other [$net getITerms] {
+        set master [[$other getInst] getMaster]
+        if {$other ne $iterm && [$other isInputSignal] && ![$master isBlock] &&
+            ![string match ICG* [$master getName]] && [$master isSequential]} {
+          lappend sinks [$other getInst]
+        }
+      }
+      if {[llength $sinks] == 0} {
+        error "macro clock [$inst getName]/[[$iterm getMTerm] getName] reaches no flop on its own net"
+      }
+      lappend detached [list $inst [$iterm getMTerm] [$net getName] $sinks]
+      $iterm disconnect
+      puts "macro clock: [$inst getName]/[[$iterm getMTerm] getName] taken off [$net getName]"
+    }
+  }
+  return $detached
+}
+
+# Each pin goes onto the leaf net, among those of its former flops, whose driver is nearest
+proc attach_macro_clocks {detached} {
+  foreach entry $detached {
+    lassign $entry inst mterm net_name sinks
+    set iterm [$inst getITerm $mterm]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach sink $sinks {
+      set leaf [[$sink findITerm CLK] getNet]
+      set driver [$leaf getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq "" || [$best getName] eq $net_name} {
+      error "macro clock [$inst getName]/[$mterm getName] finds no leaf of the $net_name tree"
+    }
+    $iterm connect $best
+    puts "macro clock: [$inst getName]/[$mterm getName] on [$best getName],\
+      [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
+  }
+}

@@ -1,0 +1,43 @@
+# ulp_port clock trees, constraints on the built trees, setup and hold repair
+
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/macro_clock.tcl
+source $::env(FLOW_DIR)/ulp_port/settings.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layers $cts_wire_layers
+
+# The FIFO macro's clock pins would get a macro tree of their own, clocked well ahead
+# of the flops that talk to it. They come off before the tree and go on a leaf after it.
+set macro_clocks [detach_macro_clocks]
+
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -max_skew $cts_max_skew -max_slew $cts_max_slew
+
+attach_macro_clocks $macro_clocks
+
+# Port budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
+
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $::env(STAGE_OUT).skew.rpt
+report_clock_latency -digits 1 >> $::env(STAGE_OUT).skew.rpt
+
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew -digits 1 >> $::env(STAGE_OUT).skew.rpt
+report_clock_latency -digits 1 >> $::env(STAGE_OUT).skew.rpt
+report_stage cts
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
+write_verilog $::env(STAGE_OUT).v

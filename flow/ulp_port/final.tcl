@@ -1,0 +1,12 @@
+# ulp_port fill and the final database
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/ulp_port/settings.tcl
+
+filler_placement $fill_cells
+check_placement
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
+write_verilog $::env(STAGE_OUT).v
