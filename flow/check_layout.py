@@ -463,7 +463,8 @@ def check_top(report, targets, settings, placed, sizes):
     for pair in range(len(banks) // 2):
         if 2 * pair in banks and 2 * pair + 1 in banks:
             widths.append(box(banks[2 * pair + 1])[0] - box(banks[2 * pair])[2])
-    report.check(f"pair channels of {rule['channel']} um", bool(widths) and all(abs(w - rule["channel"]) < 0.1 for w in widths),
+    report.check(f"pair channels at most {rule['channel']} um, within 0.1 um of it",
+                 bool(widths) and all(rule["channel"] - 0.1 < w <= rule["channel"] + 0.0005 for w in widths),
                  f"{min(widths, default=0):.3f} to {max(widths, default=0):.3f} um")
     bank_top = max((box(name)[3] for name in banks.values()), default=0.0)
     channel = min((box(name)[1] for name in names), default=0.0) - bank_top

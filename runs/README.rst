@@ -311,6 +311,14 @@ violations at the end of the route.
      - 14,722
      - not routed
      - 428.17 x 198.18 um, 54,378 cells
+   * - ``top-32``
+     - global route
+     - -14.2 / -26.0
+     - -14 / -48
+     - +18.7 / +18.5
+     - 9,639
+     - not routed
+     - 427.73 x 198.18 um, 53,881 cells
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -330,7 +338,8 @@ again, and ``top-20`` to ``top-23`` the crossbar built as chains, with the
 half-row registers at the ends of the chains. The global route of ``top-22``
 and ``top-23`` repairs on routed wires, so its figures are taken after that
 repair, and the cell count is the routed one. ``top-24`` to ``top-31`` run the
-RTL of ``top-23`` and change only the top's floorplan, grid and placement.
+RTL of ``top-23`` and change only the top's floorplan, grid and placement, and
+``top-32`` the same with pair channels under the 12 um limit.
 
 Cell counts
 -----------
@@ -372,4 +381,5 @@ the west end and the south strip), ``top-16.rst`` (the committed RTL and the
 half-row stage on the new floorplan), ``top-19.rst`` (the chained crossbar,
 regions for the pipeline registers, repeaters and repair at global route),
 ``top-24.rst`` (overflow in the bank row and the channel: wider strip and
-channel, crossbar gates by bit along the pair channels).
+channel, crossbar gates by bit along the pair channels), ``top-32.rst`` (pair
+channels under the 12 um limit).

@@ -22,7 +22,9 @@ set placement_grid_y 2.16
 # below the partitions take the widest step under the 12 um channel limit: the
 # strip on the banks' 2.16 um grid, the channel on whole rows.
 set south_strip 11.88
-set bank_channel 12.0
+# The pair pitch is rounded up to whole sites, so the channel is set a little
+# under the 12 um limit to land at 11.974 um after rounding.
+set bank_channel 11.95
 set partition_channel 11.85
 set partition_gap_min 0.5
 set partition_gap_max 12.0
