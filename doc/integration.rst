@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Lanarkite-ULP is delivered to the chip as one hard block, ``ulp_top``, a
-rectangle of 428.17 x 195.21 um (run ``top-23``) that holds four hardened
+rectangle of 427.73 x 198.18 um (run ``top-32``) that holds four hardened
 ``ulp_port`` partitions. It takes the RE stream, descriptors and symbol strobe
 from the beamforming engine and the C-plane handler on its west edge, drives
 one AXI4-Stream port toward each of four 25G MACs on its north edge, and is

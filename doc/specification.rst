@@ -389,7 +389,7 @@ in the interface specification, section "Scan and test".
 Floorplan
 ---------
 
-The die is a rectangle of about 2:1, near 420 x 195 um as first estimated and 428.17 x 195.21 um as built (see "Measured sizes"). The
+The die is a rectangle of about 2:1, near 420 x 195 um as first estimated and 427.73 x 198.18 um as built (see "Measured sizes"). The
 four partitions stand side by side along the north edge, ``u_port0`` in the
 west, with their AXI4-Stream pins on the north edge and each MAC just beyond
 it. Below them a channel runs the full width, carrying the trunk, the request
@@ -486,10 +486,10 @@ Measured sizes
 The first runs replaced these estimates. A partition synthesizes to 18,386
 cells and places 19,783 (run ``port-4``), below its estimate, in a core of
 87.75 x 83.16 um at 54% starting utilization. The top's own logic came out far
-above its estimate: 35,537 cells from synthesis and 52,738 placed (run
-``top-23``), because the long wires of the bank row and the west end needed
+above its estimate: 35,537 cells from synthesis and 52,195 placed (run
+``top-32``), because the long wires of the bank row and the west end needed
 pipeline registers, repeater registers and repair buffers. The placed total is
-4 x 19,783 + 52,738 = 131,870 against the estimate of 123,000. These are the
+4 x 19,783 + 52,195 = 131,327 against the estimate of 123,000. These are the
 corrected planned sizes.
 
 ``LAYERS`` stays at 16. A scratch synthesis at 14 and 12 layers gives 1,848
@@ -498,11 +498,13 @@ and 3,104 fewer top cells, so even 12 layers would leave the placed total near
 fewer layers would cut the function without reaching the estimate.
 
 The top's logic did not fit the estimate's floorplan, so the die grew to
-428.17 x 195.21 um (2.19:1, run ``top-23``). The west end grew from 40 to
-48 um, where ingest and energy had filled 53% of the area once placed, and a
-9.72 um strip south of the bank row carries wires below the banks. The channel
-below the partitions is 11.04 um, the gaps between partitions 2.97 to 3.40 um,
-and each pair channel 12.008 um, all within the 12 um limit.
+427.73 x 198.18 um (2.16:1, run ``top-32``). The west end grew from 40 to
+48 um, where ingest and energy had filled 53% of the area once placed. An
+11.88 um strip south of the bank row carries wires below the banks, because
+every SRAM has its 128 read pins in its lowest 37 um and the crossbar gates
+gather at the foot of each pair channel. The channel below the partitions is
+11.85 um, the gaps between partitions 2.97 um, and each pair channel
+11.954 um, all within the 12 um limit.
 
 Routing tracks
 ~~~~~~~~~~~~~~
