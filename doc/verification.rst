@@ -226,3 +226,73 @@ Sizes as printed by ``model/gen_cases.py``:
 In the workload, each port carries 8,276 beats in the four-port phase (21.2 us
 at 2.56 ns a beat) and 8,592 beats in each of its two single-port phases
 (22.0 us each), so the simulated run is about 200 us of port time.
+
+Testbench
+---------
+
+The top-level testbench, ``tb/ulp_tb.sv``, is self-checking and was written
+from the interface specification, not from the RTL. It instantiates
+``ulp_top`` once as ``dut``, drives every clock at its specified period and
+every reset at its level, and reads the generated cases from ``tests/cases``.
+Every beat on every AXI4-Stream port is compared with the reference model's
+expected beats, and AXI4-Stream rules are checked on every port in every run
+(``tvalid`` and the beat held until ``tready``, contiguous ``tkeep``, no beat
+during reset, ``tvalid`` never falling inside a frame except after an abort).
+Runs that depend on timing (resets, stalls, drops) check properties instead:
+every frame is either whole and consistent (header fields, length against
+``numPrbu`` and width, eCPRI payload size, sequence continuity per eAxC where
+no drop intervened) or ends with an abort beat, and no frame repeats. A run
+ends with ``BENCH PASS`` only when all its checks held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - the sustained workload: four ports at 16-bit BFP with sections of 80
+       PRBs and more and all 16 layers chosen, then each port alone at 8-bit
+       BFP and at 8-bit mu-law; prints ``FIGURE port_busy_pct`` and gives the
+       activity for power
+   * - ``widths``
+     - every width 8 to 16 in both methods, frame splitting at a small
+       ``FRAME_BYTES``
+   * - ``threshold``
+     - layer choice just below, at and above threshold times PRB count, windows
+       of 40, 40 and 20 PRBs, ``LAYER_ENABLE``
+   * - ``limits``
+     - late, out-of-order and invalid descriptors, REs that no descriptor
+       covers, sections of 80 PRBs and more, absent layers
+   * - ``sequence``
+     - ``ecpriSeqid`` continuity per eAxC across ports
+   * - ``contention``
+     - one layer streamed at full rate while it is read, checked word for word
+       through the frames
+   * - ``ring``
+     - every register's reset value and read and write, reads of gated
+       partitions before the TDD pattern is written, pass-through of other
+       nodes' frames, the busy error, and a ring reset in mid-traffic
+   * - ``tdd``
+     - regional gating of every region through uplink and downlink slots, the
+       last uplink symbol after the slot ends, a job dealt at the end of an
+       uplink slot
+   * - ``descriptors``
+     - a full descriptor store, out-of-order, late and invalid descriptors
+   * - ``stall``
+     - one port's ``tready`` low past its stall time-out while the others stay
+       at least 99% busy, the abort beat and the dropped job
+   * - ``reset_core``
+     - the core reset alone, twice, in mid-frame, then an access in the first
+       cycle after it ends
+   * - ``reset_port``
+     - each port reset alone in mid-frame, then an access in the first cycle
+       after it ends
+
+The twelve runs take 26.7 s of simulation together in the sign-off command's
+build (commit ``1c5b9f3``). Eleven pass. ``stall`` fails: ports 1 and 3 reach
+98.97% busy, because a 120-cycle back-pressure on port 0, below its time-out,
+holds the strict job rotation. The run stays in as a listed miss. Because one
+run fails, the sign-off command has not yet drawn mutants or measured coverage.
+The read-latency and grant-to-address assertions sit in the RTL, since the
+testbench may not reach inside the design. They were enabled in our own builds
+of the bench with assertions on, where none fired in the eleven passing runs.
