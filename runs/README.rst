@@ -63,6 +63,14 @@ violations at the end of the route.
      - 86
      - 0
      - 87.75 x 83.16 um, 20,914 cells
+   * - ``port-6``
+     - final (tree, route, fill)
+     - +129.8 / +130.8 / +115.6 routed
+     - 0
+     - +35.3 slow / +4.5 fast
+     - 87
+     - 0
+     - 87.75 x 83.16 um, 23,873 cells
    * - ``top-1``
      - placement
      - -692.9 / n.a.
@@ -372,7 +380,8 @@ synthesis with only that parameter changed:
      - 9,435
 
 Records: ``port-1.rst``
-(crossing constraints, equivalence from reset), ``port-5.rst`` (the
+(crossing constraints, equivalence from reset), ``port-6.rst`` (hold margin
+for the routed fast corner), ``port-5.rst`` (the
 partition's clock trees and first detailed route), ``port-3.rst`` (clock gate
 share, new crossings), ``top-1.rst`` (first placement of the top),
 ``top-3.rst`` (placement regions at the top), ``top-6.rst`` (repair at the

@@ -64,8 +64,9 @@ set cts_max_skew 70
 # that figure at the slow corner, where it builds.
 set cts_max_slew 60
 # Hold reads a few ps worse in flat timing at the top than in the partition alone,
-# so repair keeps 10 ps in hand.
-set hold_margin 10
+# and the routed fast corner read 0.3 ps short at 10 ps (run port-5), so repair keeps
+# 20 ps in hand.
+set hold_margin 20
 
 # Routing
 set route_bottom_layer M2
