@@ -153,8 +153,10 @@ Descriptors (west edge)
 
 ``desc_valid``, ``desc_ready`` and ``desc_data[63:0]`` carry section
 descriptors from the C-plane handler. A descriptor is accepted when both valid
-and ready are 1. The store holds 128 descriptors, and ``desc_ready`` is 0 when it
-is full and during core reset.
+and ready are 1. The store holds 128 descriptors in its SRAM and
+one more at the walker's head. ``desc_ready`` is 0 when the store is full,
+during core reset, and for one cycle when a write holds back a walker read of
+the SRAM.
 
 .. list-table::
    :header-rows: 1

@@ -230,69 +230,283 @@ at 2.56 ns a beat) and 8,592 beats in each of its two single-port phases
 Testbench
 ---------
 
-The top-level testbench, ``tb/ulp_tb.sv``, is self-checking and was written
-from the interface specification, not from the RTL. It instantiates
-``ulp_top`` once as ``dut``, drives every clock at its specified period and
-every reset at its level, and reads the generated cases from ``tests/cases``.
-Every beat on every AXI4-Stream port is compared with the reference model's
-expected beats, and AXI4-Stream rules are checked on every port in every run
-(``tvalid`` and the beat held until ``tready``, contiguous ``tkeep``, no beat
-during reset, ``tvalid`` never falling inside a frame except after an abort).
-Runs that depend on timing (resets, stalls, drops) check properties instead:
-every frame is either whole and consistent (header fields, length against
-``numPrbu`` and width, eCPRI payload size, sequence continuity per eAxC where
-no drop intervened) or ends with an abort beat, and no frame repeats. A run
-ends with ``BENCH PASS`` only when all its checks held.
+The top-level testbench (``tb/ulp_tb.sv``, module ``ulp_tb``) was written from
+the Interface specification without reading the RTL. It instantiates
+``ulp_top`` once as ``dut``, with no parameter override, and sees only its
+pins. A run is chosen with ``+test=NAME``. Six runs replay a case folder of the
+reference model and compare every beat. The other six make their own stimulus,
+because their outcome depends on timing (resets, stalls, gating and
+back-pressure), and check the frames with a scoreboard of their own. A run
+stops at the first failed check. It prints its counts per port and then
+``BENCH PASS``, or ``BENCH FAIL`` with the reason, as its last line.
+
+``tb/ulp_tb_pkg.sv`` holds the run state and the functions that build expected
+frames, and ``tb/ulp_tb_axis_sink.sv`` is the MAC side of one port (``tready``,
+the stream rules and the busy share). ``tb/CASES.txt`` records what the bench
+asked of the case generator.
+
+Clocks and stimulus
+~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` takes its period from ``+period_ns`` (1.0 ns). The port clocks run
+at 2.5590 to 2.5610 ns, within 0.05% of 2.56 ns but each a little different, so
+their phases walk against each other and against ``core_clk``. ``ring_clk``
+runs at 10 ns. Every reset is held low for the first 200 ns.
+
+Inputs change 0.1 ns after a rising edge, and outputs are sampled at the
+falling edge, so a handshake seen there completes at the next rising edge. We
+never drive on the edge itself, because in Verilator a flop can take the value
+that a testbench process writes on the same edge. Before this was fixed, the
+ring appeared to pass frames through in two cycles instead of three.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Check
+   * - AXI4-Stream, each port
+     - An offered beat stays unchanged until ``tready``. ``tkeep`` is 8'hFF
+       before ``tlast`` and contiguous from byte 0 on the ``tlast`` beat.
+       ``tuser`` appears only on an abort beat (``tdata`` 0, ``tkeep`` 8'h01,
+       ``tlast``). ``tvalid`` does not fall inside a frame unless the frame
+       ends in an abort or a port reset cuts it, and it is 0 from the third
+       ``port_clk`` edge of a port reset until the second edge after it.
+   * - RE stream and descriptors
+     - ``re_ready`` and ``desc_ready`` are 0 from the second ``core_clk`` edge
+       after ``core_rst_n`` falls until the eighth edge after it rises.
+       ``desc_ready`` is never low for more than three cycles while fewer than
+       128 descriptors have been accepted since the last core reset.
+   * - Register ring
+     - Every frame on ``ring_out`` has three consecutive beats and is either a
+       frame that the bench sent for another node (or a response), unchanged
+       and three cycles later unless a response went out in between, or the
+       response to the access under way. ``ring_out_valid`` is 0 during ring
+       reset.
+   * - All
+     - No control output is unknown once the first reset has acted, which
+       matters in the four-state simulator. A watchdog ends every run.
+
+The specification says when ``desc_ready`` is 0, but not that it is 1 at every
+other time. The RTL drops it for one cycle after each accepted descriptor, so
+the bench allows a short dip and still catches one that stays low.
+
+Case runs
+~~~~~~~~~
+
+The bench reads ``stim.hex``, ``port0.hex`` to ``port3.hex`` and ``config.hex``
+from ``tests/cases/NAME`` and carries out the commands in order (see "Case
+files"). Every accepted beat is compared with the next expected one in all its
+bits, including the padding bytes beyond ``tkeep``. A missing file, an extra
+beat, a register read that differs under its mask, a write answered with the
+error bit, or a wait for frames that reaches its time-out fails the run. After
+the last command the bench waits for every expected beat and then 2,000 more
+cycles.
+
+Each wait for frames closes a phase of the busy measurement. For every port
+that ``config.hex`` names and that carried beats in the phase, the bench counts
+the ``port_clk`` cycles with ``tready`` high from the port's first beat of the
+phase to its last, and the share of them that carried a beat. It also prints
+the number of idle gaps and the longest. ``FIGURE port_busy_pct`` is the least
+share over those ports and phases, rounded down to 0.1. The workload run also
+gives the activity for power.
+
+Runs with their own stimulus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs send whole symbols: the descriptors, the strobe and every present
+layer's three beats for each PRB of a range, in ascending order. An RE sample
+is a hash of its air time, layer, PRB and index, shaped per PRB so that
+all-zero PRBs, -32768 and 32767, PRBs of -1 and every bit length occur. The
+package then predicts the jobs from the specification (windows of 40 PRBs,
+layer choice against ``threshold * n``, the discard rules, strict rotation,
+sequence counters and PRBs per frame) and builds any frame from its record.
+Its BFP and mu-law agree with the reference model on 600 PRBs of these shapes
+in both methods at every width (10,800 compressed PRBs).
+
+Each port keeps its expected frames in order, and a received frame must equal
+the next one. It may equal a later one only when every frame skipped is marked
+as one that may be dropped. A test marks the frames already planned for a port
+when it resets or stalls that port, and those of every port at a core reset.
+Further rules:
+
+* A frame that ends in an abort beat, or that a port reset cuts short, must
+  begin exactly like an expected frame that may be dropped.
+* After a core reset, a frame whose first beat comes more than 64 ns after the
+  reset must belong to traffic sent after it, so a stale or repeated frame
+  matches nothing and fails.
+* The first frame after a port reset must be whole and come from a later job
+  than any frame seen on that port before the reset.
+* At the end, every frame not marked has arrived and the counters read as
+  predicted: ``WINDOWS_DONE``, ``DESC_DROPPED``, ``FRAMES_SENT`` where nothing
+  was dropped, ``UNDERRUNS`` 0, and ``JOBS_DROPPED`` 0, or after drops the
+  top's count equal to the sum of the partitions'.
+
+Runs
+~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Stimulus
      - What it checks
    * - ``workload``
-     - the sustained workload: four ports at 16-bit BFP with sections of 80
-       PRBs and more and all 16 layers chosen, then each port alone at 8-bit
-       BFP and at 8-bit mu-law; prints ``FIGURE port_busy_pct`` and gives the
-       activity for power
+     - case
+     - the sustained workload and its busy share (R1, R11)
    * - ``widths``
-     - every width 8 to 16 in both methods, frame splitting at a small
-       ``FRAME_BYTES``
+     - case
+     - every width in both methods, frame splitting, 1 to 4 ports in service
    * - ``threshold``
-     - layer choice just below, at and above threshold times PRB count, windows
-       of 40, 40 and 20 PRBs, ``LAYER_ENABLE``
+     - case
+     - layer choice below, at and above ``threshold * n``, ``LAYER_ENABLE``
    * - ``limits``
-     - late, out-of-order and invalid descriptors, REs that no descriptor
-       covers, sections of 80 PRBs and more, absent layers
+     - case
+     - invalid, late and out-of-order descriptors, uncovered REs, long
+       sections, an absent layer, the last symbol after the slot ends (R3)
    * - ``sequence``
-     - ``ecpriSeqid`` continuity per eAxC across ports
+     - case
+     - ``ecpriSeqid`` continuity per eAxC across ports (R4)
    * - ``contention``
-     - one layer streamed at full rate while it is read, checked word for word
-       through the frames
+     - case
+     - one layer read while it is written at full rate, word for word (R2)
    * - ``ring``
-     - every register's reset value and read and write, reads of gated
-       partitions before the TDD pattern is written, pass-through of other
-       nodes' frames, the busy error, and a ring reset in mid-traffic
+     - own
+     - Reset values, read before the TDD pattern is written, so that every
+       partition is gated (R3). Every writable bit both ways, then everything
+       read back. Read-only and unmapped writes ignored, and every unmapped
+       address one bit away from a mapped one reads 0. A ``TDD_PERIOD`` of 0
+       reads 1. Sixteen frames for other nodes and responses passed through.
+       A request during an access comes back with the error bit and its write
+       is not applied. With traffic on all ports, a ring reset after a
+       request's second beat, a read in the first cycle after it (answered
+       correctly or not taken), and a ring reset two cycles before a write's
+       response, whose write must still land.
    * - ``tdd``
-     - regional gating of every region through uplink and downlink slots, the
-       last uplink symbol after the slot ends, a job dealt at the end of an
-       uplink slot
+     - own
+     - ``TDD_PERIOD`` 2 with slot 0 uplink. There are 18 uplink slots with all
+       16 layers, each ended 0 to 17 cycles after its last beat so that a job
+       is dealt in the last cycle of one. A partition register is read in
+       every downlink slot, and ``FRAMES_SENT`` with every region gated. The
+       last uplink symbol is streamed after the next slot's strobe (R3), with
+       random ``tready`` on ports 1 and 3.
    * - ``descriptors``
-     - a full descriptor store, out-of-order, late and invalid descriptors
+     - own
+     - 140 one-PRB sections in a symbol. The store takes 128 to 130 (the walker
+       may hold some outside it), keeps ``desc_ready`` low for 100 cycles,
+       then takes one more as each section retires. Out-of-order, late and
+       invalid descriptors are counted in ``DESC_DROPPED``. A late one is not
+       matched to the same symbol of the next frame. Random ``tready`` on
+       every port, and 2,500 cycles of ``tready`` low on port 2, below its
+       time-out.
    * - ``stall``
-     - one port's ``tready`` low past its stall time-out while the others stay
-       at least 99% busy, the abort beat and the dropped job
+     - own
+     - 16-bit traffic on four ports. Port 0's ``tready`` is low for 120
+       cycles in mid-frame, below its time-out, and then port 2's for 1,500
+       cycles with a ``STALL_TIMEOUT`` of 64. Port 2 sends an abort beat,
+       drops its jobs and then sends whole frames, while ports 0, 1 and 3
+       must stay at least 99% busy (R6).
    * - ``reset_core``
-     - the core reset alone, twice, in mid-frame, then an access in the first
-       cycle after it ends
+     - own
+     - Two core resets in mid-frame, with abort beats and no stale frame (R5).
+       A request during the reset comes back with the error bit. A descriptor
+       offered from the release is taken at exactly the ninth edge, RE beats
+       no earlier. A request in the first ring cycle is answered or comes back
+       with the error bit. Registers are back at their reset values, and the
+       traffic after the resets is whole.
    * - ``reset_port``
-     - each port reset alone in mid-frame, then an access in the first cycle
-       after it ends
+     - own
+     - Each port reset alone in mid-frame, with ``tready`` high and no beat in
+       the first cycles after it, the other ports' frames whole, and clean
+       traffic after (R5).
 
-The twelve runs take 26.7 s of simulation together in the sign-off command's
-build (commit ``1c5b9f3``). Eleven pass. ``stall`` fails: ports 1 and 3 reach
-98.97% busy, because a 120-cycle back-pressure on port 0, below its time-out,
-holds the strict job rotation. The run stays in as a listed miss. Because one
-run fails, the sign-off command has not yet drawn mutants or measured coverage.
-The read-latency and grant-to-address assertions sit in the RTL, since the
-testbench may not reach inside the design. They were enabled in our own builds
-of the bench with assertions on, where none fired in the eleven passing runs.
+Results
+~~~~~~~
+
+The figures below come from a Verilator build with the sign-off command's
+options (``--x-initial unique``, seed 1) on the RTL of commit ``853b0c1``.
+CPU time was taken on a shared machine, so it varies by about a fifth from
+run to run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``core_clk`` cycles
+     - CPU s
+     - Result
+   * - ``workload``
+     - 226,678
+     - 14.7
+     - pass, ``port_busy_pct`` 100.0
+   * - ``widths``
+     - 20,828
+     - 1.2
+     - pass
+   * - ``threshold``
+     - 15,278
+     - 0.9
+     - pass
+   * - ``limits``
+     - 17,198
+     - 0.7
+     - pass
+   * - ``sequence``
+     - 30,448
+     - 2.1
+     - pass
+   * - ``contention``
+     - 18,228
+     - 1.1
+     - pass
+   * - ``ring``
+     - 91,428
+     - 2.6
+     - pass
+   * - ``tdd``
+     - 18,748
+     - 1.0
+     - pass
+   * - ``descriptors``
+     - 18,628
+     - 0.7
+     - pass
+   * - ``stall``
+     - 30,508
+     - 1.8
+     - fail: ports 1 and 3 reach 98.97% busy
+   * - ``reset_core``
+     - 33,388
+     - 1.1
+     - pass
+   * - ``reset_port``
+     - 40,038
+     - 2.0
+     - pass
+
+The ``stall`` run is a listed miss. Under the specification's strict job
+rotation, the next job in turn waits for port 0 while its 120-cycle
+back-pressure holds its current job, so ports 1 and 3 run out of work for
+about 83 port cycles. Port 2's stall past its time-out is aborted and dropped
+as specified. The run stays as it is until the design no longer lets one
+port's back-pressure hold the others. Because it fails, the sign-off command
+does not yet draw mutants or measure coverage.
+
+Together the runs take 29.8 s. Every run also passes in the four-state
+simulator. That simulator still exits with an error, however, because
+assertions in the RTL evaluate unknown state on the first four edges, before
+the reset has spread. They need a reset guard.
+
+A scratch copy of the bench with a fault injector on port 0 saw each stream
+rule fail once: a gap in ``tkeep``, a short ``tkeep`` before ``tlast``,
+``tuser`` on a data beat, a one-cycle ``tvalid`` gap, data that moved while
+stalled, ``tvalid`` during a port reset, an unknown ``tvalid``, a flipped
+payload bit (in both kinds of run), frames run together, and the watchdog.
+
+What the bench does not check: outputs while ``tvalid`` or
+``ring_out_valid`` is 0, which the specification leaves open, and the
+read-latency and grant-to-address rules, which are assertions in the RTL
+because the bench may not reach inside the design. Coverage, mutants and
+gate-level runs are left to the sign-off command and have not been run here.

@@ -1176,7 +1176,7 @@ module ulp_tb;
     return 0;
   endfunction
 
-  // Pattern for a register; TDD_PERIOD never gets 0 here because 0 reads as 1
+  // Test pattern of a register. TDD_PERIOD never gets 0 here, since 0 reads as 1.
   function automatic logic [31:0] pattern(input logic [8:0] address, input bit invert);
     logic [31:0] value;
     value = mix32({23'h0, address}) ^ (invert ? 32'hffff_ffff : 32'h0);
@@ -1726,8 +1726,8 @@ module ulp_tb;
           repeat (12) port_edge(p);
           port_rst_n[p] = 1'b1;
 
-          // tready is high in the first cycle after the reset ends; no beat
-          // may be offered until a new frame is complete
+          // tready is high in the first cycle after the reset ends, and no
+          // beat may be offered before a new frame is complete.
           cycles_idle = 0;
           repeat (3) begin
             @(negedge port_clk[p]);
