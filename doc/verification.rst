@@ -495,9 +495,10 @@ port's back-pressure hold the others. Because it fails, the sign-off command
 does not yet draw mutants or measure coverage.
 
 Together the runs take 29.8 s. Every run also passes in the four-state
-simulator. That simulator still exits with an error, however, because
-assertions in the RTL evaluate unknown state on the first four edges, before
-the reset has spread. They need a reset guard.
+simulator. The RTL's assertions are disabled until their reset input is a
+known 1, because the reset reaches each unit through register stages and is
+unknown for the first edges; ``widths``, ``ring``, ``tdd`` and ``reset_core``
+then ran there with exit status 0.
 
 A scratch copy of the bench with a fault injector on port 0 saw each stream
 rule fail once: a gap in ``tkeep``, a short ``tkeep`` before ``tlast``,

@@ -468,11 +468,11 @@ module ulp_port_fifo (
   assign head_valid = side_write_seen != side_read_ptr;
   assign {head_first, head_words, head_tail} = side_entry[side_read_ptr[2:0]];
 
-  a_no_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  a_no_overflow: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     !write_enable || 7'(write_ptr - read_seen) < 7'd64);
-  a_side_no_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  a_side_no_overflow: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     !(side_push && core_run) || 4'(side_write_ptr - side_read_seen) < 4'd8);
-  a_no_underflow: assert property (@(posedge port_clk) disable iff (!port_rst_n)
+  a_no_underflow: assert property (@(posedge port_clk) disable iff (port_rst_n !== 1'b1)
     !read_issue || (read_avail != 7'd0 && read_avail <= 7'd64));
 
 endmodule

@@ -128,7 +128,7 @@ module ulp_port_gather (
     end
   end
 
-  a_buffer_bound: assert property (@(posedge clk) disable iff (!rst_n) buffer_count <= 4'(Depth));
-  a_pending_bound: assert property (@(posedge clk) disable iff (!rst_n) pending <= 2'd2);
+  a_buffer_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) buffer_count <= 4'(Depth));
+  a_pending_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pending <= 2'd2);
 
 endmodule

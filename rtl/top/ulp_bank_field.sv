@@ -242,24 +242,24 @@ module ulp_bank_field #(
   );
 
   // Checks
-  write_to_present_bank: assert property (@(posedge core_clk) disable iff (!rst_n)
+  write_to_present_bank: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     !wr_valid || (int'(wr_layer) < LAYERS))
     else $error("write to an absent bank");
 
   for (genvar l = 0; l < 16; l++) begin : g_owner_check
-    single_owner: assert property (@(posedge core_clk) disable iff (!rst_n)
+    single_owner: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
       (bank_owner[l] & (bank_owner[l] - 4'd1)) == '0)
       else $error("two partitions own one bank");
 
     if (l >= LAYERS) begin : g_absent_check
-      no_owner: assert property (@(posedge core_clk) disable iff (!rst_n)
+      no_owner: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
         bank_owner[l] == '0)
         else $error("owner set for an absent bank");
     end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_latency_check
-    read_latency: assert property (@(posedge core_clk) disable iff (!rst_n)
+    read_latency: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
       !$past(direct[p], READ_LATENCY) || rd_valid[p])
       else $error("unblocked read missed its latency");
   end

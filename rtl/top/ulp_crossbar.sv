@@ -155,16 +155,16 @@ module ulp_crossbar #(
     end
 
     // Checks
-    one_bank_per_partition: assert property (@(posedge clk) disable iff (!rst_n[p])
+    one_bank_per_partition: assert property (@(posedge clk) disable iff (rst_n[p] !== 1'b1)
       (select[p][0] & (select[p][0] - 16'd1)) == '0)
       else $error("two banks answer one partition in one cycle");
 
-    valid_matches_owner: assert property (@(posedge clk) disable iff (!rst_n[p])
+    valid_matches_owner: assert property (@(posedge clk) disable iff (rst_n[p] !== 1'b1)
       half_arriving[p] == {select[p][0][15:8] != '0, select[p][0][7:0] != '0})
       else $error("early valid differs from the owner codes");
 
     for (genvar k = 1; k < LANES; k++) begin : g_lane_check
-      lanes_agree: assert property (@(posedge clk) disable iff (!rst_n[p])
+      lanes_agree: assert property (@(posedge clk) disable iff (rst_n[p] !== 1'b1)
         select[p][k] == select[p][0])
         else $error("owner code copies differ");
     end

@@ -205,23 +205,23 @@ module ulp_read_queue (
   // Checks
   assign stored_head = entry[read_ptr];
 
-  head_matches_store: assert property (@(posedge clk) disable iff (!rst_n)
+  head_matches_store: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !stored || (head_addr == stored_head))
     else $error("head register differs from the store");
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(count == 5'(DEPTH) && push && !pop))
     else $error("read queue overflow");
 
-  request_needs_owner: assert property (@(posedge clk) disable iff (!rst_n)
+  request_needs_owner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !req_valid || (owned_bank != '0))
     else $error("read request without an owned bank");
 
-  owner_changes_when_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  owner_changes_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(set_seen || clear_seen) || (!stored && !issued))
     else $error("ownership changed with reads in the queue");
 
-  one_job_at_a_time: assert property (@(posedge clk) disable iff (!rst_n)
+  one_job_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(set_seen && !clear_seen) || (owned_bank == '0))
     else $error("new owner before the previous job ended");
 

@@ -268,7 +268,7 @@ module ulp_reg_node #(
   end
 
   // Checks
-  select_after_wake: assert property (@(posedge core_clk) disable iff (!rst_n)
+  select_after_wake: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     (part_reg_sel == '0) || ($past(part_reg_pending) == part_reg_sel))
     else $error("partition selected without its pending bit");
 

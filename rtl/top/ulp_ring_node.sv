@@ -291,7 +291,7 @@ module ulp_ring_node (
   end
 
   // Checks
-  buffer_no_overflow: assert property (@(posedge ring_clk) disable iff (!reset_n)
+  buffer_no_overflow: assert property (@(posedge ring_clk) disable iff (reset_n !== 1'b1)
     !(buffer_count == 3'(BUFFER_DEPTH) && buffer_push && !buffer_pop))
     else $error("ring pass-through buffer overflow");
 
