@@ -6,7 +6,10 @@ working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Every finding below comes with a case that fails, and
 the plan was changed wherever the finding stood. Rows R12 to R15 were found
-when the revised plan went through the same review. Any later change to the
+when the revised plan went through the same review. Row R16 came from the
+failing stall run of the testbench, and its fix was worked through the same
+cases (a port held below its time-out, a port dropping jobs, a port that is
+never free at a deal) before the RTL changed. Any later change to the
 architecture is reviewed the same way and adds its rows here.
 
 Severity is high for a hang, lost or wrong data, or a missed target, medium for
@@ -194,3 +197,15 @@ first full pass; every other row closes with the trial netlist.
      - The threshold is an energy per PRB, and a window of n PRBs is compared
        with threshold times n.
      - ``+test=threshold``
+   * - R16
+     - Strict job rotation ties every port to the slowest. Port 0's MAC holds
+       ``tready`` low for 120 port cycles, below the stall time-out. Port 0's
+       job then stays unwritten about 300 ns longer, the next job in the
+       rotation waits for port 0, and ports 1 and 3 each idle about 140 ns.
+       In ``+test=stall`` they reach 98.97% busy against 99%.
+     - high
+     - The dealer gives each job to the first free port in rotation order
+       whose previous job was not dropped, and waits for the rotation's next
+       port only when there is none. A port that is dropping jobs after a
+       stall gets no more than its turn.
+     - ``+test=stall``

@@ -220,13 +220,28 @@ Q squared over every RE of the window. When the window's last PRB has arrived
 * the window energy of layer l is at least ``threshold * n``, where n is the
   window's PRB count.
 
-Each chosen layer gives one job, in ascending layer order. Jobs are dealt to
-the partitions in strict rotation over the ports in service
-(``PORTS_IN_SERVICE``): each job goes to the next port in service after the one
-that took the job before, and waits for that port if it is busy. After reset the
-rotation starts at the lowest port in service. With no port in service a job
-is dropped at once. A layer's next job is dealt only after its previous job
-has ended, so each layer's ring is read and released in window order.
+Each chosen layer gives one job, in ascending layer order, and jobs are dealt
+in that order. The dealer searches the ports in service (``PORTS_IN_SERVICE``)
+in rotation order, starting after the port that took the job before (after
+reset, at port 0). A port is free when it is in service and holds no job, and
+it is clean when its previous job ended without ``job_dropped`` (every port is
+clean after reset). The job goes to the first port that is free and clean.
+When no port is both, the job waits for the first port in service of the
+rotation, and that port takes it as soon as it is free, clean or not, unless a
+free and clean port turns up first. Once the dealer has chosen a port it keeps
+the choice until the job is sent.
+
+For example, with all four ports in service, port 0 took the last job, port 1
+is sending, port 2 has just dropped a job after a stall and port 3 is free: the
+next job goes to port 3. Had port 3 been sending too, the job would wait for
+port 1, or for port 3 or port 0 if either became free first, but not for port 2. A port
+held by back-pressure below its time-out therefore never holds up the others,
+and a port that is dropping jobs gets no more than its turn.
+
+With no port in service a job is dropped at once. A layer's next job is dealt
+only after its previous job has ended, so each layer's ring is read and
+released in window order. Which port sends a job depends on when the ports
+become free, so it is not given by the job's place in the sequence alone.
 
 Each layer has a sequence counter (8 bits, reset to 0), which serves the
 layer's eAxC. ``EAXC_ID`` values must differ between layers; two layers given
@@ -810,6 +825,6 @@ Where requests meet
    * - descriptor write and walker read of the store
      - the write goes first and the read follows in a later cycle; a descriptor written in cycle t can be read from cycle t+2
    * - two jobs for one partition
-     - the partition takes one at a time; the next waits in the rotation
+     - the partition takes one at a time; the next goes to another free and clean port, or waits as the dealing rule says
    * - ring request while another is outstanding
      - returned with the error bit
