@@ -63,3 +63,8 @@ define run_sim
 	@$(POPPY) verilate --binary --timing -Wno-fatal -j $(THREADS) -Mdir $(1) --top-module $(2) $(3) \
 	  > $(1)/build.log 2>&1 || (tail -30 $(1)/build.log; false)
 endef
+
+# Four-state runs for the project's checks, as commands whose {top} and {files} (a file list)
+# the check fills in. Netlists run without the cells' specify blocks, so with zero delay.
+SIM4_COMMAND = $(POPPY) sim --threads $(THREADS) --timescale 1ns/1ps --top {top} -f {files}
+GATE_SIM4_COMMAND = $(POPPY) sim -nospecify --threads $(THREADS) --timescale 1ns/1ps --top {top} -f {files}
