@@ -197,3 +197,6 @@ sim:
 signoff handoff:
 	@echo "$@: the flow ends at global route for now; clock tree, routing and views are still to come"
 	@false
+
+# Scan shift and reset checks (kept last: their targets must not become the default goal)
+include checks/checks.mk
