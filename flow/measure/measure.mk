@@ -1,0 +1,80 @@
+# Measurements on the routed layouts: flat timing, clocks and layout figures
+
+# Measuring never rebuilds a stage. The rules depend on the netlists, parasitics and
+# DEFs that the stages leave behind, so a missing one stops the target instead.
+
+MEASURE_LIBS_slow = $(SLOW_LIBS)
+MEASURE_LIBS_fast = $(FAST_LIBS)
+MEASURE_MACRO_LIBS = $(call macro_libs,ulp_port) $(call macro_libs,ulp_top)
+MEASURE_LEFS = $(CELL_LEFS) $(call macro_lefs,ulp_port) $(call macro_lefs,ulp_top) $(LEVEL_LEFS_ulp_top)
+MEASURE_SDC = $(wildcard constraints/*.sdc)
+REGION_GATES = u_clock_ctrl\.g_(part|group)_gate\[[0-9]\]
+
+# Partition, from its final layout and its extracted parasitics
+PORT_NETLIST = $(PORT_FINAL).v
+PORT_SPEF = $(BUILD)/ulp_port/route.spef
+PORT_DEF = $(PORT_FINAL).def
+PORT_MEASURE ?= $(BUILD)/ulp_port/measure
+
+# Top, from its final layout. TOP_SOURCE=groute measures the global route instead,
+# on parasitics estimated from its routes, with ideal clocks for flat timing since
+# the top has no clock tree there. TOP_NETLIST and TOP_SPEF name other inputs.
+TOP_SOURCE ?= final
+ifeq ($(TOP_SOURCE),groute)
+TOP_NETLIST ?= $(BUILD)/ulp_top/groute.v
+TOP_SPEF ?= $(BUILD)/flat/ulp_top.groute.spef
+TOP_DEF ?= $(BUILD)/ulp_top/groute.def
+FLAT_CLOCKS ?= ideal
+else
+TOP_NETLIST ?= $(BUILD)/ulp_top/final/ulp_top.v
+TOP_SPEF ?= $(BUILD)/ulp_top/route.spef
+TOP_DEF ?= $(BUILD)/ulp_top/final/ulp_top.def
+FLAT_CLOCKS ?= propagated
+endif
+FLAT_OUT ?= $(BUILD)/flat/$(TOP_SOURCE)
+TOP_MEASURE ?= $(BUILD)/ulp_top/measure/$(TOP_SOURCE)
+
+# One timing session: measure_session OUT LEVEL NETLIST SPEF MODE CORNER CLOCKS DUMP
+define measure_session
+	@mkdir -p $(dir $(1))
+	$(call run_pnr,flow/measure/timing.tcl,$(1).log,DESIGN=$(2) NETLIST=$(abspath $(3)) SPEF=$(abspath $(4)) \
+	  MODE=$(5) CORNER=$(6) CLOCKS=$(7) CLOCK_DUMP=$(8) MEASURE_OUT=$(abspath $(1)) \
+	  CORNER_LIBS="$(MEASURE_LIBS_$(6))" MACRO_LIBS="$(MEASURE_MACRO_LIBS)" \
+	  SDC="$(abspath constraints/$(2).$(5).sdc constraints/drive.sdc)" REGION_GATES='$(REGION_GATES)' \
+	  $(if $(filter ulp_top,$(2)),PARTITION_DESIGN=ulp_port PARTITION_NETLIST=$(abspath $(PORT_NETLIST)) \
+	    PARTITION_SPEF=$(abspath $(PORT_SPEF)) PARTITION_CDC=$(abspath constraints/ulp_port.cdc.sdc)))
+endef
+
+$(BUILD)/flat/ulp_top.groute.spef: $(BUILD)/ulp_top/groute.v flow/measure/estimate_spef.tcl
+	@mkdir -p $(dir $@)
+	$(call run_pnr,flow/measure/estimate_spef.tcl,$@.log,$(call layout_env,ulp_top) \
+	  STAGE_IN=$(abspath $(BUILD)/ulp_top/groute) SPEF_OUT=$(abspath $@))
+
+# Flat timing of the top in each mode and corner (MODE.CORNER.metrics)
+$(FLAT_OUT)/%.metrics: $(TOP_NETLIST) $(TOP_SPEF) $(PORT_NETLIST) $(PORT_SPEF) flow/measure/timing.tcl $(MEASURE_SDC)
+	$(call measure_session,$(FLAT_OUT)/$*,ulp_top,$(TOP_NETLIST),$(TOP_SPEF),$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$(FLAT_CLOCKS),0)
+
+# Clock sessions, functional mode at the slow corner
+$(PORT_MEASURE)/clocks.metrics: $(PORT_NETLIST) $(PORT_SPEF) flow/measure/timing.tcl $(MEASURE_SDC)
+	$(call measure_session,$(PORT_MEASURE)/clocks,ulp_port,$(PORT_NETLIST),$(PORT_SPEF),func,slow,propagated,1)
+
+$(TOP_MEASURE)/clocks.metrics: $(TOP_NETLIST) $(TOP_SPEF) $(PORT_NETLIST) $(PORT_SPEF) flow/measure/timing.tcl $(MEASURE_SDC)
+	$(call measure_session,$(TOP_MEASURE)/clocks,ulp_top,$(TOP_NETLIST),$(TOP_SPEF),func,slow,propagated,1)
+
+.PHONY: ulp_port-measure ulp_top-measure flat-timing measure
+measure: ulp_port-measure ulp_top-measure flat-timing
+
+ulp_port-measure: $(PORT_MEASURE)/clocks.metrics $(PORT_DEF)
+	@status=0; \
+	python3 flow/measure/clocks.py --level ulp_port --session $(PORT_MEASURE)/clocks | tee $(PORT_MEASURE)/clocks.txt || status=1; \
+	python3 flow/measure/layout.py --partition $(PORT_DEF) --lef $(MEASURE_LEFS) | tee $(PORT_MEASURE)/layout.txt || status=1; \
+	exit $$status
+
+ulp_top-measure: $(TOP_MEASURE)/clocks.metrics $(PORT_DEF) $(TOP_DEF)
+	@status=0; \
+	python3 flow/measure/clocks.py --level ulp_top --session $(TOP_MEASURE)/clocks | tee $(TOP_MEASURE)/clocks.txt || status=1; \
+	python3 flow/measure/layout.py --partition $(PORT_DEF) --top $(TOP_DEF) --lef $(MEASURE_LEFS) | tee $(TOP_MEASURE)/layout.txt || status=1; \
+	exit $$status
+
+flat-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_OUT)/$(mode).$(corner).metrics))
+	@python3 flow/measure/flat_timing.py --folder $(FLAT_OUT) | tee $(FLAT_OUT)/flat_timing.txt
