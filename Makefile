@@ -23,7 +23,8 @@ SDC_HELPERS  ?= /opt/signoff
 BLACKBOX_ulp_top = ulp_port
 sdc_inputs = $(SDC_$(1)) $(wildcard constraints/$(1).*.sdc)
 
-.PHONY: all synth floorplan pdn place groute ci signoff sim handoff ulp_port-cts ulp_port-hold ulp_port-route ulp_port-final FORCE
+.PHONY: all synth floorplan pdn place groute ci signoff sim handoff ulp_port-cts ulp_port-hold ulp_port-route ulp_port-final \
+  ulp_top-cts ulp_top-hold ulp_top-route ulp_top-final FORCE
 all: ulp_port-groute ulp_top-groute
 
 # Stamps hold a hash of their inputs' content and are rewritten only when it changes,
@@ -113,6 +114,30 @@ ulp_port-hold: $(BUILD)/ulp_port/hold.odb
 ulp_port-route: $(BUILD)/ulp_port/route.odb
 ulp_port-final: $(PORT_FINAL).odb
 
+# Top clock trees, routing and the final layout. Hold repair reads the partition's
+# fast view in place of its slow one.
+TOP_FINAL = $(BUILD)/ulp_top/final/ulp_top
+$(BUILD)/ulp_top/cts.stamp: $(BUILD)/ulp_top/place.odb $(LEVEL_LIBS_ulp_top) FORCE
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/common/macro_clock.tcl flow/ulp_top/settings.tcl flow/ulp_top/cts.tcl flow/ulp_top/clock_procs.tcl $(LEVEL_LIBS_ulp_top) $(LAYOUT_HOOKS_ulp_top))
+$(BUILD)/ulp_top/hold.stamp: $(BUILD)/ulp_top/cts.odb FORCE
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) flow/ulp_top/settings.tcl flow/ulp_top/hold.tcl $(VIEWS)/ulp_port_fast.lib $(LAYOUT_HOOKS_ulp_top),$(FAST_LIBS))
+$(BUILD)/ulp_top/hold.odb: $(BUILD)/ulp_top/hold.stamp
+	$(call run_pnr,flow/ulp_top/hold.tcl,$(BUILD)/ulp_top/hold.log,$(call layout_env,ulp_top) FAST_LIBS="$(FAST_LIBS)" \
+	  MACRO_LIBS="$(call macro_libs,ulp_top) $(abspath $(VIEWS)/ulp_port_fast.lib)" \
+	  STAGE_IN=$(abspath $(BUILD)/ulp_top/cts) STAGE_OUT=$(abspath $(BUILD)/ulp_top/hold))
+$(BUILD)/ulp_top/route.stamp: $(BUILD)/ulp_top/hold.odb FORCE
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/ulp_top/settings.tcl flow/ulp_top/route.tcl $(LAYOUT_HOOKS_ulp_top))
+$(BUILD)/ulp_top/final.stamp: $(BUILD)/ulp_top/route.odb FORCE
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/ulp_top/settings.tcl flow/ulp_top/final.tcl)
+$(TOP_FINAL).odb: $(BUILD)/ulp_top/final.stamp
+	@mkdir -p $(dir $@)
+	$(call run_pnr,flow/ulp_top/final.tcl,$(BUILD)/ulp_top/final.log,$(call layout_env,ulp_top) \
+	  STAGE_IN=$(abspath $(BUILD)/ulp_top/route) STAGE_OUT=$(abspath $(TOP_FINAL)))
+ulp_top-cts: $(BUILD)/ulp_top/cts.odb
+ulp_top-hold: $(BUILD)/ulp_top/hold.odb
+ulp_top-route: $(BUILD)/ulp_top/route.odb
+ulp_top-final: $(TOP_FINAL).odb
+
 # Partition views
 ulp_port-views: $(VIEWS)/ulp_port.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ulp_port_$(corner).lib)
 $(VIEWS)/view.stamp: $(BUILD)/ulp_port/$(VIEW_SOURCE).odb FORCE
@@ -200,3 +225,6 @@ signoff handoff:
 
 # Scan shift and reset checks (kept last: their targets must not become the default goal)
 include checks/checks.mk
+
+# Measurements on the routed databases (kept last: they read PORT_FINAL and LEVEL_LEFS_ulp_top)
+include flow/measure/measure.mk

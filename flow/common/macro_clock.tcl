@@ -2,7 +2,9 @@
 
 # Each detached pin is kept as {instance pin net sinks}, where sinks are the flops that
 # shared its net, so that their leaf nets can be found once the tree is built.
-proc detach_macro_clocks {} {
+# Without a list, every macro pin on a clock port's net comes off. With a list of
+# MASTER/PIN names, exactly those pins come off, wherever their nets run.
+proc detach_macro_clocks {{macro_pins {}}} {
   set block [ord::get_db_block]
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -20,9 +22,15 @@ proc detach_macro_clocks {} {
       if {$net eq "NULL" || [$iterm isOutputSignal]} {
         continue
       }
-      set ports [lmap bterm [$net getBTerms] {$bterm getName}]
-      if {[llength [lmap port $ports {expr {$port in $clock_ports ? $port : [continue]}}]] == 0} {
-        continue
+      if {[llength $macro_pins] > 0} {
+        if {"[[$inst getMaster] getName]/[[$iterm getMTerm] getName]" ni $macro_pins} {
+          continue
+        }
+      } else {
+        set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+        if {[llength [lmap port $ports {expr {$port in $clock_ports ? $port : [continue]}}]] == 0} {
+          continue
+        }
       }
       set sinks {}
       foreach other [$net getITerms] {

@@ -114,7 +114,44 @@ set scan_column_width 12.0
 # times the synchronizer behind the pin, so the gate lets these four pins pass.
 set gate_open_endpoints {u_port0/port_rst_n u_port1/port_rst_n u_port2/port_rst_n u_port3/port_rst_n}
 
+# Clock tree
+# The trunk runs on M6 and M7 at twice the width and spacing. At the slow corner its
+# buffers cost more than its wire, so they stand 140 um apart: a 55 um pitch took the
+# trunk's far end to 348 ps, 140 um to 203 ps, with edges under 40 ps. Trunk and tap
+# buffers are SLVT, the trees below them LVT as in the partition.
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set trunk_buffer_distance 140.0
+set trunk_layers M6-M7
+set trunk_width *2
+set trunk_spacing_rule *2
+set tap_buffer BUFx12f_ASAP7_75t_SL
+set regional_gates {
+  u_clock_ctrl.g_part_gate\\[0\\].u_gate.u_icg
+  u_clock_ctrl.g_part_gate\\[1\\].u_gate.u_icg
+  u_clock_ctrl.g_part_gate\\[2\\].u_gate.u_icg
+  u_clock_ctrl.g_part_gate\\[3\\].u_gate.u_icg
+  u_clock_ctrl.g_group_gate\\[0\\].u_gate.u_icg
+  u_clock_ctrl.g_group_gate\\[1\\].u_gate.u_icg
+  u_clock_ctrl.g_group_gate\\[2\\].u_gate.u_icg
+  u_clock_ctrl.g_group_gate\\[3\\].u_gate.u_icg
+}
+set sram_clock_pins {fakeram_256x128/clk fakeram7_128x64/clk}
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_wire_layers {M5 M6}
+set cts_max_skew 50
+set cts_max_slew 60
+# The partition keeps 20 ps of hold in hand for flat timing, and the top does the same
+set hold_margin 20
+
 # Global route
 # M2 and M3 carry the cells' pin access and keep more in hand. M4 to M7 take the
 # platform's own 0.25.
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Routing
+# Signals on M2 to M7; M8 and M9 carry the power mesh alone
+set route_bottom_layer M2
+set route_top_layer M7
+set route_time_limit 2400
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

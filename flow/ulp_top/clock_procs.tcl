@@ -1,0 +1,200 @@
+# Procedures of the top's clock tree stage
+
+# Points every SPACING um along a path of corners, the first at its start
+proc trunk_points {corners spacing} {
+  set points [list [lindex $corners 0]]
+  set carried 0.0
+  for {set i 1} {$i < [llength $corners]} {incr i} {
+    lassign [lindex $corners [expr {$i - 1}]] x0 y0
+    lassign [lindex $corners $i] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set position [expr {$spacing - $carried}]
+    while {$position <= $length} {
+      set share [expr {$position / $length}]
+      lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+      set position [expr {$position + $spacing}]
+    }
+    set carried [expr {$length - ($position - $spacing)}]
+  }
+  return $points
+}
+
+# New cell at a point in um, on the site grid; detailed placement legalizes it
+proc add_cell {master_name name point} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "cts: no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lassign $point x y
+  $inst setLocation [ord::microns_to_dbu [expr {round($x / 0.054) * 0.054}]] \
+    [ord::microns_to_dbu [expr {round($y / 0.27) * 0.27}]]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc inst_point {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc nearest_point {points point} {
+  lassign $point x y
+  set best 0
+  set best_distance 1e9
+  set index 0
+  foreach candidate $points {
+    lassign $candidate cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# Cells that pass the clock on: buffers, inverters and clock gates
+proc passes_clock {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  set name [$master getName]
+  return [expr {[string match ICG* $name] || [string match BUF* $name] || [string match INV* $name]
+                || [string match CKINV* $name] || [string match CKBUF* $name]}]
+}
+
+# The given nets and every net that gates, buffers and inverters drive below them
+proc clock_nets_below {nets} {
+  set found {}
+  set queue $nets
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net in $found} {
+      continue
+    }
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![passes_clock $inst]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Clock pins of registers, SRAMs and blocks below a net, as timer pins
+proc sinks_below {net} {
+  set sinks {}
+  foreach below [clock_nets_below [list $net]] {
+    foreach iterm [$below getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[passes_clock $inst]} {
+        continue
+      }
+      if {[$master isBlock] || [$master isSequential]} {
+        lappend sinks [timer_pin $iterm]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc timer_pin {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    error "cts: no single timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pin
+}
+
+# Latest clock arrival below a net, with a block's own tree added at its pin
+proc latest_arrival {net block_latency} {
+  set latest -1e9
+  foreach pin [sinks_below $net] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[get_property [get_property $pin instance] ref_name] eq $::partition_master} {
+      set arrival [expr {$arrival + $block_latency}]
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
+}
+
+# Latest core_clk tree delay inside a block, from its slow view at a 30 ps edge
+proc block_clock_latency {master pin} {
+  set path ""
+  foreach lib $::env(MACRO_LIBS) {
+    if {[string match *${master}_slow.lib $lib]} {
+      set path $lib
+    }
+  }
+  if {$path eq ""} {
+    error "cts: no slow view of $master among the macro views"
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    set start [string first "pin($pin)" $text]
+  }
+  set end [string first "pin(" $text [expr {$start + 4}]]
+  set group [string range $text $start $end]
+  if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $group -> template values]} {
+    error "cts: no max_clock_tree_path for $master/$pin in $path"
+  }
+  set template_start [string first "lu_table_template($template)" $text]
+  set template_text [string range $text $template_start [expr {$template_start + 400}]]
+  if {$template_start < 0 || ![regexp {index_1\("([^"]+)"\)} $template_text -> index]} {
+    error "cts: no index of template $template in $path"
+  }
+  set slews [split $index ,]
+  set delays [split $values ,]
+  set slew 30.0
+  for {set i 1} {$i < [llength $slews]} {incr i} {
+    set s0 [lindex $slews [expr {$i - 1}]]
+    set s1 [lindex $slews $i]
+    if {$slew <= $s1 || $i == [llength $slews] - 1} {
+      set d0 [lindex $delays [expr {$i - 1}]]
+      set d1 [lindex $delays $i]
+      return [expr {$d0 + ($slew - $s0) * ($d1 - $d0) / ($s1 - $s0)}]
+    }
+  }
+  return [lindex $delays 0]
+}
+
+# Arrival at each tap and at its latest register, late derate included
+proc report_taps {gate_taps local_taps block_latency} {
+  estimate_parasitics -placement
+  puts "tap                               clock pin   latest sink (ps, late derate)"
+  foreach entry $gate_taps {
+    lassign $entry gate tap net
+    puts [format "%-32s %10.1f %10.1f" [$gate getName] \
+      [get_property [timer_pin [$gate findITerm CLK]] arrival_max_rise] \
+      [latest_arrival [[$gate findITerm GCLK] getNet] $block_latency]]
+  }
+  foreach tap $local_taps {
+    puts [format "%-32s %10.1f %10.1f" [$tap getName] \
+      [get_property [timer_pin [$tap findITerm A]] arrival_max_rise] \
+      [latest_arrival [[$tap findITerm Y] getNet] $block_latency]]
+  }
+}
