@@ -36,15 +36,10 @@ define stamp
 	@cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1)
 endef
 
-# Partition views for the top: abstract LEF and one Liberty file per corner, each corner
-# in a session of its own. VIEW_SOURCE names the partition stage they are taken from.
+# Partition views for the top, from the partition stage that VIEW_SOURCE names
+# (rules in flow/handoff.mk)
 VIEWS = $(BUILD)/ulp_port/views
-VIEW_SOURCE ?= place
-VIEW_SDC = constraints/ulp_port.func.sdc
-VIEW_CORNERS = slow fast typical
-view_libs_slow = $(SLOW_LIBS)
-view_libs_fast = $(FAST_LIBS)
-view_libs_typical = $(TYPICAL_LIBS)
+VIEW_SOURCE ?= route
 LEVEL_LEFS_ulp_top = $(VIEWS)/ulp_port.lef
 LEVEL_LIBS_ulp_top = $(VIEWS)/ulp_port_slow.lib
 
@@ -138,18 +133,6 @@ ulp_top-hold: $(BUILD)/ulp_top/hold.odb
 ulp_top-route: $(BUILD)/ulp_top/route.odb
 ulp_top-final: $(TOP_FINAL).odb
 
-# Partition views
-ulp_port-views: $(VIEWS)/ulp_port.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ulp_port_$(corner).lib)
-$(VIEWS)/view.stamp: $(BUILD)/ulp_port/$(VIEW_SOURCE).odb FORCE
-	$(call stamp,$@,$< $(VIEW_SDC) flow/ulp_port/abstract.tcl flow/ulp_port/timing_view.tcl,$(VIEW_SOURCE))
-$(VIEWS)/ulp_port.lef: $(VIEWS)/view.stamp
-	$(call run_pnr,flow/ulp_port/abstract.tcl,$(VIEWS)/abstract.log,$(call layout_env,ulp_port) \
-	  STAGE_IN=$(abspath $(BUILD)/ulp_port/$(VIEW_SOURCE)) VIEW_LEF=$(abspath $@))
-$(VIEWS)/ulp_port_%.lib: $(VIEWS)/view.stamp
-	$(call run_pnr,flow/ulp_port/timing_view.tcl,$(VIEWS)/$*.log,$(call layout_env,ulp_port) \
-	  STAGE_IN=$(abspath $(BUILD)/ulp_port/$(VIEW_SOURCE)) SDC=$(abspath $(VIEW_SDC)) \
-	  VIEW_LIBS="$(view_libs_$*)" VIEW_CORNER=$* VIEW_LIB=$(abspath $@))
-
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 floorplan pdn place groute: %: $(foreach level,$(LEVELS),$(level)-%)
 
@@ -216,12 +199,8 @@ sim:
 	  if tail -1 $(BUILD)/sim/$${run//[+=,]/_}.log | grep -q 'BENCH PASS'; then echo "PASS $$run"; \
 	  else echo "FAIL $$run"; failed=$$((failed + 1)); fi; done; [ $$failed -eq 0 ]
 
-# Later stages are not written yet: clock tree, routing, GDS and the hand-off views
-# (GDS, netlist, SPEF, SDC; the partition's LEF and Liberty come from ulp_port-views).
-# These targets say so and fail.
-signoff handoff:
-	@echo "$@: the flow ends at global route for now; clock tree, routing and views are still to come"
-	@false
+# Views, GDS, hand-off and sign-off
+include flow/handoff.mk
 
 # Scan shift and reset checks (kept last: their targets must not become the default goal)
 include checks/checks.mk

@@ -32,3 +32,4 @@ reset-xcheck-netlist:
 	  --cells $(CELL_MODELS) --netlist $(LEVEL_NETLIST_ulp_top) $(BLOCK_NETLISTS_ulp_top) \
 	  --sources $(MACRO_MODELS) $(BLOCK_NETLISTS_ulp_top) $(LEVEL_NETLIST_ulp_top) checks/reset_xcheck_tb.sv \
 	  --simulator "$(GATE_SIM4_COMMAND)" --out $(CHECKS_OUT)/reset-xcheck-netlist
+OWN_CHECKS += scan-shift-ulp_port scan-shift-ulp_top reset-xcheck reset-xcheck-netlist

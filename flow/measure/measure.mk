@@ -78,3 +78,4 @@ ulp_top-measure: $(TOP_MEASURE)/clocks.metrics $(PORT_DEF) $(TOP_DEF)
 
 flat-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_OUT)/$(mode).$(corner).metrics))
 	@python3 flow/measure/flat_timing.py --folder $(FLAT_OUT) | tee $(FLAT_OUT)/flat_timing.txt
+OWN_CHECKS += ulp_port-measure ulp_top-measure flat-timing

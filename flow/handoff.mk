@@ -1,0 +1,119 @@
+# Views, GDS, hand-off and sign-off of both levels
+
+.PHONY: handoff signoff $(foreach level,$(LEVELS),$(level)-views $(level)-gds)
+
+# Hardened blocks of each level, which it reads as views and merges in as GDS
+BLOCKS_ulp_top = ulp_port
+
+# Views
+# Abstract LEF and one Liberty file per corner, each corner in a session of its own.
+# The partition's views come from the stage that VIEW_SOURCE names and serve the top's
+# layout. The top's come from its own route and serve the hand-off.
+VIEW_CORNERS = slow fast typical
+view_libs_slow = $(SLOW_LIBS)
+view_libs_fast = $(FAST_LIBS)
+view_libs_typical = $(TYPICAL_LIBS)
+VIEW_SOURCE_ulp_port = $(VIEW_SOURCE)
+VIEW_SOURCE_ulp_top = route
+view_spef = $(if $(filter route final,$(VIEW_SOURCE_$(1))),$(abspath $(BUILD)/$(1)/route.spef))
+block_libs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block)_$(2).lib)
+
+define view_rules
+$(1)-views: $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+$(BUILD)/$(1)/views/view.stamp: $(BUILD)/$(1)/$(VIEW_SOURCE_$(1)).odb \
+  $(foreach corner,$(VIEW_CORNERS),$(call block_libs,$(1),$(corner))) FORCE
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^) $(call view_spef,$(1)) constraints/$(1).func.sdc \
+	  flow/$(1)/settings.tcl flow/common/abstract.tcl flow/common/timing_view.tcl,$(VIEW_SOURCE_$(1)))
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/view.stamp
+	$$(call run_pnr,flow/common/abstract.tcl,$(BUILD)/$(1)/views/abstract.log,$$(call layout_env,$(1)) \
+	  STAGE_IN=$$(abspath $(BUILD)/$(1)/$(VIEW_SOURCE_$(1))) VIEW_LEF=$$(abspath $$@))
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views/view.stamp
+	$$(call run_pnr,flow/common/timing_view.tcl,$(BUILD)/$(1)/views/$$*.log,$$(call layout_env,$(1)) \
+	  STAGE_IN=$$(abspath $(BUILD)/$(1)/$(VIEW_SOURCE_$(1))) SDC=$$(abspath constraints/$(1).func.sdc) \
+	  VIEW_SPEF=$(call view_spef,$(1)) VIEW_LIBS="$$(view_libs_$$*)" \
+	  MACRO_LIBS="$$(call macro_libs,$(1)) $$(abspath $$(call block_libs,$(1),$$*))" \
+	  VIEW_CORNER=$$* VIEW_LIB=$$(abspath $$@))
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# GDS
+# The kit's cells, the macros whose layout the platform has, and the level's hardened
+# blocks are merged into the final DEF. A macro with no layout stays an empty cell, which
+# sign-off takes as a black box drawn as its LEF pins.
+KIT_GDS_DIR = $(PLATFORM_DIR)/gds
+CELL_GDS = $(foreach vt,R L SL,$(KIT_GDS_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+macro_gds = $(wildcard $(foreach macro,$(MACROS_$(1)),$(KIT_GDS_DIR)/$(macro).gds))
+no_gds = $(filter-out $(basename $(notdir $(call macro_gds,$(1)))),$(MACROS_$(1)))
+block_gds = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/final/$(block).gds)
+
+define gds_rules
+$(1)-gds: $(BUILD)/$(1)/final/$(1).gds
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(call block_gds,$(1)) $(LEVEL_LEFS_$(1)) flow/common/gds.py
+	@echo "gds: $(1)"
+	@python3 flow/common/gds.py --def $(BUILD)/$(1)/final/$(1).def --technology $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) $(LEVEL_LEFS_$(1)) \
+	  --cell-gds $(CELL_GDS) --block-gds $(call macro_gds,$(1)) $(call block_gds,$(1)) \
+	  --allow-empty $(foreach level,$(1) $(BLOCKS_$(1)),$(call no_gds,$(level))) \
+	  --out $$@ > $(BUILD)/$(1)/gds.log 2>&1 || (grep -v '^Warning' $(BUILD)/$(1)/gds.log | tail -20; false)
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# Hand-off
+# GDS, abstract, Liberty by corner, netlist, SPEF and the constraints of each mode as timed
+# on the routed layout, with every port budget resolved against its clock tree
+HANDOFF = $(BUILD)/handoff
+HANDOFF_MODES = func shift
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
+  .v .spef $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final/$(1).gds
+	@mkdir -p $$(@D) && cp $$< $$@
+$(addprefix $(HANDOFF)/$(1)/$(1),.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)): $(HANDOFF)/$(1)/%: $(BUILD)/$(1)/views/%
+	@mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final/$(1).odb
+	@mkdir -p $$(@D) && cp $(BUILD)/$(1)/final/$(1).v $$@
+$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final/$(1).odb
+	@mkdir -p $$(@D) && cp $(BUILD)/$(1)/route.spef $$@
+$(HANDOFF)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/final/$(1).odb $(call sdc_inputs,$(1)) flow/common/sdc_view.tcl
+	@mkdir -p $$(@D) $(BUILD)/$(1)/views
+	$$(call run_pnr,flow/common/sdc_view.tcl,$(BUILD)/$(1)/views/$$*.sdc.log,$$(call layout_env,$(1)) \
+	  SDC="$$(abspath constraints/$(1).$$*.sdc constraints/drive.sdc)" STAGE_IN=$$(abspath $(BUILD)/$(1)/final/$(1)) \
+	  VIEW_SPEF=$$(abspath $(BUILD)/$(1)/route.spef) VIEW_SDC=$$(abspath $$@))
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+  ifeq ($(call view_spef,ulp_port),)
+    $(error the hand-off takes the partition's views from its route, not from VIEW_SOURCE=$(VIEW_SOURCE))
+  endif
+endif
+
+# Sign-off
+# Every level is rebuilt to GDS and run through the sign-off command, partition first, then
+# the project's own checks. Each step runs even when an earlier one failed, and the target
+# fails if any did. ECO configurations append their names to SIGNOFF_LEVELS, each with a
+# NAME-gds target, and include files append their check targets to OWN_CHECKS.
+SIGNOFF_LEVELS = $(LEVELS)
+OWN_CHECKS ?=
+SIGNOFF_STEPS = $(BUILD)/signoff-steps
+# Sign-off takes more memory with each thread, so it runs on fewer than the flow
+SIGNOFF_THREADS ?= 4
+signoff:
+	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS); passed=0; failed=0; \
+	step() { name=$$1; shift; echo "== $$name"; \
+	  if "$$@" > $(SIGNOFF_STEPS)/$$name.log 2>&1; then echo "PASS $$name"; passed=$$((passed + 1)); \
+	  else echo "FAIL $$name"; tail -20 $(SIGNOFF_STEPS)/$$name.log; failed=$$((failed + 1)); fi; }; \
+	for level in $(SIGNOFF_LEVELS); do step $$level-gds $(MAKE) --no-print-directory $$level-gds; done; \
+	for level in $(SIGNOFF_LEVELS); do step $$level-signoff signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS); done; \
+	for check in $(OWN_CHECKS); do step $$check $(MAKE) --no-print-directory $$check; done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+  ifneq ($(BUILD),build)
+    $(error make signoff needs BUILD=build, since the sign-off configurations read the layouts there)
+  endif
+endif
