@@ -24,7 +24,7 @@ BLACKBOX_ulp_top = ulp_port
 sdc_inputs = $(SDC_$(1)) $(wildcard constraints/$(1).*.sdc)
 
 .PHONY: all synth floorplan pdn place groute ci signoff sim handoff ulp_port-cts ulp_port-hold ulp_port-route ulp_port-final \
-  ulp_top-cts ulp_top-hold ulp_top-route ulp_top-final FORCE
+  ulp_top-cts ulp_top-hold ulp_top-route ulp_top-eco ulp_top-final FORCE
 all: ulp_port-groute ulp_top-groute
 
 # Stamps hold a hash of their inputs' content and are rewritten only when it changes,
@@ -90,7 +90,7 @@ PREVIOUS_cts = place
 PREVIOUS_hold = cts
 PREVIOUS_route = hold
 $(BUILD)/ulp_port/cts.stamp: $(BUILD)/ulp_port/place.odb FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/common/macro_clock.tcl flow/ulp_port/settings.tcl flow/ulp_port/cts.tcl)
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/common/macro_clock.tcl flow/common/clock_pad.tcl flow/ulp_port/settings.tcl flow/ulp_port/cts.tcl)
 $(BUILD)/ulp_port/hold.stamp: $(BUILD)/ulp_port/cts.odb FORCE
 	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) flow/ulp_port/settings.tcl flow/ulp_port/hold.tcl,$(FAST_LIBS))
 $(BUILD)/ulp_port/hold.odb: $(BUILD)/ulp_port/hold.stamp
@@ -114,7 +114,7 @@ ulp_port-final: $(PORT_FINAL).odb
 TOP_FINAL = $(BUILD)/ulp_top/final/ulp_top
 $(BUILD)/ulp_top/cts.stamp: $(BUILD)/ulp_top/place.odb $(LEVEL_LIBS_ulp_top) FORCE
 	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/common/macro_clock.tcl flow/ulp_top/settings.tcl flow/ulp_top/cts.tcl flow/ulp_top/clock_procs.tcl $(LEVEL_LIBS_ulp_top) $(LAYOUT_HOOKS_ulp_top))
-$(BUILD)/ulp_top/hold.stamp: $(BUILD)/ulp_top/cts.odb FORCE
+$(BUILD)/ulp_top/hold.stamp: $(BUILD)/ulp_top/cts.odb $(VIEWS)/ulp_port_fast.lib FORCE
 	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) flow/ulp_top/settings.tcl flow/ulp_top/hold.tcl $(VIEWS)/ulp_port_fast.lib $(LAYOUT_HOOKS_ulp_top),$(FAST_LIBS))
 $(BUILD)/ulp_top/hold.odb: $(BUILD)/ulp_top/hold.stamp
 	$(call run_pnr,flow/ulp_top/hold.tcl,$(BUILD)/ulp_top/hold.log,$(call layout_env,ulp_top) FAST_LIBS="$(FAST_LIBS)" \
@@ -122,15 +122,22 @@ $(BUILD)/ulp_top/hold.odb: $(BUILD)/ulp_top/hold.stamp
 	  STAGE_IN=$(abspath $(BUILD)/ulp_top/cts) STAGE_OUT=$(abspath $(BUILD)/ulp_top/hold))
 $(BUILD)/ulp_top/route.stamp: $(BUILD)/ulp_top/hold.odb FORCE
 	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/ulp_top/settings.tcl flow/ulp_top/route.tcl $(LAYOUT_HOOKS_ulp_top))
-$(BUILD)/ulp_top/final.stamp: $(BUILD)/ulp_top/route.odb FORCE
+$(BUILD)/ulp_top/eco.stamp: $(BUILD)/ulp_top/route.odb $(VIEWS)/ulp_port_fast.lib FORCE
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) flow/ulp_top/settings.tcl flow/ulp_top/eco.tcl $(VIEWS)/ulp_port_fast.lib $(LAYOUT_HOOKS_ulp_top),$(FAST_LIBS))
+$(BUILD)/ulp_top/eco.odb: $(BUILD)/ulp_top/eco.stamp
+	$(call run_pnr,flow/ulp_top/eco.tcl,$(BUILD)/ulp_top/eco.log,$(call layout_env,ulp_top) FAST_LIBS="$(FAST_LIBS)" \
+	  FAST_MACRO_LIBS="$(call macro_libs,ulp_top) $(abspath $(VIEWS)/ulp_port_fast.lib)" \
+	  STAGE_IN=$(abspath $(BUILD)/ulp_top/route) STAGE_OUT=$(abspath $(BUILD)/ulp_top/eco))
+$(BUILD)/ulp_top/final.stamp: $(BUILD)/ulp_top/eco.odb FORCE
 	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/ulp_top/settings.tcl flow/ulp_top/final.tcl)
 $(TOP_FINAL).odb: $(BUILD)/ulp_top/final.stamp
 	@mkdir -p $(dir $@)
 	$(call run_pnr,flow/ulp_top/final.tcl,$(BUILD)/ulp_top/final.log,$(call layout_env,ulp_top) \
-	  STAGE_IN=$(abspath $(BUILD)/ulp_top/route) STAGE_OUT=$(abspath $(TOP_FINAL)))
+	  STAGE_IN=$(abspath $(BUILD)/ulp_top/eco) STAGE_OUT=$(abspath $(TOP_FINAL)))
 ulp_top-cts: $(BUILD)/ulp_top/cts.odb
 ulp_top-hold: $(BUILD)/ulp_top/hold.odb
 ulp_top-route: $(BUILD)/ulp_top/route.odb
+ulp_top-eco: $(BUILD)/ulp_top/eco.odb
 ulp_top-final: $(TOP_FINAL).odb
 
 synth: $(foreach level,$(LEVELS),$(level)-synth)

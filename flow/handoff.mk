@@ -14,8 +14,11 @@ view_libs_slow = $(SLOW_LIBS)
 view_libs_fast = $(FAST_LIBS)
 view_libs_typical = $(TYPICAL_LIBS)
 VIEW_SOURCE_ulp_port = $(VIEW_SOURCE)
-VIEW_SOURCE_ulp_top = route
-view_spef = $(if $(filter route final,$(VIEW_SOURCE_$(1))),$(abspath $(BUILD)/$(1)/route.spef))
+VIEW_SOURCE_ulp_top = eco
+# Parasitics of each level's last routed stage: the top is repaired once more after routing
+ROUTED_SPEF_ulp_port = route.spef
+ROUTED_SPEF_ulp_top = eco.spef
+view_spef = $(if $(filter route eco final,$(VIEW_SOURCE_$(1))),$(abspath $(BUILD)/$(1)/$(ROUTED_SPEF_$(1))))
 block_libs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block)_$(2).lib)
 
 define view_rules
@@ -75,12 +78,12 @@ $(addprefix $(HANDOFF)/$(1)/$(1),.lef $(foreach corner,$(VIEW_CORNERS),_$(corner
 $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final/$(1).odb
 	@mkdir -p $$(@D) && cp $(BUILD)/$(1)/final/$(1).v $$@
 $(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final/$(1).odb
-	@mkdir -p $$(@D) && cp $(BUILD)/$(1)/route.spef $$@
+	@mkdir -p $$(@D) && cp $(BUILD)/$(1)/$(ROUTED_SPEF_$(1)) $$@
 $(HANDOFF)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/final/$(1).odb $(call sdc_inputs,$(1)) flow/common/sdc_view.tcl
 	@mkdir -p $$(@D) $(BUILD)/$(1)/views
 	$$(call run_pnr,flow/common/sdc_view.tcl,$(BUILD)/$(1)/views/$$*.sdc.log,$$(call layout_env,$(1)) \
 	  SDC="$$(abspath constraints/$(1).$$*.sdc constraints/drive.sdc)" STAGE_IN=$$(abspath $(BUILD)/$(1)/final/$(1)) \
-	  VIEW_SPEF=$$(abspath $(BUILD)/$(1)/route.spef) VIEW_SDC=$$(abspath $$@))
+	  VIEW_SPEF=$$(abspath $(BUILD)/$(1)/$(ROUTED_SPEF_$(1))) VIEW_SDC=$$(abspath $$@))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 

@@ -27,7 +27,7 @@ TOP_DEF ?= $(BUILD)/ulp_top/groute.def
 FLAT_CLOCKS ?= ideal
 else
 TOP_NETLIST ?= $(BUILD)/ulp_top/final/ulp_top.v
-TOP_SPEF ?= $(BUILD)/ulp_top/route.spef
+TOP_SPEF ?= $(BUILD)/ulp_top/eco.spef
 TOP_DEF ?= $(BUILD)/ulp_top/final/ulp_top.def
 FLAT_CLOCKS ?= propagated
 endif

@@ -198,3 +198,17 @@ proc report_taps {gate_taps local_taps block_latency} {
       [latest_arrival [[$tap findITerm Y] getNet] $block_latency]]
   }
 }
+
+# Trunk plan as built: each trunk buffer and tap with its place and its input net
+proc report_trunk {trunk_buffers gate_taps local_taps} {
+  puts "cell                     master                  x (um)    y (um)  input net"
+  foreach inst [concat $trunk_buffers [lmap entry $gate_taps {lindex $entry 1}] $local_taps] {
+    lassign [inst_point $inst] x y
+    puts [format "%-24s %-22s %8.2f %8.2f  %s" [$inst getName] [[$inst getMaster] getName] $x $y \
+      [[[$inst findITerm A] getNet] getName]]
+  }
+  foreach entry $gate_taps {
+    lassign $entry gate tap net
+    puts "[$tap getName] drives [$gate getName]"
+  }
+}

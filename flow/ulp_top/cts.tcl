@@ -138,6 +138,7 @@ foreach sdc $::env(SDC) {
 set partition_latency [block_clock_latency $partition_master core_clk]
 estimate_parasitics -placement
 sta::redirect_file_begin $::env(STAGE_OUT).taps.rpt
+report_trunk $trunk_buffers $gate_taps $local_taps
 report_taps $gate_taps $local_taps $partition_latency
 sta::redirect_file_end
 set_dont_touch [lmap net $trunk_nets {$net getName}]

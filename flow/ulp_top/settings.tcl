@@ -139,7 +139,10 @@ set sram_clock_pins {fakeram_256x128/clk fakeram7_128x64/clk}
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_wire_layers {M5 M6}
-set cts_max_skew 50
+# The domain allows 100 ps and the partitions' own trees spread 35 ps, so the top's
+# tree aims at 25 ps. At 50 ps the bank row spread 76 ps and the domain 108 ps
+# (run top-34); at 25 ps they came to 65 and 94 ps (run top-35).
+set cts_max_skew 25
 set cts_max_slew 60
 # The partition keeps 20 ps of hold in hand for flat timing, and the top does the same
 set hold_margin 20
@@ -154,4 +157,7 @@ set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_bottom_layer M2
 set route_top_layer M7
 set route_time_limit 2400
+# Routed repair keeps 10 ps of hold at the fast corner, which flat timing reads
+# through the partitions' own parasitics
+set eco_hold_margin 10
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
