@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/macro_clock.tcl
+source $::env(FLOW_DIR)/common/clock_pad.tcl
 source $::env(FLOW_DIR)/ulp_port/settings.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -21,6 +22,11 @@ attach_macro_clocks $macro_clocks
 set ::clock_tree_built 1
 foreach sdc $::env(SDC) {
   read_sdc $sdc
+}
+
+# Fixed latencies, which the top balances against through the timing view
+foreach {clock target} $clock_targets {
+  pad_clock_latency $clock $target $pad_buffer $pad_tolerance
 }
 
 estimate_parasitics -placement

@@ -63,6 +63,13 @@ set cts_max_skew 70
 # Clock pins must stay under 60 ps of slew at the typical corner, so the tree aims at
 # that figure at the slow corner, where it builds.
 set cts_max_slew 60
+# Each tree is padded at its root to a fixed latency at its latest register, late
+# derate included, so the top can balance against a figure that does not move
+# between partition runs. The trees alone reach about 198 ps (core_clk) in run
+# port-7, and a pad buffer adds 15 to 20 ps.
+set clock_targets {core_clk 225 port_clk 160}
+set pad_buffer BUFx12f_ASAP7_75t_R
+set pad_tolerance 10.0
 # Hold reads a few ps worse in flat timing at the top than in the partition alone,
 # and the routed fast corner read 0.3 ps short at 10 ps (run port-5), so repair keeps
 # 20 ps in hand.
