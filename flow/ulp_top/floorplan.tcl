@@ -50,7 +50,7 @@ lassign [master_size $partition_master] partition_width partition_height
 lassign [master_size $bank_master] bank_width bank_height
 
 # Bank row: pairs of banks facing a channel, pairs back to back, two pairs a group
-set pair_pitch [snap_up [expr {2 * $bank_width + $bank_channel}] $site_width]
+set pair_pitch [snap_up [expr {2 * $bank_width + $bank_channel + $bank_back_gap}] $site_width]
 set east_offset [snap_up [expr {$bank_width + $bank_channel}] $site_width]
 set group_width [expr {2 * $pair_pitch}]
 

@@ -26,6 +26,10 @@ set south_strip 11.88
 # under the 12 um limit to land at 11.974 um after rounding.
 set bank_channel 11.95
 set partition_channel 11.85
+# Pairs stand back to back with this gap between the banks' M4 pin shapes. Whole
+# sites alone left 20 nm there, which broke the M4 spacing rule in seven places
+# (run top-36).
+set bank_back_gap 0.1
 set partition_gap_min 0.5
 set partition_gap_max 12.0
 set north_strip 6.0
