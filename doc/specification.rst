@@ -32,7 +32,8 @@ wait in the descriptor store. The section walker cuts each section into
 windows of at most 40 PRBs. When the last PRB of a window has arrived, the
 walker compares each layer's window energy with the descriptor's threshold
 times the window's PRB count, and every layer that passes becomes a job. Jobs
-are dealt round-robin to the partitions in service.
+are dealt in rotation to the partitions in service, each to the first free
+port whose last job was not dropped.
 
 A partition reads its job's words from the owning bank through the crossbar,
 gathers each PRB (three words, 24 samples), compresses it with block floating
@@ -277,18 +278,99 @@ Clocks
 All clocks are asynchronous to each other. In shift mode every clock pin runs
 at 10 ns.
 
-``core_clk`` enters near the south-east corner and runs west on a buffered
-trunk on M6 and M7 with a non-default rule, in the channel between the
-partitions and the bank row. The trunk has one tap per partition clock pin and
-one per bank group. Each tap feeds a regional clock gate placed beside the pin
-or group, and the near taps carry extra delay so that the inputs of all eight
-gates arrive within 20 ps of each other.
+``core_clk`` enters near the south-east corner and runs on a buffered trunk on
+M6 and M7 with a non-default rule, north through the east end and then west
+along the middle of the channel between the partitions and the bank row. The
+trunk has one tap per partition clock pin and one per bank group. Each tap
+feeds a regional clock gate placed beside the pin or group. The other top
+registers hang on local taps, one at each trunk buffer.
 
-Below each gate sits that region's own tree. A partition's tree is built to a
-fixed target latency, and the top balances its registers that talk to a
-partition against the latency given by the partition's timing view.
-``port_clkp`` has its own small tree in the north of partition p, and
-``ring_clk`` serves only the register node.
+Below each gate sits that region's own tree. A partition's trees are padded at
+the root to fixed latencies (225 ps for ``core_clk`` and 160 ps for
+``port_clk`` at the latest register, slow corner with the late derate), and
+the top balances its own registers against the partition's latency as its
+timing view gives it. ``port_clkp`` has its own small tree in the north of
+partition p, and ``ring_clk`` serves only the register node.
+
+Trunk plan
+~~~~~~~~~~
+
+The trunk is built by the clock tree stage before the tree builder runs, from
+the placed macros, so it follows the floorplan if the die changes. Its path
+starts at the ``core_clk`` pin (east edge, 2 um above the south-east corner),
+goes north to the middle of the channel at y = 102.9 um and then west to the
+west end of the bank row at x = 48.4 um, 472 um in all. At the slow corner the
+trunk's buffers cost more than its wire, so they stand 140 um apart. With a
+55 um spacing the far end of the trunk was reached at 348 ps, with 140 um at
+203 ps, and every edge stayed under 40 ps (run top-33).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Cell
+     - Type
+     - x (um)
+     - y (um)
+   * - ``clk_trunk_0``, at the pin
+     - BUFx24 SLVT
+     - 420.6
+     - 1.8
+   * - ``clk_trunk_1``
+     - BUFx24 SLVT
+     - 381.5
+     - 103.0
+   * - ``clk_trunk_2``
+     - BUFx24 SLVT
+     - 241.4
+     - 102.7
+   * - ``clk_trunk_3``
+     - BUFx24 SLVT
+     - 101.5
+     - 102.7
+   * - ``clk_gate_tap_0`` to ``_3``, partition gates
+     - BUFx12f SLVT
+     - beside each gate
+     - 106.5 to 107.6
+   * - ``clk_gate_tap_4`` to ``_7``, bank group gates
+     - BUFx12f SLVT
+     - beside each gate
+     - 98.1 to 99.0
+   * - ``clk_tap_0`` to ``_3``, local taps
+     - BUFx12f SLVT
+     - beside each trunk buffer
+     -
+
+The trunk's nets route on M6 and M7 under a rule of twice the width and twice
+the spacing (``clock_trunk``). Each gate's tap takes the trunk net nearest to
+it. The tree builder then builds every tree below the taps and balances all
+``core_clk`` registers of the top against each other and against the
+partitions' registers, whose tree it takes from the timing view. It puts the
+balancing delay on branches of the trunk nets toward the early taps, so the
+near taps carry the delay as planned.
+
+The eight gate inputs do not all arrive within 20 ps, as the plan first had
+it. The four partition gates are clocked within 33 ps of each other and the
+four bank group gates within 6 ps, but the bank group gates come about 80 ps
+after the partition gates (run top-37, routed). A bank group's tree, from its
+gate to the SRAMs and slice registers, is shorter than a partition's 225 ps,
+and the delay that evens them out lands ahead of the bank group gates rather
+than below them. What the limits ask for is the spread at the registers, and
+that is 80 ps across the domain.
+
+.. list-table:: Arrivals per tap, run top-37 (routed, slow corner, late derate)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tap
+     - Gate clock pin (ps)
+     - Latest register below (ps)
+   * - partition 0 to 3
+     - 251, 254, 252, 221
+     - 495 (``u_port0``)
+   * - bank group 0 to 3
+     - 331, 329, 335, 330
+     - 518 (bank 6)
 
 Clock gating
 ------------
@@ -573,51 +655,56 @@ Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Insertion delay is counted from the corner pin to every sink, at SS with the
-5% late derate. The worst sink is in ``u_port0``, which is about 460 um of
-trunk from the south-east corner (about 360 um west and 100 um north).
+5% late derate. The worst register is in ``u_port0``, which is about 460 um of
+trunk from the south-east corner (about 360 um west and 100 um north). The
+plan's budget and the routed figures of run top-37 are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Stage
-     - Delay
+     - Budget
+     - Run top-37
      - Basis
-   * - trunk to the farthest gate, 460 um
+   * - trunk and tap to the farthest partition gate
      - 250 ps
-     - first estimate
-   * - regional gate
-     - 45 ps
-     - first estimate
-   * - region tree
-     - 200 ps
-     - partition target
-   * - total
-     - 495 ps
-     -
-   * - total with 5% derate
+     - 251 ps
+     - gate 0 clock pin
+   * - regional gate, pin wire and partition tree
+     - 245 ps
+     - 244 ps
+     - partition tree padded to 225 ps
+   * - farthest register of ``u_port0``, derated
      - 520 ps
+     - 495 ps
+     - limit 595 ps
+   * - any sink (an SRAM clock pin of bank 7), derated
+     -
+     - 526 ps
      - limit 595 ps
 
-The 75 ps margin covers a trunk slower than planned. For example, at 0.65 ps/um
-instead of 0.54 the trunk takes 300 ps, and the derated total is 572 ps, still
-inside the limit. We keep the trunk wide and double-spaced on M6 and M7 to
-hold it near 0.54 ps/um.
+The budget's margin of 75 ps covered a trunk slower than planned. The trunk did
+come out slower per micron than the 0.54 ps/um first assumed, which is why its
+buffers were spread to 140 um (see the trunk plan).
 
-The skew budget follows from the trunk design. The eight gate inputs arrive
-within 20 ps of each other, and each region's tree is held to 80 ps, which is
-also the limit within a partition or the bank field. Together that gives the
-100 ps allowed across the domain.
+Skew is the spread of the derated clock arrival over the registers of a region,
+enable registers included. SRAM clock pins count for insertion only. Run top-37
+gives 80 ps across the domain (limit 100), 54 ps in the bank row and 35 to
+39 ps in each partition (limit 80). The spread from the earliest early arrival
+to the latest late one, which adds the derates of both edges, is 138 ps across
+the domain. The partitions' own trees spread 35 ps, so the top's tree builder
+aims at 25 ps of its own.
 
 The regional enable registers sit at the end of the balanced tree, about
-495 ps after the corner, while their gate samples at the trunk tap, about
-250 ps after it. The enable path therefore loses about 250 ps of the 0.97 ns,
-and with its register beside the gate it still has over 500 ps of slack. The
-slack and clock-pin latency of every regional gate are measured from the routed
-database.
+470 to 490 ps after the corner, while their gates are clocked 190 to 300 ps
+after it. The enable path therefore loses up to 270 ps of the period, and with
+its register beside the gate it keeps 430 to 600 ps of setup slack (run top-37,
+every gate measured from the routed database).
 
 ``port_clk`` has its own limits of 350 ps insertion and 80 ps skew within each
-partition, which a small tree in the north of the partition meets easily.
+partition, which a small tree in the north of the partition meets easily: run
+top-37 gives at most 180 ps of insertion and 26 ps of skew in each partition.
 
 Static IR drop
 ~~~~~~~~~~~~~~
