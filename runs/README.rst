@@ -327,6 +327,54 @@ violations at the end of the route.
      - 9,639
      - not routed
      - 427.73 x 198.18 um, 53,881 cells
+   * - ``port-7``
+     - final (padded trees, route, fill)
+     - +93.1 routed
+     - 0
+     - +30.9 slow / +19.9 fast
+     - 116
+     - 0
+     - 87.75 x 83.16 um, 23,852 cells
+   * - ``top-33``
+     - route (trunk, trees, hold, detailed route)
+     - +30.0 tree / -221.9 groute
+     - -1,964
+     - +20.0 fast after hold repair
+     - not recorded
+     - 7
+     - 427.73 x 198.18 um
+   * - ``top-34``
+     - final (routed repair at both corners)
+     - +46.1 groute / +73.7 flat
+     - 0
+     - +11.1 flat fast
+     - 10,058
+     - 7
+     - 427.73 x 198.18 um
+   * - ``top-35``
+     - final
+     - +81.5 flat
+     - 0
+     - +12.5 flat fast
+     - not recorded
+     - 7
+     - 427.73 x 198.18 um
+   * - ``top-36``
+     - final
+     - +75.3 flat
+     - 0
+     - +6.2 flat fast
+     - not recorded
+     - 7
+     - 427.73 x 198.18 um
+   * - ``top-37``
+     - final, GDS
+     - +17.3 / +15.5 / +73.7 flat
+     - 0
+     - +11.3 flat fast
+     - 15,493
+     - 0
+     - 428.60 x 198.18 um, 64,987 cells
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -348,6 +396,13 @@ and ``top-23`` repairs on routed wires, so its figures are taken after that
 repair, and the cell count is the routed one. ``top-24`` to ``top-31`` run the
 RTL of ``top-23`` and change only the top's floorplan, grid and placement, and
 ``top-32`` the same with pair channels under the 12 um limit.
+
+From ``top-33`` on the top has its clock trunk and trees, hold repair at the
+fast corner, a detailed route and, from ``top-34``, a repair of the routed
+layout at both corners. Its WNS then adds the flat figure (the top with the
+four partitions' own netlists and parasitics, propagated clocks, slow corner),
+hold is the flat figure at the fast corner, and the overflow is that of the
+route stage's global route, which now carries the clock trees.
 
 Cell counts
 -----------
@@ -391,4 +446,9 @@ half-row stage on the new floorplan), ``top-19.rst`` (the chained crossbar,
 regions for the pipeline registers, repeaters and repair at global route),
 ``top-24.rst`` (overflow in the bank row and the channel: wider strip and
 channel, crossbar gates by bit along the pair channels), ``top-32.rst`` (pair
-channels under the 12 um limit).
+channels under the 12 um limit), ``port-7.rst`` (clock trees padded to fixed
+latencies), ``top-33.rst`` (the trunk and its spacing, the first routed top),
+``top-34.rst`` (repair on global routes and after routing), ``top-35.rst``
+(the top's tree aimed at 25 ps of skew), ``top-36.rst`` (the top against the
+padded partition), ``top-37.rst`` (a gap between bank pairs, no router
+violations).
