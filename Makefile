@@ -12,7 +12,7 @@ include tools/tools.mk
 LEVELS = ulp_port ulp_top
 STAGES = floorplan pdn place groute
 
-RTL_SHARED = rtl/lib/ulp_clock_gate.sv rtl/lib/ulp_reset_sync.sv rtl/lib/ulp_sync_bit.sv \
+RTL_SHARED = rtl/lib/ulp_clock_gate.sv rtl/lib/ulp_reset_sync.sv rtl/lib/ulp_sync_bit.sv rtl/lib/ulp_checks_on.sv \
              rtl/mem/ulp_fifo_ram_64x64.sv rtl/mem/ulp_ram_128x64.sv rtl/mem/ulp_ram_256x128.sv
 rtl_files = $(sort $(filter %_pkg.sv,$(wildcard $(1)))) $(sort $(filter-out %_pkg.sv,$(wildcard $(1))))
 RTL_ulp_port ?= $(RTL_SHARED) $(call rtl_files,rtl/port/*.sv)

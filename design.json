@@ -4,6 +4,7 @@
     "rtl/lib/ulp_clock_gate.sv",
     "rtl/lib/ulp_reset_sync.sv",
     "rtl/lib/ulp_sync_bit.sv",
+    "rtl/lib/ulp_checks_on.sv",
     "rtl/mem/ulp_fifo_ram_64x64.sv",
     "rtl/mem/ulp_ram_128x64.sv",
     "rtl/mem/ulp_ram_256x128.sv",

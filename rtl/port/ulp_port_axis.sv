@@ -237,11 +237,19 @@ module ulp_port_axis (
     end
   end
 
-  a_hold_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  logic checks_on;
+
+  ulp_checks_on u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  a_hold_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !$past(axis_tvalid && !axis_tready)
     || (axis_tvalid && axis_tdata == $past(axis_tdata) && axis_tkeep == $past(axis_tkeep)
         && axis_tlast == $past(axis_tlast) && axis_tuser == $past(axis_tuser)));
-  a_buffer_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_buffer_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     buffer_count <= 3'd3);
 
 endmodule

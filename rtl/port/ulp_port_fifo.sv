@@ -468,11 +468,27 @@ module ulp_port_fifo (
   assign head_valid = side_write_seen != side_read_ptr;
   assign {head_first, head_words, head_tail} = side_entry[side_read_ptr[2:0]];
 
-  a_no_overflow: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  logic checks_on_core;
+
+  ulp_checks_on u_checks_on_core (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .on    (checks_on_core)
+  );
+
+  a_no_overflow: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !checks_on_core)
     !write_enable || 7'(write_ptr - read_seen) < 7'd64);
-  a_side_no_overflow: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  a_side_no_overflow: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !checks_on_core)
     !(side_push && core_run) || 4'(side_write_ptr - side_read_seen) < 4'd8);
-  a_no_underflow: assert property (@(posedge port_clk) disable iff (port_rst_n !== 1'b1)
+  logic checks_on_port;
+
+  ulp_checks_on u_checks_on_port (
+    .clk   (port_clk),
+    .rst_n (port_rst_n),
+    .on    (checks_on_port)
+  );
+
+  a_no_underflow: assert property (@(posedge port_clk) disable iff (port_rst_n !== 1'b1 || !checks_on_port)
     !read_issue || (read_avail != 7'd0 && read_avail <= 7'd64));
 
 endmodule

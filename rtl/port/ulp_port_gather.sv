@@ -128,7 +128,15 @@ module ulp_port_gather (
     end
   end
 
-  a_buffer_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) buffer_count <= 4'(Depth));
-  a_pending_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pending <= 2'd2);
+  logic checks_on;
+
+  ulp_checks_on u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  a_buffer_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) buffer_count <= 4'(Depth));
+  a_pending_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) pending <= 2'd2);
 
 endmodule

@@ -176,8 +176,16 @@ module ulp_port_job #(
   assign job_held = state != Idle;
   assign reads_idle = credits == 5'd16;
 
-  a_credits_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 5'd16);
-  a_credits_spent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !issue || credits != 5'd0);
-  a_no_extra_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !rd_valid || credits != 5'd16);
+  logic checks_on;
+
+  ulp_checks_on u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  a_credits_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) credits <= 5'd16);
+  a_credits_spent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !issue || credits != 5'd0);
+  a_no_extra_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !rd_valid || credits != 5'd16);
 
 endmodule

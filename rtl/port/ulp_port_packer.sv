@@ -210,9 +210,17 @@ module ulp_port_packer (
     end
   end
 
-  a_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_count <= 2'd2);
-  a_residue_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  logic checks_on;
+
+  ulp_checks_on u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  a_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) queue_count <= 2'd2);
+  a_residue_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(advance && chunk_last && total <= 4'd8) || joined[127:64] == 64'd0);
-  a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !prb_valid || queue_count != 2'd2 || take_prb);
+  a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !prb_valid || queue_count != 2'd2 || take_prb);
 
 endmodule

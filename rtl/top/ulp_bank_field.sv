@@ -242,24 +242,32 @@ module ulp_bank_field #(
   );
 
   // Checks
-  write_to_present_bank: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  logic checks_on;
+
+  ulp_checks_on u_checks_on (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  write_to_present_bank: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !wr_valid || (int'(wr_layer) < LAYERS))
     else $error("write to an absent bank");
 
   for (genvar l = 0; l < 16; l++) begin : g_owner_check
-    single_owner: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    single_owner: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
       (bank_owner[l] & (bank_owner[l] - 4'd1)) == '0)
       else $error("two partitions own one bank");
 
     if (l >= LAYERS) begin : g_absent_check
-      no_owner: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+      no_owner: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
         bank_owner[l] == '0)
         else $error("owner set for an absent bank");
     end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_latency_check
-    read_latency: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    read_latency: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
       !$past(direct[p], READ_LATENCY) || rd_valid[p])
       else $error("unblocked read missed its latency");
   end

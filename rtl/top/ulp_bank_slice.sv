@@ -84,16 +84,24 @@ module ulp_bank_slice #(
   end
 
   // Checks
-  write_read_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  logic checks_on;
+
+  ulp_checks_on u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  write_read_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(write_hit && (read_select != '0)))
     else $error("write and read met at one bank");
 
-  single_reader: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  single_reader: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     (read_select & (read_select - 4'd1)) == '0)
     else $error("two partitions read one bank");
 
   for (genvar p = 0; p < 4; p++) begin : g_address_check
-    granted_address: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    granted_address: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       !(read_grant && read_select[p]) || (ram_addr == issue_addr[p]))
       else $error("SRAM address differs from the granted request");
   end

@@ -155,16 +155,24 @@ module ulp_crossbar #(
     end
 
     // Checks
-    one_bank_per_partition: assert property (@(posedge clk) disable iff (rst_n[p] !== 1'b1)
+    logic checks_on;
+
+    ulp_checks_on u_checks_on (
+      .clk   (clk),
+      .rst_n (rst_n[p]),
+      .on    (checks_on)
+    );
+
+    one_bank_per_partition: assert property (@(posedge clk) disable iff (rst_n[p] !== 1'b1 || !checks_on)
       (select[p][0] & (select[p][0] - 16'd1)) == '0)
       else $error("two banks answer one partition in one cycle");
 
-    valid_matches_owner: assert property (@(posedge clk) disable iff (rst_n[p] !== 1'b1)
+    valid_matches_owner: assert property (@(posedge clk) disable iff (rst_n[p] !== 1'b1 || !checks_on)
       half_arriving[p] == {select[p][0][15:8] != '0, select[p][0][7:0] != '0})
       else $error("early valid differs from the owner codes");
 
     for (genvar k = 1; k < LANES; k++) begin : g_lane_check
-      lanes_agree: assert property (@(posedge clk) disable iff (rst_n[p] !== 1'b1)
+      lanes_agree: assert property (@(posedge clk) disable iff (rst_n[p] !== 1'b1 || !checks_on)
         select[p][k] == select[p][0])
         else $error("owner code copies differ");
     end

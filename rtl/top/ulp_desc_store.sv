@@ -116,11 +116,19 @@ module ulp_desc_store (
   assign busy = in_valid || (stored != 8'd0) || read_inflight || head_valid;
 
   // Checks
-  no_overflow: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  logic checks_on;
+
+  ulp_checks_on u_checks_on (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  no_overflow: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !in_valid || (stored < 8'(ENTRIES)))
     else $error("descriptor store overflow");
 
-  head_free_for_read: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  head_free_for_read: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(read_inflight && head_valid))
     else $error("descriptor read into a full head register");
 

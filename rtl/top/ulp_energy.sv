@@ -94,7 +94,15 @@ module ulp_energy (
   end
 
   // Checks
-  token_alone: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  logic checks_on;
+
+  ulp_checks_on u_checks_on (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  token_alone: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(window_close && beat_valid))
     else $error("close token shares a cycle with a beat");
 

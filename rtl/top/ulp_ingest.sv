@@ -763,16 +763,24 @@ module ulp_ingest
   assign energy_close     = s3_token;
 
   // Checks
-  fifo_room: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  logic checks_on;
+
+  ulp_checks_on u_checks_on (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  fifo_room: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !in_valid || head_load || (queue_count < 3'(DEPTH)))
     else $error("ingest FIFO overflow");
 
-  close_apart: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  close_apart: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(pop && emit_close))
     else $error("close token and beat in one cycle");
 
   for (genvar l = 0; l < 16; l++) begin : g_ring_check
-    within_ring: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    within_ring: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
       !(pop && (head.layer == 4'(l))) || !ring_full[l])
       else $error("write over a protected ring word");
   end

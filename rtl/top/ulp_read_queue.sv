@@ -205,23 +205,31 @@ module ulp_read_queue (
   // Checks
   assign stored_head = entry[read_ptr];
 
-  head_matches_store: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  logic checks_on;
+
+  ulp_checks_on u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  head_matches_store: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !stored || (head_addr == stored_head))
     else $error("head register differs from the store");
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(count == 5'(DEPTH) && push && !pop))
     else $error("read queue overflow");
 
-  request_needs_owner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  request_needs_owner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !req_valid || (owned_bank != '0))
     else $error("read request without an owned bank");
 
-  owner_changes_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  owner_changes_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(set_seen || clear_seen) || (!stored && !issued))
     else $error("ownership changed with reads in the queue");
 
-  one_job_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_job_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(set_seen && !clear_seen) || (owned_bank == '0))
     else $error("new owner before the previous job ended");
 

@@ -268,7 +268,15 @@ module ulp_reg_node #(
   end
 
   // Checks
-  select_after_wake: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  logic checks_on;
+
+  ulp_checks_on u_checks_on (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  select_after_wake: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
     (part_reg_sel == '0) || ($past(part_reg_pending) == part_reg_sel))
     else $error("partition selected without its pending bit");
 

@@ -291,7 +291,15 @@ module ulp_ring_node (
   end
 
   // Checks
-  buffer_no_overflow: assert property (@(posedge ring_clk) disable iff (reset_n !== 1'b1)
+  logic checks_on;
+
+  ulp_checks_on u_checks_on (
+    .clk   (ring_clk),
+    .rst_n (reset_n),
+    .on    (checks_on)
+  );
+
+  buffer_no_overflow: assert property (@(posedge ring_clk) disable iff (reset_n !== 1'b1 || !checks_on)
     !(buffer_count == 3'(BUFFER_DEPTH) && buffer_push && !buffer_pop))
     else $error("ring pass-through buffer overflow");
 

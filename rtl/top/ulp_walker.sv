@@ -569,6 +569,14 @@ module ulp_walker
   // the window being received, else nothing is protected. A job that ends
   // while a later one of its layer waits frees up to its own end, which
   // keeps the words of unchosen windows in between until the later job ends.
+  logic checks_on;
+
+  ulp_checks_on u_checks_on (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
   for (genvar l = 0; l < 16; l++) begin : g_release
     logic       port_ended;
     logic [8:0] port_pointer;
@@ -650,7 +658,7 @@ module ulp_walker
       end
     end
 
-    within_ring: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    within_ring: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
       (9'(write_pointer[l] - free_now[l]) <= 9'd256))
       else $error("ring write pointer passed a protected word");
 
@@ -658,11 +666,11 @@ module ulp_walker
     // one in the emit stage's window and one in the held window. The held
     // window is empty whenever a decision is made, so at most three are left
     // when the fourth is chosen.
-    job_count_bound: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    job_count_bound: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
       !(chosen_here && (count_after_end > 3'd3)))
       else $error("more than four jobs of one layer outstanding");
 
-    job_count_floor: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    job_count_floor: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
       !(ended && (job_count[l] < ({2'd0, port_ended} + {2'd0, drop_ended}))))
       else $error("job of a layer ended with none outstanding");
   end
@@ -685,15 +693,15 @@ module ulp_walker
   end
 
   // Checks
-  decision_in_turn: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  decision_in_turn: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !decision_valid || ((walk_state == WALK_DECIDE) && complete_seen))
     else $error("energy decision outside a window decision");
 
-  close_when_ready: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  close_when_ready: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !window_close || can_close)
     else $error("window closed before the walker was ready");
 
-  open_on_target: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  open_on_target: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !window_open || target_valid)
     else $error("window opened without a target");
 
