@@ -2,8 +2,7 @@
 // A simulation that starts from random or all-ones state has random values in
 // the reset pipeline for its first cycles, which can read as a short reset
 // before the real one arrives, so a check that waits for any low cycle, or is
-// only held off while reset is low, would judge that random state. The flag
-// has no load in the netlist, so synthesis removes it.
+// only held off while reset is low, would judge that random state.
 module ulp_checks_on (
   input  logic clk,
   input  logic rst_n,
@@ -12,12 +11,11 @@ module ulp_checks_on (
 
   logic [3:0] low_cycles;
 
-`ifndef SYNTHESIS
+  // Start values for simulation. Synthesis removes the flag, which has no load.
   initial begin
     on         = 1'b0;
     low_cycles = '0;
   end
-`endif
 
   always_ff @(posedge clk) begin
     if (rst_n !== 1'b0) begin
