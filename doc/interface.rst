@@ -229,7 +229,8 @@ clean after reset). The job goes to the first port that is free and clean.
 When no port is both, the job waits for the first port in service of the
 rotation, and that port takes it as soon as it is free, clean or not, unless a
 free and clean port turns up first. Once the dealer has chosen a port it keeps
-the choice until the job is sent.
+the choice until the job is sent. If that port leaves service first, the dealer
+searches again.
 
 For example, with all four ports in service, port 0 took the last job, port 1
 is sending, port 2 has just dropped a job after a stall and port 3 is free: the

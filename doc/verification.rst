@@ -12,13 +12,24 @@ which the block accepts them (register writes, symbol strobes, descriptors and
 RE beats), and it keeps the same state that the top does: the descriptor
 queue, the section being walked and its decision windows, the energy and
 completeness of each layer in each window, the per-layer sequence counters and
-the port rotation.
+the port that took the last job.
 
 A window is decided when a beat of a later PRB, a later symbol or ``re_last``
 arrives. Each chosen layer then becomes a job, jobs are dealt in the order they
 were made, and each job is turned into frames: headers, BFP or mu-law PRBs at
 widths 8 to 16, the split at k PRBs per frame, and the beats with their byte
-lanes, ``tkeep`` and ``tlast``.
+lanes, ``tkeep`` and ``tlast``. A job's frames are first built without the
+port's addresses and VLAN tag (bytes 0 to 11, 14 and 15 left at 0), and these
+are put in once the job has a port.
+
+The port follows the specification's dealing rule (``choose_port``), but which
+ports are free and clean depends on time, which the model does not have. It
+asks a ``PortView`` for them as each job is dealt: the masks of free and of
+clean ports, and, for a job that must wait, the order in which ports come free
+later. The default view has every port free and clean, which makes the dealing
+a plain rotation over the ports in service. A test that needs busy or dropping
+ports gives the model its own view (``ScriptedPorts`` takes the states job by
+job). The port chosen is kept with the job and never revised.
 
 The model has no notion of time. It does not model cycle counts, latencies,
 ``re_ready`` or ``desc_ready`` back-pressure, clock gating, the FIFO and
@@ -36,8 +47,8 @@ and the generated cases avoid the situations marked "not in the cases".
      - Model
    * - Order of dealing
      - jobs are dealt in the order they were made (window order, then
-       ascending layer), so the port of each job depends only on that order
-       and on ``PORTS_IN_SERVICE``
+       ascending layer); the port comes from the port view, and the cases do
+       not depend on it
    * - A descriptor whose first PRB has passed
      - checked when it is accepted and again when it reaches the head of the
        queue, so a descriptor that is out of order is discarded when the
@@ -49,7 +60,7 @@ and the generated cases avoid the situations marked "not in the cases".
        (not in the cases)
    * - A job with no port in service
      - dropped, and its frames still advance the layer's sequence counter (not
-       in the cases)
+       in the cases, but in the ``stall`` run)
    * - ``FRAME_BYTES`` below 36
      - k = 1 (the limits case writes 20)
    * - Bytes of the last beat beyond ``tkeep``
@@ -61,11 +72,19 @@ Running it
 The unit tests check the model against hand-worked examples: BFP and mu-law at
 widths 8, 9, 12 and 16 with -32768, 32767 and all-zero PRBs, header bytes,
 frame split boundaries, k for several values of ``FRAME_BYTES``, and the
-walker's choice and discard rules. A round-trip test decodes every width and
-holds the error within one quantization step. Two more tests guard the
-committed cases: one regenerates them and compares the files, the other
-replays each ``stim.hex`` through a fresh model and checks the register reads,
-the frame counts of every wait and every expected beat. The tests need pytest.
+walker's choice and discard rules. The dealing tests take the specification's
+example (port 0 took the last job, port 1 is sending, port 2 has just dropped,
+port 3 is free) and its variants: a busy port is skipped, a free and clean
+port goes first, a job with no such port waits for the first port of the
+rotation even when that port comes back unclean, a dropping port gets a job
+only when the rotation starts at it, and the chosen port stays with the job
+after the ports in service change. A round-trip test decodes every width and
+holds the error within one quantization step. Three more tests guard the
+committed cases: one regenerates them and compares the files, one replays
+each ``stim.hex`` through a fresh model and checks the register reads, the
+frame totals of every wait and every expected beat of every job, and one
+checks that no two jobs of a case begin with the same frame, so that a frame
+names its job. The tests need pytest.
 
 .. code-block:: sh
 
@@ -73,11 +92,13 @@ the frame counts of every wait and every expected beat. The tests need pytest.
    python3 model/gen_cases.py
 
 The generator uses fixed seeds, so two runs write identical files. It prints
-the size of each case, and for the workload the port time of each phase. The
-cases are written to ``tests/cases/NAME/`` and committed together with the
-generator. Each folder has a ``GENERATED`` note and a ``jobs.txt`` that lists
-every job (port, layer, eAxC, section, air time, PRBs, compression, first
-sequence ID and frame count) to help when a comparison fails.
+the size of each case, and for the workload the port time of each phase as
+plain rotation would spread it. The cases are written to
+``tests/cases/NAME/`` and committed together with the generator. Each folder
+has a ``GENERATED`` note and a ``jobs.txt`` that lists every job (layer, eAxC,
+section, air time, PRBs, compression, first sequence ID, frames and beats) to
+help when a comparison fails. The frames are given per job and do not name a
+port, since the port is decided during the run.
 
 Case files
 ~~~~~~~~~~
@@ -89,10 +110,11 @@ Case files
      - Line format
    * - ``stim.hex``
      - one command of 48 hex digits, the opcode in bits 191:188
-   * - ``port0.hex`` .. ``port3.hex``
-     - one expected beat of 20 hex digits: ``tdata`` in 63:0, ``tkeep`` in
-       71:64, ``tlast`` in 72, ``tuser`` in 73, and a last line with only bit
-       79 set
+   * - ``frames.hex``
+     - the beats of every job in job order, one of 20 hex digits a line:
+       ``tdata`` in 63:0, ``tkeep`` in 71:64, ``tlast`` in 72, ``tuser`` in
+       73, bit 78 on the first beat of a job, and a last line with only bit
+       79 set. Bytes 0 to 11, 14 and 15 of every frame are 0.
    * - ``config.hex``
      - 32 hex digits: the watchdog in core cycles in 31:0, the ports whose
        busy share is measured in 35:32
@@ -127,13 +149,16 @@ Case files
      - address 8:0, expected data 63:32, compare mask 95:64
    * - 7
      - wait for frames
-     - time-out in core cycles 31:0, then the number of frames that ports 0
-       to 3 must have received since the start of the case, 16 bits each in
-       47:32, 63:48, 79:64 and 95:80
+     - time-out in core cycles 31:0, frames that all ports together must have
+       received since the start of the case in 63:32
    * - 8
      - ``tready`` mode
      - port 1:0, mode 3:2 (0 always ready, 1 pseudo-random from the seed in
        63:32, 2 held low)
+   * - 9
+     - frame count
+     - port 1:0; the port's ``FRAMES_SENT`` must equal the frames the bench
+       has received on it
 
 Every case starts by reading ``ID`` and each partition's ``START_WORDS``
 before the TDD pattern is written, then sets the partitions' addresses and
@@ -171,12 +196,17 @@ Cases
        strobe, with a partition register read in a downlink slot
    * - ``sequence``
      - 3, 5, 7, 6, 1, 9, 2 and 11 chosen layers in consecutive windows on four
-       ports with one PRB per frame, so an eAxC's frames leave on several
+       ports with one PRB per frame, so the jobs of one eAxC go to several
        ports; the generator checks that ``ecpriSeqid`` runs on per eAxC and
        wraps past 255
    * - ``contention``
      - layer 9 alone on port 1, sections of 273, 273 and 200 PRBs streamed at
-       full rate, so the partition reads a bank while it is being written
+       full rate, so the partition reads a bank while it is being written.
+       Then port 3 alone sends 70 PRBs of layer 5, whose last job ends at
+       ring word 210, and port 1 alone 273 PRBs of layer 14 against its ring
+       limit. Layer 14's first job ends at word 120, so a release taken from
+       another port's job would free 90 words that its second job still
+       needs.
    * - ``workload``
      - all 16 layers chosen at 16-bit BFP on four ports with sections of 80
        PRBs and more, then each port alone at 8-bit BFP and then at 8-bit
@@ -191,41 +221,50 @@ Sizes as printed by ``model/gen_cases.py``:
      - Commands
      - RE beats
      - Jobs
-     - Expected beats, ports 0 to 3
+     - Frames
+     - Expected beats
    * - ``widths``
      - 3,294
      - 3,204
      - 72
-     - 1,098, 835, 1,550, 1,354
+     - 274
+     - 4,837
    * - ``threshold``
      - 3,792
      - 3,726
      - 29
-     - 1,175, 1,353, 0, 0
+     - 32
+     - 2,528
    * - ``limits``
      - 3,943
      - 3,852
      - 29
-     - 1,168, 1,376, 989, 0
+     - 42
+     - 3,533
    * - ``sequence``
      - 7,283
      - 7,200
      - 44
-     - 3,520 on each port
+     - 1,760
+     - 14,080
    * - ``contention``
-     - 2,295
-     - 2,238
-     - 19
-     - 0, 3,607, 0, 0
+     - 3,334
+     - 3,267
+     - 28
+     - 43
+     - 5,688
    * - ``workload``
      - 78,643
      - 78,528
      - 784
-     - 25,460 on each port
+     - 912
+     - 101,840
 
-In the workload, each port carries 8,276 beats in the four-port phase (21.2 us
-at 2.56 ns a beat) and 8,592 beats in each of its two single-port phases
-(22.0 us each), so the simulated run is about 200 us of port time.
+The six folders take 7.5 MB. In the workload, each port carries about 8,276
+beats in the four-port phase (21.2 us at 2.56 ns a beat; the run gave each
+port 196 jobs and 228 frames over the whole case) and 8,592 beats in each of
+its two single-port phases (22.0 us each), so the simulated run is about
+200 us of port time.
 
 Testbench
 ---------
@@ -293,17 +332,53 @@ The specification says when ``desc_ready`` is 0, but not that it is 1 at every
 other time. The RTL drops it for one cycle after each accepted descriptor, so
 the bench allows a short dip and still catches one that stays low.
 
+Which port takes a job
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port that takes a job depends on when the ports come free, so the bench
+cannot plan it. Nor can it watch the deal on the partitions' job pins, because
+the sign-off command keeps a bench outside the design. It learns the port
+from the frames instead: a job belongs to the port that sends its first frame.
+Jobs are dealt in order and a port holds one job at a time, so the bench
+expects on each port the frames of one job in order, and then the first frame
+of a later job that no port has taken yet. A frame is matched with the bytes
+that do not depend on the port, and the port's addresses and VLAN tag are put
+in from the register writes the bench has made. Every frame carries its eAxC,
+sequence ID, air time, section and start PRB, so no two jobs of a run begin
+with the same frame (the unit tests check this for the cases).
+
+Seen from the pins, the dealing rule shows in three ways, and the bench checks
+each of them:
+
+* A port sends the frames of one job before any frame of the next, and its
+  jobs come in job order. A port that was dealt a second job while it held one
+  would interleave them, and the frame would match nothing.
+* After a port has dropped a job it is not clean, and until it sends a job
+  whole again it may take a job only in its turn. That is when no port is
+  free and clean and the rotation starts at that port, so the job before went
+  to the port before it in the rotation. A job that never came counts as
+  dealt to the dropping port, which the drop counters confirm.
+* A port held by back-pressure below its time-out does not hold up the
+  others, which the ``stall`` run measures as the busy share of the other
+  ports.
+
+The RTL's own assertions check the rest of the rule at the dealer, where the
+free and clean ports can be seen.
+
 Case runs
 ~~~~~~~~~
 
-The bench reads ``stim.hex``, ``port0.hex`` to ``port3.hex`` and ``config.hex``
-from ``tests/cases/NAME`` and carries out the commands in order (see "Case
-files"). Every accepted beat is compared with the next expected one in all its
-bits, including the padding bytes beyond ``tkeep``. A missing file, an extra
-beat, a register read that differs under its mask, a write answered with the
-error bit, or a wait for frames that reaches its time-out fails the run. After
-the last command the bench waits for every expected beat and then 2,000 more
-cycles.
+The bench reads ``stim.hex``, ``frames.hex`` and ``config.hex`` from
+``tests/cases/NAME`` and carries out the commands in order (see "Case files").
+Every received frame is compared with the expected one in all its bits,
+including the padding bytes beyond ``tkeep``: the next frame of the job its
+port is sending, or else the first frame of a later job that no port has
+taken yet. A job may go only to a port in service. A missing or malformed
+file, a frame that matches nothing, a register read that differs under its
+mask, a write answered with the error bit, or a wait for frames that reaches
+its time-out fails the run. After the last command the bench waits for every
+expected frame and then 2,000 more cycles, and at the end every job must have
+arrived whole.
 
 Each wait for frames closes a phase of the busy measurement. For every port
 that ``config.hex`` names and that carried beats in the phase, the bench counts
@@ -321,28 +396,34 @@ layer's three beats for each PRB of a range, in ascending order. An RE sample
 is a hash of its air time, layer, PRB and index, shaped per PRB so that
 all-zero PRBs, -32768 and 32767, PRBs of -1 and every bit length occur. The
 package then predicts the jobs from the specification (windows of 40 PRBs,
-layer choice against ``threshold * n``, the discard rules, strict rotation,
-sequence counters and PRBs per frame) and builds any frame from its record.
-Its BFP and mu-law agree with the reference model on 600 PRBs of these shapes
-in both methods at every width (10,800 compressed PRBs).
+layer choice against ``threshold * n``, the discard rules, sequence counters
+and PRBs per frame) and builds any frame from its record, with the addresses
+of every port as they stood when the job was planned. Its BFP and mu-law agree
+with the reference model on 600 PRBs of these shapes in both methods at every
+width (10,800 compressed PRBs).
 
-Each port keeps its expected frames in order, and a received frame must equal
-the next one. It may equal a later one only when every frame skipped is marked
-as one that may be dropped. A test marks the frames already planned for a port
-when it resets or stalls that port, and those of every port at a core reset.
-Further rules:
+Frames are matched to jobs as above. A job may stop early, or never come,
+only when it is marked as one that may be dropped. When a test resets or
+stalls a port, it marks the job that port is sending and every job that no
+port has taken yet, since any of them may have been dealt to it. A core reset
+marks every job. Further rules:
 
 * A frame that ends in an abort beat, or that a port reset cuts short, must
-  begin exactly like an expected frame that may be dropped.
+  begin exactly like a frame of a job that may be dropped, and it ends that
+  job on its port.
 * After a core reset, a frame whose first beat comes more than 64 ns after the
   reset must belong to traffic sent after it, so a stale or repeated frame
   matches nothing and fails.
-* The first frame after a port reset must be whole and come from a later job
-  than any frame seen on that port before the reset.
-* At the end, every frame not marked has arrived and the counters read as
-  predicted: ``WINDOWS_DONE``, ``DESC_DROPPED``, ``FRAMES_SENT`` where nothing
-  was dropped, ``UNDERRUNS`` 0, and ``JOBS_DROPPED`` 0, or after drops the
-  top's count equal to the sum of the partitions'.
+* The first frame after a port reset must be whole and open a later job than
+  any seen on that port before the reset.
+* At the end, every job not marked has arrived whole and the counters read as
+  predicted: ``WINDOWS_DONE``, ``DESC_DROPPED``, ``FRAMES_SENT`` equal to the
+  whole frames received on the port where nothing was dropped, ``UNDERRUNS``
+  0, and ``JOBS_DROPPED`` 0.
+* After drops, the top's ``JOBS_DROPPED`` equals the sum of the partitions'.
+  A port that drops must count at least the jobs that never came and at most
+  those plus the jobs it cut short, since a job whose last frame was already
+  written when its frame was cut ends without a drop.
 
 Runs
 ~~~~
@@ -371,7 +452,8 @@ Runs
      - ``ecpriSeqid`` continuity per eAxC across ports (R4)
    * - ``contention``
      - case
-     - one layer read while it is written at full rate, word for word (R2)
+     - one layer read while it is written at full rate, word for word (R2),
+       and each layer's ring released by its own jobs alone
    * - ``ring``
      - own
      - Reset values, read before the TDD pattern is written, so that every
@@ -398,16 +480,27 @@ Runs
        may hold some outside it), keeps ``desc_ready`` low for 100 cycles,
        then takes one more as each section retires. Out-of-order, late and
        invalid descriptors are counted in ``DESC_DROPPED``. A late one is not
-       matched to the same symbol of the next frame. Random ``tready`` on
-       every port, and 2,500 cycles of ``tready`` low on port 2, below its
-       time-out.
+       matched to the same symbol of the next frame. A descriptor for the next
+       subframe, taken while REs of the current one that no descriptor covers
+       still stream, is kept. Random ``tready`` on every port, and 2,500
+       cycles of ``tready`` low on port 2, below its time-out.
    * - ``stall``
      - own
      - 16-bit traffic on four ports. Port 0's ``tready`` is low for 120
        cycles in mid-frame, below its time-out, and then port 2's for 1,500
        cycles with a ``STALL_TIMEOUT`` of 64. Port 2 sends an abort beat,
        drops its jobs and then sends whole frames, while ports 0, 1 and 3
-       must stay at least 99% busy (R6).
+       must stay at least 99% busy (R6, R16). Port 2 takes a job only in its
+       turn until it sends one whole, and its drop count lies between the
+       jobs that never came and those plus the one it cut. Then port 1 is
+       taken out of service in the first of a job's two frames: it finishes
+       that frame, drops the job and gets no job after. Then a symbol with
+       no port in service: its four jobs are dropped at once, counted only
+       by the top, and the next symbol's sequence IDs skip their frames.
+       Last, each port in turn with a ``STALL_TIMEOUT`` of 100: ``tready``
+       low for 85 cycles keeps the frame, and for 120 cycles in a job's
+       first frame aborts it and drops the job, after which the port takes
+       jobs only in its turn.
    * - ``reset_core``
      - own
      - Two core resets in mid-frame, with abort beats and no stale frame (R5).
@@ -420,15 +513,18 @@ Runs
      - own
      - Each port reset alone in mid-frame, with ``tready`` high and no beat in
        the first cycles after it, the other ports' frames whole, and clean
-       traffic after (R5).
+       traffic after (R5). Between the resets the ports fall quiet, so every
+       drop belongs to the port just reset. That port takes a job only in its
+       turn until it sends one whole, and its drop count is checked as in
+       ``stall``.
 
 Results
 ~~~~~~~
 
-The figures below come from a Verilator build with the sign-off command's
-options (``--x-initial unique``, seed 1) on the RTL of commit ``853b0c1``.
-CPU time was taken on a shared machine, so it varies by about a fifth from
-run to run.
+The figures below come from the sign-off command's bench, which builds the
+bench in Verilator 5.046 with ``--x-initial unique`` and seed 1, on the RTL
+with the dealer that follows the dealing rule. CPU time was taken on a shared
+machine, so it varies by about a fifth from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -439,75 +535,144 @@ run to run.
      - Result
    * - ``workload``
      - 226,678
-     - 14.7
+     - 11.0
      - pass, ``port_busy_pct`` 100.0
    * - ``widths``
-     - 20,828
-     - 1.2
-     - pass
-   * - ``threshold``
-     - 15,278
+     - 19,148
      - 0.9
      - pass
-   * - ``limits``
-     - 17,198
+   * - ``threshold``
+     - 15,168
      - 0.7
      - pass
+   * - ``limits``
+     - 16,578
+     - 0.6
+     - pass
    * - ``sequence``
-     - 30,448
-     - 2.1
+     - 23,828
+     - 1.0
      - pass
    * - ``contention``
-     - 18,228
-     - 1.1
+     - 24,638
+     - 1.2
      - pass
    * - ``ring``
      - 91,428
-     - 2.6
+     - 2.4
      - pass
    * - ``tdd``
-     - 18,748
-     - 1.0
+     - 18,088
+     - 0.7
      - pass
    * - ``descriptors``
-     - 18,628
+     - 19,448
      - 0.7
      - pass
    * - ``stall``
-     - 30,508
-     - 1.8
-     - fail: ports 1 and 3 reach 98.97% busy
+     - 91,748
+     - 4.3
+     - pass, ports 0, 1 and 3 at 100.00% busy
    * - ``reset_core``
      - 33,388
      - 1.1
      - pass
    * - ``reset_port``
-     - 40,038
-     - 2.0
+     - 44,608
+     - 1.8
      - pass
 
-The ``stall`` run is a listed miss. Under the specification's strict job
-rotation, the next job in turn waits for port 0 while its 120-cycle
-back-pressure holds its current job, so ports 1 and 3 run out of work for
-about 83 port cycles. Port 2's stall past its time-out is aborted and dropped
-as specified. The run stays as it is until the design no longer lets one
-port's back-pressure hold the others. Because it fails, the sign-off command
-does not yet draw mutants or measure coverage.
+Together the runs take 26.4 s. In ``stall``, port 0's 120 cycles of
+back-pressure no longer hold up the others: ports 0, 1 and 3 each carry 8,160
+beats in 8,160 ready cycles with no gap. Port 2 aborts its frame in job 2
+and drops that job and five more, each taken in its turn while its abort was
+still pending. The sixth job it takes in its turn goes out whole. Under the
+strict rotation that the specification gave before, the same run reached
+98.97% (review row R16).
 
-Together the runs take 29.8 s. Every run also passes in the four-state
-simulator. The RTL's assertions are disabled until their reset input is a
-known 1, because the reset reaches each unit through register stages and is
-unknown for the first edges; ``widths``, ``ring``, ``tdd`` and ``reset_core``
-then ran there with exit status 0.
+Every run also passes in the four-state simulator, with seed 1 and exit
+status 0. Each RTL module holds its assertions off until it has seen eight
+cycles of reset, because the reset reaches each unit through register stages
+and is unknown or random for the first edges.
 
 A scratch copy of the bench with a fault injector on port 0 saw each stream
 rule fail once: a gap in ``tkeep``, a short ``tkeep`` before ``tlast``,
 ``tuser`` on a data beat, a one-cycle ``tvalid`` gap, data that moved while
 stalled, ``tvalid`` during a port reset, an unknown ``tvalid``, a flipped
 payload bit (in both kinds of run), frames run together, and the watchdog.
+The job matching and the dealing checks were seen to fail on scratch copies
+of the RTL and the cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run and message
+   * - dealer ignores whether a port is clean
+     - ``reset_port``: port 0 took jobs 4 and 5 in a row while not clean
+       (``stall`` fails first on ports 0, 1 and 3 at 86% to 88% busy)
+   * - strict rotation (the previous dealer)
+     - ``stall``: port 1 only 98.97% busy while port 2 stalled
+   * - dealer deals to a port that holds a job, assertions removed
+     - ``stall``, ``widths``, ``sequence``: a frame opens no job still to
+       come
+   * - dealer treats ports out of service as free
+     - ``widths``, ``threshold``, ``limits``: a wait for frames times out
+   * - ``FRAMES_SENT`` reads one high
+     - ``widths``, ``tdd``: register 107 reads one more than expected
+   * - a partition's ``JOBS_DROPPED`` never counts
+     - ``stall``: port 2's count rose by 0, with 5 jobs missing and 1 cut
+       short (``reset_port`` likewise on port 0)
+   * - a payload bit flipped in ``frames.hex``
+     - ``widths``: frame 3 of job 7 differs at beat 7
+   * - ``frames.hex`` cut before its end marker, or missing
+     - ``widths``: a line that is no beat, or the file missing
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command measured both on the same RTL and bench, with no
+exclusion. Over all twelve runs the bench reaches 99.5% of the RTL's lines
+(1,920 of 1,930) and 99.3% of its branches (866 of 872). What is left is the
+saturation of the top's ``JOBS_DROPPED``, the ``UNDERRUNS`` increment, two
+``default`` arms of case statements, the ring node's check for a frame cut
+by its reset, and a partition leaving service while it still waits for read
+data.
+
+Of the mutants, 26 of 30 in the whole draw and 17 of 20 in control logic
+were caught, against bars of 85% and 70%. The four survivors of the whole
+draw are beyond what the pins show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - port 3's FIFO ``core_empty`` stuck at 1
+     - it feeds only ``idle``, and the top's pending counts keep the region
+       awake under a job anyway
+   * - the TDD frame start taken at every slot, and the TDD slot position
+       held at 0
+     - they only change which slots are gated, which the specification
+       makes invisible at the pins
+   * - an input bit of the adder in bit 22 of port 1's ``JOBS_DROPPED``
+     - it needs 2^20 drops
+
+The control survivors are the ``UNDERRUNS`` increment, the carry into the
+second digit of port 2's ``JOBS_DROPPED`` (15 drops, against the 8 of the
+``stall`` run), and the descriptor store's one-cycle ready dip when a write
+holds back a read.
+
+Five survivors of an earlier draw led to tests: each port's own stall
+time-out in ``stall``, a descriptor a subframe ahead in ``descriptors``, and
+the second half of ``contention``, where a release taken from another port's
+job lets the stream overwrite words that layer 14's second job still needs.
 
 What the bench does not check: outputs while ``tvalid`` or
 ``ring_out_valid`` is 0, which the specification leaves open, and the
 read-latency and grant-to-address rules, which are assertions in the RTL
-because the bench may not reach inside the design. Coverage, mutants and
-gate-level runs are left to the sign-off command and have not been run here.
+because the bench may not reach inside the design. For the same reason it
+does not see which ports are free and clean at a deal, and checks the
+dealing rule only through what the ports send (see "Which port takes a
+job"). Gate-level runs are left to the sign-off command and have not been run
+here.

@@ -296,6 +296,84 @@ def test_rotation_continues_after_service_change():
     assert [job.port for job in model.jobs[3:]] == [2, 0]
 
 
+# Dealing rule
+
+def test_rotation_skips_busy_port():
+    assert m.choose_port(0xF, 0, free=0b1101, clean=0xF) == 2
+    assert m.choose_port(0xF, 3, free=0b1110, clean=0xF) == 1
+    assert m.choose_port(0b1010, None, free=0b1000, clean=0xF) == 3
+
+
+def test_free_and_clean_port_first():
+    # Port 0 took the last job, 1 is sending, 2 has just dropped, 3 is free
+    assert m.choose_port(0xF, 0, free=0b1100, clean=0b1011) == 3
+
+
+def test_dropping_port_keeps_only_its_turn():
+    # Port 3 sending too: the job waits for port 1, the first of the rotation
+    assert m.choose_port(0xF, 0, free=0b0100, clean=0b1011, freed=[(1, True)]) == 1
+    assert m.choose_port(0xF, 0, free=0b0100, clean=0b1011, freed=[(3, True), (1, True)]) == 3
+    assert m.choose_port(0xF, 0, free=0b0100, clean=0b1011, freed=[(0, True)]) == 0
+    # Port 1 comes back unclean, yet it is the port waited for
+    assert m.choose_port(0xF, 0, free=0b0100, clean=0b0011, freed=[(1, False)]) == 1
+    # Port 2 first in the rotation: its turn, although it dropped
+    assert m.choose_port(0xF, 1, free=0b0100, clean=0b1011) == 2
+    with pytest.raises(ValueError):
+        m.choose_port(0xF, 0, free=0b0100, clean=0b1011, freed=[(2, False)])
+
+
+def test_waited_port_takes_job_unclean():
+    assert m.choose_port(0b0110, 2, free=0, clean=0, freed=[(2, False), (1, False)]) == 1
+    assert m.choose_port(0b0110, 2, free=0, clean=0b0100, freed=[(2, True), (1, False)]) == 2
+
+
+def test_no_port_in_service():
+    assert m.choose_port(0, 2, free=0xF, clean=0xF) is None
+    assert m.rotation(0b1001, 3) == [0, 3]
+    assert m.rotation(0b1111, None) == [0, 1, 2, 3]
+
+
+def test_model_deals_through_port_view():
+    # Job 1 finds port 1 busy and goes to 2; job 2 waits for port 3, which
+    # comes free after the dropping port 0
+    ports = m.ScriptedPorts([(0xF, 0xF, []), (0b1101, 0xF, []), (0b0001, 0b1110, [(0, False), (3, True)])])
+    model = m.UplinkPacketizer(ports)
+    model.write_register(m.REG_PORTS_IN_SERVICE, 0xF)
+    model.write_register(m.port_register(2, m.PORT_VLAN_TCI), 0x0222)
+    model.write_register(m.port_register(3, m.PORT_VLAN_TCI), 0x0333)
+    model.strobe(1, 0, 0, 0)
+    model.descriptor(section(0, 1))
+    send_symbol(model, [0, 1, 2, 3], 0, 1)
+    assert [job.port for job in model.jobs] == [0, 2, 3, 0]
+    assert model.frames[2][0][0][14:16] == bytes([0x02, 0x22])
+    assert model.frames[3][0][0][14:16] == bytes([0x03, 0x33])
+
+
+def test_chosen_port_is_kept():
+    ports = m.ScriptedPorts([(0b0100, 0b1011, [(1, False), (3, True)])])
+    model = m.UplinkPacketizer(ports)
+    model.write_register(m.REG_PORTS_IN_SERVICE, 0xF)
+    model.last_port = 0
+    model.strobe(1, 0, 0, 0)
+    model.descriptor(section(0, 1))
+    send_symbol(model, [5], 0, 1)
+    job = model.jobs[0]
+    assert job.port == 1
+    model.write_register(m.REG_PORTS_IN_SERVICE, 0b1000)
+    model.write_register(m.port_register(1, m.PORT_VLAN_TCI), 0x0ABC)
+    assert job.port == 1 and model.frame_counts() == [0, 1, 0, 0]
+    assert model.frames[1][0][0][14:16] == bytes(2)
+
+
+def test_frames_are_port_neutral_until_dealt():
+    settings = m.PortSettings(mac_da=bytes.fromhex("021122334455"), mac_sa=bytes.fromhex("0266778899aa"),
+                              vlan_tci=0xE064)
+    job = make_job(prb_count=2, width=9)
+    neutral = m.job_frames(job, m.PortSettings())
+    assert neutral[0][:12] == bytes(12) and neutral[0][14:16] == bytes(2)
+    assert [m.with_port(frame, settings) for frame in neutral] == m.job_frames(job, settings)
+
+
 def test_sequence_continues_across_ports():
     model = build(in_service=0xF, frame_bytes=36 + 2 * 49)
     model.descriptor(section(0, 3))
@@ -546,6 +624,24 @@ def test_committed_cases_are_current(tmp_path):
             assert (committed / folder.name / path.name).read_bytes() == path.read_bytes(), path
 
 
+def case_jobs(folder):
+    """Port-neutral beats of each job in frames.hex."""
+    jobs = []
+    closed = False
+    for line in (folder / "frames.hex").read_text().split():
+        beat = int(line, 16)
+        assert not closed
+        if beat >> 79 & 1:
+            assert beat == 1 << 79
+            closed = True
+        elif beat >> 78 & 1:
+            jobs.append([beat & (1 << 78) - 1])
+        else:
+            jobs[-1].append(beat)
+    assert closed
+    return jobs
+
+
 @pytest.mark.parametrize("name", ["widths", "threshold", "limits", "sequence", "contention", "workload"])
 def test_stimulus_replays_to_expected_beats(name):
     folder = ROOT / "tests" / "cases" / name
@@ -566,11 +662,23 @@ def test_stimulus_replays_to_expected_beats(name):
             mask = command >> 64 & 0xFFFFFFFF
             assert (model.read_register(command & 0x1FF) ^ command >> 32) & mask == 0
         elif opcode == 7:
-            assert [command >> (32 + 16 * port) & 0xFFFF for port in range(m.PORTS)] == model.frame_counts()
+            assert command >> 32 & 0xFFFFFFFF == sum(len(job.neutral) for job in model.jobs)
+            assert command >> 64 & (1 << 124) - 1 == 0
+        elif opcode == 9:
+            assert command & ~3 == 9 << 188
         else:
             assert opcode in (0, 5, 8)
-    for port in range(m.PORTS):
-        expected = (folder / f"port{port}.hex").read_text().split()
-        beats = [f"{tdata | tkeep << 64 | tlast << 72:020x}"
-                 for frame, _ in model.frames[port] for tdata, tkeep, tlast in m.frame_beats(frame)]
-        assert beats + [f"{1 << 79:020x}"] == expected
+    expected = [[tdata | tkeep << 64 | tlast << 72 for frame in job.neutral
+                 for tdata, tkeep, tlast in m.frame_beats(frame)] for job in model.jobs]
+    assert case_jobs(folder) == expected
+    assert not any(job.dropped for job in model.jobs)
+
+
+def test_case_frames_name_their_job():
+    for folder in sorted((ROOT / "tests" / "cases").iterdir()):
+        jobs = case_jobs(folder)
+        openings = set()
+        for beats in jobs:
+            end = next(index for index, beat in enumerate(beats) if beat >> 72 & 1)
+            openings.add(tuple(beats[:end + 1]))
+        assert len(openings) == len(jobs), folder.name

@@ -255,6 +255,7 @@ class Job:
     first_seqid: int = 0
     port: int | None = None
     dropped: bool = False
+    neutral: list[bytes] = field(default_factory=list)
 
     @property
     def frames(self) -> int:
@@ -307,6 +308,12 @@ def job_frames(job: Job, settings: PortSettings) -> list[bytes]:
     return frames
 
 
+def with_port(frame: bytes, settings: PortSettings) -> bytes:
+    """A port-neutral frame with the port's addresses and VLAN tag put in."""
+    return (settings.mac_da + settings.mac_sa + frame[12:14]
+            + settings.vlan_tci.to_bytes(2, "big") + frame[16:])
+
+
 def frame_beats(frame: bytes) -> list[tuple[int, int, int]]:
     """AXI4-Stream beats (tdata, tkeep, tlast) of one frame, byte 0 in tdata[7:0]."""
     beats = []
@@ -315,6 +322,63 @@ def frame_beats(frame: bytes) -> list[tuple[int, int, int]]:
         last = offset + 8 >= len(frame)
         beats.append((int.from_bytes(chunk, "little"), (1 << len(chunk)) - 1, int(last)))
     return beats
+
+
+# Dealing
+
+def rotation(in_service: int, last_port: int | None) -> list[int]:
+    """Ports in service in the order the dealer searches them."""
+    start = 0 if last_port is None else last_port + 1
+    order = [(start + step) % PORTS for step in range(PORTS)]
+    return [port for port in order if in_service >> port & 1]
+
+
+def choose_port(in_service: int, last_port: int | None, free: int, clean: int,
+                freed: list[tuple[int, bool]] = ()) -> int | None:
+    """Port that takes the next job, or None with no port in service.
+
+    free and clean are masks of the ports as the job becomes ready. When no
+    port is both, freed lists the ports in the order they become free later,
+    each with whether its last job ended clean.
+    """
+    order = rotation(in_service, last_port)
+    if not order:
+        return None
+    for port in order:
+        if free >> port & clean >> port & 1:
+            return port
+    first = order[0]
+    if free >> first & 1:
+        return first
+    for port, is_clean in freed:
+        if port == first or (is_clean and port in order):
+            return port
+    raise ValueError("the job waits for a port that never becomes free")
+
+
+class PortView:
+    """What the dealer sees of the ports when a job is ready.
+
+    The model has no time, so it cannot know when ports become free. By
+    default every port is free and clean, and the dealing is a plain rotation
+    over the ports in service. A test that needs busy or dropping ports
+    replaces status().
+    """
+
+    def status(self, job: "Job") -> tuple[int, int, list[tuple[int, bool]]]:
+        return (1 << PORTS) - 1, (1 << PORTS) - 1, []
+
+
+class ScriptedPorts(PortView):
+    """Port states given job by job, in dealing order."""
+
+    def __init__(self, states: list[tuple[int, int, list[tuple[int, bool]]]]) -> None:
+        self.states = deque(states)
+
+    def status(self, job: "Job") -> tuple[int, int, list[tuple[int, bool]]]:
+        if not self.states:
+            return super().status(job)
+        return self.states.popleft()
 
 
 # Windows and sections
@@ -358,7 +422,8 @@ class Section:
 class UplinkPacketizer:
     """Whole-block model, fed in the order the stimulus is accepted."""
 
-    def __init__(self) -> None:
+    def __init__(self, ports: PortView | None = None) -> None:
+        self.ports = ports or PortView()
         self.reset()
 
     def reset(self) -> None:
@@ -553,21 +618,18 @@ class UplinkPacketizer:
         self.jobs.append(job)
         job.first_seqid = self.sequence[job.layer]
         self.sequence[job.layer] = (self.sequence[job.layer] + job.frames) & 0xFF
-        in_service = self.top[REG_PORTS_IN_SERVICE]
-        if in_service == 0:
+        job.neutral = job_frames(job, PortSettings())
+        free, clean, freed = self.ports.status(job)
+        port = choose_port(self.top[REG_PORTS_IN_SERVICE], self.last_port, free, clean, freed)
+        if port is None:
             job.dropped = True
             self.jobs_dropped += 1
             return
-        start = 0 if self.last_port is None else self.last_port + 1
-        for step in range(PORTS):
-            port = (start + step) % PORTS
-            if in_service >> port & 1:
-                break
         job.port = port
         self.last_port = port
         settings = self.port_settings(port)
-        for frame in job_frames(job, settings):
-            self.frames[port].append((frame, job))
+        for frame in job.neutral:
+            self.frames[port].append((with_port(frame, settings), job))
 
     def frame_counts(self) -> list[int]:
         return [len(frames) for frames in self.frames]

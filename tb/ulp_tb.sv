@@ -155,24 +155,40 @@ module ulp_tb;
   real         least_busy;
   int          busy_samples;
 
-  // Frame scoreboard, for runs whose stimulus the bench makes
-  frame_t      expected [4][$];
-  int          next_index [4];
-  int          epoch_floor [4];
-  realtime     epoch_time [4];
+  // Frames as they arrive, in either kind of run
   logic [73:0] rx_beats [4][$];
   realtime     rx_start [4];
+
+  // Frame scoreboard, for runs whose stimulus the bench makes. Frames are
+  // planned per job, and a job belongs to the port that sends its first frame.
+  frame_t      planned [$];
+  job_t        jobs [$];
+  int          port_job [4];
+  int          port_last_job [4];
+  int          unclaimed_from;
+  int          outstanding;
+  int          epoch_floor;
+  realtime     epoch_time;
   bit          need_later_job [4];
-  int          last_job_seen [4];
   int          frames_whole [4];
   int          frames_aborted [4];
   int          frames_cut [4];
-  int          frames_dropped [4];
+  int          frames_sent [4];
+  int          jobs_taken [4];
+  logic [31:0] drops_seen [4];
 
-  // Beat scoreboard, for runs from a case folder
-  logic [79:0] case_beats [4][$];
-  int          case_index [4];
+  // Frame scoreboard, for runs from a case folder
+  logic [79:0] case_lines [$];
+  int          case_frame_line [$];
+  int          case_job_frame [$];
+  int          case_job_port [$];
+  int          case_job_seen [$];
+  int          case_port_job [4];
+  int          case_port_last [4];
+  int          case_unclaimed;
   int          case_frames [4];
+  int          case_jobs [4];
+  int          case_total;
 
   // Reference state of the design, as the bench drives it
   logic [3:0]  model_ports;
@@ -183,11 +199,9 @@ module ulp_tb;
   logic [47:0] model_mac_sa [4];
   logic [15:0] model_vlan [4];
   logic [7:0]  model_seq [16];
-  int          model_last_port;
-  int          model_jobs;
   int          model_windows;
   int          model_desc_dropped;
-  int          model_frames [4];
+  int          model_dropped_at_once;
 
   bit          stream_stop;
   int          beats_sent;
@@ -208,22 +222,30 @@ module ulp_tb;
     beats_sent = 0;
     descriptors_sent = 0;
     air_now = '{frame: 8'd3, subframe: 4'd0, slot: 6'd0, symbol: 4'd0};
+    unclaimed_from = 0;
+    outstanding = 0;
+    epoch_floor = 0;
+    epoch_time = 0.0;
+    case_unclaimed = 0;
+    case_total = 0;
     for (int p = 0; p < 4; p++) begin
       tready_mode[p] = 2'd0;
       tready_seed[p] = 32'h0;
       tready_serial[p] = 0;
-      next_index[p] = 0;
-      epoch_floor[p] = 0;
-      epoch_time[p] = 0.0;
       rx_start[p] = 0.0;
+      port_job[p] = -1;
+      port_last_job[p] = -1;
       need_later_job[p] = 0;
-      last_job_seen[p] = -1;
       frames_whole[p] = 0;
       frames_aborted[p] = 0;
       frames_cut[p] = 0;
-      frames_dropped[p] = 0;
-      case_index[p] = 0;
+      frames_sent[p] = 0;
+      jobs_taken[p] = 0;
+      drops_seen[p] = 0;
+      case_port_job[p] = -1;
+      case_port_last[p] = -1;
       case_frames[p] = 0;
+      case_jobs[p] = 0;
     end
     model_reset();
   end
@@ -320,34 +342,16 @@ module ulp_tb;
       end else begin
         reset_before = 0;
         if (judge && axis_tvalid[p] === 1'b1 && axis_tready[p] === 1'b1) begin
-          if (case_mode) begin
-            case_beat(p, {axis_tuser[p], axis_tlast[p], axis_tkeep[p], axis_tdata[p]});
-          end else begin
-            if (rx_beats[p].size() == 0) rx_start[p] = $realtime;
-            rx_beats[p].push_back({axis_tuser[p], axis_tlast[p], axis_tkeep[p], axis_tdata[p]});
-            if (axis_tlast[p]) check_frame(p, 0);
+          if (rx_beats[p].size() == 0) rx_start[p] = $realtime;
+          rx_beats[p].push_back({axis_tuser[p], axis_tlast[p], axis_tkeep[p], axis_tdata[p]});
+          if (axis_tlast[p]) begin
+            if (case_mode) case_frame(p);
+            else check_frame(p, 0);
           end
         end
       end
     end
   end
-
-  function automatic void case_beat(input int p, input logic [73:0] beat);
-    logic [79:0] want;
-    if (case_index[p] >= case_beats[p].size()) begin
-      fail($sformatf("port %0d: beat %0d beyond the %0d expected: %h", p, case_index[p],
-                     case_beats[p].size(), beat));
-      return;
-    end
-    want = case_beats[p][case_index[p]];
-    if (beat !== want[73:0]) begin
-      fail($sformatf("port %0d: beat %0d (frame %0d) got user %b last %b keep %02h data %016h, expected user %b last %b keep %02h data %016h",
-                     p, case_index[p], case_frames[p], beat[73], beat[72], beat[71:64], beat[63:0],
-                     want[73], want[72], want[71:64], want[63:0]));
-    end
-    case_index[p]++;
-    if (beat[72]) case_frames[p]++;
-  endfunction
 
   // Header of a received frame, for messages
   function automatic string rx_header(input int p);
@@ -363,25 +367,189 @@ module ulp_tb;
                      {header[31][1:0], header[32]}, header[33], header[34]);
   endfunction
 
-  // A received frame must be the next expected frame of its port, or a later
-  // one when the frames in between may be dropped. A frame that was aborted
-  // or cut by a port reset must start like one that may be dropped.
-  function automatic void check_frame(input int p, input bit cut);
+  // ---------------------------------------------------------------------------
+  // Case runs: frames of a job from the case folder
+  // ---------------------------------------------------------------------------
+
+  // Beat k of a case frame as port p must send it. The case leaves bytes 0 to
+  // 11 and 14 to 15 at 0, and the bench fills in the port's addresses and
+  // VLAN tag from the register writes it has made.
+  function automatic logic [73:0] case_beat(input int p, input int frame, input int k);
+    logic [73:0] beat;
+    beat = case_lines[case_frame_line[frame] + k][73:0];
+    if (k == 0) begin
+      for (int i = 0; i < 6; i++) beat[8 * i +: 8] = model_mac_da[p][8 * (5 - i) +: 8];
+      beat[55:48] = model_mac_sa[p][47:40];
+      beat[63:56] = model_mac_sa[p][39:32];
+    end else if (k == 1) begin
+      for (int i = 0; i < 4; i++) beat[8 * i +: 8] = model_mac_sa[p][8 * (3 - i) +: 8];
+      beat[55:48] = model_vlan[p][15:8];
+      beat[63:56] = model_vlan[p][7:0];
+    end
+    return beat;
+  endfunction
+
+  function automatic int case_frame_beats(input int frame);
+    return case_frame_line[frame + 1] - case_frame_line[frame];
+  endfunction
+
+  // First beat at which the received frame differs from a case frame, or -1
+  function automatic int case_difference(input int p, input int frame);
+    int count;
+    int beats;
+    count = rx_beats[p].size();
+    beats = case_frame_beats(frame);
+    for (int k = 0; k < count && k < beats; k++) begin
+      if (rx_beats[p][k] !== case_beat(p, frame, k)) return k;
+    end
+    if (count != beats) return (count < beats) ? count : beats;
+    return -1;
+  endfunction
+
+  function automatic void case_show(input int p, input int frame, input int k);
+    logic [73:0] got;
+    logic [73:0] want;
+    got = (k < rx_beats[p].size()) ? rx_beats[p][k] : 74'h0;
+    want = (k < case_frame_beats(frame)) ? case_beat(p, frame, k) : 74'h0;
+    $display("  port %0d beat %0d: got user %b last %b keep %02h data %016h, expected user %b last %b keep %02h data %016h",
+             p, k, got[73], got[72], got[71:64], got[63:0], want[73], want[72], want[71:64], want[63:0]);
+  endfunction
+
+  // A port that holds a job must send its next frame. Otherwise the frame
+  // opens a job that no port has taken yet, later than the port's last one,
+  // since jobs are dealt in order.
+  function automatic void case_frame(input int p);
+    int job;
+    int frame;
+    int k;
+
+    job = case_port_job[p];
+    if (job >= 0) begin
+      frame = case_job_frame[job] + case_job_seen[job];
+      k = case_difference(p, frame);
+      if (k >= 0) begin
+        case_show(p, frame, k);
+        fail($sformatf("port %0d: frame %0d of job %0d differs at beat %0d (%s)",
+                       p, case_job_seen[job], job, k, rx_header(p)));
+        rx_beats[p].delete();
+        return;
+      end
+    end else begin
+      for (int j = case_unclaimed; j < case_job_port.size() && job < 0; j++) begin
+        if (case_job_port[j] < 0 && j > case_port_last[p] && case_difference(p, case_job_frame[j]) < 0) job = j;
+      end
+      if (job < 0) begin
+        frame = -1;
+        for (int j = case_unclaimed; j < case_job_port.size() && frame < 0; j++) begin
+          if (case_job_port[j] < 0 && j > case_port_last[p]) frame = case_job_frame[j];
+        end
+        if (frame >= 0) case_show(p, frame, case_difference(p, frame));
+        fail($sformatf("port %0d: frame (%s) opens no job that is still to come", p, rx_header(p)));
+        rx_beats[p].delete();
+        return;
+      end
+      if (!model_ports[p]) fail($sformatf("port %0d: took job %0d while out of service", p, job));
+      case_job_port[job] = p;
+      case_port_last[p] = job;
+      case_jobs[p]++;
+    end
+
+    case_job_seen[job]++;
+    case_frames[p]++;
+    case_total++;
+    case_port_job[p] = (case_job_frame[job] + case_job_seen[job] == case_job_frame[job + 1]) ? -1 : job;
+    while (case_unclaimed < case_job_port.size() && case_job_port[case_unclaimed] >= 0) case_unclaimed++;
+    rx_beats[p].delete();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Runs with their own stimulus: frames of planned jobs
+  // ---------------------------------------------------------------------------
+
+  // Frame i of job j as port p sends it
+  function automatic frame_t job_frame(input int j, input int i, input int p);
+    frame_t f;
+    f = planned[jobs[j].first + i];
+    f.mac_da = jobs[j].mac_da[p];
+    f.mac_sa = jobs[j].mac_sa[p];
+    f.vlan = jobs[j].vlan[p];
+    return f;
+  endfunction
+
+  // The received frame is frame f, or begins like it when partial. The
+  // header goes first, as it rules out most candidates without the payload.
+  function automatic bit frame_matches(input int p, input frame_t f, input bit partial, input int prefix);
     logic [7:0] bytes [FRAME_MAX];
+    int length;
+    int beats;
+
+    length = frame_length(f);
+    beats = (length + 7) / 8;
+    if (partial ? (prefix >= beats) : (prefix != beats)) return 0;
+    for (int i = 0; i < FRAME_MAX; i++) bytes[i] = 8'h00;
+    build_header(f, bytes);
+    for (int j = 0; j < 4 && j < prefix; j++) begin
+      if (rx_beats[p][j] !== frame_beat(bytes, length, j)) return 0;
+    end
+    length = build_frame(f, bytes);
+    for (int j = 0; j < prefix; j++) begin
+      if (rx_beats[p][j] !== frame_beat(bytes, length, j)) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void show_difference(input int p, input frame_t f);
+    logic [7:0] bytes [FRAME_MAX];
+    int length;
+    length = build_frame(f, bytes);
+    for (int j = 0; j < rx_beats[p].size(); j++) begin
+      if (j * 8 < length && rx_beats[p][j] !== frame_beat(bytes, length, j)) begin
+        $display("  port %0d beat %0d got %h expected %h", p, j, rx_beats[p][j], frame_beat(bytes, length, j));
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void set_droppable(input int j);
+    if (!jobs[j].droppable) begin
+      jobs[j].droppable = 1;
+      outstanding -= jobs[j].count - jobs[j].seen;
+    end
+  endfunction
+
+  // A test marks, when it resets or stalls a port, the job that port is
+  // sending and every job that no port has taken yet, as any of them may
+  // have been dealt to it. A core reset marks every job of all ports.
+  function automatic void mark_droppable(input logic [3:0] ports);
+    for (int p = 0; p < 4; p++) begin
+      if (ports[p] && port_job[p] >= 0) set_droppable(port_job[p]);
+    end
+    for (int j = unclaimed_from; j < jobs.size(); j++) begin
+      if (jobs[j].port < 0) set_droppable(j);
+    end
+  endfunction
+
+  // A port sends the frames of its job in order. A job may stop early only
+  // when it may be dropped, and a frame that was aborted or cut by a port
+  // reset must begin like one of such a job. A frame that does not continue
+  // the port's job opens a later job that no port has taken yet. After a
+  // core reset, a frame that begins more than 64 ns later must belong to
+  // traffic planned after the reset.
+  function automatic void check_frame(input int p, input bit cut);
     int   count;
     int   prefix;
-    int   length;
+    int   job;
     int   low;
-    int   found;
-    int   frame_beats;
     bit   aborted;
     bit   partial;
-    bit   match;
+    bit   stale;
+    bit   continues;
 
     count = rx_beats[p].size();
     aborted = !cut && rx_beats[p][count - 1][73];
     partial = cut || aborted;
     prefix = aborted ? count - 1 : count;
+    stale = rx_start[p] > epoch_time;
 
     if (aborted && rx_beats[p][count - 1] !== {1'b1, 1'b1, 8'h01, 64'h0}) begin
       fail($sformatf("port %0d: malformed abort beat %h", p, rx_beats[p][count - 1]));
@@ -390,97 +558,92 @@ module ulp_tb;
       fail($sformatf("port %0d: abort beat outside a frame", p));
     end
 
-    low = next_index[p];
-    if (rx_start[p] > epoch_time[p] && low < epoch_floor[p]) low = epoch_floor[p];
-    found = -1;
-    for (int i = low; i < expected[p].size() && found < 0; i++) begin
-      length = build_frame(expected[p][i], bytes);
-      frame_beats = (length + 7) / 8;
-      if (partial ? (prefix < frame_beats) : (prefix == frame_beats)) begin
-        match = 1;
-        for (int j = 0; j < prefix && match; j++) begin
-          if (rx_beats[p][j] !== frame_beat(bytes, length, j)) match = 0;
-        end
-        if (match) found = i;
+    // The port's own job first
+    job = port_job[p];
+    if (job >= 0) begin
+      continues = !need_later_job[p] && !(stale && job < epoch_floor)
+                  && frame_matches(p, job_frame(job, jobs[job].seen, p), partial, prefix);
+      if (!continues && jobs[job].droppable) begin
+        jobs[job].broken = 1;
+        port_job[p] = -1;
+        job = -1;
+      end else if (!continues) begin
+        show_difference(p, job_frame(job, jobs[job].seen, p));
+        fail($sformatf("port %0d: frame %0d of job %0d (%s) missing, %s frame (%s) came instead",
+                       p, jobs[job].seen, job, frame_name(job_frame(job, jobs[job].seen, p)),
+                       cut ? "a cut" : aborted ? "an aborted" : "a whole", rx_header(p)));
+        rx_beats[p].delete();
+        return;
       end
     end
 
-    if (found < 0) begin
-      if (next_index[p] < expected[p].size()) begin
-        length = build_frame(expected[p][next_index[p]], bytes);
-        for (int j = 0; j < count; j++) begin
-          if (j * 8 < length && rx_beats[p][j] !== frame_beat(bytes, length, j)) begin
-            $display("  port %0d beat %0d got %h expected %h", p, j, rx_beats[p][j], frame_beat(bytes, length, j));
-            break;
-          end
-        end
-        fail($sformatf("port %0d: %s frame (%s) matches no expected frame; next expected %s",
-                       p, cut ? "cut" : aborted ? "aborted" : "whole", rx_header(p),
-                       frame_name(expected[p][next_index[p]])));
-      end else begin
-        fail($sformatf("port %0d: %s frame (%s) after every expected frame",
-                       p, cut ? "cut" : aborted ? "aborted" : "whole", rx_header(p)));
+    // Else a later job that no port has taken
+    if (job < 0) begin
+      low = unclaimed_from;
+      if (stale && low < epoch_floor) low = epoch_floor;
+      for (int j = low; j < jobs.size() && job < 0; j++) begin
+        if (jobs[j].port < 0 && j > port_last_job[p] && frame_matches(p, job_frame(j, 0, p), partial, prefix)) job = j;
       end
-      rx_beats[p].delete();
-      return;
+      if (job < 0) begin
+        low = -1;
+        for (int j = unclaimed_from; j < jobs.size() && low < 0; j++) begin
+          if (jobs[j].port < 0 && j > port_last_job[p] && !jobs[j].droppable) low = j;
+        end
+        if (low >= 0) begin
+          show_difference(p, job_frame(low, 0, p));
+          fail($sformatf("port %0d: %s frame (%s) opens no job still to come; the first job no port has taken is %0d (%s)",
+                         p, cut ? "cut" : aborted ? "aborted" : "whole", rx_header(p), low, frame_name(job_frame(low, 0, p))));
+        end else begin
+          fail($sformatf("port %0d: %s frame (%s) after every expected frame",
+                         p, cut ? "cut" : aborted ? "aborted" : "whole", rx_header(p)));
+        end
+        rx_beats[p].delete();
+        return;
+      end
+      if (!jobs[job].in_service[p] && !model_ports[p]) begin
+        fail($sformatf("port %0d: took job %0d while out of service", p, job));
+      end
+      jobs[job].port = p;
+      port_last_job[p] = job;
+      jobs_taken[p]++;
+      while (unclaimed_from < jobs.size() && jobs[unclaimed_from].port >= 0) unclaimed_from++;
     end
 
-    for (int i = next_index[p]; i < found; i++) begin
-      if (!expected[p][i].droppable) begin
-        fail($sformatf("port %0d: frame %s missing, %s came instead",
-                       p, frame_name(expected[p][i]), frame_name(expected[p][found])));
-      end
-      frames_dropped[p]++;
-    end
-    if (partial && !expected[p][found].droppable) begin
-      fail($sformatf("port %0d: frame %s %s", p, frame_name(expected[p][found]),
+    if (partial && !jobs[job].droppable) begin
+      fail($sformatf("port %0d: frame %s %s", p, frame_name(job_frame(job, jobs[job].seen, p)),
                      cut ? "cut short" : "aborted"));
     end
     if (need_later_job[p] && !cut) begin
-      if (partial) begin
-        fail($sformatf("port %0d: first frame after a port reset is not whole", p));
-      end else if (expected[p][found].job <= last_job_seen[p]) begin
-        fail($sformatf("port %0d: first frame after a port reset (%s) belongs to a job already on the wire",
-                       p, frame_name(expected[p][found])));
-      end
+      if (partial) fail($sformatf("port %0d: first frame after a port reset is not whole", p));
       need_later_job[p] = 0;
     end
 
-    last_job_seen[p] = expected[p][found].job;
-    next_index[p] = found + 1;
+    if (!jobs[job].droppable) outstanding--;
+    jobs[job].seen++;
+    if (partial) begin
+      jobs[job].broken = 1;
+      jobs[job].broken_at = jobs[job].seen - 1;
+      port_job[p] = -1;
+    end else begin
+      port_job[p] = (jobs[job].seen == jobs[job].count) ? -1 : job;
+    end
     if (cut) frames_cut[p]++;
     else if (aborted) frames_aborted[p]++;
-    else frames_whole[p]++;
+    else begin
+      frames_whole[p]++;
+      if (job >= epoch_floor) frames_sent[p]++;
+    end
     rx_beats[p].delete();
-  endfunction
-
-  function automatic int frames_outstanding();
-    int count;
-    count = 0;
-    for (int p = 0; p < 4; p++) begin
-      for (int i = next_index[p]; i < expected[p].size(); i++) begin
-        if (!expected[p][i].droppable) count++;
-      end
-    end
-    return count;
-  endfunction
-
-  function automatic void mark_droppable(input logic [3:0] ports);
-    for (int p = 0; p < 4; p++) begin
-      if (ports[p]) begin
-        for (int i = next_index[p]; i < expected[p].size(); i++) expected[p][i].droppable = 1;
-      end
-    end
   endfunction
 
   task automatic wait_frames_done(input int timeout);
     int cycles;
     cycles = 0;
-    while (frames_outstanding() > 0) begin
+    while (outstanding > 0) begin
       core_edge();
       cycles++;
       if (cycles > timeout) begin
-        fail($sformatf("%0d expected frames still outstanding after %0d cycles", frames_outstanding(), timeout));
+        fail($sformatf("%0d expected frames still outstanding after %0d cycles", outstanding, timeout));
         return;
       end
     end
@@ -675,12 +838,10 @@ module ulp_tb;
       model_mac_da[p] = 48'h0;
       model_mac_sa[p] = 48'h0;
       model_vlan[p] = 16'h0;
-      model_frames[p] = 0;
     end
-    model_last_port = 3;
-    model_jobs = 0;
     model_windows = 0;
     model_desc_dropped = 0;
+    model_dropped_at_once = 0;
   endfunction
 
   function automatic void model_register_write(input logic [8:0] address, input logic [31:0] data);
@@ -702,19 +863,10 @@ module ulp_tb;
     end
   endfunction
 
-  function automatic int model_next_port();
-    for (int i = 1; i <= 4; i++) begin
-      if (model_ports[(model_last_port + i) % 4]) begin
-        model_last_port = (model_last_port + i) % 4;
-        return model_last_port;
-      end
-    end
-    return -1;
-  endfunction
-
   // Jobs and frames that the sections of one symbol give, in dealing order.
   // Every present layer brings all three beats of every PRB from first_prb
-  // to last_prb.
+  // to last_prb. Which port takes a job depends on when the ports come free,
+  // so it is left open here.
   function automatic void plan_symbol(input airtime_t air, input section_t sections[$],
                                       input logic [15:0] present, input int first_prb, input int last_prb);
     int     previous_end;
@@ -722,9 +874,9 @@ module ulp_tb;
     int     count;
     int     k;
     int     frames;
-    int     port;
     longint energy;
     frame_t f;
+    job_t   job;
 
     previous_end = 0;
     foreach (sections[s]) begin
@@ -745,15 +897,30 @@ module ulp_tb;
           for (int prb = start; prb < start + count; prb++) energy += prb_energy(air, l, prb);
           if (energy < threshold_value(sections[s].threshold) * count) continue;
 
-          port = model_next_port();
-          if (port < 0) begin
-            fail("bench: a job planned with no port in service");
-            return;
-          end
+          // With no port in service the job is dropped at once, and its
+          // frames still advance the layer's sequence counter.
           k = prbs_per_frame(model_frame_bytes, width);
           frames = (count + k - 1) / k;
+          if (model_ports == 4'h0) begin
+            model_seq[l] = 8'(model_seq[l] + frames);
+            model_dropped_at_once++;
+            continue;
+          end
+          job.first = planned.size();
+          job.count = frames;
+          job.port = -1;
+          job.seen = 0;
+          job.droppable = 0;
+          job.broken = 0;
+          job.broken_at = -1;
+          job.in_service = model_ports;
+          for (int p = 0; p < 4; p++) begin
+            job.mac_da[p] = model_mac_da[p];
+            job.mac_sa[p] = model_mac_sa[p];
+            job.vlan[p] = model_vlan[p];
+          end
           for (int i = 0; i < frames; i++) begin
-            f.job = model_jobs;
+            f.job = jobs.size();
             f.layer = l;
             f.eaxc = model_eaxc[l];
             f.seqid = 8'(model_seq[l] + i);
@@ -763,15 +930,14 @@ module ulp_tb;
             f.num_prb = (count - i * k < k) ? count - i * k : k;
             f.method = sections[s].method;
             f.width = width;
-            f.mac_da = model_mac_da[port];
-            f.mac_sa = model_mac_sa[port];
-            f.vlan = model_vlan[port];
-            f.droppable = 0;
-            expected[port].push_back(f);
+            f.mac_da = 48'h0;
+            f.mac_sa = 48'h0;
+            f.vlan = 16'h0;
+            planned.push_back(f);
           end
+          jobs.push_back(job);
+          outstanding += frames;
           model_seq[l] = 8'(model_seq[l] + frames);
-          model_frames[port] += frames;
-          model_jobs++;
         end
       end
     end
@@ -962,24 +1128,35 @@ module ulp_tb;
     reg_read(9'h008, 32'h0, 32'hffff_ffff);
     reg_read(9'h009, model_windows, 32'hffff_ffff);
     for (int p = 0; p < 4; p++) begin
-      if (exact_frames) reg_read(port_register(p, 7), model_frames[p], 32'hffff_ffff);
+      if (exact_frames) reg_read(port_register(p, 7), frames_sent[p], 32'hffff_ffff);
       reg_read(port_register(p, 8), 32'h0, 32'hffff_ffff);
       reg_read(port_register(p, 9), 32'h0, 32'hffff_ffff);
     end
   endtask
 
   task automatic finish_run();
+    int missing;
     finishing = 1;
-    if (!case_mode && !failed) begin
+    missing = 0;
+    if (!failed) begin
       for (int p = 0; p < 4; p++) begin
         if (rx_beats[p].size() != 0) fail($sformatf("port %0d: frame unfinished at the end (%s)", p, rx_header(p)));
-        for (int i = next_index[p]; i < expected[p].size(); i++) begin
-          if (!expected[p][i].droppable) begin
-            fail($sformatf("port %0d: frame %s never came", p, frame_name(expected[p][i])));
-            break;
-          end
-          frames_dropped[p]++;
+      end
+    end
+    if (!failed && case_mode) begin
+      for (int j = 0; j < case_job_port.size() && !failed; j++) begin
+        if (case_job_frame[j] + case_job_seen[j] != case_job_frame[j + 1]) begin
+          fail($sformatf("job %0d: %0d of %0d frames came", j, case_job_seen[j], case_job_frame[j + 1] - case_job_frame[j]));
         end
+      end
+    end
+    if (!failed && !case_mode) begin
+      foreach (jobs[j]) begin
+        if (jobs[j].seen < jobs[j].count && !jobs[j].droppable) begin
+          fail($sformatf("job %0d: frame %s never came", j, frame_name(job_frame(j, jobs[j].seen, 0))));
+          break;
+        end
+        if (jobs[j].port < 0) missing++;
       end
     end
     if (!failed && ring_pass.size() != 0) fail("ring: a frame did not pass through");
@@ -987,12 +1164,14 @@ module ulp_tb;
 
     for (int p = 0; p < 4; p++) begin
       if (case_mode) begin
-        $display("port %0d: %0d frames, %0d of %0d beats", p, case_frames[p], case_index[p], case_beats[p].size());
+        $display("port %0d: %0d jobs, %0d frames", p, case_jobs[p], case_frames[p]);
       end else begin
-        $display("port %0d: %0d whole frames, %0d aborted, %0d cut by reset, %0d dropped",
-                 p, frames_whole[p], frames_aborted[p], frames_cut[p], frames_dropped[p]);
+        $display("port %0d: %0d jobs, %0d whole frames, %0d aborted, %0d cut by reset",
+                 p, jobs_taken[p], frames_whole[p], frames_aborted[p], frames_cut[p]);
       end
     end
+    if (case_mode) $display("jobs %0d, frames %0d", case_job_port.size(), case_total);
+    else $display("jobs %0d, of which %0d never came", jobs.size(), missing);
     $display("RE beats %0d, descriptors %0d, core_clk cycles %0d", beats_sent, descriptors_sent, core_cycle);
     if (failed) $display("BENCH FAIL %s: %s", test_name, fail_reason);
     else $display("BENCH PASS");
@@ -1019,7 +1198,7 @@ module ulp_tb;
   // ---------------------------------------------------------------------------
 
   logic [191:0] stim [262144];
-  logic [79:0]  port_file [131072];
+  logic [79:0]  frame_file [262144];
   logic [127:0] case_config [1];
 
   function automatic bit file_exists(input string path);
@@ -1033,6 +1212,7 @@ module ulp_tb;
   task automatic load_case(input string folder);
     string path;
     bit    closed;
+    bit    frame_open;
 
     path = {folder, "/config.hex"};
     if (!file_exists(path)) begin
@@ -1052,20 +1232,43 @@ module ulp_tb;
     for (int i = 0; i < 262144; i++) stim[i] = '0;
     $readmemh(path, stim);
 
-    for (int p = 0; p < 4; p++) begin
-      path = {folder, $sformatf("/port%0d.hex", p)};
-      if (!file_exists(path)) begin
-        fail($sformatf("case file %s missing", path));
-        return;
+    // Beats of every job in order: bit 78 marks a job's first beat, and a
+    // line with bit 79 alone ends the file. Lines past the end of the file
+    // read as all ones, which is no end marker.
+    path = {folder, "/frames.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("case file %s missing", path));
+      return;
+    end
+    for (int i = 0; i < 262144; i++) frame_file[i] = '1;
+    $readmemh(path, frame_file);
+    closed = 0;
+    frame_open = 0;
+    for (int i = 0; i < 262144 && !closed && !failed; i++) begin
+      if (frame_file[i] === {1'b1, 79'h0}) begin
+        closed = 1;
+      end else if (frame_file[i][79] || frame_file[i][77:73] != 5'd0 || $isunknown(frame_file[i])) begin
+        fail($sformatf("%s line %0d is no beat: %h", path, i + 1, frame_file[i]));
+      end else begin
+        if (frame_file[i][78]) begin
+          if (frame_open) fail($sformatf("%s line %0d starts a job inside a frame", path, i + 1));
+          case_job_frame.push_back(case_frame_line.size());
+        end
+        if (!frame_open) begin
+          if (case_job_frame.size() == 0) fail($sformatf("%s begins without a job", path));
+          case_frame_line.push_back(case_lines.size());
+        end
+        case_lines.push_back(frame_file[i]);
+        frame_open = !frame_file[i][72];
       end
-      for (int i = 0; i < 131072; i++) port_file[i] = {1'b1, 79'h0};
-      $readmemh(path, port_file);
-      closed = 0;
-      for (int i = 0; i < 131072 && !closed; i++) begin
-        if (port_file[i][79]) closed = 1;
-        else case_beats[p].push_back(port_file[i]);
-      end
-      if (!closed) fail($sformatf("%s has no end marker", path));
+    end
+    if (!closed) fail($sformatf("%s has no end marker", path));
+    if (frame_open) fail($sformatf("%s ends inside a frame", path));
+    case_frame_line.push_back(case_lines.size());
+    case_job_frame.push_back(case_frame_line.size() - 1);
+    for (int j = 0; j + 1 < case_job_frame.size(); j++) begin
+      case_job_port.push_back(-1);
+      case_job_seen.push_back(0);
     end
   endtask
 
@@ -1092,19 +1295,19 @@ module ulp_tb;
         4'd6: reg_read(command[8:0], command[63:32], command[95:64]);
         4'd7: begin
           cycles = 0;
-          while (!failed && !(case_frames[0] >= command[47:32] && case_frames[1] >= command[63:48]
-                              && case_frames[2] >= command[79:64] && case_frames[3] >= command[95:80])) begin
+          while (!failed && case_total < command[63:32]) begin
             core_edge();
             cycles++;
             if (cycles > command[31:0]) begin
-              fail($sformatf("command %0d: frames %0d %0d %0d %0d after %0d cycles, expected %0d %0d %0d %0d",
-                             i, case_frames[0], case_frames[1], case_frames[2], case_frames[3], cycles,
-                             command[47:32], command[63:48], command[79:64], command[95:80]));
+              fail($sformatf("command %0d: %0d frames after %0d cycles, expected %0d (ports %0d %0d %0d %0d)",
+                             i, case_total, cycles, command[63:32],
+                             case_frames[0], case_frames[1], case_frames[2], case_frames[3]));
             end
           end
           close_phase();
         end
         4'd8: set_tready(int'(command[1:0]), command[3:2], command[63:32]);
+        4'd9: reg_read(port_register(int'(command[1:0]), 7), case_frames[command[1:0]], 32'hffff_ffff);
         default: fail($sformatf("command %0d: unknown opcode %0d", i, command[191:188]));
       endcase
       if (failed) done = 1;
@@ -1112,10 +1315,7 @@ module ulp_tb;
     re_valid <= 1'b0;
 
     // Drain, then allow time for any extra beat
-    while (!failed && !(case_index[0] == case_beats[0].size() && case_index[1] == case_beats[1].size()
-                        && case_index[2] == case_beats[2].size() && case_index[3] == case_beats[3].size())) begin
-      core_edge();
-    end
+    while (!failed && case_total < case_frame_line.size() - 1) core_edge();
     core_idle(2000);
     if (measured_ports != 4'h0) begin
       close_phase();
@@ -1385,7 +1585,7 @@ module ulp_tb;
       if (i % 6 == 5) begin
         wait_frames_done(20000);
         core_idle(200);
-        for (int p = 0; p < 4; p++) reg_read(port_register(p, 7), model_frames[p], 32'hffff_ffff);
+        for (int p = 0; p < 4; p++) reg_read(port_register(p, 7), frames_sent[p], 32'hffff_ffff);
       end
       air_now = next_slot(air_now);
       strobe(air_now);
@@ -1492,6 +1692,21 @@ module ulp_tb;
     air_now = next_symbol(air);
     send_symbol(air_now, sections, 16'h8001, 0, 272);
 
+    // Early: a descriptor for the next subframe is taken while REs of this
+    // subframe that no descriptor covers still stream, and must be kept
+    air_now = next_symbol(air_now);
+    air = air_now;
+    do air = next_slot(air); while (air.subframe == air_now.subframe);
+    sections.delete();
+    sections.push_back(make_section(330, 20, 12, 1, 13));
+    plan_symbol(air, sections, 16'h4100, 20, 31);
+    drive_desc(descriptor(sections[0], air));
+    strobe(air_now);
+    stream(air_now, 16'h4100, 0, 40);
+    air_now = air;
+    strobe(air_now);
+    stream(air_now, 16'h4100, 20, 31);
+
     wait_frames_done(60000);
     core_idle(500);
     check_counters(1);
@@ -1507,6 +1722,22 @@ module ulp_tb;
     end
   endtask
 
+  // No port offers a beat for the given number of cycles, so that jobs which
+  // may be dropped have also ended before the next part of a run
+  task automatic wait_quiet(input int cycles, input int timeout);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < cycles && !failed) begin
+      @(negedge core_clk);
+      quiet = (axis_tvalid == 4'h0) ? quiet + 1 : 0;
+      core_edge();
+      waited++;
+      if (waited > timeout) fail($sformatf("ports still sending after %0d cycles", timeout));
+    end
+  endtask
+
   task automatic wait_mid_frame(input int p, input int beats);
     while (rx_beats[p].size() < beats) core_edge();
   endtask
@@ -1518,6 +1749,10 @@ module ulp_tb;
   task automatic run_stall();
     real         share;
     logic [31:0] dropped;
+    bit          all_dropped;
+    int          first;
+    int          aborted;
+    int          whole;
 
     watchdog_cycles = 150000;
     configure_ports(4'hf);
@@ -1555,10 +1790,168 @@ module ulp_tb;
       reg_read(port_register(p, 9), 32'h0, 32'hffff_ffff);
       if (p != 2) reg_read(port_register(p, 8), 32'h0, 32'hffff_ffff);
     end
-    reg_access(0, port_register(2, 8), 32'h0, dropped);
+    check_drops(2, 0, jobs.size(), dropped, all_dropped);
     if (dropped < 1) fail("port 2: no job dropped after the stall");
-    reg_read(9'h008, dropped, 32'hffff_ffff);
-    $display("port 2: %0d jobs dropped", dropped);
+    reg_read(9'h008, drops_seen[2], 32'hffff_ffff);
+    check_turns(2, 0, jobs.size(), all_dropped);
+
+    // Port 1 taken out of service while it sends a job of two frames (39
+    // and 1 PRBs at 12 bits). It finishes the frame it is writing and drops
+    // the job, and gets no job after.
+    wait_quiet(1000, 20000);
+    first = jobs.size();
+    fork
+      four_port_traffic(2, 12, 80);
+      begin
+        wait_mid_frame(1, 20);
+        reg_write(9'h001, 32'hd);
+        mark_droppable(4'h2);
+      end
+    join
+    wait_frames_done(60000);
+    wait_quiet(1000, 20000);
+    for (int j = first; j < jobs.size(); j++) begin
+      if (jobs[j].port >= 0 && jobs[j].port != 1 && jobs[j].seen < jobs[j].count) begin
+        fail($sformatf("job %0d cut short on port %0d", j, jobs[j].port));
+      end
+    end
+    check_drops(1, first, jobs.size(), dropped, all_dropped);
+    if (dropped < 1) fail("port 1: no job dropped when it left service");
+
+    // No port in service: jobs are dropped at once, and the sequence IDs
+    // after them skip their frames
+    reg_write(9'h001, 32'h0);
+    traffic_symbol(450, 0, 40, 1, 9, 16'h8421);
+    core_idle(3000);
+    if (rx_beats[0].size() + rx_beats[1].size() + rx_beats[2].size() + rx_beats[3].size() != 0
+        || axis_tvalid != 4'h0) begin
+      fail("a port sends with no port in service");
+    end
+    reg_write(9'h001, 32'hf);
+    traffic_symbol(451, 0, 40, 0, 10, 16'h8421);
+    wait_frames_done(40000);
+
+    // Each port's own time-out of 100 cycles: tready low for 85 cycles keeps
+    // the frame, and for 120 cycles aborts it. The second stall waits for
+    // beat 70 of a job's first frame (30 PRBs, 189 beats), which the core
+    // side is still writing, so the job is dropped.
+    wait_quiet(1000, 20000);
+    for (int p = 0; p < 4; p++) reg_write(port_register(p, 5), 32'd100);
+    for (int p = 0; p < 4; p++) begin
+      first = jobs.size();
+      aborted = frames_aborted[p];
+      fork
+        four_port_traffic(2, 16, 40);
+        begin
+          wait_mid_frame(p, 30);
+          set_tready(p, 2'd2, 32'h0);
+          repeat (85) port_edge(p);
+          set_tready(p, 2'd0, 32'h0);
+          whole = frames_whole[p];
+          while (frames_whole[p] == whole) core_edge();
+          wait_mid_frame(p, 70);
+          set_tready(p, 2'd2, 32'h0);
+          repeat (120) port_edge(p);
+          mark_droppable(4'(1 << p));
+          set_tready(p, 2'd0, 32'h0);
+        end
+      join
+      wait_frames_done(60000);
+      wait_quiet(1000, 20000);
+      if (frames_aborted[p] != aborted + 1) begin
+        fail($sformatf("port %0d: %0d aborts for stalls of 85 and 120 cycles against a time-out of 100",
+                       p, frames_aborted[p] - aborted));
+      end
+      for (int j = first; j < jobs.size(); j++) begin
+        if (jobs[j].port >= 0 && jobs[j].port != p && jobs[j].seen < jobs[j].count) begin
+          fail($sformatf("job %0d cut short on port %0d", j, jobs[j].port));
+        end
+      end
+      check_drops(p, first, jobs.size(), dropped, all_dropped);
+      check_turns(p, first, jobs.size(), all_dropped);
+    end
+
+    core_idle(500);
+    reg_read(9'h009, model_windows, 32'hffff_ffff);
+    for (int p = 0; p < 4; p++) reg_read(port_register(p, 9), 32'h0, 32'hffff_ffff);
+    check_drop_sum();
+  endtask
+
+  // Jobs that never came were dropped by port p (the caller has seen that
+  // no other port dropped one in the range), and a job that p cut short may
+  // have been. What the port's JOBS_DROPPED has gained since the last look
+  // lies between the two counts.
+  task automatic check_drops(input int p, input int first, input int last, output logic [31:0] dropped,
+                             output bit all_dropped);
+    int          missing;
+    int          short_jobs;
+    logic [31:0] count;
+    missing = 0;
+    short_jobs = 0;
+    for (int j = first; j < last; j++) begin
+      if (jobs[j].port < 0) missing++;
+      else if (jobs[j].port == p && (jobs[j].broken || jobs[j].seen < jobs[j].count)) short_jobs++;
+    end
+    reg_access(0, port_register(p, 8), 32'h0, count);
+    dropped = count - drops_seen[p];
+    drops_seen[p] = count;
+    if (dropped < missing || dropped > missing + short_jobs) begin
+      fail($sformatf("port %0d: JOBS_DROPPED rose by %0d, with %0d jobs missing and %0d cut short",
+                     p, dropped, missing, short_jobs));
+    end
+    all_dropped = (dropped == missing + short_jobs);
+    $display("port %0d: %0d jobs dropped, %0d never came, %0d cut short", p, dropped, missing, short_jobs);
+  endtask
+
+  // After port p has dropped a job it is not clean, and until it sends a job
+  // whole again it may take a job only in its turn: when no port is free and
+  // clean and the rotation starts at p, that is, when the job before went to
+  // the port before p. Jobs that never came count as dealt to p. When not
+  // every job cut short was counted as dropped, the cut one may have ended
+  // clean, as it does when no more than a FIFO of its words follow the cut,
+  // and the job after it is then let pass once.
+  task automatic check_turns(input int p, input int first, input int last, input bit all_dropped);
+    int stopped;
+    int previous;
+    int behind;
+    int turns;
+    bit excused;
+
+    previous = (p + 3) % 4;
+    stopped = -1;
+    for (int j = first; j < last && stopped < 0; j++) begin
+      if (jobs[j].port == p && jobs[j].broken_at >= 0) stopped = j;
+    end
+    if (stopped < 0) begin
+      fail($sformatf("port %0d: no job was cut short", p));
+      return;
+    end
+    for (int j = first; j < stopped; j++) begin
+      if (jobs[j].port < 0) fail($sformatf("job %0d, dealt before port %0d stopped, never came", j, p));
+    end
+
+    behind = 0;
+    for (int i = jobs[stopped].broken_at + 1; i < jobs[stopped].count; i++) begin
+      behind += (frame_length(planned[jobs[stopped].first + i]) + 7) / 8;
+    end
+    excused = !all_dropped && behind <= 64;
+    turns = 0;
+    for (int j = stopped + 1; j < last && !failed; j++) begin
+      if (jobs[j].port >= 0 && jobs[j].port != p) continue;
+      if (excused) begin
+        excused = 0;
+      end else begin
+        turns++;
+        if (jobs[j - 1].port < 0) begin
+          fail($sformatf("port %0d took jobs %0d and %0d in a row while not clean", p, j - 1, j));
+        end else if (jobs[j - 1].port != previous) begin
+          fail($sformatf("port %0d took job %0d while not clean out of its turn: job %0d went to port %0d",
+                         p, j, j - 1, jobs[j - 1].port));
+        end
+      end
+      if (jobs[j].port == p && !jobs[j].broken && jobs[j].seen == jobs[j].count) break;
+    end
+    $display("port %0d: stopped in job %0d, then took %0d jobs in its turn before one went out whole", p, stopped, turns);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1574,10 +1967,9 @@ module ulp_tb;
     core_rst_n = 1'b0;
     stream_stop = 1;
     mark_droppable(4'hf);
-    for (int p = 0; p < 4; p++) begin
-      epoch_floor[p] = expected[p].size();
-      epoch_time[p] = $realtime + 64.0;
-    end
+    epoch_floor = jobs.size();
+    epoch_time = $realtime + 64.0;
+    for (int p = 0; p < 4; p++) frames_sent[p] = 0;
     model_reset();
     stored_at_most = 0;
 
@@ -1711,11 +2103,16 @@ module ulp_tb;
   // ---------------------------------------------------------------------------
 
   task automatic run_reset_port();
-    int cycles_idle;
+    int          cycles_idle;
+    int          first [4];
+    int          last [4];
+    logic [31:0] dropped;
+    bit          all_dropped;
 
     watchdog_cycles = 150000;
     configure_ports(4'hf);
     for (int p = 0; p < 4; p++) begin
+      first[p] = jobs.size();
       fork
         four_port_traffic(2, 8 + 2 * p, 40);
         begin
@@ -1738,6 +2135,8 @@ module ulp_tb;
         end
       join
       wait_frames_done(60000);
+      wait_quiet(1000, 20000);
+      last[p] = jobs.size();
     end
 
     // Clean traffic, every frame whole
@@ -1746,20 +2145,28 @@ module ulp_tb;
     core_idle(500);
     reg_read(9'h009, model_windows, 32'hffff_ffff);
     for (int p = 0; p < 4; p++) reg_read(port_register(p, 9), 32'h0, 32'hffff_ffff);
+    for (int p = 0; p < 4; p++) begin
+      for (int j = first[p]; j < last[p]; j++) begin
+        if (jobs[j].port >= 0 && jobs[j].port != p && jobs[j].broken) fail($sformatf("job %0d cut short on port %0d", j, jobs[j].port));
+      end
+      check_drops(p, first[p], last[p], dropped, all_dropped);
+      check_turns(p, first[p], last[p], all_dropped);
+    end
     check_drop_sum();
   endtask
 
-  // JOBS_DROPPED of the top is the sum of the partitions'
+  // JOBS_DROPPED of the top is the sum of the partitions' and of the jobs
+  // dropped at once with no port in service
   task automatic check_drop_sum();
     logic [31:0] value;
     logic [31:0] sum;
-    sum = 0;
+    sum = model_dropped_at_once;
     for (int p = 0; p < 4; p++) begin
       reg_access(0, port_register(p, 8), 32'h0, value);
       sum += value;
     end
     reg_read(9'h008, sum, 32'hffff_ffff);
-    $display("jobs dropped: %0d", sum);
+    $display("jobs dropped: %0d, of which %0d with no port in service", sum, model_dropped_at_once);
   endtask
 
   // ---------------------------------------------------------------------------

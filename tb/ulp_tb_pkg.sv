@@ -39,8 +39,24 @@ package ulp_tb_pkg;
     logic [47:0] mac_da;
     logic [47:0] mac_sa;
     logic [15:0] vlan;
-    bit          droppable;
   } frame_t;
+
+  // One planned job: its frames, and what the bench has seen of it. The
+  // addresses are every port's at the time the job was planned, since the
+  // port that takes it is known only from its first frame.
+  typedef struct {
+    int               first;
+    int               count;
+    int               port;
+    int               seen;
+    bit               droppable;
+    bit               broken;
+    int               broken_at;
+    logic [3:0]       in_service;
+    logic [3:0][47:0] mac_da;
+    logic [3:0][47:0] mac_sa;
+    logic [3:0][15:0] vlan;
+  } job_t;
 
   // First failure of the run
   bit    failed = 0;
@@ -236,16 +252,16 @@ package ulp_tb_pkg;
     return length;
   endfunction
 
-  // Whole frame as bytes on the wire, without FCS; returns its length
-  function automatic int build_frame(input frame_t f, output logic [7:0] bytes [FRAME_MAX]);
-    int length;
-    int prb_bytes;
-    logic [15:0] pair;
-    logic [15:0] samples [24];
+  function automatic int frame_length(input frame_t f);
+    return 36 + f.num_prb * (1 + 3 * f.width);
+  endfunction
 
-    for (int i = 0; i < FRAME_MAX; i++) bytes[i] = 8'h00;
-    prb_bytes = 1 + 3 * f.width;
-    length = 36 + f.num_prb * prb_bytes;
+  // The 36 header bytes of a frame
+  function automatic void build_header(input frame_t f, inout logic [7:0] bytes [FRAME_MAX]);
+    int length;
+    logic [15:0] pair;
+
+    length = frame_length(f);
 
     for (int i = 0; i < 6; i++) begin
       bytes[i]     = f.mac_da[8 * (5 - i) +: 8];
@@ -276,6 +292,18 @@ package ulp_tb_pkg;
     bytes[33] = 8'(f.num_prb);
     bytes[34] = {((f.width == 16) ? 4'd0 : f.width[3:0]), (f.method ? 4'd3 : 4'd1)};
     bytes[35] = 8'h00;
+  endfunction
+
+  // Whole frame as bytes on the wire, without FCS; returns its length
+  function automatic int build_frame(input frame_t f, output logic [7:0] bytes [FRAME_MAX]);
+    int length;
+    int prb_bytes;
+    logic [15:0] samples [24];
+
+    for (int i = 0; i < FRAME_MAX; i++) bytes[i] = 8'h00;
+    prb_bytes = 1 + 3 * f.width;
+    length = frame_length(f);
+    build_header(f, bytes);
 
     for (int m = 0; m < f.num_prb; m++) begin
       for (int i = 0; i < 24; i++) samples[i] = re_sample(f.air, f.layer, f.start_prb + m, i);

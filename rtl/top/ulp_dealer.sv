@@ -1,11 +1,11 @@
-// Job dealing to the partitions in strict rotation, with bank ownership.
-// The staged job goes to the next port in service after the one that took
-// the previous job, and waits while that port holds a job or its layer has
-// one running. Everything the dealer hears from the partition links, the
-// clock regions and the registers arrives in local copies, so the deal is
-// decided from flops beside it. The partition's and the bank group's pending
-// terms are raised first, and the job is sent once both regions have been
-// awake for two cycles. With no port in service the job is dropped.
+// Job dealing to the partitions, with bank ownership.
+// A job goes to the first port in rotation order, counted from the one after
+// the last taker, that is free and whose previous job was not dropped. When
+// there is none it waits for the first port in service of the rotation, unless
+// a free and clean port turns up first, and a chosen port keeps the job. The
+// chosen partition and the layer's bank group get their pending terms first,
+// and the job is sent once both have been awake for two cycles. Every input
+// arrives in a local copy, so the choice and the deal start from flops here.
 module ulp_dealer (
   input  logic             core_clk,
   input  logic             rst_n,
@@ -56,14 +56,23 @@ module ulp_dealer (
   logic [3:0]       held;
   logic [3:0][3:0]  held_layer;
   logic [3:0][8:0]  held_end;
-  logic             started;
-  logic [1:0]       last_port;
-  logic [1:0]       target_port;
+  logic [3:0]       clean;
+  logic [1:0]       rotation_start;
+  logic [3:0]       free;
+  logic [3:0]       free_clean;
+  logic             clean_found;
+  logic [1:0]       clean_port;
   logic             any_in_service;
+  logic [1:0]       rotation_port;
   logic [3:0]       job_layer;
   logic [1:0]       job_group;
   logic             layer_busy;
   logic             want;
+  logic             keep;
+  logic             pick_valid;
+  logic [1:0]       pick_port;
+  logic             chosen;
+  logic [1:0]       chosen_port;
   logic [3:0]       part_request;
   logic [3:0]       group_request;
   logic [3:0]       port_open;
@@ -98,26 +107,25 @@ module ulp_dealer (
     end
   end
 
-  // Rotation
-  // After reset the search starts at port 0, later at the port after the
-  // one that took the last job.
-  always_comb begin
+  // Rotation search, returning {found, port}
+  function automatic logic [2:0] first_in_rotation(input logic [3:0] ports, input logic [1:0] start);
     logic [1:0] candidate;
-    logic       found;
-    target_port = 2'd0;
-    found       = 1'b0;
-    for (int step = 0; step < 4; step++) begin
-      candidate = started ? (last_port + 2'(step + 1)) : 2'(step);
-      if (!found && in_service[candidate]) begin
-        target_port = candidate;
-        found       = 1'b1;
+    first_in_rotation = 3'b000;
+    for (int step = 3; step >= 0; step--) begin
+      candidate = start + 2'(step);
+      if (ports[candidate]) begin
+        first_in_rotation = {1'b1, candidate};
       end
     end
-  end
+  endfunction
 
-  assign any_in_service = in_service != 4'd0;
+  // Port choice
+  assign free       = in_service & ~held & port_ready;
+  assign free_clean = free & clean;
 
-  // Pending terms, raised from the moment the job waits for its port
+  assign {clean_found, clean_port}       = first_in_rotation(free_clean, rotation_start);
+  assign {any_in_service, rotation_port} = first_in_rotation(in_service, rotation_start);
+
   always_comb begin
     layer_busy = 1'b0;
     for (int p = 0; p < 4; p++) begin
@@ -129,6 +137,22 @@ module ulp_dealer (
 
   assign want = job_valid && !layer_busy && any_in_service;
 
+  // A chosen port lapses only when it leaves service, since a register write
+  // applies from the next job dealt. The search then starts over.
+  assign keep       = chosen && in_service[chosen_port];
+  assign pick_valid = want && (keep || clean_found || free[rotation_port]);
+
+  always_comb begin
+    if (keep) begin
+      pick_port = chosen_port;
+    end else if (clean_found) begin
+      pick_port = clean_port;
+    end else begin
+      pick_port = rotation_port;
+    end
+  end
+
+  // Pending terms
   always_comb begin
     part_request  = held;
     group_request = '0;
@@ -137,9 +161,11 @@ module ulp_dealer (
         group_request[held_layer[p][3:2]] = 1'b1;
       end
     end
+    if (pick_valid) begin
+      part_request[pick_port] = 1'b1;
+    end
     if (want) begin
-      part_request[target_port] = 1'b1;
-      group_request[job_group]  = 1'b1;
+      group_request[job_group] = 1'b1;
     end
   end
 
@@ -161,29 +187,31 @@ module ulp_dealer (
     end
   end
 
-  assign port_open  = ~held & port_ready & part_awake & part_job_pending & part_asked_before;
+  assign port_open  = free & part_awake & part_job_pending & part_asked_before;
   assign group_open = group_awake & group_job_pending & group_asked_before;
 
   // Dealing
-  // The links take the job bus a cycle after the send, so no job is dealt in
-  // the cycle right after another.
-  assign deal         = want && port_open[target_port] && group_open[job_group] && (job_send == '0);
+  // Only a registered choice is dealt, so the search stays off the send path.
+  // A deal clears the choice, which also keeps the cycle after a send free of
+  // deals, as the links need because they take the job bus a cycle late.
+  assign deal         = chosen && job_valid && port_open[chosen_port] && group_open[job_group];
   assign job_drop_now = job_valid && !layer_busy && !any_in_service;
   assign job_take     = deal || job_drop_now;
 
-  // Send registers
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      job_send  <= '0;
-      own_set   <= '0;
-      started   <= 1'b0;
-      last_port <= '0;
+      chosen         <= 1'b0;
+      chosen_port    <= '0;
+      rotation_start <= '0;
+      job_send       <= '0;
+      own_set        <= '0;
     end else begin
-      job_send <= deal ? (4'd1 << target_port) : 4'd0;
-      own_set  <= deal ? (4'd1 << target_port) : 4'd0;
+      chosen      <= pick_valid && !deal;
+      chosen_port <= pick_port;
+      job_send    <= deal ? (4'd1 << chosen_port) : 4'd0;
+      own_set     <= deal ? (4'd1 << chosen_port) : 4'd0;
       if (deal) begin
-        started   <= 1'b1;
-        last_port <= target_port;
+        rotation_start <= chosen_port + 2'd1;
       end
     end
   end
@@ -201,7 +229,7 @@ module ulp_dealer (
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         held[p] <= 1'b0;
-      end else if (deal && (target_port == 2'(p))) begin
+      end else if (deal && (chosen_port == 2'(p))) begin
         held[p] <= 1'b1;
       end else if (finished[p]) begin
         held[p] <= 1'b0;
@@ -209,7 +237,15 @@ module ulp_dealer (
     end
 
     always_ff @(posedge core_clk) begin
-      if (deal && (target_port == 2'(p))) begin
+      if (!rst_n) begin
+        clean[p] <= 1'b1;
+      end else if (finished[p]) begin
+        clean[p] <= !dropped_seen[p];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (deal && (chosen_port == 2'(p))) begin
         held_layer[p] <= job_layer;
         held_end[p]   <= job_end_pointer;
         own_layer[p]  <= job_layer;
@@ -254,13 +290,44 @@ module ulp_dealer (
   end
 
   // Checks
-  no_double_deal: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    !(deal && held[target_port]))
-    else $error("job dealt to a partition that holds one");
+  // The rotation checks compare each port's distance from the search start.
+  logic checks_on;
+
+  ulp_checks_on u_checks_on (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  choice_kept: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    (chosen && !deal && in_service[chosen_port]) |=> (chosen && (chosen_port == $past(chosen_port))))
+    else $error("chosen port changed before the job was sent");
+
+  deal_spacing: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    !(deal && (job_send != '0)))
+    else $error("job dealt in the cycle after a send");
+
+  for (genvar p = 0; p < 4; p++) begin : g_rule_check
+    send_to_free: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
+      job_send[p] |-> $past(in_service[p] && !held[p] && port_ready[p]))
+      else $error("job sent to port %0d, which was not free", p);
+
+    first_clean: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
+      (pick_valid && !keep && (free_clean != '0)) |->
+        (free_clean[pick_port]
+         && !(free_clean[p] && (2'(2'(p) - rotation_start) < 2'(pick_port - rotation_start)))))
+      else $error("port %0d is free and clean and comes before the chosen port", p);
+
+    first_in_service: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
+      (pick_valid && !keep && (free_clean == '0)) |->
+        (free[pick_port]
+         && !(in_service[p] && (2'(2'(p) - rotation_start) < 2'(pick_port - rotation_start)))))
+      else $error("port %0d is in service and comes before the chosen port", p);
+  end
 
   for (genvar p = 0; p < 4; p++) begin : g_owner_check
     for (genvar q = p + 1; q < 4; q++) begin : g_pair
-      one_owner: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+      one_owner: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
         !(held[p] && held[q] && (held_layer[p] == held_layer[q])))
         else $error("two partitions hold jobs of one layer");
     end
