@@ -467,20 +467,14 @@ by the top's testbench as ``dut.u_port0``, with the same runs as the top. The
 partition leaves the job's layer bits (``job_data[3:0]``) and ``test_mode``
 unread, which ``[[allow]]`` records.
 
-What is still open
-------------------
-
-The bump positions of the top's M8 and M9 mesh are not placed yet, so the
-top's ``[power]`` has no sources and its IR drop cannot be judged.
-``signoff/pending`` carries that row.
+Views and flat timing
+---------------------
 
 The top reads the partition's views from ``build/ulp_port/views/``
 (``ulp_port.lef`` and ``ulp_port_slow.lib``, ``ulp_port_typical.lib`` and
-``ulp_port_fast.lib``, each written in a session with one corner loaded). The
-flow takes them from the placed partition for now. The final DEF and GDS of
-both levels (``build/LEVEL/final/``) come with the routing stages, and the
-views must then be written again from the routed partition.
-
-All budgets above rest on estimated cell and wire delays. Once the partition
-is routed, the top's paths to and from the partition pins are judged against
-its timing views, and flat timing across both levels judges the split.
+``ulp_port_fast.lib``), each written in a session with one corner loaded,
+from the routed partition with its extracted parasitics and from the mode
+file alone, without the driving cells. The top's paths to and from the
+partition pins are judged against those views, and flat timing across both
+levels (``make flat-timing``) judges the split with the partitions' own
+netlists and parasitics.

@@ -710,11 +710,46 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The drops of the two levels add, so the 3% per rail is shared out: 0.5% in a
-partition (3.2 mV at 0.63 V) and 2.5% at the top (15.8 mV). The macros are
-taken at 6 mW per ring bank, 3 mW for the descriptor SRAM and 2 mW per FIFO
-macro. The bank row draws most of it, 96 mW of the 107 mW in macros, which is
-why the M5 straps run over the macros and land on the M8/M9 mesh through the
-pads left on M6. The logic's share comes from the workload run's activity.
+partition and 2.5% at the top. The drop is checked at the typical corner, where
+these are 3.5 mV and 17.5 mV of 0.7 V. The macros are taken at 6 mW per ring
+bank, 3 mW for the descriptor SRAM and 2 mW per FIFO macro. The bank row draws
+most of it, 96 mW of the 107 mW in macros, which is why the M5 straps run over
+the macros and rise to the M8/M9 mesh through via stacks that leave only small
+pads on M6. The logic's share comes from the workload run's activity.
+
+The top is fed from bumps 16 um wide on a 43.2 um square pitch, with VDD and
+VSS alternating as on a checkerboard. On the 428.6 x 198.2 um die that is 10
+columns by 5 rows, centred, or 25 bumps per rail. A bump feeds the M9 straps of
+its own net that lie under it. M9 runs at 7.2 um, a sixth of the bump pitch, so
+every bump covers two straps of its net. The sign-off configuration feeds the
+drop check at points along those straps, which the flow's bump script lists
+from the grid.
+
+We took the pitch from the drop on the routed top, with the partitions at
+their own run's power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top fed from
+     - VDD
+     - VSS
+   * - every M9 strap, along its whole length
+     - 0.89%
+     - 0.82%
+   * - bumps at 43.2 um
+     - 1.44%
+     - 1.38%
+   * - bumps at 64.8 um
+     - 2.36%
+     - 2.06%
+
+Feeding every strap shows what the layers below M9 take. At 64.8 um almost
+nothing is left of the 2.5% for a change in power, while 43.2 um leaves about
+1%. The first two rows are the sign-off check's own figures. The last comes
+from the same solver, fed at the points that the bump script gives for that
+pitch. The worst point in all three is the descriptor SRAM, whose 8 mA enter
+through 28 M4 pin bars, against 110 on a ring bank.
 
 Throughput
 ~~~~~~~~~~

@@ -105,7 +105,12 @@ OWN_CHECKS ?=
 SIGNOFF_STEPS = $(BUILD)/signoff-steps
 # Sign-off takes more memory with each thread, so it runs on fewer than the flow
 SIGNOFF_THREADS ?= 4
-signoff:
+
+# The top's bump feed points follow its grid, so they are written again with it
+signoff/ulp_top.bumps.toml: $(BUILD)/ulp_top/pdn.odb flow/ulp_top/bumps.py flow/ulp_top/settings.tcl
+	python3 flow/ulp_top/bumps.py $(BUILD)/ulp_top/pdn.def --settings flow/ulp_top/settings.tcl --out $@
+
+signoff: signoff/ulp_top.bumps.toml
 	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS); passed=0; failed=0; \
 	step() { name=$$1; shift; echo "== $$name"; \
 	  if "$$@" > $(SIGNOFF_STEPS)/$$name.log 2>&1; then echo "PASS $$name"; passed=$$((passed + 1)); \

@@ -1,5 +1,5 @@
 # Lanarkite-ULP top level
-include = "signoff/ulp_top.limits.toml"
+include = ["signoff/ulp_top.limits.toml", "signoff/ulp_top.bumps.toml"]
 design = "design.json"
 
 [files]

@@ -37,8 +37,10 @@ set rail_width 0.018
 set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch 5.4
-set strap_offset 2.7
+# Straps every 2.7 um: at 5.4 um only one strap of each net crossed the FIFO
+# macro, and the drop there was 0.63% against the partition's 0.5% share.
+set strap_pitch 2.7
+set strap_offset 1.35
 
 # Placement
 set signal_layers M2-M5

@@ -78,28 +78,37 @@ set pin_groups {
 set core_clock_pins {core_clk 2.0 core_rst_n 3.5}
 
 # Power grid
+# Bumps stand on a square pitch, VDD and VSS alternating as on a checkerboard, and feed
+# the M9 straps under them. The M9 pitch divides the bump pitch, so every bump covers
+# the same straps.
 set grid_pin_layer M9
+set bump_pitch 43.2
+set bump_size 16.0
 set rail_width 0.018
+# M5 straps 2.7 um apart keep the rails short under the dense register and clock-gate
+# clusters of the west end, which were the worst spots of the drop map at 5.4 um.
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
-set m5_offset 2.7
+set m5_pitch 2.7
+set m5_offset 1.35
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 2.7
 set m7_width 0.544
 set m7_spacing 0.128
-set m7_pitch 10.8
-set m7_offset 5.4
-set m8_width 1.6
+set m7_pitch 5.4
+# M8 and M9 at the deck's widest, 2 um
+set m8_width 2.0
 set m8_spacing 1.0
-set m8_pitch 21.6
-set m8_offset 10.8
-set m9_width 1.6
+set m8_pitch 10.8
+set m8_offset 5.4
+set m9_width 2.0
 set m9_spacing 1.0
-set m9_pitch 21.6
-set m9_offset 10.8
+set m9_pitch 7.2
+set m9_offset 3.6
+set m5_m8_cut_pitch 0.078
+set m5_m8_rows 6
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
