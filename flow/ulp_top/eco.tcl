@@ -28,6 +28,13 @@ set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 extract_parasitics {*}$extraction
 report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(STAGE_OUT).before.rpt
 
+# The routed clock wires come out longer than the tree builder foresaw where they
+# cross the crowded channel, and the registers behind long gated nets there end up
+# late. The trees are evened out on the routed wires first.
+repair_clock_tree -max_skew $cts_max_skew -judge_by skew -extract_args $extraction \
+  -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+report_clock_skew -digits 1 > $::env(STAGE_OUT).skew.rpt
+
 repair_routed_timing -hold_margin $eco_hold_margin -extract_args $extraction \
   -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -droute_time_limit $route_time_limit -output_drc $::env(STAGE_OUT).drc.rpt]

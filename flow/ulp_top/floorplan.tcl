@@ -468,6 +468,11 @@ foreach half {0 1} {
 lassign $waiting_box x0 y0 x1 y1
 add_region waiting [list $x0 $y0 $x1 $y1] [list "^u_bank_field\\.rd_waiting"]
 
+# The register node's read word beside the register file at the west end, so its
+# gated clock net stays short
+lassign $read_word_box x0 y0 x1 y1
+add_region read_word [list $x0 $y0 $x1 $y1] [list "^u_reg_node\\.read_word"]
+
 # Taps, with rows cut around the blocks
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

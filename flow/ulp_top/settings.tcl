@@ -60,6 +60,10 @@ set group_box_height 3.0
 set write_box_width 30.0
 set write_box_height 5.5
 set waiting_box {30.0 42.0 40.0 45.0}
+# The read word of the register node, which timing-driven placement spread over
+# 180 um of the north strip toward the ring pins. Its gated clock net then spanned
+# the same distance and clocked the domain's latest register (run top-38).
+set read_word_box {36.0 140.0 48.0 172.0}
 
 # Crossbar gates by the slice data bit that feeds them: from each first bit on, the
 # gates stand in a box of the pair channel between two heights above the bank's foot
@@ -170,7 +174,8 @@ set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_bottom_layer M2
 set route_top_layer M7
 set route_time_limit 2400
-# Routed repair keeps 10 ps of hold at the fast corner, which flat timing reads
-# through the partitions' own parasitics
-set eco_hold_margin 10
+# Routed repair keeps 20 ps of hold at the fast corner. Flat timing, which reads the
+# partitions' own parasitics, found up to 15 ps less than the top's own session did
+# at 10 ps (runs top-36 to top-38).
+set eco_hold_margin 20
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
