@@ -25,15 +25,11 @@ foreach region [$block getRegions] {
 
 estimate_parasitics -placement
 buffer_ports
-repair_design
 
-# scan_en and test_mode are held constant by the mode's case analysis, so repair leaves
-# their nets as one wire to over a thousand pins, whose slew sign-off judges in every
-# mode (337 pins over at the slow corner, run top-38). Their trees are built with the
-# case analysis lifted, then it is set again as the functional mode has it.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# scan_en and test_mode are held constant by the mode's case analysis, and repair
+# would leave their nets as one wire to over a thousand pins, whose slew sign-off
+# judges in every mode (337 pins over at the slow corner, run top-38)
+repair_design -case_ports
 repair_timing -setup
 detailed_placement
 check_placement
