@@ -375,6 +375,38 @@ violations at the end of the route.
      - 15,493
      - 0
      - 428.60 x 198.18 um, 64,987 cells
+   * - ``port-8``
+     - final, GDS
+     - +99.6 routed
+     - 0
+     - +21.8 slow
+     - not recorded
+     - 0
+     - 87.75 x 83.16 um, 23,708 cells
+   * - ``top-38``
+     - final, GDS
+     - +56.3 flat
+     - 0
+     - +11.6 flat fast
+     - 24,988
+     - 0
+     - 428.60 x 198.18 um, 66,451 cells
+   * - ``top-39``
+     - final, GDS
+     - +43.9 flat
+     - 0
+     - +5.1 flat fast
+     - 15,926
+     - 0
+     - 428.60 x 198.18 um
+   * - ``top-40``
+     - final, GDS, sign-off
+     - +51.5 / n.a. / +44.4 flat
+     - 0
+     - +14.3 flat fast
+     - 13,690
+     - 0
+     - 428.60 x 198.18 um, 67,698 cells
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -451,4 +483,7 @@ latencies), ``top-33.rst`` (the trunk and its spacing, the first routed top),
 ``top-34.rst`` (repair on global routes and after routing), ``top-35.rst``
 (the top's tree aimed at 25 ps of skew), ``top-36.rst`` (the top against the
 padded partition), ``top-37.rst`` (a gap between bank pairs, no router
-violations).
+violations), ``port-8.rst`` (M5 straps every 2.7 um for the FIFO macro's
+drop), ``top-38.rst`` (late registers behind long gated nets, the first
+partial sign-off of the top), ``top-39.rst`` (the routed trees evened out,
+clock slew tries), ``top-40.rst`` (the layout signed off).
