@@ -169,19 +169,18 @@ $(foreach level,$(LEVELS),$(eval $(level)-check: $(BUILD)/$(level)/groute.odb ; 
     --guides $(BUILD)/$(level)/groute.guides $(CHECK_ARGS_$(level)) \
     --lef $(CELL_LEFS) $$(call macro_lefs,$(level)) $(LEVEL_LEFS_$(level))))
 
-# Continuous integration. Mutants are off until the testbench passes (MUTANTS=1 turns them on).
+# Continuous integration. The top's run adds coverage and mutants, which draw over every
+# module, the partition's included; the partition's run checks its own configuration.
 CI_OUT = $(BUILD)/ci
-MUTANTS ?= 0
+CI_CHECKS_ulp_top = lock,design,bench,coverage,mutants
+CI_CHECKS_ulp_port = lock,design,bench
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT); passed=0; failed=0; \
 	step() { name=$$1; shift; echo "== $$name"; \
 	  if "$$@" > $(CI_OUT)/$$name.log 2>&1; then echo "PASS $$name"; passed=$$((passed + 1)); \
 	  else echo "FAIL $$name"; tail -20 $(CI_OUT)/$$name.log; failed=$$((failed + 1)); fi; }; \
-	for level in $(LEVELS); do \
-	  step $$level-bench signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level-bench; \
-	  if [ "$(MUTANTS)" = 1 ]; then \
-	    step $$level-mutants signoff run signoff/$$level.toml --only mutants --out $(CI_OUT)/$$level-mutants; fi; \
-	done; \
+	step ulp_top-function signoff run signoff/ulp_top.toml --only $(CI_CHECKS_ulp_top) --out $(CI_OUT)/ulp_top-function; \
+	step ulp_port-function signoff run signoff/ulp_port.toml --only $(CI_CHECKS_ulp_port) --out $(CI_OUT)/ulp_port-function; \
 	step model python3 -m pytest -q model; \
 	step ulp_port-place $(MAKE) --no-print-directory ulp_port-place; \
 	step ulp_port-equivalence $(MAKE) --no-print-directory ulp_port-equivalence; \
