@@ -14,44 +14,49 @@ the specification.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. No view has been built
-yet. The table gives the run that first produces each one.
+The Makefile builds every view from a clean checkout (``make handoff``, into
+``build/handoff/LEVEL/``). The views below were built from runs ``port-8`` and
+``top-40``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 28 50
+   :widths: 28 22 50
 
    * - View
      - Levels
-     - First available
+     - Source
    * - SDC, functional and shift modes
-     - ``ulp_top`` and ``ulp_port``
-     - with the constraints, before the first synthesis
+     - both
+     - the constraints as timed on the routed layout, written by the router
+       (the written reasons of the exceptions stay in the constraints
+       document)
    * - gate-level netlist
      - both, the top with the partitions as blocks
-     - first synthesis, without scan; the stitched netlist with the first full
-       pass
+     - the final layout, with scan stitched and fill left out of the netlist
    * - pin order
      - both
-     - first floorplan of each level
+     - the abstract LEF, and the pin tables below
    * - LEF abstract
      - both
-     - first full pass
-   * - Liberty timing view, slow and fast corners
+     - the routed layout, M1 to M5 blocked over the partition
+   * - Liberty timing view, slow, typical and fast corners
      - both
-     - first full pass
-   * - SPEF, slow and fast extraction
+     - the routed layout with its extracted parasitics, one corner a session,
+       from the mode file without driving cells
+   * - SPEF
      - both
-     - first full pass
+     - the last routed stage; ASAP7 has one set of extraction rules, so one
+       SPEF serves every corner
    * - GDS
-     - both, the partitions merged into the top
-     - first full pass
-   * - trunk plan (tap positions, gate positions, target latencies)
+     - both, the partition merged into the top
+     - the final layout with the kit's cell layouts; the SRAM and FIFO macros
+       have no layout in the kit and stay empty cells drawn as their LEF pins
+   * - trunk plan (trunk buffers, taps, arrivals)
      - top
-     - first top-level clock tree, in the first full pass
+     - the specification's trunk plan, and ``build/ulp_top/cts.taps.rpt``
 
-Until the first full pass is signed off, timing figures in these views are not
-final. Arcs through the ring banks rest on a typical-only SRAM view with a 10%
+The design is not signed off yet (see the README), so timing figures in these
+views are not final. Arcs through the ring banks rest on a typical-only SRAM view with a 10%
 derate, so their figures are estimates in every pass.
 
 Pins
