@@ -483,7 +483,9 @@ Runs
        matched to the same symbol of the next frame. A descriptor for the next
        subframe, taken while REs of the current one that no descriptor covers
        still stream, is kept. Random ``tready`` on every port, and 2,500
-       cycles of ``tready`` low on port 2, below its time-out.
+       cycles of ``tready`` low on port 2, below its time-out. Every port has
+       a ``START_WORDS`` of 8, so most of these 8 to 11 word frames start
+       before they are whole and must still not run dry.
    * - ``stall``
      - own
      - 16-bit traffic on four ports. Port 0's ``tready`` is low for 120
@@ -497,10 +499,16 @@ Runs
        that frame, drops the job and gets no job after. Then a symbol with
        no port in service: its four jobs are dropped at once, counted only
        by the top, and the next symbol's sequence IDs skip their frames.
-       Last, each port in turn with a ``STALL_TIMEOUT`` of 100: ``tready``
+       Then each port in turn with a ``STALL_TIMEOUT`` of 100: ``tready``
        low for 85 cycles keeps the frame, and for 120 cycles in a job's
        first frame aborts it and drops the job, after which the port takes
-       jobs only in its turn.
+       jobs only in its turn. With frames of 36 beats (``FRAME_BYTES`` 300),
+       port 0 stalls once with the last beat of a job's first frame on
+       offer, which must complete without an abort beat, and once with the
+       last two, which must end in one. Both jobs are dropped. Last, port 0
+       alone in service with ``tready`` held low: after its time-out it drops
+       every job it is dealt, and 4,080 one-PRB jobs take its
+       ``JOBS_DROPPED`` to 12'hFF5, which must read the same twice.
    * - ``reset_core``
      - own
      - Two core resets in mid-frame, with abort beats and no stale frame (R5).
@@ -516,7 +524,9 @@ Runs
        traffic after (R5). Between the resets the ports fall quiet, so every
        drop belongs to the port just reset. That port takes a job only in its
        turn until it sends one whole, and its drop count is checked as in
-       ``stall``.
+       ``stall``. Last, port 0 alone in service and held in port reset is
+       dealt 16 one-PRB jobs, each of which must end at once as dropped.
+       This check fails on the present RTL (see "Known misses").
 
 Results
 ~~~~~~~
@@ -566,23 +576,26 @@ machine, so it varies by about a fifth from run to run.
      - 0.7
      - pass
    * - ``descriptors``
-     - 19,448
-     - 0.7
+     - 19,988
+     - 0.6
      - pass
    * - ``stall``
-     - 91,748
-     - 4.3
+     - 150,588
+     - 4.6
      - pass, ports 0, 1 and 3 at 100.00% busy
    * - ``reset_core``
      - 33,388
      - 1.1
      - pass
    * - ``reset_port``
-     - 44,608
-     - 1.8
-     - pass
+     - 48,138
+     - 1.6
+     - fails at its last check (see "Known misses")
 
-Together the runs take 26.4 s. In ``stall``, port 0's 120 cycles of
+Together the runs took 26.4 s before the tests for the partition's
+mutants were added. The rows of ``descriptors``, ``stall`` and
+``reset_port`` were measured again afterwards, with the same build and
+flags, and all twelve runs then took 24.4 s. In ``stall``, port 0's 120 cycles of
 back-pressure no longer hold up the others: ports 0, 1 and 3 each carry 8,160
 beats in 8,160 ready cycles with no gap. Port 2 aborts its frame in job 2
 and drops that job and five more, each taken in its turn while its abort was
@@ -667,6 +680,81 @@ Five survivors of an earlier draw led to tests: each port's own stall
 time-out in ``stall``, a descriptor a subframe ahead in ``descriptors``, and
 the second half of ``contention``, where a release taken from another port's
 job lets the stream overwrite words that layer 14's second job still needs.
+
+The partition's own draw (its sign-off configuration, all four copies
+mutated at once) caught 26 of 30 and 18 of 20. Two of its six survivors now
+have tests, and the ``stall`` run catches both on scratch copies of the RTL
+with the mutant put in by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - the carry term into bits 15:12 of ``JOBS_DROPPED`` stuck at 1, so
+       those bits count every cycle once bits 11:4 are all ones
+     - caught: the held stall takes port 0 to 12'hFF5, which then reads
+       12'h5FF5
+   * - ``frame_open`` of the output register updated while a beat is held
+     - caught: a stall with the last beat on offer is followed by an abort
+       beat outside a frame, and with the last two, by a frame that falls
+       silent without one
+   * - bit 3 of the settings copy inverted, which also flips on every
+       ``core_clk`` cycle that the copy is held, so the port side takes
+       ``START_WORDS`` with bit 3 at random
+     - not caught, see below
+   * - the second stage of the port side's synchronizer reset never reset
+     - beyond the pins, see below
+   * - the port side leaving its emptying request without the side FIFO's
+       Gray read pointer at 0
+     - beyond the pins, see below
+   * - the saturation of ``UNDERRUNS`` never taken
+     - it needs 2^32 underruns, over 20 s of port time
+
+``START_WORDS`` only decides when a frame starts, and the core side fills
+the FIFO at up to a word per ``core_clk`` cycle against one word per 2.56 ns
+on the port. The value shows at the pins only as an underrun, and only when
+the port side ends up with 0. Even a ``START_WORDS`` of 0 on every port ran
+dry once in ``descriptors`` (port 3 at 7.06 us, on the wait for the PRB
+behind the header) and never in ``tdd``, ``reset_core`` or ``reset_port``.
+With the mutant, ports set to 8 take 0 for some frames only, and
+``descriptors`` passes. A test would need the core side to fall behind the
+port on purpose, which no stimulus at the pins can make it do.
+
+The port reset reaches the port side through two synchronizers. The one with
+the mutant resets only the port side's other synchronizers, and every flop
+that reads them is held in synchronous reset by the first from the first
+``port_clk`` edge after ``port_rstN_n`` falls. With the mutant they are reset
+one edge later, inside a reset that lasts at least 8 cycles, and they leave
+it on the same edge as before. Only a reset pulse shorter than a
+``port_clk`` cycle, which the specification rules out, would show it.
+
+In the emptying handshake the port side's request phase clears both of its
+Gray read pointers on the edge after it sees the core side's acknowledge.
+With the mutant it may drop its request on that same edge, one cycle early.
+The core side still waits until it has seen both pointers at 0 before it
+leaves its emptying state, so it never runs on a stale side pointer. What
+changes is only that the port side may run again one ``port_clk`` cycle
+sooner after a reset or stall, a latency the specification leaves open.
+
+Known misses
+~~~~~~~~~~~~
+
+The last check of ``reset_port`` fails on the present RTL. With port 0
+alone in service and ``port_rst0_n`` held low, the Interface specification
+(sections "What each reset does alone" and "Read requests and credits")
+asks every job dealt to the partition to end at once with ``job_done`` and
+``job_dropped``. The core side of the partition only learns of a port reset
+from the port side's emptying request, which the port side can raise only
+after its reset ends. Until then the core side writes each job into the
+FIFO and ends it without a drop, and once the FIFO is full it holds its
+job, so the layer's ring is never released and ``re_ready`` stays low for
+the whole stream. The run ends with::
+
+   BENCH FAIL reset_port: port 0: JOBS_DROPPED rose by 0, not 16, for jobs dealt while its port side was in reset
+
+A port reset of 12 cycles in mid-frame, as in the rest of the run, passes,
+because no job is dealt while it lasts.
 
 What the bench does not check: outputs while ``tvalid`` or
 ``ring_out_valid`` is 0, which the specification leaves open, and the

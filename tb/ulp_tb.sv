@@ -202,6 +202,8 @@ module ulp_tb;
   int          model_windows;
   int          model_desc_dropped;
   int          model_dropped_at_once;
+  bit          model_dropping;
+  int          model_dropping_count;
 
   bit          stream_stop;
   int          beats_sent;
@@ -842,6 +844,8 @@ module ulp_tb;
     model_windows = 0;
     model_desc_dropped = 0;
     model_dropped_at_once = 0;
+    model_dropping = 0;
+    model_dropping_count = 0;
   endfunction
 
   function automatic void model_register_write(input logic [8:0] address, input logic [31:0] data);
@@ -897,13 +901,15 @@ module ulp_tb;
           for (int prb = start; prb < start + count; prb++) energy += prb_energy(air, l, prb);
           if (energy < threshold_value(sections[s].threshold) * count) continue;
 
-          // With no port in service the job is dropped at once, and its
-          // frames still advance the layer's sequence counter.
+          // With no port in service the top drops the job at once, and
+          // while every port in service drops what it is dealt, the
+          // partition does. Its frames still advance the sequence counter.
           k = prbs_per_frame(model_frame_bytes, width);
           frames = (count + k - 1) / k;
-          if (model_ports == 4'h0) begin
+          if (model_ports == 4'h0 || model_dropping) begin
             model_seq[l] = 8'(model_seq[l] + frames);
-            model_dropped_at_once++;
+            if (model_dropping) model_dropping_count++;
+            else model_dropped_at_once++;
             continue;
           end
           job.first = planned.size();
@@ -1627,6 +1633,11 @@ module ulp_tb;
     reg_write(9'h006, 32'd200);
     for (int p = 0; p < 4; p++) set_tready(p, 2'd1, 32'h2468_0000 + p);
 
+    // One-PRB frames are 8 to 11 words and the stream feeds them slowly. A
+    // START_WORDS of 8 still covers the wait for the PRB behind the header,
+    // where a port side that started on the header alone would run dry.
+    for (int p = 0; p < 4; p++) reg_write(port_register(p, 6), 32'd8);
+
     // 140 one-PRB sections in one symbol. With no beat yet, the store fills:
     // 128 descriptors, and at most two more if the walker has taken the
     // first ones out. Then one more for each section the walker retires.
@@ -1742,6 +1753,19 @@ module ulp_tb;
     while (rx_beats[p].size() < beats) core_edge();
   endtask
 
+  // tready falls in the port_clk cycle that takes beat (beats - left) of a
+  // job's first frame, so that the stall holds the next beat on offer
+  task automatic stall_near_end(input int p, input int beats, input int left, input int cycles);
+    do begin
+      @(negedge port_clk[p]);
+      #0.05;
+    end while (!(port_job[p] < 0 && rx_beats[p].size() == beats - left) && !failed);
+    set_tready(p, 2'd2, 32'h0);
+    repeat (cycles) port_edge(p);
+    mark_droppable(4'(1 << p));
+    set_tready(p, 2'd0, 32'h0);
+  endtask
+
   // ---------------------------------------------------------------------------
   // stall: one port's tready low past the stall time-out
   // ---------------------------------------------------------------------------
@@ -1753,8 +1777,15 @@ module ulp_tb;
     int          first;
     int          aborted;
     int          whole;
+    int          beats;
+    section_t    sections[$];
+    int          windows;
+    int          count;
+    int          polls;
+    logic [31:0] expected;
+    logic [31:0] value;
 
-    watchdog_cycles = 150000;
+    watchdog_cycles = 250000;
     configure_ports(4'hf);
     reg_write(port_register(2, 5), 32'd64);
     for (int p = 0; p < 4; p++) measured_ports[p] = (p != 2);
@@ -1870,6 +1901,69 @@ module ulp_tb;
       check_drops(p, first, jobs.size(), dropped, all_dropped);
       check_turns(p, first, jobs.size(), all_dropped);
     end
+
+    // Port 0 stalls with the last beat of a frame on offer, which then
+    // completes without an abort beat, and with the last two, which ends in
+    // an abort. Frames of 5 PRBs (36 beats) give each job eight, so the core
+    // side is still writing the job and drops it both times.
+    wait_quiet(1000, 20000);
+    reg_write(9'h006, 32'd300);
+    beats = (36 + prbs_per_frame(300, 16) * 49 + 7) / 8;
+    for (int left = 1; left <= 2; left++) begin
+      first = jobs.size();
+      aborted = frames_aborted[0];
+      fork
+        four_port_traffic(1, 16, 40);
+        stall_near_end(0, beats, left, 120);
+      join
+      wait_frames_done(60000);
+      wait_quiet(1000, 20000);
+      if (frames_aborted[0] != aborted + left - 1) begin
+        fail($sformatf("port 0: %0d aborts for a stall with %0d beats of the frame left",
+                       frames_aborted[0] - aborted, left));
+      end
+      check_drops(0, first, jobs.size(), dropped, all_dropped);
+      if (dropped < 1) fail($sformatf("port 0: no job dropped after a stall with %0d beats left", left));
+    end
+
+    // Port 0 alone in service with tready held low. The time-out drops its
+    // job while the core side still writes it, and as the abort beat cannot
+    // leave, the partition then drops every job it is dealt. One-PRB windows
+    // of all 16 layers take its JOBS_DROPPED to between 12'hFF0 and 12'hFFF,
+    // past the carries out of the three low digits, where it must hold.
+    wait_quiet(1000, 20000);
+    reg_write(9'h001, 32'h1);
+    set_tready(0, 2'd2, 32'h0);
+    first = jobs.size();
+    traffic_symbol(700, 0, 40, 0, 16, 16'h0001);
+    core_idle(1000);
+    mark_droppable(4'h1);
+    model_dropping = 1;
+    windows = (32'hff0 - drops_seen[0] + 14) / 16;
+    while (windows > 0 && !failed) begin
+      count = (windows < 120) ? windows : 120;
+      sections.delete();
+      for (int s = 0; s < count; s++) sections.push_back(make_section(710 + s, s, 1, 0, 8));
+      air_now = next_symbol(air_now);
+      send_symbol(air_now, sections, 16'hffff, 0, count - 1);
+      windows -= count;
+    end
+    expected = drops_seen[0] + 1 + model_dropping_count;
+    polls = 0;
+    do begin
+      core_idle(200);
+      reg_access(0, port_register(0, 8), 32'h0, value);
+      polls++;
+    end while (value < expected && polls < 20);
+    reg_read(port_register(0, 8), expected, 32'hffff_ffff);
+    core_idle(100);
+    reg_read(port_register(0, 8), expected, 32'hffff_ffff);
+    $display("port 0: JOBS_DROPPED %0h after %0d jobs dealt behind a held stall", expected, model_dropping_count);
+    model_dropping = 0;
+    drops_seen[0] = expected;
+    set_tready(0, 2'd0, 32'h0);
+    wait_quiet(1000, 20000);
+    if (!jobs[first].broken || jobs[first].broken_at != 0) fail("port 0: the frame held by the stall did not end in an abort");
 
     core_idle(500);
     reg_read(9'h009, model_windows, 32'hffff_ffff);
@@ -2108,6 +2202,11 @@ module ulp_tb;
     int          last [4];
     logic [31:0] dropped;
     bit          all_dropped;
+    section_t    sections[$];
+    int          target;
+    int          polls;
+    logic [31:0] expected;
+    logic [31:0] value;
 
     watchdog_cycles = 150000;
     configure_ports(4'hf);
@@ -2152,6 +2251,36 @@ module ulp_tb;
       check_drops(p, first[p], last[p], dropped, all_dropped);
       check_turns(p, first[p], last[p], all_dropped);
     end
+    check_drop_sum();
+
+    // Port 0 alone in service and held in port reset: each job dealt to it
+    // must end at once as dropped, so 16 one-PRB jobs leave the stream free.
+    reg_write(9'h001, 32'h1);
+    port_edge(0);
+    port_rst_n[0] = 1'b0;
+    model_dropping = 1;
+    for (int s = 0; s < 4; s++) sections.push_back(make_section(600 + s, s, 1, 0, 8));
+    air_now = next_symbol(air_now);
+    target = beats_sent + 48;
+    fork
+      send_symbol(air_now, sections, 16'h1111, 0, 3);
+    join_none
+    expected = drops_seen[0] + 16;
+    polls = 0;
+    do begin
+      repeat (200) core_edge();
+      reg_access(0, port_register(0, 8), 32'h0, value);
+      polls++;
+    end while (value < expected && polls < 10);
+    if (value != expected) begin
+      fail($sformatf("port 0: JOBS_DROPPED rose by %0d, not 16, for jobs dealt while its port side was in reset",
+                     value - drops_seen[0]));
+    end
+    while (beats_sent < target) core_edge();
+    core_edge();
+    model_dropping = 0;
+    port_rst_n[0] = 1'b1;
+    drops_seen[0] = expected;
     check_drop_sum();
   endtask
 
