@@ -1,38 +1,78 @@
 Sign-off report excerpts
 ========================
 
-Lines from the sign-off command's reports on commit ``1c5b9f3``, as
-continuous integration runs them (``make ci``, in a fresh clone). The clone
-had no locked limits beside it, so the lock check reads N/A there; it passes
-in the working tree. No full sign-off run has been made yet.
+Lines from the sign-off command's whole runs of both levels, and from
+continuous integration. Each run names the commit whose tree it judged.
 
-``ulp_top``, lock, design and bench::
+``ulp_port``, whole run (``signoff run signoff/ulp_port.toml --record``) on
+commit ``24a13cb``, layout of run ``port-8``::
 
-   PASS  design       14 of 14 items passed, 14 s
-   OPEN  bench        19 of 20 items passed, 316 s
-           fail run/test=stall: BENCH FAIL stall: port 1 only 98.97% busy while port 2 stalled
-   figures: bench_port_busy_pct=100
-   SIGNOFF PARTIAL ulp_top (not signed off): 1 passed; open: bench
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  lvs          7 of 7 items passed, 119 s
+   PASS  crossings    8 of 8 items passed, 139 s
+   PASS  equiv        6 of 6 items passed, 328 s
+   PASS  electrical   13 of 13 items passed, 973 s
+   FAIL  slack        46 of 48 items passed, 975 s
+           fail hold/func/FF: -0.001176 ns (at least 0), scan_in[1] to u_axis.send_tag[3]$_DFFE_PP_/SI; 1 of 12069 endpoints miss, by 0.001176 ns in all
+           fail hold/shift/FF: -0.001176 ns (at least 0), scan_in[1] to u_axis.send_tag[3]$_DFFE_PP_/SI; 1 of 12069 endpoints miss, by 0.001176 ns in all
+   PASS  routing      5 of 5 items passed, 1159 s
+   PASS  coverage     3 of 3 items passed, 1160 s
+   PASS  bench        16 of 16 items passed, 1467 s
+   PASS  clocks       16 of 16 items passed, 1810 s
+   PASS  ir           2 of 2 items passed, 1875 s
+   PASS  drc          3 of 3 items passed, 1968 s
+   PASS  gatesim      24 of 24 items passed, 2289 s
+   PASS  mutants      2 of 2 items passed, 2483 s
+   SIGNOFF FAIL ulp_port (not signed off): 26 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-``ulp_port``, lock, design and bench (the top's testbench, which tests the
-partition where it stands)::
+Items behind those lines: coverage 99.711% of lines and 99.387% of branches;
+mutants 86.667% (26 of 30) and 90% of the control mutants (18 of 20); static
+drop 0.357% on VDD and 0.316% on VSS at the FIFO macro. The two hold misses
+now stand in ``signoff/pending``.
 
-   PASS  design       14 of 14 items passed, 11 s
-   OPEN  bench        15 of 16 items passed, 307 s
-   SIGNOFF PARTIAL ulp_port (not signed off): 1 passed; open: bench
+``ulp_top``, whole run (``signoff run signoff/ulp_top.toml --record``) on
+commit ``fc30cd4``, layout of run ``top-40``, with the partition of run
+``port-8`` as a hardened block. The testbench commit ``75bef51`` landed while
+the run went on, so its later function checks (mutants, gate-level runs) read
+the new testbench, whose ``reset_port`` run finds the RTL miss that the README
+describes; its bench and coverage checks read the one before::
 
-``ulp_port``, early checks on the placed DEF::
+   PASS  design       14 of 14 items passed, 168 s
+   PASS  crossings    6 of 6 items passed, 185 s
+   PASS  equiv        6 of 6 items passed, 408 s
+   PASS  rtl          6 of 6 items passed, 443 s
+   PASS  bench        20 of 20 items passed, 512 s
+   PASS  coverage     3 of 3 items passed, 529 s
+   PASS  grid         7 of 7 items passed, 553 s
+   PASS  lvs          7 of 7 items passed, 724 s
+   FAIL  electrical   7 of 13 items passed, 847 s
+           fail slew/func/SS: 258 pins over; worst u_ingest.s3_energy[24]$_DFFE_PP_/SE 0.5555 ns (at most 0.32), u_ingest.s3_energy[25]$_DFFE_PP_/SE 0.5554 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 855 s
+   FAIL  clocks       14 of 16 items passed, 2038 s
+           fail slew/func/TT: 90.162 ps (at most 60), u_bank_field.g_bank[6].g_present.u_slice.read_owner[1]$_DFF_P_/CLK; 91 of 13107 pins over
+   PASS  sdc          27 of 27 items passed, 2040 s
+   PASS  power        8 of 8 items passed, 2199 s
+   PASS  ir           2 of 2 items passed, 2480 s
+   ERROR mutants      0 of 1 items passed, 2569 s
+           error run: with no mutant on, run test=reset_port of ulp_tb does not pass on the RTL as Yosys reads it: BENCH FAIL reset_port: watchdog: run still going after 150000 core_clk cycles
+   PASS  routing      5 of 5 items passed, 2683 s
+   FAIL  gatesim      23 of 24 items passed, 3391 s
+           fail final/test=reset_port: fails from seed1, seed2, seed3, ones: BENCH FAIL reset_port: watchdog: run still going after 150000 core_clk cycles
+   PASS  drc          3 of 3 items passed, 3611 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ulp_port: build/signoff/ulp_port/report.json says FAIL
+   SIGNOFF FAIL ulp_top (not signed off): 24 passed; failed: mutants, gatesim, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-   PASS  placement    2 of 2 items passed, 6 s
-   PASS  constrained  19 of 19 items passed, 123 s
-   PASS  sdc          23 of 23 items passed, 124 s
-   PASS  exceptions   3 of 3 items passed, 124 s
+The static drop of the top is 1.44% on VDD and 1.38% on VSS (limit 2.5%),
+with the worst point at the descriptor SRAM. Slack passes in both modes at the
+slow, typical and fast corners (42 of 42 items).
 
-``ulp_top``, early checks on the synthesized netlist::
-
-   PASS  exceptions   3 of 3 items passed, 114 s
-   PASS  constrained  12 of 12 items passed, 115 s
-   PASS  sdc          27 of 27 items passed, 116 s
-
-The coverage and mutant checks did not start on this commit: both need every
-bench run to pass with no fault planted, and ``+test=stall`` fails.
+Continuous integration (``.ci/run`` in a fresh clone, empty HOME) on commit
+``4a6ccf7``: 12 passed, 0 failed, in 21 minutes 52 seconds. The first step
+runs the top's lock, design, bench, coverage and mutant checks (coverage
+99.482% of lines and 99.312% of branches, mutants 86.667% and 85% of the
+control mutants). On commit ``75bef51``, with the ``reset_port`` miss listed
+in ``signoff/pending``: 12 passed, 0 failed, in 18 minutes 6 seconds. The
+top's function step ends ``SIGNOFF PARTIAL ... open: bench, coverage,
+mutants`` there (lock reads N/A in a clone with no locked limits beside it),
+so every failure is on the pending list.

@@ -1,0 +1,29 @@
+name,figure,value
+ulp_port,bench_port_busy_pct,100
+ulp_port,cell_area_um2,3948.69
+ulp_port,core_area_um2,6932.79
+ulp_port,die_area_um2,7297.29
+ulp_port,excepted_endpoints,368
+ulp_port,exceptions,32
+ulp_port,hold_slack_ns,-0.001176
+ulp_port,max_delays_ns,1
+ulp_port,period_ns,1
+ulp_port,power_mw,9.33092
+ulp_port,setup_slack_ns,0.124029
+ulp_port,synth_cells,18385
+ulp_port,timed_endpoints,24608
+ulp_port,wire_length_um,138628
+ulp_top,bench_port_busy_pct,100
+ulp_top,cell_area_um2,10070.5
+ulp_top,core_area_um2,83590.4
+ulp_top,die_area_um2,84939.6
+ulp_top,excepted_endpoints,356
+ulp_top,exceptions,20
+ulp_top,hold_slack_ns,0.015864
+ulp_top,max_delays_ns,1
+ulp_top,period_ns,1
+ulp_top,power_mw,199.093
+ulp_top,setup_slack_ns,0.05592
+ulp_top,synth_cells,42984
+ulp_top,timed_endpoints,63332
+ulp_top,wire_length_um,1.28238e+06
