@@ -5,10 +5,16 @@
 # unknown phase anyway.
 
 # Port reset
-# port_rst_n is asynchronous and goes only to the reset pins of the two
+# port_rst_n is asynchronous and goes only to the reset pins of the three
 # port-side reset synchronizers.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports port_rst_n]
 set_false_path -hold -from [get_ports port_rst_n]
+
+# The port side's reset state, from its own reset synchronizer into a
+# two-flop synchronizer on core_clk, so that the core side drops jobs dealt
+# while the port side is in reset.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_port_live.stage2*] -to [get_cells u_fifo.u_port_live_sync.stage1*]
+set_false_path -hold -from [get_cells u_port_live.stage2*] -to [get_cells u_fifo.u_port_live_sync.stage1*]
 
 # FIFO word pointers
 # Gray-coded write pointer into its two-flop synchronizers on port_clk. The

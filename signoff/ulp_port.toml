@@ -99,7 +99,13 @@ reason = "no test logic inside the partition needs it; the pin keeps the partiti
 [[crossing]]
 scheme = "reset"
 from = ["port_rst_n"]
-reason = "asynchronous port reset, taken into port_clk by u_port_reset and u_port_sync_reset"
+reason = "asynchronous port reset, taken into port_clk by u_port_reset, u_port_sync_reset and u_port_live"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_live.stage2*"]
+gated_by = ["sync_rst_n*", "u_port_sync_reset.stage2*"]
+reason = "the port side's reset state into core_clk through a two-flop synchronizer, so that jobs dealt while the port side is in reset are dropped at once"
 
 [[crossing]]
 scheme = "synchroniser"

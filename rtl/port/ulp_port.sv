@@ -64,6 +64,7 @@ module ulp_port (
   logic         sync_rst_n;
   logic         port_logic_rst_n;
   logic         port_sync_rst_n;
+  logic         port_live;
   logic         rd_valid_q;
   logic [127:0] rd_data_q;
 
@@ -172,6 +173,13 @@ module ulp_port (
     .clk         (port_clk),
     .async_rst_n (port_rst_n),
     .sync_rst_n  (port_sync_rst_n)
+  );
+
+  // Port side out of reset, for the core side's view of the port reset
+  ulp_reset_sync u_port_live (
+    .clk         (port_clk),
+    .async_rst_n (port_rst_n),
+    .sync_rst_n  (port_live)
   );
 
   // Ring word input register
@@ -370,6 +378,7 @@ module ulp_port (
     .port_clk        (port_clk),
     .port_rst_n      (port_logic_rst_n),
     .port_sync_rst_n (port_sync_rst_n),
+    .port_live       (port_live),
     .read_issue      (read_issue),
     .side_pop        (side_pop),
     .stall_drop      (stall_drop),

@@ -2,7 +2,9 @@
 // A side that leaves reset asks the other side to empty the FIFO with a four-phase request and acknowledge.
 // A published pointer is not reset with its side but cleared while the other side is known to hold, and
 // the request falls only after that, so the other side sees the zero first. After a stall time-out the FIFO
-// is emptied the same way only when the core side is still writing the aborted job.
+// is emptied the same way only when the core side is still writing the aborted job. While the port side is
+// held in reset, the core side sees it through a synchronizer and blocks until the port side's request
+// after the reset, so jobs dealt meanwhile are dropped at once.
 module ulp_port_fifo (
   // Core side
   input  logic        core_clk,
@@ -25,6 +27,7 @@ module ulp_port_fifo (
   input  logic        port_clk,
   input  logic        port_rst_n,
   input  logic        port_sync_rst_n,
+  input  logic        port_live,
   input  logic        read_issue,
   input  logic        side_pop,
   input  logic        stall_drop,
@@ -82,6 +85,8 @@ module ulp_port_fifo (
   logic        emptying;
   logic        port_req_seen;
   logic        port_ack_seen;
+  logic        port_live_seen;
+  logic        port_down;
   logic        core_run;
   logic        core_clear;
   logic        write_enable;
@@ -146,6 +151,26 @@ module ulp_port_fifo (
     .sync_out (port_ack_seen)
   );
 
+  // Port side in reset. The synchronizer resets to live, so a core reset alone blocks nothing. Once the
+  // port side is seen in reset, the core side stays blocked until the request that the port side raises
+  // after its reset is seen, which then keeps it blocked through the emptying handshake.
+  ulp_sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_port_live_sync (
+    .clk      (core_clk),
+    .rst_n    (core_sync_rst_n),
+    .async_in (port_live),
+    .sync_out (port_live_seen)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      port_down <= 1'b0;
+    end else begin
+      port_down <= !port_live_seen || (port_down && !port_req_seen);
+    end
+  end
+
   // The core side reads emptying, a twin of core_ack, so that core_ack drives only its synchronizer.
   // Synthesis leaves an enable ungated when it reads the launch register of a timing exception.
   always_ff @(posedge core_clk) begin
@@ -180,9 +205,9 @@ module ulp_port_fifo (
     end
   end
 
-  assign core_run = core_phase == Run && !port_req_seen && !emptying;
+  assign core_run = core_phase == Run && !port_req_seen && !emptying && !port_down;
   assign core_clear = (core_phase == Request && port_ack_seen) || core_phase == Release || port_req_seen || emptying;
-  assign port_blocked = port_req_seen || emptying || stall_hold;
+  assign port_blocked = port_req_seen || emptying || stall_hold || port_down;
   assign write_run = core_run;
 
   // Stall drop, core side. Both sides count job starts, this side as first frames are pushed and the port
