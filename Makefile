@@ -23,7 +23,7 @@ SDC_HELPERS  ?= /opt/signoff
 BLACKBOX_ulp_top = ulp_port
 sdc_inputs = $(SDC_$(1)) $(wildcard constraints/$(1).*.sdc)
 
-.PHONY: all synth floorplan pdn place groute ci signoff sim handoff ulp_port-cts ulp_port-hold ulp_port-route ulp_port-final \
+.PHONY: all synth floorplan pdn place groute ci signoff sim handoff ulp_port-cts ulp_port-hold ulp_port-route ulp_port-eco ulp_port-final \
   ulp_top-cts ulp_top-hold ulp_top-route ulp_top-eco ulp_top-final FORCE
 all: ulp_port-groute ulp_top-groute
 
@@ -39,7 +39,7 @@ endef
 # Partition views for the top, from the partition stage that VIEW_SOURCE names
 # (rules in flow/handoff.mk)
 VIEWS = $(BUILD)/ulp_port/views
-VIEW_SOURCE ?= route
+VIEW_SOURCE ?= eco
 LEVEL_LEFS_ulp_top = $(VIEWS)/ulp_port.lef
 LEVEL_LIBS_ulp_top = $(VIEWS)/ulp_port_slow.lib
 
@@ -98,15 +98,22 @@ $(BUILD)/ulp_port/hold.odb: $(BUILD)/ulp_port/hold.stamp
 	  STAGE_IN=$(abspath $(BUILD)/ulp_port/cts) STAGE_OUT=$(abspath $(BUILD)/ulp_port/hold))
 $(BUILD)/ulp_port/route.stamp: $(BUILD)/ulp_port/hold.odb FORCE
 	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/ulp_port/settings.tcl flow/ulp_port/route.tcl)
-$(BUILD)/ulp_port/final.stamp: $(BUILD)/ulp_port/route.odb FORCE
+$(BUILD)/ulp_port/eco.stamp: $(BUILD)/ulp_port/route.odb FORCE
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/ulp_port/settings.tcl flow/ulp_port/eco.tcl,$(FAST_LIBS))
+$(BUILD)/ulp_port/eco.odb: $(BUILD)/ulp_port/eco.stamp
+	$(call run_pnr,flow/ulp_port/eco.tcl,$(BUILD)/ulp_port/eco.log,$(call layout_env,ulp_port) FAST_LIBS="$(FAST_LIBS)" \
+	  FAST_MACRO_LIBS="$(call macro_libs,ulp_port)" \
+	  STAGE_IN=$(abspath $(BUILD)/ulp_port/route) STAGE_OUT=$(abspath $(BUILD)/ulp_port/eco))
+$(BUILD)/ulp_port/final.stamp: $(BUILD)/ulp_port/eco.odb FORCE
 	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/ulp_port/settings.tcl flow/ulp_port/final.tcl)
 $(PORT_FINAL).odb: $(BUILD)/ulp_port/final.stamp
 	@mkdir -p $(dir $@)
 	$(call run_pnr,flow/ulp_port/final.tcl,$(BUILD)/ulp_port/final.log,$(call layout_env,ulp_port) \
-	  STAGE_IN=$(abspath $(BUILD)/ulp_port/route) STAGE_OUT=$(abspath $(PORT_FINAL)))
+	  STAGE_IN=$(abspath $(BUILD)/ulp_port/eco) STAGE_OUT=$(abspath $(PORT_FINAL)))
 ulp_port-cts: $(BUILD)/ulp_port/cts.odb
 ulp_port-hold: $(BUILD)/ulp_port/hold.odb
 ulp_port-route: $(BUILD)/ulp_port/route.odb
+ulp_port-eco: $(BUILD)/ulp_port/eco.odb
 ulp_port-final: $(PORT_FINAL).odb
 
 # Top clock trees, routing and the final layout. Hold repair reads the partition's
@@ -202,7 +209,7 @@ sim:
 	$(call run_sim,$(BUILD)/sim,$(BENCH_TOP),$(BENCH_FILES))
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  $(BUILD)/sim/V$(BENCH_TOP) $${run//,/ } +period_ns=1 > $(BUILD)/sim/$${run//[+=,]/_}.log 2>&1; \
-	  if tail -1 $(BUILD)/sim/$${run//[+=,]/_}.log | grep -q 'BENCH PASS'; then echo "PASS $$run"; \
+	  if grep -qx "BENCH PASS" $(BUILD)/sim/$${run//[+=,]/_}.log; then echo "PASS $$run"; \
 	  else echo "FAIL $$run"; failed=$$((failed + 1)); fi; done; [ $$failed -eq 0 ]
 
 # Views, GDS, hand-off and sign-off

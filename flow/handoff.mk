@@ -16,7 +16,7 @@ view_libs_typical = $(TYPICAL_LIBS)
 VIEW_SOURCE_ulp_port = $(VIEW_SOURCE)
 VIEW_SOURCE_ulp_top = eco
 # Parasitics of each level's last routed stage: the top is repaired once more after routing
-ROUTED_SPEF_ulp_port = route.spef
+ROUTED_SPEF_ulp_port = eco.spef
 ROUTED_SPEF_ulp_top = eco.spef
 view_spef = $(if $(filter route eco final,$(VIEW_SOURCE_$(1))),$(abspath $(BUILD)/$(1)/$(ROUTED_SPEF_$(1))))
 block_libs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block)_$(2).lib)

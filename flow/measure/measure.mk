@@ -12,7 +12,7 @@ REGION_GATES = u_clock_ctrl\.g_(part|group)_gate\[[0-9]\]
 
 # Partition, from its final layout and its extracted parasitics
 PORT_NETLIST = $(PORT_FINAL).v
-PORT_SPEF = $(BUILD)/ulp_port/route.spef
+PORT_SPEF = $(BUILD)/ulp_port/eco.spef
 PORT_DEF = $(PORT_FINAL).def
 PORT_MEASURE ?= $(BUILD)/ulp_port/measure
 

@@ -82,5 +82,9 @@ set route_bottom_layer M2
 set route_top_layer M5
 # A route that has not closed in 30 minutes is stopped with its violations left
 set route_time_limit 1800
+# The routed repair keeps 20 ps of hold at the fast corner. Without it the routed
+# partition missed hold by 1.2 ps at the fast corner on its first scan flop of the
+# port_clk chain (sign-off of run port-8).
+set eco_hold_margin 20
 # The placer fills a gap only with a filler of its neighbours' Vt, so every flavour is given
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

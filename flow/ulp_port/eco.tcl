@@ -1,0 +1,44 @@
+# ulp_port repair on the routed layout: setup at the slow corner and hold at the fast one,
+# on extracted wires, with the touched nets routed again
+
+set ::clock_tree_built 1
+define_corners slow fast
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
+  read_liberty -corner fast $lib
+}
+read_db $::env(STAGE_IN).odb
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/ulp_port/settings.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+extract_parasitics {*}$extraction -for_timing
+report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(STAGE_OUT).before.rpt
+
+# The functional constraints hold scan_en at 0, which hides the slew on the scan-enable
+# tree from the repair, and sign-off checks the slew of every pin in each mode. The
+# repair runs with scan_en free, so that it also sees shift paths' hold.
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing -hold_margin $eco_hold_margin -extract_args $extraction \
+  -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -droute_time_limit $route_time_limit -output_drc $::env(STAGE_OUT).drc.rpt]
+check_wiring
+set_case_analysis 0 [get_ports scan_en]
+
+extract_parasitics {*}$extraction
+write_spef $::env(STAGE_OUT).spef
+# The timer takes the extracted wires only from a parasitics file
+read_spef $::env(STAGE_OUT).spef
+report_stage eco
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
+write_verilog $::env(STAGE_OUT).v
