@@ -51,8 +51,14 @@ proc detach_macro_clocks {{macro_pins {}}} {
   return $detached
 }
 
-# Each pin goes onto the leaf net, among those of its former flops, whose driver is nearest
-proc attach_macro_clocks {detached} {
+# Each pin goes onto the leaf net, among those of its former flops, whose driver is nearest.
+# With own_buffer set, the pin gets a buffer of its own instead: a twin of that leaf's
+# driver on the same input net, placed beside the pin, so that the macro's clock arrives
+# with the leaf's registers while its pin load stays off the leaf. An SRAM's clock pin
+# loads 25 fF, twice the 22 registers of a bank-row leaf, and two of them on one leaf
+# drove its registers' clock slew to 128 ps at the slow corner (run top-40).
+proc attach_macro_clocks {detached {own_buffer 0}} {
+  set block [ord::get_db_block]
   foreach entry $detached {
     lassign $entry inst mterm net_name sinks
     set iterm [$inst getITerm $mterm]
@@ -75,8 +81,43 @@ proc attach_macro_clocks {detached} {
     if {$best eq "" || [$best getName] eq $net_name} {
       error "macro clock [$inst getName]/[$mterm getName] finds no leaf of the $net_name tree"
     }
-    $iterm connect $best
-    puts "macro clock: [$inst getName]/[$mterm getName] on [$best getName],\
-      [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
+    if {!$own_buffer} {
+      $iterm connect $best
+      puts "macro clock: [$inst getName]/[$mterm getName] on [$best getName],\
+        [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
+      continue
+    }
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set inputs [lmap term [$leaf_driver getITerms] {
+      expr {[$term isInputSignal] ? $term : [continue]}
+    }]
+    if {[llength $inputs] != 1} {
+      error "macro clock: leaf driver [$leaf_driver getName] has [llength $inputs] signal inputs, not 1"
+    }
+    set feed [[lindex $inputs 0] getNet]
+    set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]"
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} {
+        $term connect $feed
+      } elseif {[$term isOutputSignal]} {
+        $term connect $net
+      }
+    }
+    $iterm connect $net
+    # Beside the pin, outside the macro on the side that the pin faces
+    set box [$inst getBBox]
+    set width [[$leaf_driver getMaster] getWidth]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+      set x [expr {[$box xMin] - $width}]
+    } else {
+      set x [$box xMax]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "macro clock: [$inst getName]/[$mterm getName] on $name, a [[$leaf_driver getMaster] getName]\
+      beside the pin, fed like [$leaf_driver getName] of [$best getName]"
   }
 }

@@ -129,7 +129,7 @@ foreach inst [concat $trunk_buffers $local_taps [lmap entry $gate_taps {lindex $
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -max_slew $cts_max_slew
 
-attach_macro_clocks $macro_clocks
+attach_macro_clocks $macro_clocks 1
 
 set ::clock_tree_built 1
 foreach sdc $::env(SDC) {

@@ -25,23 +25,30 @@ source $::env(FLOW_DIR)/ulp_top/settings.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
-extract_parasitics {*}$extraction
+extract_parasitics {*}$extraction -for_timing
 report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(STAGE_OUT).before.rpt
 
 # The routed clock wires come out longer than the tree builder foresaw where they
 # cross the crowded channel, and the registers behind long gated nets there end up
 # late. The trees are evened out on the routed wires first.
-repair_clock_tree -max_skew $cts_max_skew -judge_by skew -extract_args $extraction \
+repair_clock_tree -max_skew $cts_max_skew -max_slew $eco_clock_max_slew -judge_by skew -extract_args $extraction \
   -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 report_clock_skew -digits 1 > $::env(STAGE_OUT).skew.rpt
 
+# The functional constraints hold scan_en at 0, which hides the slew on the scan-enable
+# tree from the repair, and sign-off checks the slew of every pin in each mode. The
+# repair runs with scan_en free, so that it also sees shift paths' hold.
+unset_case_analysis [get_ports scan_en]
 repair_routed_timing -hold_margin $eco_hold_margin -extract_args $extraction \
   -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -droute_time_limit $route_time_limit -output_drc $::env(STAGE_OUT).drc.rpt]
 check_wiring
+set_case_analysis 0 [get_ports scan_en]
 
 extract_parasitics {*}$extraction
 write_spef $::env(STAGE_OUT).spef
+# The timer takes the extracted wires only from a parasitics file
+read_spef $::env(STAGE_OUT).spef
 report_stage eco
 
 write_db $::env(STAGE_OUT).odb

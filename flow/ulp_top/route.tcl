@@ -32,6 +32,8 @@ check_wiring
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_OUT).spef
+# The timer takes the extracted wires only from a parasitics file
+read_spef $::env(STAGE_OUT).spef
 report_clock_skew -digits 1 > $::env(STAGE_OUT).skew.rpt
 report_clock_latency -include_internal_latency -digits 1 >> $::env(STAGE_OUT).skew.rpt
 report_stage route

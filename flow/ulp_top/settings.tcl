@@ -178,4 +178,9 @@ set route_time_limit 2400
 # partitions' own parasitics, found up to 15 ps less than the top's own session did
 # at 10 ps (runs top-36 to top-38).
 set eco_hold_margin 20
+# Sign-off limits register clock slew to 60 ps at the typical corner, which the flow
+# does not load. At the slow corner the routed clock pins' slews ran 1.42 times the
+# typical ones (run top-40: 128.3 ps against 90.2 at the worst pin), so the routed
+# tree repair aims at 75 ps there.
+set eco_clock_max_slew 75
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
