@@ -418,7 +418,10 @@ synchronous reset. Only the synchronizers use ``DFFASRHQNx1``.
 The port FIFO and its side FIFO are reset in both domains together. A reset
 of either side holds both sides in reset, through a handshake, until the other
 side has seen it. That is what keeps a reset of one domain from leaving stale
-pointers or frames behind. The behaviour of each reset alone is given in the
+pointers or frames behind. The core side also sees the port side's reset state
+through a two-flop synchronizer, and it drops every job from then until the
+port side's handshake arrives after the reset, so jobs dealt to a port held
+in reset end at once. The behaviour of each reset alone is given in the
 interface specification, section "What each reset does alone".
 
 Clock domain crossings

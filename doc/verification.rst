@@ -526,7 +526,6 @@ Runs
        turn until it sends one whole, and its drop count is checked as in
        ``stall``. Last, port 0 alone in service and held in port reset is
        dealt 16 one-PRB jobs, each of which must end at once as dropped.
-       This check fails on the present RTL (see "Known misses").
 
 Results
 ~~~~~~~
@@ -588,9 +587,9 @@ machine, so it varies by about a fifth from run to run.
      - 1.1
      - pass
    * - ``reset_port``
-     - 48,138
-     - 1.6
-     - fails at its last check (see "Known misses")
+     - 45,768
+     - see below
+     - pass
 
 Together the runs took 26.4 s before the tests for the partition's
 mutants were added. The rows of ``descriptors``, ``stall`` and
@@ -740,21 +739,22 @@ sooner after a reset or stall, a latency the specification leaves open.
 Known misses
 ~~~~~~~~~~~~
 
-The last check of ``reset_port`` fails on the present RTL. With port 0
-alone in service and ``port_rst0_n`` held low, the Interface specification
-(sections "What each reset does alone" and "Read requests and credits")
-asks every job dealt to the partition to end at once with ``job_done`` and
-``job_dropped``. The core side of the partition only learns of a port reset
-from the port side's emptying request, which the port side can raise only
-after its reset ends. Until then the core side writes each job into the
-FIFO and ends it without a drop, and once the FIFO is full it holds its
-job, so the layer's ring is never released and ``re_ready`` stays low for
-the whole stream. The run ends with::
+The last check of ``reset_port`` found an RTL miss, which is fixed. With
+port 0 alone in service and ``port_rst0_n`` held low, the Interface
+specification (sections "What each reset does alone" and "Read requests and
+credits") asks every job dealt to the partition to end at once with
+``job_done`` and ``job_dropped``. The core side of the partition used to learn
+of a port reset only from the port side's emptying request, which the port
+side raises after its reset ends. It kept writing jobs into the FIFO, and once
+the FIFO was full it held its job, so ``re_ready`` stayed low for the whole
+stream and the run ended with::
 
    BENCH FAIL reset_port: port 0: JOBS_DROPPED rose by 0, not 16, for jobs dealt while its port side was in reset
 
-A port reset of 12 cycles in mid-frame, as in the rest of the run, passes,
-because no job is dealt while it lasts.
+The port side's reset state now reaches the core side through a two-flop
+synchronizer, and the core side drops jobs from then until the emptying
+request arrives. All twelve runs pass. The run's time is not in the table
+because it was measured again only on a machine busy with layout runs.
 
 What the bench does not check: outputs while ``tvalid`` or
 ``ring_out_valid`` is 0, which the specification leaves open, and the
