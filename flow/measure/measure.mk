@@ -31,6 +31,9 @@ TOP_SPEF ?= $(BUILD)/ulp_top/eco.spef
 TOP_DEF ?= $(BUILD)/ulp_top/final/ulp_top.def
 FLAT_CLOCKS ?= propagated
 endif
+# The final stage writes the netlists as a side product of its database, so the
+# sessions name the databases too, and make rebuilds them first.
+LAYOUTS_$(TOP_SOURCE) = $(if $(filter final,$(TOP_SOURCE)),$(TOP_FINAL).odb) $(PORT_FINAL).odb
 FLAT_OUT ?= $(BUILD)/flat/$(TOP_SOURCE)
 TOP_MEASURE ?= $(BUILD)/ulp_top/measure/$(TOP_SOURCE)
 
@@ -51,14 +54,14 @@ $(BUILD)/flat/ulp_top.groute.spef: $(BUILD)/ulp_top/groute.v flow/measure/estima
 	  STAGE_IN=$(abspath $(BUILD)/ulp_top/groute) SPEF_OUT=$(abspath $@))
 
 # Flat timing of the top in each mode and corner (MODE.CORNER.metrics)
-$(FLAT_OUT)/%.metrics: $(TOP_NETLIST) $(TOP_SPEF) $(PORT_NETLIST) $(PORT_SPEF) flow/measure/timing.tcl $(MEASURE_SDC)
+$(FLAT_OUT)/%.metrics: $(LAYOUTS_$(TOP_SOURCE)) $(TOP_NETLIST) $(TOP_SPEF) $(PORT_NETLIST) $(PORT_SPEF) flow/measure/timing.tcl $(MEASURE_SDC)
 	$(call measure_session,$(FLAT_OUT)/$*,ulp_top,$(TOP_NETLIST),$(TOP_SPEF),$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$(FLAT_CLOCKS),0)
 
 # Clock sessions, functional mode at the slow corner
-$(PORT_MEASURE)/clocks.metrics: $(PORT_NETLIST) $(PORT_SPEF) flow/measure/timing.tcl $(MEASURE_SDC)
+$(PORT_MEASURE)/clocks.metrics: $(PORT_FINAL).odb $(PORT_NETLIST) $(PORT_SPEF) flow/measure/timing.tcl $(MEASURE_SDC)
 	$(call measure_session,$(PORT_MEASURE)/clocks,ulp_port,$(PORT_NETLIST),$(PORT_SPEF),func,slow,propagated,1)
 
-$(TOP_MEASURE)/clocks.metrics: $(TOP_NETLIST) $(TOP_SPEF) $(PORT_NETLIST) $(PORT_SPEF) flow/measure/timing.tcl $(MEASURE_SDC)
+$(TOP_MEASURE)/clocks.metrics: $(LAYOUTS_$(TOP_SOURCE)) $(TOP_NETLIST) $(TOP_SPEF) $(PORT_NETLIST) $(PORT_SPEF) flow/measure/timing.tcl $(MEASURE_SDC)
 	$(call measure_session,$(TOP_MEASURE)/clocks,ulp_top,$(TOP_NETLIST),$(TOP_SPEF),func,slow,propagated,1)
 
 .PHONY: ulp_port-measure ulp_top-measure flat-timing measure

@@ -39,7 +39,7 @@ report_clock_skew -digits 1 > $::env(STAGE_OUT).skew.rpt
 # tree from the repair, and sign-off checks the slew of every pin in each mode. The
 # repair runs with scan_en free, so that it also sees shift paths' hold.
 unset_case_analysis [get_ports scan_en]
-repair_routed_timing -hold_margin $eco_hold_margin -extract_args $extraction \
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -extract_args $extraction \
   -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -droute_time_limit $route_time_limit -output_drc $::env(STAGE_OUT).drc.rpt]
 check_wiring

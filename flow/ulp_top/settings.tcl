@@ -178,6 +178,11 @@ set route_time_limit 2400
 # partitions' own parasitics, found up to 15 ps less than the top's own session did
 # at 10 ps (runs top-36 to top-38).
 set eco_hold_margin 20
+# Setup keeps 15 ps in hand as well. The ingest's energy stage ends paths from
+# registers of two taps, and the hold buffers on the short one took its long one
+# from +40.4 ps at route to +4.1 ps in flat timing; with the margin it kept +16.4 ps
+# and hold +6.1 ps (scratch run of top-41).
+set eco_setup_margin 15
 # Sign-off limits register clock slew to 60 ps at the typical corner, which the flow
 # does not load. At the slow corner the routed clock pins' slews ran 1.42 times the
 # typical ones (run top-40: 128.3 ps against 90.2 at the worst pin), so the routed
