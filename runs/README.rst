@@ -407,6 +407,22 @@ violations at the end of the route.
      - 13,690
      - 0
      - 428.60 x 198.18 um, 67,698 cells
+   * - ``port-10``
+     - final, GDS, sign-off
+     - +144.2 routed, after eco
+     - 0
+     - +20.1, worst of both corners
+     - 102
+     - 0
+     - 87.80 x 83.16 um, 24,442 cells
+   * - ``top-41``
+     - final, GDS, sign-off
+     - -3.9 / n.a. / +16.4 flat
+     - 0
+     - +6.1 flat fast
+     - 21,792
+     - 0
+     - 428.60 x 198.18 um, 65,429 cells
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -486,4 +502,6 @@ padded partition), ``top-37.rst`` (a gap between bank pairs, no router
 violations), ``port-8.rst`` (M5 straps every 2.7 um for the FIFO macro's
 drop), ``top-38.rst`` (late registers behind long gated nets, the first
 partial sign-off of the top), ``top-39.rst`` (the routed trees evened out,
-clock slew tries), ``top-40.rst`` (the layout signed off).
+clock slew tries), ``top-40.rst`` (the layout signed off), ``port-10.rst``
+(repair on the routed partition, the port reset seen by the core side),
+``top-41.rst`` (scan-enable and SRAM clock slews).

@@ -5,6 +5,35 @@ Lines from the sign-off command's whole runs of both levels, and from
 continuous integration. Each run names the commit whose tree it judged.
 
 ``ulp_port``, whole run (``signoff run signoff/ulp_port.toml --record``) on
+commit ``671eede``, layout of run ``port-10``::
+
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  lvs          7 of 7 items passed, 105 s
+   PASS  equiv        6 of 6 items passed, 865 s
+   PASS  crossings    9 of 9 items passed, 1526 s
+   PASS  electrical   13 of 13 items passed, 1539 s
+   PASS  slack        48 of 48 items passed, 1539 s
+   PASS  routing      5 of 5 items passed, 1859 s
+   PASS  coverage     3 of 3 items passed, 2301 s
+   PASS  bench        16 of 16 items passed, 2302 s
+   PASS  clocks       16 of 16 items passed, 2324 s
+   PASS  ir           2 of 2 items passed, 3017 s
+   PASS  drc          3 of 3 items passed, 3545 s
+   PASS  gatesim      24 of 24 items passed, 3765 s
+   PASS  mutants      2 of 2 items passed, 4019 s
+   SIGNOFF PASS ulp_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Items behind those lines: coverage 99.713% of lines and 99.695% of branches;
+mutants 90% (27 of 30) and 95% of the control mutants (19 of 20); static drop
+0.357% on VDD and 0.316% on VSS at the FIFO macro; setup slack +146.8 ps at
+the slow corner and hold slack +18.4 ps at the fast one. The survivors were
+bit 3 of the settings copy (a test for it landed after this run), the
+second stage of the port side's synchronizer reset, the side FIFO's pointer
+term in the emptying handshake and the saturation of ``UNDERRUNS``.
+
+The run before it:
+
+``ulp_port``, whole run (``signoff run signoff/ulp_port.toml --record``) on
 commit ``24a13cb``, layout of run ``port-8``::
 
    PASS  design       14 of 14 items passed, 66 s

@@ -1,18 +1,18 @@
 name,figure,value
 ulp_port,bench_port_busy_pct,100
-ulp_port,cell_area_um2,3948.69
-ulp_port,core_area_um2,6932.79
-ulp_port,die_area_um2,7297.29
-ulp_port,excepted_endpoints,368
-ulp_port,exceptions,32
-ulp_port,hold_slack_ns,-0.001176
+ulp_port,cell_area_um2,4003.23
+ulp_port,core_area_um2,6937.16
+ulp_port,die_area_um2,7301.78
+ulp_port,excepted_endpoints,380
+ulp_port,exceptions,34
+ulp_port,hold_slack_ns,0.018352
 ulp_port,max_delays_ns,1
 ulp_port,period_ns,1
-ulp_port,power_mw,9.33092
-ulp_port,setup_slack_ns,0.124029
-ulp_port,synth_cells,18385
-ulp_port,timed_endpoints,24608
-ulp_port,wire_length_um,138628
+ulp_port,power_mw,9.17984
+ulp_port,setup_slack_ns,0.146781
+ulp_port,synth_cells,18388
+ulp_port,timed_endpoints,24626
+ulp_port,wire_length_um,141175
 ulp_top,bench_port_busy_pct,100
 ulp_top,cell_area_um2,10070.5
 ulp_top,core_area_um2,83590.4
