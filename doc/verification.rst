@@ -485,7 +485,10 @@ Runs
        still stream, is kept. Random ``tready`` on every port, and 2,500
        cycles of ``tready`` low on port 2, below its time-out. Every port has
        a ``START_WORDS`` of 8, so most of these 8 to 11 word frames start
-       before they are whole and must still not run dry.
+       before they are whole and must still not run dry. Last, layer 6 alone
+       streams a symbol at full rate with a one-PRB section every 8 to 12
+       PRBs, 28 jobs in all, and ``tready`` high on every port, so that a
+       frame started on its header alone would run dry.
    * - ``stall``
      - own
      - 16-bit traffic on four ports. Port 0's ``tready`` is low for 120
@@ -575,8 +578,8 @@ machine, so it varies by about a fifth from run to run.
      - 0.7
      - pass
    * - ``descriptors``
-     - 19,988
-     - 0.6
+     - 21,458
+     - 0.7
      - pass
    * - ``stall``
      - 150,588
@@ -594,7 +597,9 @@ machine, so it varies by about a fifth from run to run.
 Together the runs took 26.4 s before the tests for the partition's
 mutants were added. The rows of ``descriptors``, ``stall`` and
 ``reset_port`` were measured again afterwards, with the same build and
-flags, and all twelve runs then took 24.4 s. In ``stall``, port 0's 120 cycles of
+flags, and all twelve runs then took 24.4 s. The last part of
+``descriptors``, added for the settings copy's mutant, costs 1,470 cycles,
+and the row above is from that version. In ``stall``, port 0's 120 cycles of
 back-pressure no longer hold up the others: ports 0, 1 and 3 each carry 8,160
 beats in 8,160 ready cycles with no gap. Port 2 aborts its frame in job 2
 and drops that job and five more, each taken in its turn while its abort was
@@ -681,9 +686,9 @@ the second half of ``contention``, where a release taken from another port's
 job lets the stream overwrite words that layer 14's second job still needs.
 
 The partition's own draw (its sign-off configuration, all four copies
-mutated at once) caught 26 of 30 and 18 of 20. Two of its six survivors now
-have tests, and the ``stall`` run catches both on scratch copies of the RTL
-with the mutant put in by hand:
+mutated at once) caught 26 of 30 and 18 of 20. Three of its six survivors
+now have tests. The ``stall`` run catches the first two and ``descriptors``
+the third, each on a scratch copy of the RTL with the mutant put in by hand:
 
 .. list-table::
    :header-rows: 1
@@ -699,9 +704,9 @@ with the mutant put in by hand:
        beat outside a frame, and with the last two, by a frame that falls
        silent without one
    * - bit 3 of the settings copy inverted, which also flips on every
-       ``core_clk`` cycle that the copy is held, so the port side takes
-       ``START_WORDS`` with bit 3 at random
-     - not caught, see below
+       ``core_clk`` cycle that the copy is held
+     - caught: port 0 takes a ``START_WORDS`` of 0 for a job that wakes its
+       partition, and the frame runs dry behind its header (see below)
    * - the second stage of the port side's synchronizer reset never reset
      - beyond the pins, see below
    * - the port side leaving its emptying request without the side FIFO's
@@ -710,15 +715,35 @@ with the mutant put in by hand:
    * - the saturation of ``UNDERRUNS`` never taken
      - it needs 2^32 underruns, over 20 s of port time
 
-``START_WORDS`` only decides when a frame starts, and the core side fills
-the FIFO at up to a word per ``core_clk`` cycle against one word per 2.56 ns
-on the port. The value shows at the pins only as an underrun, and only when
-the port side ends up with 0. Even a ``START_WORDS`` of 0 on every port ran
-dry once in ``descriptors`` (port 3 at 7.06 us, on the wait for the PRB
-behind the header) and never in ``tdd``, ``reset_core`` or ``reset_port``.
-With the mutant, ports set to 8 take 0 for some frames only, and
-``descriptors`` passes. A test would need the core side to fall behind the
-port on purpose, which no stimulus at the pins can make it do.
+``START_WORDS`` shows at the pins only through underruns. Once a job's PRBs
+flow, the core side fills the FIFO far faster than the port drains it, but
+the first PRB of a job comes late. It waits for its three ring words and the
+compressor while the header is already in the FIFO, so with ``tready``
+always high a frame that starts on its header alone runs dry behind it.
+Random ``tready`` hides this, because the port then drains slowly enough for
+the PRB to arrive. In the last part of ``descriptors`` on the RTL, a
+``START_WORDS`` of 0 gives 27 underruns in the 28 jobs, 4 gives one, and 5
+or more give none. The 8 that the run sets therefore leaves three words to
+spare, and a 0 in its place fails.
+
+The mutant loads bit 3 inverted and then flips it on every ``core_clk``
+edge until the port side takes the copy. While the partition's clock runs,
+the core side raises its request 2 to 3 ns after a ``port_clk`` edge, and
+the port side takes the copy on its third edge after that, 5.2 to 5.5 ns or
+7.4 to 7.7 ns later. The bit has then flipped 5 or 7 times and comes out
+right, so sustained traffic never shows the mutant. It shows only when the
+partition's clock gate closes while the request is up. The copy then freezes
+at either value, and the port side keeps what it took until the partition
+wakes. A job that wakes the partition can start its frame before the next
+copy arrives. In the last part of ``descriptors``, 10 of the 28 jobs, on all
+four ports, start with a ``START_WORDS`` of 0 and run dry. The run ends
+with::
+
+   BENCH FAIL descriptors: port 0: tvalid fell inside a frame that was not aborted
+
+Without the stream check, the read of each port's ``UNDERRUNS`` at the end
+of the run would fail it too. The earlier parts of the run, with random
+``tready`` on every port, passed with the mutant.
 
 The port reset reaches the port side through two synchronizers. The one with
 the mutant resets only the port side's other synchronizers, and every flop

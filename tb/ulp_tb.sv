@@ -1627,6 +1627,7 @@ module ulp_tb;
     section_t sections[$];
     airtime_t air;
     int       taken;
+    int       start;
 
     watchdog_cycles = 150000;
     configure_ports(4'hf);
@@ -1717,6 +1718,20 @@ module ulp_tb;
     air_now = air;
     strobe(air_now);
     stream(air_now, 16'h4100, 20, 31);
+    wait_frames_done(60000);
+
+    // START_WORDS against full-rate ports. Each one-PRB job wakes a
+    // partition whose clock gate has closed, and a frame started on its
+    // header alone would run dry, which a random tready hides.
+    for (int p = 0; p < 4; p++) set_tready(p, 2'd0, 32'h0);
+    sections.delete();
+    start = 0;
+    for (int s = 0; start < 273; s++) begin
+      sections.push_back(make_section(340 + s, start, 1, s % 2 == 1, 8 + s % 9));
+      start += 8 + mix32(s) % 5;
+    end
+    air_now = next_symbol(air_now);
+    send_symbol(air_now, sections, 16'h0040, 0, 272);
 
     wait_frames_done(60000);
     core_idle(500);
