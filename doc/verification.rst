@@ -473,7 +473,10 @@ Runs
        is dealt in the last cycle of one. A partition register is read in
        every downlink slot, and ``FRAMES_SENT`` with every region gated. The
        last uplink symbol is streamed after the next slot's strobe (R3), with
-       random ``tready`` on ports 1 and 3.
+       random ``tready`` on ports 1 and 3. Last, ``TDD_PERIOD`` 4 with only
+       position 2 uplink, which is slot 0 of subframe 1. One PRB of layers 0,
+       4, 8 and 12 with no descriptor, streamed in that slot, must take as
+       many cycles as it does with every slot uplink.
    * - ``descriptors``
      - own
      - 140 one-PRB sections in a symbol. The store takes 128 to 130 (the walker
@@ -527,8 +530,11 @@ Runs
        traffic after (R5). Between the resets the ports fall quiet, so every
        drop belongs to the port just reset. That port takes a job only in its
        turn until it sends one whole, and its drop count is checked as in
-       ``stall``. Last, port 0 alone in service and held in port reset is
+       ``stall``. Then port 0 alone in service and held in port reset is
        dealt 16 one-PRB jobs, each of which must end at once as dropped.
+       Last, port 3 alone is reset while the last frame of a finished job
+       waits in its FIFO behind ``tready`` held low. A job dealt 500 cycles
+       after the reset must not be dropped.
 
 Results
 ~~~~~~~
@@ -574,8 +580,8 @@ machine, so it varies by about a fifth from run to run.
      - 2.4
      - pass
    * - ``tdd``
-     - 18,088
-     - 0.7
+     - 18,738
+     - 0.8
      - pass
    * - ``descriptors``
      - 21,458
@@ -590,8 +596,8 @@ machine, so it varies by about a fifth from run to run.
      - 1.1
      - pass
    * - ``reset_port``
-     - 45,768
-     - see below
+     - 48,138
+     - 2.1
      - pass
 
 Together the runs took 26.4 s before the tests for the partition's
@@ -599,7 +605,10 @@ mutants were added. The rows of ``descriptors``, ``stall`` and
 ``reset_port`` were measured again afterwards, with the same build and
 flags, and all twelve runs then took 24.4 s. The last part of
 ``descriptors``, added for the settings copy's mutant, costs 1,470 cycles,
-and the row above is from that version. In ``stall``, port 0's 120 cycles of
+and the row above is from that version. The last parts of ``tdd`` and
+``reset_port``, added for the top's mutants, cost 650 and 2,370 cycles, and
+their rows are from the bench run that followed them, in which all twelve
+runs took 25.6 s. In ``stall``, port 0's 120 cycles of
 back-pressure no longer hold up the others: ports 0, 1 and 3 each carry 8,160
 beats in 8,160 ready cycles with no gap. Port 2 aborts its frame in job 2
 and drops that job and five more, each taken in its turn while its abort was
@@ -656,24 +665,81 @@ saturation of the top's ``JOBS_DROPPED``, the ``UNDERRUNS`` increment, two
 by its reset, and a partition leaving service while it still waits for read
 data.
 
-Of the mutants, 26 of 30 in the whole draw and 17 of 20 in control logic
-were caught, against bars of 85% and 70%. The four survivors of the whole
-draw are beyond what the pins show:
+Of the mutants, 25 of 30 in the whole draw and 17 of 20 in control logic
+were caught, against bars of 85% and 70%. Two of the five survivors of the
+whole draw now have tests, each seen to fail on a scratch copy of the RTL
+with the mutant put in by hand, and the next run of the check caught 27 of
+30 and 17 of 20:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no run catches it
+     - Outcome
+   * - the TDD frame start taken at every slot of subframe 0 (the slot
+       number left out of its test)
+     - caught by ``tdd``: the pattern position restarts at slot 1 of the
+       frame, so position 2 falls on slot 3, and the burst in slot 2 takes
+       77 cycles against 48
+   * - the reset of the TDD slot position left out
+     - beyond the specification, see below
    * - port 3's FIFO ``core_empty`` stuck at 1
-     - it feeds only ``idle``, and the top's pending counts keep the region
-       awake under a job anyway
-   * - the TDD frame start taken at every slot, and the TDD slot position
-       held at 0
-     - they only change which slots are gated, which the specification
-       makes invisible at the pins
+     - caught by ``reset_port``: the job dealt after port 3's reset is
+       dropped (see below)
+   * - the first stage of port 1's synchronizer for the port side's reset
+       state never reset
+     - beyond the pins, see below
    * - an input bit of the adder in bit 22 of port 1's ``JOBS_DROPPED``
      - it needs 2^20 drops
+
+Gating shows at the pins only as a wait, and in an uplink slot there is
+none, because every region's enable is already 1. The ingest makes such a
+wait visible. It writes a beat only once its bank group's enable has been 1
+for two cycles, and its holding FIFO is four beats deep, so a group that has
+to wake at every turn of layers 0, 4, 8 and 12 soon lowers ``re_ready``. With
+every slot uplink the 48 beats of one PRB of those layers are taken in 48
+cycles, and the same PRB in the uplink slot of the sparse pattern must take
+as many. The slot has to be one whose pattern position differs from its
+slot number, because the bench's frame has two slots per subframe and the
+frame start mutant restarts the count only at slot 1 of subframe 0. The
+mutant ends the run with::
+
+   BENCH FAIL tdd: 48 beats in uplink slot 2 took 77 cycles, against 48 with every slot uplink
+
+Without its reset the slot position starts from whatever value its flops
+hold, until the first strobe of subframe 0, slot 0 and symbol 0 sets it to
+0. The interface specification defines the position only from such a
+strobe, so no run may expect a value before it. A stronger variant, with
+the position held at 0 throughout, fails ``tdd`` with the figures above.
+
+A register read over the ring does not show the wait. A read of each
+partition, tried in the uplink slot of that part and in the downlink slot
+after it, took 10 ``ring_clk`` cycles in both, because the bench's ``ring_clk`` keeps a fixed phase to
+``core_clk`` and the two or three cycles of the wait fall between the same
+pair of ring edges.
+
+While a partition's FIFO holds words, ``idle`` is low and its region keeps
+its clock. With the ``core_empty`` mutant the region closes as soon as the
+job has ended, and the port side drains the FIFO in ``port_clk`` without it.
+Nothing shows until the port side needs the core side. After a port reset,
+the emptying handshake then waits for the next wake. In ``reset_port``,
+port 3's frame is held by ``tready`` when the port is reset, and 500 cycles
+later the job that wakes the region reaches the core side before the
+handshake has ended, so the job is dropped::
+
+   BENCH FAIL reset_port: port 3: a job dealt 500 cycles after its port reset was dropped, as if its FIFO were still emptying
+
+The synchronizer of the last survivor brings the port side's reset state
+into ``core_clk`` and is reset with the core side to "live". With the
+mutant its first stage keeps through a core reset the value that it sampled
+last (and a random one at power-up). That differs from "live" only when the
+port side was in reset as the core reset began. The core side then sees the
+port side as down for a cycle after its own reset ends and stays blocked
+until the port side's emptying request arrives, which the port side raises
+after every reset of its own. Without the mutant the core side waits for
+the same request, and it writes nothing in any case before its own emptying
+handshake after the core reset has ended. With the mutant in all four
+partitions, ``reset_core`` and ``reset_port`` still pass.
 
 The control survivors are the ``UNDERRUNS`` increment, the carry into the
 second digit of port 2's ``JOBS_DROPPED`` (15 drops, against the 8 of the
@@ -778,8 +844,7 @@ stream and the run ended with::
 
 The port side's reset state now reaches the core side through a two-flop
 synchronizer, and the core side drops jobs from then until the emptying
-request arrives. All twelve runs pass. The run's time is not in the table
-because it was measured again only on a machine busy with layout runs.
+request arrives. All twelve runs pass.
 
 What the bench does not check: outputs while ``tvalid`` or
 ``ring_out_valid`` is 0, which the specification leaves open, and the

@@ -1561,10 +1561,34 @@ module ulp_tb;
   // tdd: regional gating through uplink and downlink slots
   // ---------------------------------------------------------------------------
 
+  // Strobes for slots 0, 1 and 2 of a frame, then one PRB of layers 0, 4, 8
+  // and 12 in slot 2 with no descriptor. The layers take turns at the four
+  // bank groups, so a gated group holds up the stream at every turn.
+  task automatic slot_two_burst(input logic [7:0] frame, output int cycles);
+    airtime_t air;
+    longint   start;
+
+    air = '{frame: frame, subframe: 4'd0, slot: 6'd0, symbol: 4'd0};
+    strobe(air);
+    for (int s = 0; s < 2; s++) begin
+      core_idle(20);
+      air = next_slot(air);
+      strobe(air);
+    end
+    core_idle(20);
+
+    start = core_cycle;
+    stream(air, 16'h1111, 0, 3);
+    cycles = int'(core_cycle - start);
+    core_idle(20);
+  endtask
+
   task automatic run_tdd();
     section_t sections[$];
     airtime_t uplink;
     airtime_t late;
+    int       awake;
+    int       uplink_cycles;
 
     watchdog_cycles = 150000;
     configure_ports(4'hf);
@@ -1616,6 +1640,24 @@ module ulp_tb;
 
     wait_frames_done(40000);
     core_idle(500);
+
+    // Position 2 of a four-slot pattern (subframe 1, slot 0) as the only
+    // uplink slot. A region's enable is 1 throughout an uplink slot, so the
+    // stream there must flow exactly as it does when every slot is uplink.
+    // The position comes from counting slots since the frame began, not from
+    // the slot number, which is 0 here.
+    reg_write(9'h003, 32'd4);
+    reg_write(9'h004, 32'hf);
+    slot_two_burst(8'd40, awake);
+    reg_write(9'h004, 32'h4);
+    slot_two_burst(8'd41, uplink_cycles);
+    $display("tdd: 48 beats in slot 2 took %0d cycles with every slot uplink and %0d with slot 2 alone",
+             awake, uplink_cycles);
+    if (uplink_cycles != awake) begin
+      fail($sformatf("48 beats in uplink slot 2 took %0d cycles, against %0d with every slot uplink",
+                     uplink_cycles, awake));
+    end
+
     check_counters(1);
   endtask
 
@@ -2296,6 +2338,33 @@ module ulp_tb;
     model_dropping = 0;
     port_rst_n[0] = 1'b1;
     drops_seen[0] = expected;
+    check_drop_sum();
+
+    // Port 3 reset while a finished job's last frame waits in its FIFO.
+    // The partition is not idle while its FIFO holds words, so its region
+    // keeps its clock in these downlink slots and the emptying after the
+    // reset runs at once. A job dealt 500 cycles later must be sent.
+    reg_write(9'h001, 32'h8);
+    set_tready(3, 2'd2, 32'h0);
+    traffic_symbol(700, 10, 1, 0, 8, 16'h0001);
+    while (axis_tvalid[3] !== 1'b1) core_edge();
+    core_idle(300);
+    port_edge(3);
+    port_rst_n[3] = 1'b0;
+    mark_droppable(4'h8);
+    repeat (12) port_edge(3);
+    port_rst_n[3] = 1'b1;
+    set_tready(3, 2'd0, 32'h0);
+    core_idle(500);
+
+    traffic_symbol(701, 20, 1, 0, 8, 16'h0001);
+    core_idle(300);
+    reg_access(0, port_register(3, 8), 32'h0, value);
+    if (value != drops_seen[3]) begin
+      fail("port 3: a job dealt 500 cycles after its port reset was dropped, as if its FIFO were still emptying");
+    end
+    wait_frames_done(5000);
+    core_idle(200);
     check_drop_sum();
   endtask
 
