@@ -249,7 +249,9 @@ Memories
 
 Each macro sits behind a wrapper module in the RTL. SRAM clock pins are taken
 off the macro clock tree and hung on the register tree of their region, so
-they are balanced with the registers that talk to them.
+they are balanced with the registers that talk to them. At the top each SRAM
+clock pin gets a leaf buffer of its own beside it, fed like the nearest
+register leaf, because the pin's 25 fF would slow that leaf's edges.
 
 Clocks
 ------
