@@ -4,6 +4,37 @@ Sign-off report excerpts
 Lines from the sign-off command's whole runs of both levels, and from
 continuous integration. Each run names the commit whose tree it judged.
 
+``ulp_top``, whole run (``signoff run signoff/ulp_top.toml --record``) on
+commit ``3dc3363``, layout of run ``top-41``, with the partition of run
+``port-10`` as a hardened block::
+
+   PASS  design       14 of 14 items passed, 106 s
+   PASS  lvs          7 of 7 items passed, 879 s
+   PASS  equiv        6 of 6 items passed, 1093 s
+   PASS  electrical   13 of 13 items passed, 1540 s
+   PASS  slack        42 of 42 items passed, 1562 s
+   PASS  clocks       16 of 16 items passed, 2583 s
+   PASS  bench        20 of 20 items passed, 2708 s
+   PASS  ir           2 of 2 items passed, 3591 s
+   PASS  coverage     3 of 3 items passed, 3592 s
+   PASS  routing      5 of 5 items passed, 3736 s
+   PASS  gatesim      24 of 24 items passed, 5518 s
+   PASS  drc          3 of 3 items passed, 6259 s
+   PASS  mutants      2 of 2 items passed, 6482 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS ulp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Items behind those lines: setup slack +28.2 ps at the slow corner and hold
+slack +4.3 ps at the fast one (func; shift setup +596.6 ps); worst signal
+slew 0.303 ns (limit 0.32) and worst register clock slew 45.9 ps at the
+typical corner (limit 60); static drop 1.448% on VDD and 1.382% on VSS at the
+descriptor SRAM (limit 2.5%); coverage 99.483% of lines and 99.428% of
+branches; mutants 90% (27 of 30) and 85% of the control mutants (17 of 20);
+no DRC marker and no router violation. A first whole run of the same layout
+on commit ``0eb887b`` was stopped after its slack, electrical and clocks
+checks had passed, once its testbench was known to leave the top's mutant
+score at 83.3%.
+
 ``ulp_port``, whole run (``signoff run signoff/ulp_port.toml --record``) on
 commit ``671eede``, layout of run ``port-10``::
 
@@ -30,6 +61,19 @@ the slow corner and hold slack +18.4 ps at the fast one. The survivors were
 bit 3 of the settings copy (a test for it landed after this run), the
 second stage of the port side's synchronizer reset, the side FIFO's pointer
 term in the emptying handshake and the saturation of ``UNDERRUNS``.
+
+``ulp_port``, function checks again with the testbench of commit ``3dc3363``
+(``signoff run signoff/ulp_port.toml --only lock,design,bench,coverage,mutants``),
+after the tests for the settings copy and the TDD and FIFO-empty mutants
+landed::
+
+   PASS  bench        16 of 16 items passed, 932 s
+   PASS  coverage     3 of 3 items passed, 939 s
+   PASS  mutants      2 of 2 items passed, 1233 s
+
+Coverage stays at 99.713% of lines and 99.695% of branches. Mutants rise to
+93.333% (28 of 30), with bit 3 of the settings copy now caught, and 95% of
+the control mutants (19 of 20).
 
 The run before it:
 
@@ -97,6 +141,13 @@ with the worst point at the descriptor SRAM. Slack passes in both modes at the
 slow, typical and fast corners (42 of 42 items).
 
 Continuous integration (``.ci/run`` in a fresh clone, empty HOME) on commit
+``0a07496``: 12 passed, 0 failed, in 21 minutes 59 seconds. ``make ci`` in
+the main tree on commit ``3dc3363`` also passed 12 of 12, in 18 minutes 57
+seconds, where the top's function step measured coverage of 99.483% of lines
+and 99.428% of branches, and mutants of 90% (27 of 30) and 85% of the control
+mutants (17 of 20).
+
+Earlier, continuous integration (``.ci/run`` in a fresh clone, empty HOME) on commit
 ``4a6ccf7``: 12 passed, 0 failed, in 21 minutes 52 seconds. The first step
 runs the top's lock, design, bench, coverage and mutant checks (coverage
 99.482% of lines and 99.312% of branches, mutants 86.667% and 85% of the

@@ -1,7 +1,7 @@
 top-41: scan-enable and SRAM clock slews
 ========================================
 
-This run is the committed flow at commit ``COMMIT_TOP41`` in the main build
+This run is the committed flow at commit ``b84ceb9`` in the main build
 folder, with the partition of ``port-10``. The sign-off of ``top-40`` failed
 two electrical items, and this run is aimed at both.
 
@@ -118,3 +118,42 @@ to +4.1 ps. A setup margin of 15 ps in the repair kept +16.4 ps of setup and
 
 The measurements are from ``make ulp_top-measure`` and ``make flat-timing``
 on this layout.
+
+Sign-off
+--------
+
+The sign-off command's whole run of this layout, on commit ``3dc3363`` with
+the partition of ``port-10``, ends in SIGNOFF PASS with an empty pending list
+(``signoff-excerpts.rst``). Both items that failed on ``top-40`` now pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-40
+     - top-41
+     - Limit
+   * - signal slew, worst pin, slow corner
+     - 0.556 ns, 258 pins over
+     - 0.303 ns, none over
+     - 0.32 ns
+   * - register clock slew, worst pin, typical corner
+     - 90.2 ps, 91 pins over
+     - 45.9 ps, none over
+     - 60 ps
+   * - setup slack, func, slow corner
+     - +55.9 ps
+     - +28.2 ps
+     - 0 or more
+   * - hold slack, fast corner
+     - +15.9 ps
+     - +4.3 ps
+     - 0 or more
+   * - static drop, VDD / VSS
+     - 1.44 / 1.38%
+     - 1.45 / 1.38%
+     - 2.5%
+
+Sign-off reads setup 11.8 ps better and hold 1.8 ps worse than flat timing
+on the same layout. The worst setup and hold paths both end at
+``u_ingest.s3_energy[23]``, the register described above.
