@@ -659,7 +659,8 @@ Coverage and mutants
 
 The sign-off command measured both on the same RTL and bench, with no
 exclusion. Over all twelve runs the bench reaches 99.5% of the RTL's lines
-(1,920 of 1,930) and 99.3% of its branches (866 of 872). What is left is the
+(1,925 of 1,935) and 99.4% of its branches (869 of 874), in the top's whole
+sign-off run on commit ``3dc3363``. What is left is the
 saturation of the top's ``JOBS_DROPPED``, the ``UNDERRUNS`` increment, two
 ``default`` arms of case statements, the ring node's check for a frame cut
 by its reset, and a partition leaving service while it still waits for read
@@ -752,8 +753,11 @@ the second half of ``contention``, where a release taken from another port's
 job lets the stream overwrite words that layer 14's second job still needs.
 
 The partition's own draw (its sign-off configuration, all four copies
-mutated at once) caught 26 of 30 and 18 of 20. Three of its six survivors
-now have tests. The ``stall`` run catches the first two and ``descriptors``
+mutated at once) caught 26 of 30 and 18 of 20 before the port-reset fix.
+Three of its six survivors then got tests. The draw after the fix caught 27
+of 30 and 19 of 20 in the partition's whole run (commit ``671eede``), and 28
+of 30 on the testbench of commit ``3dc3363``, where only the last three rows
+below survive. The ``stall`` run catches the first two and ``descriptors``
 the third, each on a scratch copy of the RTL with the mutant put in by hand:
 
 .. list-table::
