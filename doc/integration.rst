@@ -15,8 +15,8 @@ Hand-off views
 --------------
 
 The Makefile builds every view from a clean checkout (``make handoff``, into
-``build/handoff/LEVEL/``). The views below were built from runs ``port-8`` and
-``top-40``.
+``build/handoff/LEVEL/``). The views below were built from runs ``port-10`` and
+``top-41``, both signed off.
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +55,9 @@ The Makefile builds every view from a clean checkout (``make handoff``, into
      - top
      - the specification's trunk plan, and ``build/ulp_top/cts.taps.rpt``
 
-The design is not signed off yet (see the README), so timing figures in these
-views are not final. Arcs through the ring banks rest on a typical-only SRAM view with a 10%
-derate, so their figures are estimates in every pass.
+Both levels pass the sign-off command's whole run on these layouts (see the
+README). Arcs through the ring banks rest on a typical-only SRAM view with a
+10% derate, so their figures are estimates in every pass.
 
 Pins
 ----
