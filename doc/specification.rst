@@ -352,15 +352,15 @@ balancing delay on branches of the trunk nets toward the early taps, so the
 near taps carry the delay as planned.
 
 The eight gate inputs do not all arrive within 20 ps, as the plan first had
-it. The four partition gates are clocked within 28 ps of each other and the
-four bank group gates within 51 ps, and the bank group gates come 35 to
-110 ps after the partition gates (run top-40, routed). A bank group's tree, from its
+it. The four partition gates are clocked within 40 ps of each other and the
+four bank group gates within 51 ps, and the bank group gates come 43 to
+134 ps after the partition gates (run top-41, routed). A bank group's tree, from its
 gate to the SRAMs and slice registers, is shorter than a partition's 225 ps,
 and the delay that evens them out lands ahead of the bank group gates rather
 than below them. What the limits ask for is the spread at the registers, and
-that is 75 ps across the domain.
+that is 82 ps across the domain.
 
-.. list-table:: Arrivals per tap, run top-40 (routed, slow corner, late derate)
+.. list-table:: Arrivals per tap, run top-41 (routed, slow corner, late derate)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -368,11 +368,11 @@ that is 75 ps across the domain.
      - Gate clock pin (ps)
      - Latest register below (ps)
    * - partition 0 to 3
-     - 262, 266, 267, 239
-     - 491 (``u_port0``)
+     - 291, 288, 251, 263
+     - 523 (``u_port0``)
    * - bank group 0 to 3
-     - 319, 351, 331, 300
-     - 518 (bank 10)
+     - 374, 385, 377, 334
+     - 538 (bank 6)
 
 Clock gating
 ------------
@@ -662,7 +662,7 @@ Clock insertion and skew
 Insertion delay is counted from the corner pin to every sink, at SS with the
 5% late derate. The worst register is in ``u_port0``, which is about 460 um of
 trunk from the south-east corner (about 360 um west and 100 um north). The
-plan's budget and the routed figures of run top-40 are:
+plan's budget and the routed figures of run top-41 are:
 
 .. list-table::
    :header-rows: 1
@@ -670,23 +670,23 @@ plan's budget and the routed figures of run top-40 are:
 
    * - Stage
      - Budget
-     - Run top-40
+     - Run top-41
      - Basis
    * - trunk and tap to the farthest partition gate
      - 250 ps
-     - 262 ps
+     - 291 ps
      - gate 0 clock pin
    * - regional gate, pin wire and partition tree
      - 245 ps
-     - 229 ps
+     - 232 ps
      - partition tree padded to 225 ps
    * - farthest register of ``u_port0``, derated
      - 520 ps
-     - 491 ps
+     - 523 ps
      - limit 595 ps
-   * - any sink (an SRAM clock pin of bank 11), derated
+   * - any sink (a register of the port link to partition 0), derated
      -
-     - 521 ps
+     - 539 ps
      - limit 595 ps
 
 The budget's margin of 75 ps covered a trunk slower than planned. The trunk did
@@ -694,22 +694,22 @@ come out slower per micron than the 0.54 ps/um first assumed, which is why its
 buffers were spread to 140 um (see the trunk plan).
 
 Skew is the spread of the derated clock arrival over the registers of a region,
-enable registers included. SRAM clock pins count for insertion only. Run top-40
-gives 75 ps across the domain (limit 100), 60 ps in the bank row and 30 ps in
+enable registers included. SRAM clock pins count for insertion only. Run top-41
+gives 82 ps across the domain (limit 100), 55 ps in the bank row and 31 ps in
 each partition (limit 80). The spread from the earliest early arrival to the
-latest late one, which adds the derates of both edges, is 139 ps across the
+latest late one, which adds the derates of both edges, is 140 ps across the
 domain. The partitions' own trees spread 35 ps, so the top's tree builder
 aims at 25 ps of its own.
 
 The regional enable registers sit at the end of the balanced tree, about
-470 to 490 ps after the corner, while their gates are clocked 240 to 350 ps
-after it. The enable path therefore loses up to 250 ps of the period, and with
-its register beside the gate it keeps 484 to 579 ps of setup slack (run top-40,
+500 to 520 ps after the corner, while their gates are clocked 250 to 385 ps
+after it. The enable path therefore loses up to 270 ps of the period, and with
+its register beside the gate it keeps 415 to 563 ps of setup slack (run top-41,
 every gate measured from the routed database).
 
 ``port_clk`` has its own limits of 350 ps insertion and 80 ps skew within each
 partition, which a small tree in the north of the partition meets easily: run
-top-40 gives at most 180 ps of insertion and 15 ps of skew in each partition.
+top-41 gives at most 171 ps of insertion and 30 ps of skew in each partition.
 
 Static IR drop
 ~~~~~~~~~~~~~~
