@@ -119,6 +119,12 @@ to +4.1 ps. A setup margin of 15 ps in the repair kept +16.4 ps of setup and
 The measurements are from ``make ulp_top-measure`` and ``make flat-timing``
 on this layout.
 
+The global route's overflow rose from 13,690 to 21,792 tracks (review row R8
+stays open). The route stage's congestion report puts 10,150 of its tracks
+in the channel below the partitions (y from 92 to 115 um) and 9,182 in the
+bank row, 76% of them on horizontal edges, and 479 over the partitions. The
+detailed route closes with no violation in both runs.
+
 Sign-off
 --------
 
