@@ -35,6 +35,30 @@ on commit ``0eb887b`` was stopped after its slack, electrical and clocks
 checks had passed, once its testbench was known to leave the top's mutant
 score at 83.3%.
 
+``ulp_port``, whole run again (``signoff run signoff/ulp_port.toml --record``)
+on commit ``493614c``, the same layout of run ``port-10`` with the final
+testbench::
+
+   PASS  design       14 of 14 items passed, 59 s
+   PASS  lvs          7 of 7 items passed, 93 s
+   PASS  crossings    9 of 9 items passed, 196 s
+   PASS  electrical   13 of 13 items passed, 233 s
+   PASS  slack        48 of 48 items passed, 233 s
+   PASS  equiv        6 of 6 items passed, 409 s
+   PASS  routing      5 of 5 items passed, 454 s
+   PASS  clocks       16 of 16 items passed, 694 s
+   PASS  bench        16 of 16 items passed, 1309 s
+   PASS  ir           2 of 2 items passed, 1380 s
+   PASS  drc          3 of 3 items passed, 1589 s
+   PASS  coverage     3 of 3 items passed, 1598 s
+   PASS  gatesim      24 of 24 items passed, 1911 s
+   PASS  mutants      2 of 2 items passed, 2062 s
+   SIGNOFF PASS ulp_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Items behind those lines: the same slack, drop and coverage as the run on
+``671eede`` below; mutants 93.333% (28 of 30) and 95% of the control mutants
+(19 of 20).
+
 ``ulp_port``, whole run (``signoff run signoff/ulp_port.toml --record``) on
 commit ``671eede``, layout of run ``port-10``::
 
