@@ -44,7 +44,7 @@ LEVEL_LEFS_ulp_top = $(VIEWS)/ulp_port.lef
 LEVEL_LIBS_ulp_top = $(VIEWS)/ulp_port_slow.lib
 
 # Variables that every layout stage reads
-layout_env = FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) \
+layout_env = LEVEL=$(1) FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$(1)) $(abspath $(LEVEL_LEFS_$(1)))" \
   SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(call macro_libs,$(1)) $(abspath $(LEVEL_LIBS_$(1)))" DONT_USE="$(DONT_USE)" \
   SDC="$(abspath $(SDC_$(1)))" NETLIST=$(abspath $(BUILD)/$(1)/synth/netlist.v) \
@@ -92,16 +92,16 @@ PREVIOUS_route = hold
 $(BUILD)/ulp_port/cts.stamp: $(BUILD)/ulp_port/place.odb FORCE
 	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/common/macro_clock.tcl flow/common/clock_pad.tcl flow/ulp_port/settings.tcl flow/ulp_port/cts.tcl)
 $(BUILD)/ulp_port/hold.stamp: $(BUILD)/ulp_port/cts.odb FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) flow/ulp_port/settings.tcl flow/ulp_port/hold.tcl,$(FAST_LIBS))
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) flow/ulp_port/settings.tcl flow/common/hold.tcl,$(FAST_LIBS))
 $(BUILD)/ulp_port/hold.odb: $(BUILD)/ulp_port/hold.stamp
-	$(call run_pnr,flow/ulp_port/hold.tcl,$(BUILD)/ulp_port/hold.log,$(call layout_env,ulp_port) FAST_LIBS="$(FAST_LIBS)" \
+	$(call run_pnr,flow/common/hold.tcl,$(BUILD)/ulp_port/hold.log,$(call layout_env,ulp_port) FAST_LIBS="$(FAST_LIBS)" \
 	  STAGE_IN=$(abspath $(BUILD)/ulp_port/cts) STAGE_OUT=$(abspath $(BUILD)/ulp_port/hold))
 $(BUILD)/ulp_port/route.stamp: $(BUILD)/ulp_port/hold.odb FORCE
 	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/ulp_port/settings.tcl flow/ulp_port/route.tcl)
 $(BUILD)/ulp_port/eco.stamp: $(BUILD)/ulp_port/route.odb FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/ulp_port/settings.tcl flow/ulp_port/eco.tcl,$(FAST_LIBS))
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/ulp_port/settings.tcl flow/common/eco.tcl,$(FAST_LIBS))
 $(BUILD)/ulp_port/eco.odb: $(BUILD)/ulp_port/eco.stamp
-	$(call run_pnr,flow/ulp_port/eco.tcl,$(BUILD)/ulp_port/eco.log,$(call layout_env,ulp_port) FAST_LIBS="$(FAST_LIBS)" \
+	$(call run_pnr,flow/common/eco.tcl,$(BUILD)/ulp_port/eco.log,$(call layout_env,ulp_port) FAST_LIBS="$(FAST_LIBS)" \
 	  FAST_MACRO_LIBS="$(call macro_libs,ulp_port)" \
 	  STAGE_IN=$(abspath $(BUILD)/ulp_port/route) STAGE_OUT=$(abspath $(BUILD)/ulp_port/eco))
 $(BUILD)/ulp_port/final.stamp: $(BUILD)/ulp_port/eco.odb FORCE
@@ -122,17 +122,17 @@ TOP_FINAL = $(BUILD)/ulp_top/final/ulp_top
 $(BUILD)/ulp_top/cts.stamp: $(BUILD)/ulp_top/place.odb $(LEVEL_LIBS_ulp_top) FORCE
 	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/common/macro_clock.tcl flow/ulp_top/settings.tcl flow/ulp_top/cts.tcl flow/ulp_top/clock_procs.tcl $(LEVEL_LIBS_ulp_top) $(LAYOUT_HOOKS_ulp_top))
 $(BUILD)/ulp_top/hold.stamp: $(BUILD)/ulp_top/cts.odb $(VIEWS)/ulp_port_fast.lib FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) flow/ulp_top/settings.tcl flow/ulp_top/hold.tcl $(VIEWS)/ulp_port_fast.lib $(LAYOUT_HOOKS_ulp_top),$(FAST_LIBS))
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) flow/ulp_top/settings.tcl flow/common/hold.tcl $(VIEWS)/ulp_port_fast.lib $(LAYOUT_HOOKS_ulp_top),$(FAST_LIBS))
 $(BUILD)/ulp_top/hold.odb: $(BUILD)/ulp_top/hold.stamp
-	$(call run_pnr,flow/ulp_top/hold.tcl,$(BUILD)/ulp_top/hold.log,$(call layout_env,ulp_top) FAST_LIBS="$(FAST_LIBS)" \
+	$(call run_pnr,flow/common/hold.tcl,$(BUILD)/ulp_top/hold.log,$(call layout_env,ulp_top) FAST_LIBS="$(FAST_LIBS)" \
 	  MACRO_LIBS="$(call macro_libs,ulp_top) $(abspath $(VIEWS)/ulp_port_fast.lib)" \
 	  STAGE_IN=$(abspath $(BUILD)/ulp_top/cts) STAGE_OUT=$(abspath $(BUILD)/ulp_top/hold))
 $(BUILD)/ulp_top/route.stamp: $(BUILD)/ulp_top/hold.odb FORCE
 	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/ulp_top/settings.tcl flow/ulp_top/route.tcl $(LAYOUT_HOOKS_ulp_top))
 $(BUILD)/ulp_top/eco.stamp: $(BUILD)/ulp_top/route.odb $(VIEWS)/ulp_port_fast.lib FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) flow/ulp_top/settings.tcl flow/ulp_top/eco.tcl $(VIEWS)/ulp_port_fast.lib $(LAYOUT_HOOKS_ulp_top),$(FAST_LIBS))
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) flow/ulp_top/settings.tcl flow/common/eco.tcl $(VIEWS)/ulp_port_fast.lib $(LAYOUT_HOOKS_ulp_top),$(FAST_LIBS))
 $(BUILD)/ulp_top/eco.odb: $(BUILD)/ulp_top/eco.stamp
-	$(call run_pnr,flow/ulp_top/eco.tcl,$(BUILD)/ulp_top/eco.log,$(call layout_env,ulp_top) FAST_LIBS="$(FAST_LIBS)" \
+	$(call run_pnr,flow/common/eco.tcl,$(BUILD)/ulp_top/eco.log,$(call layout_env,ulp_top) FAST_LIBS="$(FAST_LIBS)" \
 	  FAST_MACRO_LIBS="$(call macro_libs,ulp_top) $(abspath $(VIEWS)/ulp_port_fast.lib)" \
 	  STAGE_IN=$(abspath $(BUILD)/ulp_top/route) STAGE_OUT=$(abspath $(BUILD)/ulp_top/eco))
 $(BUILD)/ulp_top/final.stamp: $(BUILD)/ulp_top/eco.odb FORCE

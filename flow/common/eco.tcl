@@ -1,4 +1,4 @@
-# ulp_port repair on the routed layout: setup at the slow corner and hold at the fast one,
+# Repair on the routed layout: setup at the slow corner and hold at the fast one,
 # on extracted wires, with the touched nets routed again
 
 set ::clock_tree_built 1
@@ -14,20 +14,38 @@ foreach sdc $::env(SDC) {
   read_sdc $sdc
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $::env(DONT_USE)
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
 source $::env(FLOW_DIR)/common/report.tcl
-source $::env(FLOW_DIR)/ulp_port/settings.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 extract_parasitics {*}$extraction -for_timing
 report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(STAGE_OUT).before.rpt
 
+# At the top the routed clock wires come out longer than the tree builder foresaw where
+# they cross the crowded channel, and the registers behind long gated nets there end up
+# late. There the trees are evened out on the routed wires first.
+if {[info exists eco_clock_max_slew]} {
+  repair_clock_tree -max_skew $cts_max_skew -max_slew $eco_clock_max_slew -judge_by skew -extract_args $extraction \
+    -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+  report_clock_skew -digits 1 > $::env(STAGE_OUT).skew.rpt
+}
+
 # The functional constraints hold scan_en at 0, which hides the slew on the scan-enable
 # tree from the repair, and sign-off checks the slew of every pin in each mode. The
 # repair runs with scan_en free, so that it also sees shift paths' hold.
 unset_case_analysis [get_ports scan_en]
-repair_routed_timing -hold_margin $eco_hold_margin -extract_args $extraction \
+set margins [list -hold_margin $eco_hold_margin]
+if {[info exists eco_setup_margin]} {
+  lappend margins -setup_margin $eco_setup_margin
+}
+repair_routed_timing {*}$margins -extract_args $extraction \
   -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -droute_time_limit $route_time_limit -output_drc $::env(STAGE_OUT).drc.rpt]
 check_wiring

@@ -1,4 +1,4 @@
-# ulp_top hold repair at the fast corner, in a session of its own
+# Hold repair at the fast corner, in a session of its own
 
 set ::clock_tree_built 1
 foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
@@ -13,13 +13,14 @@ set_dont_use $::env(DONT_USE)
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
-source $::env(FLOW_DIR)/ulp_top/settings.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layers $cts_wire_layers
 
-# The SRAMs have typical views only, so their hold times do not shrink with the cells,
-# and the paths into them miss hold here while they meet it at the slow corner.
+# The SRAMs and the FIFO macro have typical views only, so their hold times do not
+# shrink with the cells, and the paths into them miss hold here while they meet it at
+# the slow corner.
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(STAGE_OUT).before.rpt
 repair_timing -hold -hold_margin $hold_margin
