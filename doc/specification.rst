@@ -625,6 +625,13 @@ tall and gives 1,312 M6 tracks, against four 128-bit crossbar buses, the
 128-bit write data and about 50 address, enable and owner lines, about 690
 signals or 53%. Their OR and repeater stages sit in the pair channels.
 
+The routed design carries more than this. Over banks 5, 9 and 10 from 840 to 900
+wires cross each bank on M6, because the half-row registers' outputs run
+east-west to the crossbar registers under the partitions and each bank
+group's write data crosses its own group. At those cuts the south strip, the
+bank row and the channel are 85 to 92% full together (run ``top-42``), so the
+global route overflows there and review row R8 stays open.
+
 Budgets
 -------
 

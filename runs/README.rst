@@ -423,6 +423,14 @@ violations at the end of the route.
      - 21,792
      - 0
      - 428.60 x 198.18 um, 65,429 cells
+   * - ``top-42``
+     - final, not signed off (group registers moved)
+     - +64.7 / +1.1 / +30.0 after eco (not flat)
+     - 0
+     - -10.3 after eco, fast
+     - 13,073
+     - 0
+     - 428.60 x 198.18 um, 66,865 cells
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -504,4 +512,5 @@ drop), ``top-38.rst`` (late registers behind long gated nets, the first
 partial sign-off of the top), ``top-39.rst`` (the routed trees evened out,
 clock slew tries), ``top-40.rst`` (the layout signed off), ``port-10.rst``
 (repair on the routed partition, the port reset seen by the core side),
-``top-41.rst`` (scan-enable and SRAM clock slews).
+``top-41.rst`` (scan-enable and SRAM clock slews), ``top-42.rst`` (where
+the east-west tracks go, review R8, with placement draws).
