@@ -138,8 +138,8 @@ first full pass; every other row closes with the trial netlist.
        601 ps against 595 ps.
      - medium
      - The budget now includes the derate: trunk 250 ps, gate 45 ps, region
-       tree at most 200 ps, 520 ps derated. The trunk is wide and
-       double-spaced on M6 and M7.
+       tree at most 200 ps, 520 ps derated. The trunk is double-spaced on M6
+       and M7 (the router keeps these layers at their least width).
      - The insertion script after the first top-level clock tree, derated
        latency to the farthest register of ``u_port0`` at most 595 ps
    * - R10

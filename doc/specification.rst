@@ -281,7 +281,7 @@ All clocks are asynchronous to each other. In shift mode every clock pin runs
 at 10 ns.
 
 ``core_clk`` enters near the south-east corner and runs on a buffered trunk on
-M6 and M7 with a non-default rule, north through the east end and then west
+M6 and M7 at twice the spacing, north through the east end and then west
 along the middle of the channel between the partitions and the bank row. The
 trunk has one tap per partition clock pin and one per bank group. Each tap
 feeds a regional clock gate placed beside the pin or group. The other top
@@ -343,8 +343,12 @@ trunk's buffers cost more than its wire, so they stand 140 um apart. With a
      - beside each trunk buffer
      -
 
-The trunk's nets route on M6 and M7 under a rule of twice the width and twice
-the spacing (``clock_trunk``). Each gate's tap takes the trunk net nearest to
+The trunk's nets route on M6 and M7 under a rule of twice the spacing
+(``clock_trunk``). The router keeps wires on these layers at their least width
+in this kit and writes a wider rule as taper, so the rule keeps the layers' own
+width. With twice the width in the rule, as up to run ``top-41``, the tree
+builder counted each 140 um segment 40 to 50 ps faster than it was routed
+(run ``top-43``). Each gate's tap takes the trunk net nearest to
 it. The tree builder then builds every tree below the taps and balances all
 ``core_clk`` registers of the top against each other and against the
 partitions' registers, whose tree it takes from the timing view. It puts the

@@ -132,14 +132,18 @@ set scan_column_width 12.0
 set gate_open_endpoints {u_port0/port_rst_n u_port1/port_rst_n u_port2/port_rst_n u_port3/port_rst_n}
 
 # Clock tree
-# The trunk runs on M6 and M7 at twice the width and spacing. At the slow corner its
-# buffers cost more than its wire, so they stand 140 um apart: a 55 um pitch took the
-# trunk's far end to 348 ps, 140 um to 203 ps, with edges under 40 ps. Trunk and tap
-# buffers are SLVT, the trees below them LVT as in the partition.
+# The trunk runs on M6 and M7 at twice the spacing. The router keeps M6 and M7 wires
+# at their least width in this kit and writes a wider rule as taper, so the rule keeps
+# the layer's own width. At twice the width the tree builder counted each 140 um
+# segment 40 to 50 ps faster than it was routed, and the taps came out of balance
+# (run top-43). At the slow corner the buffers cost more than the wire, so they stand
+# 140 um apart: a 55 um pitch took the trunk's far end to 348 ps, 140 um to 203 ps,
+# with edges under 40 ps (run top-33). Trunk and tap buffers are SLVT, the trees below
+# them LVT as in the partition.
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_buffer_distance 140.0
 set trunk_layers M6-M7
-set trunk_width *2
+set trunk_width *1
 set trunk_spacing_rule *2
 set tap_buffer BUFx12f_ASAP7_75t_SL
 set regional_gates {
