@@ -16,7 +16,7 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout (``make handoff``, into
 ``build/handoff/LEVEL/``). The views below were built from runs ``port-10`` and
-``top-41``, both signed off.
+``top-43``, both signed off.
 
 .. list-table::
    :header-rows: 1

@@ -304,7 +304,8 @@ goes north to the middle of the channel at y = 102.9 um and then west to the
 west end of the bank row at x = 48.4 um, 472 um in all. At the slow corner the
 trunk's buffers cost more than its wire, so they stand 140 um apart. With a
 55 um spacing the far end of the trunk was reached at 348 ps, with 140 um at
-203 ps, and every edge stayed under 40 ps (run top-33).
+203 ps, and every edge stayed under 40 ps (run top-33, estimated at the double
+width that the rule then asked for; see below).
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +338,7 @@ trunk's buffers cost more than its wire, so they stand 140 um apart. With a
    * - ``clk_gate_tap_4`` to ``_7``, bank group gates
      - BUFx12f SLVT
      - beside each gate
-     - 98.1
+     - 98.1 to 100.0
    * - ``clk_tap_0`` to ``_3``, local taps
      - BUFx12f SLVT
      - beside each trunk buffer
@@ -357,14 +358,14 @@ near taps carry the delay as planned.
 
 The eight gate inputs do not all arrive within 20 ps, as the plan first had
 it. The four partition gates are clocked within 40 ps of each other and the
-four bank group gates within 51 ps, and the bank group gates come 43 to
-134 ps after the partition gates (run top-41, routed). A bank group's tree, from its
+four bank group gates within 33 ps, and the bank group gates come 63 to
+136 ps after the partition gates (run top-43, routed). A bank group's tree, from its
 gate to the SRAMs and slice registers, is shorter than a partition's 225 ps,
 and the delay that evens them out lands ahead of the bank group gates rather
 than below them. What the limits ask for is the spread at the registers, and
-that is 82 ps across the domain.
+that is 80 ps across the domain.
 
-.. list-table:: Arrivals per tap, run top-41 (routed, slow corner, late derate)
+.. list-table:: Arrivals per tap, run top-43 (routed, slow corner, late derate)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -372,11 +373,11 @@ that is 82 ps across the domain.
      - Gate clock pin (ps)
      - Latest register below (ps)
    * - partition 0 to 3
-     - 291, 288, 251, 263
-     - 523 (``u_port0``)
+     - 273, 274, 234, 263
+     - 506 (``u_port1``)
    * - bank group 0 to 3
-     - 374, 385, 377, 334
-     - 538 (bank 6)
+     - 357, 370, 362, 337
+     - 523 (bank 6)
 
 Clock gating
 ------------
@@ -673,7 +674,7 @@ Clock insertion and skew
 Insertion delay is counted from the corner pin to every sink, at SS with the
 5% late derate. The worst register is in ``u_port0``, which is about 460 um of
 trunk from the south-east corner (about 360 um west and 100 um north). The
-plan's budget and the routed figures of run top-41 are:
+plan's budget and the routed figures of run top-43 are:
 
 .. list-table::
    :header-rows: 1
@@ -681,11 +682,11 @@ plan's budget and the routed figures of run top-41 are:
 
    * - Stage
      - Budget
-     - Run top-41
+     - Run top-43
      - Basis
    * - trunk and tap to the farthest partition gate
      - 250 ps
-     - 291 ps
+     - 273 ps
      - gate 0 clock pin
    * - regional gate, pin wire and partition tree
      - 245 ps
@@ -693,11 +694,11 @@ plan's budget and the routed figures of run top-41 are:
      - partition tree padded to 225 ps
    * - farthest register of ``u_port0``, derated
      - 520 ps
-     - 523 ps
+     - 505 ps
      - limit 595 ps
-   * - any sink (a register of the port link to partition 0), derated
+   * - any sink (a half-row register of bus 2 in a pair channel), derated
      -
-     - 539 ps
+     - 527 ps
      - limit 595 ps
 
 The budget's margin of 75 ps covered a trunk slower than planned. The trunk did
@@ -705,22 +706,22 @@ come out slower per micron than the 0.54 ps/um first assumed, which is why its
 buffers were spread to 140 um (see the trunk plan).
 
 Skew is the spread of the derated clock arrival over the registers of a region,
-enable registers included. SRAM clock pins count for insertion only. Run top-41
-gives 82 ps across the domain (limit 100), 55 ps in the bank row and 31 ps in
+enable registers included. SRAM clock pins count for insertion only. Run top-43
+gives 80 ps across the domain (limit 100), 39 ps in the bank row and 31 ps in
 each partition (limit 80). The spread from the earliest early arrival to the
-latest late one, which adds the derates of both edges, is 140 ps across the
+latest late one, which adds the derates of both edges, is 144 ps across the
 domain. The partitions' own trees spread 35 ps, so the top's tree builder
 aims at 25 ps of its own.
 
 The regional enable registers sit at the end of the balanced tree, about
-500 to 520 ps after the corner, while their gates are clocked 250 to 385 ps
-after it. The enable path therefore loses up to 270 ps of the period, and with
-its register beside the gate it keeps 415 to 563 ps of setup slack (run top-41,
+500 to 510 ps after the corner, while their gates are clocked 234 to 370 ps
+after it. The enable path therefore loses up to 275 ps of the period, and with
+its register beside the gate it keeps 364 to 556 ps of setup slack (run top-43,
 every gate measured from the routed database).
 
 ``port_clk`` has its own limits of 350 ps insertion and 80 ps skew within each
 partition, which a small tree in the north of the partition meets easily: run
-top-41 gives at most 171 ps of insertion and 30 ps of skew in each partition.
+top-43 gives at most 171 ps of insertion and 30 ps of skew in each partition.
 
 Static IR drop
 ~~~~~~~~~~~~~~

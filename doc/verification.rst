@@ -660,7 +660,7 @@ Coverage and mutants
 The sign-off command measured both on the same RTL and bench, with no
 exclusion. Over all twelve runs the bench reaches 99.5% of the RTL's lines
 (1,925 of 1,935) and 99.4% of its branches (869 of 874), in the top's whole
-sign-off run on commit ``3dc3363``. What is left is the
+sign-off runs on commits ``3dc3363`` and ``5bb9f11``. What is left is the
 saturation of the top's ``JOBS_DROPPED``, the ``UNDERRUNS`` increment, two
 ``default`` arms of case statements, the ring node's check for a frame cut
 by its reset, and a partition leaving service while it still waits for read

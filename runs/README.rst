@@ -431,6 +431,14 @@ violations at the end of the route.
      - 13,073
      - 0
      - 428.60 x 198.18 um, 66,865 cells
+   * - ``top-43``
+     - final, GDS, sign-off
+     - -3.9 / n.a. / +20.7 flat
+     - 0
+     - +4.0 flat fast
+     - 23,198
+     - 0
+     - 428.60 x 198.18 um, 61,160 cells
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -513,4 +521,5 @@ partial sign-off of the top), ``top-39.rst`` (the routed trees evened out,
 clock slew tries), ``top-40.rst`` (the layout signed off), ``port-10.rst``
 (repair on the routed partition, the port reset seen by the core side),
 ``top-41.rst`` (scan-enable and SRAM clock slews), ``top-42.rst`` (where
-the east-west tracks go, review R8, with placement draws).
+the east-west tracks go, review R8, with placement draws), ``top-43.rst`` (the
+trunk at the layers' own width).

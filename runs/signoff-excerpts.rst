@@ -5,8 +5,45 @@ Lines from the sign-off command's whole runs of both levels, and from
 continuous integration. Each run names the commit whose tree it judged.
 
 ``ulp_top``, whole run (``signoff run signoff/ulp_top.toml --record``) on
-commit ``3dc3363``, layout of run ``top-41``, with the partition of run
+commit ``5bb9f11``, layout of run ``top-43``, with the partition of run
 ``port-10`` as a hardened block::
+
+   PASS  design       14 of 14 items passed, 164 s
+   PASS  lvs          7 of 7 items passed, 663 s
+   PASS  electrical   13 of 13 items passed, 750 s
+   PASS  slack        42 of 42 items passed, 758 s
+   PASS  clocks       16 of 16 items passed, 1415 s
+   PASS  equiv        6 of 6 items passed, 1452 s
+   PASS  coverage     3 of 3 items passed, 1488 s
+   PASS  bench        20 of 20 items passed, 1491 s
+   PASS  routing      5 of 5 items passed, 2676 s
+   PASS  ir           2 of 2 items passed, 3009 s
+   PASS  gatesim      24 of 24 items passed, 3053 s
+   PASS  drc          3 of 3 items passed, 3510 s
+   PASS  mutants      2 of 2 items passed, 3692 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS ulp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Items behind those lines: setup slack +26.8 ps at the slow corner and hold
+slack +13.1 ps at the fast one (from the run's timing reports); the figures
+below come from runs of the same checks with ``-v`` on the same tree::
+
+   pass slew/func/SS: 0 pins over; worst u_bank_field.u_crossbar.g_bus[2].g_stage.g_half_stage[1].data[117]$_DFFE_PP_/SE 0.306 ns (at most 0.32)
+   pass slew/func/TT: 38.154 ps (at most 60), u_energy.energy_low[46]$_DFFE_PP_/CLK; 0 of 13107 pins over
+   pass port_skew/func/SS/core_clk: 0.012396 ns (at most 0.05), ...; 0 of 242 port registers over
+   pass lines: 99.483 % (at least 90), 1925 of 1935 covered; ...
+   pass branches: 99.428 % (at least 90), 869 of 874 covered; ...
+
+The run's IR logs give a worst drop of 1.45% on VDD and 1.38% on VSS, and its
+mutant table 27 of 30 caught (90%) and 17 of 20 control mutants (85%, with
+four more proved equivalent). The survivors are the same as in the run
+below: draws 26, 27 and 28 of all mutants (bit 22 of ``JOBS_DROPPED``, the
+first stage of the port-live synchronizer, the slot position's reset) and
+92, 96 and 111 of the control draw (``UNDERRUNS``, the ``JOBS_DROPPED``
+carry, the descriptor store's ready).
+
+The run it replaced, on commit ``3dc3363``, layout of run ``top-41``, with
+the partition of run ``port-10`` as a hardened block::
 
    PASS  design       14 of 14 items passed, 106 s
    PASS  lvs          7 of 7 items passed, 879 s

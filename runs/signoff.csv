@@ -14,16 +14,16 @@ ulp_port,synth_cells,18388
 ulp_port,timed_endpoints,24626
 ulp_port,wire_length_um,141175
 ulp_top,bench_port_busy_pct,100
-ulp_top,cell_area_um2,9937.76
+ulp_top,cell_area_um2,9598.26
 ulp_top,core_area_um2,83590.4
 ulp_top,die_area_um2,84939.6
 ulp_top,excepted_endpoints,356
 ulp_top,exceptions,20
-ulp_top,hold_slack_ns,0.004283
+ulp_top,hold_slack_ns,0.013095
 ulp_top,max_delays_ns,1
 ulp_top,period_ns,1
-ulp_top,power_mw,198.882
-ulp_top,setup_slack_ns,0.028224
+ulp_top,power_mw,198.773
+ulp_top,setup_slack_ns,0.026787
 ulp_top,synth_cells,42984
 ulp_top,timed_endpoints,63332
-ulp_top,wire_length_um,1.33005e+06
+ulp_top,wire_length_um,1.32452e+06
