@@ -160,8 +160,13 @@ the detailed route has no violation. The clock trees came out worse:
 The clock tree estimate put the four partition gates within 19 ps, but after
 routing the gates of partitions 0 to 2 came about 90 ps later while partition
 3's, next to the clock pin, came only 19 ps later. The hold miss lies in the
-ingest, between registers 78 ps apart on the tree. The tree's balance would
-have to be built again for this placement, and the top signed off again.
+ingest, between registers 78 ps apart on the tree. Tracing that skew led to
+the trunk fault that run ``top-43`` mends. The group move built again with
+``top-43``'s trunk rule (a scratch run) overflows by 15,365 tracks at the
+route stage and meets hold (+13.3 ps), but partition 3's gate is still
+clocked 55 to 60 ps ahead of the other three, and the skew across the domain
+is 103.6 ps against 100 (the same with the tree builder's skew aim at 15 ps
+instead of 25).
 
 Outcome
 -------
@@ -173,5 +178,5 @@ are nearly all in use. The requirements keep the four 128-bit buses, so
 closing R8 needs more east-west room than the plan gives, such as a taller
 south strip, which the 12 um channel rule may or may not be meant to cover.
 That grows the die beyond the plan, so the plan has to change first. The
-group move, with the clock balance built again, is the first fix to take
+group move, once partition 3's tap is balanced, is the first fix to take
 with it.
