@@ -16,17 +16,12 @@ trunk buffer, which carries the 140 um segment before it, took 93.3 ps routed
 against 41.7 ps in the tree builder's estimate. ``top-41`` has the same fault
 in a milder form (80.3 ps routed against 42.4 ps).
 
-The router keeps wires on M6 and M7 at their least width in this kit, and says
-so in the route log::
-
-   [WARNING DRT-9973] Wires of wide rules on M2 M3 M4 M5 M6 M7 keep the least
-   width and are written as taper, without the rule's spacing, ...
-   [INFO DRT-9922] 835 um of the wire of nets with a non-default rule are
-   written as TAPER.
-
-So the trunk of ``top-41`` was routed at the least width and without the
-double spacing, and one of its segments wandered north over partition 2 to
-y = 129 um. The tree builder, though, counted the trunk at the rule's double
+The router keeps wires on M6 and M7 at their least width in this kit, drops
+a wide rule's spacing as well, and writes such wires as taper; its route log
+says so (the lines are in ``tools/README.rst``). All 835 um of the trunk's
+rule-bound wire in ``top-41`` were written that way. So the trunk was routed
+at the least width and without the double spacing, and one of its segments
+wandered north over partition 2 to y = 129 um. The tree builder, though, counted the trunk at the rule's double
 width, so every segment was 40 to 50 ps faster in its estimate than on the
 die. It balanced the taps against that estimate, and how far each tap ended
 up from the others after routing depended on how much trunk lay in front of
