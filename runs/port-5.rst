@@ -19,12 +19,10 @@ from the mean arrival at the registers.
 
 With regular-Vt buffers the ``core_clk`` tree came out at 241 to 265 ps, well
 over the 200 ps that the top allows the partition. Low-Vt buffers (BUFx8 to
-BUFx16f, a BUFx24 root) brought it to 165 to 189 ps:
-
-.. code-block:: text
-
-   CTS-0901  core_clk  Latency 165.1 - 188.6 ps, skew 23.5 ps, largest slew at a register 60.5 ps, wire 8217 um
-   CTS-0901  port_clk  Latency 112.8 - 119.3 ps, skew 6.5 ps, largest slew at a register 41.3 ps, wire 739 um
+BUFx16f, a BUFx24 root) brought it to 165 to 189 ps. The tree builder's own
+summary gave ``core_clk`` a latency of 165.1 to 188.6 ps, 23.5 ps of skew, a
+largest register slew of 60.5 ps and 8,217 um of wire, and ``port_clk`` 112.8
+to 119.3 ps, 6.5 ps of skew, 41.3 ps and 739 um.
 
 The figures below are from ``report_clock_latency`` with the 5% derates,
 early against late, so their skew is wider than the tree's own.
@@ -80,19 +78,13 @@ Routing
 -------
 
 The first detailed route stopped at once, with no access point on all 208
-signal pins of the FIFO macro (DRT-0073). The floorplan puts the macro's
+signal pins of the FIFO macro. The floorplan puts the macro's
 lower edge at y = 54.080 um, which leaves its M4 pins 32 nm off the M4
 tracks (0.048 um pitch, offset 0.012 um). The route stage now lays the M4
 tracks again through the macro's pins. The route then closed with no
-violations:
-
-.. code-block:: text
-
-   GRT-9038  Overflow: 86 tracks on 55 gcell edges, 0 edges short of tracks.
-   DRT-0199  Number of violations = 36.
-   DRT-0199  Number of violations = 18.
-   DRT-0199  Number of violations = 0.
-   DRT-9905  check_wiring: 0 faults.
+violations. The global route left 86 tracks of overflow on 55 gcell edges,
+the detailed route's passes ended with 36, 18 and then 0 violations, and the
+wiring check found no fault.
 
 Results
 -------

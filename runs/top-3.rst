@@ -3,17 +3,15 @@ top-3: placement regions at the top
 
 Runs ``top-2`` to ``top-5`` tried regions for the registers whose place the
 data flow fixes. The router's placer closes a region to every other cell,
-whatever its type::
-
-   [INFO GPL-9040] Regions that hold cells are closed to all others, whatever their type
-   [ERROR GPL-0301] Utilization 197.115 % exceeds 100% in region top-level.
+whatever its type (``tools/README.rst``), and stopped because the cells left
+outside the regions came to 197% of the room left to them.
 
 So a region for a whole unit at the west end left no room for the logic
 outside it, and the regions had to become narrow strips that hold only the
 registers (the only cells that keep their source names). Two further tries
 failed in detailed placement: the partition gates' boxes overlapped the bank
 groups' boxes, and strips of 3 um had no room for the repair buffers that join
-their driver's region (``DPL-0036``, 241 sites short).
+their driver's region (241 sites short).
 
 In ``top-2`` only the clock gate boxes took effect. The strips for the bank
 slices and the crossbar registers were made before the scan swap, which

@@ -18,8 +18,8 @@ in a milder form (80.3 ps routed against 42.4 ps).
 
 The router keeps wires on M6 and M7 at their least width in this kit, drops
 a wide rule's spacing as well, and writes such wires as taper; its route log
-says so (the lines are in ``tools/README.rst``). All 835 um of the trunk's
-rule-bound wire in ``top-41`` were written that way. So the trunk was routed
+says so (the lines are in ``tools/README.rst``). In ``top-41`` every segment
+of the trunk's nets was written that way. So the trunk was routed
 at the least width and without the double spacing, and one of its segments
 wandered north over partition 2 to y = 129 um. The tree builder, though, counted the trunk at the rule's double
 width, so every segment was 40 to 50 ps faster in its estimate than on the
