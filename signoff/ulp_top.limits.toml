@@ -74,3 +74,8 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_port_busy_pct"
 min = 99.0
+
+# Outline at RTL freeze: partitions at 54% starting utilization, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 85000.0
