@@ -82,7 +82,7 @@ $(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final/$(1).odb
 $(HANDOFF)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/final/$(1).odb $(call sdc_inputs,$(1)) flow/common/sdc_view.tcl
 	@mkdir -p $$(@D) $(BUILD)/$(1)/views
 	$$(call run_pnr,flow/common/sdc_view.tcl,$(BUILD)/$(1)/views/$$*.sdc.log,$$(call layout_env,$(1)) \
-	  SDC="$$(abspath constraints/$(1).$$*.sdc constraints/drive.sdc)" STAGE_IN=$$(abspath $(BUILD)/$(1)/final/$(1)) \
+	  VIEW_LIBS="$$(SLOW_LIBS)" SDC="$$(abspath constraints/$(1).$$*.sdc constraints/drive.sdc)" STAGE_IN=$$(abspath $(BUILD)/$(1)/final/$(1)) \
 	  VIEW_SPEF=$$(abspath $(BUILD)/$(1)/$(ROUTED_SPEF_$(1))) VIEW_SDC=$$(abspath $$@))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))

@@ -1,6 +1,8 @@
 # Constraints of a level in one mode, as timed on its routed layout, for hand-off
 
-source $::env(FLOW_DIR)/common/libs.tcl
+foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
 read_db $::env(STAGE_IN).odb
 
 # Extracted wires first, so the port budgets count from the routed trees' mean arrival

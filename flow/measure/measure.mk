@@ -37,13 +37,13 @@ LAYOUTS_$(TOP_SOURCE) = $(if $(filter final,$(TOP_SOURCE)),$(TOP_FINAL).odb) $(P
 FLAT_OUT ?= $(BUILD)/flat/$(TOP_SOURCE)
 TOP_MEASURE ?= $(BUILD)/ulp_top/measure/$(TOP_SOURCE)
 
-# One timing session: measure_session OUT LEVEL NETLIST SPEF MODE CORNER CLOCKS DUMP
+# One timing session: measure_session OUT LEVEL NETLIST SPEF MODE CORNER CLOCKS DUMP [SDC]
 define measure_session
 	@mkdir -p $(dir $(1))
 	$(call run_pnr,flow/measure/timing.tcl,$(1).log,DESIGN=$(2) NETLIST=$(abspath $(3)) SPEF=$(abspath $(4)) \
 	  MODE=$(5) CORNER=$(6) CLOCKS=$(7) CLOCK_DUMP=$(8) MEASURE_OUT=$(abspath $(1)) \
 	  CORNER_LIBS="$(MEASURE_LIBS_$(6))" MACRO_LIBS="$(MEASURE_MACRO_LIBS)" \
-	  SDC="$(abspath constraints/$(2).$(5).sdc constraints/drive.sdc)" REGION_GATES='$(REGION_GATES)' \
+	  SDC="$(abspath $(or $(9),constraints/$(2).$(5).sdc constraints/drive.sdc))" REGION_GATES='$(REGION_GATES)' \
 	  $(if $(filter ulp_top,$(2)),PARTITION_DESIGN=ulp_port PARTITION_NETLIST=$(abspath $(PORT_NETLIST)) \
 	    PARTITION_SPEF=$(abspath $(PORT_SPEF)) PARTITION_CDC=$(abspath constraints/ulp_port.cdc.sdc)))
 endef
@@ -53,9 +53,29 @@ $(BUILD)/flat/ulp_top.groute.spef: $(BUILD)/ulp_top/groute.v flow/measure/estima
 	$(call run_pnr,flow/measure/estimate_spef.tcl,$@.log,$(call layout_env,ulp_top) \
 	  STAGE_IN=$(abspath $(BUILD)/ulp_top/groute) SPEF_OUT=$(abspath $@))
 
-# Flat timing of the top in each mode and corner (MODE.CORNER.metrics)
-$(FLAT_OUT)/%.metrics: $(LAYOUTS_$(TOP_SOURCE)) $(TOP_NETLIST) $(TOP_SPEF) $(PORT_NETLIST) $(PORT_SPEF) flow/measure/timing.tcl $(MEASURE_SDC)
-	$(call measure_session,$(FLAT_OUT)/$*,ulp_top,$(TOP_NETLIST),$(TOP_SPEF),$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$(FLAT_CLOCKS),0)
+# Port budgets of the routed top, resolved in a session of the top alone at each mode
+# and corner. The top's sign-off and its hand-off constraints take the mean clock
+# arrival over the top's own registers, with each partition a hardened block. In the
+# flat session the partitions' registers would join that mean and move every budget
+# (13 ps earlier at the fast corner on run top-43), so it reads these instead.
+MEASURE_VIEW_fast = fast
+MEASURE_VIEW_slow = slow
+$(FLAT_OUT)/%.sdc: $(LAYOUTS_$(TOP_SOURCE)) $(TOP_SPEF) $(MEASURE_SDC) flow/common/sdc_view.tcl \
+  $(foreach corner,slow fast,$(VIEWS)/ulp_port_$(corner).lib)
+	@mkdir -p $(dir $@)
+	$(call run_pnr,flow/common/sdc_view.tcl,$(FLAT_OUT)/$*.sdc.log,$(call layout_env,ulp_top) \
+	  VIEW_LIBS="$(MEASURE_LIBS_$(word 2,$(subst ., ,$*)))" \
+	  MACRO_LIBS="$(call macro_libs,ulp_top) $(abspath $(VIEWS)/ulp_port_$(MEASURE_VIEW_$(word 2,$(subst ., ,$*))).lib)" \
+	  SDC="$(abspath constraints/ulp_top.$(word 1,$(subst ., ,$*)).sdc constraints/drive.sdc)" \
+	  STAGE_IN=$(abspath $(TOP_FINAL)) VIEW_SPEF=$(abspath $(TOP_SPEF)) VIEW_SDC=$(abspath $@))
+
+# Flat timing of the top in each mode and corner (MODE.CORNER.metrics). Before the
+# trees the budgets have no reference pin, so the mode files serve as they are.
+flat_sdc = $(if $(filter final,$(TOP_SOURCE)),$(FLAT_OUT)/$(1).sdc)
+.SECONDEXPANSION:
+$(FLAT_OUT)/%.metrics: $(LAYOUTS_$(TOP_SOURCE)) $(TOP_NETLIST) $(TOP_SPEF) $(PORT_NETLIST) $(PORT_SPEF) flow/measure/timing.tcl $(MEASURE_SDC) \
+  $$(call flat_sdc,$$*)
+	$(call measure_session,$(FLAT_OUT)/$*,ulp_top,$(TOP_NETLIST),$(TOP_SPEF),$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$(FLAT_CLOCKS),0,$(call flat_sdc,$*))
 
 # Clock sessions, functional mode at the slow corner
 $(PORT_MEASURE)/clocks.metrics: $(PORT_FINAL).odb $(PORT_NETLIST) $(PORT_SPEF) flow/measure/timing.tcl $(MEASURE_SDC)
