@@ -15,10 +15,12 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# Each port reset goes straight to its partition, whose own synchronizer takes
-# it into port_clk. The bound ends at the partition pin.
-set_max_delay 1000 -ignore_clock_latency -to [get_pins {u_port0/port_rst_n u_port1/port_rst_n u_port2/port_rst_n u_port3/port_rst_n}]
-set_false_path -hold -to [get_pins {u_port0/port_rst_n u_port1/port_rst_n u_port2/port_rst_n u_port3/port_rst_n}]
+# Each port reset goes to its partition, whose own synchronizer takes it into
+# port_clk, and to the reset pins of a synchronizer in its link on core_clk,
+# which keeps the partition's region awake while the reset settles.
+set port_resets [get_ports {port_rst0_n port_rst1_n port_rst2_n port_rst3_n}]
+set_max_delay 1000 -ignore_clock_latency -from $port_resets
+set_false_path -hold -from $port_resets
 
 # Register ring request
 # The ring side raises a level request into a two-flop synchronizer on core_clk

@@ -104,7 +104,7 @@ reason = "asynchronous resets, taken into core_clk by u_reset_ctrl.u_sync and in
 [[crossing]]
 scheme = "other"
 from = ["port_rst0_n", "port_rst1_n", "port_rst2_n", "port_rst3_n"]
-reason = "each goes straight to its partition, whose own run checks the synchronizer behind the pin"
+reason = "each goes to its partition, whose own run checks the synchronizer behind the pin, and to the reset pins of a synchronizer on core_clk in its link (u_port_reset_watch), whose output only keeps the partition's region awake"
 
 [[crossing]]
 scheme = "qualified"

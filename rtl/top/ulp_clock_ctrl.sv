@@ -1,6 +1,7 @@
 // Regional clock gates of the partitions and bank groups, with their enables.
 // A region's enable is high during reset, in uplink slots of the TDD pattern
-// and while a requester has raised a pending term for it. The enable register
+// and while a requester has raised a pending term for it, or, for a partition,
+// while its port reset settles. The enable register
 // stands beside its gate, and a requester may transfer once the enable has
 // been high for two cycles, which region_ready tells it from a flop.
 module ulp_clock_ctrl (
@@ -22,6 +23,7 @@ module ulp_clock_ctrl (
   input  logic [3:0]  part_job_pending,
   input  logic [3:0]  part_reg_pending,
   input  logic [3:0]  part_idle,
+  input  logic [3:0]  part_settling,
   input  logic [3:0]  group_write_pending,
   input  logic [3:0]  group_job_pending,
 
@@ -64,7 +66,7 @@ module ulp_clock_ctrl (
   end
 
   // Enables
-  assign region_pending[3:0] = part_job_pending | part_reg_pending | ~part_idle;
+  assign region_pending[3:0] = part_job_pending | part_reg_pending | ~part_idle | part_settling;
   assign region_pending[7:4] = group_write_pending | group_job_pending;
   assign enable_next         = {8{core_in_reset || uplink_slot}} | region_pending;
 

@@ -12,11 +12,15 @@ module ulp_port_link (
   input  logic [5:0]  reg_address,
   input  logic [31:0] reg_write_data,
 
+  // The partition's port reset, as it arrives at the top pin
+  input  logic        port_rst_n,
+
   // Toward the top units
   output logic        job_ready,
   output logic        job_done,
   output logic        job_dropped,
   output logic        idle,
+  output logic        settling,
   output logic        reg_ack,
   output logic [31:0] reg_read_data,
 
@@ -40,6 +44,8 @@ module ulp_port_link (
   logic [95:0] job_seen;
   logic        select_seen;
   logic        ack_due;
+  logic        port_out_of_reset;
+  logic [5:0]  settle_count;
 
   // Outbound controls
   // The dealer and the register node stand at the ends of the row, so their
@@ -124,5 +130,30 @@ module ulp_port_link (
       reg_read_data <= port_reg_rdata;
     end
   end
+
+  // Port reset watch
+  // A port reset empties the partition's FIFO through a handshake that the core
+  // side can only answer while its clock runs. The region is therefore kept awake
+  // from the reset until 64 cycles after it ends. The handshake takes under 30
+  // cycles at the 2.56 ns port clock, so this covers it twice over. Otherwise a
+  // partition gated through the reset would start the handshake only when its
+  // next job opens the gate, and would drop that job.
+  ulp_reset_sync u_port_reset_watch (
+    .clk         (core_clk),
+    .async_rst_n (port_rst_n),
+    .sync_rst_n  (port_out_of_reset)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (!port_out_of_reset) begin
+      settle_count <= '1;
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 6'd1;
+    end
+  end
+
+  assign settling = !port_out_of_reset || settle_count != '0;
 
 endmodule

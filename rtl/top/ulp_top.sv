@@ -196,6 +196,8 @@ module ulp_top #(
   logic [3:0]        job_done;
   logic [3:0]        job_dropped;
   logic [3:0]        part_idle;
+  logic [3:0]        part_settling;
+  logic [3:0]        port_rst_n;
 
   // Bank field
   logic              wr_valid;
@@ -233,6 +235,8 @@ module ulp_top #(
   assign scan_out[11:8] = 4'd0;
 
   // Reset and clocks
+  assign port_rst_n = {port_rst3_n, port_rst2_n, port_rst1_n, port_rst0_n};
+
   ulp_reset_ctrl #(
     .UNITS   (RESET_UNITS),
     .WATCHES (4)
@@ -257,6 +261,7 @@ module ulp_top #(
     .part_job_pending    (part_job_pending),
     .part_reg_pending    (part_reg_pending),
     .part_idle           (part_idle),
+    .part_settling       (part_settling),
     .group_write_pending (group_write_pending),
     .group_job_pending   (group_job_pending),
     .part_clk            (part_clk),
@@ -501,10 +506,12 @@ module ulp_top #(
       .reg_write        (part_reg_we),
       .reg_address      (part_reg_addr),
       .reg_write_data   (part_reg_wdata),
+      .port_rst_n       (port_rst_n[p]),
       .job_ready        (job_ready[p]),
       .job_done         (job_done[p]),
       .job_dropped      (job_dropped[p]),
       .idle             (part_idle[p]),
+      .settling         (part_settling[p]),
       .reg_ack          (part_reg_ack[p]),
       .reg_read_data    (part_reg_rdata[p]),
       .port_job_valid   (port_job_valid[p]),
