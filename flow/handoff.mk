@@ -97,14 +97,17 @@ endif
 
 # Sign-off
 # Every level is rebuilt to GDS and run through the sign-off command, partition first, then
-# the project's own checks. Each step runs even when an earlier one failed, and the target
-# fails if any did. ECO configurations append their names to SIGNOFF_LEVELS, each with a
-# NAME-gds target, and include files append their check targets to OWN_CHECKS.
+# the project's own checks and the hand-off. Each level's layout is built while the level
+# before it is in sign-off, so only one sign-off runs at a time. Each step runs even when an
+# earlier one failed, and the target fails if any did. ECO configurations append their
+# names to SIGNOFF_LEVELS, each with a NAME-gds target, and include files append their
+# check targets to OWN_CHECKS. SIGNOFF_FLAGS passes options to every sign-off run, such as
+# --release --record for a release.
 SIGNOFF_LEVELS = $(LEVELS)
 OWN_CHECKS ?=
 SIGNOFF_STEPS = $(BUILD)/signoff-steps
-# Sign-off takes more memory with each thread, so it runs on fewer than the flow
-SIGNOFF_THREADS ?= 4
+SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS ?=
 
 # The top's bump feed points follow its grid, so they are written again with it
 signoff/ulp_top.bumps.toml: $(BUILD)/ulp_top/pdn.odb flow/ulp_top/bumps.py flow/ulp_top/settings.tcl
@@ -112,13 +115,19 @@ signoff/ulp_top.bumps.toml: $(BUILD)/ulp_top/pdn.odb flow/ulp_top/bumps.py flow/
 
 signoff: signoff/ulp_top.bumps.toml
 	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS); passed=0; failed=0; \
-	step() { name=$$1; shift; echo "== $$name"; \
-	  if "$$@" > $(SIGNOFF_STEPS)/$$name.log 2>&1; then echo "PASS $$name"; passed=$$((passed + 1)); \
-	  else echo "FAIL $$name"; tail -20 $(SIGNOFF_STEPS)/$$name.log; failed=$$((failed + 1)); fi; }; \
-	for level in $(SIGNOFF_LEVELS); do step $$level-gds $(MAKE) --no-print-directory $$level-gds; done; \
-	for level in $(SIGNOFF_LEVELS); do step $$level-signoff signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS); done; \
-	for check in $(OWN_CHECKS); do step $$check $(MAKE) --no-print-directory $$check; done; \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	report() { if [ $$2 -eq 0 ]; then echo "PASS $$1"; passed=$$((passed + 1)); \
+	  else echo "FAIL $$1"; tail -20 $(SIGNOFF_STEPS)/$$1.log; failed=$$((failed + 1)); fi; }; \
+	step() { name=$$1; shift; echo "== $$name $$(date +%H:%M)"; "$$@" > $(SIGNOFF_STEPS)/$$name.log 2>&1; report $$name $$?; }; \
+	judge() { step $$1-signoff signoff run signoff/$$1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); }; \
+	previous=; for level in $(SIGNOFF_LEVELS); do \
+	  if [ -z "$$previous" ]; then step $$level-gds $(MAKE) --no-print-directory $$level-gds; \
+	  else echo "== $$level-gds $$(date +%H:%M), beside $$previous-signoff"; \
+	    $(MAKE) --no-print-directory $$level-gds > $(SIGNOFF_STEPS)/$$level-gds.log 2>&1 & build=$$!; \
+	    judge $$previous; wait $$build; report $$level-gds $$?; fi; \
+	  previous=$$level; done; \
+	judge $$previous; \
+	for check in $(OWN_CHECKS) handoff; do step $$check $(MAKE) --no-print-directory $$check; done; \
+	echo "$$passed passed, $$failed failed $$(date +%H:%M)"; [ $$failed -eq 0 ]
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
   ifneq ($(BUILD),build)
