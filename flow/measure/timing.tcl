@@ -240,8 +240,10 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $out.hold.rpt
 # Clock sinks and gates
 # Each clock is followed from its port through buffers, inverters and clock gates to
 # its sinks, so every sink knows the gates above it. The walk steps into a partition
-# through its pin, whose net inside bears the pin's name.
-proc clock_sinks {port} {
+# through its pin, whose net inside bears the pin's name. The input pins of the cells
+# that it passes go into the list that tree_name names.
+proc clock_sinks {port tree_name} {
+  upvar $tree_name tree
   set queue [list [list $port {}]]
   set found {}
   array set seen {}
@@ -272,8 +274,10 @@ proc clock_sinks {port} {
       } elseif {[get_property $pin is_register_clock]} {
         lappend found [list $pin register $gates]
       } elseif {[get_property $cell is_clock_gate] && [get_property $pin lib_pin_name] eq "CLK"} {
+        lappend tree [list $pin gate]
         lappend queue [list [get_pins [get_full_name $cell]/GCLK] [concat $gates [list [get_full_name $cell]]]]
       } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        lappend tree [list $pin [expr {[get_property $cell is_buffer] ? "buffer" : "inverter"}]]
         foreach output [get_pins -of_objects $cell] {
           if {[get_property $output direction] eq "output"} {
             lappend queue [list $output $gates]
@@ -291,10 +295,19 @@ if {$::env(CLOCK_DUMP) eq "1"} {
   set sinks [open $out.sinks.tsv.part w]
   puts $sinks "clock\tpin\tcell\tkind\tlate\tearly\tgates\tregion"
   set regional_gates {}
+  set tree_cells [open $out.tree.tsv.part w]
+  puts $tree_cells "clock\tpin\tcell\tkind\tlate\tearly"
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     foreach source [get_property $clock sources] {
-      foreach sink [clock_sinks $source] {
+      set tree {}
+      set found [clock_sinks $source tree]
+      foreach entry $tree {
+        lassign $entry pin kind
+        set cell [get_property [get_property $pin instance] ref_name]
+        puts $tree_cells "$clock_name\t[get_full_name $pin]\t$cell\t$kind\t[get_property $pin arrival_max_rise]\t[get_property $pin arrival_min_rise]"
+      }
+      foreach sink $found {
         lassign $sink pin kind gates
         set regions [lmap gate $gates {expr {[regexp $::env(REGION_GATES) $gate] ? $gate : [continue]}}]
         foreach gate $regions {
@@ -310,6 +323,8 @@ if {$::env(CLOCK_DUMP) eq "1"} {
   }
   close $sinks
   file rename -force $out.sinks.tsv.part $out.sinks.tsv
+  close $tree_cells
+  file rename -force $out.tree.tsv.part $out.tree.tsv
   puts "measure: [dict size $regional_gates] regional clock gates"
 
   # Regional gates: clock pin latency, enable slack and the enable's register
