@@ -64,11 +64,12 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # Hand-off
 # GDS, abstract, Liberty by corner, netlist, SPEF and the constraints of each mode as timed
-# on the routed layout, with every port budget resolved against its clock tree
+# on the routed layout, with every port budget resolved against its clock tree, and the
+# pin order of each level
 HANDOFF = $(BUILD)/handoff
 HANDOFF_MODES = func shift
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
-  .v .spef $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+  .v .spef $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) .pins.txt)
 
 define handoff_rules
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final/$(1).gds
@@ -84,6 +85,9 @@ $(HANDOFF)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/final/$(1).odb $(call sdc_inputs,$(1))
 	$$(call run_pnr,flow/common/sdc_view.tcl,$(BUILD)/$(1)/views/$$*.sdc.log,$$(call layout_env,$(1)) \
 	  SDC="$$(abspath constraints/$(1).$$*.sdc constraints/drive.sdc)" STAGE_IN=$$(abspath $(BUILD)/$(1)/final/$(1)) \
 	  VIEW_SPEF=$$(abspath $(BUILD)/$(1)/$(ROUTED_SPEF_$(1))) VIEW_SDC=$$(abspath $$@))
+$(HANDOFF)/$(1)/$(1).pins.txt: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/views/$(1).lef flow/handoff/pin_order.py
+	@mkdir -p $$(@D)
+	python3 flow/handoff/pin_order.py --def $(BUILD)/$(1)/final/$(1).def --lef $(BUILD)/$(1)/views/$(1).lef --out $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
