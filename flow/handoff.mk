@@ -65,11 +65,15 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 # Hand-off
 # GDS, abstract, Liberty by corner, netlist, SPEF and the constraints of each mode as timed
 # on the routed layout, with every port budget resolved against its clock tree, and the
-# pin order of each level
+# pin order of each level and the top's trunk plan as built
 HANDOFF = $(BUILD)/handoff
 HANDOFF_MODES = func shift
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
-  .v .spef $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) .pins.txt)
+  .v .spef $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) .pins.txt $(HANDOFF_TEXT_$(1)))
+HANDOFF_TEXT_ulp_top = .trunk.txt
+# The trunk plan takes its arrivals from the clock session of the final top, which the
+# measurement rules run
+HANDOFF_CLOCKS = $(BUILD)/ulp_top/measure/final/clocks
 
 define handoff_rules
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final/$(1).gds
@@ -91,11 +95,19 @@ $(HANDOFF)/$(1)/$(1).pins.txt: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/views/
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
+$(HANDOFF)/ulp_top/ulp_top.trunk.txt: $(TOP_FINAL).odb $(HANDOFF_CLOCKS).metrics flow/handoff/trunk_plan.py flow/check_layout.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/trunk_plan.py --def $(TOP_FINAL).def --session $(HANDOFF_CLOCKS) \
+	  --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) --out $@
+
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
   ifeq ($(call view_spef,ulp_port),)
     $(error the hand-off takes the partition's views from its route, not from VIEW_SOURCE=$(VIEW_SOURCE))
+  endif
+  ifneq ($(filter-out final,$(TOP_SOURCE)),)
+    $(error the hand-off's trunk plan takes the clock session of the final top, not TOP_SOURCE=$(TOP_SOURCE))
   endif
 endif
 
