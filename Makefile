@@ -160,12 +160,37 @@ RESETS_ulp_top  = core_rst_n=0 port_rst0_n=0 port_rst1_n=0 port_rst2_n=0 port_rs
 $(foreach level,$(LEVELS),$(eval $(level)-equivalence: $(BUILD)/$(level)/place.odb ; \
   $$(call run_equivalence,$(BUILD)/$(level)/equivalence,$(level),$(BUILD)/$(level)/place.v,$$(abspath $$(RTL_$(level))),$$(CLOCKS_$(level)),$$(RESETS_$(level)))))
 
-# Layout pictures from the DEF of each stage
+# Layout pictures from the DEF of each stage. Below about 1,600 pixels across the top
+# the rows are thinner than a pixel and the cells are not drawn.
 level_of = $(notdir $(patsubst %/,%,$(dir $(1))))
+picture_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+  MACRO_LEFS="$(call macro_lefs,$(1)) $(abspath $(LEVEL_LEFS_$(1)))" PICTURE_WIDTH=2000
 $(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
-	$(call run_picture,flow/common/picture.tcl,$(BUILD)/$*.picture.log,TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-	  MACRO_LEFS="$(call macro_lefs,$(call level_of,$*)) $(abspath $(LEVEL_LEFS_$(call level_of,$*)))" PICTURE_DEF=$(realpath $<) \
-	  PICTURE_OUT=$(realpath $(dir $<))/$(notdir $@) PICTURE_RESOLUTION=0.06)
+	$(call run_picture,flow/common/picture.tcl,$(BUILD)/$*.picture.log,$(call picture_env,$(call level_of,$*)) \
+	  PICTURE_DEF=$(realpath $<) PICTURE_OUT=$(realpath $(dir $<))/$(notdir $@))
+
+# Floorplan pictures in runs/, from the final DEFs. The clock nets that PICTURE_NETS names
+# are drawn alone in a second picture, which is thickened and laid over the first in one
+# colour, because their wires are thinner than a pixel: the top's trunk with its taps'
+# nets to the regional gates, and the partition's two trees down to their leaf nets.
+PICTURES = $(BUILD)/pictures
+PICTURE_NETS_ulp_top = core_clk|clknet_0_core_clk|clk_trunk_net_[0-9]+|clk_gate_net_[0-9]+
+PICTURE_NETS_ulp_port = core_clk|port_clk|(core|port)_clk_pad_net[0-9]+|clknet_[0-9_]+(_|__f_)(core|port)_clk
+PICTURE_COLOUR = \#ffd400
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),runs/$(level).png)
+define picture_rules
+$(PICTURES)/$(1).png: $(BUILD)/$(1)/final/$(1).odb flow/common/picture.tcl
+	@mkdir -p $(PICTURES)
+	$$(call run_picture,flow/common/picture.tcl,$(PICTURES)/$(1).log,$$(call picture_env,$(1)) \
+	  PICTURE_DEF=$$(abspath $(BUILD)/$(1)/final/$(1).def) PICTURE_OUT=$$(abspath $$@) \
+	  PICTURE_NETS='$(PICTURE_NETS_$(1))' PICTURE_NETS_OUT=$$(abspath $(PICTURES)/$(1).nets.png))
+runs/$(1).png: $(PICTURES)/$(1).png
+	convert $$< \( +clone -fill '$(PICTURE_COLOUR)' -colorize 100 \) \
+	  \( $(PICTURES)/$(1).nets.png -colorspace HSL -channel G -separate +channel -threshold 25% -morphology Dilate Disk:2 \) \
+	  -composite -resize 1000x -colors 256 $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
 # Floorplan and scan targets on the placed design. The top's clock domain counts the
 # partition's flops, from the placed partition that its views come from.

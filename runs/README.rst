@@ -468,6 +468,21 @@ four partitions' own netlists and parasitics, propagated clocks, slow corner),
 hold is the flat figure at the fast corner, and the overflow is that of the
 route stage's global route, which now carries the clock trees.
 
+Pictures
+--------
+
+``ulp_top.png`` and ``ulp_port.png`` are generated files. ``make pictures``
+draws them from the final DEFs of runs ``top-43`` and ``port-10``, at 2,000
+pixels across, then reduces them to 1,000 pixels and 256 colours. The top's
+picture shows the four partitions (pink), the sixteen banks in their eight
+facing pairs and the descriptor SRAM (green, under short names), and the
+cells of the west end, the channel, the pair channels and the east end. The
+``core_clk`` trunk is drawn in yellow from its pin at the south-east corner,
+with each gate tap's net to its regional gate. The partition's picture shows
+the FIFO macro with its keep-out and both clock trees in yellow, from their
+pins down to the leaf nets. The power grid, the signal wires, fill and taps
+are left out of both.
+
 Cell counts
 -----------
 
