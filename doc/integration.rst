@@ -2,62 +2,175 @@ Integration notes
 =================
 
 Lanarkite-ULP is delivered to the chip as one hard block, ``ulp_top``, a
-rectangle of 427.73 x 198.18 um (run ``top-32``) that holds four hardened
-``ulp_port`` partitions. It takes the RE stream, descriptors and symbol strobe
-from the beamforming engine and the C-plane handler on its west edge, drives
-one AXI4-Stream port toward each of four 25G MACs on its north edge, and is
-configured through the register ring on its east edge. The block routes signals
-on M1 to M7 and presents an M8/M9 power mesh. Everything seen at its pins and
-registers is defined in the interface specification, and the design itself in
-the specification.
+rectangle of about 2:1 that holds four hardened ``ulp_port`` partitions
+along its north edge and the bank row of sixteen layer SRAMs in the south.
+It takes the RE stream, descriptors and symbol strobe from the beamforming
+engine and the C-plane handler on its west edge, drives one AXI4-Stream port
+toward each of four 25G MACs on its north edge, and is configured through the
+register ring on its east edge. ``core_clk`` and ``core_rst_n`` enter at the
+south-east corner. The block routes signals on M1 to M7 and presents its
+supply as M9 straps under a regular bump array. Everything seen at its pins
+and registers is defined in the interface specification, and the design
+itself in the specification.
 
-Hand-off views
---------------
+Figures of the hand-off run
+---------------------------
 
-The Makefile builds every view from a clean checkout (``make handoff``, into
-``build/handoff/LEVEL/``). The views below were built from runs ``port-10`` and
-``top-43``, both signed off.
+Every figure below that a layout run measured stands in this table, with the
+run that gave it. The views were built from runs ``top-43`` and ``port-10``,
+which both end in SIGNOFF PASS (see the README). The release run will replace
+these rows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 22 50
+   :widths: 30 40 10 20
 
-   * - View
-     - Levels
+   * - Figure
+     - Value
+     - Run
      - Source
-   * - SDC, functional and shift modes
-     - both
-     - the constraints as timed on the routed layout, written by the router
-       (the written reasons of the exceptions stay in the constraints
-       document)
-   * - gate-level netlist
-     - both, the top with the partitions as blocks
-     - the final layout, with scan stitched and fill left out of the netlist
-   * - pin order
-     - both
-     - the abstract LEF, and the pin tables below
-   * - LEF abstract
-     - both
-     - the routed layout, M1 to M5 blocked over the partition
-   * - Liberty timing view, slow, typical and fast corners
-     - both
-     - the routed layout with its extracted parasitics, one corner a session,
-       from the mode file without driving cells
-   * - SPEF
-     - both
-     - the last routed stage; ASAP7 has one set of extraction rules, so one
-       SPEF serves every corner
-   * - GDS
-     - both, the partition merged into the top
-     - the final layout with the kit's cell layouts; the SRAM and FIFO macros
-       have no layout in the kit and stay empty cells drawn as their LEF pins
-   * - trunk plan (trunk buffers, taps, arrivals)
-     - top
-     - the specification's trunk plan, and ``build/ulp_top/cts.taps.rpt``
+   * - ``ulp_top`` die
+     - 428.598 x 198.180 um (2.16:1)
+     - ``top-43``
+     - LEF ``SIZE``
+   * - ``ulp_port`` die
+     - 87.804 x 83.160 um
+     - ``port-10``
+     - LEF ``SIZE``
+   * - partitions in the top, lower left corners
+     - x = 50.112, 141.264, 231.984 and 323.136 um for ``u_port0`` to
+       ``u_port3``, y = 108.810 um, all unmirrored
+     - ``top-43``
+     - final DEF
+   * - signal pins of ``ulp_top``, N / E / S / W
+     - 312 / 38 / 26 / 237, 613 in all
+     - ``top-43``
+     - ``ulp_top.pins.txt``
+   * - signal pins of ``ulp_port``, N / S
+     - 78 / 321, 399 in all
+     - ``port-10``
+     - ``ulp_port.pins.txt``
+   * - ``core_clk`` and ``core_rst_n`` pin centres
+     - (428.556, 1.980) and (428.556, 3.516) um
+     - ``top-43``
+     - ``ulp_top.pins.txt``
+   * - bump centres
+     - x = 19.899 + 43.2 i um (i = 0 to 9), y = 12.690 + 43.2 j um (j = 0
+       to 4), VDD where i + j is even and VSS elsewhere
+     - ``top-43``
+     - ``flow/ulp_top/bumps.py`` on the grid
+   * - ``core_clk`` insertion, pin to any sink / to the farthest register of
+       ``u_port0``
+     - 526.7 / 504.8 ps (limit 595 ps)
+     - ``top-43``
+     - ``make ulp_top-measure``
+   * - ``core_clk`` late arrival at the registers
+     - 446.9 to 526.7 ps (skew 79.8 ps)
+     - ``top-43``
+     - ``make ulp_top-measure``
+   * - reference register of the ``core_clk`` port budgets
+     - ``u_bank_field.g_write_half[0].g_write_group[0].last_data[8]``,
+       clocked at 431.8 ps early and 503.9 ps late
+     - ``top-43``
+     - hand-off SDC, clock session
+   * - ``ring_clk`` late arrival at the registers; reference register
+     - 302.0 to 324.9 ps; ``u_reg_node.u_ring.request_data[20]`` at 276.2 ps
+       early and 312.1 ps late
+     - ``top-43``
+     - hand-off SDC, clock session
+   * - ``port_clkP`` insertion / skew in each partition
+     - 170.9 / 29.9 ps (limits 350 / 80 ps)
+     - ``top-43``
+     - ``make ulp_top-measure``
+   * - trunk
+     - 4 trunk buffers, 12 taps; partition gates clocked at 234 to 274 ps,
+       bank group gates at 337 to 370 ps
+     - ``top-43``
+     - ``ulp_top.trunk.txt``
+   * - regional gate enable setup slack
+     - 364 to 556 ps
+     - ``top-43``
+     - ``ulp_top.trunk.txt``
+   * - sign-off slack, setup at the slow corner / hold at the fast one
+     - +26.8 / +13.1 ps (top), +146.8 / +18.4 ps (partition), estimates
+     - ``top-43``, ``port-10``
+     - sign-off ``slack``
+   * - static drop, VDD / VSS, typical corner at 0.7 V
+     - 1.45% / 1.38% (top), 0.36% / 0.32% (partition), estimates
+     - ``top-43``, ``port-10``
+     - sign-off ``ir``
+   * - power, estimate
+     - 198.8 mW with each partition at 9.18 mW, about 284 mA a rail at
+       0.7 V or 11.4 mA a bump
+     - ``top-43``, ``port-10``
+     - sign-off ``power``
 
-Both levels pass the sign-off command's whole run on these layouts (see the
-README). Arcs through the ring banks rest on a typical-only SRAM view with a
-10% derate, so their figures are estimates in every pass.
+Arrivals are at the slow corner (SS, 0.63 V, 100 C) on extracted
+parasitics, from a rising edge at the clock pin, late with the 5% derate and
+early with its own. A figure marked as an estimate rests on the typical-only
+SRAM views described at the end of these notes.
+
+Hand-off files
+--------------
+
+``make handoff`` writes every file below into ``build/handoff/ulp_top/`` and
+``build/handoff/ulp_port/`` from the final layouts, and rebuilds any stage
+whose inputs changed. The files of this hand-off were made by ``make
+handoff`` on the layouts of runs ``top-43`` and ``port-10``. ``LEVEL`` stands
+for ``ulp_top`` or ``ulp_port``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - File
+     - Contents
+     - Made from
+   * - ``LEVEL.gds``
+     - the final layout with the kit's cell layouts, the top with the
+       partition merged in as the cell ``ulp_port``. The SRAM and FIFO
+       macros have no layout in the kit and stay empty cells.
+     - ``make LEVEL-gds``, final DEF
+   * - ``LEVEL.lef``
+     - abstract: signal pins, supply straps as ``VDD`` and ``VSS`` pins (M9
+       at the top, M5 in the partition), every layer blocked over the die
+       (M1 to M9 at the top, M1 to M5 in the partition)
+     - ``make LEVEL-views``, last routed stage
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models at SS, TT and FF, each written in a session of its own
+       from the functional constraints without driving cells, on extracted
+       parasitics
+     - ``make LEVEL-views``, last routed stage
+   * - ``LEVEL.v``
+     - the final netlist, scan chains stitched, fill left out
+     - final stage
+   * - ``LEVEL.spef``
+     - parasitics of the last routed stage. ASAP7 has one set of extraction
+       rules, so one file serves every corner.
+     - routed repair stage
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode as timed on the routed layout, with each
+       port budget tied to its reference register. The written reasons of
+       the exceptions stay in the constraints document.
+     - router, final database
+   * - ``LEVEL.pins.txt``
+     - pin order: every signal pin with its edge, its rank along the edge,
+       layer and centre, checked against the LEF
+     - ``flow/handoff/pin_order.py``, final DEF
+   * - ``ulp_top.trunk.txt``
+     - trunk plan as built: routing rule, trunk buffers with their wires on
+       each layer, branch buffers, every tap with its arrival, each regional
+       gate with its clock-pin latency and enable setup slack
+     - ``flow/handoff/trunk_plan.py``, final DEF and the clock session of
+       ``make ulp_top-measure``
+
+The pin order ranks each edge from its west end along the north and south
+edges and from its south end along the east and west edges. Its first lines
+for the top read::
+
+   edge rank  pin                          direction layer      x_um      y_um
+   N       1  axis0_tuser                  output    M5       76.332   198.138
+   N       2  axis0_tlast                  output    M5       76.524   198.138
 
 Pins
 ----
@@ -69,88 +182,84 @@ Pins
    * - Edge
      - Interface
      - Pins
-   * - west
+   * - west, M4
      - RE stream, descriptors, symbol strobe
      - ``re_*``, ``desc_*``, ``sym_*``
-   * - north, above partition p
+   * - north, above partition p, M5
      - AXI4-Stream port p
      - ``port_clkp``, ``port_rstp_n``, ``axisp_*``
-   * - east
+   * - east, M4
      - register ring
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
-   * - east, within 5 um of the south-east corner
+   * - east, within 5 um of the south-east corner, M4
      - core clock and reset
      - ``core_clk``, ``core_rst_n``
-   * - south
+   * - south, M5
      - test
      - ``scan_en``, ``test_mode``, ``scan_in[11:0]``, ``scan_out[11:0]``
 
 Port 0 is in the west and port 3 in the east. Each port's pins lie on the
 stretch of the north edge above its own partition, with ``port_clkp`` and
-``port_rstp_n`` near the middle of that stretch. The order of the pins along
-each edge is fixed by the floorplan scripts and handed over as the pin order
-view.
-
-Clocks and resets at the pins
------------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 14 30 38
-
-   * - Clock
-     - Frequency
-     - Source
-     - Budget at the pins
-   * - ``core_clk``
-     - 1.0 GHz
-     - the neighbouring clock generator
-     - west inputs arrive 450 ps after the clock edge at the pin
-   * - ``port_clk0`` .. ``port_clk3``
-     - 390.625 MHz
-     - each from its own MAC
-     - ``axisp_*`` outputs leave 1,020 ps of the period to the MAC
-   * - ``ring_clk``
-     - 100 MHz
-     - the register ring
-     - 5 ns each way, in and out
-
-The clocks are asynchronous to each other. The constraints allow 3% of each
-period as setup uncertainty (30 ps for ``core_clk``) and 10 ps for hold, and
-the jitter of each source must fit inside that. In shift mode every clock pin
-runs at 100 MHz.
-
-``core_clk`` enters on the east edge within 5 um of the south-east corner, and
-the trunk starts at that pin. The generator must therefore sit at that corner,
-because the block's 595 ps insertion limit is counted from the pin to the
-farthest register, about 460 um away in ``u_port0``. The first estimate of that
-latency is 520 ps with the late derate. The measured figure comes with the
-first full pass and is the one to balance against the sender of the RE stream.
-
-All resets are active low, may assert asynchronously and are synchronized
-inside the block, so they need no timing relation to any clock. Each clock must
-run while its reset is low. The pulse width and the behaviour of each reset
-alone are given in the interface specification, section "Clocks and resets".
-
-MACs
-----
-
-MAC p is placed directly north of partition p, where its AXI4-Stream pins
-and ``port_clkp`` are. The 1,020 ps output delay assumes this adjacency, with
-only a short wire between the block's output register and the MAC. A MAC that
-holds ``tready`` low for longer than the partition's ``STALL_TIMEOUT`` has its
-job dropped, and it will see the frame in flight end with an abort beat
-(``tlast`` and ``tuser``), which it must discard.
+``port_rstp_n`` at the east end of that group, straight above the
+partition's own ``port_clk`` pin. The floorplan scripts fix the order, and
+the pin order file gives it as built.
 
 Power
 -----
 
 The block has one supply and no power switching. Uplink logic is idle in
-downlink slots, and the saving there comes from regional clock gating. Power
-enters through an M8/M9 mesh fed from bump positions on a regular pitch, and
-the LEF gives the mesh pins. The block's static IR drop is at most 3% per rail
-from those points, 0.5% inside a partition and 2.5% at the top, and any drop
-above them belongs to the chip.
+downlink slots, and the saving there comes from regional clock gating. The
+chip supplies VDD and VSS at the bump sites of the figures table, 25 bumps a
+rail, each 16 um wide. Each bump lands on the two M9 straps of its own net
+that lie under it, and the LEF gives every strap as a pin. Nothing else of
+the block is open above M7, so the chip routes no signal over it.
+
+The grid below the bumps, from ``flow/ulp_top/pdn.tcl`` and its settings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Layer
+     - Width
+     - Pitch of each net
+     - Where
+   * - M9
+     - 2 um
+     - 7.2 um, north-south
+     - whole die, the supply pins
+   * - M8
+     - 2 um
+     - 10.8 um, east-west
+     - whole die
+   * - M7
+     - 0.544 um
+     - 5.4 um
+     - over the partitions, from M8 down to M6
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - over the partitions, onto their M5 supply pins
+   * - M5
+     - 0.12 um
+     - 2.7 um
+     - the rest of the die and across the SRAMs' M4 supply bars, up to M8
+       through via stacks
+   * - M1, M2
+     - 0.018 um
+     - every row
+     - rails
+
+The cells are timed at 0.63 V (SS, 100 C) and 0.77 V (FF, 0 C), and the drop
+check runs at 0.7 V. Inside the block the static drop is held to 3% of the
+rail on each of VDD and VSS, 0.5% in a partition and 2.5% at the top, from
+the bumps to the cells. So the chip must hold the supply at the bumps between
+0.63 V plus the block's own drop on both rails, at most 42 mV, and 0.77 V.
+Any drop above the bumps belongs to the chip.
+
+The power figure in the table is the sign-off command's estimate from the
+workload's activity, without glitch power, with the macros at the power that
+the limits give them:
 
 .. list-table::
    :header-rows: 1
@@ -173,8 +282,135 @@ above them belongs to the chip.
      - 2 mW
      - 8 mW
 
-The bank row along the south edge draws 96 mW of the 107 mW in macros. The
-logic's power is taken from the workload run's activity at the first full pass.
+The bank row along the south edge draws 96 mW of the 107 mW in macros, which
+is why the M5 straps cross the banks and rise to the mesh there.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 30 38
+
+   * - Clock
+     - Period
+     - Source and pin
+     - Reaches
+   * - ``core_clk``
+     - 1.0 ns
+     - the neighbouring clock generator, east edge at the south-east corner
+     - every core unit, the SRAMs, the partitions' core side
+   * - ``port_clk0`` .. ``port_clk3``
+     - 2.56 ns
+     - each from its own MAC, north edge above its partition
+     - the port side of one partition
+   * - ``ring_clk``
+     - 10 ns
+     - the register ring, east edge
+     - the register node's ring side
+
+The clocks are asynchronous to each other. The constraints allow 3% of each
+period as setup uncertainty (30 ps for ``core_clk``) and 10 ps for hold, and
+the jitter of each source must fit inside that. In shift mode every clock pin
+runs at 10 ns.
+
+``core_clk`` runs on a buffered trunk from its pin north through the east
+end and west along the channel between the partitions and the bank row. The
+generator must therefore sit at that corner, because the 595 ps insertion
+limit is counted from the pin to the farthest register, about 460 um away in
+``u_port0``. The trunk plan file lists every buffer and tap of it as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 38
+
+   * - Ports
+     - Clock
+     - Delay outside
+     - Counted from
+   * - ``re_*``, ``desc_*``, ``sym_*`` inputs
+     - ``core_clk``
+     - 450 ps in
+     - the reference register
+   * - ``re_ready``, ``desc_ready``
+     - ``core_clk``
+     - 550 ps out
+     - the reference register
+   * - ``axisP_*`` outputs
+     - ``port_clkP``
+     - 1020 ps out
+     - the ``port_clkP`` pin
+   * - ``axisP_tready``
+     - ``port_clkP``
+     - 1540 ps in
+     - the ``port_clkP`` pin
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 5000 ps each way
+     - the reference register
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 200 ps (functional), 2000 ps (shift)
+     - as the clock's other ports
+
+Every minimum delay is 0. A budget on ``core_clk`` or ``ring_clk`` counts from
+the mean clock arrival at the block's registers of that clock, and the
+hand-off SDC names a register at that arrival as the reference pin of each
+delay. The sender of the RE stream must therefore launch on an edge that is
+balanced against that register, whose arrival is in the figures table. No
+top register runs on ``port_clkP``, so the AXI4-Stream budgets count from the
+clock pin, and the partition's own tree is spent inside them. The derivation
+of each budget is in the constraints document. Every input is timed with a
+``BUFx4_ASAP7_75t_R`` driving it and every output with 5 fF, which covers a
+neighbour that abuts the edge.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Reset
+     - Pin
+     - Synchronized into
+     - Alone, it
+   * - ``core_rst_n``
+     - east, 3.5 um above the south-east corner
+     - ``core_clk``, once in the top, then through equal register stages to
+       every core unit and partition
+     - clears the descriptor store, every ring, window, job and register;
+       holds ``re_ready`` and ``desc_ready`` at 0; aborts each frame in
+       flight on the AXI4-Stream ports; answers ring requests with the
+       error bit
+   * - ``port_rstP_n``
+     - north, beside ``port_clkP``
+     - ``port_clkP``, inside partition P
+     - holds ``axisP_tvalid`` at 0, empties that partition's FIFO on both
+       sides, and makes the core side drop the frame and every job dealt to
+       the port while it lasts
+   * - ``ring_rst_n``
+     - east, with the ring pins
+     - ``ring_clk``, in the register node
+     - clears the ring side and forgets a frame in progress; the node takes
+       a new frame after one idle ``ring_clk`` cycle
+
+All resets are active low, may assert asynchronously and are synchronized
+inside the block, so they need no timing relation to any clock. A reset must
+stay low for at least 8 cycles of its own clock, and that clock must run
+while it is low. No port accepts a transfer while the logic behind it is in
+reset. The exact behaviour of each reset alone, cycle by cycle, is in the
+interface specification, section "What each reset does alone".
+
+MACs
+----
+
+MAC p is placed directly north of partition p, where its AXI4-Stream pins
+and ``port_clkp`` are. The 1,020 ps output delay assumes this adjacency, with
+only a short wire between the block's output register and the MAC. A MAC that
+holds ``tready`` low for longer than the partition's ``STALL_TIMEOUT`` has its
+job dropped, and it will see the frame in flight end with an abort beat
+(``tlast`` and ``tuser``), which it must discard.
 
 Test
 ----
@@ -220,3 +456,24 @@ dropped at once and the block stays gated. Software brings it up in this order:
    ``EAXC_ID``, ``LAYER_ENABLE`` and ``FRAME_BYTES`` where they differ from
    their reset values.
 3. Set the ports' bits in ``PORTS_IN_SERVICE``.
+
+Typical-only macro views
+------------------------
+
+The kit gives the ring banks (``fakeram_256x128``), the descriptor SRAM
+(``fakeram7_128x64``) and the port FIFO (``fakeregfile_64x64``) a typical
+timing view only, which the slow and fast corners reuse. The constraints
+therefore derate these macros twice as hard as the cells: their delays by 10%
+each way (0.90 early, 1.10 late) and their setup and hold times up by 10%,
+where every other cell and net gets 5%. The top's constraints name the two
+SRAMs, and the partition's name the FIFO macro, which the top sees only
+through the partition's views. The Liberty views were written with these
+derates in force.
+
+Every figure on a path through these macros is therefore an estimate: the
+slack on the bank reads and writes, the FIFO's write and read, and the arcs
+of the Liberty views that pass through them. The macros also have no layout
+in the kit, so the GDS holds them as empty cells and DRC and LVS take them
+as black boxes drawn as their LEF pins, and their power is only what the
+limits state, so the power and drop figures are estimates too. The chip must
+time the block again once it has real views of these memories.
