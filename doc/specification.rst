@@ -298,7 +298,9 @@ Trunk plan
 ~~~~~~~~~~
 
 The trunk is built by the clock tree stage before the tree builder runs, from
-the placed macros, so it follows the floorplan if the die changes. Its path
+the placed macros, so it follows the floorplan if the die changes. The
+hand-off carries it as built, with every buffer, tap and arrival (see the
+integration notes). Its path
 starts at the ``core_clk`` pin (east edge, 2 um above the south-east corner),
 goes north to the middle of the channel at y = 102.9 um and then west to the
 west end of the bank row at x = 48.4 um, 472 um in all. At the slow corner the
