@@ -311,6 +311,12 @@ module ulp_tb;
   // AXI4-Stream ports
   // ---------------------------------------------------------------------------
 
+  // Falls of tvalid inside a frame, allowed only where a run asks for them
+  bit may_run_dry [4];
+  int underruns_seen [4];
+
+  initial for (int p = 0; p < 4; p++) may_run_dry[p] = 0;
+
   for (genvar p = 0; p < 4; p++) begin : gen_port
     bit reset_before;
 
@@ -330,6 +336,8 @@ module ulp_tb;
       .seed        (tready_seed[p]),
       .mode_serial (tready_serial[p]),
       .phase       (phase),
+      .may_run_dry (may_run_dry[p]),
+      .underruns   (underruns_seen[p]),
       .busy_ready  (busy_ready[p]),
       .busy_beats  (busy_beats[p]),
       .gaps        (busy_gaps[p]),
@@ -1689,6 +1697,9 @@ module ulp_tb;
     for (int s = 0; s < 140; s++) sections.push_back(make_section(s, s, 1, s % 3 == 0, 8 + s % 9));
     plan_symbol(air, sections, 16'h0201, 0, 139);
     fork
+      check_store_dips();
+    join_none
+    fork
       foreach (sections[s]) drive_desc(descriptor(sections[s], air));
       begin
         wait (descriptors_sent == 128);
@@ -1778,6 +1789,71 @@ module ulp_tb;
     wait_frames_done(60000);
     core_idle(500);
     check_counters(1);
+
+    dry_frames();
+  endtask
+
+  // With the store empty and the walker holding no section, descriptors
+  // offered in every cycle meet desc_ready 1, 1, 1, 0, 0, 1, 1, 0, 0 and then
+  // 1. Each dip is the cycle after a write held back the walker's read: two
+  // let the first descriptor through to the walker, two the second into its
+  // head.
+  task automatic check_store_dips();
+    string seen;
+    string expected;
+    expected = "1110011001111111";
+    seen = "";
+    do @(negedge core_clk); while (desc_valid !== 1'b1);
+    for (int i = 0; i < expected.len(); i++) begin
+      if (i > 0) @(negedge core_clk);
+      seen = {seen, (desc_ready === 1'b1) ? "1" : (desc_ready === 1'b0) ? "0" : "x"};
+    end
+    $display("desc_ready from the first offer into the empty store: %s", seen);
+    if (seen != expected) begin
+      fail($sformatf("desc_ready from the first offer into the empty store was %s, not %s", seen, expected));
+    end
+  endtask
+
+  // START_WORDS of 0 against full-rate ports: a frame starts on its header
+  // and runs dry behind it. Every fall of tvalid inside a frame must show in
+  // the port's UNDERRUNS, and every port needs 16 of them so that the count
+  // carries into its second digit.
+  task automatic dry_frames();
+    section_t    sections[$];
+    int          start;
+    logic [31:0] value;
+
+    for (int p = 0; p < 4; p++) begin
+      reg_write(port_register(p, 6), 32'd0);
+      may_run_dry[p] = 1;
+    end
+    for (int i = 0; i < 4; i++) begin
+      sections.delete();
+      start = 0;
+      for (int s = 0; start < 273; s++) begin
+        sections.push_back(make_section(400 + 40 * i + s, start, 1, s % 2 == 0, 8 + (s + i) % 9));
+        start += 8 + mix32(100 * i + s) % 5;
+      end
+      air_now = next_symbol(air_now);
+      send_symbol(air_now, sections, 16'h0040, 0, 272);
+    end
+    wait_frames_done(60000);
+    core_idle(500);
+
+    for (int p = 0; p < 4; p++) begin
+      reg_access(0, port_register(p, 9), 32'h0, value);
+      $display("port %0d: tvalid fell %0d times inside a frame, UNDERRUNS reads %0d", p, underruns_seen[p], value);
+      if (value != underruns_seen[p]) begin
+        fail($sformatf("port %0d: UNDERRUNS reads %0d, but tvalid fell %0d times inside a frame",
+                       p, value, underruns_seen[p]));
+      end else if (value < 16) begin
+        fail($sformatf("port %0d: only %0d underruns with a START_WORDS of 0", p, value));
+      end
+      reg_read(port_register(p, 7), frames_sent[p], 32'hffff_ffff);
+      reg_read(port_register(p, 8), 32'h0, 32'hffff_ffff);
+    end
+    reg_read(9'h007, model_desc_dropped, 32'hffff_ffff);
+    reg_read(9'h009, model_windows, 32'hffff_ffff);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2025,6 +2101,60 @@ module ulp_tb;
     core_idle(500);
     reg_read(9'h009, model_windows, 32'hffff_ffff);
     for (int p = 0; p < 4; p++) reg_read(port_register(p, 9), 32'h0, 32'hffff_ffff);
+    check_drop_sum();
+
+    held_stall_carry(2);
+  endtask
+
+  // Port p alone in service behind a held stall, as port 0 above, is dealt
+  // one-PRB windows until its JOBS_DROPPED has carried into the second digit
+  // and ends on a low digit of 4'hF, where it must hold. A wrong carry there
+  // either loses 16 or keeps counting.
+  task automatic held_stall_carry(input int p);
+    section_t    sections[$];
+    int          first;
+    int          polls;
+    int          layers;
+    logic [31:0] expected;
+    logic [31:0] value;
+
+    wait_quiet(1000, 20000);
+    reg_write(9'h001, 32'(1 << p));
+    set_tready(p, 2'd2, 32'h0);
+    first = jobs.size();
+    traffic_symbol(760, 0, 40, 0, 16, 16'h0001);
+    core_idle(1000);
+    mark_droppable(4'(1 << p));
+    model_dropping = 1;
+    model_dropping_count = 0;
+    expected = (drops_seen[p] + 17) | 32'hf;
+    layers = expected - drops_seen[p] - 1;
+    for (int i = 0; layers > 0; i++) begin
+      sections.delete();
+      sections.push_back(make_section(770 + i, 0, 1, 0, 8));
+      air_now = next_symbol(air_now);
+      send_symbol(air_now, sections, (layers >= 16) ? 16'hffff : 16'((1 << layers) - 1), 0, 0);
+      layers -= 16;
+    end
+    if (drops_seen[p] + 1 + model_dropping_count != expected) fail("bench: held stall planned the wrong number of drops");
+
+    polls = 0;
+    do begin
+      core_idle(200);
+      reg_access(0, port_register(p, 8), 32'h0, value);
+      polls++;
+    end while (value < expected && polls < 20);
+    reg_read(port_register(p, 8), expected, 32'hffff_ffff);
+    core_idle(100);
+    reg_read(port_register(p, 8), expected, 32'hffff_ffff);
+    $display("port %0d: JOBS_DROPPED %0h after %0d jobs dealt behind a held stall", p, expected, model_dropping_count);
+    model_dropping = 0;
+    drops_seen[p] = expected;
+    set_tready(p, 2'd0, 32'h0);
+    wait_quiet(1000, 20000);
+    if (!jobs[first].broken || jobs[first].broken_at != 0) begin
+      fail($sformatf("port %0d: the frame held by the stall did not end in an abort", p));
+    end
     check_drop_sum();
   endtask
 
@@ -2310,6 +2440,8 @@ module ulp_tb;
     end
     check_drop_sum();
 
+    for (int p = 0; p < 4; p++) reset_in_emptying(p, 5);
+
     // Port 0 alone in service and held in port reset: each job dealt to it
     // must end at once as dropped, so 16 one-PRB jobs leave the stream free.
     reg_write(9'h001, 32'h1);
@@ -2365,6 +2497,45 @@ module ulp_tb;
     end
     wait_frames_done(5000);
     core_idle(200);
+    check_drop_sum();
+  endtask
+
+  // A port reset in mid-frame, and a second one that falls the given number
+  // of port_clk edges after the first has ended. Five edges after a reset
+  // the port side has just asked the core side to empty the FIFO and still
+  // waits for the acknowledge, so the second reset cuts that handshake. The
+  // port must then work again: a job dealt 500 cycles later is sent whole.
+  task automatic reset_in_emptying(input int p, input int delay);
+    logic [31:0] earlier;
+    logic [31:0] value;
+
+    reg_write(9'h001, 32'(1 << p));
+    fork
+      traffic_symbol(780 + p, 0, 40, 0, 16, 16'h0002);
+      begin
+        wait_mid_frame(p, 10);
+        port_edge(p);
+        port_rst_n[p] = 1'b0;
+        mark_droppable(4'(1 << p));
+        repeat (12) port_edge(p);
+        port_rst_n[p] = 1'b1;
+        repeat (delay) port_edge(p);
+        port_rst_n[p] = 1'b0;
+        repeat (12) port_edge(p);
+        port_rst_n[p] = 1'b1;
+      end
+    join
+    core_idle(500);
+    reg_access(0, port_register(p, 8), 32'h0, earlier);
+
+    traffic_symbol(790 + p, 10, 1, 0, 8, 16'h0002);
+    core_idle(300);
+    reg_access(0, port_register(p, 8), 32'h0, value);
+    if (value != earlier) begin
+      fail($sformatf("port %0d: a job dealt 500 cycles after two port resets %0d edges apart was dropped", p, delay));
+    end
+    wait_frames_done(5000);
+    drops_seen[p] = value;
     check_drop_sum();
   endtask
 

@@ -17,6 +17,8 @@ module ulp_tb_axis_sink #(
   input  logic [31:0] seed,
   input  int          mode_serial,
   input  int          phase,
+  input  bit          may_run_dry,
+  output int          underruns,
   output longint      busy_ready,
   output longint      busy_beats,
   output int          gaps,
@@ -33,6 +35,7 @@ module ulp_tb_axis_sink #(
   logic [73:0] held_beat;
   bit          in_frame;
   bit          gap;
+  bit          valid_before;
   int          phase_seen;
   bit          measuring;
   longint      ready_count;
@@ -52,6 +55,8 @@ module ulp_tb_axis_sink #(
     held_beat = '0;
     in_frame = 0;
     gap = 0;
+    valid_before = 0;
+    underruns = 0;
     phase_seen = 0;
     measuring = 0;
     ready_count = 0;
@@ -127,7 +132,7 @@ module ulp_tb_axis_sink #(
 
           if (tready) begin
             if (tlast) begin
-              if (gap && !tuser) begin
+              if (gap && !tuser && !may_run_dry) begin
                 fail($sformatf("port %0d: tvalid fell inside a frame that was not aborted", PORT));
               end
               in_frame = 0;
@@ -140,9 +145,11 @@ module ulp_tb_axis_sink #(
             held_beat = {tuser, tlast, tkeep, tdata};
           end
         end else if (in_frame) begin
+          if (valid_before) underruns++;
           gap = 1;
         end
       end
+      valid_before = rst_n && tvalid === 1'b1;
     end
 
     // Busy share from the first beat of the phase
