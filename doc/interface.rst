@@ -155,8 +155,20 @@ Descriptors (west edge)
 descriptors from the C-plane handler. A descriptor is accepted when both valid
 and ready are 1. The store holds 128 descriptors in its SRAM and
 one more at the walker's head. ``desc_ready`` is 0 when the store is full,
-during core reset, and for one cycle when a write holds back a walker read of
-the SRAM.
+during core reset, and in the cycle after a write has held back a walker read
+of the SRAM.
+
+The SRAM has a single port. A descriptor accepted in cycle t is written in
+cycle t+1. The walker's head register is loaded by a read in a cycle without
+a write, and such a read is wanted whenever the store holds a descriptor, no
+read is under way and the head is empty or being taken. The walker takes the
+head as soon as it holds no section. The write always goes first, and the dip
+in ``desc_ready`` that follows makes room for the read, so a steady stream of
+descriptors never starves the walker. For example, with the store empty, the
+walker holding no section and a descriptor offered in every cycle,
+``desc_ready`` is 1, 1, 1, 0, 0, 1, 1, 0, 0 and then 1 until the store is
+full. The first two dips let the first descriptor through to the walker, the
+next two the second into the head.
 
 .. list-table::
    :header-rows: 1
@@ -824,7 +836,7 @@ Where requests meet
    * - register write from the ring and the logic using it
      - the order is free; the new value applies from the next window or job
    * - descriptor write and walker read of the store
-     - the write goes first and the read follows in a later cycle; a descriptor written in cycle t can be read from cycle t+2
+     - the write goes first and the read follows in a later cycle, after a dip in ``desc_ready`` (see "Descriptors"); a descriptor accepted in cycle t can be read from cycle t+2
    * - two jobs for one partition
      - the partition takes one at a time; the next goes to another free and clean port, or waits as the dealing rule says
    * - ring request while another is outstanding
