@@ -312,7 +312,9 @@ Checks in every run
        ``tuser`` appears only on an abort beat (``tdata`` 0, ``tkeep`` 8'h01,
        ``tlast``). ``tvalid`` does not fall inside a frame unless the frame
        ends in an abort or a port reset cuts it, and it is 0 from the third
-       ``port_clk`` edge of a port reset until the second edge after it.
+       ``port_clk`` edge of a port reset until the second edge after it. A
+       run that sets a ``START_WORDS`` of 0 lets frames run dry, and the
+       bench counts every fall of ``tvalid`` inside a frame instead.
    * - RE stream and descriptors
      - ``re_ready`` and ``desc_ready`` are 0 from the second ``core_clk`` edge
        after ``core_rst_n`` falls until the eighth edge after it rises.
@@ -328,9 +330,12 @@ Checks in every run
      - No control output is unknown once the first reset has acted, which
        matters in the four-state simulator. A watchdog ends every run.
 
-The specification says when ``desc_ready`` is 0, but not that it is 1 at every
-other time. The RTL drops it for one cycle after each accepted descriptor, so
-the bench allows a short dip and still catches one that stays low.
+The specification says when ``desc_ready`` is 0, including a dip in the cycle
+after a descriptor write has held back a walker read. When the walker reads
+depends on when it takes its head, which the bench does not see in general,
+so this check allows a dip of up to three cycles and still catches one that
+stays low. The ``descriptors`` run checks the exact dips in the case that the
+specification works through.
 
 Which port takes a job
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -419,7 +424,8 @@ marks every job. Further rules:
 * At the end, every job not marked has arrived whole and the counters read as
   predicted: ``WINDOWS_DONE``, ``DESC_DROPPED``, ``FRAMES_SENT`` equal to the
   whole frames received on the port where nothing was dropped, ``UNDERRUNS``
-  0, and ``JOBS_DROPPED`` 0.
+  0 (where frames may run dry, the falls of ``tvalid`` counted inside
+  frames), and ``JOBS_DROPPED`` 0.
 * After drops, the top's ``JOBS_DROPPED`` equals the sum of the partitions'.
   A port that drops must count at least the jobs that never came and at most
   those plus the jobs it cut short, since a job whose last frame was already
@@ -479,7 +485,9 @@ Runs
        many cycles as it does with every slot uplink.
    * - ``descriptors``
      - own
-     - 140 one-PRB sections in a symbol. The store takes 128 to 130 (the walker
+     - 140 one-PRB sections in a symbol, offered in consecutive cycles to
+       the empty store, where ``desc_ready`` must be 1, 1, 1, 0, 0, 1, 1, 0,
+       0 and then 1. The store takes 128 to 130 (the walker
        may hold some outside it), keeps ``desc_ready`` low for 100 cycles,
        then takes one more as each section retires. Out-of-order, late and
        invalid descriptors are counted in ``DESC_DROPPED``. A late one is not
@@ -491,7 +499,10 @@ Runs
        before they are whole and must still not run dry. Last, layer 6 alone
        streams a symbol at full rate with a one-PRB section every 8 to 12
        PRBs, 28 jobs in all, and ``tready`` high on every port, so that a
-       frame started on its header alone would run dry.
+       frame started on its header alone would run dry. Then four such
+       symbols with a ``START_WORDS`` of 0 on every port: each fall of
+       ``tvalid`` inside a frame must show in that port's ``UNDERRUNS``,
+       which must reach at least 16 on every port.
    * - ``stall``
      - own
      - 16-bit traffic on four ports. Port 0's ``tready`` is low for 120
@@ -514,7 +525,9 @@ Runs
        last two, which must end in one. Both jobs are dropped. Last, port 0
        alone in service with ``tready`` held low: after its time-out it drops
        every job it is dealt, and 4,080 one-PRB jobs take its
-       ``JOBS_DROPPED`` to 12'hFF5, which must read the same twice.
+       ``JOBS_DROPPED`` to 12'hFF5, which must read the same twice. Port 2
+       then alone behind a held stall, until its ``JOBS_DROPPED`` has
+       carried into the second digit and reads 12'h01F twice.
    * - ``reset_core``
      - own
      - Two core resets in mid-frame, with abort beats and no stale frame (R5).
@@ -530,7 +543,10 @@ Runs
        traffic after (R5). Between the resets the ports fall quiet, so every
        drop belongs to the port just reset. That port takes a job only in its
        turn until it sends one whole, and its drop count is checked as in
-       ``stall``. Then port 0 alone in service and held in port reset is
+       ``stall``. Each port alone is then reset in mid-frame and again five
+       ``port_clk`` edges after that reset ends, inside the emptying
+       handshake, and a job dealt 500 cycles later must be sent whole. Then
+       port 0 alone in service and held in port reset is
        dealt 16 one-PRB jobs, each of which must end at once as dropped.
        Last, port 3 alone is reset while the last frame of a finished job
        waits in its FIFO behind ``tready`` held low. A job dealt 500 cycles
@@ -584,31 +600,35 @@ machine, so it varies by about a fifth from run to run.
      - 0.8
      - pass
    * - ``descriptors``
-     - 21,458
-     - 0.7
+     - 30,058
+     - 1.0
      - pass
    * - ``stall``
-     - 150,588
-     - 4.6
+     - 155,328
+     - 5.0
      - pass, ports 0, 1 and 3 at 100.00% busy
    * - ``reset_core``
      - 33,388
      - 1.1
      - pass
    * - ``reset_port``
-     - 48,138
-     - 2.1
+     - 56,938
+     - 2.3
      - pass
 
 Together the runs took 26.4 s before the tests for the partition's
 mutants were added. The rows of ``descriptors``, ``stall`` and
 ``reset_port`` were measured again afterwards, with the same build and
-flags, and all twelve runs then took 24.4 s. The last part of
-``descriptors``, added for the settings copy's mutant, costs 1,470 cycles,
-and the row above is from that version. The last parts of ``tdd`` and
-``reset_port``, added for the top's mutants, cost 650 and 2,370 cycles, and
-their rows are from the bench run that followed them, in which all twelve
-runs took 25.6 s. In ``stall``, port 0's 120 cycles of
+flags, and all twelve runs then took 24.4 s. The part of ``descriptors``
+added for the settings copy's mutant costs 1,470 cycles. The last parts of
+``tdd`` and ``reset_port``, added for the top's mutants, cost 650 and 2,370
+cycles, the row of ``tdd`` is from the bench run that followed them, and all
+twelve runs took 25.6 s there. The parts added for the last survivors of
+both draws (the store's dips and the dry frames in ``descriptors``, port 2's
+held stall in ``stall`` and the second port resets in ``reset_port``) cost
+8,600, 4,740 and 8,800 cycles. The rows of these three runs come from the
+sign-off command's bench check that followed, in which all twelve runs took
+26.6 s. In ``stall``, port 0's 120 cycles of
 back-pressure no longer hold up the others: ports 0, 1 and 3 each carry 8,160
 beats in 8,160 ready cycles with no gap. Port 2 aborts its frame in job 2
 and drops that job and five more, each taken in its turn while its abort was
@@ -664,7 +684,8 @@ sign-off runs on commits ``3dc3363`` and ``5bb9f11``. What is left is the
 saturation of the top's ``JOBS_DROPPED``, the ``UNDERRUNS`` increment, two
 ``default`` arms of case statements, the ring node's check for a frame cut
 by its reset, and a partition leaving service while it still waits for read
-data.
+data. The last part of ``descriptors`` has driven the ``UNDERRUNS``
+increment since, which no coverage run has measured yet.
 
 Of the mutants, 25 of 30 in the whole draw and 17 of 20 in control logic
 were caught, against bars of 85% and 70%. Two of the five survivors of the
@@ -691,7 +712,7 @@ with the mutant put in by hand, and the next run of the check caught 27 of
        state never reset
      - beyond the pins, see below
    * - an input bit of the adder in bit 22 of port 1's ``JOBS_DROPPED``
-     - it needs 2^20 drops
+     - it needs 2^20 drops, see below
 
 Gating shows at the pins only as a wait, and in an uplink slot there is
 none, because every region's enable is already 1. The ingest makes such a
@@ -742,10 +763,68 @@ the same request, and it writes nothing in any case before its own emptying
 handshake after the core reset has ended. With the mutant in all four
 partitions, ``reset_core`` and ``reset_port`` still pass.
 
-The control survivors are the ``UNDERRUNS`` increment, the carry into the
-second digit of port 2's ``JOBS_DROPPED`` (15 drops, against the 8 of the
-``stall`` run), and the descriptor store's one-cycle ready dip when a write
-holds back a read.
+The adder mutant changes bits 23:20 of the count only when a carry reaches
+that digit, at the 1,048,576th drop. The held stall at the end of ``stall``
+drops a job every 10 ``core_clk`` cycles, so the mutant would need about
+10.5 million cycles, some 300 s of simulation at that run's rate, against
+40 s for all runs together.
+
+The three control survivors of that draw now have tests. Each was put by
+hand into the one instance that the draw names, on a scratch copy of the
+RTL, where its run fails with the line given below, and the same runs pass
+on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - bit 0 of the constant inverted in the increment of bits 7:4 of port
+       2's ``UNDERRUNS``, so the count loses 16 at every carry out of its
+       low digit
+     - caught by ``descriptors``
+   * - the counting term inverted in the carry into bits 7:4 of port 2's
+       ``JOBS_DROPPED``, so the carry of a drop is lost, and those bits
+       count in every cycle without a drop while bits 3:0 are 4'hF
+     - caught by ``stall``
+   * - the descriptor store's ready dip when a write holds back a walker
+       read left out
+     - caught by ``descriptors``
+
+The ``UNDERRUNS`` mutant sits in the second digit, so it shows only from the
+16th underrun of port 2. In the last part of ``descriptors`` every port has
+a ``START_WORDS`` of 0 and ``tready`` always high, so a frame starts on its
+header and runs dry behind it (see below). Four symbols of layer 6 with a
+one-PRB section every 8 to 12 PRBs give 111 jobs. The bench counts every
+fall of ``tvalid`` inside a frame and compares the count with each port's
+``UNDERRUNS``, which must also reach 16. On the RTL ports 0 to 3 saw 28, 28,
+28 and 24 falls, and each register read the same. The mutant ends the run
+with::
+
+   BENCH FAIL descriptors: port 2: UNDERRUNS reads 12, but tvalid fell 28 times inside a frame
+
+The ``stall`` run gives port 2 only eight drops, short of the carry. In its
+new last part port 2 is alone in service behind a held stall, as port 0 is
+before it, and is dealt one-PRB windows of 16 and then 6 layers, 22 jobs,
+which take its ``JOBS_DROPPED`` to 12'h01F. It must read that twice, 100
+cycles apart. With the mutant the count ran on by 16 in every clocked cycle
+between drops. A first version that ended on 12'h029, after two carries,
+read right with the mutant, because the two errors cancelled. Ending on a
+low digit of 4'hF keeps the mutant counting through the reads, and the run
+ends with::
+
+   BENCH FAIL stall: register 188 reads 000000cf, expected 0000001f under mask ffffffff
+
+The specification now states the store's dip (Interface specification,
+section "Descriptors") with a worked case: with the store empty, the walker
+holding no section and a descriptor offered in every cycle, ``desc_ready``
+is 1, 1, 1, 0, 0, 1, 1, 0, 0 and then 1. The first part of ``descriptors``
+is that case, and the bench compares 16 cycles of ``desc_ready`` from the
+first offer. With the mutant ``desc_ready`` stays 1, the walker gets its
+first section only once the store is full, and no descriptor is lost, since
+every section still precedes its REs. Only the pattern shows it::
+
+   BENCH FAIL descriptors: desc_ready from the first offer into the empty store was 1111111111111111, not 1110011001111111
 
 Five survivors of an earlier draw led to tests: each port's own stall
 time-out in ``stall``, a descriptor a subframe ahead in ``descriptors``, and
@@ -757,8 +836,9 @@ mutated at once) caught 26 of 30 and 18 of 20 before the port-reset fix.
 Three of its six survivors then got tests. The draw after the fix caught 27
 of 30 and 19 of 20 in the partition's whole run (commit ``671eede``), and 28
 of 30 on the testbench of commit ``3dc3363``, where only the last three rows
-below survive. The ``stall`` run catches the first two and ``descriptors``
-the third, each on a scratch copy of the RTL with the mutant put in by hand:
+below survived. The ``stall`` run catches the first two, ``descriptors`` the
+third and ``reset_port`` the fourth, each on a scratch copy of the RTL with
+the mutant put in by hand in all four partitions:
 
 .. list-table::
    :header-rows: 1
@@ -778,7 +858,8 @@ the third, each on a scratch copy of the RTL with the mutant put in by hand:
      - caught: port 0 takes a ``START_WORDS`` of 0 for a job that wakes its
        partition, and the frame runs dry behind its header (see below)
    * - the second stage of the port side's synchronizer reset never reset
-     - beyond the pins, see below
+     - caught: a second port reset five ``port_clk`` edges after the first
+       leaves the partition blocked (see below)
    * - the port side leaving its emptying request without the side FIFO's
        Gray read pointer at 0
      - beyond the pins, see below
@@ -815,21 +896,49 @@ Without the stream check, the read of each port's ``UNDERRUNS`` at the end
 of the run would fail it too. The earlier parts of the run, with random
 ``tready`` on every port, passed with the mutant.
 
-The port reset reaches the port side through two synchronizers. The one with
-the mutant resets only the port side's other synchronizers, and every flop
-that reads them is held in synchronous reset by the first from the first
-``port_clk`` edge after ``port_rstN_n`` falls. With the mutant they are reset
-one edge later, inside a reset that lasts at least 8 cycles, and they leave
-it on the same edge as before. Only a reset pulse shorter than a
-``port_clk`` cycle, which the specification rules out, would show it.
+The port reset reaches the port side through two reset synchronizers, one
+for its logic and one for its own synchronizers. With the mutant the second
+stage of the latter follows the first stage instead of being reset at once,
+so those synchronizers enter reset on the first ``port_clk`` edge after
+``port_rstN_n`` falls rather than at the fall. Every flop that reads them is
+held in synchronous reset from that same edge, except the port side's two
+Gray read pointers, which a reset leaves alone and only the emptying
+handshake clears. On that first edge the clear reads the acknowledge
+synchronizer, which without the mutant already holds its reset value 1. The
+difference shows when a reset falls while the port side's request to empty
+the FIFO is up and the core side's acknowledge has not yet come back. That
+happens after every port reset: the port side raises its request on the
+fifth ``port_clk`` edge after the pin rises, and the acknowledge takes about
+three more edges. With the mutant the pointers keep their stale value
+through the second reset, the core side keeps its acknowledge up while it
+sees them non-zero, and the port side waits for that acknowledge to fall
+before it asks again. Neither side moves, and the partition drops every job
+from then on.
 
-In the emptying handshake the port side's request phase clears both of its
-Gray read pointers on the edge after it sees the core side's acknowledge.
-With the mutant it may drop its request on that same edge, one cycle early.
-The core side still waits until it has seen both pointers at 0 before it
-leaves its emptying state, so it never runs on a stale side pointer. What
-changes is only that the port side may run again one ``port_clk`` cycle
-sooner after a reset or stall, a latency the specification leaves open.
+``reset_port`` now resets each port a second time, five edges after its
+first reset ends, and deals it a job 500 cycles later. On a scratch copy
+with the gap as a plusarg, the mutant failed at gaps of 5 and 6 edges on
+each port alone, and at 7 on some, and passed at 0 to 4 and 8 to 14, while
+the RTL passed at every gap from 0 to 14. The run ends with::
+
+   BENCH FAIL reset_port: port 0: a job dealt 500 cycles after two port resets 5 edges apart was dropped
+
+In the emptying handshake the port side clears both of its Gray read
+pointers on the first edge on which it sees the core side's acknowledge,
+and it leaves its request phase once it sees both at 0. The mutant leaves
+the side pointer out of that test. It matters only when the word pointer is
+already 0 on that edge, after a multiple of 128 words read since the last
+clear, while the side pointer is not. The port side then drops its request
+one ``port_clk`` cycle early, on the edge that clears the side pointer. The
+core side holds its acknowledge until it sees both pointers at 0 in any
+case, and the port side runs again only once that acknowledge has fallen,
+so no word is lost or repeated. The handshake can only end one cycle
+sooner, and the specification gives its length no bound that close. None
+of the twelve runs meets the condition. A scratch copy of ``reset_port``
+that reset port 0 with 124 beats taken and four more words in its output
+buffer met it once, and the RTL and the mutant then gave the same log and
+the same 3,400 changes of the ports' ``tvalid``, ``tready`` and ``tlast``,
+``re_ready``, ``desc_ready`` and ``ring_out_valid``, at the same times.
 
 Known misses
 ~~~~~~~~~~~~
