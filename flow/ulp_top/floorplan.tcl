@@ -437,11 +437,14 @@ foreach index [lsort -integer [array names gate_x]] {
     [list "^u_clock_ctrl\\.region_enable\\\[$index\\\]" "^u_clock_ctrl\\.$gate_name($index)\\."]
 }
 
-# Request and write registers of each bank group in the channel above it, over the
-# gate box. They drive the address and data pins of the group's four SRAMs.
+# Request and write registers of each bank group in the channel, over the pair channel
+# that faces its half row's first write stage. The write data then enter the group
+# there and cross the group's other pair once, instead of running past the group's
+# middle and back.
 set group_box_y0 [expr {$bank_top + $macro_halo + $gate_box_height}]
 foreach group {0 1 2 3} {
-  set x $gate_x([expr {4 + $group}])
+  set facing [expr {$group % 2 == 0 ? 2 * $group + 1 : 2 * $group}]
+  set x [expr {($pair_x0($facing) + $pair_x1($facing)) / 2.0}]
   set half [expr {$group / 2}]
   set slot [expr {$group % 2}]
   add_region group$group [list [expr {$x - $group_box_width / 2.0}] $group_box_y0 \
