@@ -131,6 +131,28 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 
 attach_macro_clocks $macro_clocks 1
 
+# Delay at early regional gates
+# The tree builder balances the regions on estimated wires, and after routing some
+# partition gates come out early by more than the domain's skew allows. The routed
+# clock session shows by how much, and buffers between the tap and the gate's clock
+# pin add it back. They go in after the tree, so the rest of it stays as built.
+set delay_nets {}
+foreach {index count} $gate_tap_delays {
+  lassign [lindex $gate_taps $index] gate tap tap_net
+  set clock_pin [$gate findITerm CLK]
+  set point [inst_point $gate]
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [add_cell $gate_delay_buffer clk_gate_delay_${index}_$step $point]
+    set net [odb::dbNet_create $block clk_gate_delay_net_${index}_$step]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    lappend delay_nets [$net getName]
+  }
+}
+
 set ::clock_tree_built 1
 foreach sdc $::env(SDC) {
   read_sdc $sdc
@@ -141,7 +163,7 @@ sta::redirect_file_begin $::env(STAGE_OUT).taps.rpt
 report_trunk $trunk_buffers $gate_taps $local_taps
 report_taps $gate_taps $local_taps $partition_latency
 sta::redirect_file_end
-set_dont_touch [lmap net $trunk_nets {$net getName}]
+set_dont_touch [concat [lmap net $trunk_nets {$net getName}] $delay_nets]
 global_connect
 
 detailed_placement
