@@ -320,8 +320,8 @@ The crossings are named by their registers as they stand in the flat netlist,
 where hierarchy is joined with dots (``u_fifo.write_gray[3]``). Synthesis
 appends a suffix to each register's instance name, so every pattern ends in
 ``*``. Module pins are never named, because sign-off reads the layout flat.
-The one pin that is named is ``u_portP/port_rst_n`` at the top, which is a pin
-of the hardened partition and therefore a leaf pin there.
+No pin is named at the top, since the port resets' bounds start at their top
+pins.
 
 For a Gray-coded pointer the bound matters beyond metastability. Its bits must
 reach their synchronizers within one period of the receiving clock of each
@@ -409,8 +409,10 @@ Top
        ``u_acknowledge_sync`` and ``u_core_reset_sync``
      - reset synchronizer, and the reset of two synchronizers
    * - ``port_rstP_n`` (pin)
-     - ``u_portP/port_rst_n``
-     - synchronized inside the partition
+     - ``u_portP/port_rst_n`` and the reset pins of
+       ``g_link[P].u_link.u_port_reset_watch``
+     - synchronized inside the partition, and a reset synchronizer on
+       ``core_clk`` whose output keeps the partition's region awake
    * - ``u_reg_node.u_ring.request`` (``ring_clk``)
      - ``u_reg_node.u_request_sync`` (``core_clk``)
      - level request
@@ -429,8 +431,9 @@ Top
      - core in reset, answered with an error on the ring
 
 The ``port_clkP`` crossings all lie inside the partitions. At the top, each
-``port_rstP_n`` goes straight to its partition, so its bound ends at the
-partition pin, where the partition's timing view has a setup check against
+``port_rstP_n`` goes to its partition and to the reset synchronizer in its
+link, so its bound starts at the top pin. At the partition pin the
+partition's timing view has a setup check against
 ``port_clk``. That check covers the release (the rising edge) only, because
 the assertion is asynchronous and has no check behind the pin. A timer's
 report of unconstrained endpoints therefore lists ``u_portP/port_rst_n`` for

@@ -72,8 +72,11 @@ No port accepts a transfer while the logic behind it is in reset.
   it is in reset. The partition's two-clock FIFO is emptied on both sides. The
   core side drops the rest of the frame that it was writing and reports its job
   with ``job_done`` and ``job_dropped``. Jobs dealt to the partition while its
-  port side is in reset are dropped the same way. The first frame sent after
-  the reset is a complete frame of a later job.
+  port side is in reset, or in the emptying that follows it (under 30
+  ``core_clk`` cycles from the rising edge of ``port_rstN_n``), are dropped the
+  same way. The first frame sent after the reset is a complete frame of a
+  later job. This holds whether or not the partition's region was gated at the
+  time of the reset (see "Symbol strobe and regional clock gating").
 
 ``ring_rst_n``
   The ring node's ``ring_clk`` side returns to reset and forgets a frame in
@@ -805,7 +808,10 @@ The top has eight regional clock gates: one for each partition's core region
 and one for each group of four banks (group g holds banks 4g to 4g+3). A
 region's enable is 1 during reset, during uplink slots of the TDD pattern, and
 while anything is pending for the region. For a partition that is a job dealt
-and not ended, a register access not yet acknowledged, or ``idle`` low. For a
+and not ended, a register access not yet acknowledged, ``idle`` low, or its
+port reset from the falling edge of ``port_rstN_n`` until 64 ``core_clk``
+cycles after the rising edge, so that the FIFO's emptying is over before the
+region can close. For a
 bank group it is a beat in the ingest write pipeline for one of its banks, or a
 job that owns one of them. Each pending count is raised by the requester
 before it sends, and every requester waits until the region's enable has been

@@ -358,6 +358,15 @@ partitions' registers, whose tree it takes from the timing view. It puts the
 balancing delay on branches of the trunk nets toward the early taps, so the
 near taps carry the delay as planned.
 
+The tree builder balances on estimated wires. Once routed, partitions 1 to 3
+came 20 to 36 ps before partition 0 (run ``top-44``), and the domain's skew
+was 107 ps. One BUFx2 stands between the tap and the gate of partition 1 and
+two before those of partitions 2 and 3 (``gate_tap_delays`` in the top's
+settings). They go in after the tree is built, so the rest of it stays as it
+was, and the domain's skew came to 59 ps (run ``top-45``). The counts hold for
+this floorplan and netlist only, and have to be read again from the routed
+clock session after any change that moves the trees.
+
 The eight gate inputs do not all arrive within 20 ps, as the plan first had
 it. The four partition gates are clocked within 40 ps of each other and the
 four bank group gates within 33 ps, and the bank group gates come 63 to
@@ -396,7 +405,10 @@ symbol strobe and the ``TDD_*`` registers. The pending terms are counters at
 the top:
 
 * For a partition, jobs dealt and not yet ended, a register access not yet
-  acknowledged, or ``idle`` low.
+  acknowledged, ``idle`` low, or its port reset, from the reset until 64
+  cycles after it ends. A port reset starts the FIFO's emptying handshake,
+  which the core side answers only while its clock runs, and it takes under
+  30 cycles.
 * For a bank group, ingest beats in the write pipeline for one of its banks,
   or a job that owns one of them.
 
@@ -638,6 +650,13 @@ east-west to the crossbar registers under the partitions and each bank
 group's write data crosses its own group. At those cuts the south strip, the
 bank row and the channel are 85 to 92% full together (run ``top-42``), so the
 global route overflows there and review row R8 stays open.
+
+Each bank group's request and write registers stand in the channel over the
+pair channel that faces their half row's first write stage (pair 4h + 1 for
+group 2h, pair 4h + 2 for group 2h + 1). The write data then enter the group
+there and cross its other pair once, where from a box over the group's middle
+they ran past it and back. This took the route stage's overflow from 23,198
+to 19,360 tracks (runs ``top-43`` and ``top-45``).
 
 Budgets
 -------
