@@ -90,8 +90,8 @@
       "+test=tdd",
       "+test=descriptors",
       "+test=stall",
-      "+test=reset_core",
-      "+test=reset_port"
+      "+test=reset_core+reset_port",
+      "+test=reset_gated"
     ]
   },
   "spec": "doc/interface.rst",

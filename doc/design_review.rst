@@ -9,8 +9,9 @@ the plan was changed wherever the finding stood. Rows R12 to R15 were found
 when the revised plan went through the same review. Row R16 came from the
 failing stall run of the testbench, and its fix was worked through the same
 cases (a port held below its time-out, a port dropping jobs, a port that is
-never free at a deal) before the RTL changed. Any later change to the
-architecture is reviewed the same way and adds its rows here.
+never free at a deal) before the RTL changed. Rows R17 and R18 were found when
+the plan was reviewed a second time. Any later change to the architecture is
+reviewed the same way and adds its rows here.
 
 Severity is high for a hang, lost or wrong data, or a missed target, medium for
 a wrong field or a budget that could fail, and low for arithmetic that did not
@@ -211,3 +212,31 @@ first full pass; every other row closes with the trial netlist.
        port only when there is none. A port that is dropping jobs after a
        stall gets no more than its turn.
      - ``+test=stall``
+   * - R17
+     - A job is one frame however long it is. A window of 40 PRBs at 16 bits
+       gives 36 + 40 x 49 = 1,996 bytes, more than the 1,514 bytes (without
+       FCS) that a MAC without jumbo frames takes, so the MAC drops the job.
+     - high
+     - The partition splits each job into frames of at most ``FRAME_BYTES``
+       (reset value 1,514), with k = floor((``FRAME_BYTES`` - 36) / (1 + 3W))
+       PRBs each. The 40-PRB job above goes out as frames of 30 and 10 PRBs
+       (1,506 and 526 bytes), and the walker advances the sequence counter by
+       the frame count.
+     - ``+test=workload`` at the reset ``FRAME_BYTES``, whose 16-bit jobs of
+       40 PRBs come in two frames, every beat compared with the reference
+       model. ``+test=widths`` sets 130 to 300 bytes and ``+test=limits`` 20
+       and 16,383.
+   * - R18
+     - A port reset while its partition's region is gated. In a downlink
+       slot the core side of partition p has no clock, so it sees neither
+       ``port_rstp_n`` nor the emptying request that the port side raises
+       after it. When the next job for port p opens the gate, the partition
+       is still emptying and drops that job, although the reset ended long
+       before. Ungated, the same job would be sent whole.
+     - high
+     - None yet. The run fails on the RTL, where the first job dealt as the
+       gate opens is dropped (Verification, "Known misses").
+     - ``+test=reset_gated``, a port reset in a downlink slot with the gate
+       closed for 2 us, then a window whose first job is dealt in the first
+       cycle that the gate can open. Every job must come whole and the port's
+       ``JOBS_DROPPED`` must not move.

@@ -273,11 +273,18 @@ The top-level testbench (``tb/ulp_tb.sv``, module ``ulp_tb``) was written from
 the Interface specification without reading the RTL. It instantiates
 ``ulp_top`` once as ``dut``, with no parameter override, and sees only its
 pins. A run is chosen with ``+test=NAME``. Six runs replay a case folder of the
-reference model and compare every beat. The other six make their own stimulus,
+reference model and compare every beat. The other seven make their own stimulus,
 because their outcome depends on timing (resets, stalls, gating and
 back-pressure), and check the frames with a scoreboard of their own. A run
 stops at the first failed check. It prints its counts per port and then
 ``BENCH PASS``, or ``BENCH FAIL`` with the reason, as its last line.
+
+The sign-off command takes at most twelve runs, so ``design.json`` lists
+``reset_core`` and ``reset_port`` as one run, ``+test=reset_core+reset_port``.
+Names joined with ``+`` are carried out in turn in one simulation, each on
+the state that the one before left, and a case run cannot be joined. Both
+reset runs end with every port quiet and the counters read, so
+``reset_port`` starts much as it does alone.
 
 ``tb/ulp_tb_pkg.sv`` holds the run state and the functions that build expected
 frames, and ``tb/ulp_tb_axis_sink.sv`` is the MAC side of one port (``tready``,
@@ -535,6 +542,18 @@ Runs
        Last, port 3 alone is reset while the last frame of a finished job
        waits in its FIFO behind ``tready`` held low. A job dealt 500 cycles
        after the reset must not be dropped.
+   * - ``reset_gated``
+     - own
+     - Port 2 alone in service, ``TDD_PERIOD`` 2 with position 0 uplink and
+       ``FRAME_BYTES`` 300 (R18). Port 2's reset is pulsed in a downlink slot
+       once its frames are out, so nothing is pending for partition 2 and its
+       region is gated, and the gate then stays closed for 2 us. First the
+       next uplink slot's strobe opens the gate before its window makes any
+       job. Then, after a second such reset, the REs of the uplink slot's last
+       symbol arrive in the downlink slot, so their window's first job is the
+       first thing pending for the partition and is dealt in the first cycle
+       that the gate can open. Every job must come whole, and port 2's
+       ``JOBS_DROPPED`` must not move.
 
 Results
 ~~~~~~~
@@ -848,7 +867,32 @@ stream and the run ended with::
 
 The port side's reset state now reaches the core side through a two-flop
 synchronizer, and the core side drops jobs from then until the emptying
-request arrives. All twelve runs pass.
+request arrives.
+
+The ``reset_gated`` run finds an RTL miss that is still open (review row
+R18). Its first part passes. In the second, the first job of the late window
+is dropped and its three other jobs go out whole::
+
+   BENCH FAIL reset_gated: port 2: JOBS_DROPPED rose by 1 for jobs dealt after a gated port reset, the first as the gate opens; job 8 (eAxC 717c seq 0 section 322 20/1/0/13 PRB 40+5 W16    BFP) never came
+
+The partition's core side sees the port reset, and the emptying request that
+the port side raises after it, through synchronizers on the gated clock.
+While the region is gated it sees neither, and ``idle`` stays 1, so nothing
+opens the gate. The port side waits 2 us with its request up. When the
+dealer's pending job opens the gate, the request is seen on the second gated
+edge, the partition is blocked for the emptying handshake, and the job that
+arrives three edges later is dropped at once. Ungated, the same handshake
+ends within about 30 ns of the reset, and the specification allows gating
+to show only as a wait of a few cycles. A scratch copy of the bench with a
+probe on the clock control confirmed that ``region_enable[2]`` was 0 from
+200 ns before the reset pulse until the deal. The same drop follows a core
+reset while a port side is still in reset, when that port side leaves reset
+later than about 4 ns before ``core_rst_n`` rises and nothing wakes the
+partition before its next job (a sweep of the release time on a scratch
+copy, see "Coverage and mutants").
+
+Eleven of the twelve runs pass, and ``reset_gated`` stays listed as a miss
+until the RTL is fixed.
 
 What the bench does not check: outputs while ``tvalid`` or
 ``ring_out_valid`` is 0, which the specification leaves open, and the

@@ -2166,7 +2166,7 @@ module ulp_tb;
     int       waited;
     bit       taken;
 
-    watchdog_cycles = 150000;
+    watchdog_cycles = core_cycle + 150000;
     configure_ports(4'hf);
 
     // Reset one: a descriptor offered in the first cycle after it ends
@@ -2265,7 +2265,7 @@ module ulp_tb;
     logic [31:0] expected;
     logic [31:0] value;
 
-    watchdog_cycles = 150000;
+    watchdog_cycles = core_cycle + 150000;
     configure_ports(4'hf);
     for (int p = 0; p < 4; p++) begin
       first[p] = jobs.size();
@@ -2368,6 +2368,97 @@ module ulp_tb;
     check_drop_sum();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // reset_gated: a port reset while the partition's region is gated
+  // ---------------------------------------------------------------------------
+
+  // Pulse port p's reset in a downlink slot after its frames are out. Nothing
+  // is then pending for partition p (no job, no register access, FIFO
+  // empty), so its regional enable is low, and the bench keeps it so for
+  // 2 us after the pulse.
+  task automatic gated_port_reset(input int p);
+    wait_quiet(200, 20000);
+    port_edge(p);
+    port_rst_n[p] = 1'b0;
+    repeat (12) port_edge(p);
+    port_rst_n[p] = 1'b1;
+    core_idle(2000);
+  endtask
+
+  // Every job planned so far comes whole, and port p drops none of them
+  task automatic gated_jobs_whole(input int p, input string part);
+    int          cycles;
+    int          missing;
+    logic [31:0] value;
+
+    cycles = 0;
+    while (outstanding > 0 && cycles < 5000) begin
+      core_edge();
+      cycles++;
+    end
+    missing = -1;
+    foreach (jobs[j]) if (missing < 0 && jobs[j].seen < jobs[j].count) missing = j;
+    reg_access(0, port_register(p, 8), 32'h0, value);
+    if (value != drops_seen[p]) begin
+      fail($sformatf("port %0d: JOBS_DROPPED rose by %0d for jobs dealt %s; job %0d (%s) never came",
+                     p, value - drops_seen[p], part, missing,
+                     (missing < 0) ? "none" : frame_name(job_frame(missing, jobs[missing].seen, p))));
+    end
+    wait_frames_done(1000);
+    $display("port %0d: jobs dealt %s sent whole", p, part);
+  endtask
+
+  task automatic run_reset_gated();
+    section_t sections[$];
+    airtime_t late;
+    int       p;
+
+    watchdog_cycles = core_cycle + 60000;
+    p = 2;
+    configure_ports(4'(1 << p));
+    reg_write(9'h003, 32'd2);
+    reg_write(9'h004, 32'h1);
+    reg_write(9'h005, 32'h0);
+    reg_write(9'h006, 32'd300);
+
+    // Uplink slot, so that the FIFO pointers have moved before the resets
+    air_now = '{frame: 8'd20, subframe: 4'd0, slot: 6'd0, symbol: 4'd0};
+    sections.push_back(make_section(800, 0, 12, 0, 12));
+    send_symbol(air_now, sections, 16'h0303, 0, 11);
+    wait_frames_done(20000);
+
+    // Reset in the downlink slot. The next uplink slot's strobe opens the
+    // gate before its window makes any job.
+    air_now = next_slot(air_now);
+    strobe(air_now);
+    gated_port_reset(p);
+    air_now = next_slot(air_now);
+    sections.delete();
+    sections.push_back(make_section(801, 20, 10, 1, 9));
+    send_symbol(air_now, sections, 16'h0c0c, 20, 29);
+    gated_jobs_whole(p, "after a gated port reset, in the next uplink slot");
+
+    // Reset in the downlink slot, before the REs of the uplink slot's last
+    // symbol arrive. Their window's first job is then the first thing
+    // pending for the partition, so it is dealt in the first cycle that the
+    // gate can open, and the rest follow as each job ends.
+    late = air_now;
+    late.symbol = 4'd13;
+    sections.delete();
+    sections.push_back(make_section(802, 40, 6, 0, 16));
+    plan_symbol(late, sections, 16'h5050, 40, 45);
+    drive_desc(descriptor(sections[0], late));
+    strobe(late);
+    air_now = next_slot(air_now);
+    strobe(air_now);
+    gated_port_reset(p);
+    stream(late, 16'h5050, 40, 45);
+    gated_jobs_whole(p, "after a gated port reset, the first as the gate opens");
+
+    core_idle(500);
+    check_counters(1);
+  endtask
+
   // JOBS_DROPPED of the top is the sum of the partitions' and of the jobs
   // dropped at once with no port in service
   task automatic check_drop_sum();
@@ -2386,19 +2477,37 @@ module ulp_tb;
   // Main
   // ---------------------------------------------------------------------------
 
+  // Runs with their own stimulus may be joined with '+' (reset_core+reset_port)
+  // and then follow each other in one simulation, on the state the last left.
   initial begin : main
+    string names [$];
+    int    start;
     $timeformat(-9, 3, " ns", 12);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
     initial_reset();
-    case (test_name)
-      "ring":        run_ring();
-      "tdd":         run_tdd();
-      "descriptors": run_descriptors();
-      "stall":       run_stall();
-      "reset_core":  run_reset_core();
-      "reset_port":  run_reset_port();
-      default:       run_case(test_name);
-    endcase
+    foreach (names[i]) begin
+      if (failed) break;
+      case (names[i])
+        "ring":        run_ring();
+        "tdd":         run_tdd();
+        "descriptors": run_descriptors();
+        "stall":       run_stall();
+        "reset_core":  run_reset_core();
+        "reset_port":  run_reset_port();
+        "reset_gated": run_reset_gated();
+        default: begin
+          if (names.size() > 1) fail($sformatf("case run %s cannot be joined with another", names[i]));
+          else run_case(names[i]);
+        end
+      endcase
+    end
     if (!finishing) finish_run();
   end
 
