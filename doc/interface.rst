@@ -665,8 +665,9 @@ registers of absent layers read 0 and ignore writes.
 
 The TDD pattern position counts slots: it is 0 at a ``sym_strobe`` with
 subframe 0, slot 0 and symbol 0, and advances at every other strobe with symbol
-0, wrapping at ``TDD_PERIOD``. A slot is an uplink slot when its bit in
-``TDD_UPLINK_HI:TDD_UPLINK_LO`` is 1.
+0, wrapping at ``TDD_PERIOD``. A core reset sets it to 0, so until the first
+strobe after the reset the pattern's slot 0 applies. A slot is an uplink slot
+when its bit in ``TDD_UPLINK_HI:TDD_UPLINK_LO`` is 1.
 
 Partition registers
 -------------------

@@ -483,7 +483,9 @@ Runs
        random ``tready`` on ports 1 and 3. Last, ``TDD_PERIOD`` 4 with only
        position 2 uplink, which is slot 0 of subframe 1. One PRB of layers 0,
        4, 8 and 12 with no descriptor, streamed in that slot, must take as
-       many cycles as it does with every slot uplink.
+       many cycles as it does with every slot uplink. Then a core reset with
+       the position at 2, and ``TDD_PERIOD`` 4 with only position 0 uplink:
+       the same PRB, streamed before any strobe, must again take as many.
    * - ``descriptors``
      - own
      - 140 one-PRB sections in a symbol. The store takes 128 to 130 (the walker
@@ -686,10 +688,10 @@ by its reset, and a partition leaving service while it still waits for read
 data.
 
 Of the mutants, 25 of 30 in the whole draw and 17 of 20 in control logic
-were caught, against bars of 85% and 70%. Two of the five survivors of the
-whole draw now have tests, each seen to fail on a scratch copy of the RTL
-with the mutant put in by hand, and the next run of the check caught 27 of
-30 and 17 of 20:
+were caught, against bars of 85% and 70%. Three of the five survivors of
+the whole draw now have tests, each seen to fail on a scratch copy of the RTL
+with the mutant put in by hand. The run of the check after the first two
+caught 27 of 30 and 17 of 20:
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +704,8 @@ with the mutant put in by hand, and the next run of the check caught 27 of
        frame, so position 2 falls on slot 3, and the burst in slot 2 takes
        77 cycles against 48
    * - the reset of the TDD slot position left out
-     - beyond the specification, see below
+     - caught by ``tdd``: after a core reset with the position at 2, the
+       burst before any strobe takes 77 cycles against 48 (see below)
    * - port 3's FIFO ``core_empty`` stuck at 1
      - caught by ``reset_port``: the job dealt after port 3's reset is
        dropped (see below)
@@ -726,11 +729,20 @@ mutant ends the run with::
 
    BENCH FAIL tdd: 48 beats in uplink slot 2 took 77 cycles, against 48 with every slot uplink
 
-Without its reset the slot position starts from whatever value its flops
-hold, until the first strobe of subframe 0, slot 0 and symbol 0 sets it to
-0. The interface specification defines the position only from such a
-strobe, so no run may expect a value before it. A stronger variant, with
-the position held at 0 throughout, fails ``tdd`` with the figures above.
+Without its reset the slot position keeps through a core reset the value
+that it had, until the first strobe of subframe 0, slot 0 and symbol 0 sets
+it to 0. The interface specification says that a core reset sets the
+position to 0. The last part of ``tdd`` resets the core after the strobes of
+slots 0, 1 and 2 of the sparse pattern have taken the position to 2, writes
+``TDD_PERIOD`` 4 with only position 0 uplink, and streams the same PRB of
+layers 0, 4, 8 and 12 before any strobe. It must take the 48 cycles of an
+uplink slot. The mutant leaves the position at 2, a downlink slot, and ends
+the run with::
+
+   BENCH FAIL tdd: 48 beats after a core reset with position 0 uplink took 77 cycles, against 48 in an uplink slot
+
+A stronger variant, with the position held at 0 throughout, fails ``tdd``
+with the figures of the frame start mutant.
 
 A register read over the ring does not show the wait. A read of each
 partition, tried in the uplink slot of that part and in the downlink slot
@@ -750,16 +762,37 @@ handshake has ended, so the job is dropped::
    BENCH FAIL reset_port: port 3: a job dealt 500 cycles after its port reset was dropped, as if its FIFO were still emptying
 
 The synchronizer of the last survivor brings the port side's reset state
-into ``core_clk`` and is reset with the core side to "live". With the
-mutant its first stage keeps through a core reset the value that it sampled
-last (and a random one at power-up). That differs from "live" only when the
-port side was in reset as the core reset began. The core side then sees the
-port side as down for a cycle after its own reset ends and stays blocked
-until the port side's emptying request arrives, which the port side raises
-after every reset of its own. Without the mutant the core side waits for
-the same request, and it writes nothing in any case before its own emptying
-handshake after the core reset has ended. With the mutant in all four
-partitions, ``reset_core`` and ``reset_port`` still pass.
+into the partition's gated ``core_clk`` and is reset with the core side to
+"live". The mutant takes the reset off its first stage, which then samples
+the port side's state on every edge, also during a core reset, because every
+region's clock runs in reset. On the first edge after the reset the second
+stage therefore takes the port side's real state instead of "live". That
+differs only when the port side is in reset, or has left it within the last
+cycle, as the core side leaves its own. The core side then marks the port
+side as down one edge earlier than without the mutant, or in the second case
+at all, and stays blocked until the port side's emptying request arrives.
+The port side raises that request a few ``port_clk`` cycles after every
+reset of its own, and from then on the core side is blocked by the request
+in both versions until the emptying has ended. The mutant therefore changes
+only the first dozen or so ``core_clk`` cycles after a core reset, in which
+no job can reach the partition, because ``PORTS_IN_SERVICE`` is 0 after the
+reset and writing it over the ring takes far longer. When the region is
+gated right after the reset, as it is while every slot is downlink, the
+flags stay frozen until the next wake, and on that wake the request is seen
+on the second edge in both versions, before a job can arrive.
+
+A sweep on scratch copies of the bench and the RTL, with the mutant put in
+by hand in port 1 alone and without it, showed no difference at the pins.
+Port 1 was held in reset across a core reset and released from 30 ns before
+to 60 ns after ``core_rst_n`` rose, in steps of 0.5 ns. Port 1 was then put in
+service and dealt a one-PRB job, either with nothing waking the partition
+first, or after the pattern was made uplink, or after a read of a register
+of partition 1. The drop count and the frames were the same in all 543 cases
+with and without the mutant, although the mutant marked the port side down
+one cycle sooner in most of them. With nothing waking the partition first,
+both versions dropped the job whenever port 1 left its reset later than
+about 4 ns before ``core_rst_n`` rose, which is the miss of ``reset_gated``
+(see "Known misses"). The mutant stays a survivor.
 
 The control survivors are the ``UNDERRUNS`` increment, the carry into the
 second digit of port 2's ``JOBS_DROPPED`` (15 drops, against the 8 of the

@@ -1589,6 +1589,7 @@ module ulp_tb;
     airtime_t late;
     int       awake;
     int       uplink_cycles;
+    longint   start;
 
     watchdog_cycles = 150000;
     configure_ports(4'hf);
@@ -1659,6 +1660,22 @@ module ulp_tb;
     end
 
     check_counters(1);
+
+    // A core reset with the position at 2 sets it to 0. With only position
+    // 0 uplink, the same burst before any strobe must flow as it does in an
+    // uplink slot.
+    quiet_core_reset();
+    reg_write(9'h003, 32'd4);
+    reg_write(9'h004, 32'h1);
+    core_idle(20);
+    start = core_cycle;
+    stream(air_now, 16'h1111, 0, 3);
+    uplink_cycles = int'(core_cycle - start);
+    $display("tdd: 48 beats after a core reset, before any strobe, took %0d cycles", uplink_cycles);
+    if (uplink_cycles != awake) begin
+      fail($sformatf("48 beats after a core reset with position 0 uplink took %0d cycles, against %0d in an uplink slot",
+                     uplink_cycles, awake));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2103,6 +2120,24 @@ module ulp_tb;
       if (jobs[j].port == p && !jobs[j].broken && jobs[j].seen == jobs[j].count) break;
     end
     $display("port %0d: stopped in job %0d, then took %0d jobs in its turn before one went out whole", p, stopped, turns);
+  endtask
+
+  // Core reset with every port quiet, for runs that need the reset state
+  // again. The ring may refuse requests for a few cycles after it.
+  task automatic quiet_core_reset();
+    #0.3;
+    core_rst_n = 1'b0;
+    mark_droppable(4'hf);
+    epoch_floor = jobs.size();
+    epoch_time = $realtime + 64.0;
+    for (int p = 0; p < 4; p++) frames_sent[p] = 0;
+    model_reset();
+    stored_at_most = 0;
+    repeat (20) core_edge();
+    #0.3;
+    core_rst_n = 1'b1;
+    repeat (10) ring_edge();
+    core_edge();
   endtask
 
   // ---------------------------------------------------------------------------
