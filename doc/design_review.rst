@@ -70,10 +70,10 @@ first full pass; every other row closes with the trial netlist.
        register access outstanding, ingest beats in the write pipeline),
        raised before the transfer. Every requester waits for two cycles of
        enable.
-     - ``+test=regs`` reads every partition in a downlink slot and before the
-       TDD pattern is written. ``+test=tdd`` delivers the last uplink symbol
-       after the slot boundary and deals a job in the last cycle of an uplink
-       slot.
+     - ``+test=ring`` reads every partition before the TDD pattern is
+       written. ``+test=tdd`` reads a partition in every downlink slot,
+       delivers the last uplink symbol after the slot boundary and deals a job
+       in the last cycle of an uplink slot.
    * - R4
      - Round-robin dealing sends one layer's windows through several ports,
        but each partition numbered ``ecpriSeqid`` itself, so one eAxC shows
@@ -97,7 +97,7 @@ first full pass; every other row closes with the trial netlist.
      - ``+test=reset_core`` and ``+test=reset_port``, each reset alone in mid
        frame and an access in the first cycle after it ends; the scoreboard
        fails on a repeated, stale or unmarked truncated frame.
-       ``+test=reset_ring`` does the same for the ring domain.
+       ``+test=ring`` does the same for the ring domain.
    * - R6
      - One stalled MAC stops all four ports. Port 2 holds ``tready`` low, its
        job never ends, layer 9's ring is never released, and ``re_ready``
@@ -109,7 +109,8 @@ first full pass; every other row closes with the trial netlist.
        job.
      - ``+test=stall`` holds one port's ``tready`` low past the time-out in
        mid frame, and the other three ports return to at least 99% busy.
-       ``+test=backpressure`` shows that shorter ``tready`` gaps drop nothing.
+       ``+test=stall`` and ``+test=descriptors`` show that shorter ``tready``
+       gaps drop nothing.
    * - R7
      - Enable registers clocked from the trunk tap sit about 260 ps into the
        tree while partition registers sit near 535 ps, so the domain's skew is
