@@ -601,8 +601,8 @@ machine, so it varies by about a fifth from run to run.
      - 2.4
      - pass
    * - ``tdd``
-     - 18,738
-     - 0.8
+     - 19,186
+     - 0.7
      - pass
    * - ``descriptors``
      - 21,458
@@ -612,14 +612,14 @@ machine, so it varies by about a fifth from run to run.
      - 150,588
      - 4.6
      - pass, ports 0, 1 and 3 at 100.00% busy
-   * - ``reset_core``
-     - 33,388
-     - 1.1
+   * - ``reset_core+reset_port``
+     - 81,278
+     - 2.6
      - pass
-   * - ``reset_port``
-     - 48,138
-     - 2.1
-     - pass
+   * - ``reset_gated``
+     - 17,158
+     - 0.5
+     - fail, a listed miss (R18)
 
 Together the runs took 26.4 s before the tests for the partition's
 mutants were added. The rows of ``descriptors``, ``stall`` and
@@ -637,10 +637,17 @@ still pending. The sixth job it takes in its turn goes out whole. Under the
 strict rotation that the specification gave before, the same run reached
 98.97% (review row R16).
 
-Every run also passes in the four-state simulator, with seed 1 and exit
-status 0. Each RTL module holds its assertions off until it has seen eight
-cycles of reset, because the reset reaches each unit through register stages
-and is unknown or random for the first edges.
+The rows of ``tdd``, ``reset_core+reset_port`` and ``reset_gated`` come from
+the sign-off command's bench check on commit ``4f07dc5``, in which the twelve
+runs took 26.8 s. The last part of ``tdd``, added for the slot position's
+mutant, costs 448 cycles. Alone, ``reset_core`` and ``reset_port`` take
+33,388 and 48,138 cycles, the same as before they were joined.
+
+Every run but ``reset_gated`` also passes in the four-state simulator,
+with seed 1, and ``reset_gated`` fails there in the same way. Each RTL module
+holds its assertions off until it has seen eight cycles of reset, because the
+reset reaches each unit through register stages and is unknown or random for
+the first edges.
 
 A scratch copy of the bench with a fault injector on port 0 saw each stream
 rule fail once: a gap in ``tkeep``, a short ``tkeep`` before ``tlast``,
