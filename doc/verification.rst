@@ -698,7 +698,11 @@ Of the mutants, 25 of 30 in the whole draw and 17 of 20 in control logic
 were caught, against bars of 85% and 70%. Three of the five survivors of
 the whole draw now have tests, each seen to fail on a scratch copy of the RTL
 with the mutant put in by hand. The run of the check after the first two
-caught 27 of 30 and 17 of 20:
+caught 27 of 30 and 17 of 20. The draw on commit ``e9f8525`` caught 28 of 30
+and 17 of 20, the slot position's mutant by ``tdd``, with lines and branches
+covered as before (99.48% and 99.43%). It ran on a copy whose run list leaves
+out ``reset_gated``, because the check needs every run to pass without a
+mutant.
 
 .. list-table::
    :header-rows: 1
