@@ -273,11 +273,18 @@ The top-level testbench (``tb/ulp_tb.sv``, module ``ulp_tb``) was written from
 the Interface specification without reading the RTL. It instantiates
 ``ulp_top`` once as ``dut``, with no parameter override, and sees only its
 pins. A run is chosen with ``+test=NAME``. Six runs replay a case folder of the
-reference model and compare every beat. The other six make their own stimulus,
+reference model and compare every beat. The other seven make their own stimulus,
 because their outcome depends on timing (resets, stalls, gating and
 back-pressure), and check the frames with a scoreboard of their own. A run
 stops at the first failed check. It prints its counts per port and then
 ``BENCH PASS``, or ``BENCH FAIL`` with the reason, as its last line.
+
+The sign-off command takes at most twelve runs, so ``design.json`` lists
+``reset_core`` and ``reset_port`` as one run, ``+test=reset_core+reset_port``.
+Names joined with ``+`` are carried out in turn in one simulation, each on
+the state that the one before left, and a case run cannot be joined. Both
+reset runs end with every port quiet and the counters read, so
+``reset_port`` starts much as it does alone.
 
 ``tb/ulp_tb_pkg.sv`` holds the run state and the functions that build expected
 frames, and ``tb/ulp_tb_axis_sink.sv`` is the MAC side of one port (``tready``,
@@ -482,7 +489,9 @@ Runs
        random ``tready`` on ports 1 and 3. Last, ``TDD_PERIOD`` 4 with only
        position 2 uplink, which is slot 0 of subframe 1. One PRB of layers 0,
        4, 8 and 12 with no descriptor, streamed in that slot, must take as
-       many cycles as it does with every slot uplink.
+       many cycles as it does with every slot uplink. Then a core reset with
+       the position at 2, and ``TDD_PERIOD`` 4 with only position 0 uplink:
+       the same PRB, streamed before any strobe, must again take as many.
    * - ``descriptors``
      - own
      - 140 one-PRB sections in a symbol, offered in consecutive cycles to
@@ -551,6 +560,18 @@ Runs
        Last, port 3 alone is reset while the last frame of a finished job
        waits in its FIFO behind ``tready`` held low. A job dealt 500 cycles
        after the reset must not be dropped.
+   * - ``reset_gated``
+     - own
+     - Port 2 alone in service, ``TDD_PERIOD`` 2 with position 0 uplink and
+       ``FRAME_BYTES`` 300 (R18). Port 2's reset is pulsed in a downlink slot
+       once its frames are out, so nothing is pending for partition 2 and its
+       region is gated, and the gate then stays closed for 2 us. First the
+       next uplink slot's strobe opens the gate before its window makes any
+       job. Then, after a second such reset, the REs of the uplink slot's last
+       symbol arrive in the downlink slot, so their window's first job is the
+       first thing pending for the partition and is dealt in the first cycle
+       that the gate can open. Every job must come whole, and port 2's
+       ``JOBS_DROPPED`` must not move.
 
 Results
 ~~~~~~~
@@ -596,8 +617,8 @@ machine, so it varies by about a fifth from run to run.
      - 2.4
      - pass
    * - ``tdd``
-     - 18,738
-     - 0.8
+     - 19,186
+     - 0.7
      - pass
    * - ``descriptors``
      - 30,058
@@ -607,14 +628,14 @@ machine, so it varies by about a fifth from run to run.
      - 155,328
      - 5.0
      - pass, ports 0, 1 and 3 at 100.00% busy
-   * - ``reset_core``
-     - 33,388
-     - 1.1
+   * - ``reset_core+reset_port``
+     - 81,278
+     - 2.6
      - pass
-   * - ``reset_port``
-     - 56,938
-     - 2.3
-     - pass
+   * - ``reset_gated``
+     - 17,158
+     - 0.5
+     - fail, a listed miss (R18)
 
 Together the runs took 26.4 s before the tests for the partition's
 mutants were added. The rows of ``descriptors``, ``stall`` and
@@ -636,10 +657,17 @@ still pending. The sixth job it takes in its turn goes out whole. Under the
 strict rotation that the specification gave before, the same run reached
 98.97% (review row R16).
 
-Every run also passes in the four-state simulator, with seed 1 and exit
-status 0. Each RTL module holds its assertions off until it has seen eight
-cycles of reset, because the reset reaches each unit through register stages
-and is unknown or random for the first edges.
+The rows of ``tdd``, ``reset_core+reset_port`` and ``reset_gated`` come from
+the sign-off command's bench check on commit ``4f07dc5``, in which the twelve
+runs took 26.8 s. The last part of ``tdd``, added for the slot position's
+mutant, costs 448 cycles. Alone, ``reset_core`` and ``reset_port`` take
+33,388 and 48,138 cycles, the same as before they were joined.
+
+Every run but ``reset_gated`` also passes in the four-state simulator,
+with seed 1, and ``reset_gated`` fails there in the same way. Each RTL module
+holds its assertions off until it has seen eight cycles of reset, because the
+reset reaches each unit through register stages and is unknown or random for
+the first edges.
 
 A scratch copy of the bench with a fault injector on port 0 saw each stream
 rule fail once: a gap in ``tkeep``, a short ``tkeep`` before ``tlast``,
@@ -688,10 +716,14 @@ data. The last part of ``descriptors`` has driven the ``UNDERRUNS``
 increment since, which no coverage run has measured yet.
 
 Of the mutants, 25 of 30 in the whole draw and 17 of 20 in control logic
-were caught, against bars of 85% and 70%. Two of the five survivors of the
-whole draw now have tests, each seen to fail on a scratch copy of the RTL
-with the mutant put in by hand, and the next run of the check caught 27 of
-30 and 17 of 20:
+were caught, against bars of 85% and 70%. Three of the five survivors of
+the whole draw now have tests, each seen to fail on a scratch copy of the RTL
+with the mutant put in by hand. The run of the check after the first two
+caught 27 of 30 and 17 of 20. The draw on commit ``e9f8525`` caught 28 of 30
+and 17 of 20, the slot position's mutant by ``tdd``, with lines and branches
+covered as before (99.48% and 99.43%). It ran on a copy whose run list leaves
+out ``reset_gated``, because the check needs every run to pass without a
+mutant.
 
 .. list-table::
    :header-rows: 1
@@ -704,7 +736,8 @@ with the mutant put in by hand, and the next run of the check caught 27 of
        frame, so position 2 falls on slot 3, and the burst in slot 2 takes
        77 cycles against 48
    * - the reset of the TDD slot position left out
-     - beyond the specification, see below
+     - caught by ``tdd``: after a core reset with the position at 2, the
+       burst before any strobe takes 77 cycles against 48 (see below)
    * - port 3's FIFO ``core_empty`` stuck at 1
      - caught by ``reset_port``: the job dealt after port 3's reset is
        dropped (see below)
@@ -728,11 +761,20 @@ mutant ends the run with::
 
    BENCH FAIL tdd: 48 beats in uplink slot 2 took 77 cycles, against 48 with every slot uplink
 
-Without its reset the slot position starts from whatever value its flops
-hold, until the first strobe of subframe 0, slot 0 and symbol 0 sets it to
-0. The interface specification defines the position only from such a
-strobe, so no run may expect a value before it. A stronger variant, with
-the position held at 0 throughout, fails ``tdd`` with the figures above.
+Without its reset the slot position keeps through a core reset the value
+that it had, until the first strobe of subframe 0, slot 0 and symbol 0 sets
+it to 0. The interface specification says that a core reset sets the
+position to 0. The last part of ``tdd`` resets the core after the strobes of
+slots 0, 1 and 2 of the sparse pattern have taken the position to 2, writes
+``TDD_PERIOD`` 4 with only position 0 uplink, and streams the same PRB of
+layers 0, 4, 8 and 12 before any strobe. It must take the 48 cycles of an
+uplink slot. The mutant leaves the position at 2, a downlink slot, and ends
+the run with::
+
+   BENCH FAIL tdd: 48 beats after a core reset with position 0 uplink took 77 cycles, against 48 in an uplink slot
+
+A stronger variant, with the position held at 0 throughout, fails ``tdd``
+with the figures of the frame start mutant.
 
 A register read over the ring does not show the wait. A read of each
 partition, tried in the uplink slot of that part and in the downlink slot
@@ -752,16 +794,37 @@ handshake has ended, so the job is dropped::
    BENCH FAIL reset_port: port 3: a job dealt 500 cycles after its port reset was dropped, as if its FIFO were still emptying
 
 The synchronizer of the last survivor brings the port side's reset state
-into ``core_clk`` and is reset with the core side to "live". With the
-mutant its first stage keeps through a core reset the value that it sampled
-last (and a random one at power-up). That differs from "live" only when the
-port side was in reset as the core reset began. The core side then sees the
-port side as down for a cycle after its own reset ends and stays blocked
-until the port side's emptying request arrives, which the port side raises
-after every reset of its own. Without the mutant the core side waits for
-the same request, and it writes nothing in any case before its own emptying
-handshake after the core reset has ended. With the mutant in all four
-partitions, ``reset_core`` and ``reset_port`` still pass.
+into the partition's gated ``core_clk`` and is reset with the core side to
+"live". The mutant takes the reset off its first stage, which then samples
+the port side's state on every edge, also during a core reset, because every
+region's clock runs in reset. On the first edge after the reset the second
+stage therefore takes the port side's real state instead of "live". That
+differs only when the port side is in reset, or has left it within the last
+cycle, as the core side leaves its own. The core side then marks the port
+side as down one edge earlier than without the mutant, or in the second case
+at all, and stays blocked until the port side's emptying request arrives.
+The port side raises that request a few ``port_clk`` cycles after every
+reset of its own, and from then on the core side is blocked by the request
+in both versions until the emptying has ended. The mutant therefore changes
+only the first dozen or so ``core_clk`` cycles after a core reset, in which
+no job can reach the partition, because ``PORTS_IN_SERVICE`` is 0 after the
+reset and writing it over the ring takes far longer. When the region is
+gated right after the reset, as it is while every slot is downlink, the
+flags stay frozen until the next wake, and on that wake the request is seen
+on the second edge in both versions, before a job can arrive.
+
+A sweep on scratch copies of the bench and the RTL, with the mutant put in
+by hand in port 1 alone and without it, showed no difference at the pins.
+Port 1 was held in reset across a core reset and released from 30 ns before
+to 60 ns after ``core_rst_n`` rose, in steps of 0.5 ns. Port 1 was then put in
+service and dealt a one-PRB job, either with nothing waking the partition
+first, or after the pattern was made uplink, or after a read of a register
+of partition 1. The drop count and the frames were the same in all 543 cases
+with and without the mutant, although the mutant marked the port side down
+one cycle sooner in most of them. With nothing waking the partition first,
+both versions dropped the job whenever port 1 left its reset later than
+about 4 ns before ``core_rst_n`` rose, which is the miss of ``reset_gated``
+(see "Known misses"). The mutant stays a survivor.
 
 The adder mutant changes bits 23:20 of the count only when a carry reaches
 that digit, at the 1,048,576th drop. The held stall at the end of ``stall``
@@ -957,7 +1020,32 @@ stream and the run ended with::
 
 The port side's reset state now reaches the core side through a two-flop
 synchronizer, and the core side drops jobs from then until the emptying
-request arrives. All twelve runs pass.
+request arrives.
+
+The ``reset_gated`` run finds an RTL miss that is still open (review row
+R18). Its first part passes. In the second, the first job of the late window
+is dropped and its three other jobs go out whole::
+
+   BENCH FAIL reset_gated: port 2: JOBS_DROPPED rose by 1 for jobs dealt after a gated port reset, the first as the gate opens; job 8 (eAxC 717c seq 0 section 322 20/1/0/13 PRB 40+5 W16    BFP) never came
+
+The partition's core side sees the port reset, and the emptying request that
+the port side raises after it, through synchronizers on the gated clock.
+While the region is gated it sees neither, and ``idle`` stays 1, so nothing
+opens the gate. The port side waits 2 us with its request up. When the
+dealer's pending job opens the gate, the request is seen on the second gated
+edge, the partition is blocked for the emptying handshake, and the job that
+arrives three edges later is dropped at once. Ungated, the same handshake
+ends within about 30 ns of the reset, and the specification allows gating
+to show only as a wait of a few cycles. A scratch copy of the bench with a
+probe on the clock control confirmed that ``region_enable[2]`` was 0 from
+200 ns before the reset pulse until the deal. The same drop follows a core
+reset while a port side is still in reset, when that port side leaves reset
+later than about 4 ns before ``core_rst_n`` rises and nothing wakes the
+partition before its next job (a sweep of the release time on a scratch
+copy, see "Coverage and mutants").
+
+Eleven of the twelve runs pass, and ``reset_gated`` stays listed as a miss
+until the RTL is fixed.
 
 What the bench does not check: outputs while ``tvalid`` or
 ``ring_out_valid`` is 0, which the specification leaves open, and the
