@@ -144,9 +144,12 @@ module ulp_port_link (
     .sync_rst_n  (port_out_of_reset)
   );
 
+  // The count also starts from the core reset, because a port side that leaves
+  // its own reset around the end of a core reset asks for the emptying just as
+  // the region may close.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      settle_count <= '0;
+      settle_count <= '1;
     end else if (!port_out_of_reset) begin
       settle_count <= '1;
     end else if (settle_count != '0) begin
