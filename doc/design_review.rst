@@ -235,8 +235,13 @@ first full pass; every other row closes with the trial netlist.
        is still emptying and drops that job, although the reset ended long
        before. Ungated, the same job would be sent whole.
      - high
-     - None yet. The run fails on the RTL, where the first job dealt as the
-       gate opens is dropped (Verification, "Known misses").
+     - Each link at the top takes its port reset into the ungated
+       ``core_clk`` through a reset synchronizer and raises a pending term
+       for the partition's region from the reset until 64 cycles after it
+       ends (the handshake takes under 30), and from the end of a core reset
+       for as long. The dealing rule is unchanged, so the cases of R16 go as
+       before, and a job dealt during the reset or the emptying is still
+       dropped, as the interface specification says.
      - ``+test=reset_gated``, a port reset in a downlink slot with the gate
        closed for 2 us, then a window whose first job is dealt in the first
        cycle that the gate can open. Every job must come whole and the port's

@@ -635,7 +635,7 @@ machine, so it varies by about a fifth from run to run.
    * - ``reset_gated``
      - 17,158
      - 0.5
-     - fail, a listed miss (R18)
+     - pass
 
 Together the runs took 26.4 s before the tests for the partition's
 mutants were added. The rows of ``descriptors``, ``stall`` and
@@ -663,8 +663,8 @@ runs took 26.8 s. The last part of ``tdd``, added for the slot position's
 mutant, costs 448 cycles. Alone, ``reset_core`` and ``reset_port`` take
 33,388 and 48,138 cycles, the same as before they were joined.
 
-Every run but ``reset_gated`` also passes in the four-state simulator,
-with seed 1, and ``reset_gated`` fails there in the same way. Each RTL module
+Every run also passes in the four-state simulator, with seed 1 (before the
+fix of R18, ``reset_gated`` failed there in the same way). Each RTL module
 holds its assertions off until it has seen eight cycles of reset, because the
 reset reaches each unit through register stages and is unknown or random for
 the first edges.
@@ -823,8 +823,8 @@ of partition 1. The drop count and the frames were the same in all 543 cases
 with and without the mutant, although the mutant marked the port side down
 one cycle sooner in most of them. With nothing waking the partition first,
 both versions dropped the job whenever port 1 left its reset later than
-about 4 ns before ``core_rst_n`` rose, which is the miss of ``reset_gated``
-(see "Known misses"). The mutant stays a survivor.
+about 4 ns before ``core_rst_n`` rose, the miss of R18 (see "Known misses"),
+which the RTL no longer has. The mutant stays a survivor.
 
 The adder mutant changes bits 23:20 of the count only when a carry reaches
 that digit, at the 1,048,576th drop. The held stall at the end of ``stall``
@@ -1022,30 +1022,34 @@ The port side's reset state now reaches the core side through a two-flop
 synchronizer, and the core side drops jobs from then until the emptying
 request arrives.
 
-The ``reset_gated`` run finds an RTL miss that is still open (review row
-R18). Its first part passes. In the second, the first job of the late window
-is dropped and its three other jobs go out whole::
+The ``reset_gated`` run found a second RTL miss, which is fixed (review row
+R18). In its second part the first job of the late window was dropped and
+its three other jobs went out whole::
 
    BENCH FAIL reset_gated: port 2: JOBS_DROPPED rose by 1 for jobs dealt after a gated port reset, the first as the gate opens; job 8 (eAxC 717c seq 0 section 322 20/1/0/13 PRB 40+5 W16    BFP) never came
 
 The partition's core side sees the port reset, and the emptying request that
 the port side raises after it, through synchronizers on the gated clock.
-While the region is gated it sees neither, and ``idle`` stays 1, so nothing
-opens the gate. The port side waits 2 us with its request up. When the
-dealer's pending job opens the gate, the request is seen on the second gated
-edge, the partition is blocked for the emptying handshake, and the job that
-arrives three edges later is dropped at once. Ungated, the same handshake
-ends within about 30 ns of the reset, and the specification allows gating
-to show only as a wait of a few cycles. A scratch copy of the bench with a
-probe on the clock control confirmed that ``region_enable[2]`` was 0 from
-200 ns before the reset pulse until the deal. The same drop follows a core
-reset while a port side is still in reset, when that port side leaves reset
-later than about 4 ns before ``core_rst_n`` rises and nothing wakes the
-partition before its next job (a sweep of the release time on a scratch
-copy, see "Coverage and mutants").
+While the region was gated it saw neither, and ``idle`` stayed 1, so nothing
+opened the gate. When the dealer's pending job opened it, the request was
+seen on the second gated edge, the partition was blocked for the emptying
+handshake, and the job that arrived three edges later was dropped. A scratch
+copy of the bench with a probe on the clock control confirmed that
+``region_enable[2]`` was 0 from 200 ns before the reset pulse until the
+deal. Each link at the top now takes its port reset into the ungated
+``core_clk`` and keeps the partition's region awake from the reset until 64
+cycles after it ends, and from the end of a core reset for as long. The
+handshake takes 24 to 29 cycles in the reset runs.
 
-Eleven of the twelve runs pass, and ``reset_gated`` stays listed as a miss
-until the RTL is fixed.
+The same drop followed a core reset while a port side was still in reset,
+when the port side left reset later than about 4 ns before ``core_rst_n``
+rose and nothing woke the partition before its next job. A sweep of the
+release time on a scratch copy (see "Coverage and mutants") dropped the
+first job in 129 of 543 cases on the old RTL, in 20 with a wake whose count
+the core reset cleared, and in none with the count started from the core
+reset too.
+
+Every run passes.
 
 What the bench does not check: outputs while ``tvalid`` or
 ``ring_out_valid`` is 0, which the specification leaves open, and the
