@@ -148,11 +148,12 @@ set trunk_spacing_rule *2
 set tap_buffer BUFx12f_ASAP7_75t_SL
 
 # Buffers between a regional gate's tap and its clock pin, by the gate's place in
-# regional_gates. The counts come from the routed clock session of the layout
-# without them (run top-44): partitions 1 to 3 were clocked 20 to 36 ps before
-# partition 0.
+# regional_gates. The counts are read from the routed clock session of this netlist
+# and floorplan (run top-46, with the counts of run top-45: partition 3 was clocked
+# 38 ps after partition 0 with two buffers fewer, partitions 1 and 2 within 6 ps of
+# it), and have to be read again after any change that moves the trees.
 set gate_delay_buffer BUFx2_ASAP7_75t_L
-set gate_tap_delays {1 1 2 2 3 2}
+set gate_tap_delays {0 1 1 1 2 1}
 set regional_gates {
   u_clock_ctrl.g_part_gate\\[0\\].u_gate.u_icg
   u_clock_ctrl.g_part_gate\\[1\\].u_gate.u_icg
