@@ -2,13 +2,14 @@
 """The top's core_clk trunk as built, from the final DEF and the clock measurement session."""
 
 import argparse
-import csv
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "measure"))
 from check_layout import lef_sizes  # noqa: E402
+from clocks import Missing as Unreadable, number, read_table as read_rows  # noqa: E402
 
 # Names that the clock tree stage gives the trunk
 CLOCK_PIN = "core_clk"
@@ -23,10 +24,6 @@ REGION_COUNT = 4
 CORNERS = {"slow": "SS, 0.63 V, 100 C"}
 TREE_COLUMNS = ["clock", "pin", "cell", "kind", "late", "early"]
 GATE_COLUMNS = ["gate", "clock_late", "clock_early", "enable_slack", "enable_register", "register_late"]
-
-
-class Unreadable(Exception):
-    pass
 
 
 def read_tech(path):
@@ -136,29 +133,10 @@ def read_layout(path):
 
 
 def read_table(path, columns):
-    if not path.is_file():
-        raise Unreadable(f"no file {path}")
-    with path.open() as file:
-        reader = csv.DictReader(file, delimiter="\t")
-        if reader.fieldnames != columns:
-            raise Unreadable(f"{path} has columns {reader.fieldnames}, expected {columns}")
-        rows = list(reader)
-    for row in rows:
-        if None in row or None in row.values():
-            raise Unreadable(f"{path}: short or long line {row}")
+    rows = read_rows(path, columns)
     if not rows:
         raise Unreadable(f"{path} has no rows")
     return rows
-
-
-def number(text, where):
-    try:
-        value = float(text)
-    except ValueError:
-        raise Unreadable(f"{where}: '{text}' is no number")
-    if abs(value) > 1e9:
-        raise Unreadable(f"{where}: {text} is no timed value")
-    return value
 
 
 def read_session(prefix):
