@@ -439,6 +439,39 @@ violations at the end of the route.
      - 23,198
      - 0
      - 428.60 x 198.18 um, 61,160 cells
+   * - ``top-44``
+     - final
+     - n.a. / n.a. / +47.3 routed
+     - 0
+     - +17.8 routed fast
+     - 20,440
+     - 0
+     - 428.60 x 198.18 um
+   * - ``top-45``
+     - final
+     - n.a. / n.a. / +24.3 flat
+     - 0
+     - +16.8 flat fast
+     - 19,360
+     - 0
+     - 428.60 x 198.18 um
+   * - ``top-46``
+     - final
+     - +73.2 / n.a. / +65.0 routed
+     - 0
+     - +13.1 routed fast
+     - 14,308
+     - 0
+     - 428.60 x 198.18 um
+   * - ``top-47``
+     - final
+     - +73.2 / n.a. / +35.1 flat
+     - 0
+     - +14.0 flat fast
+     - 14,232
+     - 0
+     - 428.60 x 198.18 um, 52,147 placed, 64,995 after trees, repair and
+       routing
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -537,4 +570,5 @@ clock slew tries), ``top-40.rst`` (the layout signed off), ``port-10.rst``
 (repair on the routed partition, the port reset seen by the core side),
 ``top-41.rst`` (scan-enable and SRAM clock slews), ``top-42.rst`` (where
 the east-west tracks go, review R8, with placement draws), ``top-43.rst`` (the
-trunk at the layers' own width).
+trunk at the layers' own width), ``top-47.rst`` (the group move with delays
+at the early gates, runs ``top-44`` to ``top-47``, review R8).
