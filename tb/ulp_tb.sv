@@ -2330,6 +2330,7 @@ module ulp_tb;
     airtime_t air;
     int       waited;
     bit       taken;
+    real      release_offsets [] = '{-3.5, -2.0, -0.5, 1.0, 2.5, 4.0, 15.0, 40.0};
 
     watchdog_cycles = core_cycle + 150000;
     configure_ports(4'hf);
@@ -2412,6 +2413,57 @@ module ulp_tb;
     wait_frames_done(60000);
     core_idle(500);
     check_counters(1);
+
+    // Port 1 leaving its own reset around the end of a core reset
+    foreach (release_offsets[i]) begin
+      if (failed) break;
+      port_release_near_core_reset(1, release_offsets[i], 900 + i);
+    end
+  endtask
+
+  // Port p is held in reset across a core reset and released the given
+  // number of ns after core_rst_n rises. Every slot is downlink after the
+  // reset, so only the port reset keeps p's region awake for the emptying of
+  // its FIFO. The job dealt to p once the ring takes requests again comes long
+  // after the emptying and must be sent whole, with JOBS_DROPPED still 0. No
+  // register of partition p is read before that job, because the wake would
+  // let a stalled emptying finish unseen.
+  task automatic port_release_near_core_reset(input int p, input real offset, input int id);
+    int          cycles;
+    logic [31:0] value;
+
+    port_edge(p);
+    port_rst_n[p] = 1'b0;
+    repeat (10) core_edge();
+    #0.3;
+    core_rst_n = 1'b0;
+    mark_droppable(4'hf);
+    epoch_floor = jobs.size();
+    epoch_time = $realtime + 64.0;
+    for (int q = 0; q < 4; q++) frames_sent[q] = 0;
+    model_reset();
+    stored_at_most = 0;
+    fork
+      #30.0 core_rst_n = 1'b1;
+      #(30.0 + offset) port_rst_n[p] = 1'b1;
+    join
+    repeat (6) ring_edge();
+    core_edge();
+
+    reg_write(9'h001, 32'(1 << p));
+    traffic_symbol(id, 0, 1, 0, 8, 16'(1 << p));
+    cycles = 0;
+    while (outstanding > 0 && cycles < 1000) begin
+      core_edge();
+      cycles++;
+    end
+    reg_access(0, port_register(p, 8), 32'h0, value);
+    if (value != 32'h0 || outstanding > 0) begin
+      fail($sformatf("port %0d: released %.1f ns after core_rst_n rose, JOBS_DROPPED reads %0d with %0d of the next job's frames outstanding after %0d cycles",
+                     p, offset, value, outstanding, cycles));
+    end else begin
+      $display("port %0d released %.1f ns after core_rst_n rose: the next job sent whole in %0d cycles", p, offset, cycles);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
