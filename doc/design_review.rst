@@ -245,4 +245,6 @@ first full pass; every other row closes with the trial netlist.
      - ``+test=reset_gated``, a port reset in a downlink slot with the gate
        closed for 2 us, then a window whose first job is dealt in the first
        cycle that the gate can open. Every job must come whole and the port's
-       ``JOBS_DROPPED`` must not move.
+       ``JOBS_DROPPED`` must not move. The last part of ``reset_core``, in
+       ``+test=reset_core+reset_port``, releases port 1 from 3.5 ns before to
+       40 ns after the end of a core reset, with the same checks.

@@ -544,7 +544,10 @@ Runs
        offered from the release is taken at exactly the ninth edge, RE beats
        no earlier. A request in the first ring cycle is answered or comes back
        with the error bit. Registers are back at their reset values, and the
-       traffic after the resets is whole.
+       traffic after the resets is whole. Last, port 1 is held in reset
+       across eight more core resets and released from 3.5 ns before to 40 ns
+       after ``core_rst_n`` rises, with every slot downlink. The job dealt to
+       it after each must come whole, with its ``JOBS_DROPPED`` at 0 (R18).
    * - ``reset_port``
      - own
      - Each port reset alone in mid-frame, with ``tready`` high and no beat in
@@ -629,8 +632,8 @@ machine, so it varies by about a fifth from run to run.
      - 5.0
      - pass, ports 0, 1 and 3 at 100.00% busy
    * - ``reset_core+reset_port``
-     - 81,278
-     - 2.6
+     - 93,818
+     - 2.1
      - pass
    * - ``reset_gated``
      - 17,158
@@ -662,6 +665,13 @@ the sign-off command's bench check on commit ``4f07dc5``, in which the twelve
 runs took 26.8 s. The last part of ``tdd``, added for the slot position's
 mutant, costs 448 cycles. Alone, ``reset_core`` and ``reset_port`` take
 33,388 and 48,138 cycles, the same as before they were joined.
+
+The row of ``reset_core+reset_port`` comes from the sign-off command's bench
+check on commit ``6fe9c52``, in which the twelve runs took 23.6 s. The last
+part of ``reset_core``, the port releases around a core reset, costs 3,730
+cycles. Alone, in the build of ``make sim``, ``reset_core`` and
+``reset_port`` now take 37,118 and 56,938 cycles. The joined run also passes
+in the four-state simulator with seed 1.
 
 Every run also passes in the four-state simulator, with seed 1 (before the
 fix of R18, ``reset_gated`` failed there in the same way). Each RTL module
@@ -1048,6 +1058,24 @@ release time on a scratch copy (see "Coverage and mutants") dropped the
 first job in 129 of 543 cases on the old RTL, in 20 with a wake whose count
 the core reset cleared, and in none with the count started from the core
 reset too.
+
+The last part of ``reset_core`` keeps this case in the bench. Port 1 is put
+in reset 10 cycles before a core reset of 30 cycles and released 3.5, 2.0
+and 0.5 ns before or 1.0, 2.5, 4.0, 15 and 40 ns after ``core_rst_n`` rises,
+with one core reset for each release. Every slot is downlink after the
+reset, and nothing reaches partition 1 before its job. That job is one PRB
+of layer 1, whose last RE beat is taken 188 to 197 ns after the release.
+This is far beyond the 30 cycles in which the interface specification lets
+a job be dropped, so the job must come whole and port 1's ``JOBS_DROPPED``
+must read 0. On a scratch copy with the port link of ``a4e5a35``, and on one
+with the port link, top and clock control of ``98c3f2d``, the joined run
+ends at the first release with::
+
+   BENCH FAIL reset_core+reset_port: port 1: released -3.5 ns after core_rst_n rose, JOBS_DROPPED reads 1 with 1 of the next job's frames outstanding after 1000 cycles
+
+A scratch copy of the bench that sets such a job aside and goes on showed
+the job dropped at the six releases up to 4.0 ns with the link of
+``a4e5a35``, and at all eight with the RTL of ``98c3f2d``, as in the sweep.
 
 Every run passes.
 
