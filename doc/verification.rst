@@ -636,7 +636,7 @@ machine, so it varies by about a fifth from run to run.
      - 2.1
      - pass
    * - ``reset_gated``
-     - 17,158
+     - 15,288
      - 0.5
      - pass
 
