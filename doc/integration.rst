@@ -385,10 +385,13 @@ Resets
        error bit
    * - ``port_rstP_n``
      - north, beside ``port_clkP``
-     - ``port_clkP``, inside partition P
+     - ``port_clkP``, inside partition P, and ``core_clk`` in the link below
+       it
      - holds ``axisP_tvalid`` at 0, empties that partition's FIFO on both
        sides, and makes the core side drop the frame and every job dealt to
-       the port while it lasts
+       the port while it lasts or while the FIFO empties; keeps the
+       partition's clock region awake until 64 ``core_clk`` cycles after it
+       ends
    * - ``ring_rst_n``
      - east, with the ring pins
      - ``ring_clk``, in the register node
