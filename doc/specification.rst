@@ -495,7 +495,7 @@ in the interface specification, section "Scan and test".
 Floorplan
 ---------
 
-The die is a rectangle of about 2:1, near 420 x 195 um as first estimated and 427.73 x 198.18 um as built (see "Measured sizes"). The
+The die is a rectangle of about 2:1, near 420 x 195 um as first estimated and 428.60 x 198.18 um as built (see "Measured sizes"). The
 four partitions stand side by side along the north edge, ``u_port0`` in the
 west, with their AXI4-Stream pins on the north edge and each MAC just beyond
 it. Below them a channel runs the full width, carrying the trunk, the request
@@ -604,7 +604,9 @@ and 3,104 fewer top cells, so even 12 layers would leave the placed total near
 fewer layers would cut the function without reaching the estimate.
 
 The top's logic did not fit the estimate's floorplan, so the die grew to
-427.73 x 198.18 um (2.16:1, run ``top-32``). The west end grew from 40 to
+427.73 x 198.18 um (2.16:1, run ``top-32``), and to 428.60 um wide with a
+0.1 um gap between back-to-back bank pairs (run ``top-37``). That outline,
+84,940 um2, is the die goal of the limits. The west end grew from 40 to
 48 um, where ingest and energy had filled 53% of the area once placed. An
 11.88 um strip south of the bank row carries wires below the banks, because
 every SRAM has its 128 read pins in its lowest 37 um and the crossbar gates
