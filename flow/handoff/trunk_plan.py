@@ -17,6 +17,7 @@ TRUNK_BUFFER = re.compile(r"clk_trunk_(\d+)")
 TRUNK_NET = re.compile(r"clk_trunk_net_(\d+)")
 GATE_TAP = re.compile(r"clk_gate_tap_(\d+)")
 LOCAL_TAP = re.compile(r"clk_tap_(\d+)")
+GATE_DELAY = re.compile(r"clk_gate_delay_(\d+)_(\d+)")
 REGION_GATE = re.compile(r"u_clock_ctrl\.g_(part|group)_gate\[(\d+)\]\.u_gate\.u_icg")
 REGION_NAMES = {"part": "partition", "group": "bank group"}
 REGION_COUNT = 4
@@ -269,14 +270,24 @@ def main():
             if not match:
                 raise Unreadable(f"{args.session}.gates.tsv: unknown gate {gate_name}")
             clock_net = [name for name, net in layout["nets"].items() if (gate_name, "CLK") in net["terminals"]]
-            if len(clock_net) != 1 or driver.get(clock_net[0], (None,))[0] not in gate_taps:
-                raise Unreadable(f"{gate_name}: its clock pin is not driven by a gate tap")
+            if len(clock_net) != 1:
+                raise Unreadable(f"{gate_name}: {len(clock_net)} nets on its clock pin")
+            # Delay buffers may stand between the tap and the gate
+            source = driver.get(clock_net[0], (None,))[0]
+            delays = []
+            while source is not None and GATE_DELAY.fullmatch(source):
+                if len(loads.get(output_net[source], [])) != 1:
+                    raise Unreadable(f"delay buffer {source} drives more than the way to {gate_name}")
+                delays.append(source)
+                source = driver.get(input_net[source], (None,))[0]
+            if source not in gate_taps:
+                raise Unreadable(f"{gate_name}: its clock pin is not driven by a gate tap, directly or through delay buffers")
             registers = [value for value in row["register_late"].split(",") if value]
             if len(registers) != 1:
                 raise Unreadable(f"{gate_name}: {len(registers)} enable registers in the session")
             gate_rows.append({
                 "gate": gate_name, "region": f"{REGION_NAMES[match.group(1)]} {match.group(2)}",
-                "position": centre(gate_name), "tap": driver[clock_net[0]][0],
+                "position": centre(gate_name), "tap": source, "delays": len(delays),
                 "late": number(row["clock_late"], gate_name), "early": number(row["clock_early"], gate_name),
                 "slack": number(row["enable_slack"], gate_name), "register": row["enable_register"],
                 "register_late": number(registers[0], gate_name)})
@@ -348,11 +359,11 @@ def main():
         for row in sorted(gate_rows, key=lambda row: (row["region"].startswith("bank"), row["region"])):
             x, y = row["position"]
             rows.append([row["region"].replace(" ", "_"), row["gate"], f"{x:.3f}", f"{y:.3f}", row["tap"],
-                         f"{row['late']:.1f}", f"{row['early']:.1f}", f"{row['slack']:.1f}",
+                         row["delays"], f"{row['late']:.1f}", f"{row['early']:.1f}", f"{row['slack']:.1f}",
                          row["register"], f"{row['register_late']:.1f}"])
-        tables.append(("regional clock gates: clock-pin latency and enable setup slack",
-                       ["region", "gate", "x", "y", "tap", "clk_late", "clk_early", "enable_setup_slack",
-                        "enable_register", "register_clk_late"], rows))
+        tables.append(("regional clock gates: delay buffers after the tap, clock-pin latency and enable setup slack",
+                       ["region", "gate", "x", "y", "tap", "delay_buffers", "clk_late", "clk_early",
+                        "enable_setup_slack", "enable_register", "register_clk_late"], rows))
     except Unreadable as problem:
         print(f"trunk_plan: {problem}", file=sys.stderr)
         return 1
