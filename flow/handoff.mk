@@ -145,8 +145,20 @@ signoff: signoff/ulp_top.bumps.toml
 	for check in $(OWN_CHECKS) handoff; do step $$check $(MAKE) --no-print-directory $$check; done; \
 	echo "$$passed passed, $$failed failed $$(date +%H:%M)"; [ $$failed -eq 0 ]
 
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+# Release: the whole sign-off with its figures recorded in runs/signoff.csv, then each
+# level's sign-off again under the release bars, which compare every figure with that
+# record and let nothing stay open. The sign-off command refuses both in one run.
+.PHONY: release
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record; status=$$?; \
+	for level in $(SIGNOFF_LEVELS); do echo "== $$level-release $$(date +%H:%M)"; \
+	  if signoff run signoff/$$level.toml --release -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level-release \
+	    > $(SIGNOFF_STEPS)/$$level-release.log 2>&1; then echo "PASS $$level-release"; \
+	  else echo "FAIL $$level-release"; tail -20 $(SIGNOFF_STEPS)/$$level-release.log; status=1; fi; done; \
+	echo "release $$([ $$status -eq 0 ] && echo passed || echo failed) $$(date +%H:%M)"; exit $$status
+
+ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
   ifneq ($(BUILD),build)
-    $(error make signoff needs BUILD=build, since the sign-off configurations read the layouts there)
+    $(error make signoff and make release need BUILD=build, since the sign-off configurations read the layouts there)
   endif
 endif
