@@ -41,7 +41,8 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # GDS
 # The kit's cells, the macros whose layout the platform has, and the level's hardened
-# blocks are merged into the final DEF. A macro with no layout stays an empty cell, which
+# blocks are merged into the final DEF. A level's GDS also waits for its blocks' views
+# at every corner, which its sign-off reads. A macro with no layout stays an empty cell, which
 # sign-off takes as a black box drawn as its LEF pins.
 KIT_GDS_DIR = $(PLATFORM_DIR)/gds
 CELL_GDS = $(foreach vt,R L SL,$(KIT_GDS_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -52,7 +53,8 @@ block_gds = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/final/$(block).gds)
 
 define gds_rules
 $(1)-gds: $(BUILD)/$(1)/final/$(1).gds
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(call block_gds,$(1)) $(LEVEL_LEFS_$(1)) flow/common/gds.py
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(call block_gds,$(1)) $(LEVEL_LEFS_$(1)) flow/common/gds.py \
+  $(foreach corner,$(VIEW_CORNERS),$(call block_libs,$(1),$(corner)))
 	@echo "gds: $(1)"
 	@python3 flow/common/gds.py --def $(BUILD)/$(1)/final/$(1).def --technology $(LAYER_MAP) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) $(LEVEL_LEFS_$(1)) \
