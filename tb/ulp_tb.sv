@@ -2121,6 +2121,64 @@ module ulp_tb;
     check_drop_sum();
 
     held_stall_carry(2);
+    stalls_after_jobs_ended(3);
+  endtask
+
+  // Port p alone in service, with tready held low, is dealt two one-PRB jobs
+  // while every slot is downlink. Both jobs end as soon as their frames are
+  // in the FIFO, so from then on only those words keep the partition's
+  // region awake. The first frame is held past the time-out, and once its
+  // abort beat has gone, the second frame is held as long. Both frames must
+  // end in an abort beat, and neither job counts as dropped, because each
+  // was written in full before its stall fired.
+  task automatic stalls_after_jobs_ended(input int p);
+    int aborted;
+
+    reg_write(9'h001, 32'(1 << p));
+    set_tready(p, 2'd2, 32'h0);
+    aborted = frames_aborted[p];
+    traffic_symbol(850, 0, 1, 0, 8, 16'h0003);
+    for (int i = 0; i < 2 && !failed; i++) begin
+      hold_offered_beat(p, 120);
+      mark_droppable(4'(1 << p));
+      take_until_abort(p, 100);
+    end
+    set_tready(p, 2'd0, 32'h0);
+    wait_quiet(200, 5000);
+    if (frames_aborted[p] != aborted + 2) begin
+      fail($sformatf("port %0d: %0d of two frames held past the time-out after their jobs had ended were aborted",
+                     p, frames_aborted[p] - aborted));
+    end
+    reg_read(port_register(p, 8), drops_seen[p], 32'hffff_ffff);
+    check_drop_sum();
+  endtask
+
+  // With tready held low, wait until a beat has been on offer for the given
+  // number of consecutive port_clk cycles
+  task automatic hold_offered_beat(input int p, input int cycles);
+    int held;
+    int waited;
+    held = 0;
+    waited = 0;
+    while (held < cycles && !failed) begin
+      @(negedge port_clk[p]);
+      held = (axis_tvalid[p] === 1'b1 && axis_tready[p] === 1'b0) ? held + 1 : 0;
+      waited++;
+      if (waited > 5000) fail($sformatf("port %0d: no beat held on offer for %0d cycles", p, cycles));
+    end
+  endtask
+
+  // tready high until an abort beat is taken, then low again, for at most the
+  // given number of port_clk cycles
+  task automatic take_until_abort(input int p, input int cycles);
+    bit taken;
+    taken = 0;
+    set_tready(p, 2'd0, 32'h0);
+    for (int i = 0; i < cycles && !taken; i++) begin
+      @(negedge port_clk[p]);
+      taken = axis_tvalid[p] === 1'b1 && axis_tready[p] === 1'b1 && axis_tuser[p] === 1'b1;
+    end
+    set_tready(p, 2'd2, 32'h0);
   endtask
 
   // Port p alone in service behind a held stall, as port 0 above, is dealt
