@@ -536,7 +536,11 @@ Runs
        every job it is dealt, and 4,080 one-PRB jobs take its
        ``JOBS_DROPPED`` to 12'hFF5, which must read the same twice. Port 2
        then alone behind a held stall, until its ``JOBS_DROPPED`` has
-       carried into the second digit and reads 12'h01F twice.
+       carried into the second digit and reads 12'h01F twice. Last, port 3
+       alone with ``tready`` held low is dealt two one-PRB jobs, whose
+       frames wait in its FIFO after both jobs have ended. Each frame in
+       turn is held for 120 cycles and must end in an abort beat, and
+       port 3's ``JOBS_DROPPED`` must not move.
    * - ``reset_core``
      - own
      - Two core resets in mid-frame, with abort beats and no stale frame (R5).
@@ -673,6 +677,11 @@ cycles. Alone, in the build of ``make sim``, ``reset_core`` and
 ``reset_port`` now take 37,118 and 56,938 cycles. The joined run also passes
 in the four-state simulator with seed 1.
 
+The last part of ``stall``, added for the ``core_empty`` mutant of the draw
+on commit ``e448e3f``, costs 1,860 cycles. In the build of ``make sim``,
+``stall`` now takes 157,188 cycles and every other run the cycles of its
+row. The new ``stall`` also passes in the four-state simulator with seed 1.
+
 Every run also passes in the four-state simulator, with seed 1 (before the
 fix of R18, ``reset_gated`` failed there in the same way). Each RTL module
 holds its assertions off until it has seen eight cycles of reset, because the
@@ -735,6 +744,14 @@ covered as before (99.48% and 99.43%). It ran on a copy whose run list leaves
 out ``reset_gated``, because the check needs every run to pass without a
 mutant.
 
+The draw on commit ``e448e3f`` caught 26 of 30 and all 20 in control logic.
+Two of its four survivors of the whole draw, port 1's synchronizer stage and
+its ``JOBS_DROPPED`` adder, survived before. The other two came with the
+port reset wake of commit ``a4e5a35``. Port 3's ``core_empty`` stuck at 1,
+which ``reset_port`` caught until then, is now caught by the last part of
+``stall``, and the shorter wake after a core reset in port 0's link shows at
+no pin. Both rows below are marked with that draw.
+
 .. list-table::
    :header-rows: 1
 
@@ -748,14 +765,18 @@ mutant.
    * - the reset of the TDD slot position left out
      - caught by ``tdd``: after a core reset with the position at 2, the
        burst before any strobe takes 77 cycles against 48 (see below)
-   * - port 3's FIFO ``core_empty`` stuck at 1
-     - caught by ``reset_port``: the job dealt after port 3's reset is
-       dropped (see below)
+   * - port 3's FIFO ``core_empty`` stuck at 1 (draw on ``e448e3f``)
+     - caught by ``stall``: of two frames held past the time-out after
+       their jobs had ended, the second comes whole (see below)
    * - the first stage of port 1's synchronizer for the port side's reset
        state never reset
      - beyond the pins, see below
    * - an input bit of the adder in bit 22 of port 1's ``JOBS_DROPPED``
      - it needs 2^20 drops, see below
+   * - bit 3 of the value that a core reset loads into port 0's port reset
+       wake count inverted, so the wake after a core reset lasts 55 cycles
+       instead of 63 (draw on ``e448e3f``)
+     - beyond the pins, see below
 
 Gating shows at the pins only as a wait, and in an uplink slot there is
 none, because every region's enable is already 1. The ingest makes such a
@@ -795,15 +816,43 @@ pair of ring edges.
 While a partition's FIFO holds words, ``idle`` is low and its region keeps
 its clock. With the ``core_empty`` mutant the region closes as soon as the
 job has ended, and the port side drains the FIFO in ``port_clk`` without it.
-Nothing shows until the port side needs the core side. After a port reset,
-the emptying handshake then waits for the next wake. In ``reset_port``,
-port 3's frame is held by ``tready`` when the port is reset, and 500 cycles
-later the job that wakes the region reaches the core side before the
-handshake has ended, so the job is dropped::
+Nothing shows until the port side needs the core side. Until commit
+``a4e5a35`` the last part of ``reset_port`` caught the mutant: port 3 was
+reset while its frame was held by ``tready``, the emptying handshake after
+the reset waited for the next wake, and the job that woke the region 500
+cycles later was dropped. Every port reset now keeps the region awake until
+64 cycles after it ends, so the handshake is over in time with the mutant
+too, and that part still passes with it.
 
-   BENCH FAIL reset_port: port 3: a job dealt 500 cycles after its port reset was dropped, as if its FIFO were still emptying
+A stall time-out also needs the core side. The port side ends the frame
+with an abort beat by itself, but it asks the core side whether the job of
+that frame is still being written, and fires no further time-out until the
+answer is back. With the mutant and every slot downlink the question waits
+for the next wake, so a second frame held past the time-out is not aborted. The interface
+specification (section "AXI4-Stream ports") asks for an abort of every
+frame held that long, and for ``job_done`` without ``job_dropped`` when the
+job's last frame was written before the stall fired. The last part of
+``stall`` builds that case. Port 3 alone in service, with ``tready`` held
+low and a ``STALL_TIMEOUT`` of 100, is dealt two one-PRB jobs at 8 bits,
+which end as soon as their frames of 8 beats are in the FIFO. The first
+frame is held for 120 cycles, ``tready`` then rises until the abort beat
+has gone, and the second frame is held for 120 cycles in turn. Both frames
+must end in an abort beat, and port 3's ``JOBS_DROPPED`` must not move.
 
-The synchronizer of the last survivor brings the port side's reset state
+On a scratch copy of the RTL, with ``core_empty`` forced to 1 through a
+parameter set on ``u_port3`` alone, a probe in a scratch copy of the bench
+showed the region closing right after the second job ended and the first
+time-out firing 237 ns later. The
+port side's question stayed open, the second frame went out whole when
+``tready`` rose, and the run ended with::
+
+   BENCH FAIL stall: port 3: 1 of two frames held past the time-out after their jobs had ended were aborted
+
+On the RTL the region stays awake until the second time-out has been
+answered and the rest of that frame discarded, both frames end in an abort
+beat, and the run passes. The part costs 1,860 cycles.
+
+The synchronizer of the first-stage mutant brings the port side's reset state
 into the partition's gated ``core_clk`` and is reset with the core side to
 "live". The mutant takes the reset off its first stage, which then samples
 the port side's state on every edge, also during a core reset, because every
@@ -842,10 +891,46 @@ drops a job every 10 ``core_clk`` cycles, so the mutant would need about
 10.5 million cycles, some 300 s of simulation at that run's rate, against
 40 s for all runs together.
 
-The three control survivors of that draw now have tests. Each was put by
-hand into the one instance that the draw names, on a scratch copy of the
-RTL, where its run fails with the line given below, and the same runs pass
-on the RTL:
+Each port link at the top counts the wake after a port reset, and a core
+reset loads the same count, so that a port side leaving its own reset
+around the end of a core reset is still answered (see "Known misses"). The
+mutant loads 55 there instead of 63 during a core reset, in port 0's link
+alone. A port reset reloads 63 through its own branch, so the mutant
+only shortens the wake that starts when a core reset ends with port 0
+already out of its reset. That wake then ends 63 edges after ``core_rst_n``
+rises instead of 71. All the core side has to answer in it are the emptying
+handshakes of the core reset and of a port reset that ended just before,
+and these take under 30 cycles. A sweep on scratch copies of the bench and
+the RTL, with the mutant put in by hand in port 0's link alone and without
+it, released port 0 from 20 ns before to 20 ns after ``core_rst_n`` rose, in
+steps of 0.5 ns, each followed by the one-PRB job of the last part of
+``reset_core``. Up to a release 5.5 ns after the rise the mutant's value
+applied, and the core side's part of the handshake was over by the 30th
+edge. From 6.0 ns on the port reset reloaded the count. All 81 jobs came
+whole, and both versions gave the same 1,202 changes of the ports'
+``tvalid``, ``tready`` and ``tlast``, ``re_ready``, ``desc_ready``,
+``ring_out_valid`` and ``ring_out_data``, at the same times.
+
+The handshake lasts longer only when the port side keeps its request up
+until an abort beat has gone, after a time-out in a job that was still
+being written, and ``tready`` holds that beat across a core reset. A second
+sweep on the same copies held port 0 so and raised ``tready`` 0 to 120
+cycles after ``core_rst_n`` rose. For rises at 52 to 60 cycles the mutant
+let the region close before the core side saw the request fall, as the RTL
+does from 61 cycles on. The core side then stays blocked until the next
+wake and clears within a few edges of it, before the job that caused the
+wake arrives. In all 121 cases of both versions the job dealt 600 cycles
+after ``tready`` rose came whole with ``JOBS_DROPPED`` at 0, and the pins
+made the same 3,269 changes at the same times. Apart from that, the shorter wake only
+makes a register access of partition 0 in those eight cycles wait the few
+cycles of a wake, which the specification allows, and no job can reach the
+partition then, because ``PORTS_IN_SERVICE`` is 0 after a core reset. No
+pin-level run can show the mutant, and it stays a survivor.
+
+The three control survivors of the draw on commit ``e9f8525`` now have
+tests, and the draw on ``e448e3f`` caught them. Each was put by hand into
+the one instance that the draw names, on a scratch copy of the RTL, where
+its run fails with the line given below, and the same runs pass on the RTL:
 
 .. list-table::
    :header-rows: 1
