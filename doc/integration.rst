@@ -17,9 +17,9 @@ Figures of the hand-off run
 ---------------------------
 
 Every figure below that a layout run measured stands in this table, with the
-run that gave it. The views were built from runs ``top-43`` and ``port-10``,
-which both end in SIGNOFF PASS (see the README). The release run will replace
-these rows.
+run that gave it. The views were built by the release run (``release-1.0``,
+record in ``runs/``), whose layouts are those of runs ``top-47`` and
+``port-10`` rebuilt bit for bit, and both levels end in SIGNOFF PASS there.
 
 .. list-table::
    :header-rows: 1
@@ -31,78 +31,79 @@ these rows.
      - Source
    * - ``ulp_top`` die
      - 428.598 x 198.180 um (2.16:1)
-     - ``top-43``
+     - ``release-1.0``
      - LEF ``SIZE``
    * - ``ulp_port`` die
      - 87.804 x 83.160 um
-     - ``port-10``
+     - ``release-1.0``
      - LEF ``SIZE``
    * - partitions in the top, lower left corners
      - x = 50.112, 141.264, 231.984 and 323.136 um for ``u_port0`` to
        ``u_port3``, y = 108.810 um, all unmirrored
-     - ``top-43``
+     - ``release-1.0``
      - final DEF
    * - signal pins of ``ulp_top``, N / E / S / W
      - 312 / 38 / 26 / 237, 613 in all
-     - ``top-43``
+     - ``release-1.0``
      - ``ulp_top.pins.txt``
    * - signal pins of ``ulp_port``, N / S
      - 78 / 321, 399 in all
-     - ``port-10``
+     - ``release-1.0``
      - ``ulp_port.pins.txt``
    * - ``core_clk`` and ``core_rst_n`` pin centres
      - (428.556, 1.980) and (428.556, 3.516) um
-     - ``top-43``
+     - ``release-1.0``
      - ``ulp_top.pins.txt``
    * - bump centres
      - x = 19.899 + 43.2 i um (i = 0 to 9), y = 12.690 + 43.2 j um (j = 0
        to 4), VDD where i + j is even and VSS elsewhere
-     - ``top-43``
+     - ``release-1.0``
      - ``flow/ulp_top/bumps.py`` on the grid
    * - ``core_clk`` insertion, pin to any sink / to the farthest register of
        ``u_port0``
-     - 526.7 / 504.8 ps (limit 595 ps)
-     - ``top-43``
+     - 499.9 / 495.9 ps (limit 595 ps)
+     - ``release-1.0``
      - ``make ulp_top-measure``
    * - ``core_clk`` late arrival at the registers
-     - 446.9 to 526.7 ps (skew 79.8 ps)
-     - ``top-43``
+     - 441.6 to 499.9 ps (skew 58.4 ps)
+     - ``release-1.0``
      - ``make ulp_top-measure``
    * - reference register of the ``core_clk`` port budgets
-     - ``u_bank_field.g_write_half[0].g_write_group[0].last_data[8]``,
-       clocked at 431.8 ps early and 503.9 ps late
-     - ``top-43``
+     - ``u_ingest.queue[1][49]``, clocked at 403.7 ps early and 469.1 ps
+       late
+     - ``release-1.0``
      - hand-off SDC, clock session
    * - ``ring_clk`` late arrival at the registers; reference register
-     - 302.0 to 324.9 ps; ``u_reg_node.u_ring.request_data[20]`` at 276.2 ps
-       early and 312.1 ps late
-     - ``top-43``
+     - 267.7 to 277.8 ps; ``u_reg_node.u_ring.in_data[13]`` at 238.7 ps
+       early and 272.2 ps late
+     - ``release-1.0``
      - hand-off SDC, clock session
    * - ``port_clkP`` insertion / skew in each partition
-     - 170.9 / 29.9 ps (limits 350 / 80 ps)
-     - ``top-43``
+     - 171.0 / 29.9 ps (limits 350 / 80 ps)
+     - ``release-1.0``
      - ``make ulp_top-measure``
    * - trunk
-     - 4 trunk buffers, 12 taps; partition gates clocked at 234 to 274 ps,
-       bank group gates at 337 to 370 ps
-     - ``top-43``
+     - 4 trunk buffers, 12 taps, one delay buffer before each of the gates of
+       partitions 0 to 2; partition gates clocked at 265 to 270 ps, bank
+       group gates at 310 to 328 ps
+     - ``release-1.0``
      - ``ulp_top.trunk.txt``
    * - regional gate enable setup slack
-     - 364 to 556 ps
-     - ``top-43``
+     - 460 to 575 ps
+     - ``release-1.0``
      - ``ulp_top.trunk.txt``
    * - sign-off slack, setup at the slow corner / hold at the fast one
-     - +26.8 / +13.1 ps (top), +146.8 / +18.4 ps (partition), estimates
-     - ``top-43``, ``port-10``
+     - +42.1 / +17.2 ps (top), +146.8 / +18.4 ps (partition), estimates
+     - ``release-1.0``
      - sign-off ``slack``
    * - static drop, VDD / VSS, typical corner at 0.7 V
-     - 1.45% / 1.38% (top), 0.36% / 0.32% (partition), estimates
-     - ``top-43``, ``port-10``
+     - 1.44% / 1.38% (top), 0.36% / 0.32% (partition), estimates
+     - ``release-1.0``
      - sign-off ``ir``
    * - power, estimate
-     - 198.8 mW with each partition at 9.18 mW, about 284 mA a rail at
+     - 199.7 mW with each partition at 9.18 mW, about 285 mA a rail at
        0.7 V or 11.4 mA a bump
-     - ``top-43``, ``port-10``
+     - ``release-1.0``
      - sign-off ``power``
 
 Arrivals are at the slow corner (SS, 0.63 V, 100 C) on extracted
@@ -116,7 +117,7 @@ Hand-off files
 ``make handoff`` writes every file below into ``build/handoff/ulp_top/`` and
 ``build/handoff/ulp_port/`` from the final layouts, and rebuilds any stage
 whose inputs changed. The files of this hand-off were made by ``make
-handoff`` on the layouts of runs ``top-43`` and ``port-10``. ``LEVEL`` stands
+handoff`` in the release run. ``LEVEL`` stands
 for ``ulp_top`` or ``ulp_port``.
 
 .. list-table::

@@ -360,23 +360,26 @@ near taps carry the delay as planned.
 
 The tree builder balances on estimated wires. Once routed, partitions 1 to 3
 came 20 to 36 ps before partition 0 (run ``top-44``), and the domain's skew
-was 107 ps. One BUFx2 stands between the tap and the gate of partition 1 and
-two before those of partitions 2 and 3 (``gate_tap_delays`` in the top's
-settings). They go in after the tree is built, so the rest of it stays as it
-was, and the domain's skew came to 59 ps (run ``top-45``). The counts hold for
-this floorplan and netlist only, and have to be read again from the routed
-clock session after any change that moves the trees.
+was 107 ps. Delay buffers (BUFx2) between a gate's tap and its clock pin
+(``gate_tap_delays`` in the top's settings) make up the difference. They go
+in after the tree is built, so the rest of it stays as it was. The counts
+hold for one netlist and floorplan only: those that brought ``top-45`` to
+59 ps left ``top-46`` at 112 ps once a small RTL change had moved the
+placement. In the release layout (run ``top-47``) one buffer stands before
+each of the gates of partitions 0 to 2 and none before partition 3's, and
+the domain's skew is 58 ps. They have to be read again from the routed clock
+session after any change that moves the trees.
 
 The eight gate inputs do not all arrive within 20 ps, as the plan first had
-it. The four partition gates are clocked within 40 ps of each other and the
-four bank group gates within 33 ps, and the bank group gates come 63 to
-136 ps after the partition gates (run top-43, routed). A bank group's tree, from its
-gate to the SRAMs and slice registers, is shorter than a partition's 225 ps,
-and the delay that evens them out lands ahead of the bank group gates rather
-than below them. What the limits ask for is the spread at the registers, and
-that is 80 ps across the domain.
+it. The four partition gates are clocked within 5 ps of each other and the
+four bank group gates within 18 ps, and the bank group gates come 40 to
+62 ps after the partition gates (release run, routed). A bank group's tree,
+from its gate to the SRAMs and slice registers, is shorter than a
+partition's 225 ps, and the delay that evens them out lands ahead of the
+bank group gates rather than below them. What the limits ask for is the
+spread at the registers, and that is 58 ps across the domain.
 
-.. list-table:: Arrivals per tap, run top-43 (routed, slow corner, late derate)
+.. list-table:: Arrivals per tap, release run (routed, slow corner, late derate)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -384,11 +387,11 @@ that is 80 ps across the domain.
      - Gate clock pin (ps)
      - Latest register below (ps)
    * - partition 0 to 3
-     - 273, 274, 234, 263
-     - 506 (``u_port1``)
+     - 270, 265, 269, 267
+     - 500 (``u_port1``)
    * - bank group 0 to 3
-     - 357, 370, 362, 337
-     - 523 (bank 6)
+     - 311, 310, 313, 328
+     - 488 (bank 13)
 
 Clock gating
 ------------
@@ -658,7 +661,7 @@ pair channel that faces their half row's first write stage (pair 4h + 1 for
 group 2h, pair 4h + 2 for group 2h + 1). The write data then enter the group
 there and cross its other pair once, where from a box over the group's middle
 they ran past it and back. This took the route stage's overflow from 23,198
-to 19,360 tracks (runs ``top-43`` and ``top-45``).
+to 14,232 tracks (runs ``top-43`` and ``top-47``).
 
 Budgets
 -------
@@ -697,7 +700,7 @@ Clock insertion and skew
 Insertion delay is counted from the corner pin to every sink, at SS with the
 5% late derate. The worst register is in ``u_port0``, which is about 460 um of
 trunk from the south-east corner (about 360 um west and 100 um north). The
-plan's budget and the routed figures of run top-43 are:
+plan's budget and the routed figures of the release run are:
 
 .. list-table::
    :header-rows: 1
@@ -705,23 +708,23 @@ plan's budget and the routed figures of run top-43 are:
 
    * - Stage
      - Budget
-     - Run top-43
+     - Release run
      - Basis
-   * - trunk and tap to the farthest partition gate
+   * - trunk, tap and delay buffer to the farthest partition gate
      - 250 ps
-     - 273 ps
+     - 270 ps
      - gate 0 clock pin
    * - regional gate, pin wire and partition tree
      - 245 ps
-     - 232 ps
+     - 226 ps
      - partition tree padded to 225 ps
    * - farthest register of ``u_port0``, derated
      - 520 ps
-     - 505 ps
+     - 496 ps
      - limit 595 ps
-   * - any sink (a half-row register of bus 2 in a pair channel), derated
+   * - any sink (a register of ``u_port1``), derated
      -
-     - 527 ps
+     - 500 ps
      - limit 595 ps
 
 The budget's margin of 75 ps covered a trunk slower than planned. The trunk did
@@ -729,22 +732,23 @@ come out slower per micron than the 0.54 ps/um first assumed, which is why its
 buffers were spread to 140 um (see the trunk plan).
 
 Skew is the spread of the derated clock arrival over the registers of a region,
-enable registers included. SRAM clock pins count for insertion only. Run top-43
-gives 80 ps across the domain (limit 100), 39 ps in the bank row and 31 ps in
-each partition (limit 80). The spread from the earliest early arrival to the
-latest late one, which adds the derates of both edges, is 144 ps across the
-domain. The partitions' own trees spread 35 ps, so the top's tree builder
+enable registers included. SRAM clock pins count for insertion only. The
+release run gives 58 ps across the domain (limit 100), 30 ps in the bank row
+and 31 ps in each partition (limit 80). The spread from the earliest early
+arrival to the latest late one, which adds the derates of both edges, is
+114 ps across the domain. The partitions' own trees spread 35 ps, so the top's tree builder
 aims at 25 ps of its own.
 
 The regional enable registers sit at the end of the balanced tree, about
-500 to 510 ps after the corner, while their gates are clocked 234 to 370 ps
-after it. The enable path therefore loses up to 275 ps of the period, and with
-its register beside the gate it keeps 364 to 556 ps of setup slack (run top-43,
-every gate measured from the routed database).
+466 to 483 ps after the corner, while their gates are clocked 265 to 328 ps
+after it. The enable path therefore loses up to 218 ps of the period, and with
+its register beside the gate it keeps 460 to 575 ps of setup slack (release
+run, every gate measured from the routed database).
 
 ``port_clk`` has its own limits of 350 ps insertion and 80 ps skew within each
-partition, which a small tree in the north of the partition meets easily: run
-top-43 gives at most 171 ps of insertion and 30 ps of skew in each partition.
+partition, which a small tree in the north of the partition meets easily: the
+release run gives at most 171 ps of insertion and 30 ps of skew in each
+partition.
 
 Static IR drop
 ~~~~~~~~~~~~~~

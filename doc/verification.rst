@@ -725,14 +725,13 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command measured both on the same RTL and bench, with no
-exclusion. Over all twelve runs the bench reaches 99.5% of the RTL's lines
-(1,925 of 1,935) and 99.4% of its branches (869 of 874), in the top's whole
-sign-off runs on commits ``3dc3363`` and ``5bb9f11``. What is left is the
-saturation of the top's ``JOBS_DROPPED``, the ``UNDERRUNS`` increment, two
-``default`` arms of case statements, the ring node's check for a frame cut
-by its reset, and a partition leaving service while it still waits for read
-data. The last part of ``descriptors`` has driven the ``UNDERRUNS``
-increment since, which no coverage run has measured yet.
+exclusion. In the release run (commit ``e448e3f``) the twelve runs reach
+99.59% of the RTL's lines (1,934 of 1,942) and 99.54% of its branches (874 of
+878), and 100% of the partition's lines (698) and branches (328) in the
+partition's own run. What is left at the top is the saturation of the top's
+``JOBS_DROPPED``, two ``default`` arms of case statements, the ring node's
+check for a frame cut by its reset, and a partition leaving service while it
+still waits for read data.
 
 Of the mutants, 25 of 30 in the whole draw and 17 of 20 in control logic
 were caught, against bars of 85% and 70%. Three of the five survivors of
@@ -744,7 +743,9 @@ covered as before (99.48% and 99.43%). It ran on a copy whose run list leaves
 out ``reset_gated``, because the check needs every run to pass without a
 mutant.
 
-The draw on commit ``e448e3f`` caught 26 of 30 and all 20 in control logic.
+The draw of the release run (commit ``e448e3f``) caught 26 of 30 and all 20
+in control logic, against bars of 85% and 70%, and the partition's own draw
+there 29 of 30 and 19 of 20.
 Two of its four survivors of the whole draw, port 1's synchronizer stage and
 its ``JOBS_DROPPED`` adder, survived before. The other two came with the
 port reset wake of commit ``a4e5a35``. Port 3's ``core_empty`` stuck at 1,

@@ -505,7 +505,8 @@ Pictures
 --------
 
 ``ulp_top.png`` and ``ulp_port.png`` are generated files. ``make pictures``
-draws them from the final DEFs of runs ``top-43`` and ``port-10``, at 2,000
+draws them from the final DEFs of runs ``top-47`` and ``port-10`` (the layouts
+that the release run rebuilt bit for bit), at 2,000
 pixels across, then reduces them to 1,000 pixels and 256 colours. The top's
 picture shows the four partitions (pink), the sixteen banks in their eight
 facing pairs and the descriptor SRAM (green, under short names), and the
