@@ -472,6 +472,14 @@ violations at the end of the route.
      - 0
      - 428.60 x 198.18 um, 52,147 placed, 64,995 after trees, repair and
        routing
+   * - ``release-1.0``
+     - both levels from a fresh clone, GDS, sign-off, release bars
+     - +73.2 / n.a. / +35.1 flat
+     - 0
+     - +14.0 flat fast
+     - 14,232
+     - 0
+     - the layouts of ``top-47`` and ``port-10``, rebuilt bit for bit
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -572,4 +580,5 @@ clock slew tries), ``top-40.rst`` (the layout signed off), ``port-10.rst``
 ``top-41.rst`` (scan-enable and SRAM clock slews), ``top-42.rst`` (where
 the east-west tracks go, review R8, with placement draws), ``top-43.rst`` (the
 trunk at the layers' own width), ``top-47.rst`` (the group move with delays
-at the early gates, runs ``top-44`` to ``top-47``, review R8).
+at the early gates, runs ``top-44`` to ``top-47``, review R8),
+``release-1.0.rst`` (the release run).

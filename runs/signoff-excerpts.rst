@@ -1,8 +1,86 @@
 Sign-off report excerpts
 ========================
 
-Lines from the sign-off command's whole runs of both levels, and from
-continuous integration. Each run names the commit whose tree it judged.
+Lines from the sign-off command's runs of both levels, and from continuous
+integration. Each run names the commit whose tree it judged.
+
+Release 1.0
+-----------
+
+``ulp_top``, whole run with its figures recorded, in the release run from a
+fresh clone of commit ``e448e3f`` (``make release``), layout of run
+``top-47`` rebuilt, with the partition as a hardened block. The lock check was
+not applicable in the clone, which has no locked limits beside it::
+
+   PASS  design       14 of 14 items passed, 203 s
+   PASS  rtl          6 of 6 items passed, 352 s
+   PASS  lvs          7 of 7 items passed, 701 s
+   PASS  electrical   13 of 13 items passed, 882 s
+   PASS  slack        42 of 42 items passed, 885 s
+   PASS  coverage     3 of 3 items passed, 920 s
+   PASS  clocks       16 of 16 items passed, 1412 s
+   PASS  bench        20 of 20 items passed, 1502 s
+   PASS  routing      5 of 5 items passed, 2483 s
+   PASS  gatesim      24 of 24 items passed, 2653 s
+   PASS  drc          3 of 3 items passed, 2776 s
+   PASS  mutants      2 of 2 items passed, 2899 s
+   PASS  ir           2 of 2 items passed, 2916 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS ulp_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Items behind those lines (from the run's report)::
+
+   pass setup/func/SS: 0.042076 ns (at least 0), u_ingest.w_magnitude[12]$_DFF_P_/QN to u_ingest.s1_square[51]$_DFFE_PP_/D
+   pass hold/func/FF: 0.017156 ns (at least 0), u_bank_field.g_write_half[0].g_write_group[0].last_data[10]$_DFFE_PP_/QN to u_bank_field.g_bank[3].g_present.u_slice.u_ram.u_ram/wd_in[10]
+   pass slew/func/SS: 0 pins over; worst g_link[3].u_link.job_seen[79]$_DFFE_PP_/SE 0.3105 ns (at most 0.32)
+   pass slew/func/TT: 43.585 ps (at most 60), u_bank_field.g_write_half[0].addr[3]$_DFFE_PP_/CLK; 0 of 13139 pins over
+   pass port_skew/func/FF/core_clk: 0.011979 ns (at most 0.05), ...; 0 of 243 port registers over
+   pass drop/VDD: 1.4363 % (at most 2.5), 10.1 mV at u_desc_store.u_ram.u_ram (10.466, 120.96)
+   pass drop/VSS: 1.3757 % (at most 2.5), 9.63 mV at u_desc_store.u_ram.u_ram (10.466, 120.576)
+   pass lines: 99.588 % (at least 90), 1934 of 1942 covered; ...
+   pass branches: 99.544 % (at least 90), 874 of 878 covered; ...
+   pass all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   pass control: 100 % (at least 70), 20 of 20 caught (4 others proved equivalent)
+   pass die_area_um2: 84940 (at most 85000)
+
+``ulp_port``, whole run with its figures recorded, in the same release run,
+layout of run ``port-10`` rebuilt::
+
+   PASS  design       14 of 14 items passed, 87 s
+   PASS  rtl          6 of 6 items passed, 116 s
+   PASS  electrical   13 of 13 items passed, 122 s
+   PASS  slack        48 of 48 items passed, 125 s
+   PASS  lvs          7 of 7 items passed, 144 s
+   PASS  routing      5 of 5 items passed, 159 s
+   PASS  clocks       16 of 16 items passed, 333 s
+   PASS  bench        16 of 16 items passed, 1157 s
+   PASS  drc          3 of 3 items passed, 1250 s
+   PASS  coverage     3 of 3 items passed, 1372 s
+   PASS  gatesim      24 of 24 items passed, 1600 s
+   PASS  mutants      2 of 2 items passed, 1650 s
+   PASS  ir           2 of 2 items passed, 1698 s
+   SIGNOFF PASS ulp_port: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Items behind those lines::
+
+   pass setup/func/SS: 0.14678 ns (at least 0), reg_wdata[22] to u_regs.wdata_q[22]$_DFFE_PP_/D
+   pass hold/func/FF: 0.018352 ns (at least 0), reg_wdata[20] to u_regs.wdata_q[20]$_DFFE_PP_/D
+   pass drop/VDD: 0.35671 % (at most 0.5), 2.5 mV at u_fifo.u_ram.u_ram (53.212, 68)
+   pass drop/VSS: 0.31557 % (at most 0.5), 2.21 mV at u_fifo.u_ram.u_ram (53.212, 68)
+   pass lines: 100 % (at least 90), 698 of 698 covered
+   pass branches: 100 % (at least 90), 328 of 328 covered
+   pass all: 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent)
+   pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+Each level then under the release bars (``signoff run --release``), on the same tree and layouts, with every recorded figure compared::
+
+   ulp_port: PASS  record       16 of 16 items passed, 0 s
+   ulp_port: SIGNOFF PASS ulp_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   ulp_top:  PASS  record       16 of 16 items passed, 0 s
+   ulp_top:  SIGNOFF PASS ulp_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Earlier runs
+------------
 
 ``ulp_top``, whole run (``signoff run signoff/ulp_top.toml --record``) on
 commit ``5bb9f11``, layout of run ``top-43``, with the partition of run

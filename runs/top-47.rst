@@ -1,5 +1,5 @@
 top-44 to top-47: the group move with delays at the early gates (review R8)
-==========================================================================
+===========================================================================
 
 Run ``top-42`` found that moving each bank group's request and write
 registers over the pair channel that faces its half row's first write stage
