@@ -39,17 +39,27 @@ if {[info exists eco_clock_max_slew]} {
 
 # The functional constraints hold scan_en at 0, which hides the slew on the scan-enable
 # tree from the repair, and sign-off checks the slew of every pin in each mode. The
-# repair runs with scan_en free, so that it also sees shift paths' hold.
+# first repair runs with scan_en free, so that it also sees that tree.
 unset_case_analysis [get_ports scan_en]
+set_max_transition $eco_max_slew [current_design]
 set margins [list -hold_margin $eco_hold_margin]
 if {[info exists eco_setup_margin]} {
   lappend margins -setup_margin $eco_setup_margin
 }
-repair_routed_timing {*}$margins -extract_args $extraction \
-  -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -droute_time_limit $route_time_limit -output_drc $::env(STAGE_OUT).drc.rpt]
+set route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -droute_time_limit $route_time_limit -output_drc $::env(STAGE_OUT).drc.rpt]
+unset_dont_use $hold_cells
+repair_routed_timing {*}$margins -extract_args $extraction -route_args $route_args
+
+# With scan_en free the timer takes the scan flops' default clock-to-QN arcs, which are
+# slower than those of either mode: an ingest pair read +12.3 ps of hold there and
+# -2.2 ps with scan_en at 0 (scratch run). Each mode's hold is repaired in its own view.
+foreach scan_enable {1 0} {
+  set_case_analysis $scan_enable [get_ports {scan_en test_mode}]
+  repair_routed_timing {*}$margins -extract_args $extraction -route_args $route_args
+}
+set_dont_use $hold_cells
 check_wiring
-set_case_analysis 0 [get_ports scan_en]
 
 extract_parasitics {*}$extraction
 write_spef $::env(STAGE_OUT).spef

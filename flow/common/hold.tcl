@@ -23,7 +23,9 @@ set_wire_rc -clock -layers $cts_wire_layers
 # the slow corner.
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(STAGE_OUT).before.rpt
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

@@ -52,12 +52,15 @@ proc detach_macro_clocks {{macro_pins {}}} {
 }
 
 # Each pin goes onto the leaf net, among those of its former flops, whose driver is nearest.
+# With lead above 0, the own buffer is fed that many levels further up the tree, but never
+# from above the clock gate of its region, so that the macro is clocked a buffer stage or
+# more ahead of its registers.
 # With own_buffer set, the pin gets a buffer of its own instead: a twin of that leaf's
 # driver on the same input net, placed beside the pin, so that the macro's clock arrives
 # with the leaf's registers while its pin load stays off the leaf. An SRAM's clock pin
 # loads 25 fF, twice the 22 registers of a bank-row leaf, and two of them on one leaf
 # drove its registers' clock slew to 128 ps at the slow corner (run top-40).
-proc attach_macro_clocks {detached {own_buffer 0}} {
+proc attach_macro_clocks {detached {own_buffer 0} {lead 0}} {
   set block [ord::get_db_block]
   foreach entry $detached {
     lassign $entry inst mterm net_name sinks
@@ -95,6 +98,22 @@ proc attach_macro_clocks {detached {own_buffer 0}} {
       error "macro clock: leaf driver [$leaf_driver getName] has [llength $inputs] signal inputs, not 1"
     }
     set feed [[lindex $inputs 0] getNet]
+    for {set step 0} {$step < $lead} {incr step} {
+      set upper [$feed getFirstOutput]
+      if {$upper eq "NULL"} {
+        error "macro clock: no driver $step levels above [$leaf_driver getName]"
+      }
+      if {[string match ICG* [[[$upper getInst] getMaster] getName]]} {
+        break
+      }
+      set upper_inputs [lmap term [[$upper getInst] getITerms] {
+        expr {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK} ? $term : [continue]}
+      }]
+      if {[llength $upper_inputs] != 1} {
+        error "macro clock: [[$upper getInst] getName] has no single clock input"
+      }
+      set feed [[lindex $upper_inputs 0] getNet]
+    }
     set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]"
     set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
     set net [odb::dbNet_create $block "${name}_net"]
@@ -118,6 +137,6 @@ proc attach_macro_clocks {detached {own_buffer 0}} {
     $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
     puts "macro clock: [$inst getName]/[$mterm getName] on $name, a [[$leaf_driver getMaster] getName]\
-      beside the pin, fed like [$leaf_driver getName] of [$best getName]"
+      beside the pin, fed from [$feed getName], up to $lead levels above [$leaf_driver getName] of [$best getName]"
   }
 }

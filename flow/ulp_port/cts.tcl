@@ -17,6 +17,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -max_slew $cts_max_slew
 
 attach_macro_clocks $macro_clocks
+source $::env(FLOW_DIR)/common/scan_order.tcl
 
 # Port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1
@@ -35,7 +36,9 @@ report_clock_latency -digits 1 >> $::env(STAGE_OUT).skew.rpt
 
 repair_design
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

@@ -72,19 +72,28 @@ set cts_max_slew 60
 set clock_targets {core_clk 225 port_clk 160}
 set pad_buffer BUFx12f_ASAP7_75t_R
 set pad_tolerance 10.0
-# Hold reads a few ps worse in flat timing at the top than in the partition alone,
-# and the routed fast corner read 0.3 ps short at 10 ps (run port-5), so repair keeps
-# 20 ps in hand.
-set hold_margin 20
+# Hold repair aims 10 ps past zero. Sign-off read the routed partition's hold 1.7 ps
+# below the flow's, and flat timing reads a block's hold 4 to 6 ps below its own run
+# (release 1.0). At 20 ps the repair padded over half the scan-in links, whose hold
+# slack before repair is 12 to 25 ps at the fast corner (run port-10).
+set hold_margin 10
+# The kit's hold delay cells, kept out of every other step with the other xp cells,
+# serve the hold repair alone. One HB4xp67 holds about 34 ps at the fast corner,
+# where a BUFx2 holds 13, so a fix that took a chain of BUFx2 takes one cell.
+set hold_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 set route_bottom_layer M2
 set route_top_layer M5
 # A route that has not closed in 30 minutes is stopped with its violations left
 set route_time_limit 1800
-# The routed repair keeps 20 ps of hold at the fast corner. Without it the routed
-# partition missed hold by 1.2 ps at the fast corner on its first scan flop of the
-# port_clk chain (sign-off of run port-8).
-set eco_hold_margin 20
+# The routed repair keeps the same 10 ps, in each mode's own view. Run port-8 kept
+# 10 ps with scan_en free only and missed hold by 1.2 ps at sign-off on the first
+# scan flop of the port_clk chain, in shift mode.
+set eco_hold_margin 10
+# The routed repair holds every signal edge to 290 ps at the slow corner, 10% inside
+# the cells' 320 ps limit. The slowest edge of release 1.0 was 310.5 ps, on a scan
+# enable pin of the top (sign-off of run top-47).
+set eco_max_slew 290
 # The placer fills a gap only with a filler of its neighbours' Vt, so every flavour is given
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -129,7 +129,8 @@ foreach inst [concat $trunk_buffers $local_taps [lmap entry $gate_taps {lindex $
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -max_slew $cts_max_slew
 
-attach_macro_clocks $macro_clocks 1
+attach_macro_clocks $macro_clocks 1 $sram_clock_lead
+source $::env(FLOW_DIR)/common/scan_order.tcl
 
 # Delay at early regional gates
 # The tree builder balances the regions on estimated wires, and after routing some

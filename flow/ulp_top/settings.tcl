@@ -165,6 +165,13 @@ set regional_gates {
   u_clock_ctrl.g_group_gate\\[3\\].u_gate.u_icg
 }
 set sram_clock_pins {fakeram_256x128/clk fakeram7_128x64/clk}
+# Each SRAM's own clock buffer hangs on the output of its region's gate, ahead of the
+# tree below it. The macros' typical-only views ask 50 ps of hold on every input at
+# every corner, and the write stage registers sit on the trunk taps' trees, which run
+# up to 48 ps ahead of the bank groups' leaves at the fast corner, so every write data
+# bit took hold cells (1,619 of release 1.0's 11,837). Setup into the SRAMs had 193 ps
+# to spare at the slow corner, and their read data 645 ps.
+set sram_clock_lead 3
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_wire_layers {M5 M6}
@@ -173,8 +180,13 @@ set cts_wire_layers {M5 M6}
 # (run top-34); at 25 ps they came to 65 and 94 ps (run top-35).
 set cts_max_skew 25
 set cts_max_slew 60
-# The partition keeps 20 ps of hold in hand for flat timing, and the top does the same
-set hold_margin 20
+# Hold repair aims 10 ps past zero, as in the partition. Sign-off read the routed
+# top's hold 3.2 ps above the flow's (release 1.0).
+set hold_margin 10
+# The kit's hold delay cells, kept out of every other step with the other xp cells,
+# serve the hold repair alone. One HB4xp67 holds about 34 ps at the fast corner,
+# where a BUFx2 holds 13, so a fix that took a chain of BUFx2 takes one cell.
+set hold_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Global route
 # M2 and M3 carry the cells' pin access and keep more in hand. M4 to M7 take the
@@ -186,10 +198,15 @@ set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_bottom_layer M2
 set route_top_layer M7
 set route_time_limit 2400
-# Routed repair keeps 20 ps of hold at the fast corner. Flat timing, which reads the
-# partitions' own parasitics, found up to 15 ps less than the top's own session did
-# at 10 ps (runs top-36 to top-38).
-set eco_hold_margin 20
+# The routed repair keeps the same 10 ps, in each mode's own view. Flat timing found
+# up to 15 ps less than the top's own session at 10 ps in runs top-36 to top-38, while
+# it resolved the port budgets over the partitions' registers too; 13 ps of that went
+# with commit 7b74480.
+set eco_hold_margin 10
+# The routed repair holds every signal edge to 290 ps at the slow corner, 10% inside
+# the cells' 320 ps limit. The slowest edge of release 1.0 was 310.5 ps, on a scan
+# enable pin of the top (sign-off of run top-47).
+set eco_max_slew 290
 # Setup keeps 15 ps in hand as well. The ingest's energy stage ends paths from
 # registers of two taps, and the hold buffers on the short one took its long one
 # from +40.4 ps at route to +4.1 ps in flat timing; with the margin it kept +16.4 ps
