@@ -102,3 +102,18 @@ ulp_top-measure: $(TOP_MEASURE)/clocks.metrics $(PORT_DEF) $(TOP_DEF)
 flat-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_OUT)/$(mode).$(corner).metrics))
 	@python3 flow/measure/flat_timing.py --folder $(FLAT_OUT) | tee $(FLAT_OUT)/flat_timing.txt
 OWN_CHECKS += ulp_port-measure ulp_top-measure flat-timing
+
+# Power by class of each level, from the power table of its sign-off run and its final
+# DEF. It needs a sign-off run of both levels first, so it stays out of OWN_CHECKS.
+# POWER_SIGNOFF names the folder of another run.
+POWER_SIGNOFF ?= $(BUILD)/signoff
+.PHONY: power-split
+power-split: $(PORT_FINAL).def $(TOP_FINAL).def
+	@mkdir -p $(BUILD)/measure; status=0; \
+	python3 flow/measure/power_split.py --tsv $(POWER_SIGNOFF)/ulp_port/power/instances.tsv --def $(PORT_FINAL).def \
+	  --config signoff/ulp_port.toml > $(BUILD)/measure/power_split.txt || status=1; \
+	echo >> $(BUILD)/measure/power_split.txt; \
+	python3 flow/measure/power_split.py --tsv $(POWER_SIGNOFF)/ulp_top/power/instances.tsv --def $(TOP_FINAL).def \
+	  --config signoff/ulp_top.toml --block ulp_port=$(POWER_SIGNOFF)/ulp_port/report.json \
+	  >> $(BUILD)/measure/power_split.txt || status=1; \
+	cat $(BUILD)/measure/power_split.txt; exit $$status
