@@ -117,8 +117,9 @@ Hand-off files
 ``make handoff`` writes every file below into ``build/handoff/ulp_top/`` and
 ``build/handoff/ulp_port/`` from the final layouts, and rebuilds any stage
 whose inputs changed. The files of this hand-off were made by ``make
-handoff`` in the release run. ``LEVEL`` stands
-for ``ulp_top`` or ``ulp_port``.
+handoff`` in the release run, except the scan chain files, which were added
+after it and written from the same final netlists (see Test). ``LEVEL``
+stands for ``ulp_top`` or ``ulp_port``.
 
 .. list-table::
    :header-rows: 1
@@ -158,6 +159,11 @@ for ``ulp_top`` or ``ulp_port``.
      - pin order: every signal pin with its edge, its rank along the edge,
        layer and centre, checked against the LEF
      - ``flow/handoff/pin_order.py``, final DEF
+   * - ``LEVEL.scan.txt``
+     - scan chains: a summary table of the chains, then each chain's flops
+       in shift order with the inversion at each scan input and, at the top,
+       the regional gate behind each flop and the links between regions
+     - ``flow/handoff/scan_chains.py``, final netlists
    * - ``ulp_top.trunk.txt``
      - trunk plan as built: routing rule, trunk buffers with their wires on
        each layer, branch buffers, every tap with its arrival, each regional
@@ -440,6 +446,113 @@ The block has 12 scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. Each
 chain stays inside one clock domain, so the chip can shift all of them at once
 without lockup latches between them. The assignment of chains to partitions
 and domains is in the interface specification, section "Scan and test".
+
+Chains 0 to 7 are the partitions' own chains, and the top adds no flop to
+them. ``ulp_top.scan.txt`` lists each of them as one stop, such as
+``u_port0/chain 0``, and ``ulp_port.scan.txt`` gives the flops inside. The
+order of the flops along a chain follows the flow's chain order and can
+change with every layout, so it is given by the scan chain file of the
+layout handed over, not by these notes.
+
+Each file begins with a summary table, one row a chain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Column
+     - Meaning
+   * - ``chain``, ``scan_in``, ``scan_out``
+     - the chain's index and its two pins
+   * - ``clock``
+     - the clock pin that reaches every flop of the chain, through clock
+       gates and buffers (``core_clk``, ``port_clkP`` or ``ring_clk`` at the
+       top, ``core_clk`` or ``port_clk`` in the partition)
+   * - ``length``
+     - scan flops from ``scan_in`` to ``scan_out``, the partitions' flops
+       included
+   * - ``inverted_out``
+     - 1 when ``scan_out`` returns the ``scan_in`` data inverted
+   * - ``lockup``
+     - lockup latches on the chain, ``none`` on every chain
+   * - ``crossings``
+     - links between two clock regions of ``core_clk`` (``-`` in the
+       partition, which has no regional gate)
+
+Then comes each chain in shift order, from the flop next to ``scan_in``, one
+line a stop with its instance name, its ``inverted`` bit and at the top its
+region. The region is the regional gate
+(``u_clock_ctrl.g_part_gate[N].u_gate.u_icg`` or
+``u_clock_ctrl.g_group_gate[N].u_gate.u_icg``, written as ``g_part_gate[N]``
+or ``g_group_gate[N]``) behind which the flop sits, or ``none`` for a flop on
+the trunk taps or off ``core_clk``. Above the order, each crossing is listed
+with the two flops of its link. For example, chain 8 of the release 1.0 top
+reads::
+
+   chain 8: scan_in[8] to scan_out[8] on core_clk, 4307 flops, scan_out inverted 1, no lockup latch
+   crossings: 1
+     at stop  4266: g_link[0].u_link.job_seen[42]$_DFFE_PP_ (none) to u_bank_field.g_bank[0].g_present.u_slice.read_owner[1]$_DFF_P_ (g_group_gate[0])
+    stop  inverted  region           instance
+       1         0  none             u_ingest.queue[3][21]$_DFFE_PP_
+       2         1  none             u_ingest.previous_slot[3]$_DFFE_PP_
+
+The ASAP7 scan flop (``SDFH``) has only a ``QN`` output, so every flop
+inverts the data that it passes on, and a link can also pass an inverter
+that repair put there. The ``inverted`` bit of a stop is the parity of all
+these inversions from ``scan_in`` to that stop's scan input. A flop
+therefore loads the bit shifted in at ``scan_in`` exclusive-ORed with its
+``inverted`` bit, and its state reaches ``scan_out`` exclusive-ORed with
+its own ``inverted`` bit and with the chain's ``inverted_out``. At the top,
+the bit of a partition stop is the parity at the partition's ``scan_in``,
+and the flops inside add their bits from the partition's file.
+
+No chain holds a lockup latch, and a link passes only buffers and
+inverters. The files are written only when every chain runs from its
+``scan_in`` to its own ``scan_out`` on one clock, with every scan flop on
+exactly one chain.
+
+A ``core_clk`` chain of the top can still cross from one clock region to
+another, between two regional gates or between a gate and the trunk taps.
+Such a link is an ordinary shift path and not a clock crossing, because
+every region of ``core_clk`` is fed from the same clock pin and in shift
+mode the regional gates pass the clock (their test enable is ``scan_en``). What the link
+sees is the skew between the two regions, and hold buffers on it keep its
+hold at the fast corner. The hold stage puts them in after the clock trees,
+and the routed hold repair adds to them on the routed wires, with
+``scan_en`` free so that it times the shift paths too. The release 1.0
+netlists have these crossings, each between a bank group's gate and the
+trunk taps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 18 50
+
+   * - Chain
+     - Clock
+     - Crossings
+     - Between the trunk taps and
+   * - 8
+     - ``core_clk``
+     - 1
+     - ``g_group_gate[0]``
+   * - 9
+     - ``core_clk``
+     - 215
+     - ``g_group_gate[0]`` (53), ``g_group_gate[1]`` (162)
+   * - 10
+     - ``core_clk``
+     - 160
+     - ``g_group_gate[2]`` (110), ``g_group_gate[3]`` (50)
+
+Every other chain has none. Chains 0 to 7 sit wholly behind their
+partition's gate or on its ``port_clkP``, and chain 11 is on ``ring_clk``.
+The counts come from ``flow/handoff/scan_chains.py`` run on the final
+netlists of the release 1.0 layout (runs ``port-10`` and ``top-47``).
+
+.. note::
+
+   To be updated: the crossing counts above are those of the release 1.0
+   layout and will be replaced by those of the release 1.1 layout.
 
 Registers
 ---------

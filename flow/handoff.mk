@@ -66,12 +66,12 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # Hand-off
 # GDS, abstract, Liberty by corner, netlist, SPEF and the constraints of each mode as timed
-# on the routed layout, with every port budget resolved against its clock tree, and the
-# pin order of each level and the top's trunk plan as built
+# on the routed layout, with every port budget resolved against its clock tree, the pin
+# order and scan chains of each level, and the top's trunk plan as built
 HANDOFF = $(BUILD)/handoff
 HANDOFF_MODES = func shift
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
-  .v .spef $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) .pins.txt $(HANDOFF_TEXT_$(1)))
+  .v .spef $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) .pins.txt .scan.txt $(HANDOFF_TEXT_$(1)))
 HANDOFF_TEXT_ulp_top = .trunk.txt
 # The trunk plan takes its arrivals from the clock session of the final top, which the
 # measurement rules run
@@ -94,6 +94,11 @@ $(HANDOFF)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/final/$(1).odb $(call sdc_inputs,$(1))
 $(HANDOFF)/$(1)/$(1).pins.txt: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/views/$(1).lef flow/handoff/pin_order.py
 	@mkdir -p $$(@D)
 	python3 flow/handoff/pin_order.py --def $(BUILD)/$(1)/final/$(1).def --lef $(BUILD)/$(1)/views/$(1).lef --out $$@
+$(HANDOFF)/$(1)/$(1).scan.txt: $(BUILD)/$(1)/final/$(1).odb $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/final/$(block).odb) \
+  flow/handoff/scan_chains.py checks/scan_shift.py checks/netlist.py
+	@mkdir -p $$(@D)
+	python3 flow/handoff/scan_chains.py --top $(1) --netlist $(BUILD)/$(1)/final/$(1).v \
+	  $(foreach block,$(BLOCKS_$(1)),--block $(BUILD)/$(block)/final/$(block).v) $$(addprefix --clock ,$$(CLOCKS_$(1))) --out $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
