@@ -119,8 +119,12 @@ ulp_port-final: $(PORT_FINAL).odb
 # Top clock trees, routing and the final layout. Hold repair reads the partition's
 # fast view in place of its slow one.
 TOP_FINAL = $(BUILD)/ulp_top/final/ulp_top
-$(BUILD)/ulp_top/cts.stamp: $(BUILD)/ulp_top/place.odb $(LEVEL_LIBS_ulp_top) FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/common/macro_clock.tcl flow/ulp_top/settings.tcl flow/ulp_top/cts.tcl flow/ulp_top/clock_procs.tcl $(LEVEL_LIBS_ulp_top) $(LAYOUT_HOOKS_ulp_top))
+$(BUILD)/ulp_top/cts.stamp: $(BUILD)/ulp_top/place.odb $(LEVEL_LIBS_ulp_top) $(BUILD)/ulp_top/gate_delays.tcl FORCE
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/common/macro_clock.tcl flow/ulp_top/settings.tcl flow/ulp_top/cts.tcl flow/ulp_top/clock_procs.tcl $(LEVEL_LIBS_ulp_top) $(LAYOUT_HOOKS_ulp_top) $(BUILD)/ulp_top/gate_delays.tcl)
+$(BUILD)/ulp_top/cts.odb: $(BUILD)/ulp_top/cts.stamp
+	$(call run_pnr,flow/ulp_top/cts.tcl,$(BUILD)/ulp_top/cts.log,$(call layout_env,ulp_top) \
+	  GATE_DELAYS=$(abspath $(BUILD)/ulp_top/gate_delays.tcl) \
+	  STAGE_IN=$(abspath $(BUILD)/ulp_top/place) STAGE_OUT=$(abspath $(BUILD)/ulp_top/cts))
 $(BUILD)/ulp_top/hold.stamp: $(BUILD)/ulp_top/cts.odb $(VIEWS)/ulp_port_fast.lib FORCE
 	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) flow/ulp_top/settings.tcl flow/common/hold.tcl $(VIEWS)/ulp_port_fast.lib $(LAYOUT_HOOKS_ulp_top),$(FAST_LIBS))
 $(BUILD)/ulp_top/hold.odb: $(BUILD)/ulp_top/hold.stamp
@@ -245,3 +249,7 @@ include checks/checks.mk
 
 # Measurements on the routed databases (kept last: they read PORT_FINAL and LEVEL_LEFS_ulp_top)
 include flow/measure/measure.mk
+
+# Delay buffers at the top's regional gates, from a trial of its clock tree (after the
+# measurements, whose clock session it reuses)
+include flow/ulp_top/gate_delays.mk

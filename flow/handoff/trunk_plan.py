@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The top's core_clk trunk as built, from the final DEF and the clock measurement session."""
+"""The top's core_clk trunk as built, from the final DEF, the clock measurement session and the gate delay report."""
 
 import argparse
 import re
@@ -8,8 +8,10 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "measure"))
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "ulp_top"))
 from check_layout import lef_sizes  # noqa: E402
-from clocks import Missing as Unreadable, number, read_table as read_rows  # noqa: E402
+from clocks import Missing as Unreadable, number, read_sinks, read_table as read_rows  # noqa: E402
+from gate_delays import REPORT_COLUMNS  # noqa: E402
 
 # Names that the clock tree stage gives the trunk
 CLOCK_PIN = "core_clk"
@@ -157,6 +159,35 @@ def read_session(prefix):
     return metrics, arrivals, gates
 
 
+def read_gate_delays(path):
+    """Rows of the gate delay stage's report: each regional gate, then the local taps."""
+    if not Path(path).is_file():
+        raise Unreadable(f"no file {path}")
+    lines = Path(path).read_text().splitlines()
+    starts = [index for index, line in enumerate(lines) if line.split() == REPORT_COLUMNS]
+    if len(starts) != 1:
+        raise Unreadable(f"{path}: {len(starts)} tables of regional gates, expected one")
+    rows = []
+    for line in lines[starts[0] + 1:]:
+        if not line.strip():
+            break
+        cells = line.split()
+        if len(cells) != len(REPORT_COLUMNS):
+            raise Unreadable(f"{path}: unreadable line '{line}'")
+        row = dict(zip(REPORT_COLUMNS, cells))
+        if not row["buffers"].isdigit():
+            raise Unreadable(f"{path}: {row['region']} has '{row['buffers']}' buffers")
+        row["buffers"] = int(row["buffers"])
+        for column in ("trial_latest", "trial_earliest", "delay", "predicted_latest", "predicted_earliest"):
+            row[column] = number(row[column], f"{path}: {row['region']} {column}")
+        rows.append(row)
+    gates = {row["gate"]: row for row in rows if row["gate"] != "-"}
+    local = [row for row in rows if row["gate"] == "-"]
+    if len(gates) != 2 * REGION_COUNT or len(local) != 1:
+        raise Unreadable(f"{path}: {len(gates)} regional gates and {len(local)} local tap rows")
+    return gates, local[0]
+
+
 def connectivity(layout):
     driver = {}
     loads = {}
@@ -185,13 +216,21 @@ def main():
     parser.add_argument("--session", required=True, help="output prefix of the clock measurement session")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for the cells' sizes")
+    parser.add_argument("--gate-delays", help="report of the gate delay stage "
+                        "(by default gate_delays.rpt beside the top's stages, the folder above the final DEF's)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    gate_delays = args.gate_delays or Path(args.def_path).resolve().parent.parent / "gate_delays.rpt"
 
     try:
         tech = read_tech(args.tech_lef)
         sizes = lef_sizes(args.lef)
         metrics, arrivals, gates = read_session(args.session)
+        chosen, local_taps_trial = read_gate_delays(gate_delays)
+        final = {}
+        for sink in read_sinks(args.session):
+            if sink["clock"] == "core_clk" and sink["kind"] == "register":
+                final.setdefault(sink["region"], []).append(sink["late"])
         layout = read_layout(args.def_path)
         dbu = layout["dbu"]
         components = layout["components"]
@@ -364,6 +403,36 @@ def main():
         tables.append(("regional clock gates: delay buffers after the tap, clock-pin latency and enable setup slack",
                        ["region", "gate", "x", "y", "tap", "delay_buffers", "clk_late", "clk_early",
                         "enable_setup_slack", "enable_register", "register_clk_late"], rows))
+
+        # Counts against the trial they were chosen from and the final top
+        rows = []
+        spans = {"trial": [], "predicted": [], "final": []}
+        for row in sorted(gate_rows, key=lambda row: (row["region"].startswith("bank"), row["region"])) + [None]:
+            entry = local_taps_trial if row is None else chosen.get(row["gate"])
+            if entry is None:
+                raise Unreadable(f"{gate_delays}: no counts for {row['gate']}")
+            if row is not None and entry["buffers"] != row["delays"]:
+                raise Unreadable(f"{row['gate']}: {row['delays']} delay buffers in {args.def_path}, "
+                                 f"{entry['buffers']} chosen in {gate_delays}")
+            registers = final.get("-" if row is None else row["gate"])
+            if not registers:
+                raise Unreadable(f"the session has no core_clk register behind {entry['region']}")
+            figures = {"trial": (entry["trial_latest"], entry["trial_earliest"]),
+                       "predicted": (entry["predicted_latest"], entry["predicted_earliest"]),
+                       "final": (max(registers), min(registers))}
+            for key, pair in figures.items():
+                spans[key].append(pair)
+            rows.append([entry["region"], entry["buffers"], f"{entry['delay']:.1f}"] +
+                        [f"{value:.1f}" for key in spans for value in figures[key]])
+        tables.append((f"gate delay buffers as chosen from the routed trial without them ({Path(gate_delays).name}): "
+                       "latest and earliest register behind each gate in the trial, as predicted with the buffers, "
+                       "and in the final top",
+                       ["region", "delay_buffers", "predicted_delay", "trial_latest", "trial_earliest",
+                        "predicted_latest", "predicted_earliest", "final_latest", "final_earliest"], rows))
+        tables.append(("core_clk skew across the domain, from the rows above",
+                       ["figure"] + list(spans),
+                       [["domain_skew"] + [f"{max(pair[0] for pair in spans[key]) - min(pair[1] for pair in spans[key]):.1f}"
+                                           for key in spans]]))
     except Unreadable as problem:
         print(f"trunk_plan: {problem}", file=sys.stderr)
         return 1
@@ -371,8 +440,8 @@ def main():
     out = Path(args.out)
     part = out.with_name(out.name + ".part")
     with part.open("w") as file:
-        file.write(f"# ulp_top core_clk trunk as built, from {Path(args.def_path).name} and the clock session "
-                   f"{Path(args.session).name} (mode {metrics['mode']})\n")
+        file.write(f"# ulp_top core_clk trunk as built, from {Path(args.def_path).name}, the clock session "
+                   f"{Path(args.session).name} (mode {metrics['mode']}) and {Path(gate_delays).name}\n")
         file.write(f"# arrivals in ps of a rising edge at the {CLOCK_PIN} pin, {metrics['corner']} corner "
                    f"({CORNERS[metrics['corner']]}), {metrics['clocks']} clocks on extracted parasitics; "
                    "late and early with the constraints' 5% derate\n")

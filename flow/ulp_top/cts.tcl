@@ -134,11 +134,24 @@ source $::env(FLOW_DIR)/common/scan_order.tcl
 
 # Delay at early regional gates
 # The tree builder balances the regions on estimated wires, and after routing some
-# partition gates come out early by more than the domain's skew allows. The routed
-# clock session shows by how much, and buffers between the tap and the gate's clock
-# pin add it back. They go in after the tree, so the rest of it stays as built.
+# gates come out early by more than the domain's skew allows. Buffers between the tap
+# and the gate's clock pin add the delay back, by the counts that gate_delays.py
+# chose from a routed trial of this tree without them (GATE_DELAYS, or none for the
+# trial itself). They go in after the tree, so the rest of it stays as built.
+if {![info exists ::env(GATE_DELAYS)]} {
+  error "cts: GATE_DELAYS names neither a counts file nor none"
+}
+if {$::env(GATE_DELAYS) eq "none"} {
+  set gate_tap_delays {}
+} else {
+  source $::env(GATE_DELAYS)
+}
+puts "cts: gate delay buffers $gate_tap_delays"
 set delay_nets {}
 foreach {index count} $gate_tap_delays {
+  if {$index >= [llength $gate_taps] || $count > $gate_delay_max} {
+    error "cts: $count delay buffers at regional gate $index, of [llength $gate_taps] gates and at most $gate_delay_max"
+  }
   lassign [lindex $gate_taps $index] gate tap tap_net
   set clock_pin [$gate findITerm CLK]
   set point [inst_point $gate]
