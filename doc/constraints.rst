@@ -443,6 +443,19 @@ leave those four pins out.
 An asynchronous reset input has no input delay. Its path to the reset pins of
 its synchronizers is bounded by the same 1000 ps, counted from the pin.
 
+The sign-off crossing check lists each ``port_rstP_n`` of the top as a
+crossing "listed with a reason, and not verified", since its entry in
+``signoff/ulp_top.toml`` has the scheme ``other``: the pin feeds a hardened
+block and a synchronizer at once. Three things stand in for that check. The
+partition's own sign-off checks the reset synchronizers behind its
+``port_rst_n`` pin under the scheme ``reset``. At the top the one other load
+is ``u_port_reset_watch`` in the port's link, a reset synchronizer on
+``core_clk`` whose output only keeps the partition's clock region awake, and
+its path from the pin is bounded by the 1000 ps above. The testbench runs
+``reset_core+reset_port`` and ``reset_gated`` assert each port reset alone in
+mid-traffic and check the first job after it (verification document, "Runs
+with their own stimulus").
+
 Sign-off configuration
 ----------------------
 

@@ -184,6 +184,13 @@ dict for {chain_clock chains} $clock_chains {
   foreach chain $chains {
     set part [lrange $order 0 [expr {$length - 1}]]
     set order [lrange $order $length end]
+
+    # A chain that ends on a synchronizer's first stage would carry its metastable
+    # output to the scan-out port, so such a flop trades places with the one before it
+    if {[string match {*.stage1$*} [[lindex $part end] getName]]} {
+      set part [concat [lrange $part 0 end-2] [lindex $part end] [lindex $part end-1]]
+      puts "scan order: chain $chain would end on [[lindex $part end-1] getName], moved back one place"
+    }
     set previous $start_net($chain)
     set links 0
     set shared 0

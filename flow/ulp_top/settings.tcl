@@ -147,13 +147,16 @@ set trunk_width *1
 set trunk_spacing_rule *2
 set tap_buffer BUFx12f_ASAP7_75t_SL
 
-# Buffers between a regional gate's tap and its clock pin, by the gate's place in
-# regional_gates. The counts are read from the routed clock session of this netlist
-# and floorplan (run top-46, with the counts of run top-45: partition 3 was clocked
-# 38 ps after partition 0 with two buffers fewer, partitions 1 and 2 within 6 ps of
-# it), and have to be read again after any change that moves the trees.
+# Buffers between a regional gate's tap and its clock pin. gate_delays.py chooses up to
+# gate_delay_max of them at each gate from a routed trial of the tree without them, and
+# keeps the predicted skews gate_delay_margin ps inside the specification's limits. On
+# the release placement its Liberty model came within 2 ps of routed chains of one to
+# three buffers, but the routed repair also moved the trees above the taps: against the
+# trial's arrivals plus the predicted delay, a region's latest or earliest register came
+# out up to 5.7 ps on the side that widens the skew, so each end of the domain gets 6 ps.
 set gate_delay_buffer BUFx2_ASAP7_75t_L
-set gate_tap_delays {0 1 1 1 2 1}
+set gate_delay_max 3
+set gate_delay_margin 12
 set regional_gates {
   u_clock_ctrl.g_part_gate\\[0\\].u_gate.u_icg
   u_clock_ctrl.g_part_gate\\[1\\].u_gate.u_icg
@@ -213,8 +216,9 @@ set eco_max_slew 290
 # and hold +6.1 ps (scratch run of top-41).
 set eco_setup_margin 15
 # Sign-off limits register clock slew to 60 ps at the typical corner, which the flow
-# does not load. At the slow corner the routed clock pins' slews ran 1.42 times the
-# typical ones (run top-40: 128.3 ps against 90.2 at the worst pin), so the routed
-# tree repair aims at 75 ps there.
-set eco_clock_max_slew 75
+# does not load, so the routed tree repair aims at 60 ps at the slow corner. Where a
+# buffer's edge sets the slew, the slow corner's runs 1.42 times the typical one (run
+# top-40: 128.3 ps against 90.2), but on a long leaf wire the two are close: a bank
+# leaf of a scratch run of release 1.1 read 71.4 ps slow and 63.8 ps typical.
+set eco_clock_max_slew 60
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
