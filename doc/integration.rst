@@ -486,15 +486,14 @@ region. The region is the regional gate
 ``u_clock_ctrl.g_group_gate[N].u_gate.u_icg``, written as ``g_part_gate[N]``
 or ``g_group_gate[N]``) behind which the flop sits, or ``none`` for a flop on
 the trunk taps or off ``core_clk``. Above the order, each crossing is listed
-with the two flops of its link. For example, chain 8 of the release 1.0 top
-reads::
+with the two flops of its link. For example, chain 8 of the release 1.1 top reads::
 
    chain 8: scan_in[8] to scan_out[8] on core_clk, 4307 flops, scan_out inverted 1, no lockup latch
    crossings: 1
-     at stop  4266: g_link[0].u_link.job_seen[42]$_DFFE_PP_ (none) to u_bank_field.g_bank[0].g_present.u_slice.read_owner[1]$_DFF_P_ (g_group_gate[0])
+     at stop   597: u_bank_field.g_bank[1].g_present.u_slice.out_data[117]$_DFFE_PP_ (g_group_gate[0]) to u_energy.energy_low[189]$_DFFE_PP_ (none)
     stop  inverted  region           instance
-       1         0  none             u_ingest.queue[3][21]$_DFFE_PP_
-       2         1  none             u_ingest.previous_slot[3]$_DFFE_PP_
+       1         0  g_group_gate[0]  u_bank_field.g_bank[0].g_present.u_slice.out_data[0]$_DFFE_PP_
+       2         1  g_group_gate[0]  u_bank_field.g_bank[0].g_present.u_slice.out_data[1]$_DFFE_PP_
 
 The ASAP7 scan flop (``SDFH``) has only a ``QN`` output, so every flop
 inverts the data that it passes on, and a link can also pass an inverter
@@ -515,44 +514,40 @@ A ``core_clk`` chain of the top can still cross from one clock region to
 another, between two regional gates or between a gate and the trunk taps.
 Such a link is an ordinary shift path and not a clock crossing, because
 every region of ``core_clk`` is fed from the same clock pin and in shift
-mode the regional gates pass the clock (their test enable is ``scan_en``). What the link
-sees is the skew between the two regions, and hold buffers on it keep its
-hold at the fast corner. The hold stage puts them in after the clock trees,
-and the routed hold repair adds to them on the routed wires, with
-``scan_en`` free so that it times the shift paths too. The release 1.0
-netlists have these crossings, each between a bank group's gate and the
-trunk taps:
+mode the regional gates pass the clock (their test enable is ``scan_en``).
+What the link sees is the skew between the two regions. Hold cells on that
+link, when it needs them, hold it at the fast corner: the hold stage puts
+them in after the clock trees, and the routed repair adds to them on the
+routed wires in shift mode's own view (``scan_en`` and ``test_mode`` at 1).
+
+The chains are stitched again after the clock tree in the tree's order, so
+each region's flops follow one another and a chain crosses into a region
+once. The release 1.1 netlists (runs ``port-11`` and ``top-48``) have six
+crossings, where release 1.0's order by location had 376:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 20 18 50
+   :widths: 12 14 74
 
    * - Chain
-     - Clock
      - Crossings
-     - Between the trunk taps and
+     - Links (region of the first flop to region of the second)
    * - 8
-     - ``core_clk``
      - 1
-     - ``g_group_gate[0]``
+     - ``g_group_gate[0]`` to the trunk taps
    * - 9
-     - ``core_clk``
-     - 215
-     - ``g_group_gate[0]`` (53), ``g_group_gate[1]`` (162)
+     - 2
+     - the trunk taps to ``g_group_gate[1]``, ``g_group_gate[1]`` to the
+       trunk taps
    * - 10
-     - ``core_clk``
-     - 160
-     - ``g_group_gate[2]`` (110), ``g_group_gate[3]`` (50)
+     - 3
+     - the trunk taps to ``g_group_gate[2]``, ``g_group_gate[2]`` to
+       ``g_group_gate[3]``, ``g_group_gate[3]`` to the trunk taps
 
 Every other chain has none. Chains 0 to 7 sit wholly behind their
 partition's gate or on its ``port_clkP``, and chain 11 is on ``ring_clk``.
-The counts come from ``flow/handoff/scan_chains.py`` run on the final
-netlists of the release 1.0 layout (runs ``port-10`` and ``top-47``).
-
-.. note::
-
-   To be updated: the crossing counts above are those of the release 1.0
-   layout and will be replaced by those of the release 1.1 layout.
+The counts come from ``flow/handoff/scan_chains.py`` on the final netlists
+of the release 1.1 layout, whose scan chain files list each link.
 
 Registers
 ---------

@@ -360,15 +360,21 @@ near taps carry the delay as planned.
 
 The tree builder balances on estimated wires. Once routed, partitions 1 to 3
 came 20 to 36 ps before partition 0 (run ``top-44``), and the domain's skew
-was 107 ps. Delay buffers (BUFx2) between a gate's tap and its clock pin
-(``gate_tap_delays`` in the top's settings) make up the difference. They go
-in after the tree is built, so the rest of it stays as it was. The counts
-hold for one netlist and floorplan only: those that brought ``top-45`` to
-59 ps left ``top-46`` at 112 ps once a small RTL change had moved the
-placement. In the release layout (run ``top-47``) one buffer stands before
-each of the gates of partitions 0 to 2 and none before partition 3's, and
-the domain's skew is 58 ps. They have to be read again from the routed clock
-session after any change that moves the trees.
+was 107 ps. Delay buffers (BUFx2) between a gate's tap and its clock pin can
+make up such a difference. They go in after the tree is built, so the rest
+of it stays as it was. Counts read by hand hold for one netlist and
+floorplan only: those that brought ``top-45`` to 59 ps left ``top-46`` at
+112 ps once a small RTL change had moved the placement. The flow therefore
+chooses them itself. A trial of the tree without delay buffers runs from the
+same placement through routing and the routed repair, and
+``flow/ulp_top/gate_delays.py`` reads each gate's latest and earliest
+register arrival from the trial's clock session. It models one to three
+buffers at each gate from the slow corner's Liberty tables (within 2 ps of
+routed chains) and takes the fewest that keep the domain's skew, the bank
+row's skew and the insertion 12 ps inside their limits. On the release 1.0
+netlist the trial's skew is 60.5 ps, set at both ends by registers on the
+local taps, which no gate buffer can move, so it chooses none. Release 1.1
+needs none either, at 78.1 ps (run ``top-48``).
 
 The eight gate inputs do not all arrive within 20 ps, as the plan first had
 it. The four partition gates are clocked within 5 ps of each other and the
