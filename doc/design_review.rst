@@ -135,7 +135,9 @@ first full pass; every other row closes with the trial netlist.
        over a bank, not 690, and all three east-west bands there are 85 to 92%
        full, so no placement removes the overflow (run ``top-42``). The group
        registers over the facing pair channels took the route stage's
-       overflow from 23,198 to 14,232 tracks (run ``top-47``).
+       overflow from 23,198 to 14,232 tracks (run ``top-47``), and the hold
+       cells taken out for release 1.1 to 10,715 (run ``top-48``). Padding
+       the cells of the channel's fullest tiles raised it (run ``top-49``).
    * - R9
      - The insertion budget (535 ps) left out the 5% late derate (562 ps) and
        assumed a trunk of 0.57 ps/um over 460 um. At 0.65 ps/um it reaches

@@ -480,6 +480,31 @@ violations at the end of the route.
      - 14,232
      - 0
      - the layouts of ``top-47`` and ``port-10``, rebuilt bit for bit
+   * - ``port-11``
+     - final, GDS
+     - +112.7 routed, after eco
+     - 0
+     - +13.1, worst of both corners
+     - n.a.
+     - 0
+     - 87.80 x 83.16 um, 20,443 cells, 795 hold cells
+   * - ``top-48``
+     - final, GDS
+     - n.a. / n.a. / +49.5 routed
+     - 0
+     - +12.4 routed fast
+     - 10,715
+     - 0
+     - 428.60 x 198.18 um, 55,189 cells after trees, repair and routing,
+       1,541 hold cells
+   * - ``top-49``
+     - route stage's global route (padding in the channel's fullest tiles)
+     - n.a. / n.a. / n.a.
+     - n.a.
+     - n.a.
+     - 14,483
+     - n.a.
+     - 428.60 x 198.18 um
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -581,4 +606,6 @@ clock slew tries), ``top-40.rst`` (the layout signed off), ``port-10.rst``
 the east-west tracks go, review R8, with placement draws), ``top-43.rst`` (the
 trunk at the layers' own width), ``top-47.rst`` (the group move with delays
 at the early gates, runs ``top-44`` to ``top-47``, review R8),
-``release-1.0.rst`` (the release run).
+``release-1.0.rst`` (the release run), ``top-48.rst`` (hold cells at their
+causes, gate delays from the flow and review R8 again, runs ``port-11``,
+``top-48`` and ``top-49``).
