@@ -19,10 +19,16 @@ define run_synth
 	SYNTH_LIBS="$(SLOW_LIBS) $(call macro_libs,$(2))" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOX="$(BLACKBOX_$(2))" \
 	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) SYNTH_THREADS=$(THREADS) \
 	$(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; false)
+	@grep -h 'FLOW-040' $(1)/synth.log
 endef
 
-# Settings of the router's own, by level, which the layout stages source after the constraints
+# Settings and procedures of the router's own, by level, which the layout stages source
+# after the constraints. The top's file sources the procedures that both levels share.
+# LAYOUT_HOOK_INPUTS lists every file behind a level's hook, for the stages' stamps.
+LAYOUT_HOOKS_ulp_port = tools/layout_procs.tcl
 LAYOUT_HOOKS_ulp_top = tools/ulp_top.layout.tcl
+LAYOUT_HOOK_INPUTS_ulp_port = tools/layout_procs.tcl
+LAYOUT_HOOK_INPUTS_ulp_top = tools/ulp_top.layout.tcl tools/layout_procs.tcl
 
 # Layout stages: run_pnr SCRIPT LOG VARIABLES. The messages below are the timer's for a name
 # in the constraints that matches no port, pin, instance, net, clock or library cell.
