@@ -60,16 +60,15 @@ $(BUILD)/$(1)/synth.stamp: FORCE
 	$$(call stamp,$$@,$$(RTL_$(1)) $$(call sdc_inputs,$(1)) tools/synth.tcl tools/tools.mk,$$(DONT_USE) $$(SLOW_LIBS))
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth.stamp
 	$$(call run_synth,$(BUILD)/$(1)/synth,$(1),$$(abspath $$(SDC_$(1))),$$(abspath $$(RTL_$(1))))
-	@grep -h 'FLOW-040' $(BUILD)/$(1)/synth/synth.log
 
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/netlist.v $(LEVEL_LEFS_$(1)) $(LEVEL_LIBS_$(1)) FORCE
 	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $(LEVEL_LEFS_$(1)))
 $(BUILD)/$(1)/pdn.stamp: $(BUILD)/$(1)/floorplan.odb FORCE
 	$$(call stamp,$$@,$$< flow/$(1)/settings.tcl flow/$(1)/pdn.tcl)
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/pdn.odb FORCE
-	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/place.tcl $(LEVEL_LIBS_$(1)) $(LAYOUT_HOOKS_$(1)))
+	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/place.tcl $(LEVEL_LIBS_$(1)) $(LAYOUT_HOOK_INPUTS_$(1)))
 $(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/place.odb FORCE
-	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/groute.tcl $(LEVEL_LIBS_$(1)) $(LAYOUT_HOOKS_$(1)))
+	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/groute.tcl $(LEVEL_LIBS_$(1)) $(LAYOUT_HOOK_INPUTS_$(1)))
 
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.stamp
 	$$(call run_pnr,flow/$(1)/$$*.tcl,$(BUILD)/$(1)/$$*.log,$$(call layout_env,$(1)) \
@@ -90,22 +89,22 @@ PREVIOUS_cts = place
 PREVIOUS_hold = cts
 PREVIOUS_route = hold
 $(BUILD)/ulp_port/cts.stamp: $(BUILD)/ulp_port/place.odb FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/common/macro_clock.tcl flow/common/clock_pad.tcl flow/ulp_port/settings.tcl flow/ulp_port/cts.tcl)
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/common/macro_clock.tcl flow/common/clock_pad.tcl flow/ulp_port/settings.tcl flow/ulp_port/cts.tcl $(LAYOUT_HOOK_INPUTS_ulp_port))
 $(BUILD)/ulp_port/hold.stamp: $(BUILD)/ulp_port/cts.odb FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) flow/ulp_port/settings.tcl flow/common/hold.tcl,$(FAST_LIBS))
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) flow/ulp_port/settings.tcl flow/common/hold.tcl $(LAYOUT_HOOK_INPUTS_ulp_port),$(FAST_LIBS))
 $(BUILD)/ulp_port/hold.odb: $(BUILD)/ulp_port/hold.stamp
 	$(call run_pnr,flow/common/hold.tcl,$(BUILD)/ulp_port/hold.log,$(call layout_env,ulp_port) FAST_LIBS="$(FAST_LIBS)" \
 	  STAGE_IN=$(abspath $(BUILD)/ulp_port/cts) STAGE_OUT=$(abspath $(BUILD)/ulp_port/hold))
 $(BUILD)/ulp_port/route.stamp: $(BUILD)/ulp_port/hold.odb FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/ulp_port/settings.tcl flow/ulp_port/route.tcl)
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/ulp_port/settings.tcl flow/ulp_port/route.tcl $(LAYOUT_HOOK_INPUTS_ulp_port))
 $(BUILD)/ulp_port/eco.stamp: $(BUILD)/ulp_port/route.odb FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/ulp_port/settings.tcl flow/common/eco.tcl,$(FAST_LIBS))
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/ulp_port/settings.tcl flow/common/eco.tcl $(LAYOUT_HOOK_INPUTS_ulp_port),$(FAST_LIBS))
 $(BUILD)/ulp_port/eco.odb: $(BUILD)/ulp_port/eco.stamp
 	$(call run_pnr,flow/common/eco.tcl,$(BUILD)/ulp_port/eco.log,$(call layout_env,ulp_port) FAST_LIBS="$(FAST_LIBS)" \
 	  FAST_MACRO_LIBS="$(call macro_libs,ulp_port)" \
 	  STAGE_IN=$(abspath $(BUILD)/ulp_port/route) STAGE_OUT=$(abspath $(BUILD)/ulp_port/eco))
 $(BUILD)/ulp_port/final.stamp: $(BUILD)/ulp_port/eco.odb FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/ulp_port/settings.tcl flow/ulp_port/final.tcl)
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_port) $(FLOW_COMMON) flow/ulp_port/settings.tcl flow/ulp_port/final.tcl $(LAYOUT_HOOK_INPUTS_ulp_port))
 $(PORT_FINAL).odb: $(BUILD)/ulp_port/final.stamp
 	@mkdir -p $(dir $@)
 	$(call run_pnr,flow/ulp_port/final.tcl,$(BUILD)/ulp_port/final.log,$(call layout_env,ulp_port) \
@@ -120,27 +119,27 @@ ulp_port-final: $(PORT_FINAL).odb
 # fast view in place of its slow one.
 TOP_FINAL = $(BUILD)/ulp_top/final/ulp_top
 $(BUILD)/ulp_top/cts.stamp: $(BUILD)/ulp_top/place.odb $(LEVEL_LIBS_ulp_top) $(BUILD)/ulp_top/gate_delays.tcl FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/common/macro_clock.tcl flow/ulp_top/settings.tcl flow/ulp_top/cts.tcl flow/ulp_top/clock_procs.tcl $(LEVEL_LIBS_ulp_top) $(LAYOUT_HOOKS_ulp_top) $(BUILD)/ulp_top/gate_delays.tcl)
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/common/macro_clock.tcl flow/ulp_top/settings.tcl flow/ulp_top/cts.tcl flow/ulp_top/clock_procs.tcl $(LEVEL_LIBS_ulp_top) $(LAYOUT_HOOK_INPUTS_ulp_top) $(BUILD)/ulp_top/gate_delays.tcl)
 $(BUILD)/ulp_top/cts.odb: $(BUILD)/ulp_top/cts.stamp
 	$(call run_pnr,flow/ulp_top/cts.tcl,$(BUILD)/ulp_top/cts.log,$(call layout_env,ulp_top) \
 	  GATE_DELAYS=$(abspath $(BUILD)/ulp_top/gate_delays.tcl) \
 	  STAGE_IN=$(abspath $(BUILD)/ulp_top/place) STAGE_OUT=$(abspath $(BUILD)/ulp_top/cts))
 $(BUILD)/ulp_top/hold.stamp: $(BUILD)/ulp_top/cts.odb $(VIEWS)/ulp_port_fast.lib FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) flow/ulp_top/settings.tcl flow/common/hold.tcl $(VIEWS)/ulp_port_fast.lib $(LAYOUT_HOOKS_ulp_top),$(FAST_LIBS))
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) flow/ulp_top/settings.tcl flow/common/hold.tcl $(VIEWS)/ulp_port_fast.lib $(LAYOUT_HOOK_INPUTS_ulp_top),$(FAST_LIBS))
 $(BUILD)/ulp_top/hold.odb: $(BUILD)/ulp_top/hold.stamp
 	$(call run_pnr,flow/common/hold.tcl,$(BUILD)/ulp_top/hold.log,$(call layout_env,ulp_top) FAST_LIBS="$(FAST_LIBS)" \
 	  MACRO_LIBS="$(call macro_libs,ulp_top) $(abspath $(VIEWS)/ulp_port_fast.lib)" \
 	  STAGE_IN=$(abspath $(BUILD)/ulp_top/cts) STAGE_OUT=$(abspath $(BUILD)/ulp_top/hold))
 $(BUILD)/ulp_top/route.stamp: $(BUILD)/ulp_top/hold.odb FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/ulp_top/settings.tcl flow/ulp_top/route.tcl $(LAYOUT_HOOKS_ulp_top))
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/ulp_top/settings.tcl flow/ulp_top/route.tcl $(LAYOUT_HOOK_INPUTS_ulp_top))
 $(BUILD)/ulp_top/eco.stamp: $(BUILD)/ulp_top/route.odb $(VIEWS)/ulp_port_fast.lib FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) flow/ulp_top/settings.tcl flow/common/eco.tcl $(VIEWS)/ulp_port_fast.lib $(LAYOUT_HOOKS_ulp_top),$(FAST_LIBS))
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) flow/ulp_top/settings.tcl flow/common/eco.tcl $(VIEWS)/ulp_port_fast.lib $(LAYOUT_HOOK_INPUTS_ulp_top),$(FAST_LIBS))
 $(BUILD)/ulp_top/eco.odb: $(BUILD)/ulp_top/eco.stamp
 	$(call run_pnr,flow/common/eco.tcl,$(BUILD)/ulp_top/eco.log,$(call layout_env,ulp_top) FAST_LIBS="$(FAST_LIBS)" \
 	  FAST_MACRO_LIBS="$(call macro_libs,ulp_top) $(abspath $(VIEWS)/ulp_port_fast.lib)" \
 	  STAGE_IN=$(abspath $(BUILD)/ulp_top/route) STAGE_OUT=$(abspath $(BUILD)/ulp_top/eco))
 $(BUILD)/ulp_top/final.stamp: $(BUILD)/ulp_top/eco.odb FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/ulp_top/settings.tcl flow/ulp_top/final.tcl)
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/ulp_top/settings.tcl flow/ulp_top/final.tcl $(LAYOUT_HOOK_INPUTS_ulp_top))
 $(TOP_FINAL).odb: $(BUILD)/ulp_top/final.stamp
 	@mkdir -p $(dir $@)
 	$(call run_pnr,flow/ulp_top/final.tcl,$(BUILD)/ulp_top/final.log,$(call layout_env,ulp_top) \

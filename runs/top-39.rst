@@ -2,7 +2,7 @@ top-39: the routed trees evened out
 ====================================
 
 The repair stage after routing now evens out the clock trees on the routed
-wires (``repair_clock_tree``) before it repairs setup and hold, and the
+wires (the router's own tree repair) before it repairs setup and hold, and the
 register node's read word stands in a placement region beside the register
 file. The routed repair keeps 20 ps of hold in hand, since flat timing read up
 to 15 ps less than the top's own session at 10 ps. The ``scan_en`` and

@@ -25,15 +25,15 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
-extract_parasitics {*}$extraction -for_timing
+extract_parasitics {*}$extraction {*}[timing_extraction_args]
 report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(STAGE_OUT).before.rpt
 
 # At the top the routed clock wires come out longer than the tree builder foresaw where
 # they cross the crowded channel, and the registers behind long gated nets there end up
 # late. There the trees are evened out on the routed wires first.
 if {[info exists eco_clock_max_slew]} {
-  repair_clock_tree -max_skew $cts_max_skew -max_slew $eco_clock_max_slew -judge_by skew -extract_args $extraction \
-    -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+  balance_routed_clocks $cts_max_skew $eco_clock_max_slew $extraction \
+    [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
   report_clock_skew -digits 1 > $::env(STAGE_OUT).skew.rpt
 }
 
@@ -46,20 +46,20 @@ set margins [list -hold_margin $eco_hold_margin]
 if {[info exists eco_setup_margin]} {
   lappend margins -setup_margin $eco_setup_margin
 }
-set route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -droute_time_limit $route_time_limit -output_drc $::env(STAGE_OUT).drc.rpt]
+set route_args [concat [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
+  [route_time_args $route_time_limit] [list -output_drc $::env(STAGE_OUT).drc.rpt]]
 unset_dont_use $hold_cells
-repair_routed_timing {*}$margins -extract_args $extraction -route_args $route_args
+repair_routed $margins $extraction $route_args
 
 # With scan_en free the timer takes the scan flops' default clock-to-QN arcs, which are
 # slower than those of either mode: an ingest pair read +12.3 ps of hold there and
 # -2.2 ps with scan_en at 0 (scratch run). Each mode's hold is repaired in its own view.
 foreach scan_enable {1 0} {
   set_case_analysis $scan_enable [get_ports {scan_en test_mode}]
-  repair_routed_timing {*}$margins -extract_args $extraction -route_args $route_args
+  repair_routed $margins $extraction $route_args
 }
 set_dont_use $hold_cells
-check_wiring
+check_routed_nets
 
 extract_parasitics {*}$extraction
 write_spef $::env(STAGE_OUT).spef

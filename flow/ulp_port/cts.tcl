@@ -14,7 +14,7 @@ set_wire_rc -clock -layers $cts_wire_layers
 set macro_clocks [detach_macro_clocks]
 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -max_skew $cts_max_skew -max_slew $cts_max_slew
+  {*}[tree_bound_args $cts_max_skew $cts_max_slew]
 
 attach_macro_clocks $macro_clocks
 source $::env(FLOW_DIR)/common/scan_order.tcl

@@ -61,7 +61,7 @@ foreach point $trunk_points {
 }
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers $trunk_layers [$net getName]
+  route_net_on_layers $trunk_layers [$net getName]
 }
 
 # Taps of the regional gates
@@ -127,7 +127,7 @@ foreach inst [concat $trunk_buffers $local_taps [lmap entry $gate_taps {lindex $
 # against each other, counting each partition's own tree from its timing view, so the
 # delay that evens out the regions goes in where the taps are early.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -max_skew $cts_max_skew -max_slew $cts_max_slew
+  {*}[tree_bound_args $cts_max_skew $cts_max_slew]
 
 attach_macro_clocks $macro_clocks 1 $sram_clock_lead
 source $::env(FLOW_DIR)/common/scan_order.tcl

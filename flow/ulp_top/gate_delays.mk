@@ -13,23 +13,23 @@ ulp_top-gate-delays: $(GATE_DELAYS)
 
 # Trial stages
 $(GATE_TRIAL)/cts.stamp: $(BUILD)/ulp_top/place.odb $(LEVEL_LIBS_ulp_top) FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/common/macro_clock.tcl flow/ulp_top/settings.tcl flow/ulp_top/cts.tcl flow/ulp_top/clock_procs.tcl $(LEVEL_LIBS_ulp_top) $(LAYOUT_HOOKS_ulp_top),none)
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/common/macro_clock.tcl flow/ulp_top/settings.tcl flow/ulp_top/cts.tcl flow/ulp_top/clock_procs.tcl $(LEVEL_LIBS_ulp_top) $(LAYOUT_HOOK_INPUTS_ulp_top),none)
 $(GATE_TRIAL)/cts.odb: $(GATE_TRIAL)/cts.stamp
 	$(call run_pnr,flow/ulp_top/cts.tcl,$(GATE_TRIAL)/cts.log,$(call layout_env,ulp_top) GATE_DELAYS=none \
 	  STAGE_IN=$(abspath $(BUILD)/ulp_top/place) STAGE_OUT=$(abspath $(GATE_TRIAL)/cts))
 $(GATE_TRIAL)/hold.stamp: $(GATE_TRIAL)/cts.odb $(VIEWS)/ulp_port_fast.lib FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) flow/ulp_top/settings.tcl flow/common/hold.tcl $(VIEWS)/ulp_port_fast.lib $(LAYOUT_HOOKS_ulp_top),$(FAST_LIBS))
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) flow/ulp_top/settings.tcl flow/common/hold.tcl $(VIEWS)/ulp_port_fast.lib $(LAYOUT_HOOK_INPUTS_ulp_top),$(FAST_LIBS))
 $(GATE_TRIAL)/hold.odb: $(GATE_TRIAL)/hold.stamp
 	$(call run_pnr,flow/common/hold.tcl,$(GATE_TRIAL)/hold.log,$(call layout_env,ulp_top) FAST_LIBS="$(FAST_LIBS)" \
 	  MACRO_LIBS="$(call macro_libs,ulp_top) $(abspath $(VIEWS)/ulp_port_fast.lib)" \
 	  STAGE_IN=$(abspath $(GATE_TRIAL)/cts) STAGE_OUT=$(abspath $(GATE_TRIAL)/hold))
 $(GATE_TRIAL)/route.stamp: $(GATE_TRIAL)/hold.odb FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/ulp_top/settings.tcl flow/ulp_top/route.tcl $(LAYOUT_HOOKS_ulp_top))
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) $(FLOW_COMMON) flow/ulp_top/settings.tcl flow/ulp_top/route.tcl $(LAYOUT_HOOK_INPUTS_ulp_top))
 $(GATE_TRIAL)/route.odb: $(GATE_TRIAL)/route.stamp
 	$(call run_pnr,flow/ulp_top/route.tcl,$(GATE_TRIAL)/route.log,$(call layout_env,ulp_top) \
 	  STAGE_IN=$(abspath $(GATE_TRIAL)/hold) STAGE_OUT=$(abspath $(GATE_TRIAL)/route))
 $(GATE_TRIAL)/eco.stamp: $(GATE_TRIAL)/route.odb $(VIEWS)/ulp_port_fast.lib FORCE
-	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) flow/ulp_top/settings.tcl flow/common/eco.tcl $(VIEWS)/ulp_port_fast.lib $(LAYOUT_HOOKS_ulp_top),$(FAST_LIBS))
+	$(call stamp,$@,$< $(call sdc_inputs,ulp_top) flow/ulp_top/settings.tcl flow/common/eco.tcl $(VIEWS)/ulp_port_fast.lib $(LAYOUT_HOOK_INPUTS_ulp_top),$(FAST_LIBS))
 $(GATE_TRIAL)/eco.odb: $(GATE_TRIAL)/eco.stamp
 	$(call run_pnr,flow/common/eco.tcl,$(GATE_TRIAL)/eco.log,$(call layout_env,ulp_top) FAST_LIBS="$(FAST_LIBS)" \
 	  FAST_MACRO_LIBS="$(call macro_libs,ulp_top) $(abspath $(VIEWS)/ulp_port_fast.lib)" \

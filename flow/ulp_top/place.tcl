@@ -29,7 +29,7 @@ buffer_ports
 # scan_en and test_mode are held constant by the mode's case analysis, and repair
 # would leave their nets as one wire to over a thousand pins, whose slew sign-off
 # judges in every mode (337 pins over at the slow corner, run top-38)
-repair_design -case_ports
+repair_design {*}[case_port_repair_args]
 repair_timing -setup
 detailed_placement
 check_placement

@@ -27,8 +27,8 @@ file rename -force $::env(STAGE_OUT).metrics $::env(STAGE_OUT).global.metrics
 
 detailed_route -output_drc $::env(STAGE_OUT).drc.rpt \
   -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -droute_time_limit $route_time_limit
-check_wiring
+  {*}[route_time_args $route_time_limit]
+check_routed_nets
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_OUT).spef
