@@ -17,9 +17,10 @@ Figures of the hand-off run
 ---------------------------
 
 Every figure below that a layout run measured stands in this table, with the
-run that gave it. The views were built by the release run (``release-1.0``,
-record in ``runs/``), whose layouts are those of runs ``top-47`` and
-``port-10`` rebuilt bit for bit, and both levels end in SIGNOFF PASS there.
+run that gave it. The views were built by the release 1.1 run
+(``release-1.1``, record in ``runs/``), whose layouts are those of runs
+``top-48`` and ``port-11`` rebuilt bit for bit, and both levels end in
+SIGNOFF PASS there.
 
 .. list-table::
    :header-rows: 1
@@ -31,79 +32,79 @@ record in ``runs/``), whose layouts are those of runs ``top-47`` and
      - Source
    * - ``ulp_top`` die
      - 428.598 x 198.180 um (2.16:1)
-     - ``release-1.0``
+     - ``release-1.1``
      - LEF ``SIZE``
    * - ``ulp_port`` die
      - 87.804 x 83.160 um
-     - ``release-1.0``
+     - ``release-1.1``
      - LEF ``SIZE``
    * - partitions in the top, lower left corners
      - x = 50.112, 141.264, 231.984 and 323.136 um for ``u_port0`` to
        ``u_port3``, y = 108.810 um, all unmirrored
-     - ``release-1.0``
+     - ``release-1.1``
      - final DEF
    * - signal pins of ``ulp_top``, N / E / S / W
      - 312 / 38 / 26 / 237, 613 in all
-     - ``release-1.0``
+     - ``release-1.1``
      - ``ulp_top.pins.txt``
    * - signal pins of ``ulp_port``, N / S
      - 78 / 321, 399 in all
-     - ``release-1.0``
+     - ``release-1.1``
      - ``ulp_port.pins.txt``
    * - ``core_clk`` and ``core_rst_n`` pin centres
      - (428.556, 1.980) and (428.556, 3.516) um
-     - ``release-1.0``
+     - ``release-1.1``
      - ``ulp_top.pins.txt``
    * - bump centres
      - x = 19.899 + 43.2 i um (i = 0 to 9), y = 12.690 + 43.2 j um (j = 0
        to 4), VDD where i + j is even and VSS elsewhere
-     - ``release-1.0``
+     - ``release-1.1``
      - ``flow/ulp_top/bumps.py`` on the grid
    * - ``core_clk`` insertion, pin to any sink / to the farthest register of
        ``u_port0``
-     - 499.9 / 495.9 ps (limit 595 ps)
-     - ``release-1.0``
+     - 521.7 / 479.6 ps (limit 595 ps)
+     - ``release-1.1``
      - ``make ulp_top-measure``
    * - ``core_clk`` late arrival at the registers
-     - 441.6 to 499.9 ps (skew 58.4 ps)
-     - ``release-1.0``
+     - 443.6 to 521.7 ps (skew 78.1 ps)
+     - ``release-1.1``
      - ``make ulp_top-measure``
    * - reference register of the ``core_clk`` port budgets
-     - ``u_ingest.queue[1][49]``, clocked at 403.7 ps early and 469.1 ps
+     - ``u_walker.job_word[84]``, clocked at 434.6 ps early and 504.4 ps
        late
-     - ``release-1.0``
+     - ``release-1.1``
      - hand-off SDC, clock session
    * - ``ring_clk`` late arrival at the registers; reference register
-     - 267.7 to 277.8 ps; ``u_reg_node.u_ring.in_data[13]`` at 238.7 ps
-       early and 272.2 ps late
-     - ``release-1.0``
+     - 259.9 to 271.3 ps; ``u_reg_node.u_ring.buffer_count[1]`` at
+       226.9 ps early and 270.1 ps late
+     - ``release-1.1``
      - hand-off SDC, clock session
    * - ``port_clkP`` insertion / skew in each partition
-     - 171.0 / 29.9 ps (limits 350 / 80 ps)
-     - ``release-1.0``
+     - 170.2 to 170.6 / 30.0 ps (limits 350 / 80 ps)
+     - ``release-1.1``
      - ``make ulp_top-measure``
    * - trunk
-     - 4 trunk buffers, 12 taps, one delay buffer before each of the gates of
-       partitions 0 to 2; partition gates clocked at 265 to 270 ps, bank
-       group gates at 310 to 328 ps
-     - ``release-1.0``
+     - 4 trunk buffers, 12 taps, no delay buffer before a regional gate (the
+       flow's gate delay stage chose none); partition gates clocked at 251 to
+       263 ps, bank group gates at 309 to 348 ps
+     - ``release-1.1``
      - ``ulp_top.trunk.txt``
    * - regional gate enable setup slack
-     - 460 to 575 ps
-     - ``release-1.0``
+     - 453 to 568 ps
+     - ``release-1.1``
      - ``ulp_top.trunk.txt``
    * - sign-off slack, setup at the slow corner / hold at the fast one
-     - +42.1 / +17.2 ps (top), +146.8 / +18.4 ps (partition), estimates
-     - ``release-1.0``
+     - +64.3 / +11.9 ps (top), +129.4 / +12.9 ps (partition), estimates
+     - ``release-1.1``
      - sign-off ``slack``
    * - static drop, VDD / VSS, typical corner at 0.7 V
      - 1.44% / 1.38% (top), 0.36% / 0.32% (partition), estimates
-     - ``release-1.0``
+     - ``release-1.1``
      - sign-off ``ir``
    * - power, estimate
-     - 199.7 mW with each partition at 9.18 mW, about 285 mA a rail at
-       0.7 V or 11.4 mA a bump
-     - ``release-1.0``
+     - 198.6 mW with each partition at 9.12 mW, about 284 mA a rail at
+       0.7 V or 11.3 mA a bump
+     - ``release-1.1``
      - sign-off ``power``
 
 Arrivals are at the slow corner (SS, 0.63 V, 100 C) on extracted
@@ -117,8 +118,7 @@ Hand-off files
 ``make handoff`` writes every file below into ``build/handoff/ulp_top/`` and
 ``build/handoff/ulp_port/`` from the final layouts, and rebuilds any stage
 whose inputs changed. The files of this hand-off were made by ``make
-handoff`` in the release run, except the scan chain files, which were added
-after it and written from the same final netlists (see Test). ``LEVEL``
+handoff`` in the release 1.1 run. ``LEVEL``
 stands for ``ulp_top`` or ``ulp_port``.
 
 .. list-table::

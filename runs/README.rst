@@ -505,6 +505,14 @@ violations at the end of the route.
      - 14,483
      - n.a.
      - 428.60 x 198.18 um
+   * - ``release-1.1``
+     - both levels from a fresh clone, GDS, sign-off, release bars
+     - n.a. / n.a. / +49.5 flat
+     - 0
+     - +12.4 flat fast
+     - 10,715
+     - 0
+     - the layouts of ``top-48`` and ``port-11``, rebuilt with the same figures
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -608,4 +616,5 @@ trunk at the layers' own width), ``top-47.rst`` (the group move with delays
 at the early gates, runs ``top-44`` to ``top-47``, review R8),
 ``release-1.0.rst`` (the release run), ``top-48.rst`` (hold cells at their
 causes, gate delays from the flow and review R8 again, runs ``port-11``,
-``top-48`` and ``top-49``).
+``top-48`` and ``top-49``), ``release-1.1.rst`` (the release 1.1 run, with the
+power split by class and the DRC draws).

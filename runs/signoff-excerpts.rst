@@ -4,6 +4,94 @@ Sign-off report excerpts
 Lines from the sign-off command's runs of both levels, and from continuous
 integration. Each run names the commit whose tree it judged.
 
+Release 1.1
+-----------
+
+``ulp_top``, whole run with its figures recorded, in the release 1.1 run from
+a fresh clone of commit ``fe8bf66`` with the locked limits beside it (``make
+release``), layout of run ``top-48`` rebuilt, with the partition as a
+hardened block::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 163 s
+   PASS  rtl          6 of 6 items passed, 351 s
+   PASS  lvs          7 of 7 items passed, 666 s
+   PASS  coverage     3 of 3 items passed, 1657 s
+   PASS  bench        20 of 20 items passed, 1707 s
+   PASS  electrical   13 of 13 items passed, 1727 s
+   PASS  slack        42 of 42 items passed, 1732 s
+   PASS  clocks       16 of 16 items passed, 2293 s
+   PASS  power        8 of 8 items passed, 2406 s
+   PASS  ir           2 of 2 items passed, 2750 s
+   PASS  routing      5 of 5 items passed, 2886 s
+   PASS  gatesim      24 of 24 items passed, 2959 s
+   PASS  drc          3 of 3 items passed, 3033 s
+   PASS  mutants      2 of 2 items passed, 3163 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS ulp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Items behind those lines (from the run's report)::
+
+   pass setup/func/SS: 0.064321 ns (at least 0), u_walker.energy_limit[0]$_DFF_P_/QN to u_energy.energy_ok[5]$_DFFE_PP_/D
+   pass hold/func/FF: 0.011898 ns (at least 0), u_bank_field.g_bank[11].g_present.u_slice.out_owner[14]$_DFF_P_/QN to u_bank_field.g_bank[10].g_present.u_slice.out_owner[14]$_DFF_P_/SI
+   pass setup/shift/SS: 0.48205 ns (at least 0), u_reg_node.u_ring.request_data[13]$_DFFE_PP_/QN to u_reg_node.access_data[13]$_DFFE_PP_/D
+   pass slew/func/SS: 0 pins over; worst g_link[2].u_link.job_seen[6]$_DFFE_PP_/SE 0.2792 ns (at most 0.32)
+   pass slew/func/TT: 44.054 ps (at most 60), u_bank_field.g_write_half[1].g_write_group[0].last_data[12]$_DFFE_PP_/CLK; 0 of 13139 pins over
+   pass port_skew/func/FF/core_clk: 0.022578 ns (at most 0.05), ...; 0 of 243 port registers over
+   pass drop/VDD: 1.4369 % (at most 2.5), 10.1 mV at u_desc_store.u_ram.u_ram (10.466, 120.96)
+   pass drop/VSS: 1.3776 % (at most 2.5), 9.64 mV at u_desc_store.u_ram.u_ram (10.466, 120.576)
+   pass lines: 99.588 % (at least 90), 1934 of 1942 covered; ...
+   pass branches: 99.544 % (at least 90), 874 of 878 covered; ...
+   pass all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   pass control: 100 % (at least 70), 20 of 20 caught (4 others proved equivalent)
+   pass die_area_um2: 84940 (at most 85000)
+   figures: ... power_mw=198.59 period_ns=1 setup_slack_ns=0.064321 hold_slack_ns=0.011898 ...
+
+``ulp_port``, whole run with its figures recorded, in the same release run,
+layout of run ``port-11`` rebuilt::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 86 s
+   PASS  rtl          6 of 6 items passed, 116 s
+   PASS  electrical   13 of 13 items passed, 121 s
+   PASS  slack        48 of 48 items passed, 125 s
+   PASS  lvs          7 of 7 items passed, 141 s
+   PASS  routing      5 of 5 items passed, 175 s
+   PASS  clocks       16 of 16 items passed, 348 s
+   PASS  bench        16 of 16 items passed, 1092 s
+   PASS  coverage     3 of 3 items passed, 1554 s
+   PASS  drc          3 of 3 items passed, 1677 s
+   PASS  gatesim      24 of 24 items passed, 2086 s
+   PASS  power        4 of 4 items passed, 2103 s
+   PASS  ir           2 of 2 items passed, 2141 s
+   PASS  mutants      2 of 2 items passed, 2149 s
+   SIGNOFF PASS ulp_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Items behind those lines::
+
+   pass setup/func/SS: 0.12937 ns (at least 0), u_compress.g_sample[21].u_sample.shifted[15]$_DFFE_PP_/QN to u_compress.g_sample[21].u_sample.align[1]$_DFFE_PP_/D
+   pass hold/func/FF: 0.012918 ns (at least 0), u_compress.g_sample[9].u_sample.shifted[15]$_DFFE_PP_/QN to u_compress.g_sample[9].u_sample.shifted[14]$_DFFE_PP_/SI
+   pass slew/func/SS: 0 pins over; worst u_fifo.side_write_seen[3]$_DFF_P_/SI 0.239 ns (at most 0.32)
+   pass slew/func/TT: 54.192 ps (at most 60), u_settings.port_start_words[3]$_DFFE_PP_/CLK; 0 of 5620 pins over
+   pass drop/VDD: 0.35671 % (at most 0.5), 2.5 mV at u_fifo.u_ram.u_ram (53.212, 68)
+   pass drop/VSS: 0.31557 % (at most 0.5), 2.21 mV at u_fifo.u_ram.u_ram (53.212, 68)
+   pass lines: 100 % (at least 90), 698 of 698 covered
+   pass branches: 100 % (at least 90), 328 of 328 covered
+   pass all: 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent)
+   pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   figures: ... power_mw=9.1198 period_ns=1 setup_slack_ns=0.12937 hold_slack_ns=0.012918 ...
+
+Each level then under the release bars (``signoff run --release``), on the
+same tree and layouts, with every recorded figure compared::
+
+   ulp_port: PASS  lock         3 of 3 items passed, 0 s
+   ulp_port: PASS  record       16 of 16 items passed, 0 s
+   ulp_port: SIGNOFF PASS ulp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   ulp_top:  PASS  lock         3 of 3 items passed, 0 s
+   ulp_top:  PASS  record       16 of 16 items passed, 0 s
+   ulp_top:  SIGNOFF PASS ulp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Release 1.0
 -----------
 
