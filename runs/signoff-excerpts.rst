@@ -368,6 +368,17 @@ with the worst point at the descriptor SRAM. Slack passes in both modes at the
 slow, typical and fast corners (42 of 42 items).
 
 Continuous integration (``.ci/run`` in a fresh clone, empty HOME) on commit
+``decb01f``, after the release 1.1 run: 12 passed, 0 failed, in 33 minutes 38
+seconds, beside two of the top's DRC draws on three cores each. The top's
+function step measured coverage of 99.588% of lines and 99.544% of branches
+and mutants of 90% (27 of 30) and 100% of the control mutants (20 of 20); the
+partition's bench runs took 27.3 s (``rtl_simulation_s``)::
+
+   SIGNOFF PARTIAL ulp_top (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+   SIGNOFF PARTIAL ulp_port (not signed off): 3 passed; not run: coverage, mutants, gatesim, ...
+   12 passed, 0 failed
+
+Continuous integration (``.ci/run`` in a fresh clone, empty HOME) on commit
 ``0a07496``: 12 passed, 0 failed, in 21 minutes 59 seconds. ``make ci`` in
 the main tree on commit ``3dc3363`` also passed 12 of 12, in 18 minutes 57
 seconds, where the top's function step measured coverage of 99.483% of lines
