@@ -754,7 +754,7 @@ which ``reset_port`` caught until then, is now caught by the last part of
 no pin. Both rows below are marked with that draw.
 
 The release 1.1 run (commit ``fe8bf66``, the same RTL and bench under the
-locked testbench) drew the same mutants: the top's draw caught 27 of 30 and
+locked testbench): the top's draw caught 27 of 30 and
 all 20 in control logic, with ``core_empty`` caught by ``stall``, and the
 partition's 29 of 30 and 19 of 20. Its three survivors at the top are the
 synchronizer stage, the ``JOBS_DROPPED`` adder and the shorter wake below,
