@@ -266,11 +266,18 @@ under four other draws, each in a run of its own with its own output folder::
      - 140,611
      - 2,235 s
 
+The partition's final layout (``build/ulp_port/final/ulp_port.gds``) ran
+through the same four draws, each on 36 of its 81 windows: all passed with no
+violation (stock markers 18,660 to 19,514, against 18,567 in the release
+run's draw), in 578 to 589 s each, the four side by side.
+
 The draws overlap. ``flow/measure/drc_windows.py`` counts the distinct
 windows from the window files that each run leaves, hashed with their GDS
 dates zeroed: the five draws together covered 426 of the 860 windows (50%),
 the four other draws 385, and each draw shared 131 to 138 of its windows with
-the others. The other 434 windows were never run through the deck. The
+the others. The other 434 windows were never run through the deck. In the
+partition the five draws covered 71 of its 81 windows, and 10 were never
+checked. The
 stock markers lie in rules that the kit's own blocks break too, which the
 sign-off command lists and does not judge.
 
@@ -279,9 +286,9 @@ What failed or went unchecked
 
 - The sign-off command's DRC runs the deck on a draw of windows: 172 of the
   top's 860 and 36 of the partition's 81 in this run. The top's final layout
-  was also checked under four other draws (above), and 434 of its windows
-  were still never checked; the partition's layout was checked only under
-  the release run's draw.
+  and the partition's were also checked under four other draws (above),
+  and 434 of the top's windows and 10 of the partition's were still never
+  checked.
 - The checks that the sign-off command takes as not applicable stay so:
   ``frozen`` and ``rebuilt`` (nothing listed), ``antenna`` (the kit has no
   antenna rules), ``faults`` (no fault listed), and ``levels`` and ``goals``
