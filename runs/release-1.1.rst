@@ -12,8 +12,8 @@ level's sign-off again with ``--release``. ``make signoff`` built the
 partition, then the top while the partition was in sign-off, ran the top's
 sign-off, the project's own checks and ``make handoff``. Layout ran on 8
 threads and every sign-off run on 12. The run started at 13:22 and ended at
-16:21 (2 hours 59 minutes). An earlier start of the same command on the same commit
-was cut off by a restart of the machine during the top's sign-off, after the
+16:21 (2 hours 59 minutes). An earlier start of the same command on the same
+commit was cut off by a restart of the machine during the top's sign-off, after the
 partition's recorded run had passed; nothing of it is used here.
 
 Verdicts
@@ -277,9 +277,8 @@ dates zeroed: the five draws together covered 426 of the 860 windows (50%),
 the four other draws 385, and each draw shared 131 to 138 of its windows with
 the others. The other 434 windows were never run through the deck. In the
 partition the five draws covered 71 of its 81 windows, and 10 were never
-checked. The
-stock markers lie in rules that the kit's own blocks break too, which the
-sign-off command lists and does not judge.
+checked. The stock markers lie in rules that the kit's own blocks break too,
+which the sign-off command lists and does not judge.
 
 What failed or went unchecked
 -----------------------------
