@@ -1,8 +1,14 @@
 # Clock latency padded to a fixed target at the root
 
+# Spare flops are left out. One at the partition's north edge, far from every
+# leaf buffer, came 15 ps after the latest functional register, took the
+# padding buffer away and moved the whole tree earlier against the top.
 proc latest_register_clock {clock} {
   set latest 0.0
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[string match spare_* [get_full_name [get_property $pin instance]]]} {
+      continue
+    }
     set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
   return $latest

@@ -123,10 +123,10 @@ proc chain_end_pin {block chain} {
   return $bterm
 }
 
-# Tree of every scan flop's clock path, root first
+# Tree of every scan flop's clock path, root first. Spare flops stay off the chains.
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend scan_flops $inst
   }
 }

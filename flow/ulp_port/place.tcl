@@ -15,7 +15,17 @@ source $::env(FLOW_DIR)/common/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports
 repair_design
+source $::env(FLOW_DIR)/common/spares.tcl
 detailed_placement
+
+# Spares keep the places that legalization gives them. The later repairs place
+# cells again by wire length, and they would pull the spares, which have no
+# wire but their tie net, into a heap at one corner.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 check_placement
 
 estimate_parasitics -placement

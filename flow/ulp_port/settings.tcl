@@ -50,6 +50,40 @@ set scan_first_chain 0
 set scan_chain_clocks {core_clk port_clk}
 set scan_column_width 12.0
 
+# Spare cells
+# A scan flop of the design's own type, the inverters and buffers that repair and hold
+# fixes reach for, the design's common two-input, AND-OR/OR-AND and OAI gates, and an
+# XOR for parity and compare fixes. The flop hangs on its domain's clock, which runs
+# every cycle in this level's power figure, so each island holds one flop and a second
+# of the small gates. Islands stand over each domain's registers on a 20 um grid and
+# wherever a cell is still 22 um or more from one, which leaves 3 um for legalization
+# within the 25 um that a fix may travel.
+set spare_mix {
+  sdff0  SDFHx1_ASAP7_75t_R
+  inv1a  INVx1_ASAP7_75t_R
+  inv1b  INVx1_ASAP7_75t_R
+  inv4   INVx4_ASAP7_75t_R
+  buf2a  BUFx2_ASAP7_75t_R
+  buf2b  BUFx2_ASAP7_75t_R
+  buf5   BUFx5_ASAP7_75t_R
+  nand2a NAND2x1_ASAP7_75t_R
+  nand2b NAND2x1_ASAP7_75t_R
+  nor2a  NOR2x1_ASAP7_75t_R
+  nor2b  NOR2x1_ASAP7_75t_R
+  ao21   AO21x1_ASAP7_75t_R
+  oa21   OA21x2_ASAP7_75t_R
+  oai22  OAI22x1_ASAP7_75t_R
+  xor2   XOR2x2_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pitch 20.0
+set spare_min_registers 1
+set spare_reach 22.0
+set spare_radius 25.0
+set spare_region_ports {{^core_clk$} core {^port_clk$} port}
+set spare_region_gates {}
+set spare_full_tiles {}
+
 # Global route
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3}
 

@@ -14,6 +14,13 @@ set block [ord::get_db_block]
 set core_net [$block findNet core_clk]
 set root_sinks [lmap iterm [$core_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 
+# Spare flops are kept from repair like every spare, but the tree builder and the
+# taps must move their clock pins, so they are freed until the tree stands
+set spare_flops [lmap inst [$block getInsts] {expr {[string match spare_*_sdff* [$inst getName]] ? $inst : [continue]}}]
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
+}
+
 # SRAM clock pins come off here and go onto a leaf of their region's tree afterwards
 set macro_clocks [detach_macro_clocks $sram_clock_pins]
 
@@ -131,6 +138,9 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 
 attach_macro_clocks $macro_clocks 1 $sram_clock_lead
 source $::env(FLOW_DIR)/common/scan_order.tcl
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 
 # Delay at early regional gates
 # The tree builder balances the regions on estimated wires, and after routing some

@@ -31,7 +31,17 @@ buffer_ports
 # judges in every mode (337 pins over at the slow corner, run top-38)
 repair_design {*}[case_port_repair_args]
 repair_timing -setup
+source $::env(FLOW_DIR)/common/spares.tcl
 detailed_placement
+
+# Spares keep the places that legalization gives them. The later repairs place
+# cells again by wire length, and they would pull the spares, which have no
+# wire but their tie net, into a heap at one corner.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 check_placement
 
 estimate_parasitics -placement

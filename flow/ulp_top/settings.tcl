@@ -124,6 +124,40 @@ set scan_first_chain 8
 set scan_chain_clocks {core_clk core_clk core_clk ring_clk}
 set scan_column_width 12.0
 
+# Spare cells
+# Two scan flops of the design's own type, the inverters and buffers that repair and
+# hold fixes reach for, the design's common two-input and AND-OR/OR-AND gates, and an
+# XOR for parity and compare fixes. Islands stand over each region's registers on a
+# 60 um grid where a square holds 20 of them or more, and wherever a cell is still
+# 22 um or more from one, which leaves 3 um for legalization within the 25 um that a
+# fix may travel. Every region spreads over the channel and the pair channels, so a
+# finer grid stacked islands of five regions in the same strips: 154 islands and 2.8%
+# of the cell area at 30 um, and 115 at 40 um, with which the route stage's overflow
+# rose from 10,715 to 12,203 tracks.
+set spare_mix {
+  sdff0 SDFHx1_ASAP7_75t_R
+  sdff1 SDFHx1_ASAP7_75t_R
+  inv1  INVx1_ASAP7_75t_R
+  inv4  INVx4_ASAP7_75t_R
+  buf2  BUFx2_ASAP7_75t_R
+  buf5  BUFx5_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2  NOR2x1_ASAP7_75t_R
+  ao21  AO21x1_ASAP7_75t_R
+  oa21  OA21x2_ASAP7_75t_R
+  xor2  XOR2x2_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pitch 60.0
+set spare_min_registers 20
+set spare_reach 22.0
+set spare_radius 25.0
+set spare_region_ports {{^core_clk$} ungated {^ring_clk$} ring {^port_clk([0-9])$} portclk}
+set spare_region_gates {{g_group_gate\\?\[([0-9])\\?\]} group {g_part_gate\\?\[([0-9])\\?\]} part}
+# The fullest tiles of the route stage's congestion map get no island where a cell
+# within 8 um outside them serves
+source $::env(FLOW_DIR)/ulp_top/full_tiles.tcl
+
 # Placement gate
 # The partition's timing view checks only the release of port_rst_n (its recovery
 # against port_clk), so the falling edge at each partition pin has no check. The
