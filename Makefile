@@ -217,6 +217,7 @@ ci:
 	step ulp_top-function signoff run signoff/ulp_top.toml --only $(CI_CHECKS_ulp_top) --out $(CI_OUT)/ulp_top-function; \
 	step ulp_port-function signoff run signoff/ulp_port.toml --only $(CI_CHECKS_ulp_port) --out $(CI_OUT)/ulp_port-function; \
 	step model python3 -m pytest -q model; \
+	step spare-check python3 -m pytest -q flow/measure/test_spares.py; \
 	step ulp_port-place $(MAKE) --no-print-directory ulp_port-place; \
 	step ulp_port-equivalence $(MAKE) --no-print-directory ulp_port-equivalence; \
 	step ulp_port-early signoff run signoff/ulp_port.toml --early $(BUILD)/ulp_port/place.def --out $(CI_OUT)/ulp_port-early; \

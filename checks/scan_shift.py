@@ -127,11 +127,23 @@ class Level:
         return self.chains[index]
 
     def scan_flops(self):
-        names = [i.name for i in self.module.instances if i.cell.startswith(SCAN_FLOP)]
+        names = [i.name for i in self.module.instances if i.cell.startswith(SCAN_FLOP) and not is_spare(i.name)]
         for instance in self.module.instances:
             if instance.cell in self.blocks:
                 names.extend(f"{instance.name}/{name}" for name in self.blocks[instance.cell].scan_flops())
         return names
+
+    def spare_flops(self):
+        names = [i.name for i in self.module.instances if i.cell.startswith(SCAN_FLOP) and is_spare(i.name)]
+        for instance in self.module.instances:
+            if instance.cell in self.blocks:
+                names.extend(f"{instance.name}/{name}" for name in self.blocks[instance.cell].spare_flops())
+        return names
+
+
+# Spare flops of the ECO islands stand on no chain, with SI and SE tied low
+def is_spare(name):
+    return name.lstrip("\\").startswith("spare_")
 
 
 def describe(stop):
@@ -274,6 +286,10 @@ def run(args):
     left_out = sorted(set(level.scan_flops()) - on_chains)
     if left_out:
         raise CheckError(f"{len(left_out)} scan flops on no chain, first {left_out[:3]}")
+    spares = level.spare_flops()
+    spares_on_chains = sorted(set(spares) & on_chains)
+    if spares_on_chains:
+        raise CheckError(f"{len(spares_on_chains)} spare flops on a chain, first {spares_on_chains[:3]}")
 
     # Stimulus and testbench
     margin = args.margin
@@ -348,7 +364,8 @@ def run(args):
     total = RESET_CYCLES + cycles
     if failed:
         return f"FAIL: chains {failed} of {chain_count} do not return their pattern (lengths {lengths}, {total} cycles)"
-    return f"PASS: {chain_count} chains, lengths {lengths}, {len(on_chains)} flops, {total} cycles at {1000 / PERIOD_NS:.0f} MHz"
+    return (f"PASS: {chain_count} chains, lengths {lengths}, {len(on_chains)} flops, {total} cycles at "
+            f"{1000 / PERIOD_NS:.0f} MHz; {len(spares)} spare flops on no chain")
 
 
 if __name__ == "__main__":

@@ -310,7 +310,9 @@ def check_placed(report, targets, settings, placed, sizes, core):
 def check_scan(report, targets, settings, placed):
     pin_net, loads, driver = connectivity(placed)
     components = placed["components"]
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    # Spare flops stay off the chains
+    scan_flops = {name for name, c in components.items()
+                  if c["master"].startswith("SDFH") and not name.startswith("spare_")}
     plain_flops = [name for name, c in components.items() if re.match(r"DFFH|DFFL", c["master"])]
     report.check("no plain flop outside the chains", not plain_flops, f"{plain_flops[:3]}")
     report.check("chain setting", settings["scan_chain_clocks"] == targets["chains"], f"{settings['scan_chain_clocks']}")

@@ -71,7 +71,7 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 HANDOFF = $(BUILD)/handoff
 HANDOFF_MODES = func shift
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
-  .v .spef $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) .pins.txt .scan.txt $(HANDOFF_TEXT_$(1)))
+  .v .spef $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) .pins.txt .scan.txt .spares.tsv $(HANDOFF_TEXT_$(1)))
 HANDOFF_TEXT_ulp_top = .trunk.txt
 # The trunk plan takes its arrivals from the clock session of the final top, which the
 # measurement rules run
@@ -99,6 +99,10 @@ $(HANDOFF)/$(1)/$(1).scan.txt: $(BUILD)/$(1)/final/$(1).odb $(foreach block,$(BL
 	@mkdir -p $$(@D)
 	python3 flow/handoff/scan_chains.py --top $(1) --netlist $(BUILD)/$(1)/final/$(1).v \
 	  $(foreach block,$(BLOCKS_$(1)),--block $(BUILD)/$(block)/final/$(block).v) $$(addprefix --clock ,$$(CLOCKS_$(1))) --out $$@
+$(HANDOFF)/$(1)/$(1).spares.tsv: $(BUILD)/$(1)/final/$(1).odb flow/measure/spares.py
+	@mkdir -p $$(@D) $(BUILD)/$(1)/handoff-spares
+	$$(call spare_check,$(1),$(BUILD)/$(1)/final/$(1).def,$(BUILD)/$(1)/handoff-spares) > /dev/null
+	cp $(BUILD)/$(1)/handoff-spares/spares.tsv $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
@@ -169,3 +173,24 @@ ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
     $(error make signoff and make release need BUILD=build, since the sign-off configurations read the layouts there)
   endif
 endif
+
+# Outline, ports, pins and pin order against an earlier release's final layouts, which
+# are rebuilt from the commit FROZEN_FROM in a folder of their own at the same THREADS
+FROZEN_FROM ?= fe8bf66
+FROZEN_START = $(BUILD)/frozen-start
+.PHONY: frozen-start frozen
+frozen-start: $(FROZEN_START)/$(FROZEN_FROM).stamp
+$(FROZEN_START)/$(FROZEN_FROM).stamp:
+	rm -rf $(FROZEN_START) && mkdir -p $(FROZEN_START)/source
+	git archive $(FROZEN_FROM) | tar -x -C $(FROZEN_START)/source
+	$(MAKE) -C $(FROZEN_START)/source --no-print-directory THREADS=$(THREADS) ulp_port-final ulp_top-final \
+	  > $(FROZEN_START)/build.log 2>&1 || (tail -20 $(FROZEN_START)/build.log; false)
+	cp $(foreach level,$(LEVELS),$(FROZEN_START)/source/build/$(level)/final/$(level).def) $(FROZEN_START)/
+	echo $(FROZEN_FROM) > $@
+
+frozen: frozen-start $(PORT_FINAL).odb $(TOP_FINAL).odb
+	@mkdir -p $(BUILD)/signoff; status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.frozen.toml --only frozen --out $(BUILD)/signoff/$$level-frozen \
+	    > $(BUILD)/signoff/$$level-frozen.log 2>&1 || status=1; tail -3 $(BUILD)/signoff/$$level-frozen.log; done; \
+	exit $$status
+OWN_CHECKS += frozen

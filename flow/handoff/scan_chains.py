@@ -184,6 +184,9 @@ def read_level(args):
     left_out = sorted(set(level.scan_flops()) - on_chains)
     if left_out:
         raise CheckError(f"{len(left_out)} scan flops on no chain, first {[bare(name) for name in left_out[:3]]}")
+    spares_on_chains = sorted(set(level.spare_flops()) & on_chains)
+    if spares_on_chains:
+        raise CheckError(f"{len(spares_on_chains)} spare flops on a chain, first {[bare(n) for n in spares_on_chains[:3]]}")
     return level, chains
 
 
@@ -207,6 +210,8 @@ def write(args, level, chains):
         lines.append(f"# region: the regional gate u_clock_ctrl.REGION.u_gate.u_icg behind the flop, "
                      f"or {NO_REGION} (the trunk taps, and every flop off core_clk)")
         lines.append("# a crossing at stop N is the link from stop N-1 into stop N, between two regions")
+    spares = level.spare_flops()
+    lines.append(f"# spare flops: {len(spares)} (instances spare_*), on no chain, with SI and SE tied low")
     lines.append("")
 
     # Summary

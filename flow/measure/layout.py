@@ -237,19 +237,26 @@ def area(box_corners):
 
 
 def cell_counts(design, sizes):
-    """Standard cells without fill, their area and SLVT count, and the area of the macros."""
-    cells = slvt = 0
-    cell_area = block_area = 0.0
-    for component in design["components"].values():
+    """Standard cells without fill, their area and SLVT count, and the area of the macros.
+
+    Spare cells and their tie cells fill area but are counted apart from the cells."""
+    cells = slvt = spares = 0
+    cell_area = block_area = spare_area = 0.0
+    for name, component in design["components"].items():
         master = component["master"]
         width, height = sizes[master]
         if master in MACROS:
             block_area += width * height
         elif master != PARTITION and not master.startswith("FILLER"):
             cell_area += width * height
-            if not master.startswith("TAPCELL"):
+            if name.startswith("spare_"):
+                spares += 1
+                spare_area += width * height
+            elif not master.startswith("TAPCELL"):
                 cells += 1
                 slvt += master.endswith("_SL")
+    if spares:
+        print(f"INFO spare cells with their tie cells, counted apart: {spares}, {spare_area:.1f} um2")
     return cells, slvt, cell_area, block_area
 
 

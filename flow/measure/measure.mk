@@ -87,16 +87,29 @@ $(TOP_MEASURE)/clocks.metrics: $(LAYOUTS_$(TOP_SOURCE)) $(TOP_NETLIST) $(TOP_SPE
 .PHONY: ulp_port-measure ulp_top-measure flat-timing measure
 measure: ulp_port-measure ulp_top-measure flat-timing
 
+# Spare islands of a level against its placement's plan: spare_check LEVEL DEF OUT
+spare_setting = $(shell sed -n 's/^set $(2) \([0-9.]*\)$$/\1/p' flow/$(1)/settings.tcl)
+spare_mix = $(shell sed -n '/^set spare_mix {/,/^}/p' flow/$(1)/settings.tcl | awk 'NF == 2 {print $$2}')
+SPARE_REGIONS_ulp_port = core port
+SPARE_REGIONS_ulp_top = ungated ring group0 group1 group2 group3
+define spare_check
+python3 flow/measure/spares.py --def $(2) --lef $(MEASURE_LEFS) --mix $(call spare_mix,$(1)) \
+	  --plan $(BUILD)/$(1)/place.spares.tsv --regions $(SPARE_REGIONS_$(1)) \
+	  --radius $(call spare_setting,$(1),spare_radius) --spare-file $(3)/spares.tsv | tee $(3)/spares.txt
+endef
+
 ulp_port-measure: $(PORT_MEASURE)/clocks.metrics $(PORT_DEF)
 	@status=0; \
 	python3 flow/measure/clocks.py --level ulp_port --session $(PORT_MEASURE)/clocks | tee $(PORT_MEASURE)/clocks.txt || status=1; \
 	python3 flow/measure/layout.py --partition $(PORT_DEF) --lef $(MEASURE_LEFS) | tee $(PORT_MEASURE)/layout.txt || status=1; \
+	$(call spare_check,ulp_port,$(PORT_DEF),$(PORT_MEASURE)) || status=1; \
 	exit $$status
 
 ulp_top-measure: $(TOP_MEASURE)/clocks.metrics $(PORT_DEF) $(TOP_DEF)
 	@status=0; \
 	python3 flow/measure/clocks.py --level ulp_top --session $(TOP_MEASURE)/clocks | tee $(TOP_MEASURE)/clocks.txt || status=1; \
 	python3 flow/measure/layout.py --partition $(PORT_DEF) --top $(TOP_DEF) --lef $(MEASURE_LEFS) | tee $(TOP_MEASURE)/layout.txt || status=1; \
+	$(call spare_check,ulp_top,$(TOP_DEF),$(TOP_MEASURE)) || status=1; \
 	exit $$status
 
 flat-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_OUT)/$(mode).$(corner).metrics))

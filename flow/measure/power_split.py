@@ -15,7 +15,7 @@ TOLERANCE = 0.001
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 CLASSES = ["macros", "clock tree and clock gates", "registers", "hold cells", "repair buffers", "logic",
-           "fill and taps"]
+           "spare cells", "fill and taps"]
 CLOCK_NAME = re.compile(r"clk_trunk_|clk_.*tap|clkbuf|clk_gate_delay|.*_clk_pad")
 REGISTER = re.compile(r"(S?DFF|SDF|DHL|DLL|ASYNC_DFF)")
 HOLD_CELL = re.compile(r"hold\d+$")
@@ -116,6 +116,8 @@ def classify(name, master, macros, blocks):
         return "fill and taps"
     if master in macros or master in blocks:
         return "macros"
+    if name.startswith("spare_"):
+        return "spare cells"
     if CLOCK_NAME.match(name) or master.startswith("ICG"):
         return "clock tree and clock gates"
     if REGISTER.match(master):
