@@ -549,6 +549,75 @@ partition's gate or on its ``port_clkP``, and chain 11 is on ``ring_clk``.
 The counts come from ``flow/handoff/scan_chains.py`` on the final netlists
 of the release 1.1 layout, whose scan chain files list each link.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels hold islands of spare cells for changes after tape-out. The mix,
+the placement rule and the reasons are in the specification, section "Spare
+cells". Each level's hand-off has a spare file, ``ulp_port.spares.tsv`` and
+``ulp_top.spares.tsv``, written by ``flow/measure/spares.py`` from the final
+layout. It has one row for each spare and each tie cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Column
+     - Meaning
+   * - ``instance``
+     - ``spare_REGION_iNN_KIND``, such as ``spare_group2_i87_nand2``, or
+       ``spare_REGION_iNN_tielo`` for the island's tie cell
+   * - ``cell``
+     - the library cell
+   * - ``island``, ``region``
+     - the island (``REGION_iNN``) and its clock region: ``core`` or
+       ``port`` in the partition, ``ungated``, ``ring`` or ``group0`` to
+       ``group3`` at the top
+   * - ``x_um``, ``y_um``, ``orientation``
+     - the cell's centre in the level's own coordinates, and its orientation
+   * - ``tie_nets``
+     - the net on each input (``PIN=NET``). Every input is on the island's
+       tie net ``spare_REGION_iNN_tie``, except a flop's ``CLK``, which is on
+       a leaf of its region's clock tree. For a tie cell, its output net.
+
+The partition's file is in the partition's coordinates, and the same spares
+stand in each of the four copies at the top.
+
+A change is mapped onto spares as follows. The changed RTL is synthesized
+again, and the new or changed gates and registers are found by comparing the
+new netlist with the routed one, register by register. Each new gate is then
+taken from the nearest island that has its function, with the spare
+inverters for polarity, and each new register from a spare flop of the same
+clock region, whose clock is already in place. The spare's inputs are taken
+off the tie net and joined to the nets they need, the pins of existing cells
+move to the new nets, and a spare output that is no longer needed is left
+open. A flop taken this way is not on a scan chain.
+
+A metal-only change keeps every cell and its place, the fill included, and
+the M1 shapes of the cells and rails. It may change signal wires and vias
+on M2 to M7 at the top and on M2 to M5 in the partition, and never the power
+grid. It is judged by the sign-off command's ``frozen`` check against this
+release's final layout, with ``keep = ["base_layers", "pins", "pin_order",
+"outline"]`` and ``layers = ["M1"]``, and by ``equiv`` with ``files.synth``
+set to the resynthesized netlist. Each level's sign-off runs again in full,
+since a new wire can move timing, IR drop and DRC anywhere near it.
+
+The start of that check is this release's final layout, rebuilt from its
+commit:
+
+.. code-block:: sh
+
+   make frozen-start FROZEN_FROM=COMMIT THREADS=8
+
+This unpacks the commit into ``build/frozen-start/source``, builds both
+levels to their final layouts there at the same thread count, and copies
+the two final DEFs to ``build/frozen-start``, where
+``signoff/ulp_port.frozen.toml`` and ``signoff/ulp_top.frozen.toml`` read
+them. The layouts rebuild byte for byte from a commit at a fixed thread
+count. ``make frozen`` runs the check at both levels, and ``make release``
+runs it among the project's own checks, with ``FROZEN_FROM`` at release 1.1
+(``fe8bf66``) for this release.
+
 Registers
 ---------
 

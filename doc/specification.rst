@@ -501,6 +501,99 @@ flops have no scan equivalent and stay out of the chains. A partition has one
 test enable from ``scan_en``, so every region shifts. The chain numbering is
 in the interface specification, section "Scan and test".
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix after tape-out can be made in the
+metal layers alone. They stand in islands, each with one tie cell
+(``TIELOx1``) and the mix below, all in regular Vt like most of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Cell
+     - ``ulp_port``
+     - ``ulp_top``
+     - For
+   * - ``SDFHx1``, the design's own scan flop
+     - 1
+     - 2
+     - a new or retimed register
+   * - ``INVx1``, ``INVx4``
+     - 2, 1
+     - 1, 1
+     - polarity, and a strong driver for a long new net
+   * - ``BUFx2``, ``BUFx5``
+     - 2, 1
+     - 1, 1
+     - hold and slew fixes, splitting a load
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - 1, 1
+     - gating a term in or out
+   * - ``AO21x1``, ``OA21x2``
+     - 1, 1
+     - 1, 1
+     - adding a term to a sum or product, the design's common forms
+   * - ``OAI22x1``
+     - 1
+     - none
+     - the partition's mux and compare logic
+   * - ``XOR2x2``
+     - 1
+     - 1
+     - parity, compare and count fixes
+
+Spare flops are clocked at every cycle, at about 0.75 uW each at the typical
+corner (the clock pin's internal power and load in the kit's Liberty). In the
+partition's 9.1 mW that would leave little of the 1% that the spares may add,
+so its islands hold one flop each and a second of each small gate instead.
+At the top 230 flops cost about 0.2 mW of 198.6 mW.
+
+A spare flop's clock pin is on a leaf of its region's tree, behind the
+region's gate. A metal-only change could not add a clock branch without
+moving the tree's buffers, so the flop is clocked from the start and the
+clock figures (insertion, skew per region, gated share) count it. Its D, SE
+and SI pins are tied low like every other spare input, its output is open,
+and it is on no scan chain, so a change that uses it loses that register from
+the chains. Every output of a spare is open.
+
+Islands are placed by the flow after global placement and repair. Each clock
+region (``core`` and ``port`` in the partition, each bank group, ``ring`` and
+the ungated ``core_clk`` logic at the top) gets an island at the centroid of
+its registers in each square of a grid, 20 um in the partition and 40 um at
+the top, moved onto the nearest standard cell so that it lands in rows. A
+standard cell still 22 um or more from every island then gets one of its
+own, which leaves 3 um for legalization inside the 25 um that a fix may
+travel. At the top the tiles that held half of the route stage's overflow in
+run ``top-48`` get no island where a cell within 8 um outside them serves.
+After legalization the islands are fixed, and repair, resizing, buffering
+and hold repair leave them alone. The clock tree stage frees the flops while
+it moves their clock pins to the leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Islands after placement
+     - ``ulp_port``
+     - ``ulp_top``
+   * - by clock region
+     - 24 ``core``, 10 ``port``
+     - 73 ungated, 9 ``ring``, 9, 8, 7 and 9 for bank groups 0 to 3
+   * - spares and tie cells
+     - 544
+     - 1,380
+   * - share of the standard-cell area
+     - 1.55%
+     - 2.07%
+
+The figures above are the placement stage's, on the layouts that release 1.2
+was built from. The routed figures and the largest distance from a standard
+cell to a complete island are measured by ``flow/measure/spares.py`` and
+given in the README.
+
 Floorplan
 ---------
 
