@@ -334,8 +334,9 @@ now stand in ``signoff/pending``.
 commit ``fc30cd4``, layout of run ``top-40``, with the partition of run
 ``port-8`` as a hardened block. The testbench commit ``75bef51`` landed while
 the run went on, so its later function checks (mutants, gate-level runs) read
-the new testbench, whose ``reset_port`` run finds the RTL miss that the README
-describes; its bench and coverage checks read the one before::
+the new testbench, whose ``reset_port`` run finds the RTL miss described in
+the release history (section "RTL freeze"); its bench and coverage checks read
+the one before::
 
    PASS  design       14 of 14 items passed, 168 s
    PASS  crossings    6 of 6 items passed, 185 s
