@@ -52,7 +52,8 @@ layout_env = LEVEL=$(1) FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) \
 
 FLOW_COMMON = flow/common/libs.tcl flow/common/open.tcl flow/common/report.tcl \
               flow/common/scan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
-              flow/common/gate.tcl flow/common/scan_order.tcl flow/common/spares.tcl flow/ulp_top/full_tiles.tcl
+              flow/common/gate.tcl flow/common/scan_order.tcl flow/common/spares.tcl flow/common/spare_clocks.tcl flow/common/leaf_reach.tcl \
+              flow/ulp_top/full_tiles.tcl
 
 define level_rules
 $(1)-synth: $(BUILD)/$(1)/synth/netlist.v

@@ -81,13 +81,37 @@ proc attach_macro_clocks {detached {own_buffer 0} {lead 0}} {
         set best_distance $distance
       }
     }
+
+    # A pin that goes onto the leaf itself takes the leaf of the register nearest to it,
+    # so that its wire branches off beside that register. By the driver's place, the
+    # partition's FIFO took a leaf of 26 registers whose driver stood 25 um away, and
+    # their clock slew rose to 67.2 ps at the typical corner (run port-17).
+    if {!$own_buffer} {
+      set nearest ""
+      foreach sink $sinks {
+        set leaf [[$sink findITerm CLK] getNet]
+        if {[$leaf getFirstOutput] eq "NULL" || [$leaf getName] eq $net_name} {
+          continue
+        }
+        lassign [$sink getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $leaf
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest ne ""} {
+        set best $nearest
+        set best_distance $nearest_distance
+      }
+    }
     if {$best eq "" || [$best getName] eq $net_name} {
       error "macro clock [$inst getName]/[$mterm getName] finds no leaf of the $net_name tree"
     }
     if {!$own_buffer} {
       $iterm connect $best
       puts "macro clock: [$inst getName]/[$mterm getName] on [$best getName],\
-        [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
+        [format %.1f [ord::dbu_to_microns $best_distance]] um from its nearest register"
       continue
     }
     set leaf_driver [[$best getFirstOutput] getInst]

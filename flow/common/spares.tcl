@@ -2,11 +2,10 @@
 #
 # Each clock region gets islands over its own flops, and more islands go in wherever a
 # standard cell is still farther than spare_reach from one. An island's flops hang on
-# the net at the head of its region (the regional gate's output or the clock port), so
-# the tree builder puts them on a leaf of that region. Every other input is tied low by
-# the island's own tie cell and every output is left open. The cells and the tie nets
-# are kept from repair, resizing, buffering and hold repair; the flops are freed for the
-# clock tree stage alone, which must reconnect their clock pins.
+# the net at the head of their region (the regional gate's output or the clock port)
+# until the clock tree stage moves them onto a leaf of that region. Every other input
+# is tied low by the island's own tie cell and every output is left open. The cells
+# and the tie nets are kept from repair, resizing, buffering and hold repair.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -3,19 +3,15 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/macro_clock.tcl
+source $::env(FLOW_DIR)/common/spare_clocks.tcl
+source $::env(FLOW_DIR)/common/leaf_reach.tcl
 source $::env(FLOW_DIR)/common/clock_pad.tcl
 source $::env(FLOW_DIR)/ulp_port/settings.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layers $cts_wire_layers
 
-# Spare flops are kept from repair like every spare, but the tree builder and the
-# taps must move their clock pins, so they are freed until the tree stands
-set block [ord::get_db_block]
-set spare_flops [lmap inst [$block getInsts] {expr {[string match spare_*_sdff* [$inst getName]] ? $inst : [continue]}}]
-foreach inst $spare_flops {
-  $inst setDoNotTouch 0
-}
+set spare_clocks [detach_spare_clocks]
 
 # The FIFO macro's clock pins would get a macro tree of their own, clocked well ahead
 # of the flops that talk to it. They come off before the tree and go on a leaf after it.
@@ -25,10 +21,9 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   {*}[tree_bound_args $cts_max_skew $cts_max_slew]
 
 attach_macro_clocks $macro_clocks
+pull_far_registers $leaf_reach
 source $::env(FLOW_DIR)/common/scan_order.tcl
-foreach inst $spare_flops {
-  $inst setDoNotTouch 1
-}
+attach_spare_clocks $spare_clocks
 
 # Port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -55,9 +55,11 @@ set scan_column_width 12.0
 # fixes reach for, the design's common two-input, AND-OR/OR-AND and OAI gates, and an
 # XOR for parity and compare fixes. The flop hangs on its domain's clock, which runs
 # every cycle in this level's power figure, so each island holds one flop and a second
-# of the small gates. Islands stand over each domain's registers on a 20 um grid and
-# wherever a cell is still 22 um or more from one, which leaves 3 um for legalization
-# within the 25 um that a fix may travel.
+# of the small gates. Islands stand over each domain's registers on a 20 um grid,
+# where a square holds 20 of them or more, and wherever a cell is still 22 um or more
+# from one, which leaves 3 um for legalization within the 25 um that a fix may travel.
+# An island over the few registers along the north edge put its flop 30 um from every
+# leaf driver, and its clock slew reached 77.4 ps at the typical corner (run port-19).
 set spare_mix {
   sdff0  SDFHx1_ASAP7_75t_R
   inv1a  INVx1_ASAP7_75t_R
@@ -77,7 +79,7 @@ set spare_mix {
 }
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_pitch 20.0
-set spare_min_registers 1
+set spare_min_registers 20
 set spare_reach 22.0
 set spare_radius 25.0
 set spare_region_ports {{^core_clk$} core {^port_clk$} port}
@@ -99,6 +101,9 @@ set cts_max_skew 70
 # Clock pins must stay under 60 ps of slew at the typical corner, so the tree aims at
 # that figure at the slow corner, where it builds.
 set cts_max_slew 60
+# A register farther than this from its leaf's driver moves to a nearer leaf of the
+# same clock once the tree is built
+set leaf_reach 20.0
 # Each tree is padded at its root to a fixed latency at its latest register, late
 # derate included, so the top can balance against a figure that does not move
 # between partition runs. The trees alone reach about 198 ps (core_clk) in run

@@ -4,6 +4,7 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/macro_clock.tcl
+source $::env(FLOW_DIR)/common/spare_clocks.tcl
 source $::env(FLOW_DIR)/ulp_top/settings.tcl
 source $::env(FLOW_DIR)/ulp_top/clock_procs.tcl
 
@@ -11,15 +12,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layers $cts_wire_layers
 
 set block [ord::get_db_block]
+set spare_clocks [detach_spare_clocks]
 set core_net [$block findNet core_clk]
 set root_sinks [lmap iterm [$core_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-
-# Spare flops are kept from repair like every spare, but the tree builder and the
-# taps must move their clock pins, so they are freed until the tree stands
-set spare_flops [lmap inst [$block getInsts] {expr {[string match spare_*_sdff* [$inst getName]] ? $inst : [continue]}}]
-foreach inst $spare_flops {
-  $inst setDoNotTouch 0
-}
 
 # SRAM clock pins come off here and go onto a leaf of their region's tree afterwards
 set macro_clocks [detach_macro_clocks $sram_clock_pins]
@@ -71,6 +66,20 @@ foreach net $trunk_nets {
   route_net_on_layers $trunk_layers [$net getName]
 }
 
+# Regional gate cells
+foreach gate_name $regional_gates {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "cts: regional gate $gate_name not found"
+  }
+  set cell [expr {[string match *g_group_gate* $gate_name] ? $group_gate_cell : $partition_gate_cell}]
+  $gate setDoNotTouch 0
+  if {![$gate swapMaster [[ord::get_db] findMaster $cell]]} {
+    error "cts: regional gate $gate_name does not take $cell"
+  }
+  $gate setDoNotTouch 1
+}
+
 # Taps of the regional gates
 # Each gate hangs on the trunk net nearest to it through a tap buffer of its own,
 # where the balance later adds the delay of the near taps.
@@ -88,8 +97,10 @@ foreach gate_name $regional_gates {
   set tap_net [odb::dbNet_create $block clk_gate_net_[llength $gate_taps]]
   $tap_net setSigType CLOCK
   [$tap findITerm Y] connect $tap_net
+  $gate setDoNotTouch 0
   $clock_pin disconnect
   $clock_pin connect $tap_net
+  $gate setDoNotTouch 1
   lappend gate_taps [list $gate $tap $tap_net]
 }
 
@@ -138,9 +149,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 
 attach_macro_clocks $macro_clocks 1 $sram_clock_lead
 source $::env(FLOW_DIR)/common/scan_order.tcl
-foreach inst $spare_flops {
-  $inst setDoNotTouch 1
-}
+attach_spare_clocks $spare_clocks
 
 # Delay at early regional gates
 # The tree builder balances the regions on estimated wires, and after routing some
@@ -170,9 +179,11 @@ foreach {index count} $gate_tap_delays {
     set net [odb::dbNet_create $block clk_gate_delay_net_${index}_$step]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$clock_pin getNet]
+    $gate setDoNotTouch 0
     $clock_pin disconnect
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
+    $gate setDoNotTouch 1
     lappend delay_nets [$net getName]
   }
 }

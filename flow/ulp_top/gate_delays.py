@@ -17,6 +17,8 @@ from clocks import (CORE_DOMAIN_SKEW_MAX, CORE_INSERTION_MAX, CORE_REGION_SKEW_M
 TREE_COLUMNS = ["clock", "pin", "cell", "kind", "late", "early"]
 REPORT_COLUMNS = ["index", "region", "gate", "cell", "registers", "trial_latest", "trial_earliest",
                   "buffers", "delay", "predicted_latest", "predicted_earliest"]
+# Largest gap seen between the model and routed chains of one to three buffers, in ps
+MODEL_ERROR = 2.0
 LOCAL = "-"
 
 
@@ -269,6 +271,13 @@ def main():
         _, _, _, _, chosen, predicted = min(choices)
         met = all(predicted[key] <= limits[key] for key in limits)
         trial = judge((0,) * len(gates))
+
+        # Where no choice meets the limits, buffers that gain less than the model's error
+        # on the trial stay out: each one moves the balance of every tap in the tree
+        # builder, and a gain of 0.4 ps predicted came out as 15 ps lost (run top-54)
+        small_gain = not met and trial["domain"] - predicted["domain"] < MODEL_ERROR
+        if small_gain:
+            chosen, predicted = (0,) * len(gates), trial
     except Missing as problem:
         print(f"gate_delays: {problem}", file=sys.stderr)
         return 1
@@ -309,8 +318,13 @@ def main():
         label = "insertion" if key == "insertion" else f"{key} skew"
         lines.append(f"{label}: trial {trial[key]:.1f} ps, predicted {predicted[key]:.1f} ps, "
                      f"limit {limit:.0f} less {margin:.0f}")
-    lines.append(f"chosen: {sum(chosen)} buffers, gate_tap_delays {{{pairs}}}"
-                 + ("" if met else "; no choice meets the limits less the margin, so the least domain skew is taken"))
+    if met:
+        reason = ""
+    elif small_gain:
+        reason = f"; no choice meets the limits less the margin or gains {MODEL_ERROR:.0f} ps on the trial, so none is taken"
+    else:
+        reason = "; no choice meets the limits less the margin, so the least domain skew is taken"
+    lines.append(f"chosen: {sum(chosen)} buffers, gate_tap_delays {{{pairs}}}{reason}")
     report = Path(args.report)
     report_part = report.with_name(report.name + ".part")
     report_part.write_text("\n".join(lines) + "\n")

@@ -201,6 +201,12 @@ set regional_gates {
   u_clock_ctrl.g_group_gate\\[2\\].u_gate.u_icg
   u_clock_ctrl.g_group_gate\\[3\\].u_gate.u_icg
 }
+# Regional gates take fixed cells before the tree and keep them: one load for a
+# partition's gate, a tree's root for a bank group's. The repairs size them by timing
+# alone and left the gate of bank group 0 at ICGx1 in one run, which put the group
+# 100 ps behind the others (run top-58).
+set partition_gate_cell ICGx2_ASAP7_75t_SL
+set group_gate_cell ICGx5_ASAP7_75t_SL
 set sram_clock_pins {fakeram_256x128/clk fakeram7_128x64/clk}
 # Each SRAM's own clock buffer hangs on the output of its region's gate, ahead of the
 # tree below it. The macros' typical-only views ask 50 ps of hold on every input at
