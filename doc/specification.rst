@@ -554,7 +554,10 @@ At the top 230 flops cost about 0.2 mW of 198.6 mW.
 A spare flop's clock pin is on a leaf of its region's tree, behind the
 region's gate. A metal-only change could not add a clock branch without
 moving the tree's buffers, so the flop is clocked from the start and the
-clock figures (insertion, skew per region, gated share) count it. Its D, SE
+clock figures (insertion, skew per region, gated share) count it. It joins
+the leaf nearest to it once the tree is built, below no enable gate of
+synthesis, so that it does not pull the tree builder's clusters toward the
+islands. Its D, SE
 and SI pins are tied low like every other spare input, its output is open,
 and it is on no scan chain, so a change that uses it loses that register from
 the chains. Every output of a spare is open.
@@ -562,37 +565,37 @@ the chains. Every output of a spare is open.
 Islands are placed by the flow after global placement and repair. Each clock
 region (``core`` and ``port`` in the partition, each bank group, ``ring`` and
 the ungated ``core_clk`` logic at the top) gets an island at the centroid of
-its registers in each square of a grid, 20 um in the partition and 40 um at
-the top, moved onto the nearest standard cell so that it lands in rows. A
-standard cell still 22 um or more from every island then gets one of its
-own, which leaves 3 um for legalization inside the 25 um that a fix may
-travel. At the top the tiles that held half of the route stage's overflow in
-run ``top-48`` get no island where a cell within 8 um outside them serves.
-After legalization the islands are fixed, and repair, resizing, buffering
-and hold repair leave them alone. The clock tree stage frees the flops while
-it moves their clock pins to the leaves.
+its registers in each square of a grid, 20 um in the partition and 60 um at
+the top, where the square holds 20 registers or more. The point moves to the
+nearest place in a row. A standard cell still 22 um or more from every
+island then gets one of its own, which leaves 3 um for legalization inside
+the 25 um that a fix may travel. At the top the tiles that held half of the
+route stage's overflow in run ``top-48`` get no island where a row within
+8 um outside them serves. After legalization the islands are fixed, and
+repair, resizing, buffering and hold repair leave them alone.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
-   * - Islands after placement
+   * - Islands
      - ``ulp_port``
      - ``ulp_top``
    * - by clock region
-     - 24 ``core``, 10 ``port``
-     - 73 ungated, 9 ``ring``, 9, 8, 7 and 9 for bank groups 0 to 3
+     - 19 ``core``, 5 ``port``
+     - 73 ungated, 3 ``ring``, 4, 6, 5 and 8 for bank groups 0 to 3
    * - spares and tie cells
-     - 544
-     - 1,380
-   * - share of the standard-cell area
-     - 1.55%
-     - 2.07%
+     - 384 (24 flops)
+     - 1,188 (198 flops)
+   * - share of the standard-cell area, tie cells counted
+     - 1.10%
+     - 1.76%
+   * - largest distance from a standard cell to a complete island
+     - 16.3 um
+     - 21.1 um
 
-The figures above are the placement stage's, on the layouts that release 1.2
-was built from. The routed figures and the largest distance from a standard
-cell to a complete island are measured by ``flow/measure/spares.py`` and
-given in the README.
+The figures come from ``flow/measure/spares.py`` on the final layouts of
+release 1.2 (runs ``port-20`` and ``top-60``).
 
 Floorplan
 ---------
