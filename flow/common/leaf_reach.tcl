@@ -1,8 +1,8 @@
 # Registers far from their leaf's driver move to a nearer leaf of the same clock
 #
 # The tree builder clusters the sparse registers along the partition's north edge into
-# leaves whose drivers stand 30 to 50 um away, and their clock slew reached 67 to 88 ps
-# at the typical corner against the 60 ps limit (runs port-16 and port-18). A register
+# leaves whose drivers stand 30 to 50 um away, and one such leaf's clock slew reached
+# 88.5 ps at the typical corner against the 60 ps limit (run port-18). A register
 # moves only between leaves below the same clock pin or gate, so its clock and enable
 # stay the same.
 
