@@ -162,8 +162,14 @@ stands for ``ulp_top`` or ``ulp_port``.
    * - ``LEVEL.scan.txt``
      - scan chains: a summary table of the chains, then each chain's flops
        in shift order with the inversion at each scan input and, at the top,
-       the regional gate behind each flop and the links between regions
+       the regional gate behind each flop and the links between regions.
+       Its header gives the number of spare flops, which are on no chain.
      - ``flow/handoff/scan_chains.py``, final netlists
+   * - ``LEVEL.spares.tsv``
+     - spare cells: each spare and tie cell with its cell, island, clock
+       region, place and the nets on its inputs (section "Spare cells and
+       metal-only changes")
+     - ``flow/measure/spares.py``, final DEF
    * - ``ulp_top.trunk.txt``
      - trunk plan as built: routing rule, trunk buffers with their wires on
        each layer, branch buffers, every tap with its arrival, each regional
