@@ -212,3 +212,86 @@ proc report_trunk {trunk_buffers gate_taps local_taps} {
     puts "[$tap getName] drives [$gate getName]"
   }
 }
+
+# Synthesis gives one clock gate to each enable, wherever its registers stand, and
+# a gate whose registers lie far apart gets a tree with a long bare wire to one end.
+# Such a gate is cloned: its registers are cut in two along the wider side at the
+# largest gap, and the clone, on the same clock, enable and test enable, takes the
+# second part. Each gate then stands at the middle of its own registers.
+proc clone_wide_gates {span skip} {
+  set block [ord::get_db_block]
+  set cloned 0
+  foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match ICG* [$master getName]] || [$gate getName] in $skip} {
+      continue
+    }
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      set sink [[$iterm getInst] getMaster]
+      if {[$sink isSequential] && ![$sink isBlock] && ![string match ICG* [$sink getName]]} {
+        lappend sinks [list $iterm {*}[inst_point [$iterm getInst]]]
+      } else {
+        incr other
+      }
+    }
+    if {$other > 0 || [llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $span} {
+      continue
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set cut 1
+    set widest 0.0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    set clone [odb::dbInst_create $block $master "[$gate getName]_clone"]
+    foreach pin {CLK ENA SE} {
+      set term [$gate findITerm $pin]
+      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+        [$clone findITerm $pin] connect [$term getNet]
+      }
+    }
+    set clone_net [odb::dbNet_create $block "[$net getName]_clone"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach part [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] inst [list $gate $clone] {
+      set x 0.0
+      set y 0.0
+      foreach sink $part {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+        if {$inst eq $clone} {
+          [lindex $sink 0] disconnect
+          [lindex $sink 0] connect $clone_net
+        }
+      }
+      set count [llength $part]
+      $inst setLocation [ord::microns_to_dbu [expr {round($x / $count / 0.054) * 0.054}]] \
+        [ord::microns_to_dbu [expr {round($y / $count / 0.27) * 0.27}]]
+      $inst setPlacementStatus PLACED
+    }
+    incr cloned
+  }
+  puts "cts: $cloned clock gates with registers more than $span um apart cloned"
+}

@@ -134,6 +134,7 @@ if {[llength [$core_net getITerms]] != 1} {
   error "cts: [llength [$core_net getITerms]] pins left on core_clk besides the first trunk buffer"
 }
 
+clone_wide_gates $gate_clone_span [lmap entry $gate_taps {[lindex $entry 0] getName}]
 detailed_placement
 foreach inst [concat $trunk_buffers $local_taps [lmap entry $gate_taps {lindex $entry 1}]] {
   $inst setPlacementStatus FIRM

@@ -207,6 +207,12 @@ set regional_gates {
 # 100 ps behind the others (run top-58).
 set partition_gate_cell ICGx2_ASAP7_75t_SL
 set group_gate_cell ICGx5_ASAP7_75t_SL
+# A clock gate of synthesis whose registers span more than this is cloned, each copy
+# at the middle of its part. One gate of the ingest served two registers at the west
+# end and four 280 um east of them, and its west leaf came 53 ps before the mean of
+# the port registers at sign-off, over the 50 ps that the ports allow (release 1.2's
+# first run).
+set gate_clone_span 60.0
 set sram_clock_pins {fakeram_256x128/clk fakeram7_128x64/clk}
 # Each SRAM's own clock buffer hangs on the output of its region's gate, ahead of the
 # tree below it. The macros' typical-only views ask 50 ps of hold on every input at
