@@ -17,10 +17,10 @@ Figures of the hand-off run
 ---------------------------
 
 Every figure below that a layout run measured stands in this table, with the
-run that gave it. The views were built by the release 1.1 run
-(``release-1.1``, record in ``runs/``), whose layouts are those of runs
-``top-48`` and ``port-11`` rebuilt bit for bit, and both levels end in
-SIGNOFF PASS there.
+run that gave it. The views were built by the release 1.2 run
+(``release-1.2``, record in ``runs/``), whose layouts are those of runs
+``top-61`` and ``port-20`` rebuilt bit for bit. Die, partition places, pins
+and bumps are release 1.1's, as the ``frozen`` check of that run shows.
 
 .. list-table::
    :header-rows: 1
@@ -32,79 +32,80 @@ SIGNOFF PASS there.
      - Source
    * - ``ulp_top`` die
      - 428.598 x 198.180 um (2.16:1)
-     - ``release-1.1``
+     - ``release-1.2``
      - LEF ``SIZE``
    * - ``ulp_port`` die
      - 87.804 x 83.160 um
-     - ``release-1.1``
+     - ``release-1.2``
      - LEF ``SIZE``
    * - partitions in the top, lower left corners
      - x = 50.112, 141.264, 231.984 and 323.136 um for ``u_port0`` to
        ``u_port3``, y = 108.810 um, all unmirrored
-     - ``release-1.1``
+     - ``release-1.2``
      - final DEF
    * - signal pins of ``ulp_top``, N / E / S / W
      - 312 / 38 / 26 / 237, 613 in all
-     - ``release-1.1``
+     - ``release-1.2``
      - ``ulp_top.pins.txt``
    * - signal pins of ``ulp_port``, N / S
      - 78 / 321, 399 in all
-     - ``release-1.1``
+     - ``release-1.2``
      - ``ulp_port.pins.txt``
    * - ``core_clk`` and ``core_rst_n`` pin centres
      - (428.556, 1.980) and (428.556, 3.516) um
-     - ``release-1.1``
+     - ``release-1.2``
      - ``ulp_top.pins.txt``
    * - bump centres
      - x = 19.899 + 43.2 i um (i = 0 to 9), y = 12.690 + 43.2 j um (j = 0
        to 4), VDD where i + j is even and VSS elsewhere
-     - ``release-1.1``
+     - ``release-1.2``
      - ``flow/ulp_top/bumps.py`` on the grid
    * - ``core_clk`` insertion, pin to any sink / to the farthest register of
        ``u_port0``
-     - 521.7 / 479.6 ps (limit 595 ps)
-     - ``release-1.1``
+     - 502.4 / 491.3 ps (limit 595 ps)
+     - ``release-1.2``
      - ``make ulp_top-measure``
    * - ``core_clk`` late arrival at the registers
-     - 443.6 to 521.7 ps (skew 78.1 ps)
-     - ``release-1.1``
+     - 429.7 to 502.4 ps (skew 72.7 ps)
+     - ``release-1.2``
      - ``make ulp_top-measure``
    * - reference register of the ``core_clk`` port budgets
-     - ``u_walker.job_word[84]``, clocked at 434.6 ps early and 504.4 ps
-       late
-     - ``release-1.1``
+     - ``u_walker.free_pointer[0]``, clocked at 418.5 ps early and
+       486.5 ps late
+     - ``release-1.2``
      - hand-off SDC, clock session
    * - ``ring_clk`` late arrival at the registers; reference register
-     - 259.9 to 271.3 ps; ``u_reg_node.u_ring.buffer_count[1]`` at
-       226.9 ps early and 270.1 ps late
-     - ``release-1.1``
+     - 270.7 to 279.5 ps; ``u_reg_node.u_ring.request_data[11]`` at
+       241.7 ps early and 274.2 ps late
+     - ``release-1.2``
      - hand-off SDC, clock session
    * - ``port_clkP`` insertion / skew in each partition
-     - 170.2 to 170.6 / 30.0 ps (limits 350 / 80 ps)
-     - ``release-1.1``
+     - 171.5 to 171.8 / 13.5 ps (limits 350 / 80 ps)
+     - ``release-1.2``
      - ``make ulp_top-measure``
    * - trunk
-     - 4 trunk buffers, 12 taps, no delay buffer before a regional gate (the
-       flow's gate delay stage chose none); partition gates clocked at 251 to
-       263 ps, bank group gates at 309 to 348 ps
-     - ``release-1.1``
+     - 4 trunk buffers, 12 taps, one delay buffer before the gate of
+       partition 3 (chosen by the flow's gate delay stage); partition gates
+       (``ICGx2``) clocked at 238 to 256 ps, bank group gates (``ICGx5``) at
+       303 to 325 ps
+     - ``release-1.2``
      - ``ulp_top.trunk.txt``
    * - regional gate enable setup slack
-     - 453 to 568 ps
-     - ``release-1.1``
+     - 453 to 609 ps
+     - ``release-1.2``
      - ``ulp_top.trunk.txt``
    * - sign-off slack, setup at the slow corner / hold at the fast one
-     - +64.3 / +11.9 ps (top), +129.4 / +12.9 ps (partition), estimates
-     - ``release-1.1``
+     - +73.0 / +11.5 ps (top), +140.7 / +12.2 ps (partition), estimates
+     - ``release-1.2``
      - sign-off ``slack``
    * - static drop, VDD / VSS, typical corner at 0.7 V
-     - 1.44% / 1.38% (top), 0.36% / 0.32% (partition), estimates
-     - ``release-1.1``
+     - 1.43% / 1.37% (top), 0.36% / 0.32% (partition), estimates
+     - ``release-1.2``
      - sign-off ``ir``
    * - power, estimate
-     - 198.6 mW with each partition at 9.12 mW, about 284 mA a rail at
+     - 198.5 mW with each partition at 9.19 mW, about 284 mA a rail at
        0.7 V or 11.3 mA a bump
-     - ``release-1.1``
+     - ``release-1.2``
      - sign-off ``power``
 
 Arrivals are at the slow corner (SS, 0.63 V, 100 C) on extracted
@@ -118,7 +119,7 @@ Hand-off files
 ``make handoff`` writes every file below into ``build/handoff/ulp_top/`` and
 ``build/handoff/ulp_port/`` from the final layouts, and rebuilds any stage
 whose inputs changed. The files of this hand-off were made by ``make
-handoff`` in the release 1.1 run. ``LEVEL``
+handoff`` in the release 1.2 run. ``LEVEL``
 stands for ``ulp_top`` or ``ulp_port``.
 
 .. list-table::
@@ -492,11 +493,11 @@ region. The region is the regional gate
 ``u_clock_ctrl.g_group_gate[N].u_gate.u_icg``, written as ``g_part_gate[N]``
 or ``g_group_gate[N]``) behind which the flop sits, or ``none`` for a flop on
 the trunk taps or off ``core_clk``. Above the order, each crossing is listed
-with the two flops of its link. For example, chain 8 of the release 1.1 top reads::
+with the two flops of its link. For example, chain 8 of the release 1.2 top reads::
 
    chain 8: scan_in[8] to scan_out[8] on core_clk, 4307 flops, scan_out inverted 1, no lockup latch
    crossings: 1
-     at stop   597: u_bank_field.g_bank[1].g_present.u_slice.out_data[117]$_DFFE_PP_ (g_group_gate[0]) to u_energy.energy_low[189]$_DFFE_PP_ (none)
+     at stop   597: u_bank_field.g_bank[1].g_present.u_slice.out_data[88]$_DFFE_PP_ (g_group_gate[0]) to u_energy.energy_low[210]$_DFFE_PP_ (none)
     stop  inverted  region           instance
        1         0  g_group_gate[0]  u_bank_field.g_bank[0].g_present.u_slice.out_data[0]$_DFFE_PP_
        2         1  g_group_gate[0]  u_bank_field.g_bank[0].g_present.u_slice.out_data[1]$_DFFE_PP_
@@ -528,8 +529,8 @@ routed wires in shift mode's own view (``scan_en`` and ``test_mode`` at 1).
 
 The chains are stitched again after the clock tree in the tree's order, so
 each region's flops follow one another and a chain crosses into a region
-once. The release 1.1 netlists (runs ``port-11`` and ``top-48``) have six
-crossings, where release 1.0's order by location had 376:
+once. The release 1.2 netlists (runs ``port-20`` and ``top-61``) have six
+crossings, as release 1.1's did, where release 1.0's order by location had 376:
 
 .. list-table::
    :header-rows: 1
@@ -553,7 +554,7 @@ crossings, where release 1.0's order by location had 376:
 Every other chain has none. Chains 0 to 7 sit wholly behind their
 partition's gate or on its ``port_clkP``, and chain 11 is on ``ring_clk``.
 The counts come from ``flow/handoff/scan_chains.py`` on the final netlists
-of the release 1.1 layout, whose scan chain files list each link.
+of the release 1.2 layout, whose scan chain files list each link.
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -589,13 +589,13 @@ repair, resizing, buffering and hold repair leave them alone.
      - 1,188 (198 flops)
    * - share of the standard-cell area, tie cells counted
      - 1.10%
-     - 1.76%
+     - 1.77%
    * - largest distance from a standard cell to a complete island
      - 16.3 um
-     - 21.1 um
+     - 20.4 um
 
 The figures come from ``flow/measure/spares.py`` on the final layouts of
-release 1.2 (runs ``port-20`` and ``top-60``).
+release 1.2 (runs ``port-20`` and ``top-61``).
 
 Floorplan
 ---------

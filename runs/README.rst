@@ -513,6 +513,41 @@ violations at the end of the route.
      - 10,715
      - 0
      - the layouts of ``top-48`` and ``port-11``, rebuilt with the same figures
+   * - ``port-12`` to ``port-19``, ``top-50`` to ``top-60``
+     - final (spare cells: island count, spare flop clocks, leaf reach,
+       regional gate cells)
+     - see ``top-61.rst``
+     - 0
+     - see ``top-61.rst``
+     - 8,716 to 12,203
+     - 0
+     - 428.60 x 198.18 um and 87.80 x 83.16 um, 24 to 34 and 95 to 154 islands
+   * - ``port-20``
+     - final, GDS
+     - +114.1 placed / +141.7 routed, after eco
+     - 0
+     - +12.3, worst of both corners
+     - 106
+     - 0
+     - 87.80 x 83.16 um, 20,455 cells and 800 hold cells, 24 spare islands
+       (384 cells) apart
+   * - ``top-61``
+     - final, GDS
+     - n.a. / n.a. / +65.4 routed
+     - 0
+     - +12.0 routed fast
+     - 11,813
+     - 0
+     - 428.60 x 198.18 um, 54,568 cells after trees, repair and routing,
+       1,566 hold cells, 99 spare islands (1,188 cells) apart
+   * - ``release-1.2``
+     - both levels from a fresh clone, GDS, sign-off, frozen, release bars
+     - n.a. / n.a. / +59.5 flat
+     - 0
+     - +12.0 flat fast
+     - 11,813
+     - 0
+     - the layouts of ``top-61`` and ``port-20``, rebuilt byte for byte
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -617,4 +652,7 @@ at the early gates, runs ``top-44`` to ``top-47``, review R8),
 ``release-1.0.rst`` (the release run), ``top-48.rst`` (hold cells at their
 causes, gate delays from the flow and review R8 again, runs ``port-11``,
 ``top-48`` and ``top-49``), ``release-1.1.rst`` (the release 1.1 run, with the
-power split by class and the DRC draws).
+power split by class and the DRC draws), ``top-61.rst`` (spare cells, their
+clocks and review R8, runs ``port-12`` to ``port-20`` and ``top-50`` to
+``top-61``), ``release-1.2.rst`` (the release 1.2 run and the first run
+before it).

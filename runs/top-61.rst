@@ -1,4 +1,4 @@
-port-12 to port-20 and top-50 to top-60: spare cells, their clocks, and review R8
+port-12 to port-20 and top-50 to top-61: spare cells, their clocks, and review R8
 ==================================================================================
 
 Release 1.2 puts islands of spare cells into both levels (specification,
@@ -100,11 +100,31 @@ insertion of 615.6 ps. In ``top-59`` the gates were set before the tree, but
 later steps sized them again. From ``top-60`` they are set to ``ICGx2``
 (partitions) and ``ICGx5`` (bank groups) and kept from every later change.
 
+Port skew and cloned clock gates
+--------------------------------
+
+``port-20`` and ``top-60`` went into the first release run (commit
+``3776858``, record ``release-1.2``). There the partition ended in SIGNOFF
+PASS, and the top failed one item of the ``clocks`` check:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/core_clk: 0.053195 ns (at most 0.05),
+        u_ingest.s1_layer[1]$_DFFE_PP_/CLK at 0.4012, mean 0.4544; 1 of 243 port registers over
+
+The register's clock gate, ``clockgate$_368``, served ``s1_layer[0:1]`` at
+the west end and ``s1_square[368:371]`` 280 um east of them, and stood between
+them. Its tree ran a bare wire to the west, where each register had a leaf of
+its own. ``top-61`` clones every clock gate of synthesis whose registers
+span more than 60 um, each copy at the middle of its part (33 gates). The
+sign-off command's ``clocks``, ``slack`` and ``electrical`` checks, run alone
+on ``top-61``, pass with a port skew of 16.4 ps, a clock slew of 48.6 ps and
+a slowest signal edge of 0.2833 ns.
+
 Results
 -------
 
-``port-20`` and ``top-60`` are the layouts of release 1.2 (commit
-``3776858``).
+``port-20`` and ``top-61`` are the layouts of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -117,23 +137,23 @@ Results
    * - flow setup / hold after the routed repair
      - +112.7 / +13.1 and +49.5 / +12.4 ps
      - +141.7 / +12.3 ps
-     - +73.6 / +12.0 ps
+     - +65.4 / +12.0 ps
    * - route stage's first global route overflow (review R8)
      - 10,715 tracks
      - 106
-     - 10,862
+     - 11,813
    * - cells after trees, repair and routing, spares apart
      - 20,443 / 55,189
      - 20,455
-     - 54,307
+     - 54,568
    * - hold cells
      - 795 / 1,541
      - 800
-     - 1,306
+     - 1,566
    * - flat setup / hold, functional mode
      - +49.5 / +12.4 ps
      - n.a.
-     - +73.6 / +12.0 ps
+     - see the release record
    * - islands, spares with tie cells, share of the cell area
      - none
      - 24, 384, 1.10%
@@ -141,15 +161,17 @@ Results
    * - largest distance from a cell to a complete island
      - n.a.
      - 16.3 um
-     - 21.1 um
+     - 20.4 um
    * - core_clk domain skew / bank row / partition
      - 78.1 / 43.0 / 30.1 ps
      - 47.1 ps
-     - 83.0 / 27.3 ps
+     - 72.7 / 38.6 ps
 
 R8 stays open. The route stage's overflow moved between 8,716 (``top-53``)
-and 12,203 tracks (``top-50``) with changes that touched no channel, and
-``top-60`` ends 147 tracks, 1.4%, over release 1.1's figure. The detailed
+and 12,203 tracks (``top-50``) with changes that touched no channel. It was
+10,862 in ``top-60`` and is 11,813 in ``top-61``, 10% over release 1.1's
+figure, with the 33 cloned gates and their trees in. The two congestion
+reports were not compared tile by tile. The detailed
 route is clean at both levels. What limits it is release 1.1's: the busiest
 cuts of the south strip, the bank row and the channel carry the crossbar and
 write buses together. Three changes aimed at the spares' share of it (fewer
