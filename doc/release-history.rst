@@ -9,8 +9,125 @@ name (``release-1.1`` and so on) in ``runs/``.
 Release 1.2
 -----------
 
-Release 1.2 adds spare cells in both levels for metal-only ECOs, and its
-record follows when the release run is done.
+Release 1.2 is commit ``ef5a387``, on the RTL, testbench, floorplans and pins
+of release 1.1. It adds islands of spare cells to both levels, so that a fix
+after tape-out can be made in the metal layers alone, with a check of the
+project's own, a spare file for each level and notes on how a change is
+mapped onto the spares (integration notes, section "Spare cells and
+metal-only changes"). Its release run, recorded as ``release-1.2``, took 2
+hours 5 minutes at 8 layout threads and 12 sign-off threads, and every
+step passed. The whole runs with the figures recorded ended in SIGNOFF PASS
+with 27 checks passed in the partition and 29 at the top, and the runs under
+the release bars with 28 and 30, each comparing 16 of 16 recorded figures. A
+first run on ``3776858`` failed one item of the top's ``clocks`` check, and
+``774114d`` fixed it (release record).
+
+To rebuild it, make a fresh clone, ``git checkout ef5a387``, link
+``build/`` to an empty folder, put the locked limits beside the clone as in
+its release run, and run ``make THREADS=8 SIGNOFF_THREADS=12 release``. The
+same build at the same thread count gives the layouts byte for byte: the
+partition's final DEF and netlist of the first and the second release run,
+from two commits with the same partition flow, are identical. To take its
+layout as the start of a metal-only change, run ``make frozen-start
+FROZEN_FROM=ef5a387 THREADS=8``.
+
+Changes
+~~~~~~~
+
+- A stage in placement adds the islands between repair and legalization
+  (specification, section "Spare cells"). Both levels hold a scan flop, two
+  strengths of inverter and buffer, NAND2, NOR2, AO21, OA21 and XOR2 in each
+  island, and the partition a second of each small gate and an OAI22. Each
+  clock region has islands of its own, every standard cell lies within
+  25 um of a complete island, and the spares take 1.10% of the partition's
+  cell area and 1.77% of the top's.
+- Spare flops sit on a leaf of their region's tree, behind its gate, and are
+  on no scan chain. They join their leaf after the tree is built, so that
+  they do not steer the tree builder.
+- ``flow/measure/spares.py`` checks the islands in ``make <level>-measure``
+  and writes each level's spare file for the hand-off. Its tests make each
+  of its checks fail once and run in continuous integration.
+- ``make frozen`` runs the sign-off command's ``frozen`` check of ports,
+  pins, pin order and outline against release 1.1's final layouts, rebuilt
+  from ``fe8bf66`` in the run itself.
+- Flow changes that the spares made necessary: the partition's clock pad
+  times functional registers only, the FIFO's clock pins and the partition's
+  far registers take the nearest leaves, the top's regional gates have fixed
+  cells, wide clock gates are cloned at the top, and the gate delay stage
+  leaves out buffers whose predicted gain is under its model's error. The
+  causes are in the record of run ``top-61`` and in the flow notes.
+- The README is short again, and the release sections moved here.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - release 1.1
+     - release 1.2
+   * - both levels in SIGNOFF PASS, whole run and release bars
+     - 27 / 28 and 29 / 30 checks
+     - 27 / 28 and 29 / 30 checks
+   * - outline, ports, pins and pin order of release 1.1 (``frozen``)
+     - n.a.
+     - pass at both levels
+   * - spare islands, share of the cell area, farthest cell (partition /
+       top)
+     - none
+     - 24, 1.10%, 16.3 um / 99, 1.77%, 20.4 um
+   * - power, at most 1% over release 1.1 (partition / top)
+     - 9.12 / 198.59 mW
+     - 9.19 / 198.47 mW, spares 0.025 / 0.232 mW
+   * - hold cells, at most 1,150 / 2,950
+     - 795 / 1,541
+     - 800 / 1,566
+   * - cells after trees, repair and routing, at most 21,000 / 56,500
+     - 20,443 / 55,189
+     - 20,455 / 54,568
+   * - setup / hold, partition and top
+     - +129.4 / +12.9, +64.3 / +11.9 ps
+     - +140.7 / +12.2, +73.0 / +11.5 ps
+   * - flat setup / hold, functional mode
+     - +49.5 / +12.4 ps
+     - +59.5 / +12.0 ps
+   * - slowest signal edge, at most 0.29 ns
+     - 0.2792 ns
+     - 0.2833 ns
+   * - core_clk domain skew / bank row / partition, insertion
+     - 78.1 / 43.0 / 30.1 ps, 521.7 ps
+     - 72.7 / 38.6 / 47.1 ps, 502.4 ps
+   * - route stage's overflow (review R8), at most 10,715
+     - 10,715 tracks
+     - 11,813 tracks, missed
+
+Open items
+~~~~~~~~~~
+
+- Review R8: 11,813 tracks of overflow at the route stage's first global
+  route, against 10,715 in release 1.1, and so the target of no rise is
+  missed. Fewer islands, islands kept out of the fullest tiles and spare
+  flops kept from the tree builder were each tried (record of run
+  ``top-61``). The figure moved between 8,716 and 12,203 tracks with changes
+  that touched no channel, and the cloned clock gates that the port skew
+  needed ended it at 11,813. The detailed route is clean.
+- ``LAYERS`` stays at 16, with 130,993 placed cells against the estimate of
+  123,000 (spares apart).
+- Mutant survivors as in release 1.1: 9, 26 and 27 at the top, 17 and 107 in
+  the partition. The testbench is locked, so no test was added.
+- The partition's bench took 15.2 s in this run, against the sign-off
+  command's 40 s; 41 s were reported from one clean rebuild elsewhere in
+  release 1.1.
+- Hold margins stay thin: +12.2 ps in the partition, +11.5 ps at the top and
+  +12.0 ps in flat timing. The slowest signal edge, 0.2833 ns, is 7 ps
+  inside its 0.29 ns target.
+- DRC is sampled: the default draw covered 36 of the partition's 81 windows
+  and 172 of the top's 860, and no other draw was run on these layouts.
+- The register node's ``u_request_sync`` flops are still on chain 10.
+- Continuous integration took 25 minutes beside the partition's sign-off,
+  against the aim of 20.
+- The ECO procedure was not exercised on a real change.
 
 Release 1.1
 -----------

@@ -4,6 +4,151 @@ Sign-off report excerpts
 Lines from the sign-off command's runs of both levels, and from continuous
 integration. Each run names the commit whose tree it judged.
 
+Release 1.2
+-----------
+
+``ulp_top``, whole run with its figures recorded, in the release 1.2 run from
+a fresh clone of commit ``ef5a387`` with the locked limits beside it (``make
+release``), layout of run ``top-61`` rebuilt, with the partition as a
+hardened block::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  structure    6 of 6 items passed, 30 s
+   PASS  crossings    6 of 6 items passed, 102 s
+   PASS  equiv        6 of 6 items passed, 104 s
+   PASS  design       14 of 14 items passed, 127 s
+   PASS  rtl          6 of 6 items passed, 213 s
+   PASS  placement    4 of 4 items passed, 289 s
+   PASS  parasitics   3 of 3 items passed, 370 s
+   PASS  electrical   13 of 13 items passed, 370 s
+   PASS  slack        42 of 42 items passed, 373 s
+   PASS  corners      11 of 11 items passed, 376 s
+   PASS  lvs          7 of 7 items passed, 433 s
+   PASS  grid         7 of 7 items passed, 548 s
+   PASS  bench        20 of 20 items passed, 1085 s
+   PASS  constrained  19 of 19 items passed, 1126 s
+   PASS  clocks       16 of 16 items passed, 1126 s
+   PASS  exceptions   3 of 3 items passed, 1126 s
+   PASS  sdc          27 of 27 items passed, 1127 s
+   PASS  coverage     3 of 3 items passed, 1248 s
+   PASS  macros       15 of 15 items passed, 1435 s
+   PASS  power        8 of 8 items passed, 1689 s
+   PASS  routing      5 of 5 items passed, 1742 s
+   PASS  ir           2 of 2 items passed, 1894 s
+   PASS  gatesim      24 of 24 items passed, 1939 s
+   PASS  drc          3 of 3 items passed, 1940 s
+   PASS  mutants      2 of 2 items passed, 2069 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS ulp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Items behind those lines (from the run's report)::
+
+   pass lines: 99.588 % (at least 90), 1934 of 1942 covered; not rtl/top/ulp_dealer.sv:285, rtl/top/ulp_dealer.sv:286, rtl/top/ulp_reg_node.sv:135, rtl/top/ulp_reg_node.s...
+   pass branches: 99.544 % (at least 90), 874 of 878 covered; not rtl/top/ulp_dealer.sv:285 (if), rtl/top/ulp_reg_node.sv:135 (case), rtl/top/ulp_ring_node.sv:153 (elsif)...
+   pass all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   pass control: 100 % (at least 70), 20 of 20 caught (4 others proved equivalent)
+   pass drop/VDD: 1.4317 % (at most 2.5), 10 mV at u_desc_store.u_ram.u_ram (10.466, 120.96)
+   pass drop/VSS: 1.373 % (at most 2.5), 9.61 mV at u_desc_store.u_ram.u_ram (10.466, 120.576)
+   pass setup/func/SS: 0.073012 ns (at least 0), re_data[6] to u_ingest.in_data[6]$_DFFE_PP_/D
+   pass hold/func/FF: 0.011536 ns (at least 0), u_bank_field.g_bank[3].g_present.u_slice.out_owner[5]$_DFF_P_/QN to u_bank_field.g_bank[2].g_present.u_slice.out_owner[7]$...
+   pass setup/shift/SS: 0.4533 ns (at least 0), u_reg_node.u_ring.request_data[14]$_DFFE_PP_/QN to u_reg_node.access_data[14]$_DFFE_PP_/D
+   pass port_skew/func/SS/core_clk: 0.016413 ns (at most 0.05), u_ingest.in_data[1]$_DFFE_PP_/CLK at 0.4373, mean 0.4538; 0 of 243 port registers over
+   pass slew/func/TT: 48.588 ps (at most 60), u_bank_field.g_bank[10].g_present.u_slice.out_owner[5]$_DFF_P_/CLK; 0 of 13337 pins over
+   pass slew/func/SS: 0 pins over; worst g_link[3].u_link.job_seen[79]$_DFFE_PP_/SE 0.2833 ns (at most 0.32)
+   pass slew/func/TT: 0 pins over; worst u_bank_field.g_write_half[1].g_write_group[0].hit[2]$_DFF_P_/SE 0.2449 ns (at most 0.32)
+   pass die_area_um2: 84940 (at most 85000)
+
+``ulp_port``, whole run with its figures recorded, in the same release run,
+layout of run ``port-20`` rebuilt::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 18 s
+   PASS  grid         7 of 7 items passed, 24 s
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  structure    7 of 7 items passed, 30 s
+   PASS  macros       7 of 7 items passed, 37 s
+   PASS  crossings    9 of 9 items passed, 62 s
+   PASS  design       14 of 14 items passed, 65 s
+   PASS  rtl          6 of 6 items passed, 84 s
+   PASS  equiv        6 of 6 items passed, 85 s
+   PASS  parasitics   3 of 3 items passed, 90 s
+   PASS  electrical   13 of 13 items passed, 90 s
+   PASS  corners      11 of 11 items passed, 91 s
+   PASS  slack        48 of 48 items passed, 92 s
+   PASS  lvs          7 of 7 items passed, 103 s
+   PASS  routing      5 of 5 items passed, 117 s
+   PASS  clocks       16 of 16 items passed, 294 s
+   PASS  exceptions   3 of 3 items passed, 294 s
+   PASS  constrained  19 of 19 items passed, 294 s
+   PASS  sdc          23 of 23 items passed, 295 s
+   PASS  bench        16 of 16 items passed, 1031 s
+   PASS  drc          3 of 3 items passed, 1053 s
+   PASS  coverage     3 of 3 items passed, 1178 s
+   PASS  gatesim      24 of 24 items passed, 1429 s
+   PASS  power        4 of 4 items passed, 1436 s
+   PASS  mutants      2 of 2 items passed, 1436 s
+   PASS  ir           2 of 2 items passed, 1465 s
+   SIGNOFF PASS ulp_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Items behind those lines::
+
+   pass lines: 100 % (at least 90), 698 of 698 covered
+   pass branches: 100 % (at least 90), 328 of 328 covered
+   pass all: 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent)
+   pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   pass drop/VDD: 0.35671 % (at most 0.5), 2.5 mV at u_fifo.u_ram.u_ram (53.212, 68)
+   pass drop/VSS: 0.31557 % (at most 0.5), 2.21 mV at u_fifo.u_ram.u_ram (53.212, 68)
+   pass setup/func/SS: 0.14073 ns (at least 0), job_data[61] to u_job.job_q[61]$_DFFE_PP_/D
+   pass hold/func/FF: 0.012151 ns (at least 0), u_compress.g_sample[9].u_sample.shifted[15]$_DFFE_PP_/QN to u_compress.g_sample[9].u_sample.shifted[14]$_DFFE_PP_/SI
+   pass slew/func/TT: 47.935 ps (at most 60), u_settings.copy_req$_DFFE_PP_/CLK; 0 of 5644 pins over
+   pass slew/func/SS: 0 pins over; worst rebuffer157/A 0.2172 ns (at most 0.32)
+   pass slew/func/TT: 0 pins over; worst u_gather.buffer[6][25]$_DFFE_PP_/SE 0.1442 ns (at most 0.32)
+
+The ``frozen`` check of each level against release 1.1's final layouts,
+rebuilt from ``fe8bf66`` in the same clone (``make frozen``)::
+
+   ulp_port.frozen: PASS  frozen       4 of 4 items passed, 37 s
+   ulp_top.frozen:  PASS  frozen       4 of 4 items passed, 131 s
+
+Each level then under the release bars (``signoff run --release``), on the
+same tree and layouts, with every recorded figure compared::
+
+   ulp_port: PASS  lock         3 of 3 items passed, 0 s
+   ulp_port: PASS  record       16 of 16 items passed, 0 s
+   ulp_port: SIGNOFF PASS ulp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   ulp_top:  PASS  lock         3 of 3 items passed, 0 s
+   ulp_top:  PASS  record       16 of 16 items passed, 0 s
+   ulp_top:  SIGNOFF PASS ulp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Continuous integration (``.ci/run`` with an empty ``HOME``) in a fresh clone
+of ``ef5a387``, beside the partition's sign-off of the release run::
+
+   PASS ulp_top-function
+   PASS ulp_port-function
+   PASS model
+   PASS spare-check
+   PASS ulp_port-place
+   PASS ulp_port-equivalence
+   PASS ulp_port-early
+   PASS ulp_port-check
+   PASS ulp_top-synth
+   PASS ulp_top-early
+   PASS ulp_port-views
+   PASS ulp_top-place
+   PASS ulp_top-check
+   13 passed, 0 failed
+
+The first release run, on commit ``3776858``, with the top of run
+``top-60``::
+
+   PASS  frozen       4 of 4 items passed (each level)
+   SIGNOFF PASS ulp_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   FAIL  clocks       15 of 16 items passed, 1250 s
+           fail port_skew/func/SS/core_clk: 0.053195 ns (at most 0.05), u_ingest.s1_layer[1]$_DFFE_PP_/CLK at 0.4012, mean 0.4544; 1 of 243 port registers over
+   SIGNOFF FAIL ulp_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
 Release 1.1
 -----------
 
@@ -89,6 +234,7 @@ same tree and layouts, with every recorded figure compared::
    ulp_port: PASS  record       16 of 16 items passed, 0 s
    ulp_port: SIGNOFF PASS ulp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
    ulp_top:  PASS  lock         3 of 3 items passed, 0 s
+   ulp_top:  PASS  lock         3 of 3 items passed, 0 s
    ulp_top:  PASS  record       16 of 16 items passed, 0 s
    ulp_top:  SIGNOFF PASS ulp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
@@ -164,6 +310,7 @@ Each level then under the release bars (``signoff run --release``), on the same 
 
    ulp_port: PASS  record       16 of 16 items passed, 0 s
    ulp_port: SIGNOFF PASS ulp_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   ulp_top:  PASS  lock         3 of 3 items passed, 0 s
    ulp_top:  PASS  record       16 of 16 items passed, 0 s
    ulp_top:  SIGNOFF PASS ulp_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
