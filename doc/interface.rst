@@ -38,6 +38,8 @@ Clocks and resets
      - active low
      - asynchronous assertion, synchronized into ``ring_clk``
 
+The periods are nominal, and each clock may be up to 200 ppm from its own.
+
 In scan shift mode every clock pin runs at 10 ns, ``scan_en`` and ``test_mode``
 are 1. In functional mode both are 0.
 
@@ -238,7 +240,7 @@ Q squared over every RE of the window. When the window's last PRB has arrived
 Each chosen layer gives one job, in ascending layer order, and jobs are dealt
 in that order. The dealer searches the ports in service (``PORTS_IN_SERVICE``)
 in rotation order, starting after the port that took the job before (after
-reset, at port 0). A port is free when it is in service and holds no job, and
+reset, the search starts at port 0). A port is free when it is in service and holds no job, and
 it is clean when its previous job ended without ``job_dropped`` (every port is
 clean after reset). The job goes to the first port that is free and clean.
 When no port is both, the job waits for the first port in service of the
@@ -263,7 +265,8 @@ Each layer has a sequence counter (8 bits, reset to 0), which serves the
 layer's eAxC. ``EAXC_ID`` values must differ between layers; two layers given
 one ID keep separate counters, so that eAxC's sequence is not continuous. A job takes the
 counter's value as its first ``ecpriSeqid`` and advances it by the job's frame
-count when it is dealt, also when the job is dropped later.
+count when it is dealt, also when the job is dropped later. A job dropped at
+once because no port is in service advances it too.
 
 The frame count follows from ``FRAME_BYTES``. A frame holds
 ``k = floor((FRAME_BYTES - 36) / (1 + 3 * W))`` PRBs, at least 1 and at most 63,
@@ -609,7 +612,8 @@ Top registers
 
 Registers are 32 bits wide and reached over the register ring. Top registers
 have addresses 0x000 to 0x0FF, and partition p's register a has address
-``0x100 + 0x40 * p + a``.
+``0x100 + 0x40 * p + a``. Bits outside a field read 0 and are ignored on a
+write.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +642,7 @@ have addresses 0x000 to 0x0FF, and partition p's register a has address
      - ``TDD_PERIOD``
      - RW
      - 1
-     - bits 5:0, pattern length in slots, 1 to 63; a write of 0 is stored as 1
+     - bits 5:0, pattern length in slots, 1 to 63; a field value of 0 is stored as 1
    * - 0x004
      - ``TDD_UPLINK_LO``
      - RW
@@ -676,7 +680,8 @@ have addresses 0x000 to 0x0FF, and partition p's register a has address
      - bits 15:0, eAxC ID of layer l
 
 With ``LAYERS`` below 16, the ``LAYER_ENABLE`` bits and ``EAXC_ID``
-registers of absent layers read 0 and ignore writes.
+registers of absent layers read 0 and ignore writes. Beats of absent layers are
+accepted and discarded.
 
 The TDD pattern position counts slots: it is 0 at a ``sym_strobe`` with
 subframe 0, slot 0 and symbol 0, and advances at every other strobe with symbol
@@ -788,7 +793,8 @@ one access is outstanding at a time: a request that arrives while one is
 outstanding is returned at once with the response and error bits set and its
 data unchanged, and so is one that arrives while the core is in reset. The
 response is sent in the first three free cycles of ``ring_out``. Frames that
-arrive meanwhile are delayed behind it, and the ring master must leave gaps.
+arrive meanwhile are delayed behind it, and frames may follow one another
+without idle cycles.
 
 Register writes from the ring take effect in one ``core_clk`` cycle. The order
 between a register write and a job or window already under way is free: a
