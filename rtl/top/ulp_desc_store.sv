@@ -2,8 +2,12 @@
 // Descriptors are registered at the pins and written in the next cycle. The
 // SRAM has one port, so the walker's read goes in a cycle without a write, and
 // desc_ready drops for a cycle whenever a read is held back, so that a steady
-// descriptor stream cannot starve the walker.
-module ulp_desc_store (
+// descriptor stream cannot starve the walker. A descriptor whose first PRB had
+// already passed among the accepted beats is marked in reserved bit 0 as it
+// is written, for the walker to discard.
+module ulp_desc_store
+  import ulp_pkg::*;
+(
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic        core_in_reset,
@@ -12,6 +16,13 @@ module ulp_desc_store (
   input  logic        desc_valid,
   output logic        desc_ready,
   input  logic [63:0] desc_data,
+
+  // Ingest
+  input  logic [3:0]  reference_subframe,
+  input  logic [13:0] accepted_time,
+  input  logic [3:0]  accepted_offset,
+  input  logic [8:0]  accepted_prb,
+  input  logic        accepted_recent,
 
   // Walker
   output logic        head_valid,
@@ -33,6 +44,8 @@ module ulp_desc_store (
   logic        read_start;
   logic        ready_q;
   logic [63:0] ram_read_data;
+  logic [3:0]  in_offset;
+  logic        in_late;
 
   // Pin register
   always_ff @(posedge core_clk) begin
@@ -86,13 +99,20 @@ module ulp_desc_store (
 
   assign desc_ready = ready_q;
 
+  // Late mark
+  // The accepted position describes the beats accepted up to the cycle before
+  // the descriptor, so a beat taken in the same cycle does not count.
+  assign in_offset = air_offset(in_data[51:48], reference_subframe);
+  assign in_late   = accepted_recent
+                     && ({accepted_offset, accepted_time[9:0], accepted_prb} > {in_offset, in_data[47:38], in_data[37:29]});
+
   // SRAM
   ulp_ram_128x64 u_ram (
     .clk        (core_clk),
     .enable     (in_valid || read_start),
     .write      (in_valid),
     .addr       (in_valid ? write_ptr : read_ptr),
-    .write_data (in_data),
+    .write_data ({in_data[63:1], in_late}),
     .read_data  (ram_read_data)
   );
 

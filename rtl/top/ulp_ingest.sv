@@ -53,11 +53,19 @@ module ulp_ingest
   output logic             target_passed,
   output logic             complete_valid,
   output logic [15:0]      complete_mask,
+  output logic [3:0]       reference_subframe,
   output logic [13:0]      last_time,
+  output logic [3:0]       last_offset,
   output logic [8:0]       last_prb,
-  output logic             last_seen,
+  output logic             last_recent,
   output logic [15:0][8:0] write_pointer,
   input  logic [15:0][8:0] free_pointer,
+
+  // Descriptor store
+  output logic [13:0]      accepted_time,
+  output logic [3:0]       accepted_offset,
+  output logic [8:0]       accepted_prb,
+  output logic             accepted_recent,
 
   // Bank field
   output logic             wr_valid,
@@ -233,6 +241,7 @@ module ulp_ingest
   logic         in_last;
   logic         in_previous_slot;
   beat_t        in_beat;
+  logic [3:0]   accepted_offset_now;
   beat_t        queue [DEPTH];
   logic [1:0]   queue_write;
   logic [1:0]   queue_read;
@@ -255,6 +264,10 @@ module ulp_ingest
   logic         emit_close;
   logic         target_match;
   logic         target_behind;
+  logic [3:0]   head_offset;
+  logic [3:0]   queued_offset;
+  logic [3:0]   held_offset;
+  logic [3:0]   target_offset;
   logic         outside;
   logic         open_now;
   logic         same_layer_written;
@@ -280,6 +293,7 @@ module ulp_ingest
   logic [3:0]   w_group;
   logic [3:0][3:0] write_trail;
   logic [3:0]   head_group;
+  logic [3:0]   last_offset_now;
 
   // Order tracking
   logic [3:0]   run_layer;
@@ -326,10 +340,28 @@ module ulp_ingest
 
   always_ff @(posedge core_clk) begin
     if (sym_strobe) begin
-      strobe_frame    <= sym_frame;
+      strobe_frame  <= sym_frame;
+      strobe_slot   <= sym_slot;
+      strobe_symbol <= sym_symbol;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      strobe_subframe <= '0;
+    end else if (sym_strobe) begin
       strobe_subframe <= sym_subframe;
-      strobe_slot     <= sym_slot;
-      strobe_symbol   <= sym_symbol;
+    end
+  end
+
+  // Air-time order
+  // Every offset below is registered against the same strobe subframe, and
+  // reference_subframe is that subframe, so the offsets agree in every cycle.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reference_subframe <= '0;
+    end else begin
+      reference_subframe <= strobe_subframe;
     end
   end
 
@@ -424,6 +456,32 @@ module ulp_ingest
     end
   end
 
+  // Position of the last accepted beat
+  // It goes stale when its subframe falls more than SUBFRAMES_BEHIND behind
+  // the strobe, which shows as its offset wrapping upward, so that an idle
+  // stream of any length cannot leave it looking recent.
+  assign accepted_offset_now = air_offset(accepted_time[13:10], strobe_subframe);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      accepted_recent <= 1'b0;
+    end else if (in_valid) begin
+      accepted_recent <= 1'b1;
+    end else if (accepted_offset_now > accepted_offset) begin
+      accepted_recent <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (in_valid) begin
+      accepted_time   <= in_beat.air_time;
+      accepted_prb    <= in_beat.prb;
+      accepted_offset <= air_offset(in_beat.air_time[13:10], strobe_subframe);
+    end else begin
+      accepted_offset <= accepted_offset_now;
+    end
+  end
+
   // Holding FIFO
   always_ff @(posedge core_clk) begin
     if (in_valid) begin
@@ -480,6 +538,16 @@ module ulp_ingest
     end
   end
 
+  // Both candidates are placed before the load select, which keeps the
+  // offset arithmetic off the pop path.
+  assign queued_offset = air_offset(queue[queue_read].air_time[13:10], strobe_subframe);
+  assign held_offset   = air_offset(head.air_time[13:10], strobe_subframe);
+
+  always_ff @(posedge core_clk) begin
+    head_offset   <= head_load ? queued_offset : held_offset;
+    target_offset <= air_offset(target_time[13:10], strobe_subframe);
+  end
+
   // Head classification
 
   assign in_window_range = window_active && (head.air_time == window_time) && (head.prb <= window_last);
@@ -488,8 +556,8 @@ module ulp_ingest
 
   assign target_match = target_valid && (head.air_time == target_time)
                         && (head.prb >= target_first_prb) && (head.prb <= target_last_prb);
-  assign target_behind = target_valid && (is_later(head.air_time, target_time)
-                         || ((head.air_time == target_time) && (head.prb > target_last_prb)));
+  assign target_behind = target_valid
+                         && ({head_offset, head.air_time[9:0], head.prb} > {target_offset, target_time[9:0], target_last_prb});
 
   assign outside       = head_valid && !window_active && !close_pending && walker_settled;
   assign target_passed = outside && target_behind;
@@ -624,7 +692,7 @@ module ulp_ingest
   assign run_continues = w_valid && (run_beats != 2'd0) && (w_layer == run_layer)
                          && (w_prb == run_prb) && (w_time == run_time);
   assign run_broken    = w_valid && (run_beats != 2'd0) && !run_continues;
-  assign descending    = w_valid && last_seen && (w_time == last_time) && (w_prb < last_prb);
+  assign descending    = w_valid && last_recent && (w_time == last_time) && (w_prb < last_prb);
   assign expected_prb  = window_first + (w_open ? 9'd0 : {3'd0, layer_runs[w_layer]});
   assign misplaced     = w_valid && !run_continues && (w_prb != expected_prb);
   assign beat_bad      = w_in_window && (descending || run_broken || misplaced);
@@ -635,9 +703,7 @@ module ulp_ingest
     if (!rst_n) begin
       run_beats     <= '0;
       run_in_window <= 1'b0;
-      last_seen     <= 1'b0;
     end else if (w_valid) begin
-      last_seen <= 1'b1;
       if (run_continues) begin
         run_beats <= (run_beats == 2'd2) ? 2'd0 : run_beats + 2'd1;
       end else begin
@@ -649,10 +715,27 @@ module ulp_ingest
     end
   end
 
+  // Position of the last written beat, stale in the same way as the last
+  // accepted one
+  assign last_offset_now = air_offset(last_time[13:10], strobe_subframe);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      last_recent <= 1'b0;
+    end else if (w_valid) begin
+      last_recent <= 1'b1;
+    end else if (last_offset_now > last_offset) begin
+      last_recent <= 1'b0;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (w_valid) begin
-      last_prb  <= w_prb;
-      last_time <= w_time;
+      last_prb    <= w_prb;
+      last_time   <= w_time;
+      last_offset <= air_offset(w_time[13:10], strobe_subframe);
+    end else begin
+      last_offset <= last_offset_now;
     end
   end
 

@@ -1,20 +1,22 @@
-// Air-time helpers shared by the ingest and the walker
+// Air-time helpers shared by the ingest, the walker and the descriptor store
 package ulp_pkg;
 
-  // Air time packed as {subframe[3:0], slot[5:0], symbol[3:0]}. A later
-  // subframe counts up to half a frame ahead, so the wrap at the frame
-  // boundary is not taken for a step back.
-  function automatic logic is_later(input logic [13:0] time_a, input logic [13:0] time_b);
-    logic [4:0] ahead;
-    ahead = {1'b0, time_a[13:10]} + 5'd10 - {1'b0, time_b[13:10]};
-    if (ahead >= 5'd10) begin
-      ahead = ahead - 5'd10;
+  // Subframes that an air time may lie behind the latest strobe. An air time
+  // may lie up to 9 - SUBFRAMES_BEHIND subframes ahead of it.
+  localparam int SUBFRAMES_BEHIND = 4;
+
+  // Subframe placed against the latest strobe's subframe, 0 for the oldest
+  // and SUBFRAMES_BEHIND for the strobe's own. With {offset, slot, symbol}
+  // air times compare in order across the frame boundary.
+  function automatic logic [3:0] air_offset(input logic [3:0] subframe, input logic [3:0] reference);
+    logic [4:0] shifted;
+    shifted = {1'b0, subframe} + 5'(10 + SUBFRAMES_BEHIND) - {1'b0, reference};
+    if (shifted >= 5'd20) begin
+      shifted = shifted - 5'd20;
+    end else if (shifted >= 5'd10) begin
+      shifted = shifted - 5'd10;
     end
-    if (ahead == 5'd0) begin
-      is_later = time_a[9:0] > time_b[9:0];
-    end else begin
-      is_later = ahead <= 5'd5;
-    end
+    air_offset = shifted[3:0];
   endfunction
 
 endpackage

@@ -165,9 +165,15 @@ module ulp_top #(
   logic              target_passed;
   logic              complete_valid;
   logic [15:0]       complete_mask;
+  logic [3:0]        reference_subframe;
   logic [13:0]       last_time;
+  logic [3:0]        last_offset;
   logic [8:0]        last_prb;
-  logic              last_seen;
+  logic              last_recent;
+  logic [13:0]       accepted_time;
+  logic [3:0]        accepted_offset;
+  logic [8:0]        accepted_prb;
+  logic              accepted_recent;
   logic [15:0][8:0]  write_pointer;
   logic [15:0][8:0]  free_pointer;
 
@@ -311,6 +317,11 @@ module ulp_top #(
     .desc_valid    (desc_valid),
     .desc_ready    (desc_ready),
     .desc_data     (desc_data),
+    .reference_subframe (reference_subframe),
+    .accepted_time   (accepted_time),
+    .accepted_offset (accepted_offset),
+    .accepted_prb    (accepted_prb),
+    .accepted_recent (accepted_recent),
     .head_valid    (desc_head_valid),
     .head_data     (desc_head_data),
     .head_take     (desc_take),
@@ -357,9 +368,15 @@ module ulp_top #(
     .target_passed       (target_passed),
     .complete_valid      (complete_valid),
     .complete_mask       (complete_mask),
+    .reference_subframe  (reference_subframe),
     .last_time           (last_time),
+    .last_offset         (last_offset),
     .last_prb            (last_prb),
-    .last_seen           (last_seen),
+    .last_recent         (last_recent),
+    .accepted_time       (accepted_time),
+    .accepted_offset     (accepted_offset),
+    .accepted_prb        (accepted_prb),
+    .accepted_recent     (accepted_recent),
     .write_pointer       (write_pointer),
     .free_pointer        (free_pointer),
     .wr_valid            (wr_valid),
@@ -417,9 +434,11 @@ module ulp_top #(
     .target_passed    (target_passed),
     .complete_valid   (complete_valid),
     .complete_mask    (complete_mask),
+    .reference_subframe (reference_subframe),
     .last_time        (last_time),
+    .last_offset      (last_offset),
     .last_prb         (last_prb),
-    .last_seen        (last_seen),
+    .last_recent      (last_recent),
     .write_pointer    (write_pointer),
     .free_pointer     (free_pointer),
     .energy_limit     (energy_limit),

@@ -40,9 +40,11 @@ module ulp_walker
   input  logic              target_passed,
   input  logic              complete_valid,
   input  logic [15:0]       complete_mask,
+  input  logic [3:0]        reference_subframe,
   input  logic [13:0]       last_time,
+  input  logic [3:0]        last_offset,
   input  logic [8:0]        last_prb,
-  input  logic              last_seen,
+  input  logic              last_recent,
   input  logic [15:0][8:0]  write_pointer,
   output logic [15:0][8:0]  free_pointer,
 
@@ -106,6 +108,9 @@ module ulp_walker
   logic [7:0]  desc_threshold;
   logic [9:0]  desc_end;
   logic        desc_unusable;
+  logic        desc_late;
+  logic [3:0]  desc_offset;
+  logic        desc_overtaken;
   logic        desc_passed;
   logic        desc_drop;
   logic        unused_reserved;
@@ -231,12 +236,19 @@ module ulp_walker
   assign desc_threshold = desc_data[14:7];
   assign desc_end       = {1'b0, desc_start} + {1'b0, desc_count};
 
-  assign unused_reserved = ^desc_data[6:0];
+  assign desc_late       = desc_data[0];
+  assign unused_reserved = ^desc_data[6:1];
 
   assign desc_unusable = ((desc_width != 4'd0) && (desc_width < 4'd8)) || (desc_count == 9'd0)
                          || (desc_end > 10'(CARRIER_PRBS));
-  assign desc_passed   = last_seen && (is_later(last_time, desc_time)
-                         || ((last_time == desc_time) && (last_prb > desc_start)));
+  // The store marks a descriptor that came after its first PRB had passed.
+  // One that came in time can still find its first PRB written by the time
+  // it is taken, but only when it broke the arrival order, because the
+  // ingest holds beats outside a window until the walker has settled.
+  assign desc_offset    = air_offset(desc_time[13:10], reference_subframe);
+  assign desc_overtaken = last_recent
+                          && ({last_offset, last_time[9:0], last_prb} > {desc_offset, desc_time[9:0], desc_start});
+  assign desc_passed    = desc_late || desc_overtaken;
   assign desc_take     = desc_valid && !section_valid;
   assign desc_drop     = desc_take && (desc_unusable || desc_passed);
 
