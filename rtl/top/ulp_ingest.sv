@@ -688,14 +688,15 @@ module ulp_ingest
   // Order tracking
   // Three consecutive beats of one layer and PRB form a run. A layer is
   // complete in a window when its runs cover the window's PRBs in order and
-  // nothing broke them.
+  // nothing broke them. A window that opens inside a run marks that layer,
+  // because the run's first words lie before the window's ring start.
   assign run_continues = w_valid && (run_beats != 2'd0) && (w_layer == run_layer)
                          && (w_prb == run_prb) && (w_time == run_time);
   assign run_broken    = w_valid && (run_beats != 2'd0) && !run_continues;
   assign descending    = w_valid && last_recent && (w_time == last_time) && (w_prb < last_prb);
   assign expected_prb  = window_first + (w_open ? 9'd0 : {3'd0, layer_runs[w_layer]});
   assign misplaced     = w_valid && !run_continues && (w_prb != expected_prb);
-  assign beat_bad      = w_in_window && (descending || run_broken || misplaced);
+  assign beat_bad      = w_in_window && (descending || run_broken || misplaced || (w_open && run_continues));
   assign interrupted   = run_broken && run_in_window && !w_open;
   assign run_complete  = run_continues && (run_beats == 2'd2) && w_in_window;
 
