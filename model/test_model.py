@@ -515,6 +515,65 @@ def test_descriptor_behind_open_section_is_dropped_when_passed():
     assert [(job.start_prb, job.prb_count) for job in model.jobs] == [(0, 10), (20, 2)]
 
 
+
+def idle_subframes(model, subframe, count):
+    for step in range(1, count + 1):
+        for symbol in range(14):
+            model.strobe(1 + (subframe + step) // 10, (subframe + step) % 10, 0, symbol)
+
+
+@pytest.mark.parametrize("idle", range(1, 13))
+def test_idle_stream_keeps_timely_descriptor(idle):
+    model = build()
+    model.strobe(1, 7, 0, 3)
+    model.descriptor(section(0, 2, subframe=7, symbol=3))
+    send_symbol(model, [0], 0, 2, symbol=3)
+    idle_subframes(model, 7, idle)
+    model.descriptor(section(0, 2, subframe=(7 + idle) % 10, symbol=3))
+    send_symbol(model, [0], 0, 2, symbol=3)
+    assert model.desc_dropped == 0
+    assert [job.subframe for job in model.jobs] == [7, (7 + idle) % 10]
+
+
+@pytest.mark.parametrize("start", [30, 31, 100, 272])
+def test_descriptor_after_a_later_symbol_is_dropped(start):
+    model = build()
+    send_symbol(model, [1], 0, 31, symbol=0)
+    model.strobe(1, 0, 0, 1)
+    send_prb(model, 1, 0, symbol=1)
+    model.descriptor(section(start, 1, symbol=0))
+    assert model.desc_dropped == 1
+    model.descriptor(section(20, 2, symbol=1))
+    send_symbol(model, [1], 1, 30, symbol=1)
+    assert [(job.symbol, job.start_prb) for job in model.jobs] == [(1, 20)]
+    assert model.windows_done == 1
+
+
+def test_descriptor_bounds_around_the_strobe():
+    model = build()
+    model.strobe(1, 8, 0, 2)
+    send_symbol(model, [0], 0, 3, symbol=2)
+    # Five subframes ahead is early, six is read as four behind and so passed
+    model.descriptor(section(0, 1, subframe=3, symbol=0))
+    assert model.desc_dropped == 0
+    model.descriptor(section(0, 1, subframe=4, symbol=0))
+    assert model.desc_dropped == 1
+    # A late descriptor four subframes behind is still recognised
+    model.descriptor(section(0, 1, subframe=4, slot=0, symbol=13))
+    assert model.desc_dropped == 2
+
+
+def test_timely_descriptor_with_absent_prbs_passes_without_drop():
+    model = build()
+    model.descriptor(section(0, 10))
+    model.descriptor(section(15, 2))
+    model.descriptor(section(20, 2))
+    send_symbol(model, [0], 0, 10, last=False)
+    send_symbol(model, [0], 20, 2)
+    assert model.desc_dropped == 0
+    assert [job.start_prb for job in model.jobs] == [0, 20]
+    assert model.windows_done == 3
+
 def test_back_to_back_sections():
     model = build()
     model.descriptor(section(0, 10, section_id=1))

@@ -13,6 +13,8 @@ BEATS_PER_PRB = 3
 SAMPLES_PER_PRB = 24
 HEADER_BYTES = 36
 MAX_PRBS_PER_FRAME = 63
+SUBFRAMES = 10
+SUBFRAMES_BEHIND = 4
 FULL_SCALE = 32767
 
 METHOD_BFP = 0
@@ -441,6 +443,8 @@ class UplinkPacketizer:
         self.queue: deque[Descriptor] = deque()
         self.section: Section | None = None
         self.position: tuple[tuple[int, int, int], int] | None = None
+        self.previous: tuple[tuple[int, int, int], int] | None = None
+        self.reference_subframe = 0
         self.slot_now = (0, 0, 0)
         self.slot_before = (0, 0, 0)
         self.strobe_symbol = 0
@@ -490,11 +494,29 @@ class UplinkPacketizer:
     # Air time
 
     def strobe(self, frame: int, subframe: int, slot: int, symbol: int) -> None:
+        # The last beat's position goes stale once its subframe falls more
+        # than SUBFRAMES_BEHIND behind the strobe, seen as its offset wrapping
+        if self.position is not None:
+            before = self._offset(self.position[0][0])
+            self.reference_subframe = subframe
+            if self._offset(self.position[0][0]) > before:
+                self.position = None
+        self.reference_subframe = subframe
         slot_id = (frame, subframe, slot)
         if slot_id != self.slot_now:
             self.slot_before = self.slot_now
             self.slot_now = slot_id
         self.strobe_symbol = symbol
+
+    def _offset(self, subframe: int) -> int:
+        return (subframe - self.reference_subframe + SUBFRAMES_BEHIND) % SUBFRAMES
+
+    def order(self, key: tuple[int, int, int]) -> tuple[int, int, int]:
+        """Air time (subframe, slot, symbol) in stream order, placed against
+        the latest strobe from SUBFRAMES_BEHIND subframes behind it to
+        9 - SUBFRAMES_BEHIND ahead."""
+        subframe, slot, symbol = key
+        return (self._offset(subframe), slot, symbol)
 
     def air_time(self, symbol: int) -> tuple[int, int, int, int]:
         slot_id = self.slot_now if symbol <= self.strobe_symbol else self.slot_before
@@ -514,16 +536,25 @@ class UplinkPacketizer:
         if position is None:
             return False
         key, prb = position
-        return key > descriptor.air_key or (key == descriptor.air_key and prb > descriptor.start_prb)
+        return (*self.order(key), prb) > (*self.order(descriptor.air_key), descriptor.start_prb)
+
+    def _out_of_order(self, descriptor: Descriptor) -> bool:
+        if self.previous is None:
+            return False
+        key, end = self.previous
+        return (*self.order(descriptor.air_key), descriptor.start_prb) < (*self.order(key), end)
 
     def _next_section(self, position=None) -> None:
+        # A descriptor in arrival order was judged when it was accepted. One
+        # out of order can find its first PRB passed when its turn comes.
         position = position or self.position
         while self.section is None and self.queue:
             descriptor = self.queue.popleft()
-            if self._passed(descriptor, position):
+            if self._out_of_order(descriptor) and self._passed(descriptor, position):
                 self.desc_dropped += 1
             else:
                 self.section = Section.open(descriptor)
+                self.previous = (descriptor.air_key, descriptor.start_prb + descriptor.prb_count)
 
     # RE stream
 
@@ -571,10 +602,12 @@ class UplinkPacketizer:
                     return None
             section = self.section
             descriptor = section.descriptor
-            if key > descriptor.air_key or (key == descriptor.air_key and prb >= section.end_prb):
+            here = self.order(key)
+            there = self.order(descriptor.air_key)
+            if here > there or (here == there and prb >= section.end_prb):
                 self._close_section()
                 continue
-            if key < descriptor.air_key or prb < descriptor.start_prb:
+            if here < there or prb < descriptor.start_prb:
                 return None
             if section.air_time is None:
                 section.air_time = air
