@@ -215,11 +215,39 @@ next two the second into the head.
 Descriptors must arrive in air-time order and, within a symbol, in ascending
 ``start_prb``, and each must be accepted before the first beat of its first PRB.
 The walker takes them in arrival order. A descriptor is discarded, and counted
-in ``DESC_DROPPED``, when its first PRB has already passed in the stream (a
-beat of a later PRB of its symbol, or of a later symbol, has been accepted),
-when ``width`` is 1 to 7, when ``num_prb`` is 0, or when
-``start_prb + num_prb`` exceeds 273. REs that no descriptor covers are written
-to the ring and never sent.
+in ``DESC_DROPPED``, when its first PRB had already passed in the stream when
+it was accepted (a beat of a later PRB of its symbol, or of a later symbol, was
+accepted in an earlier cycle), when ``width`` is 1 to 7, when ``num_prb`` is 0,
+or when ``start_prb + num_prb`` exceeds 273. A descriptor accepted before the
+first beat of its first PRB is never discarded as passed, however long it
+waits in the store. If no beat of its PRBs comes, its windows are counted in
+``WINDOWS_DONE`` without frames once a later beat arrives. REs that no
+descriptor covers are written to the ring and never sent.
+
+A descriptor carries no frame number, so its air time is placed against the
+latest ``sym_strobe``. Its subframe counts as up to five subframes ahead of
+the strobe's subframe or up to four behind it, and within the strobe's own
+subframe slot and symbol decide. The beats' air times are placed in the same
+way. A descriptor may therefore be accepted at most five subframes, in
+subframe number, ahead of its symbol's strobe. One for a symbol up to four
+subframes back is recognised as late and judged by the rule above. A
+descriptor further ahead or behind is taken for the other side (six subframes
+ahead counts as four behind). A beat accepted more than four subframes,
+in subframe number, before the latest strobe no longer counts as passing
+anything, so a stream that was idle for any length of time passes no
+descriptor.
+
+For example, with one slot per subframe, a section at subframe 2, slot 0,
+symbol 3 is sent, and then only strobes follow for seven subframes. A
+descriptor for subframe 9, slot 0, symbol 3 that is accepted after that
+symbol's strobe and before its beats is kept and sent, because the last beat
+(subframe 2) now lies more than four subframes back. The same descriptor
+accepted after the first beat of subframe 9, slot 0, symbol 4 is discarded.
+
+The outcome for a descriptor that breaks the arrival order is not fixed. It is
+discarded and counted in ``DESC_DROPPED`` when a beat of a later PRB, or of a
+later symbol, has been written by the time the walker takes it, and otherwise
+its windows are counted in ``WINDOWS_DONE`` without frames.
 
 Windows, layer choice and jobs
 ------------------------------

@@ -50,11 +50,14 @@ and the generated cases avoid the situations marked "not in the cases".
        ascending layer); the port comes from the port view, and the cases do
        not depend on it
    * - A descriptor whose first PRB has passed
-     - checked when it is accepted and again when it reaches the head of the
-       queue, so a descriptor that is out of order is discarded when the
-       section before it closes
+     - checked when it is accepted, against the last beat fed before it; a
+       descriptor that is out of order is checked again when the section
+       before it closes, and discarded if that section's closing beat lies
+       past its first PRB
    * - Air-time comparison
-     - by subframe, slot and symbol, without frame wrap (not in the cases)
+     - by subframe, slot and symbol, with the subframe placed against the
+       latest strobe (four behind to five ahead); the last beat's position is
+       forgotten once its subframe falls further behind
    * - A beat that breaks the order of a PRB's three beats
      - marks its own layer and the layer of the unfinished group as incomplete
        (not in the cases)
