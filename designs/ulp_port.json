@@ -89,7 +89,7 @@
       "+test=ring",
       "+test=tdd",
       "+test=descriptors",
-      "+test=stall",
+      "+test=stall+out_of_service+stall_queue",
       "+test=reset_core+reset_port",
       "+test=reset_gated"
     ]

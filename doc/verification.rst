@@ -276,18 +276,21 @@ The top-level testbench (``tb/ulp_tb.sv``, module ``ulp_tb``) was written from
 the Interface specification without reading the RTL. It instantiates
 ``ulp_top`` once as ``dut``, with no parameter override, and sees only its
 pins. A run is chosen with ``+test=NAME``. Six runs replay a case folder of the
-reference model and compare every beat. The other seven make their own stimulus,
+reference model and compare every beat. The other nine make their own stimulus,
 because their outcome depends on timing (resets, stalls, gating and
 back-pressure), and check the frames with a scoreboard of their own. A run
 stops at the first failed check. It prints its counts per port and then
 ``BENCH PASS``, or ``BENCH FAIL`` with the reason, as its last line.
 
-The sign-off command takes at most twelve runs, so ``design.json`` lists
-``reset_core`` and ``reset_port`` as one run, ``+test=reset_core+reset_port``.
+The sign-off command takes at most twelve runs, so ``design.json`` joins
+runs of one theme with ``+``: ``reset_core+reset_port`` and
+``stall+out_of_service+stall_queue``.
 Names joined with ``+`` are carried out in turn in one simulation, each on
 the state that the one before left, and a case run cannot be joined. Both
 reset runs end with every port quiet and the counters read, so
 ``reset_port`` starts much as it does alone.
+``out_of_service`` and ``stall_queue`` begin with a core reset of their own,
+so that dealing starts at port 0.
 
 ``tb/ulp_tb_pkg.sv`` holds the run state and the functions that build expected
 frames, and ``tb/ulp_tb_axis_sink.sv`` is the MAC side of one port (``tready``,
@@ -582,6 +585,33 @@ Runs
        first thing pending for the partition and is dealt in the first cycle
        that the gate can open. Every job must come whole, and port 2's
        ``JOBS_DROPPED`` must not move.
+   * - ``out_of_service``
+     - own
+     - Port 1 alone in service with a ``STALL_TIMEOUT`` of 0 and ``tready``
+       held low is dealt a 40-PRB job at 16 bits (frames of 1,506 and 526
+       bytes). It leaves service 500 to 1,100 cycles later, and ``tready``
+       rises 0 to 400 cycles after that. The first frame must go out whole
+       and the job must be counted as dropped. Back in service, the port
+       sends windows of 1 to 12 PRBs at 8 bits, which must be exact. This is
+       repeated twelve times, so that the job's end falls at different
+       phases of ``port_clk``. Then ports 0 and 1 share jobs of 1 to 3 PRBs
+       with ``tready`` always high, while port 1 leaves service and returns
+       64 times at varying intervals, so that the write lands in every stage
+       of dealing a job. Every frame must be exact, the port must go quiet,
+       and its ``JOBS_DROPPED`` must lie between the jobs that never came and
+       those plus one per leave.
+   * - ``stall_queue``
+     - own
+     - Ports 0 and 1 in service, port 0 busy behind a held ``tready`` with a
+       40-PRB job of layer 0, and port 1 with a ``STALL_TIMEOUT`` of 300 and
+       ``tready`` held low from then on. Port 1 is dealt a one-frame job of
+       layer 1 and then a 40-PRB job of layer 2, whose words queue behind
+       the held first beat. Port 0's ``tready`` then rises, and four windows
+       of 10 PRBs follow, each with layer 2 and one other layer. Their beats
+       must all be taken within 20,000 cycles (R6), ``WINDOWS_DONE`` and
+       ``DESC_DROPPED`` must read as predicted, port 0 must send a job of
+       every later window, and port 1's drop count is checked as in
+       ``stall``, with at least the layer-2 job dropped.
 
 Results
 ~~~~~~~

@@ -2790,6 +2790,220 @@ module ulp_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // out_of_service: a port taken out of service while it holds a job
+  // ---------------------------------------------------------------------------
+
+  // Starts a test from the reset state, so that dealing begins at port 0
+  task automatic fresh_start(input logic [3:0] ports);
+    wait_quiet(200, 20000);
+    quiet_core_reset();
+    for (int p = 0; p < 4; p++) drops_seen[p] = 0;
+    configure_ports(ports);
+  endtask
+
+  task automatic run_out_of_service();
+    watchdog_cycles = core_cycle + 150000;
+    fresh_start(4'h2);
+    reg_write(port_register(1, 5), 32'd0);
+    for (int round = 0; round < 12 && !failed; round++) held_port_leaves(round);
+    dealing_port_leaves(64);
+  endtask
+
+  // Port 1 alone in service, tready held low, takes a job of two frames (30
+  // and 10 PRBs at 16 bits) and leaves service while the first frame is
+  // being written. Once tready rises, that frame goes out whole and the job
+  // ends dropped. Back in service, port 1 must send windows of 1 to 12 PRBs
+  // exactly. The hold and the release sweep the phase of the job's end
+  // against the port clock.
+  task automatic held_port_leaves(input int round);
+    int          first;
+    int          hold;
+    int          release_delay;
+    logic [31:0] value;
+
+    hold = 500 + mix32(32'h51 + round) % 600;
+    release_delay = mix32(32'h77 + round) % 400;
+    $display("port 1 leaves service %0d cycles after its job, and tready rises %0d cycles later", hold, release_delay);
+    set_tready(1, 2'd2, 32'h0);
+    first = jobs.size();
+    traffic_symbol(1000 + round, 0, 40, 0, 16, 16'h0001);
+    core_idle(hold);
+    reg_write(9'h001, 32'h0);
+    mark_droppable(4'h2);
+    core_idle(release_delay);
+    set_tready(1, 2'd0, 32'h0);
+    wait_quiet(500, 20000);
+
+    if (jobs[first].port != 1 || jobs[first].seen != 1 || jobs[first].broken) begin
+      fail($sformatf("port 1: left service after %0d cycles with tready low, sent %0d frames of its job, not the first one whole",
+                     hold, jobs[first].seen));
+    end
+    reg_access(0, port_register(1, 8), 32'h0, value);
+    if (value != drops_seen[1] + 1) begin
+      fail($sformatf("port 1: JOBS_DROPPED rose by %0d, not 1, for the job it held when it left service",
+                     value - drops_seen[1]));
+    end
+    drops_seen[1] = value;
+
+    reg_write(9'h001, 32'h2);
+    for (int count = 1; count <= 12; count++) traffic_symbol(1010 + count, 0, count, count % 2, 8, 16'h0001);
+    wait_frames_done(20000);
+  endtask
+
+  // Ports 0 and 1 in service with tready always high share a run of jobs of
+  // one to three PRBs, and port 1 leaves service and returns again and again,
+  // so that the write lands in every stage of dealing a job. Every frame that
+  // comes must be exact, port 1 must go idle, and the jobs that never came
+  // are the ones port 1 dropped.
+  task automatic dealing_port_leaves(input int tries);
+    section_t    sections[$];
+    int          first;
+    int          start;
+    int          count;
+    bit          toggling;
+    int          missing;
+    logic [31:0] value;
+
+    wait_quiet(200, 20000);
+    reg_write(9'h001, 32'h3);
+    first = jobs.size();
+    toggling = 1;
+    fork
+      for (int s = 0; toggling && !failed; s++) begin
+        sections.delete();
+        start = 0;
+        for (int i = 0; i < 10; i++) begin
+          count = 1 + mix32(32'h300 + 10 * s + i) % 3;
+          sections.push_back(make_section(1100 + i, start, count, i % 2, 8 + i % 9));
+          start += count;
+        end
+        air_now = next_symbol(air_now);
+        send_symbol(air_now, sections, 16'h0f00, 0, start - 1);
+      end
+      begin
+        for (int i = 0; i < tries && !failed; i++) begin
+          repeat (mix32(32'h600 + i) % 97) core_edge();
+          reg_write(9'h001, 32'h1);
+          mark_droppable(4'h2);
+          repeat (mix32(32'h700 + i) % 61) core_edge();
+          reg_write(9'h001, 32'h3);
+
+          // Jobs not yet taken may now go to port 1, however long ago
+          // they were planned
+          for (int j = unclaimed_from; j < jobs.size(); j++) begin
+            if (jobs[j].port < 0) jobs[j].in_service |= model_ports;
+          end
+        end
+        toggling = 0;
+      end
+    join
+    wait_frames_done(40000);
+    wait_quiet(1000, 20000);
+
+    // A job whose only frame was being written as the port left service
+    // comes whole and still counts as dropped, so each leave may add one
+    missing = 0;
+    for (int j = first; j < jobs.size(); j++) if (jobs[j].port < 0 || jobs[j].seen < jobs[j].count) missing++;
+    reg_access(0, port_register(1, 8), 32'h0, value);
+    if (value - drops_seen[1] < missing || value - drops_seen[1] > missing + tries) begin
+      fail($sformatf("port 1: JOBS_DROPPED rose by %0d after %0d leaves, with %0d jobs missing",
+                     value - drops_seen[1], tries, missing));
+    end
+    $display("port 1: %0d jobs dropped in %0d leaves, %0d never came", value - drops_seen[1], tries, missing);
+    drops_seen[1] = value;
+
+    // Clean windows on both ports after the last return
+    first = jobs.size();
+    for (int count = 1; count <= 12; count++) traffic_symbol(1200 + count, 0, count, 0, 8, 16'h0003);
+    wait_frames_done(20000);
+    wait_quiet(500, 20000);
+    reg_read(port_register(1, 8), drops_seen[1], 32'hffff_ffff);
+    reg_read(9'h009, model_windows, 32'hffff_ffff);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // stall_queue: a stall with a later job queued behind the held beat
+  // ---------------------------------------------------------------------------
+
+  // Port 0 is kept busy by a held tready. Port 1, with a time-out of 300,
+  // holds tready low from before it takes a one-frame job of layer 1 and then
+  // a 40-PRB job of layer 2, whose words queue behind the held first beat.
+  // The time-out must end the layer-2 job as dropped, so that layer 2's next
+  // windows are dealt and the RE stream goes on, with port 0 sending them.
+  task automatic run_stall_queue();
+    int          small_job;
+    int          large_job;
+    int          first;
+    int          target;
+    int          waited;
+    int          sent;
+    int          other [4] = '{3, 5, 6, 7};
+    bit          window_sent [4];
+    logic [31:0] dropped;
+    bit          all_dropped;
+
+    watchdog_cycles = core_cycle + 80000;
+    fresh_start(4'h3);
+    reg_write(port_register(0, 5), 32'd0);
+    reg_write(port_register(1, 5), 32'd300);
+
+    set_tready(0, 2'd2, 32'h0);
+    traffic_symbol(1300, 0, 40, 0, 16, 16'h0001);
+    while (axis_tvalid[0] !== 1'b1) core_edge();
+    set_tready(1, 2'd2, 32'h0);
+    small_job = jobs.size();
+    traffic_symbol(1301, 0, 2, 0, 8, 16'h0002);
+    large_job = jobs.size();
+    traffic_symbol(1302, 0, 40, 0, 16, 16'h0004);
+    set_droppable(small_job);
+    set_droppable(large_job);
+    core_idle(1500);
+    set_tready(0, 2'd0, 32'h0);
+
+    // Four windows of 10 PRBs, each with layer 2 and one other layer
+    first = jobs.size();
+    target = beats_sent + 4 * 10 * 2 * 3;
+    fork
+      for (int w = 0; w < 4; w++) traffic_symbol(1303 + w, 0, 10, 0, 12, 16'h0004 | 16'(1 << other[w]));
+      begin
+        waited = 0;
+        while (beats_sent < target && !failed) begin
+          core_edge();
+          waited++;
+          if (waited == 20000) begin
+            fail($sformatf("RE stream stopped behind the stalled port 1: %0d beats of the later windows still wait after %0d cycles, re_ready %b, port 0 tvalid %b",
+                           target - beats_sent, waited, re_ready, axis_tvalid[0]));
+          end
+        end
+      end
+    join
+    for (int j = first; j < jobs.size(); j++) set_droppable(j);
+    core_idle(3000);
+    reg_read(9'h009, model_windows, 32'hffff_ffff);
+    reg_read(9'h007, model_desc_dropped, 32'hffff_ffff);
+
+    // Every later window went out on port 0
+    for (int w = 0; w < 4; w++) window_sent[w] = 0;
+    for (int j = first; j < jobs.size(); j++) begin
+      if (jobs[j].port == 0 && jobs[j].seen == jobs[j].count) window_sent[planned[jobs[j].first].section_id - 1303] = 1;
+    end
+    for (int w = 0; w < 4; w++) begin
+      if (!window_sent[w]) fail($sformatf("port 0 sent no job of the later window %0d while port 1 was stalled", w));
+    end
+
+    set_tready(1, 2'd0, 32'h0);
+    wait_quiet(1000, 20000);
+    check_drops(1, small_job, jobs.size(), dropped, all_dropped);
+    if (jobs[large_job].seen == 0 && dropped < 1) fail("port 1: the job queued behind the held beat was not dropped");
+    reg_read(port_register(0, 8), 32'h0, 32'hffff_ffff);
+    check_drop_sum();
+
+    // Both ports whole again
+    traffic_symbol(1310, 0, 20, 0, 10, 16'h0033);
+    wait_frames_done(20000);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -2811,13 +3025,15 @@ module ulp_tb;
     foreach (names[i]) begin
       if (failed) break;
       case (names[i])
-        "ring":        run_ring();
-        "tdd":         run_tdd();
-        "descriptors": run_descriptors();
-        "stall":       run_stall();
-        "reset_core":  run_reset_core();
-        "reset_port":  run_reset_port();
-        "reset_gated": run_reset_gated();
+        "ring":            run_ring();
+        "tdd":             run_tdd();
+        "descriptors":     run_descriptors();
+        "stall":           run_stall();
+        "reset_core":      run_reset_core();
+        "reset_port":      run_reset_port();
+        "reset_gated":     run_reset_gated();
+        "out_of_service":  run_out_of_service();
+        "stall_queue":     run_stall_queue();
         default: begin
           if (names.size() > 1) fail($sformatf("case run %s cannot be joined with another", names[i]));
           else run_case(names[i]);
