@@ -88,7 +88,7 @@
       "+test=contention",
       "+test=ring",
       "+test=tdd",
-      "+test=descriptors",
+      "+test=descriptors+idle_gap+late_descriptor",
       "+test=stall+out_of_service+stall_queue",
       "+test=reset_core+reset_port",
       "+test=reset_gated"

@@ -276,14 +276,15 @@ The top-level testbench (``tb/ulp_tb.sv``, module ``ulp_tb``) was written from
 the Interface specification without reading the RTL. It instantiates
 ``ulp_top`` once as ``dut``, with no parameter override, and sees only its
 pins. A run is chosen with ``+test=NAME``. Six runs replay a case folder of the
-reference model and compare every beat. The other nine make their own stimulus,
+reference model and compare every beat. The other eleven make their own stimulus,
 because their outcome depends on timing (resets, stalls, gating and
 back-pressure), and check the frames with a scoreboard of their own. A run
 stops at the first failed check. It prints its counts per port and then
 ``BENCH PASS``, or ``BENCH FAIL`` with the reason, as its last line.
 
 The sign-off command takes at most twelve runs, so ``design.json`` joins
-runs of one theme with ``+``: ``reset_core+reset_port`` and
+runs of one theme with ``+``: ``reset_core+reset_port``,
+``descriptors+idle_gap+late_descriptor`` and
 ``stall+out_of_service+stall_queue``.
 Names joined with ``+`` are carried out in turn in one simulation, each on
 the state that the one before left, and a case run cannot be joined. Both
@@ -612,6 +613,22 @@ Runs
        ``DESC_DROPPED`` must read as predicted, port 0 must send a job of
        every later window, and port 1's drop count is checked as in
        ``stall``, with at least the layer-2 job dropped.
+   * - ``idle_gap``
+     - own
+     - All four ports in service, one slot per subframe. A 2-PRB section at
+       symbol 3 of slot 0 is followed by k subframes of strobes alone, and
+       then by the same section k subframes later, its descriptor taken
+       after that symbol's strobe and before its beats. The section must be
+       sent and ``DESC_DROPPED`` must not move, for every k from 1 to 12.
+   * - ``late_descriptor``
+     - own
+     - In one symbol, sections over PRBs 0 to 9 and 40 to 44 of layers 0 and
+       1, with layers 2 and 3 alone on PRBs 10 to 39. A descriptor for PRBs
+       12 and 13 is taken 1 to 5 cycles after the first beat of PRB 13. Then
+       a one-PRB descriptor for the symbol before, starting at PRB 30, 31,
+       100, 272, 0 or 29, is taken after the first beat of the next symbol.
+       Each late descriptor must be counted in ``DESC_DROPPED``, and no frame
+       may go out for it.
 
 Results
 ~~~~~~~

@@ -3004,6 +3004,203 @@ module ulp_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // idle_gap: a section after subframes without beats
+  // ---------------------------------------------------------------------------
+
+  // Next symbol with one slot per subframe
+  function automatic airtime_t next_symbol_one_slot(input airtime_t air);
+    airtime_t next;
+    next = air;
+    next.slot = 6'd0;
+    next.symbol++;
+    if (next.symbol == 4'd14) begin
+      next.symbol = 4'd0;
+      next.subframe++;
+      if (next.subframe == 4'd10) begin
+        next.subframe = 4'd0;
+        next.frame++;
+      end
+    end
+    return next;
+  endfunction
+
+  // A 2-PRB section at symbol 3 of slot 0, then k subframes of strobes alone,
+  // then the same section k subframes later, its descriptor taken after the
+  // strobe and before the beats. No beat of a later symbol has come, so the
+  // section must be sent for every k from 1 to 12.
+  task automatic run_idle_gap();
+    section_t    sections[$];
+    airtime_t    air;
+    airtime_t    target;
+    int          cycles;
+    logic [15:0] present;
+    logic [31:0] value;
+
+    watchdog_cycles = core_cycle + 60000;
+    configure_ports(4'hf);
+    air = air_now;
+    air.slot = 6'd0;
+    air.symbol = 4'd13;
+    air = next_symbol_one_slot(air);
+    air.symbol = 4'd3;
+    sections.push_back(make_section(1400, 0, 2, 0, 8));
+    send_symbol(air, sections, 16'h0010, 0, 1);
+    wait_frames_done(5000);
+
+    for (int k = 1; k <= 12 && !failed; k++) begin
+      target = air;
+      for (int i = 0; i < k; i++) begin
+        target.subframe++;
+        if (target.subframe == 4'd10) begin
+          target.subframe = 4'd0;
+          target.frame++;
+        end
+      end
+      do begin
+        air = next_symbol_one_slot(air);
+        strobe(air);
+      end while (air != target);
+
+      present = 16'(1 << (k % 16));
+      sections.delete();
+      sections.push_back(make_section(1400 + k, 0, 2, k % 2, 8 + k % 9));
+      plan_symbol(air, sections, present, 0, 1);
+      drive_desc(descriptor(sections[0], air));
+      stream(air, present, 0, 1);
+
+      cycles = 0;
+      while (outstanding > 0 && cycles < 3000) begin
+        core_edge();
+        cycles++;
+      end
+      if (outstanding > 0) begin
+        reg_access(0, 9'h007, 32'h0, value);
+        fail($sformatf("2-PRB section after %0d subframes of strobes alone not sent (DESC_DROPPED %0d, expected %0d)",
+                       k, value, model_desc_dropped));
+      end
+    end
+    core_idle(300);
+    reg_read(9'h007, model_desc_dropped, 32'hffff_ffff);
+    reg_read(9'h009, model_windows, 32'hffff_ffff);
+    air_now = next_slot(air);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // late_descriptor: descriptors taken after their first PRB has passed
+  // ---------------------------------------------------------------------------
+
+  task automatic run_late_descriptor();
+    int starts [6] = '{30, 31, 100, 272, 0, 29};
+
+    watchdog_cycles = core_cycle + 80000;
+    configure_ports(4'hf);
+    for (int delay = 1; delay <= 5 && !failed; delay++) late_within_symbol(delay);
+    foreach (starts[i]) begin
+      if (failed) break;
+      late_for_symbol_before(starts[i]);
+    end
+  endtask
+
+  // Sections over PRBs 0 to 9 (layers 0 and 1) and 40 to 44. Layers 2 and 3
+  // carry PRBs 10 to 39, which no section covers. A descriptor for PRBs 12
+  // and 13 is taken the given number of cycles after the first beat of
+  // PRB 13, so it must be discarded and no frame may go out for it.
+  task automatic late_within_symbol(input int delay);
+    section_t    early[$];
+    section_t    later[$];
+    section_t    late;
+    airtime_t    air;
+    logic [31:0] value;
+    int          waited;
+    bit          taken;
+
+    air_now = next_symbol(air_now);
+    air = air_now;
+    early.push_back(make_section(1500 + 3 * delay, 0, 10, 0, 9));
+    later.push_back(make_section(1501 + 3 * delay, 40, 5, 1, 11));
+    late = make_section(1502 + 3 * delay, 12, 2, 0, 10);
+    plan_symbol(air, early, 16'h0003, 0, 9);
+    plan_symbol(air, later, 16'h0003, 40, 44);
+    model_desc_dropped++;
+    drive_desc(descriptor(early[0], air));
+    strobe(air);
+    fork
+      for (int prb = 0; prb < 45; prb++) begin
+        for (int l = 0; l < 4; l++) begin
+          if ((l < 2) != (prb < 10 || prb >= 40)) continue;
+          for (int b = 0; b < 3; b++) drive_beat(re_word(air, l, prb, b), l, prb, air.symbol, prb == 44 && l == 1 && b == 2);
+        end
+      end
+      begin
+        do @(negedge core_clk); while (!(re_valid === 1'b1 && re_ready === 1'b1 && re_prb == 9'd13));
+        core_edge();
+        repeat (delay - 1) core_edge();
+        desc_valid <= 1'b1;
+        desc_data <= descriptor(late, air);
+        waited = delay - 1;
+        do begin
+          @(negedge core_clk);
+          taken = (desc_ready === 1'b1);
+          core_edge();
+          waited++;
+        end while (!taken);
+        desc_valid <= 1'b0;
+        descriptors_sent++;
+        stored_at_most++;
+        $display("descriptor for PRBs 12 and 13 taken %0d cycles after the first beat of PRB 13", waited);
+        drive_desc(descriptor(later[0], air));
+      end
+    join
+    re_valid <= 1'b0;
+    wait_frames_done(10000);
+    core_idle(500);
+    reg_access(0, 9'h007, 32'h0, value);
+    if (value != model_desc_dropped) begin
+      fail($sformatf("descriptor taken %0d cycles after a beat of a later PRB was not discarded: DESC_DROPPED %0d, expected %0d",
+                     waited, value, model_desc_dropped));
+    end
+    reg_read(9'h009, model_windows, 32'hffff_ffff);
+  endtask
+
+  // Symbol A carries PRBs 0 to 30 of layer 1 under one section. After the
+  // first beat of symbol B, a one-PRB descriptor for symbol A comes, then a
+  // section of symbol B. The late one must be discarded for every start.
+  task automatic late_for_symbol_before(input int start);
+    section_t    sections[$];
+    airtime_t    air;
+    airtime_t    next;
+    logic [31:0] value;
+
+    air_now = next_symbol(air_now);
+    air = air_now;
+    sections.push_back(make_section(1530, 0, 31, 0, 12));
+    send_symbol(air, sections, 16'h0002, 0, 30);
+
+    air_now = next_symbol(air_now);
+    next = air_now;
+    sections.delete();
+    sections.push_back(make_section(1531, 5, 5, 0, 12));
+    plan_symbol(next, sections, 16'h0002, 0, 9);
+    strobe(next);
+    drive_beat(re_word(next, 1, 0, 0), 1, 0, next.symbol, 0);
+    re_valid <= 1'b0;
+    drive_desc(descriptor(make_section(1532, start, 1, 0, 12), air));
+    model_desc_dropped++;
+    drive_desc(descriptor(sections[0], next));
+    drive_beat(re_word(next, 1, 0, 1), 1, 0, next.symbol, 0);
+    drive_beat(re_word(next, 1, 0, 2), 1, 0, next.symbol, 0);
+    stream(next, 16'h0002, 1, 9);
+    wait_frames_done(10000);
+    core_idle(500);
+    reg_access(0, 9'h007, 32'h0, value);
+    if (value != model_desc_dropped) begin
+      fail($sformatf("descriptor for PRB %0d of the symbol before, taken after a beat of the next symbol, was not discarded: DESC_DROPPED %0d, expected %0d",
+                     start, value, model_desc_dropped));
+    end
+    reg_read(9'h009, model_windows, 32'hffff_ffff);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -3034,6 +3231,8 @@ module ulp_tb;
         "reset_gated":     run_reset_gated();
         "out_of_service":  run_out_of_service();
         "stall_queue":     run_stall_queue();
+        "idle_gap":        run_idle_gap();
+        "late_descriptor": run_late_descriptor();
         default: begin
           if (names.size() > 1) fail($sformatf("case run %s cannot be joined with another", names[i]));
           else run_case(names[i]);
