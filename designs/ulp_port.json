@@ -91,7 +91,7 @@
       "+test=descriptors+idle_gap+late_descriptor",
       "+test=stall+out_of_service+stall_queue",
       "+test=reset_core+reset_port",
-      "+test=reset_gated"
+      "+test=reset_gated+reset_abort+reset_pair"
     ]
   },
   "spec": "doc/interface.rst",

@@ -276,7 +276,7 @@ The top-level testbench (``tb/ulp_tb.sv``, module ``ulp_tb``) was written from
 the Interface specification without reading the RTL. It instantiates
 ``ulp_top`` once as ``dut``, with no parameter override, and sees only its
 pins. A run is chosen with ``+test=NAME``. Six runs replay a case folder of the
-reference model and compare every beat. The other eleven make their own stimulus,
+reference model and compare every beat. The other thirteen make their own stimulus,
 because their outcome depends on timing (resets, stalls, gating and
 back-pressure), and check the frames with a scoreboard of their own. A run
 stops at the first failed check. It prints its counts per port and then
@@ -284,12 +284,11 @@ stops at the first failed check. It prints its counts per port and then
 
 The sign-off command takes at most twelve runs, so ``design.json`` joins
 runs of one theme with ``+``: ``reset_core+reset_port``,
-``descriptors+idle_gap+late_descriptor`` and
-``stall+out_of_service+stall_queue``.
-Names joined with ``+`` are carried out in turn in one simulation, each on
-the state that the one before left, and a case run cannot be joined. Both
-reset runs end with every port quiet and the counters read, so
-``reset_port`` starts much as it does alone.
+``descriptors+idle_gap+late_descriptor``, ``stall+out_of_service+stall_queue``
+and ``reset_gated+reset_abort+reset_pair``. Names joined with ``+`` are
+carried out in turn in one simulation, each on the state that the one before
+left, and a case run cannot be joined. Both reset runs end with every port
+quiet and the counters read, so ``reset_port`` starts much as it does alone.
 ``out_of_service`` and ``stall_queue`` begin with a core reset of their own,
 so that dealing starts at port 0.
 
@@ -629,6 +628,26 @@ Runs
        100, 272, 0 or 29, is taken after the first beat of the next symbol.
        Each late descriptor must be counted in ``DESC_DROPPED``, and no frame
        may go out for it.
+   * - ``reset_abort``
+     - own
+     - One port alone in service and a core reset in mid-frame, five times:
+       with one-PRB frames queued in the FIFO (``FRAME_BYTES`` 61, reset 30
+       cycles long), in a 1,506-byte frame (reset 400 cycles long), and twice
+       with a beat held by ``tready`` low across the reset. The frame in
+       flight must end within ``ABORT_PORT_CYCLES`` (8) ``port_clk`` cycles with ``tready`` high
+       after ``core_rst_n`` falls, and no frame may start after that until
+       new traffic is sent. A held beat must stay until it is taken, and the
+       abort beat follows it. After each reset the port must send whole
+       frames again.
+   * - ``reset_pair``
+     - own
+     - All four ports send 40-PRB jobs with ``tready`` high in about 90% of
+       cycles. ``core_rst_n`` is low for 24 cycles, high for 5 to 7 and low
+       for 8 more, nine times at different points of a frame and phases of
+       ``core_clk``. No frame from before the resets may start more than
+       64 ns after the first, the jobs sent after them must be exact, no
+       assertion may fire, and the counters must read as predicted at the
+       end.
 
 Results
 ~~~~~~~

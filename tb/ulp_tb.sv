@@ -3201,6 +3201,165 @@ module ulp_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // reset_abort: the frame in flight when core_rst_n falls
+  // ---------------------------------------------------------------------------
+
+  // core_rst_n falls, with the bench's records of the traffic before it
+  task automatic core_reset_fall();
+    core_rst_n = 1'b0;
+    mark_droppable(4'hf);
+    epoch_floor = jobs.size();
+    epoch_time = $realtime + 64.0;
+    for (int p = 0; p < 4; p++) frames_sent[p] = 0;
+    model_reset();
+    stored_at_most = 0;
+  endtask
+
+  // Port_clk cycles with tready high from the fall of core_rst_n until the
+  // frame in flight has ended. The specification will fix this bound.
+  localparam int ABORT_PORT_CYCLES = 8;
+
+  // From the fall of core_rst_n, port p must end the frame in flight within
+  // ABORT_PORT_CYCLES port_clk cycles with tready high, and start no frame
+  // after that, for the given number of cycles
+  task automatic watch_abort(input int p, input int cycles, input string what);
+    int counted;
+    bit in_frame;
+    bit ended;
+
+    in_frame = rx_beats[p].size() > 0;
+    ended = !in_frame;
+    counted = 0;
+    for (int i = 0; i < cycles && !failed; i++) begin
+      @(negedge port_clk[p]);
+      if (axis_tready[p] === 1'b1) counted++;
+      if (axis_tvalid[p] === 1'b1 && axis_tready[p] === 1'b1) begin
+        if (!in_frame && counted > ABORT_PORT_CYCLES) begin
+          fail($sformatf("port %0d: a frame from before the core reset starts %0d port_clk cycles after core_rst_n fell (%s)",
+                         p, i + 1, what));
+        end
+        in_frame = !axis_tlast[p];
+        if (axis_tlast[p] && !ended) begin
+          ended = 1;
+          $display("port %0d: frame in flight ended %0d port_clk cycles after core_rst_n fell, %s (%s)",
+                   p, i + 1, axis_tuser[p] ? "aborted" : "whole", what);
+        end
+      end
+      if (in_frame && counted > ABORT_PORT_CYCLES) begin
+        fail($sformatf("port %0d: frame in flight not ended %0d port_clk cycles after core_rst_n fell, tvalid %b (%s)",
+                       p, i + 1, axis_tvalid[p], what));
+      end
+    end
+  endtask
+
+  // Port p alone in service sends a job of one layer. core_rst_n falls when
+  // the port has taken the given beat of the frame after skip whole frames,
+  // and stays low for the given number of core cycles. With a hold, tready
+  // falls a few beats earlier and rises only that many port_clk cycles after
+  // the fall, so that a held beat waits across the reset.
+  task automatic abort_try(input int p, input int frame_bytes, input int prbs, input int width,
+                           input int skip, input int beat, input int low, input int hold, input string what);
+    int whole;
+
+    wait_quiet(200, 20000);
+    reg_write(9'h001, 32'(1 << p));
+    reg_write(9'h006, 32'(frame_bytes));
+    whole = frames_whole[p];
+    traffic_symbol(1600 + p, 0, prbs, 0, width, 16'h0001);
+    while ((frames_whole[p] < whole + skip || rx_beats[p].size() < beat - ((hold > 0) ? 4 : 0)) && !failed) begin
+      @(negedge port_clk[p]);
+      #0.05;
+    end
+    if (hold > 0) begin
+      set_tready(p, 2'd2, 32'h0);
+      repeat (20) port_edge(p);
+    end
+    #0.3;
+    core_reset_fall();
+    fork
+      watch_abort(p, hold + low / 2 + 200, what);
+      begin
+        repeat (low) core_edge();
+        #0.3;
+        core_rst_n = 1'b1;
+      end
+      if (hold > 0) begin
+        repeat (hold) port_edge(p);
+        set_tready(p, 2'd0, 32'h0);
+      end
+    join
+    repeat (10) ring_edge();
+    core_edge();
+
+    // The port sends whole frames again
+    reg_write(9'h001, 32'(1 << p));
+    traffic_symbol(1610 + p, 0, 4, 0, 8, 16'h0002);
+    wait_frames_done(5000);
+  endtask
+
+  task automatic run_reset_abort();
+    watchdog_cycles = core_cycle + 60000;
+    configure_ports(4'hf);
+    abort_try(0, 61, 40, 8, 3, 3, 30, 0, "one-PRB frames queued, 30 cycles low");
+    abort_try(0, 61, 40, 8, 1, 6, 30, 0, "one-PRB frames queued, 30 cycles low");
+    abort_try(2, 1514, 40, 16, 0, 30, 400, 0, "1506-byte frame, 400 cycles low");
+    abort_try(1, 1514, 40, 16, 0, 40, 30, 100, "beat held by tready across the reset");
+    abort_try(3, 61, 40, 8, 2, 4, 30, 12, "beat held by tready, one-PRB frames queued");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_pair: two core resets close together
+  // ---------------------------------------------------------------------------
+
+  // All four ports send 40-PRB jobs with tready high in about 90% of cycles.
+  // core_rst_n is low for 24 cycles, high for gap cycles and low for 8 more.
+  // No frame from before the resets may start later, and the jobs after them
+  // must be exact.
+  task automatic reset_pair(input int gap, input int p, input int beats, input real phase);
+    $display("core resets %0d cycles apart, the first at beat %0d of port %0d", gap, beats, p);
+    wait_quiet(200, 20000);
+    reg_write(9'h001, 32'hf);
+    for (int q = 0; q < 4; q++) set_tready(q, 2'd3, 32'h1357_0000 + 32'h101 * (gap + q) + beats);
+    fork
+      four_port_traffic(1, 16, 40);
+      begin
+        wait_mid_frame(p, beats);
+        #(phase);
+        core_reset_fall();
+        stream_stop = 1;
+        repeat (24) core_edge();
+        #(phase);
+        core_rst_n = 1'b1;
+        repeat (gap) core_edge();
+        #(phase);
+        core_rst_n = 1'b0;
+        repeat (8) core_edge();
+        #(phase);
+        core_rst_n = 1'b1;
+        re_valid <= 1'b0;
+        desc_valid <= 1'b0;
+      end
+    join
+    stream_stop = 0;
+    repeat (10) ring_edge();
+    core_edge();
+    wait_quiet(300, 20000);
+
+    reg_write(9'h001, 32'hf);
+    four_port_traffic(1, 16, 12);
+    wait_frames_done(20000);
+  endtask
+
+  task automatic run_reset_pair();
+    watchdog_cycles = core_cycle + 120000;
+    for (int i = 0; i < 9 && !failed; i++) reset_pair(5 + i % 3, i % 4, 10 + 17 * i, 0.2 + 0.07 * i);
+    wait_quiet(300, 20000);
+    for (int q = 0; q < 4; q++) set_tready(q, 2'd0, 32'h0);
+    core_idle(300);
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -3233,6 +3392,8 @@ module ulp_tb;
         "stall_queue":     run_stall_queue();
         "idle_gap":        run_idle_gap();
         "late_descriptor": run_late_descriptor();
+        "reset_abort":     run_reset_abort();
+        "reset_pair":      run_reset_pair();
         default: begin
           if (names.size() > 1) fail($sformatf("case run %s cannot be joined with another", names[i]));
           else run_case(names[i]);

@@ -70,7 +70,7 @@ module ulp_tb_axis_sink #(
     gap_longest = 0;
   end
 
-  // tready: always, pseudo-random or held low
+  // tready: always, pseudo-random, held low or high in about 90% of cycles
   always @(posedge clk) begin
     if (mode_serial != serial_seen) begin
       serial_seen <= mode_serial;
@@ -81,7 +81,8 @@ module ulp_tb_axis_sink #(
     case (mode)
       2'd0:    tready <= 1'b1;
       2'd1:    tready <= lfsr[7];
-      default: tready <= 1'b0;
+      2'd2:    tready <= 1'b0;
+      default: tready <= lfsr[7:0] >= 8'd26;
     endcase
   end
 
