@@ -3304,7 +3304,7 @@ module ulp_tb;
     abort_try(0, 61, 40, 8, 1, 6, 30, 0, "one-PRB frames queued, 30 cycles low");
     abort_try(2, 1514, 40, 16, 0, 30, 400, 0, "1506-byte frame, 400 cycles low");
     abort_try(1, 1514, 40, 16, 0, 40, 30, 100, "beat held by tready across the reset");
-    abort_try(3, 61, 40, 8, 2, 4, 30, 12, "beat held by tready, one-PRB frames queued");
+    abort_try(3, 61, 40, 8, 2, 6, 30, 12, "beat held by tready, one-PRB frames queued");
   endtask
 
   // ---------------------------------------------------------------------------
