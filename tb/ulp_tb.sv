@@ -2936,7 +2936,6 @@ module ulp_tb;
     int          first;
     int          target;
     int          waited;
-    int          sent;
     int          other [4] = '{3, 5, 6, 7};
     bit          window_sent [4];
     logic [31:0] dropped;
