@@ -74,7 +74,7 @@ module ulp_port_packer (
   assign advance = unit_valid && room && !tail_pending;
   assign next_needed = !unit_valid || (advance && unit_ends);
   assign take_prb = next_needed && frame_left != 6'd0 && queue_count != 2'd0;
-  assign take_header = next_needed && frame_left == 6'd0 && plan_valid && side_room && room && !stop;
+  assign take_header = next_needed && frame_left == 6'd0 && plan_valid && side_room && room && !stop && !flush;
   assign prb_taken = take_prb;
   assign between_frames = frame_left == 6'd0 && !unit_valid && !tail_pending;
   assign plan_take = take_header;
