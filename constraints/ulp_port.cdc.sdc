@@ -55,11 +55,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_fifo.port_req* u_fi
 set_false_path -hold -from [get_cells {u_fifo.port_req* u_fifo.port_ack*}] -to [get_cells {u_fifo.u_port_req_sync.stage1* u_fifo.u_port_ack_sync.stage1*}]
 
 # Stall drop handshake
-# After a stall time-out the port side raises a request with the aborted job's
-# tag. The request and each tag bit pass their own synchronizer on core_clk,
-# and the tag is steady while the request is up.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_fifo.stall_req* u_fifo.stall_tag_held*}] -to [get_cells {u_fifo.u_stall_req_sync.stage1* u_fifo.g_stall_tag_sync*.u_sync.stage1*}]
-set_false_path -hold -from [get_cells {u_fifo.stall_req* u_fifo.stall_tag_held*}] -to [get_cells {u_fifo.u_stall_req_sync.stage1* u_fifo.g_stall_tag_sync*.u_sync.stage1*}]
+# After a stall time-out the port side raises a request, which passes a
+# synchronizer on core_clk.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_fifo.stall_req*] -to [get_cells u_fifo.u_stall_req_sync.stage1*]
+set_false_path -hold -from [get_cells u_fifo.stall_req*] -to [get_cells u_fifo.u_stall_req_sync.stage1*]
 
 # The core side answers with an acknowledge and its verdict, each through a
 # synchronizer on port_clk. The verdict is steady while the acknowledge is up.

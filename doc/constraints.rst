@@ -356,10 +356,9 @@ Partition
    * - ``u_fifo.port_req``, ``u_fifo.port_ack``
      - ``u_fifo.u_port_req_sync``, ``u_fifo.u_port_ack_sync``
      - the same handshake from the port side
-   * - ``u_fifo.stall_req``, ``u_fifo.stall_tag_held`` (``port_clk``)
-     - ``u_fifo.u_stall_req_sync``, ``u_fifo.g_stall_tag_sync[i].u_sync``
-       (``core_clk``)
-     - stall drop request with the job's tag, steady while requested
+   * - ``u_fifo.stall_req`` (``port_clk``)
+     - ``u_fifo.u_stall_req_sync`` (``core_clk``)
+     - stall drop request, up until the held beat has gone
    * - ``u_fifo.stall_ack``, ``u_fifo.stall_hit``
      - ``u_fifo.u_stall_ack_sync``, ``u_fifo.u_stall_hit_sync``
      - stall drop acknowledge and verdict, steady while acknowledged

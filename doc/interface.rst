@@ -514,13 +514,17 @@ of it are.
 
 A stall drop happens when ``tvalid`` has been 1 with ``tready`` 0 for
 ``STALL_TIMEOUT`` consecutive ``port_clk`` cycles. The port side then aborts
-the frame it is sending, discards every later word of the job already in the
-FIFO, and tells the core side, which stops reading, ends the job with
-``job_done`` and ``job_dropped``, and drops every job it is dealt until the port
-side has acknowledged the abort. Frames of later jobs are sent whole. A job
-whose last frame had already been written when the stall fired keeps its
-``job_done`` without ``job_dropped`` and is not counted in ``JOBS_DROPPED``,
-although its last frame ends with the abort beat.
+the frame it is sending and discards every later word of that job already in
+the FIFO. The core side ends the job it holds at that time, if any, with
+``job_done`` and ``job_dropped``, and the FIFO is then emptied, which also
+discards frames of earlier jobs still waiting in it. Until the held beat, and
+the abort beat after it, have been accepted, the core side drops every job it
+is dealt at once, so a MAC that stops for good holds up no other port. When
+the core side held no job, frames of jobs that had ended before the stall are
+sent whole after the abort beat. A job whose last frame had already been
+written when the stall fired keeps its ``job_done`` without ``job_dropped``
+and is not counted in ``JOBS_DROPPED``, although its last frame ends with the
+abort beat.
 
 An abort is needed only while a frame is partly sent: once its last beat has
 been offered, the frame completes normally. An abort ends a frame early: the beat already offered is held until

@@ -121,9 +121,9 @@ reason = "four-phase request and acknowledge that empties the FIFO on both sides
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.stall_req*", "u_fifo.stall_tag_held*", "u_fifo.stall_ack*", "u_fifo.stall_hit*"]
+from = ["u_fifo.stall_req*", "u_fifo.stall_ack*", "u_fifo.stall_hit*"]
 gated_by = ["sync_rst_n*", "u_port_sync_reset.stage2*"]
-reason = "stall drop request with the aborted job's tag, and the core side's acknowledge and verdict, each bit through its own synchronizer"
+reason = "stall drop request, and the core side's acknowledge and verdict, each through its own synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

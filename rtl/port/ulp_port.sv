@@ -3,8 +3,8 @@
 // block floating point or mu-law and packs the samples behind the Ethernet, eCPRI and O-RAN headers into
 // 64-bit words. The words cross into port_clk through a two-clock FIFO, and the port side sends a frame
 // once all of it, or START_WORDS of it, is in the FIFO. A reset of either side empties the FIFO on both
-// sides and drops the job being written. A stall time-out drops only the job of the stalled frame, and
-// empties the FIFO only when the core side is still writing that job.
+// sides and drops the job being written. A stall time-out drops the job held at the time, emptying the
+// FIFO for it, and every job dealt until the held beat has gone.
 module ulp_port (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -132,7 +132,7 @@ module ulp_port (
   logic         read_issue;
   logic         side_pop;
   logic         stall_drop;
-  logic [3:0]   stall_tag;
+  logic         stall_held;
   logic         output_busy;
   logic [63:0]  read_data;
   logic [6:0]   read_avail;
@@ -382,7 +382,7 @@ module ulp_port (
     .read_issue      (read_issue),
     .side_pop        (side_pop),
     .stall_drop      (stall_drop),
-    .stall_tag       (stall_tag),
+    .stall_held      (stall_held),
     .output_busy     (output_busy),
     .read_data       (read_data),
     .read_avail      (read_avail),
@@ -429,7 +429,7 @@ module ulp_port (
     .read_issue      (read_issue),
     .side_pop        (side_pop),
     .stall_drop      (stall_drop),
-    .stall_tag       (stall_tag),
+    .stall_held      (stall_held),
     .output_busy     (output_busy),
     .underrun        (underrun),
     .axis_tdata      (axis_tdata),

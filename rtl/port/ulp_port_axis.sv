@@ -3,7 +3,8 @@
 // in the FIFO. Reads run up to three beats ahead of the output register, which covers the read latency of
 // the macro. A core reset or a stall time-out in mid-frame replaces the rest of the frame with the abort
 // beat, after the beat on offer has been taken. After a stall time-out the beats behind it are discarded
-// up to the first beat of the next job, which is marked from the side FIFO.
+// up to the first beat of the next job, which is marked from the side FIFO, and stall_held stays up until
+// the held beat and its abort beat have gone.
 module ulp_port_axis (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,7 +24,7 @@ module ulp_port_axis (
   output logic        read_issue,
   output logic        side_pop,
   output logic        stall_drop,
-  output logic [3:0]  stall_tag,
+  output logic        stall_held,
   output logic        output_busy,
   output logic        underrun,
 
@@ -70,7 +71,6 @@ module ulp_port_axis (
   logic        discard;
   logic        drop_beat;
   logic        send_ready;
-  logic [3:0]  send_tag;
 
   logic        ready_q;
   logic        valid_q;
@@ -208,12 +208,12 @@ module ulp_port_axis (
 
   assign output_busy = axis_tvalid || abort_pending;
 
-  // Job count of the beat in the output register, matched against the core side's count of first frames
+  // Stalled beat still on offer, or its abort beat
   always_ff @(posedge clk) begin
-    if (!rst_n || !read_run) begin
-      send_tag <= '0;
-    end else if (take_buffer && head_start) begin
-      send_tag <= send_tag + 4'd1;
+    if (!rst_n) begin
+      stall_held <= 1'b0;
+    end else begin
+      stall_held <= (stall_held || stall_fire) && !(load && !abort_now);
     end
   end
 
@@ -221,7 +221,6 @@ module ulp_port_axis (
   assign stalled = valid_q && !ready_q;
   assign stall_fire = stalled && stall_timeout != 24'd0 && stall_count == stall_timeout - 24'd1 && !stall_busy;
   assign stall_drop = stall_fire;
-  assign stall_tag = send_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

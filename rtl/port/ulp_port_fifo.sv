@@ -2,7 +2,7 @@
 // A side that leaves reset asks the other side to empty the FIFO with a four-phase request and acknowledge.
 // A published pointer is not reset with its side but cleared while the other side is known to hold, and
 // the request falls only after that, so the other side sees the zero first. After a stall time-out the FIFO
-// is emptied the same way only when the core side is still writing the aborted job. While the port side is
+// is emptied the same way when the core side holds a job at the verdict. While the port side is
 // held in reset, the core side sees it through a synchronizer and blocks until the port side's request
 // after the reset, so jobs dealt meanwhile are dropped at once.
 module ulp_port_fifo (
@@ -31,7 +31,7 @@ module ulp_port_fifo (
   input  logic        read_issue,
   input  logic        side_pop,
   input  logic        stall_drop,
-  input  logic [3:0]  stall_tag,
+  input  logic        stall_held,
   input  logic        output_busy,
   output logic [63:0] read_data,
   output logic [6:0]  read_avail,
@@ -102,16 +102,12 @@ module ulp_port_fifo (
   logic [3:0]  side_read_seen;
   logic [3:0]  side_fill;
   logic        stall_req_seen;
-  logic        stall_req_late;
-  logic [3:0]  stall_tag_seen;
   logic        stall_decide;
   logic        stall_own;
   logic        stall_ack;
   logic        stall_hit;
   logic        stall_hold;
-  logic        first_push;
-  logic [3:0]  write_tag;
-  logic        tag_open;
+  logic        stall_block;
 
   phase_t      port_phase;
   logic        port_req;
@@ -128,7 +124,6 @@ module ulp_port_fifo (
   logic [3:0]  side_write_gray_seen;
   logic [3:0]  side_write_seen;
   logic        stall_req;
-  logic [3:0]  stall_tag_held;
   logic        stall_ack_seen;
   logic        stall_ack_late;
   logic        stall_hit_seen;
@@ -207,14 +202,13 @@ module ulp_port_fifo (
 
   assign core_run = core_phase == Run && !port_req_seen && !emptying && !port_down;
   assign core_clear = (core_phase == Request && port_ack_seen) || core_phase == Release || port_req_seen || emptying;
-  assign port_blocked = port_req_seen || emptying || stall_hold || port_down;
+  assign port_blocked = port_req_seen || emptying || stall_hold || stall_block || port_down;
   assign write_run = core_run;
 
-  // Stall drop, core side. Both sides count job starts, this side as first frames are pushed and the port
-  // side as first beats are loaded, so the port side can name the aborted job by its count. The tag bits
-  // are steady while the request is up and are compared a cycle after it is seen, once every bit has passed
-  // its synchronizer. A job that is no longer being written is left to the port side, which discards the
-  // rest of its frames itself.
+  // Stall drop, core side. Any job held when the verdict is taken has words behind the held beat or is
+  // about to write them, so it is dropped and the port side empties the FIFO. Jobs that ended before are
+  // left to the port side, which discards the rest of the aborted job itself. Either way jobs are dropped
+  // until the held beat and its abort beat have gone, as the port side's request stays up until then.
   ulp_sync_bit u_stall_req_sync (
     .clk      (core_clk),
     .rst_n    (core_sync_rst_n),
@@ -222,48 +216,25 @@ module ulp_port_fifo (
     .sync_out (stall_req_seen)
   );
 
-  for (genvar i = 0; i < 4; i++) begin : g_stall_tag_sync
-    ulp_sync_bit u_sync (
-      .clk      (core_clk),
-      .rst_n    (core_sync_rst_n),
-      .async_in (stall_tag_held[i]),
-      .sync_out (stall_tag_seen[i])
-    );
-  end
-
-  assign stall_decide = stall_req_seen && stall_req_late && !stall_ack;
-  assign stall_own = job_running && tag_open && write_tag == stall_tag_seen;
-  assign first_push = side_push && side_first && core_run;
+  assign stall_decide = stall_req_seen && !stall_ack;
+  assign stall_own = job_running;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      stall_req_late <= 1'b0;
-      stall_ack      <= 1'b0;
-      stall_hit      <= 1'b0;
-      stall_hold     <= 1'b0;
+      stall_ack   <= 1'b0;
+      stall_hit   <= 1'b0;
+      stall_hold  <= 1'b0;
+      stall_block <= 1'b0;
     end else begin
-      stall_req_late <= stall_req_seen;
       if (stall_decide) begin
         stall_ack <= 1'b1;
         stall_hit <= stall_own;
       end else if (!stall_req_seen) begin
         stall_ack <= 1'b0;
       end
-      // Jobs are dropped from the verdict until the port side's empty request arrives
-      stall_hold <= !port_req_seen && (stall_hold || (stall_decide && stall_own));
-    end
-  end
-
-  // Job count of the frames pushed, and whether the held job has pushed its first frame
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n || core_clear) begin
-      write_tag <= '0;
-      tag_open  <= 1'b0;
-    end else begin
-      if (first_push) begin
-        write_tag <= write_tag + 4'd1;
-      end
-      tag_open <= first_push || (tag_open && job_running);
+      // A dropped job's verdict holds until the port side's empty request arrives
+      stall_hold  <= !port_req_seen && (stall_hold || (stall_decide && stall_own));
+      stall_block <= stall_decide || (stall_block && stall_req_seen);
     end
   end
 
@@ -404,8 +375,8 @@ module ulp_port_fifo (
   assign port_clear = (port_phase == Request && core_ack_seen) || port_phase == Release || core_req_seen || port_ack;
   assign core_reset_seen = core_req_seen;
 
-  // Stall drop, port side. The verdict is read one cycle after the acknowledge is seen, for the same
-  // reason as the tag on the core side.
+  // Stall drop, port side. The verdict is read one cycle after the acknowledge is seen, once it has
+  // passed its own synchronizer.
   ulp_sync_bit u_stall_ack_sync (
     .clk      (port_clk),
     .rst_n    (port_sync_rst_n),
@@ -426,14 +397,12 @@ module ulp_port_fifo (
   always_ff @(posedge port_clk) begin
     if (!port_rst_n) begin
       stall_req      <= 1'b0;
-      stall_tag_held <= '0;
       stall_ack_late <= 1'b0;
     end else begin
       stall_ack_late <= stall_ack_seen;
       if (stall_drop) begin
-        stall_req      <= 1'b1;
-        stall_tag_held <= stall_tag;
-      end else if (stall_answer) begin
+        stall_req <= 1'b1;
+      end else if (stall_answer && !stall_held) begin
         stall_req <= 1'b0;
       end
     end
