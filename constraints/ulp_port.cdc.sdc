@@ -10,6 +10,12 @@
 set_max_delay 1000 -ignore_clock_latency -from [get_ports port_rst_n]
 set_false_path -hold -from [get_ports port_rst_n]
 
+# Core reset
+# A copy of the core reset goes only to the reset pins of the port-side
+# synchronizer u_core_live, whose output falls while the core is in reset.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells core_watch_rst_n*] -to [get_cells u_core_live.stage*]
+set_false_path -hold -from [get_cells core_watch_rst_n*] -to [get_cells u_core_live.stage*]
+
 # The port side's reset state, from its own reset synchronizer into a
 # two-flop synchronizer on core_clk, so that the core side drops jobs dealt
 # while the port side is in reset.
@@ -44,15 +50,14 @@ set_false_path -hold -from [get_cells u_fifo.side_read_gray*] -to [get_cells u_f
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_fifo.side_entry*] -to [get_clocks port_clk]
 set_false_path -hold -from [get_cells u_fifo.side_entry*] -to [get_clocks port_clk]
 
-# FIFO reset handshake
-# Four-phase request and acknowledge from the core side, each through a
-# two-flop synchronizer on port_clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_fifo.core_req* u_fifo.core_ack*}] -to [get_cells {u_fifo.u_core_req_sync.stage1* u_fifo.u_core_ack_sync.stage1*}]
-set_false_path -hold -from [get_cells {u_fifo.core_req* u_fifo.core_ack*}] -to [get_cells {u_fifo.u_core_req_sync.stage1* u_fifo.u_core_ack_sync.stage1*}]
+# FIFO emptying handshake
+# Four-phase request from the port side into a two-flop synchronizer on
+# core_clk, and the core side's acknowledge into one on port_clk.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_fifo.port_req*] -to [get_cells u_fifo.u_port_req_sync.stage1*]
+set_false_path -hold -from [get_cells u_fifo.port_req*] -to [get_cells u_fifo.u_port_req_sync.stage1*]
 
-# The same handshake from the port side, into synchronizers on core_clk
-set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_fifo.port_req* u_fifo.port_ack*}] -to [get_cells {u_fifo.u_port_req_sync.stage1* u_fifo.u_port_ack_sync.stage1*}]
-set_false_path -hold -from [get_cells {u_fifo.port_req* u_fifo.port_ack*}] -to [get_cells {u_fifo.u_port_req_sync.stage1* u_fifo.u_port_ack_sync.stage1*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_fifo.core_ack*] -to [get_cells u_fifo.u_core_ack_sync.stage1*]
+set_false_path -hold -from [get_cells u_fifo.core_ack*] -to [get_cells u_fifo.u_core_ack_sync.stage1*]
 
 # Stall drop handshake
 # After a stall time-out the port side raises a request, which passes a

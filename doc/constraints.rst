@@ -350,12 +350,15 @@ Partition
      - frame start logic in ``u_axis`` and the side read pointer
        (``port_clk``)
      - held data, read only behind the synchronized side write pointer
-   * - ``u_fifo.core_req``, ``u_fifo.core_ack``
-     - ``u_fifo.u_core_req_sync``, ``u_fifo.u_core_ack_sync``
-     - four-phase FIFO reset handshake
-   * - ``u_fifo.port_req``, ``u_fifo.port_ack``
-     - ``u_fifo.u_port_req_sync``, ``u_fifo.u_port_ack_sync``
-     - the same handshake from the port side
+   * - ``u_fifo.port_req`` (``port_clk``)
+     - ``u_fifo.u_port_req_sync`` (``core_clk``)
+     - four-phase FIFO emptying request
+   * - ``u_fifo.core_ack`` (``core_clk``)
+     - ``u_fifo.u_core_ack_sync`` (``port_clk``)
+     - acknowledge of the emptying request
+   * - ``core_watch_rst_n`` (``core_clk``)
+     - reset pins of ``u_core_live`` (``port_clk``)
+     - core reset level, asserted at once and released through two flops
    * - ``u_fifo.stall_req`` (``port_clk``)
      - ``u_fifo.u_stall_req_sync`` (``core_clk``)
      - stall drop request, up until the held beat has gone

@@ -445,13 +445,17 @@ register node.
 The ASAP7 scan flops have no asynchronous reset, so functional flops use
 synchronous reset. Only the synchronizers use ``DFFASRHQNx1``.
 
-The port FIFO and its side FIFO are reset in both domains together. A reset
-of either side holds both sides in reset, through a handshake, until the other
-side has seen it. That is what keeps a reset of one domain from leaving stale
-pointers or frames behind. The core side also sees the port side's reset state
-through a two-flop synchronizer, and it drops every job from then until the
-port side's handshake arrives after the reset, so jobs dealt to a port held
-in reset end at once. The behaviour of each reset alone is given in the
+The port FIFO and its side FIFO are emptied in both domains together. Each side
+sees the other's reset level, and after a reset of either side the port side
+asks the core side, through a handshake, to empty the FIFO. Neither side runs
+again until the other has cleared its pointers. That is what keeps a reset of
+one domain from leaving stale pointers or frames behind. The core side sees the
+port reset through a two-flop synchronizer. The port side sees the core reset
+through a reset synchronizer whose output falls as soon as the reset reaches
+the partition, so it stops reading and aborts its frame while the core side is
+still in reset. The core side drops every job from either reset until the port
+side's request after it arrives, so jobs dealt to a port held in reset end at
+once. The behaviour of each reset alone is given in the
 interface specification, section "What each reset does alone".
 
 Clock domain crossings

@@ -102,6 +102,11 @@ from = ["port_rst_n"]
 reason = "asynchronous port reset, taken into port_clk by u_port_reset, u_port_sync_reset and u_port_live"
 
 [[crossing]]
+scheme = "reset"
+from = ["core_watch_rst_n*"]
+reason = "the core reset level into port_clk through u_core_live, asserted without waiting for port_clk, so that the port side stops reading and aborts its frame while the core side is still in reset"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_port_live.stage2*"]
 gated_by = ["sync_rst_n*", "u_port_sync_reset.stage2*"]
@@ -115,7 +120,7 @@ reason = "Gray-coded FIFO and side FIFO pointers, one two-flop synchronizer per 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.core_req*", "u_fifo.core_ack*", "u_fifo.port_req*", "u_fifo.port_ack*"]
+from = ["u_fifo.port_req*", "u_fifo.core_ack*"]
 gated_by = ["sync_rst_n*", "u_port_sync_reset.stage2*"]
 reason = "four-phase request and acknowledge that empties the FIFO on both sides after a reset or stall"
 

@@ -62,6 +62,8 @@ module ulp_port (
   logic         fifo_rst_n;
   logic         settings_rst_n;
   logic         sync_rst_n;
+  logic         core_watch_rst_n;
+  logic         core_live;
   logic         port_logic_rst_n;
   logic         port_sync_rst_n;
   logic         port_live;
@@ -152,15 +154,16 @@ module ulp_port (
   // input reset register, which keeps the reset fan-out short. Every copy is the same stage of the top's
   // reset tree, so all units still leave reset in the same cycle.
   always_ff @(posedge core_clk) begin
-    job_rst_n      <= core_rst_n;
-    gather_rst_n   <= core_rst_n;
-    compress_rst_n <= core_rst_n;
-    frame_rst_n    <= core_rst_n;
-    packer_rst_n   <= core_rst_n;
-    regs_rst_n     <= core_rst_n;
-    fifo_rst_n     <= core_rst_n;
-    settings_rst_n <= core_rst_n;
-    sync_rst_n     <= core_rst_n;
+    job_rst_n        <= core_rst_n;
+    gather_rst_n     <= core_rst_n;
+    compress_rst_n   <= core_rst_n;
+    frame_rst_n      <= core_rst_n;
+    packer_rst_n     <= core_rst_n;
+    regs_rst_n       <= core_rst_n;
+    fifo_rst_n       <= core_rst_n;
+    settings_rst_n   <= core_rst_n;
+    sync_rst_n       <= core_rst_n;
+    core_watch_rst_n <= core_rst_n;
   end
 
   ulp_reset_sync u_port_reset (
@@ -180,6 +183,14 @@ module ulp_port (
     .clk         (port_clk),
     .async_rst_n (port_rst_n),
     .sync_rst_n  (port_live)
+  );
+
+  // Core side out of reset, for the port side's view of the core reset. It falls as soon as the core
+  // reset reaches this stage, so the port side stops before the core side leaves reset.
+  ulp_reset_sync u_core_live (
+    .clk         (port_clk),
+    .async_rst_n (core_watch_rst_n),
+    .sync_rst_n  (core_live)
   );
 
   // Ring word input register
@@ -379,6 +390,7 @@ module ulp_port (
     .port_rst_n      (port_logic_rst_n),
     .port_sync_rst_n (port_sync_rst_n),
     .port_live       (port_live),
+    .core_live       (core_live),
     .read_issue      (read_issue),
     .side_pop        (side_pop),
     .stall_drop      (stall_drop),

@@ -61,7 +61,6 @@ module ulp_port_axis (
   logic        buffer_ready;
 
   logic        load;
-  logic        reset_seen_before;
   logic        trigger;
   logic        abort_now;
   logic        abort_pending;
@@ -144,16 +143,8 @@ module ulp_port_axis (
     end
   end
 
-  // Abort triggers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen_before <= 1'b0;
-    end else begin
-      reset_seen_before <= core_reset_seen;
-    end
-  end
-
-  assign trigger = (core_reset_seen && !reset_seen_before) || stall_fire;
+  // Abort triggers. No frame opens while the core reset is seen, so its level serves as the trigger.
+  assign trigger = core_reset_seen || stall_fire;
   assign abort_now = abort_pending || (trigger && frame_open);
 
   // Discard after a stall drop

@@ -1,10 +1,10 @@
 // Two-clock word FIFO with its frame-length side FIFO, the pointer crossings and the reset and stall handshakes.
-// A side that leaves reset asks the other side to empty the FIFO with a four-phase request and acknowledge.
-// A published pointer is not reset with its side but cleared while the other side is known to hold, and
-// the request falls only after that, so the other side sees the zero first. After a stall time-out the FIFO
-// is emptied the same way when the core side holds a job at the verdict. While the port side is
-// held in reset, the core side sees it through a synchronizer and blocks until the port side's request
-// after the reset, so jobs dealt meanwhile are dropped at once.
+// The FIFO is always emptied by a four-phase request from the port side and acknowledge from the core side.
+// The port side asks after its own reset, after a core reset that it sees through core_live while it happens,
+// and after a stall time-out that finds the core side holding a job. A published pointer is not reset with
+// its side but cleared while the other side is known to hold, and the request falls only after that, so the
+// other side sees the zero first. The core side blocks from its own reset, and from the port side's reset,
+// until the port side's request after it, so jobs dealt meanwhile are dropped at once.
 module ulp_port_fifo (
   // Core side
   input  logic        core_clk,
@@ -28,6 +28,7 @@ module ulp_port_fifo (
   input  logic        port_rst_n,
   input  logic        port_sync_rst_n,
   input  logic        port_live,
+  input  logic        core_live,
   input  logic        read_issue,
   input  logic        side_pop,
   input  logic        stall_drop,
@@ -44,8 +45,8 @@ module ulp_port_fifo (
   output logic        stall_busy
 );
 
-  // Handshake phases. The acknowledge synchronizers reset to 1, so a side that leaves reset first waits
-  // for the other's real acknowledge to be low.
+  // Port side handshake phases. The acknowledge synchronizer resets to 1, so a port side that leaves reset
+  // waits for the core side's real acknowledge to be low.
   typedef enum logic [1:0] {
     Run,
     Clear,
@@ -79,12 +80,9 @@ module ulp_port_fifo (
     return result;
   endfunction
 
-  phase_t      core_phase;
-  logic        core_req;
   logic        core_ack;
   logic        emptying;
   logic        port_req_seen;
-  logic        port_ack_seen;
   logic        port_live_seen;
   logic        port_down;
   logic        core_run;
@@ -111,8 +109,7 @@ module ulp_port_fifo (
 
   phase_t      port_phase;
   logic        port_req;
-  logic        port_ack;
-  logic        core_req_seen;
+  logic        core_down;
   logic        core_ack_seen;
   logic        port_clear;
   logic [6:0]  read_ptr;
@@ -137,18 +134,9 @@ module ulp_port_fifo (
     .sync_out (port_req_seen)
   );
 
-  ulp_sync_bit #(
-    .RESET_VALUE (1'b1)
-  ) u_port_ack_sync (
-    .clk      (core_clk),
-    .rst_n    (core_sync_rst_n),
-    .async_in (port_ack),
-    .sync_out (port_ack_seen)
-  );
-
-  // Port side in reset. The synchronizer resets to live, so a core reset alone blocks nothing. Once the
-  // port side is seen in reset, the core side stays blocked until the request that the port side raises
-  // after its reset is seen, which then keeps it blocked through the emptying handshake.
+  // Port side in reset. The core side also blocks from its own reset on, since the port side then empties
+  // the FIFO. Either way it stays blocked until the port side's next request is seen, which then keeps it
+  // blocked through the emptying handshake.
   ulp_sync_bit #(
     .RESET_VALUE (1'b1)
   ) u_port_live_sync (
@@ -160,7 +148,7 @@ module ulp_port_fifo (
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      port_down <= 1'b0;
+      port_down <= 1'b1;
     end else begin
       port_down <= !port_live_seen || (port_down && !port_req_seen);
     end
@@ -170,38 +158,16 @@ module ulp_port_fifo (
   // Synthesis leaves an enable ungated when it reads the launch register of a timing exception.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_phase <= Clear;
-      core_req   <= 1'b0;
-      core_ack   <= 1'b0;
-      emptying   <= 1'b0;
+      core_ack <= 1'b0;
+      emptying <= 1'b0;
     end else begin
       core_ack <= port_req_seen || (core_ack && (read_gray_seen != 7'd0 || side_read_gray_seen != 4'd0));
       emptying <= port_req_seen || (emptying && (read_gray_seen != 7'd0 || side_read_gray_seen != 4'd0));
-      case (core_phase)
-        Clear: begin
-          if (!port_ack_seen) begin
-            core_phase <= Request;
-            core_req   <= 1'b1;
-          end
-        end
-        Request: begin
-          if (port_ack_seen && write_gray == 7'd0 && side_write_gray == 4'd0) begin
-            core_phase <= Release;
-            core_req   <= 1'b0;
-          end
-        end
-        Release: begin
-          if (!port_ack_seen && read_gray_seen == 7'd0 && side_read_gray_seen == 4'd0) begin
-            core_phase <= Run;
-          end
-        end
-        default: ;
-      endcase
     end
   end
 
-  assign core_run = core_phase == Run && !port_req_seen && !emptying && !port_down;
-  assign core_clear = (core_phase == Request && port_ack_seen) || core_phase == Release || port_req_seen || emptying;
+  assign core_run = !port_req_seen && !emptying && !port_down;
+  assign core_clear = port_req_seen || emptying;
   assign port_blocked = port_req_seen || emptying || stall_hold || stall_block || port_down;
   assign write_run = core_run;
 
@@ -238,18 +204,19 @@ module ulp_port_fifo (
     end
   end
 
-  // Write pointers. The Gray copies keep their value through a core reset until they may be cleared.
+  // Write pointers. The Gray copies keep their value through a core reset until the port side's request
+  // after it, so they are never cleared while the port side may still read.
   assign write_enable = write_valid && core_run;
 
   always_ff @(posedge core_clk) begin
-    if (core_clear) begin
+    if (!core_rst_n) begin
+      write_ptr      <= '0;
+      side_write_ptr <= '0;
+    end else if (core_clear) begin
       write_ptr       <= '0;
       write_gray      <= '0;
       side_write_ptr  <= '0;
       side_write_gray <= '0;
-    end else if (!core_rst_n) begin
-      write_ptr      <= '0;
-      side_write_ptr <= '0;
     end else if (core_run) begin
       if (write_enable) begin
         write_ptr  <= write_ptr + 7'd1;
@@ -320,13 +287,6 @@ module ulp_port_fifo (
   );
 
   // Port side handshake
-  ulp_sync_bit u_core_req_sync (
-    .clk      (port_clk),
-    .rst_n    (port_sync_rst_n),
-    .async_in (core_req),
-    .sync_out (core_req_seen)
-  );
-
   ulp_sync_bit #(
     .RESET_VALUE (1'b1)
   ) u_core_ack_sync (
@@ -336,13 +296,17 @@ module ulp_port_fifo (
     .sync_out (core_ack_seen)
   );
 
+  // Core side in reset. core_live falls without waiting for port_clk, and this register is the one place
+  // where the port side samples it, so every reader sees the same cycle.
   always_ff @(posedge port_clk) begin
-    if (!port_rst_n) begin
+    core_down <= !core_live;
+  end
+
+  always_ff @(posedge port_clk) begin
+    if (!port_rst_n || core_down) begin
       port_phase <= Clear;
       port_req   <= 1'b0;
-      port_ack   <= 1'b0;
     end else begin
-      port_ack <= core_req_seen || (port_ack && (write_gray_seen != 7'd0 || side_write_gray_seen != 4'd0));
       case (port_phase)
         Run: begin
           if (stall_answer && stall_hit_seen) begin
@@ -355,7 +319,7 @@ module ulp_port_fifo (
             port_req   <= 1'b1;
           end
         end
-        // After a stall time-out the request stays up until the held beat and the abort beat are sent
+        // The request stays up until the held beat and the abort beat are sent
         Request: begin
           if (core_ack_seen && read_gray == 7'd0 && side_read_gray == 4'd0 && !output_busy) begin
             port_phase <= Release;
@@ -371,9 +335,10 @@ module ulp_port_fifo (
     end
   end
 
-  assign read_run = port_phase == Run && !core_req_seen && !port_ack;
-  assign port_clear = (port_phase == Request && core_ack_seen) || port_phase == Release || core_req_seen || port_ack;
-  assign core_reset_seen = core_req_seen;
+  // The read pointers may be cleared while the core side is in reset, as its synchronizers are then held
+  assign read_run = port_phase == Run && !core_down;
+  assign port_clear = (port_phase == Request && core_ack_seen) || port_phase == Release || core_down;
+  assign core_reset_seen = core_down;
 
   // Stall drop, port side. The verdict is read one cycle after the acknowledge is seen, once it has
   // passed its own synchronizer.
