@@ -3215,8 +3215,9 @@ module ulp_tb;
   endtask
 
   // Port_clk cycles with tready high from the fall of core_rst_n until the
-  // frame in flight has ended. The specification will fix this bound.
-  localparam int ABORT_PORT_CYCLES = 8;
+  // frame in flight has ended: the abort beat is on offer from the fourth
+  // port_clk edge after the fall.
+  localparam int ABORT_PORT_CYCLES = 4;
 
   // From the fall of core_rst_n, port p must end the frame in flight within
   // ABORT_PORT_CYCLES port_clk cycles with tready high, and start no frame
