@@ -72,8 +72,8 @@ No port accepts a transfer while the logic behind it is in reset.
   partition's input register, and two ``port_clk`` edges in the partition.
   Two core resets may follow each other at any interval. Register requests that arrive on the ring while the core is in
   reset are answered with the error bit set. The ring side sees the core's reset through a
-  two-flop synchronizer, so requests can still be refused for about three
-  ``ring_clk`` cycles after the core leaves reset, and a request taken just as
+  two-flop synchronizer, so requests can still be refused for up to three
+  ``ring_clk`` cycles after ``core_rst_n`` rises, and a request taken just as
   the reset starts is carried out after it ends.
 
 ``port_rstN_n``
@@ -153,12 +153,25 @@ Every accepted beat is written to its layer's ring. A beat that breaks the
 order above (a PRB lower than the one before it in the same symbol, or a layer
 that changes within its three beats) is still written, and marks its layer as
 incomplete for the window it falls in, which removes that layer from the
-window's choice. ``re_ready`` is 0 during core reset, while the next write would
-overwrite a word that a pending window still needs, while the bank group of the
-beat's layer is waking up, while the bank is yielding a cycle to a read
-(see "Bank access"), and while a complete window must wait to be decided
-because the walker already holds one decided window behind the one whose jobs
-it is dealing.
+window's choice.
+
+``re_ready`` is 0 during core reset, and whenever the ingest's holding queue of
+four beats fills behind a beat that must wait. The beat at the head of the
+queue waits while the next write would overwrite a word that a pending window
+still needs, while the bank group of the beat's layer is waking up, while the
+bank is yielding a cycle to a read (see "Bank access"), and while a complete
+window must wait to be decided because the walker already holds one decided
+window behind the one whose jobs it is dealing. It also waits at window
+boundaries:
+
+* until the walker lets the open window close, 17 cycles after the window's
+  first beat left the queue at the earliest, because the walker works out the
+  window's frame count meanwhile (11 cycles when ``FRAME_BYTES`` leaves room
+  for less than one PRB or for 64 PRBs or more),
+* for the cycle in which a window closes, which takes a cycle of its own,
+* for two cycles while the walker takes the next section's descriptor.
+
+Windows of one PRB of one layer therefore take 18 cycles each.
 
 Descriptors (west edge)
 -----------------------
@@ -221,7 +234,7 @@ next two the second into the head.
 
 Descriptors must arrive in air-time order and, within a symbol, in ascending
 ``start_prb``, and each must be accepted before the first beat of its first PRB.
-The walker takes them in arrival order. A descriptor is discarded, and counted
+Sections of one symbol must not overlap. The walker takes them in arrival order. A descriptor is discarded, and counted
 in ``DESC_DROPPED``, when its first PRB had already passed in the stream when
 it was accepted (a beat of a later PRB of its symbol, or of a later symbol, was
 accepted in an earlier cycle), when ``width`` is 1 to 7, when ``num_prb`` is 0,
@@ -537,7 +550,8 @@ An abort is needed only while a frame is partly sent: once its last beat has
 been offered, the frame completes normally. An abort ends a frame early: the beat already offered is held until
 accepted, then one abort beat follows with ``tdata`` = 0, ``tkeep`` = 8'h01,
 ``tlast`` = 1 and ``tuser`` = 1. The rest of the frame is discarded. A MAC
-drops such a frame.
+drops such a frame. A time-out on a frame's last beat lets that frame
+complete, and the job's later frames are discarded as after any stall drop.
 
 Packet format
 -------------

@@ -45,27 +45,9 @@ and the generated cases avoid the situations marked "not in the cases".
 
    * - Situation
      - Model
-   * - Order of dealing
-     - jobs are dealt in the order they were made (window order, then
-       ascending layer); the port comes from the port view, and the cases do
-       not depend on it
-   * - A descriptor whose first PRB has passed
-     - checked when it is accepted, against the last beat fed before it; a
-       descriptor that is out of order is checked again when the section
-       before it closes, and discarded if that section's closing beat lies
-       past its first PRB
-   * - Air-time comparison
-     - by subframe, slot and symbol, with the subframe placed against the
-       latest strobe (four behind to five ahead); the last beat's position is
-       forgotten once its subframe falls further behind
-   * - A beat that breaks the order of a PRB's three beats
-     - marks its own layer and the layer of the unfinished group as incomplete
-       (not in the cases)
-   * - A job with no port in service
-     - dropped, and its frames still advance the layer's sequence counter (not
-       in the cases, but in the ``stall`` run)
-   * - ``FRAME_BYTES`` below 36
-     - k = 1 (the limits case writes 20)
+   * - A descriptor that breaks the arrival order
+     - checked again when the section before it closes, and discarded if
+       that section's closing beat lies past its first PRB (not in the cases)
    * - Bytes of the last beat beyond ``tkeep``
      - 0
 
@@ -634,8 +616,8 @@ Runs
        with one-PRB frames queued in the FIFO (``FRAME_BYTES`` 61, reset 30
        cycles long), in a 1,506-byte frame (reset 400 cycles long), and twice
        with a beat held by ``tready`` low across the reset. The frame in
-       flight must end within ``ABORT_PORT_CYCLES`` (8) ``port_clk`` cycles with ``tready`` high
-       after ``core_rst_n`` falls, and no frame may start after that until
+       flight must end within four ``port_clk`` cycles with ``tready`` high
+       after ``core_rst_n`` falls, the specification's bound, and no frame may start after that until
        new traffic is sent. A held beat must stay until it is taken, and the
        abort beat follows it. After each reset the port must send whole
        frames again.
