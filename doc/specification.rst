@@ -474,9 +474,12 @@ Clock domain crossings
    * - frame lengths (side FIFO)
      - ``core_clk`` to ``port_clk``
      - flip-flop FIFO, gray-coded pointers
-   * - FIFO reset
+   * - FIFO emptying after a reset
      - both ways
-     - request/acknowledge handshake
+     - request/acknowledge handshake, raised by the port side
+   * - core reset level
+     - ``core_clk`` to ``port_clk``
+     - reset synchronizer, asynchronous assertion
    * - stall drop and abort
      - both ways
      - request/acknowledge handshake
