@@ -56,6 +56,7 @@ set_false_path -hold -from [get_cells u_fifo.side_entry*] -to [get_clocks port_c
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_fifo.port_req*] -to [get_cells u_fifo.u_port_req_sync.stage1*]
 set_false_path -hold -from [get_cells u_fifo.port_req*] -to [get_cells u_fifo.u_port_req_sync.stage1*]
 
+# The core side's acknowledge, into a two-flop synchronizer on port_clk
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_fifo.core_ack*] -to [get_cells u_fifo.u_core_ack_sync.stage1*]
 set_false_path -hold -from [get_cells u_fifo.core_ack*] -to [get_cells u_fifo.u_core_ack_sync.stage1*]
 
