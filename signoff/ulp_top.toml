@@ -116,6 +116,12 @@ scheme = "synchroniser"
 from = ["u_reg_node.u_ring.request*", "u_reg_node.acknowledge*", "u_reset_ctrl.in_reset*"]
 reason = "level request and acknowledge of the ring access, and the core's in-reset flag"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["desc_data[0]"]
+reason = "a reserved bit of the descriptor, which the interface specification has the design ignore; the store writes the descriptor's late mark in its place"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
