@@ -2,7 +2,9 @@
 """Setup and hold of the flat top in every mode and corner, from the timing sessions."""
 
 import argparse
+import re
 import sys
+import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
@@ -48,13 +50,40 @@ def read_session(prefix, mode, corner):
     if any(len(line.split("\t")) != len(PATH_COLUMNS) for line in lines[1:]):
         raise Missing(f"{path} has a short or long line")
     metrics["paths"] = paths
+
+    # Names of the open endpoints, which must agree with the count
+    path = Path(f"{prefix}.unconstrained.rpt")
+    if not path.is_file():
+        raise Missing(f"no file {path}")
+    names = []
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if not line or re.fullmatch(r"Warning: There (is|are) \d+ unconstrained endpoints?\.", line):
+            continue
+        names.append(line)
+    if len(names) != metrics["unconstrained_endpoints"]:
+        raise Missing(f"{path} names {len(names)} endpoints, the metrics count {metrics['unconstrained_endpoints']:.0f}")
+    metrics["open"] = names
     return metrics
+
+
+def unread_inputs(config):
+    """Inputs that the sign-off configuration allows to have no load, so no path ends there."""
+    with open(config, "rb") as file:
+        settings = tomllib.load(file)
+    names = []
+    for entry in settings.get("allow", []):
+        if entry.get("what") == "unread_input":
+            names += entry.get("names", [])
+    return names
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", required=True, help="folder of the sessions, one MODE.CORNER prefix each")
+    parser.add_argument("--config", required=True, help="the top's sign-off configuration, for its unread inputs")
     args = parser.parse_args()
+    unread = unread_inputs(args.config)
 
     report = Report()
     sessions = {}
@@ -84,8 +113,12 @@ def main():
                      f"WNS {metrics['setup_wns']:.1f} ps, TNS {metrics['setup_tns']:.1f} ps, {metrics['clocks']} clocks")
         report.check(f"flat hold, {mode} {corner}", metrics["hold_wns"] >= 0 and metrics["clocks"] == "propagated",
                      f"worst {metrics['hold_wns']:.1f} ps, TNS {metrics['hold_tns']:.1f} ps, {metrics['clocks']} clocks")
-        report.check(f"flat endpoints all constrained, {mode} {corner}", metrics["unconstrained_endpoints"] == 0,
-                     f"{metrics['unconstrained_endpoints']:.0f} open")
+        listed = [name for name in metrics["open"] if name in unread]
+        open_endpoints = [name for name in metrics["open"] if name not in unread]
+        if listed:
+            print(f"INFO {mode} {corner} unread inputs with no path, as listed: {' '.join(listed)}")
+        report.check(f"flat endpoints all constrained, {mode} {corner}", not open_endpoints,
+                     f"{len(open_endpoints)} open" + (f": {' '.join(open_endpoints[:5])}" if open_endpoints else ""))
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

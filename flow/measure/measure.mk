@@ -113,7 +113,7 @@ ulp_top-measure: $(TOP_MEASURE)/clocks.metrics $(PORT_DEF) $(TOP_DEF)
 	exit $$status
 
 flat-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_OUT)/$(mode).$(corner).metrics))
-	@python3 flow/measure/flat_timing.py --folder $(FLAT_OUT) | tee $(FLAT_OUT)/flat_timing.txt
+	@python3 flow/measure/flat_timing.py --folder $(FLAT_OUT) --config signoff/ulp_top.toml | tee $(FLAT_OUT)/flat_timing.txt
 OWN_CHECKS += ulp_port-measure ulp_top-measure flat-timing
 
 # Power by class of each level, from the power table of its sign-off run and its final
