@@ -548,6 +548,22 @@ violations at the end of the route.
      - 11,813
      - 0
      - the layouts of ``top-61`` and ``port-20``, rebuilt byte for byte
+   * - ``port-21``
+     - final, GDS
+     - n.a. / n.a. / +130.2 routed, after eco
+     - 0
+     - +12.7, worst of both corners
+     - 122
+     - 0
+     - 87.75 x 83.16 um, 21,115 cells with spares and ties, mended RTL
+   * - ``top-62``
+     - final, GDS
+     - n.a. / n.a. / +21.3 routed, after eco
+     - 0
+     - +13.5 routed
+     - 10,030
+     - 0
+     - 428.60 x 198.18 um, 56,753 cells with spares and ties, mended RTL
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -655,4 +671,5 @@ causes, gate delays from the flow and review R8 again, runs ``port-11``,
 power split by class and the DRC draws), ``top-61.rst`` (spare cells, their
 clocks and review R8, runs ``port-12`` to ``port-20`` and ``top-50`` to
 ``top-61``), ``release-1.2.rst`` (the release 1.2 run and the first run
-before it).
+before it), ``top-62.rst`` (six RTL faults mended and both levels laid out
+again, runs ``port-21`` and ``top-62``).
