@@ -150,7 +150,10 @@ reserved bits. The top's configuration lists it, and the run was stopped and
 started again on the same layouts with the figures recorded. At the time of
 this record it had passed ``lock``, ``size``, ``structure``, ``placement``,
 ``design``, ``equiv``, ``crossings``, ``grid``, ``rtl``, ``parasitics``,
-``electrical``, ``slack`` (42 of 42) and ``corners``.
+``electrical``, ``slack`` (42 of 42), ``corners``, ``lvs``, ``constrained``,
+``clocks``, ``exceptions``, ``sdc``, ``bench`` (20 of 20), ``macros`` and
+``coverage``, and ``power``, ``routing``, ``ir``, ``gatesim``, ``drc`` and
+``mutants`` had not reported.
 
 Own checks
 ----------
