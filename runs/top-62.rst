@@ -151,8 +151,8 @@ started again on the same layouts with the figures recorded. At the time of
 this record it had passed ``lock``, ``size``, ``structure``, ``placement``,
 ``design``, ``equiv``, ``crossings``, ``grid``, ``rtl``, ``parasitics``,
 ``electrical``, ``slack`` (42 of 42), ``corners``, ``lvs``, ``constrained``,
-``clocks``, ``exceptions``, ``sdc``, ``bench`` (20 of 20), ``macros`` and
-``coverage``, and ``power``, ``routing``, ``ir``, ``gatesim``, ``drc`` and
+``clocks``, ``exceptions``, ``sdc``, ``bench`` (20 of 20), ``macros``,
+``coverage`` and ``power``, and ``routing``, ``ir``, ``gatesim``, ``drc`` and
 ``mutants`` had not reported.
 
 Own checks
