@@ -152,7 +152,7 @@ this record it had passed ``lock``, ``size``, ``structure``, ``placement``,
 ``design``, ``equiv``, ``crossings``, ``grid``, ``rtl``, ``parasitics``,
 ``electrical``, ``slack`` (42 of 42), ``corners``, ``lvs``, ``constrained``,
 ``clocks``, ``exceptions``, ``sdc``, ``bench`` (20 of 20), ``macros``,
-``coverage`` and ``power``, and ``routing``, ``ir``, ``gatesim``, ``drc`` and
+``coverage``, ``power``, ``routing`` and ``ir``, and ``gatesim``, ``drc`` and
 ``mutants`` had not reported.
 
 Own checks
