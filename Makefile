@@ -63,7 +63,8 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth.stamp
 	$$(call run_synth,$(BUILD)/$(1)/synth,$(1),$$(abspath $$(SDC_$(1))),$$(abspath $$(RTL_$(1))))
 
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/netlist.v $(LEVEL_LEFS_$(1)) $(LEVEL_LIBS_$(1)) FORCE
-	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $(LEVEL_LEFS_$(1)))
+	$$(call stamp,$$@,$$< $$(call sdc_inputs,$(1)) $$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl \
+	  flow/$(1)/frozen_pins.tcl flow/common/pins.tcl $(LEVEL_LEFS_$(1)))
 $(BUILD)/$(1)/pdn.stamp: $(BUILD)/$(1)/floorplan.odb FORCE
 	$$(call stamp,$$@,$$< flow/$(1)/settings.tcl flow/$(1)/pdn.tcl)
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/pdn.odb FORCE

@@ -188,6 +188,12 @@ $(FROZEN_START)/$(FROZEN_FROM).stamp:
 	cp $(foreach level,$(LEVELS),$(FROZEN_START)/source/build/$(level)/final/$(level).def) $(FROZEN_START)/
 	echo $(FROZEN_FROM) > $@
 
+# The floorplans take their outline and pins from tables written from those layouts
+.PHONY: frozen-pins
+frozen-pins: frozen-start flow/common/frozen_pins.py
+	for level in $(LEVELS); do python3 flow/common/frozen_pins.py --def $(FROZEN_START)/$$level.def \
+	  --release "release 1.1 (commit $(FROZEN_FROM))" --out flow/$$level/frozen_pins.tcl || exit 1; done
+
 frozen: frozen-start $(PORT_FINAL).odb $(TOP_FINAL).odb
 	@mkdir -p $(BUILD)/signoff; status=0; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.frozen.toml --only frozen --out $(BUILD)/signoff/$$level-frozen \

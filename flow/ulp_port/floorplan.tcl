@@ -1,4 +1,4 @@
-# ulp_port floorplan: die from the scan netlist, FIFO at the north, pins by interface, taps
+# ulp_port floorplan: frozen outline and pins, FIFO at the north, taps
 
 source $::env(FLOW_DIR)/common/libs.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
@@ -39,13 +39,20 @@ set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {sqrt($core_area / $core_aspect)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_width * $core_aspect / $row_height))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %d, scan netlist area %.1f um2, macros %.1f um2" \
-  [llength [$block getInsts]] $cell_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %d, scan netlist area %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.2f" \
+  [llength [$block getInsts]] $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] \
+  $core_utilization]
+
+# The outline is frozen at release 1.1's, which the mended RTL must still fit at the
+# target utilization.
+source $::env(FLOW_DIR)/ulp_port/frozen_pins.tcl
+lassign $frozen_die die_x0 die_y0 die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+if {$core_width < $sites * $site_width - 1e-6 || $core_height < $rows * $row_height - 1e-6} {
+  error "the netlist needs a core of $sites sites and $rows rows, more than the frozen outline holds"
+}
+puts [format "floorplan: frozen core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -80,25 +87,9 @@ source $::env(FLOW_DIR)/common/scan_swap.tcl
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins: interfaces on stretches of their edge, clocks and resets fixed in the middle
-set edge_length(bottom) $die_width
-set edge_length(top) $die_width
-foreach {edge from to patterns} $pin_groups {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  set region "$edge:[format %.3f [expr {$from * $edge_length($edge)}]]-[format %.3f [expr {$to * $edge_length($edge)}]]"
-  set_io_pin_constraint -pin_names $names -region $region
-}
-foreach {port edge fraction} $pin_fixed {
-  set x [expr {round($fraction * $die_width / 0.048) * 0.048 + 0.012}]
-  set y [expr {$edge eq "top" ? $die_height : 0}]
-  place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x $y] -force_to_die_boundary
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# Pins where release 1.1 put them
+source $::env(FLOW_DIR)/common/pins.tcl
+puts "floorplan: [place_frozen_pins $frozen_pins] frozen pins"
 
 write_db $::env(STAGE_OUT).odb
 write_def $::env(STAGE_OUT).def

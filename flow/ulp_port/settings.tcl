@@ -14,23 +14,6 @@ set fifo_master fakeregfile_64x64
 set fifo_orientation R0
 set fifo_west_fraction 0.56
 
-# Pins, as fractions of the edge from its west end
-set pin_layer_vertical M5
-set pin_layer_horizontal M4
-set pin_groups {
-  bottom 0.02 0.07 {scan_en test_mode scan_in* scan_out*}
-  bottom 0.08 0.47 {in_service job_valid job_ready job_data* job_done job_dropped}
-  bottom 0.53 0.80 {rd_req_valid rd_req_addr* rd_valid rd_data*}
-  bottom 0.82 0.98 {reg_sel reg_we reg_addr* reg_wdata* reg_rdata* reg_ack idle}
-  top    0.18 0.485 {axis_*}
-}
-set pin_fixed {
-  core_clk   bottom 0.49
-  core_rst_n bottom 0.51
-  port_clk   top    0.50
-  port_rst_n top    0.52
-}
-
 # Power grid
 set grid_pin_layer M5
 set rail_width 0.018

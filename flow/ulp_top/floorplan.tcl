@@ -1,4 +1,4 @@
-# ulp_top floorplan: partitions along the north edge, bank pairs in the south, pins by interface
+# ulp_top floorplan: partitions along the north edge, bank pairs in the south, frozen pins
 
 source $::env(FLOW_DIR)/common/libs.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
@@ -73,6 +73,11 @@ set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: die %.3f x %.3f um, pair pitch %.3f, partition pitch %.3f" \
   $die_width $die_height $pair_pitch $unit_pitch]
+
+source $::env(FLOW_DIR)/ulp_top/frozen_pins.tcl
+if {abs([lindex $frozen_die 2] - $die_width) > 1e-6 || abs([lindex $frozen_die 3] - $die_height) > 1e-6} {
+  error "die $die_width x $die_height um differs from the frozen $frozen_die"
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -480,10 +485,14 @@ add_region read_word [list $x0 $y0 $x1 $y1] [list "^u_reg_node\\.read_word"]
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# North pins straight above the partition pins they feed
-set placed 0
+# Pins where release 1.1 put them
+source $::env(FLOW_DIR)/common/pins.tcl
+puts "floorplan: [place_frozen_pins $frozen_pins] frozen pins"
+
+# Every north pin must still stand straight above the partition pin it feeds
+set above 0
 dict for {index inst} $partitions {
-  set origin_x [ord::dbu_to_microns [lindex [$inst getOrigin] 0]]
+  set origin_x [lindex [$inst getOrigin] 0]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
@@ -493,36 +502,17 @@ dict for {index inst} $partitions {
     if {[ord::dbu_to_microns [$box yMax]] < $partition_height - 0.01} {
       continue
     }
-    set x [expr {$origin_x + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set x [expr {$origin_x + ([$box xMin] + [$box xMax]) / 2}]
     foreach bterm [$net getBTerms] {
-      place_pin -pin_name [$bterm getName] -layer $pin_layer_vertical -location [list $x $die_height] \
-        -force_to_die_boundary
-      incr placed
+      set pin [$bterm getBBox]
+      if {([$pin xMin] + [$pin xMax]) / 2 != $x} {
+        error "north pin [$bterm getName] is not above [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      incr above
     }
   }
 }
-puts "floorplan: $placed north pins above their partitions"
-
-# Core clock and reset at the south-east corner
-foreach {port y} $core_clock_pins {
-  place_pin -pin_name $port -layer $pin_layer_horizontal -location [list $die_width $y] -force_to_die_boundary
-}
-
-# Other pins on stretches of their edge
-set edge_length(left) $die_height
-set edge_length(right) $die_height
-set edge_length(bottom) $die_width
-foreach {edge from to patterns} $pin_groups {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  set region "$edge:[format %.3f [expr {$from * $edge_length($edge)}]]-[format %.3f [expr {$to * $edge_length($edge)}]]"
-  set_io_pin_constraint -pin_names $names -region $region
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+puts "floorplan: $above north pins above their partitions"
 
 write_db $::env(STAGE_OUT).odb
 write_def $::env(STAGE_OUT).def

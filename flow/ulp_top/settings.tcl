@@ -69,18 +69,6 @@ set read_word_box {36.0 140.0 48.0 172.0}
 # gates stand in a box of the pair channel between two heights above the bank's foot
 set crossbar_bands {43 28.0 56.0 86 56.0 82.0}
 
-# Pins, as fractions of the edge from its south or west end
-set pin_layer_vertical M5
-set pin_layer_horizontal M4
-set pin_groups {
-  left   0.04 0.44 {re_valid re_ready re_data* re_layer* re_prb* re_symbol* re_last}
-  left   0.46 0.50 {sym_*}
-  left   0.53 0.66 {desc_valid desc_ready desc_data*}
-  right  0.06 0.44 {ring_*}
-  bottom 0.03 0.20 {scan_en test_mode scan_in* scan_out*}
-}
-set core_clock_pins {core_clk 2.0 core_rst_n 3.5}
-
 # Power grid
 # Bumps stand on a square pitch, VDD and VSS alternating as on a checkerboard, and feed
 # the M9 straps under them. The M9 pitch divides the bump pitch, so every bump covers
