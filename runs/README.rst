@@ -564,6 +564,22 @@ violations at the end of the route.
      - 10,030
      - 0
      - 428.60 x 198.18 um, 56,753 cells with spares and ties, mended RTL
+   * - ``port-22``
+     - final, GDS
+     - n.a. / n.a. / +110.2 routed, after eco
+     - 0
+     - +14.2, worst of both corners
+     - 200
+     - 0
+     - 87.804 x 83.16 um (release 1.1's die and pins), 21,057 cells with spares and ties
+   * - ``top-63``
+     - final, GDS
+     - n.a. / n.a. / +40.7 routed, after eco
+     - 0
+     - +12.9 routed
+     - 7,981
+     - 0
+     - 428.60 x 198.18 um (release 1.1's pins), 56,535 cells with spares and ties
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -672,4 +688,5 @@ power split by class and the DRC draws), ``top-61.rst`` (spare cells, their
 clocks and review R8, runs ``port-12`` to ``port-20`` and ``top-50`` to
 ``top-61``), ``release-1.2.rst`` (the release 1.2 run and the first run
 before it), ``top-62.rst`` (six RTL faults mended and both levels laid out
-again, runs ``port-21`` and ``top-62``).
+again, runs ``port-21`` and ``top-62``), ``top-63.rst`` (outline and pins
+of release 1.1 in both floorplans, runs ``port-22`` and ``top-63``).

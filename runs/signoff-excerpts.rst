@@ -4,6 +4,100 @@ Sign-off report excerpts
 Lines from the sign-off command's runs of both levels, and from continuous
 integration. Each run names the commit whose tree it judged.
 
+Runs port-22 and top-63
+-----------------------
+
+Both levels on the mended RTL with release 1.1's outline and pins, layouts
+built in a build folder that started empty (``make signoff`` with the
+figures recorded, 8 sign-off threads). The partition's run judged a tree
+with the files of commit ``c933c6f``, and the top's one with the files of
+``2ec8de3`` and the run record ``top-63``, which differ from it only in
+``signoff/pending`` and documents (record ``top-63`` says how these trees
+came to be written again).
+
+``ulp_port``, whole run::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  grid         7 of 7 items passed, 42 s
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 53 s
+   PASS  design       14 of 14 items passed, 79 s
+   PASS  equiv        6 of 6 items passed, 177 s
+   PASS  lvs          7 of 7 items passed, 189 s
+   PASS  parasitics   3 of 3 items passed, 197 s
+   PASS  electrical   13 of 13 items passed, 197 s
+   PASS  corners      11 of 11 items passed, 198 s
+   PASS  slack        48 of 48 items passed, 198 s
+   PASS  placement    4 of 4 items passed, 312 s
+   PASS  crossings    10 of 10 items passed, 595 s
+   PASS  macros       7 of 7 items passed, 809 s
+   PASS  rtl          6 of 6 items passed, 976 s
+   PASS  constrained  19 of 19 items passed, 2983 s
+   PASS  clocks       16 of 16 items passed, 2983 s
+   PASS  exceptions   3 of 3 items passed, 2983 s
+   PASS  sdc          23 of 23 items passed, 2984 s
+   PASS  routing      5 of 5 items passed, 3200 s
+   PASS  drc          3 of 3 items passed, 6973 s
+   PASS  coverage     3 of 3 items passed, 7042 s
+   PASS  bench        16 of 16 items passed, 7046 s
+   PASS  gatesim      24 of 24 items passed, 7844 s
+   PASS  power        4 of 4 items passed, 7921 s
+   PASS  ir           2 of 2 items passed, 7981 s
+   PASS  mutants      2 of 2 items passed, 8025 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ulp_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+``ulp_top``, whole run, with the partition as a hardened block::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 53 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 137 s
+   PASS  placement    4 of 4 items passed, 141 s
+   PASS  design       14 of 14 items passed, 154 s
+   PASS  crossings    6 of 6 items passed, 155 s
+   PASS  grid         7 of 7 items passed, 228 s
+   PASS  rtl          6 of 6 items passed, 511 s
+   PASS  parasitics   3 of 3 items passed, 890 s
+   PASS  electrical   13 of 13 items passed, 892 s
+   PASS  slack        42 of 42 items passed, 914 s
+   PASS  corners      11 of 11 items passed, 929 s
+   PASS  lvs          7 of 7 items passed, 1071 s
+   PASS  bench        20 of 20 items passed, 4773 s
+   PASS  clocks       16 of 16 items passed, 5199 s
+   PASS  constrained  19 of 19 items passed, 5199 s
+   PASS  exceptions   3 of 3 items passed, 5199 s
+   PASS  sdc          27 of 27 items passed, 5200 s
+   PASS  macros       15 of 15 items passed, 5776 s
+   PASS  coverage     3 of 3 items passed, 6445 s
+   PASS  power        8 of 8 items passed, 6675 s
+   PASS  routing      5 of 5 items passed, 6865 s
+   PASS  ir           2 of 2 items passed, 7570 s
+   PASS  gatesim      24 of 24 items passed, 7794 s
+   PASS  drc          3 of 3 items passed, 8327 s
+   PASS  mutants      2 of 2 items passed, 8344 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ulp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's run took 133 minutes and the top's 139. Setup slack is
++115.1 ps in the partition and +43.3 ps at the top, hold slack +13.8 ps and
++12.6 ps, and the static drop 0.36% and 1.45% on VDD. The mutant survivors
+are the side pointer term of the emptying handshake and the saturation of
+``UNDERRUNS`` in the partition, and the shorter wake in port 0's link and
+bit 22 of ``JOBS_DROPPED`` at the top.
+
 Release 1.2
 -----------
 

@@ -1,29 +1,29 @@
 name,figure,value
 ulp_port,bench_port_busy_pct,100
-ulp_port,cell_area_um2,3739.74
+ulp_port,cell_area_um2,3749.09
 ulp_port,core_area_um2,6937.16
 ulp_port,die_area_um2,7301.78
-ulp_port,excepted_endpoints,380
-ulp_port,exceptions,34
-ulp_port,hold_slack_ns,0.012151
+ulp_port,excepted_endpoints,364
+ulp_port,exceptions,36
+ulp_port,hold_slack_ns,0.013776
 ulp_port,max_delays_ns,1
 ulp_port,period_ns,1
-ulp_port,power_mw,9.19135
-ulp_port,setup_slack_ns,0.140728
-ulp_port,synth_cells,18388
-ulp_port,timed_endpoints,24626
-ulp_port,wire_length_um,130451
+ulp_port,power_mw,9.33073
+ulp_port,setup_slack_ns,0.115089
+ulp_port,synth_cells,18499
+ulp_port,timed_endpoints,24528
+ulp_port,wire_length_um,133839
 ulp_top,bench_port_busy_pct,100
-ulp_top,cell_area_um2,9233.6
+ulp_top,cell_area_um2,9305.07
 ulp_top,core_area_um2,83590.4
 ulp_top,die_area_um2,84939.6
 ulp_top,excepted_endpoints,388
 ulp_top,exceptions,20
-ulp_top,hold_slack_ns,0.011536
+ulp_top,hold_slack_ns,0.012579
 ulp_top,max_delays_ns,1
 ulp_top,period_ns,1
-ulp_top,power_mw,198.469
-ulp_top,setup_slack_ns,0.073012
-ulp_top,synth_cells,43221
-ulp_top,timed_endpoints,63526
-ulp_top,wire_length_um,1.21696e+06
+ulp_top,power_mw,199.149
+ulp_top,setup_slack_ns,0.043304
+ulp_top,synth_cells,43489
+ulp_top,timed_endpoints,63694
+ulp_top,wire_length_um,1.228e+06
