@@ -812,6 +812,16 @@ synchronizer stage, the ``JOBS_DROPPED`` adder and the shorter wake below,
 and coverage stayed at 99.59% of lines and 99.54% of branches at the top and
 100% in the partition.
 
+The whole runs of ``port-22`` and ``top-63`` (the mended RTL with its six
+new tests, with the files of commits ``c933c6f`` and ``2ec8de3``): the top's draw
+caught 28 of 30 and all 20 in control logic, and the partition's 29 of 30
+and 19 of 20. The top's survivors are the shorter wake in port 0's link and
+bit 22 of port 1's ``JOBS_DROPPED`` adder, and the partition's are the side
+pointer term of the emptying handshake and the saturation of ``UNDERRUNS``,
+each argued below. Coverage was 99.59% of lines (1,939 of 1,947) and 99.54%
+of branches (874 of 878) at the top, and 100% of the partition's 669 lines
+and 311 branches.
+
 .. list-table::
    :header-rows: 1
 
