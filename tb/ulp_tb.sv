@@ -903,7 +903,7 @@ module ulp_tb;
       for (int start = sections[s].start_prb; start < previous_end; start += WINDOW_PRBS) begin
         count = (previous_end - start < WINDOW_PRBS) ? previous_end - start : WINDOW_PRBS;
         model_windows++;
-        for (int l = 0; l < 16; l++) begin
+        for (int l = 0; l < layer_count; l++) begin
           if (!model_layer_enable[l] || !present[l] || start < first_prb || start + count - 1 > last_prb) continue;
           energy = 0;
           for (int prb = start; prb < start + count; prb++) energy += prb_energy(air, l, prb);
@@ -3363,6 +3363,28 @@ module ulp_tb;
   // Main
   // ---------------------------------------------------------------------------
 
+  // Each run with its own stimulus is a process of its own, which the main
+  // block starts by name and waits for. The simulator makes one coroutine of
+  // each process, and a single one that held every run took the C++
+  // compiler about half an hour.
+  string run_name = "";
+  bit    run_busy = 0;
+  event  run_go;
+
+  initial forever begin @(run_go); if (run_name == "ring") begin run_ring(); run_busy = 0; end end
+  initial forever begin @(run_go); if (run_name == "tdd") begin run_tdd(); run_busy = 0; end end
+  initial forever begin @(run_go); if (run_name == "descriptors") begin run_descriptors(); run_busy = 0; end end
+  initial forever begin @(run_go); if (run_name == "stall") begin run_stall(); run_busy = 0; end end
+  initial forever begin @(run_go); if (run_name == "reset_core") begin run_reset_core(); run_busy = 0; end end
+  initial forever begin @(run_go); if (run_name == "reset_port") begin run_reset_port(); run_busy = 0; end end
+  initial forever begin @(run_go); if (run_name == "reset_gated") begin run_reset_gated(); run_busy = 0; end end
+  initial forever begin @(run_go); if (run_name == "out_of_service") begin run_out_of_service(); run_busy = 0; end end
+  initial forever begin @(run_go); if (run_name == "stall_queue") begin run_stall_queue(); run_busy = 0; end end
+  initial forever begin @(run_go); if (run_name == "idle_gap") begin run_idle_gap(); run_busy = 0; end end
+  initial forever begin @(run_go); if (run_name == "late_descriptor") begin run_late_descriptor(); run_busy = 0; end end
+  initial forever begin @(run_go); if (run_name == "reset_abort") begin run_reset_abort(); run_busy = 0; end end
+  initial forever begin @(run_go); if (run_name == "reset_pair") begin run_reset_pair(); run_busy = 0; end end
+
   // Runs with their own stimulus may be joined with '+' (reset_core+reset_port)
   // and then follow each other in one simulation, on the state the last left.
   initial begin : main
@@ -3381,19 +3403,14 @@ module ulp_tb;
     foreach (names[i]) begin
       if (failed) break;
       case (names[i])
-        "ring":            run_ring();
-        "tdd":             run_tdd();
-        "descriptors":     run_descriptors();
-        "stall":           run_stall();
-        "reset_core":      run_reset_core();
-        "reset_port":      run_reset_port();
-        "reset_gated":     run_reset_gated();
-        "out_of_service":  run_out_of_service();
-        "stall_queue":     run_stall_queue();
-        "idle_gap":        run_idle_gap();
-        "late_descriptor": run_late_descriptor();
-        "reset_abort":     run_reset_abort();
-        "reset_pair":      run_reset_pair();
+        "ring", "tdd", "descriptors", "stall", "reset_core", "reset_port", "reset_gated",
+        "out_of_service", "stall_queue", "idle_gap", "late_descriptor", "reset_abort",
+        "reset_pair": begin
+          run_name = names[i];
+          run_busy = 1;
+          -> run_go;
+          wait (!run_busy);
+        end
         default: begin
           if (names.size() > 1) fail($sformatf("case run %s cannot be joined with another", names[i]));
           else run_case(names[i]);

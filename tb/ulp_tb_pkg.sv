@@ -58,6 +58,14 @@ package ulp_tb_pkg;
     logic [3:0][15:0] vlan;
   } job_t;
 
+  // Trip counts of the sample and layer loops of the stimulus and the model. They are
+  // variables, never written, rather than constants: the simulator unrolls a
+  // loop with a constant bound into every place that the function is
+  // inlined, which made the bench's C++ too large to compile quickly.
+  int prb_samples = 24;
+  int beat_res = 4;
+  int layer_count = 16;
+
   // First failure of the run
   bit    failed = 0;
   string fail_reason = "";
@@ -111,6 +119,7 @@ package ulp_tb_pkg;
     int          shape;
     int          bits;
     logic [15:0] sample;
+    logic signed [15:0] extended;
 
     key = prb_key(air, layer, prb);
     noise = mix32(key + index * 32'h9e3779b9);
@@ -122,11 +131,12 @@ package ulp_tb_pkg;
     end else if (shape == 2) begin
       sample = 16'hffff;
     end else begin
+      // The low 'bits' bits of the noise, sign-extended by an arithmetic
+      // shift rather than a loop over the bits, which the simulator would
+      // unroll at every place the function is used
       bits = 1 + shape % 16;
-      sample = noise[15:0];
-      for (int i = 0; i < 16; i++) begin
-        if (i >= bits) sample[i] = sample[bits - 1];
-      end
+      extended = noise[15:0] << (16 - bits);
+      sample = extended >>> (16 - bits);
     end
     return sample;
   endfunction
@@ -135,7 +145,7 @@ package ulp_tb_pkg;
                                            input int prb, input int beat);
     logic [127:0] word;
     int re;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < beat_res; k++) begin
       re = 4 * beat + k;
       word[32 * k +: 32] = {re_sample(air, layer, prb, 2 * re), re_sample(air, layer, prb, 2 * re + 1)};
     end
@@ -146,7 +156,7 @@ package ulp_tb_pkg;
     longint energy;
     logic signed [15:0] sample;
     energy = 0;
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < prb_samples; i++) begin
       sample = re_sample(air, layer, prb, i);
       energy += longint'(sample) * longint'(sample);
     end
@@ -306,7 +316,7 @@ package ulp_tb_pkg;
     build_header(f, bytes);
 
     for (int m = 0; m < f.num_prb; m++) begin
-      for (int i = 0; i < 24; i++) samples[i] = re_sample(f.air, f.layer, f.start_prb + m, i);
+      for (int i = 0; i < prb_samples; i++) samples[i] = re_sample(f.air, f.layer, f.start_prb + m, i);
       void'(compress_prb(samples, f.method, f.width, bytes, 36 + m * prb_bytes));
     end
     return length;
