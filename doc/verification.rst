@@ -274,6 +274,15 @@ quiet and the counters read, so ``reset_port`` starts much as it does alone.
 ``out_of_service`` and ``stall_queue`` begin with a core reset of their own,
 so that dealing starts at port 0.
 
+Each of the thirteen runs with its own stimulus is an ``initial`` block of
+its own, which the main block starts by name through an event and waits for.
+The simulator inlines every task and function into the process that calls
+it and makes one C++ coroutine of each process, and with every run in the
+main block that coroutine took the C++ compiler about half an hour in each
+build. For the same reason the sample, RE and layer loops of the stimulus
+and the model run to package variables that are never written, since a loop
+with a constant bound is unrolled wherever its function is inlined.
+
 ``tb/ulp_tb_pkg.sv`` holds the run state and the functions that build expected
 frames, and ``tb/ulp_tb_axis_sink.sv`` is the MAC side of one port (``tready``,
 the stream rules and the busy share). ``tb/CASES.txt`` records what the bench
