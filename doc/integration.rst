@@ -17,10 +17,14 @@ Figures of the hand-off run
 ---------------------------
 
 Every figure below that a layout run measured stands in this table, with the
-run that gave it. The views were built by the release 1.2 run
-(``release-1.2``, record in ``runs/``), whose layouts are those of runs
-``top-61`` and ``port-20`` rebuilt bit for bit. Die, partition places, pins
-and bumps are release 1.1's, as the ``frozen`` check of that run shows.
+run that gave it. The views were built by ``make signoff`` on commit
+``081e200`` in a fresh clone (``rebuild-081e200``, record ``top-63`` in
+``runs/``), whose layouts are those of runs ``port-22`` and ``top-63``
+rebuilt with the same figures. Die, partition places, pins and bumps are
+release 1.1's, as the ``frozen`` check of that run shows. The reference
+register arrivals were read from the routed top with its extracted
+parasitics and the functional mode file, in a timing session outside the
+flow.
 
 .. list-table::
    :header-rows: 1
@@ -32,80 +36,81 @@ and bumps are release 1.1's, as the ``frozen`` check of that run shows.
      - Source
    * - ``ulp_top`` die
      - 428.598 x 198.180 um (2.16:1)
-     - ``release-1.2``
+     - ``rebuild-081e200``
      - LEF ``SIZE``
    * - ``ulp_port`` die
      - 87.804 x 83.160 um
-     - ``release-1.2``
+     - ``rebuild-081e200``
      - LEF ``SIZE``
    * - partitions in the top, lower left corners
      - x = 50.112, 141.264, 231.984 and 323.136 um for ``u_port0`` to
        ``u_port3``, y = 108.810 um, all unmirrored
-     - ``release-1.2``
+     - ``rebuild-081e200``
      - final DEF
    * - signal pins of ``ulp_top``, N / E / S / W
      - 312 / 38 / 26 / 237, 613 in all
-     - ``release-1.2``
+     - ``rebuild-081e200``
      - ``ulp_top.pins.txt``
    * - signal pins of ``ulp_port``, N / S
      - 78 / 321, 399 in all
-     - ``release-1.2``
+     - ``rebuild-081e200``
      - ``ulp_port.pins.txt``
    * - ``core_clk`` and ``core_rst_n`` pin centres
      - (428.556, 1.980) and (428.556, 3.516) um
-     - ``release-1.2``
+     - ``rebuild-081e200``
      - ``ulp_top.pins.txt``
    * - bump centres
      - x = 19.899 + 43.2 i um (i = 0 to 9), y = 12.690 + 43.2 j um (j = 0
        to 4), VDD where i + j is even and VSS elsewhere
-     - ``release-1.2``
+     - ``rebuild-081e200``
      - ``flow/ulp_top/bumps.py`` on the grid
    * - ``core_clk`` insertion, pin to any sink / to the farthest register of
        ``u_port0``
-     - 502.4 / 491.3 ps (limit 595 ps)
-     - ``release-1.2``
+     - 518.1 / 477.7 ps (limit 595 ps)
+     - ``rebuild-081e200``
      - ``make ulp_top-measure``
    * - ``core_clk`` late arrival at the registers
-     - 429.7 to 502.4 ps (skew 72.7 ps)
-     - ``release-1.2``
+     - 464.0 to 518.1 ps (skew 54.1 ps)
+     - ``rebuild-081e200``
      - ``make ulp_top-measure``
    * - reference register of the ``core_clk`` port budgets
-     - ``u_walker.free_pointer[0]``, clocked at 418.5 ps early and
-       486.5 ps late
-     - ``release-1.2``
+     - ``u_bank_field.g_queue[0].u_queue.entry[0][2]``, clocked at
+       423.2 ps early and 488.6 ps late (mean late arrival of the top's own
+       ``core_clk`` registers 489.0 ps)
+     - ``rebuild-081e200``
      - hand-off SDC, clock session
    * - ``ring_clk`` late arrival at the registers; reference register
-     - 270.7 to 279.5 ps; ``u_reg_node.u_ring.request_data[11]`` at
-       241.7 ps early and 274.2 ps late
-     - ``release-1.2``
+     - 236.1 to 247.6 ps; ``u_reg_node.u_ring.buffer[3][9]`` at
+       209.9 ps early and 242.8 ps late
+     - ``rebuild-081e200``
      - hand-off SDC, clock session
    * - ``port_clkP`` insertion / skew in each partition
-     - 171.5 to 171.8 / 13.5 ps (limits 350 / 80 ps)
-     - ``release-1.2``
+     - 169.8 to 170.3 / 17.4 ps (limits 350 / 80 ps)
+     - ``rebuild-081e200``
      - ``make ulp_top-measure``
    * - trunk
-     - 4 trunk buffers, 12 taps, one delay buffer before the gate of
-       partition 3 (chosen by the flow's gate delay stage); partition gates
-       (``ICGx2``) clocked at 238 to 256 ps, bank group gates (``ICGx5``) at
-       303 to 325 ps
-     - ``release-1.2``
+     - 4 trunk buffers, 12 taps, no delay buffer before any gate (the
+       flow's gate delay stage chose none); partition gates (``ICGx2``)
+       clocked at 250 to 258 ps, bank group gates (``ICGx5``) at 328 to
+       347 ps
+     - ``rebuild-081e200``
      - ``ulp_top.trunk.txt``
    * - regional gate enable setup slack
-     - 453 to 609 ps
-     - ``release-1.2``
+     - 437 to 614 ps
+     - ``rebuild-081e200``
      - ``ulp_top.trunk.txt``
    * - sign-off slack, setup at the slow corner / hold at the fast one
-     - +73.0 / +11.5 ps (top), +140.7 / +12.2 ps (partition), estimates
-     - ``release-1.2``
+     - +43.3 / +12.6 ps (top), +115.1 / +13.8 ps (partition), estimates
+     - ``rebuild-081e200``
      - sign-off ``slack``
    * - static drop, VDD / VSS, typical corner at 0.7 V
-     - 1.43% / 1.37% (top), 0.36% / 0.32% (partition), estimates
-     - ``release-1.2``
+     - 1.45% / 1.38% (top), 0.36% / 0.32% (partition), estimates
+     - ``rebuild-081e200``
      - sign-off ``ir``
    * - power, estimate
-     - 198.5 mW with each partition at 9.19 mW, about 284 mA a rail at
-       0.7 V or 11.3 mA a bump
-     - ``release-1.2``
+     - 199.1 mW with each partition at 9.33 mW, about 284 mA a rail at
+       0.7 V or 11.4 mA a bump
+     - ``rebuild-081e200``
      - sign-off ``power``
 
 Arrivals are at the slow corner (SS, 0.63 V, 100 C) on extracted
@@ -119,7 +124,7 @@ Hand-off files
 ``make handoff`` writes every file below into ``build/handoff/ulp_top/`` and
 ``build/handoff/ulp_port/`` from the final layouts, and rebuilds any stage
 whose inputs changed. The files of this hand-off were made by ``make
-handoff`` in the release 1.2 run. ``LEVEL``
+handoff`` in that run. ``LEVEL``
 stands for ``ulp_top`` or ``ulp_port``.
 
 .. list-table::
