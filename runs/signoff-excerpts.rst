@@ -4,6 +4,109 @@ Sign-off report excerpts
 Lines from the sign-off command's runs of both levels, and from continuous
 integration. Each run names the commit whose tree it judged.
 
+Rebuild at 081e200
+------------------
+
+Both levels rebuilt from RTL in a fresh clone, on the layouts of runs
+``port-22`` and ``top-63`` built again with the same figures, judged on the
+tree of commit ``081e200`` (``make signoff``, 8 sign-off threads; record
+``top-63``). The ``record`` check compared each level's figures with
+``runs/signoff.csv``.
+
+``ulp_port``, whole run::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  grid         7 of 7 items passed, 41 s
+   PASS  placement    4 of 4 items passed, 42 s
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  structure    7 of 7 items passed, 59 s
+   PASS  design       14 of 14 items passed, 90 s
+   PASS  lvs          7 of 7 items passed, 162 s
+   PASS  macros       7 of 7 items passed, 176 s
+   PASS  equiv        6 of 6 items passed, 177 s
+   PASS  parasitics   3 of 3 items passed, 177 s
+   PASS  electrical   13 of 13 items passed, 178 s
+   PASS  corners      11 of 11 items passed, 178 s
+   PASS  slack        48 of 48 items passed, 179 s
+   PASS  crossings    10 of 10 items passed, 221 s
+   PASS  routing      5 of 5 items passed, 661 s
+   PASS  clocks       16 of 16 items passed, 727 s
+   PASS  constrained  19 of 19 items passed, 727 s
+   PASS  exceptions   3 of 3 items passed, 728 s
+   PASS  sdc          23 of 23 items passed, 728 s
+   PASS  coverage     3 of 3 items passed, 884 s
+   PASS  bench        16 of 16 items passed, 1056 s
+   PASS  rtl          6 of 6 items passed, 1143 s
+   PASS  drc          3 of 3 items passed, 1419 s
+   PASS  power        4 of 4 items passed, 2108 s
+   PASS  gatesim      24 of 24 items passed, 2124 s
+   PASS  ir           2 of 2 items passed, 2189 s
+   PASS  mutants      2 of 2 items passed, 2319 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ulp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+``ulp_top``, whole run::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 77 s
+   PASS  design       14 of 14 items passed, 79 s
+   PASS  structure    7 of 7 items passed, 88 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 264 s
+   PASS  crossings    6 of 6 items passed, 266 s
+   PASS  bench        20 of 20 items passed, 268 s
+   PASS  rtl          6 of 6 items passed, 596 s
+   PASS  coverage     3 of 3 items passed, 603 s
+   PASS  placement    4 of 4 items passed, 729 s
+   PASS  grid         7 of 7 items passed, 780 s
+   PASS  lvs          7 of 7 items passed, 903 s
+   PASS  parasitics   3 of 3 items passed, 1214 s
+   PASS  electrical   13 of 13 items passed, 1214 s
+   PASS  slack        42 of 42 items passed, 1218 s
+   PASS  corners      11 of 11 items passed, 1218 s
+   PASS  power        8 of 8 items passed, 1864 s
+   PASS  exceptions   3 of 3 items passed, 2348 s
+   PASS  constrained  19 of 19 items passed, 2349 s
+   PASS  clocks       16 of 16 items passed, 2349 s
+   PASS  sdc          27 of 27 items passed, 2350 s
+   PASS  macros       15 of 15 items passed, 2621 s
+   PASS  gatesim      24 of 24 items passed, 2853 s
+   PASS  ir           2 of 2 items passed, 3084 s
+   PASS  routing      5 of 5 items passed, 3494 s
+   PASS  drc          3 of 3 items passed, 4082 s
+   PASS  mutants      2 of 2 items passed, 4084 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ulp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's run took 39 minutes and the top's 68, against 133 and 139
+before the testbench's change. Every figure equals that of the runs below.
+
+The partition's release bars on the same tree (``signoff run
+signoff/ulp_port.toml --release``)::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ulp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Continuous integration (``.ci/run`` in a fresh clone, empty HOME) on commit
+``c974c80``, beside the partition's run above: 13 passed, 0 failed, in 1,488
+s (24 minutes 48 seconds). The top's function step (lock, design, bench,
+coverage and mutants) took 10 minutes of it::
+
+   PASS ulp_top-function
+   ...
+   13 passed, 0 failed
+
 Runs port-22 and top-63
 -----------------------
 

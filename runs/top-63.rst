@@ -150,3 +150,50 @@ in these runs, and the item stays open.
 Not run: the release bars, a rebuild from a fresh clone, and continuous
 integration on this tree. DRC ran on its default draw of windows, 36 of the
 partition's 81 and 172 of the top's 860.
+
+Rebuild at ``081e200`` (``rebuild-081e200``)
+--------------------------------------------
+
+The machine that made the runs above was replaced, so both levels were
+built again from RTL in a fresh clone of commit ``2ec8de3`` with an empty
+build folder, at 8 threads (13:34 to 13:50 for both layouts). The figures of
+every stage matched the record: the partition's routed repair gave +110.2 /
++14.2 ps and 21,057 cells, the top's +40.7 ps. ``make frozen-start``
+rebuilt release 1.1's final layouts in the same clone, and ``make
+frozen-pins`` wrote both pin tables again byte for byte.
+
+A whole sign-off started on ``2ec8de3`` was stopped after its first hour,
+when the testbench was found to take about half an hour to compile in every
+build: commit ``081e200`` splits its runs into processes of their own and
+keeps its sample loops from being unrolled, with the same twelve run logs.
+``make THREADS=8 SIGNOFF_THREADS=8 signoff`` then ran on ``081e200`` in the
+clone, on the layouts already built (only the testbench had changed, which
+no layout stage reads). All 13 steps passed, in 2 hours 1 minute against 4
+hours 44 minutes before::
+
+   SIGNOFF PASS ulp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ulp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   13 passed, 0 failed 17:32
+
+The partition's sign-off took 39 minutes (133 before) and the top's 68
+(139). The ``record`` check, which was not applicable in the run that wrote
+``runs/signoff.csv``, compared 16 figures at each level with that record and
+passed. Every figure of the sign-off table above came out the same: setup
+and hold, static drop, power, the slowest edge, coverage, and the mutant
+draws with the same survivors. So did the project's own checks: clock
+insertion and skew, the gates, hold cells, spare islands, flat timing
+(+29.2 / +320.1 ps, hold +12.9 ps), scan shift and both reset checks. The
+hand-off passed, and its figures now stand in the integration notes.
+
+Continuous integration (``.ci/run`` with an empty ``HOME``, in another fresh
+clone, of ``c974c80``) passed 13 of 13 steps in 1,488 s (24.8 minutes),
+beside the partition's sign-off. The top's function checks took 10 minutes
+of it; on the landing before the testbench change they took most of the 101
+minutes that continuous integration took.
+
+The partition's release bars (``signoff run signoff/ulp_port.toml
+--release``) ran on the same tree after ``make signoff``, from 17:19 to 18:03,
+beside the project's own checks and the hand-off, and ended in SIGNOFF PASS with
+28 checks, the ``record`` check among them. The top's release bars were
+started at 18:13 on the tree of ``eb32d92``, which differs from ``081e200``
+in documents only.
