@@ -98,6 +98,10 @@ signoff/ulp_port.toml --release``)::
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS ulp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
+The top's release bars on the tree of ``eb32d92``, which differs in documents only::
+
+   SIGNOFF PASS ulp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Continuous integration (``.ci/run`` in a fresh clone, empty HOME) on commit
 ``c974c80``, beside the partition's run above: 13 passed, 0 failed, in 1,488
 s (24 minutes 48 seconds). The top's function step (lock, design, bench,

@@ -197,3 +197,6 @@ beside the project's own checks and the hand-off, and ended in SIGNOFF PASS with
 28 checks, the ``record`` check among them. The top's release bars were
 started at 18:13 on the tree of ``eb32d92``, which differs from ``081e200``
 in documents only.
+They ended::
+
+   SIGNOFF PASS ulp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
