@@ -61,15 +61,19 @@ No port accepts a transfer while the logic behind it is in reset.
   reset value. ``re_ready`` and ``desc_ready`` are 0 from the second
   ``core_clk`` edge after ``core_rst_n`` falls until the eighth edge after it
   rises.
-  The port sides see the core reset while it lasts. From the fourth rising
+  The port sides see the core reset while it lasts. From the fifth rising
   edge of ``port_clkN`` after ``core_rst_n`` falls, port N offers no data beat
   that was not already on offer before that edge, and a beat the MAC holds
   then stays on offer until it is taken. A frame still open then ends with
   one abort beat (``tlast`` = 1, ``tuser`` = 1), which is on offer from that
   edge, or from the edge that takes the held beat. The port then sends
   nothing until a frame of a job dealt after the reset is complete. The bound
-  allows 5 ns for the reset to pass the top's distribution stages and the
-  partition's input register, and two ``port_clk`` edges in the partition.
+  allows 6.5 ns for the reset to reach the partition's synchronizer, which is
+  5 ns for the top's distribution stages and the partition's input register,
+  about 0.5 ns of clock insertion delay at that register and up to 1 ns for
+  the crossing path behind it. The level therefore arrives before the fourth
+  ``port_clk`` edge, which comes at least 7.68 ns after the fall, and the abort
+  beat is on offer from the second ``port_clk`` edge after it arrives.
   Two core resets may follow each other at any interval. Register requests that arrive on the ring while the core is in
   reset are answered with the error bit set. The ring side sees the core's reset through a
   two-flop synchronizer, so requests can still be refused for up to three

@@ -626,8 +626,10 @@ Runs
        cycles long), in a 1,506-byte frame (reset 400 cycles long), and twice
        with a beat held by ``tready`` low across the reset. The frame in
        flight must end within four ``port_clk`` cycles with ``tready`` high
-       after ``core_rst_n`` falls, the specification's bound, and no frame may start after that until
-       new traffic is sent. A held beat must stay until it is taken, and the
+       after ``core_rst_n`` falls, and no frame may start after that until
+       new traffic is sent. That is one edge inside the specification's
+       bound, which allows for the clock insertion and crossing delays of the
+       laid-out design that the RTL simulation does not have. A held beat must stay until it is taken, and the
        abort beat follows it. After each reset the port must send whole
        frames again.
    * - ``reset_pair``
