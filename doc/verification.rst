@@ -258,7 +258,7 @@ The top-level testbench (``tb/ulp_tb.sv``, module ``ulp_tb``) was written from
 the Interface specification without reading the RTL. It instantiates
 ``ulp_top`` once as ``dut``, with no parameter override, and sees only its
 pins. A run is chosen with ``+test=NAME``. Six runs replay a case folder of the
-reference model and compare every beat. The other thirteen make their own stimulus,
+reference model and compare every beat. The other fourteen make their own stimulus,
 because their outcome depends on timing (resets, stalls, gating and
 back-pressure), and check the frames with a scoreboard of their own. A run
 stops at the first failed check. It prints its counts per port and then
@@ -266,15 +266,16 @@ stops at the first failed check. It prints its counts per port and then
 
 The sign-off command takes at most twelve runs, so ``design.json`` joins
 runs of one theme with ``+``: ``reset_core+reset_port``,
-``descriptors+idle_gap+late_descriptor``, ``stall+out_of_service+stall_queue``
-and ``reset_gated+reset_abort+reset_pair``. Names joined with ``+`` are
+``descriptors+idle_gap+late_descriptor``,
+``stall+out_of_service+stall_queue+waiting_air`` and
+``reset_gated+reset_abort+reset_pair``. Names joined with ``+`` are
 carried out in turn in one simulation, each on the state that the one before
 left, and a case run cannot be joined. Both reset runs end with every port
 quiet and the counters read, so ``reset_port`` starts much as it does alone.
-``out_of_service`` and ``stall_queue`` begin with a core reset of their own,
-so that dealing starts at port 0.
+``out_of_service``, ``stall_queue`` and ``waiting_air`` begin with a core
+reset of their own, so that dealing starts at port 0.
 
-Each of the thirteen runs with its own stimulus is an ``initial`` block of
+Each of the fourteen runs with its own stimulus is an ``initial`` block of
 its own, which the main block starts by name through an event and waits for.
 The simulator inlines every task and function into the process that calls
 it and makes one C++ coroutine of each process, and with every run in the
@@ -619,6 +620,24 @@ Runs
        100, 272, 0 or 29, is taken after the first beat of the next symbol.
        Each late descriptor must be counted in ``DESC_DROPPED``, and no frame
        may go out for it.
+   * - ``waiting_air``
+     - own
+     - One slot per subframe, all four ports in service. A 2-PRB section
+       whose beats never come, then strobes alone up to the same symbol 1
+       to 11 subframes later and a section there with its beats. The first
+       window must count in ``WINDOWS_DONE`` without frames, and the second
+       section must go out under its own section ID and frame. Then port 0
+       alone, with no stall time-out and ``tready`` held low, keeps the job
+       of a 40-PRB window of layer 1, so the beats of the next symbol's
+       PRB 45 that no longer fit in the ring wait in the ingest. The strobes
+       run on to a section of layer 2 four to eight subframes after those
+       beats, its descriptor taken three to five subframes ahead, and
+       ``tready`` rises just before that subframe's strobes. The section
+       must be sent and ``DESC_DROPPED`` must not move. Last, two sections
+       without beats in consecutive subframes, each taken after its strobe
+       or up to five subframes ahead, and a third section 2 or 6 to 9
+       subframes after the first. Both windows count without frames and not
+       in ``DESC_DROPPED``, and the third section is sent.
    * - ``reset_abort``
      - own
      - One port alone in service and a core reset in mid-frame, five times:
@@ -1241,7 +1260,26 @@ A scratch copy of the bench that sets such a job aside and goes on showed
 the job dropped at the six releases up to 4.0 ns with the link of
 ``a4e5a35``, and at all eight with the RTL of ``98c3f2d``, as in the sweep.
 
-Every run passes.
+The ``waiting_air`` run finds a miss in the RTL of commit ``ba006f2``,
+which is not yet fixed. A section, a descriptor or a beat that waits while
+the strobes move five or more subframes past its air time is treated as if
+it lay ahead of the strobe. After a section whose beats never came, the next
+section five subframes later is not sent and neither window counts in
+``WINDOWS_DONE``. The run ends with::
+
+   BENCH FAIL stall+out_of_service+stall_queue+waiting_air: section without beats 5 subframes before the next: eAxC 719b seq 0 section 64b 5/8/0/3 PRB 0+2 W13 mu-law not sent within 3000 cycles, WINDOWS_DONE 8 (expected 10), DESC_DROPPED 0 (expected 0)
+
+A scratch copy of the bench that resets the core after each miss and goes
+on showed the same for gaps of 6 to 9 subframes, and at 10 the later
+section's beats went out under the waiting section's ID (section 654 for
+655). Started at the second or the third part, the same copy saw every
+variant with a gap of five or more fail there too, the held beats with the
+section's window counted but no frame sent, and the two waiting sections
+with none of the three windows counted. The gaps of 1 to 4, the held beats
+4 subframes before the section and the two sections 2 and 1 subframes back
+pass.
+
+Every other run passes.
 
 What the bench does not check: outputs while ``tvalid`` or
 ``ring_out_valid`` is 0, which the specification leaves open, and the

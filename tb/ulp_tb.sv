@@ -372,9 +372,9 @@ module ulp_tb;
     for (int j = 0; j < 5 && j < count; j++) begin
       for (int i = 0; i < 8; i++) header[8 * j + i] = rx_beats[p][j][8 * i +: 8];
     end
-    return $sformatf("%0d beats, eAxC %02h%02h seq %0d air %0d/%0h%02h start %0d num %0d comp %02h",
+    return $sformatf("%0d beats, eAxC %02h%02h seq %0d air %0d/%0h%02h section %0h start %0d num %0d comp %02h",
                      count, header[22], header[23], header[24], header[27], header[28], header[29],
-                     {header[31][1:0], header[32]}, header[33], header[34]);
+                     {header[30], header[31][7:4]}, {header[31][1:0], header[32]}, header[33], header[34]);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -3200,6 +3200,269 @@ module ulp_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // waiting_air: sections and beats that wait more than four subframes
+  // ---------------------------------------------------------------------------
+
+  // Ports 0 to 3 send with tready high, one slot per subframe. First a
+  // section whose beats never come, the next section 1 to 11 subframes
+  // later. Then port 0 alone holds a window behind tready low, so that
+  // beats of the next symbol wait in the ingest while the strobes move on.
+  // Last, two sections without beats before a third.
+  task automatic run_waiting_air();
+    int held_gaps [6] = '{4, 5, 5, 6, 7, 8};
+    int held_leads [6] = '{3, 4, 5, 5, 3, 4};
+    int pair_gaps [5] = '{2, 6, 7, 8, 9};
+    int first_leads [5] = '{0, 0, 2, 4, 1};
+    int second_leads [5] = '{0, 1, 3, 5, 0};
+
+    watchdog_cycles = core_cycle + 60000;
+    for (int p = 0; p < 4; p++) set_tready(p, 2'd0, 32'h0);
+    fresh_start(4'hf);
+    air_now.slot = 6'd0;
+    air_now.symbol = 4'd13;
+
+    for (int gap = 1; gap <= 11 && !failed; gap++) section_without_beats(gap);
+
+    // Port 0 alone, with no stall time-out
+    wait_quiet(200, 20000);
+    reg_write(9'h001, 32'h1);
+    reg_write(port_register(0, 5), 32'd0);
+    for (int i = 0; i < 6 && !failed; i++) beats_held_in_ingest(held_gaps[i], held_leads[i]);
+    wait_quiet(200, 20000);
+    reg_write(port_register(0, 5), 32'h0001_0000);
+    reg_write(9'h001, 32'hf);
+
+    for (int i = 0; i < 5 && !failed; i++) two_sections_without_beats(pair_gaps[i], first_leads[i], second_leads[i]);
+
+    wait_frames_done(5000);
+    wait_quiet(200, 20000);
+    check_counters(1);
+    air_now = next_slot(air_now);
+  endtask
+
+  // The same symbol some subframes later, or earlier for a negative count,
+  // with one slot per subframe
+  function automatic airtime_t subframes_later(input airtime_t air, input int count);
+    airtime_t later;
+    int       total;
+    later = air;
+    total = (int'(air.frame) * 10 + int'(air.subframe) + count + 2560) % 2560;
+    later.frame = 8'(total / 10);
+    later.subframe = 4'(total % 10);
+    return later;
+  endfunction
+
+  // Strobes alone, one for every symbol after the latest up to the given one
+  task automatic strobe_through(input airtime_t air);
+    while (air_now != air && !failed) begin
+      air_now = next_symbol_one_slot(air_now);
+      strobe(air_now);
+    end
+  endtask
+
+  // Waits for the frames still expected, the section of the given job among
+  // them, and reads WINDOWS_DONE and DESC_DROPPED against the model
+  task automatic expect_sent(input string what, input int job);
+    int          waited;
+    logic [31:0] windows;
+    logic [31:0] dropped;
+
+    waited = 0;
+    while (outstanding > 0 && waited < 3000 && !failed) begin
+      core_edge();
+      waited++;
+    end
+    reg_access(0, 9'h009, 32'h0, windows);
+    reg_access(0, 9'h007, 32'h0, dropped);
+    if (jobs[job].seen < jobs[job].count) begin
+      fail($sformatf("%s: %s not sent within %0d cycles, WINDOWS_DONE %0d (expected %0d), DESC_DROPPED %0d (expected %0d)",
+                     what, frame_name(planned[jobs[job].first]), waited, windows, model_windows,
+                     dropped, model_desc_dropped));
+    end else if (outstanding > 0) begin
+      fail($sformatf("%s: %0d expected frames still outstanding after %0d cycles", what, outstanding, waited));
+    end else if (windows != model_windows || dropped != model_desc_dropped) begin
+      fail($sformatf("%s: WINDOWS_DONE %0d (expected %0d), DESC_DROPPED %0d (expected %0d)",
+                     what, windows, model_windows, dropped, model_desc_dropped));
+    end
+  endtask
+
+  // A section at symbol 3 whose beats never come, then strobes alone up to
+  // the same symbol gap subframes later, and a section there with its
+  // beats. They close the waiting section, whose window counts in
+  // WINDOWS_DONE without frames, and the later section goes out.
+  task automatic section_without_beats(input int gap);
+    section_t    sections[$];
+    airtime_t    waiting;
+    airtime_t    air;
+    logic [15:0] present;
+    int          job;
+    string       what;
+
+    what = $sformatf("section without beats %0d subframes before the next", gap);
+    if (gap == 1) what = "section without beats 1 subframe before the next";
+    $display("waiting_air: %s", what);
+    waiting = subframes_later(air_now, 1);
+    waiting.symbol = 4'd3;
+    strobe_through(waiting);
+    sections.push_back(make_section(1600 + 2 * gap, 0, 2, 0, 8));
+    plan_symbol(waiting, sections, 16'h0000, 0, 1);
+    drive_desc(descriptor(sections[0], waiting));
+
+    air = subframes_later(waiting, gap);
+    strobe_through(air);
+    present = 16'(1 << (gap % 16));
+    sections.delete();
+    sections.push_back(make_section(1601 + 2 * gap, 0, 2, gap % 2, 8 + gap % 9));
+    job = jobs.size();
+    plan_symbol(air, sections, present, 0, 1);
+    drive_desc(descriptor(sections[0], air));
+    stream(air, present, 0, 1);
+    expect_sent(what, job);
+  endtask
+
+  // Port 0 keeps the job of a 40-PRB window of layer 1, as tready is low
+  // and no time-out ends it, so 120 words of the layer's ring stay pending.
+  // The next symbol brings PRBs 0 to 45 of layer 1 that no section covers.
+  // They fill the other 136 words, and the beats of PRB 45 that do not fit
+  // wait in the ingest. The strobes run on to symbol 3 gap subframes after
+  // those beats, where a section of layer 2 has its descriptor taken lead
+  // subframes ahead. tready rises just before that subframe's strobes, so
+  // the held beats are written after them, and the section must go out.
+  task automatic beats_held_in_ingest(input int gap, input int lead);
+    section_t    held[$];
+    section_t    sections[$];
+    airtime_t    held_air;
+    airtime_t    uncovered;
+    airtime_t    air;
+    airtime_t    last;
+    int          held_job;
+    int          job;
+    int          target;
+    int          waited;
+    string       what;
+
+    what = $sformatf("beats held in the ingest %0d subframes before the section, its descriptor %0d subframes ahead",
+                     gap, lead);
+    $display("waiting_air: %s", what);
+    set_tready(0, 2'd2, 32'h0);
+    held_air = subframes_later(air_now, 1);
+    held_air.symbol = 4'd3;
+    air = subframes_later(held_air, gap);
+    strobe_through(held_air);
+    held.push_back(make_section(1700 + 8 * gap + 2 * (lead - 3), 0, 40, 0, 8));
+    sections.push_back(make_section(1701 + 8 * gap + 2 * (lead - 3), 0, 2, 0, 8));
+    held_job = jobs.size();
+    plan_symbol(held_air, held, 16'h0002, 0, 39);
+    drive_desc(descriptor(held[0], held_air));
+    if (lead == gap) begin
+      job = jobs.size();
+      plan_symbol(air, sections, 16'h0004, 0, 1);
+      drive_desc(descriptor(sections[0], air));
+    end
+    stream(held_air, 16'h0002, 0, 39);
+
+    waited = 0;
+    while (axis_tvalid[0] !== 1'b1 && waited < 2000 && !failed) begin
+      core_edge();
+      waited++;
+    end
+    if (axis_tvalid[0] !== 1'b1) begin
+      fail($sformatf("%s: port 0 offered no frame of the 40-PRB window within %0d cycles", what, waited));
+      return;
+    end
+
+    // Only the beats of PRB 45 that do not fit wait, fewer than the four
+    // that the ingest holds, so every beat of the symbol must be taken
+    uncovered = held_air;
+    uncovered.symbol = 4'd4;
+    strobe_through(uncovered);
+    target = beats_sent + 46 * 3;
+    fork
+      stream(uncovered, 16'h0002, 0, 45);
+      begin
+        waited = 0;
+        while (beats_sent < target && waited < 2000) begin
+          core_edge();
+          waited++;
+        end
+        if (beats_sent < target) begin
+          fail($sformatf("%s: %0d of the 138 beats of PRBs 0 to 45 not taken after %0d cycles, re_ready %b",
+                         what, target - beats_sent, waited, re_ready));
+          stream_stop = 1;
+        end
+      end
+    join
+    if (failed) return;
+
+    if (lead < gap) begin
+      strobe_through(subframes_later(air, -lead));
+      job = jobs.size();
+      plan_symbol(air, sections, 16'h0004, 0, 1);
+      drive_desc(descriptor(sections[0], air));
+    end
+    last = subframes_later(air, -1);
+    last.symbol = 4'd13;
+    strobe_through(last);
+    set_tready(0, 2'd0, 32'h0);
+    strobe_through(air);
+
+    // The job ends only once the frame's last word is in the FIFO, 64
+    // words behind the port. While fewer than 32 beats have been taken,
+    // the ring is still full and the held beats have not been written.
+    if (jobs[held_job].seen > 0 || rx_beats[0].size() >= 32) begin
+      fail($sformatf("%s: port 0 had taken %0d frames and %0d beats of the held window by the strobe of %0d/%0d/%0d/%0d",
+                     what, jobs[held_job].seen, rx_beats[0].size(), air.frame, air.subframe, air.slot, air.symbol));
+      return;
+    end
+    stream(air, 16'h0004, 0, 1);
+    expect_sent(what, job);
+  endtask
+
+  // Two sections whose beats never come, taken first_lead and second_lead
+  // subframes ahead of their strobes, then strobes alone up to a section
+  // gap subframes after the first. Its beats pass both, whose windows count
+  // in WINDOWS_DONE without frames and not in DESC_DROPPED.
+  task automatic two_sections_without_beats(input int gap, input int first_lead, input int second_lead);
+    section_t    sections[$];
+    airtime_t    accept;
+    airtime_t    first_air;
+    airtime_t    second_air;
+    airtime_t    air;
+    logic [15:0] present;
+    int          job;
+    string       what;
+
+    what = $sformatf("two sections without beats %0d and %0d subframes before the next, taken %0d and %0d subframes ahead",
+                     gap, gap - 1, first_lead, second_lead);
+    $display("waiting_air: %s", what);
+    accept = subframes_later(air_now, 1);
+    accept.symbol = 4'd3;
+    first_air = subframes_later(accept, first_lead);
+    second_air = subframes_later(first_air, 1);
+    strobe_through(accept);
+    sections.push_back(make_section(1800 + 3 * gap, 0, 2, 0, 8));
+    plan_symbol(first_air, sections, 16'h0000, 0, 1);
+    drive_desc(descriptor(sections[0], first_air));
+
+    strobe_through(subframes_later(second_air, -second_lead));
+    sections.delete();
+    sections.push_back(make_section(1801 + 3 * gap, 0, 2, 1, 9));
+    plan_symbol(second_air, sections, 16'h0000, 0, 1);
+    drive_desc(descriptor(sections[0], second_air));
+
+    air = subframes_later(first_air, gap);
+    strobe_through(air);
+    present = 16'(1 << ((gap + 7) % 16));
+    sections.delete();
+    sections.push_back(make_section(1802 + 3 * gap, 0, 2, gap % 2, 8 + (gap + 3) % 9));
+    job = jobs.size();
+    plan_symbol(air, sections, present, 0, 1);
+    drive_desc(descriptor(sections[0], air));
+    stream(air, present, 0, 1);
+    expect_sent(what, job);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // reset_abort: the frame in flight when core_rst_n falls
   // ---------------------------------------------------------------------------
 
@@ -3384,6 +3647,7 @@ module ulp_tb;
   initial forever begin @(run_go); if (run_name == "late_descriptor") begin run_late_descriptor(); run_busy = 0; end end
   initial forever begin @(run_go); if (run_name == "reset_abort") begin run_reset_abort(); run_busy = 0; end end
   initial forever begin @(run_go); if (run_name == "reset_pair") begin run_reset_pair(); run_busy = 0; end end
+  initial forever begin @(run_go); if (run_name == "waiting_air") begin run_waiting_air(); run_busy = 0; end end
 
   // Runs with their own stimulus may be joined with '+' (reset_core+reset_port)
   // and then follow each other in one simulation, on the state the last left.
@@ -3405,7 +3669,7 @@ module ulp_tb;
       case (names[i])
         "ring", "tdd", "descriptors", "stall", "reset_core", "reset_port", "reset_gated",
         "out_of_service", "stall_queue", "idle_gap", "late_descriptor", "reset_abort",
-        "reset_pair": begin
+        "reset_pair", "waiting_air": begin
           run_name = names[i];
           run_busy = 1;
           -> run_go;
