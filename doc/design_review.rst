@@ -194,8 +194,11 @@ first full pass; every other row closes with the trial netlist.
      - high
      - Every beat gets a full air time. Descriptors must arrive in air-time
        order and before their first PRB. A descriptor whose first PRB has
-       passed is discarded and counted in ``DESC_DROPPED``.
-     - ``+test=limits``
+       passed is discarded and counted in ``DESC_DROPPED``. A section or a
+       beat that waits until the strobe is more than four subframes past it
+       is aged, so that it is neither taken for one five subframes ahead nor
+       matched to the next frame's data.
+     - ``+test=limits``, ``+test=stall+out_of_service+stall_queue+waiting_air``
    * - R15
      - Window energy is compared with a threshold that does not scale with the
        window. A 100-PRB section cut as 40, 40 and 20 PRBs, with energy 1 per

@@ -261,6 +261,19 @@ in subframe number, before the latest strobe no longer counts as passing
 anything, so a stream that was idle for any length of time passes no
 descriptor.
 
+Air times that wait are aged in the same way. A section whose beats have not
+come by the time the latest strobe is more than four subframes past its
+symbol, whether it waits in the descriptor store or as the walker's section,
+lies behind every beat that has not waited as long, so its windows are counted
+without frames once such a beat arrives. A beat that waits in the ingest until
+the strobe is more than four subframes past it, behind a full ring for
+example, passes no section and opens no window. If its window was open by
+then, the beat still belongs to it, and otherwise it is written to the ring
+and never sent. The store keeps a count of strobe subframes, modulo 64, with
+each descriptor, so one that is still in the store 64 subframes after it was
+accepted is placed by its subframe number alone again. That takes an RE stream
+idle for more than 50 subframes while descriptors keep coming.
+
 For example, with one slot per subframe, a section at subframe 2, slot 0,
 symbol 3 is sent, and then only strobes follow for seven subframes. A
 descriptor for subframe 9, slot 0, symbol 3 that is accepted after that

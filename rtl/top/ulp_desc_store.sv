@@ -4,7 +4,9 @@
 // desc_ready drops for a cycle whenever a read is held back, so that a steady
 // descriptor stream cannot starve the walker. A descriptor whose first PRB had
 // already passed among the accepted beats is marked in reserved bit 0 as it
-// is written, for the walker to discard.
+// is written, for the walker to discard, and reserved bits 6:1 take the
+// strobe count, so that the walker can tell one that waited here until it
+// was stale.
 module ulp_desc_store
   import ulp_pkg::*;
 (
@@ -19,6 +21,7 @@ module ulp_desc_store
 
   // Ingest
   input  logic [3:0]  reference_subframe,
+  input  logic [5:0]  reference_count,
   input  logic [13:0] accepted_time,
   input  logic [3:0]  accepted_offset,
   input  logic [8:0]  accepted_prb,
@@ -112,7 +115,7 @@ module ulp_desc_store
     .enable     (in_valid || read_start),
     .write      (in_valid),
     .addr       (in_valid ? write_ptr : read_ptr),
-    .write_data ({in_data[63:1], in_late}),
+    .write_data ({in_data[63:7], reference_count, in_late}),
     .read_data  (ram_read_data)
   );
 

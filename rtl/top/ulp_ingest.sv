@@ -40,6 +40,7 @@ module ulp_ingest
   input  logic [8:0]       target_first_prb,
   input  logic [8:0]       target_last_prb,
   input  logic [5:0]       target_prb_count,
+  input  logic             target_stale,
   input  logic             walker_settled,
   input  logic             walker_can_close,
   output logic             window_open,
@@ -54,6 +55,7 @@ module ulp_ingest
   output logic             complete_valid,
   output logic [15:0]      complete_mask,
   output logic [3:0]       reference_subframe,
+  output logic [5:0]       reference_count,
   output logic [13:0]      last_time,
   output logic [3:0]       last_offset,
   output logic [8:0]       last_prb,
@@ -213,6 +215,9 @@ module ulp_ingest
   logic         strobe_q;
   logic [7:0]   strobe_frame;
   logic [3:0]   strobe_subframe;
+  logic [5:0]   strobe_count;
+  logic         strobe_known;
+  logic         reference_known;
   logic [5:0]   strobe_slot;
   logic [3:0]   strobe_symbol;
   logic [7:0]   stamp_current_frame;
@@ -243,6 +248,7 @@ module ulp_ingest
   beat_t        in_beat;
   logic [3:0]   accepted_offset_now;
   beat_t        queue [DEPTH];
+  logic [DEPTH-1:0] queue_stale;
   logic [1:0]   queue_write;
   logic [1:0]   queue_read;
   logic [2:0]   queue_count;
@@ -268,6 +274,7 @@ module ulp_ingest
   logic [3:0]   queued_offset;
   logic [3:0]   held_offset;
   logic [3:0]   target_offset;
+  logic         head_stale;
   logic         outside;
   logic         open_now;
   logic         same_layer_written;
@@ -290,6 +297,7 @@ module ulp_ingest
   logic [13:0]  w_time;
   logic         w_in_window;
   logic         w_open;
+  logic         w_stale;
   logic [3:0]   w_group;
   logic [3:0][3:0] write_trail;
   logic [3:0]   head_group;
@@ -346,11 +354,20 @@ module ulp_ingest
     end
   end
 
+  // The count steps with the strobes' subframes, modulo 64, so that the
+  // descriptor store can tell how long a descriptor has waited. The first
+  // strobe after reset gives the first placement and does not step it.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       strobe_subframe <= '0;
+      strobe_count    <= '0;
+      strobe_known    <= 1'b0;
     end else if (sym_strobe) begin
       strobe_subframe <= sym_subframe;
+      strobe_known    <= 1'b1;
+      if (strobe_known) begin
+        strobe_count <= strobe_count + {2'd0, subframe_step(sym_subframe, strobe_subframe)};
+      end
     end
   end
 
@@ -360,8 +377,12 @@ module ulp_ingest
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       reference_subframe <= '0;
+      reference_count    <= '0;
+      reference_known    <= 1'b0;
     end else begin
       reference_subframe <= strobe_subframe;
+      reference_count    <= strobe_count;
+      reference_known    <= strobe_known;
     end
   end
 
@@ -483,9 +504,22 @@ module ulp_ingest
   end
 
   // Holding FIFO
+  // A beat that waits here or at the head until the strobe is more than
+  // SUBFRAMES_BEHIND subframes past it is marked stale. It is then written
+  // outside any window and passes no target.
   always_ff @(posedge core_clk) begin
     if (in_valid) begin
       queue[queue_write] <= in_beat;
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_queue_age
+    always_ff @(posedge core_clk) begin
+      if (!rst_n || (in_valid && (queue_write == 2'(e)))) begin
+        queue_stale[e] <= 1'b0;
+      end else if (reference_known && air_wrapped(queue[e].air_time[13:10], strobe_subframe, reference_subframe)) begin
+        queue_stale[e] <= 1'b1;
+      end
     end
   end
 
@@ -548,16 +582,29 @@ module ulp_ingest
     target_offset <= air_offset(target_time[13:10], strobe_subframe);
   end
 
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      head_stale <= 1'b0;
+    end else if (head_load) begin
+      head_stale <= queue_stale[queue_read]
+                    || (reference_known && air_wrapped(queue[queue_read].air_time[13:10], strobe_subframe, reference_subframe));
+    end else if (reference_known && (held_offset > head_offset)) begin
+      head_stale <= 1'b1;
+    end
+  end
+
   // Head classification
 
   assign in_window_range = window_active && (head.air_time == window_time) && (head.prb <= window_last);
   assign need_close      = close_pending || (window_active && head_valid && !in_window_range);
   assign emit_close      = need_close && walker_can_close;
 
-  assign target_match = target_valid && (head.air_time == target_time)
-                        && (head.prb >= target_first_prb) && (head.prb <= target_last_prb);
-  assign target_behind = target_valid
-                         && ({head_offset, head.air_time[9:0], head.prb} > {target_offset, target_time[9:0], target_last_prb});
+  // A stale target lies behind every beat that is not stale itself
+  assign target_match  = target_valid && !target_stale && !head_stale && (head.air_time == target_time)
+                         && (head.prb >= target_first_prb) && (head.prb <= target_last_prb);
+  assign target_behind = target_valid && !head_stale
+                         && (target_stale
+                             || ({head_offset, head.air_time[9:0], head.prb} > {target_offset, target_time[9:0], target_last_prb}));
 
   assign outside       = head_valid && !window_active && !close_pending && walker_settled;
   assign target_passed = outside && target_behind;
@@ -661,6 +708,7 @@ module ulp_ingest
     w_time      <= head.air_time;
     w_in_window <= window_active || open_now;
     w_open      <= open_now;
+    w_stale     <= head_stale;
   end
 
   assign wr_valid = w_valid && (int'(w_layer) < LAYERS);
@@ -717,13 +765,13 @@ module ulp_ingest
   end
 
   // Position of the last written beat, stale in the same way as the last
-  // accepted one
+  // accepted one. A beat written stale leaves it as it was.
   assign last_offset_now = air_offset(last_time[13:10], strobe_subframe);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       last_recent <= 1'b0;
-    end else if (w_valid) begin
+    end else if (w_valid && !w_stale) begin
       last_recent <= 1'b1;
     end else if (last_offset_now > last_offset) begin
       last_recent <= 1'b0;
@@ -731,7 +779,7 @@ module ulp_ingest
   end
 
   always_ff @(posedge core_clk) begin
-    if (w_valid) begin
+    if (w_valid && !w_stale) begin
       last_prb    <= w_prb;
       last_time   <= w_time;
       last_offset <= air_offset(w_time[13:10], strobe_subframe);

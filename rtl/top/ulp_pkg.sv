@@ -19,4 +19,29 @@ package ulp_pkg;
     air_offset = shifted[3:0];
   endfunction
 
+  // An air time's offset wraps upward when the strobe moves more than
+  // SUBFRAMES_BEHIND subframes past it. A waiting air time is stale from then on.
+  function automatic logic air_wrapped(input logic [3:0] subframe, input logic [3:0] reference,
+                                       input logic [3:0] reference_previous);
+    air_wrapped = air_offset(subframe, reference) > air_offset(subframe, reference_previous);
+  endfunction
+
+  // An air time placed at offset now, seen first elapsed strobe subframes
+  // ago, has wrapped and is stale when the two sum past the last offset. The
+  // elapsed count is modulo 64, so this holds for 64 subframes from the first
+  // sight.
+  function automatic logic count_stale(input logic [3:0] offset, input logic [5:0] elapsed);
+    count_stale = ({3'd0, offset} + {1'b0, elapsed}) > 7'd9;
+  endfunction
+
+  // Subframes from one strobe subframe to the next, 0 to 9
+  function automatic logic [3:0] subframe_step(input logic [3:0] subframe, input logic [3:0] previous);
+    logic [4:0] step;
+    step = {1'b0, subframe} + 5'd10 - {1'b0, previous};
+    if (step >= 5'd10) begin
+      step = step - 5'd10;
+    end
+    subframe_step = step[3:0];
+  endfunction
+
 endpackage

@@ -166,6 +166,8 @@ module ulp_top #(
   logic              complete_valid;
   logic [15:0]       complete_mask;
   logic [3:0]        reference_subframe;
+  logic [5:0]        reference_count;
+  logic              target_stale;
   logic [13:0]       last_time;
   logic [3:0]        last_offset;
   logic [8:0]        last_prb;
@@ -318,6 +320,7 @@ module ulp_top #(
     .desc_ready    (desc_ready),
     .desc_data     (desc_data),
     .reference_subframe (reference_subframe),
+    .reference_count (reference_count),
     .accepted_time   (accepted_time),
     .accepted_offset (accepted_offset),
     .accepted_prb    (accepted_prb),
@@ -355,6 +358,7 @@ module ulp_top #(
     .target_first_prb    (target_first_prb),
     .target_last_prb     (target_last_prb),
     .target_prb_count    (target_prb_count),
+    .target_stale        (target_stale),
     .walker_settled      (walker_settled),
     .walker_can_close    (walker_can_close),
     .window_open         (window_open),
@@ -369,6 +373,7 @@ module ulp_top #(
     .complete_valid      (complete_valid),
     .complete_mask       (complete_mask),
     .reference_subframe  (reference_subframe),
+    .reference_count     (reference_count),
     .last_time           (last_time),
     .last_offset         (last_offset),
     .last_prb            (last_prb),
@@ -421,6 +426,7 @@ module ulp_top #(
     .target_first_prb (target_first_prb),
     .target_last_prb  (target_last_prb),
     .target_prb_count (target_prb_count),
+    .target_stale     (target_stale),
     .settled          (walker_settled),
     .can_close        (walker_can_close),
     .window_open      (window_open),
@@ -435,6 +441,7 @@ module ulp_top #(
     .complete_valid   (complete_valid),
     .complete_mask    (complete_mask),
     .reference_subframe (reference_subframe),
+    .reference_count  (reference_count),
     .last_time        (last_time),
     .last_offset      (last_offset),
     .last_prb         (last_prb),

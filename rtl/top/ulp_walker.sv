@@ -27,6 +27,7 @@ module ulp_walker
   output logic [8:0]        target_first_prb,
   output logic [8:0]        target_last_prb,
   output logic [5:0]        target_prb_count,
+  output logic              target_stale,
   output logic              settled,
   output logic              can_close,
   input  logic              window_open,
@@ -41,6 +42,7 @@ module ulp_walker
   input  logic              complete_valid,
   input  logic [15:0]       complete_mask,
   input  logic [3:0]        reference_subframe,
+  input  logic [5:0]        reference_count,
   input  logic [13:0]       last_time,
   input  logic [3:0]        last_offset,
   input  logic [8:0]        last_prb,
@@ -109,11 +111,12 @@ module ulp_walker
   logic [9:0]  desc_end;
   logic        desc_unusable;
   logic        desc_late;
+  logic [5:0]  desc_date;
+  logic        desc_stale;
   logic [3:0]  desc_offset;
   logic        desc_overtaken;
   logic        desc_passed;
   logic        desc_drop;
-  logic        unused_reserved;
 
   // Section
   logic        section_valid;
@@ -126,6 +129,9 @@ module ulp_walker
   logic [8:0]  section_left;
   logic        section_step;
   logic [5:0]  refresh_count;
+  logic [5:0]  section_date;
+  logic        section_stale;
+  logic [3:0]  section_offset;
 
   // Window being received
   logic        window_active;
@@ -237,7 +243,7 @@ module ulp_walker
   assign desc_end       = {1'b0, desc_start} + {1'b0, desc_count};
 
   assign desc_late       = desc_data[0];
-  assign unused_reserved = ^desc_data[6:1];
+  assign desc_date       = desc_data[6:1];
 
   assign desc_unusable = ((desc_width != 4'd0) && (desc_width < 4'd8)) || (desc_count == 9'd0)
                          || (desc_end > 10'(CARRIER_PRBS));
@@ -245,8 +251,11 @@ module ulp_walker
   // One that came in time can still find its first PRB written by the time
   // it is taken, but only when it broke the arrival order, because the
   // ingest holds beats outside a window until the walker has settled.
+  // One that waited in the store until it was stale came in time, and it is
+  // never overtaken.
   assign desc_offset    = air_offset(desc_time[13:10], reference_subframe);
-  assign desc_overtaken = last_recent
+  assign desc_stale     = count_stale(desc_offset, reference_count - desc_date);
+  assign desc_overtaken = last_recent && !desc_stale
                           && ({last_offset, last_time[9:0], last_prb} > {desc_offset, desc_time[9:0], desc_start});
   assign desc_passed    = desc_late || desc_overtaken;
   assign desc_take     = desc_valid && !section_valid;
@@ -276,6 +285,7 @@ module ulp_walker
   always_ff @(posedge core_clk) begin
     if (desc_take) begin
       section_id        <= desc_section;
+      section_date      <= desc_date;
       target_time       <= desc_time;
       section_method    <= desc_method;
       section_width     <= desc_width;
@@ -296,6 +306,21 @@ module ulp_walker
   end
 
   assign target_valid     = section_valid && !section_refresh;
+
+  // A target stays stale once it has wrapped, even when the count comes round
+  // again
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      section_stale <= 1'b0;
+    end else if (desc_take) begin
+      section_stale <= desc_stale;
+    end else if (target_stale) begin
+      section_stale <= 1'b1;
+    end
+  end
+
+  assign section_offset = air_offset(target_time[13:10], reference_subframe);
+  assign target_stale   = section_stale || count_stale(section_offset, reference_count - section_date);
   assign target_first_prb = section_next;
   assign settled          = !section_refresh && (section_valid || !store_busy);
 
