@@ -1262,12 +1262,13 @@ A scratch copy of the bench that sets such a job aside and goes on showed
 the job dropped at the six releases up to 4.0 ns with the link of
 ``a4e5a35``, and at all eight with the RTL of ``98c3f2d``, as in the sweep.
 
-The ``waiting_air`` run finds a miss in the RTL of commit ``ba006f2``,
-which is not yet fixed. A section, a descriptor or a beat that waits while
-the strobes move five or more subframes past its air time is treated as if
-it lay ahead of the strobe. After a section whose beats never came, the next
-section five subframes later is not sent and neither window counts in
-``WINDOWS_DONE``. The run ends with::
+The ``waiting_air`` run failed on the RTL of commit ``ba006f2``, before the
+ingest, the walker and the descriptor store aged the air times that wait. A
+section, a descriptor or a beat that waited while the strobes moved five or
+more subframes past its air time was treated as if it lay ahead of the
+strobe. After a section whose beats never came, the next section five
+subframes later was not sent and neither window counted in ``WINDOWS_DONE``.
+The run ended with::
 
    BENCH FAIL stall+out_of_service+stall_queue+waiting_air: section without beats 5 subframes before the next: eAxC 719b seq 0 section 64b 5/8/0/3 PRB 0+2 W13 mu-law not sent within 3000 cycles, WINDOWS_DONE 8 (expected 10), DESC_DROPPED 0 (expected 0)
 
@@ -1279,9 +1280,9 @@ variant with a gap of five or more fail there too, the held beats with the
 section's window counted but no frame sent, and the two waiting sections
 with none of the three windows counted. The gaps of 1 to 4, the held beats
 4 subframes before the section and the two sections 2 and 1 subframes back
-pass.
+passed. With the RTL of commit ``7427681`` every part passes.
 
-Every other run passes.
+Every run passes.
 
 What the bench does not check: outputs while ``tvalid`` or
 ``ring_out_valid`` is 0, which the specification leaves open, and the
