@@ -215,7 +215,6 @@ module ulp_ingest
   logic         strobe_q;
   logic [7:0]   strobe_frame;
   logic [3:0]   strobe_subframe;
-  logic [5:0]   strobe_count;
   logic         strobe_known;
   logic         reference_known;
   logic [5:0]   strobe_slot;
@@ -354,26 +353,22 @@ module ulp_ingest
     end
   end
 
-  // The count steps with the strobes' subframes, modulo 64, so that the
-  // descriptor store can tell how long a descriptor has waited. The first
-  // strobe after reset gives the first placement and does not step it.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       strobe_subframe <= '0;
-      strobe_count    <= '0;
       strobe_known    <= 1'b0;
     end else if (sym_strobe) begin
       strobe_subframe <= sym_subframe;
       strobe_known    <= 1'b1;
-      if (strobe_known) begin
-        strobe_count <= strobe_count + {2'd0, subframe_step(sym_subframe, strobe_subframe)};
-      end
     end
   end
 
   // Air-time order
   // Every offset below is registered against the same strobe subframe, and
   // reference_subframe is that subframe, so the offsets agree in every cycle.
+  // The count steps with the reference subframe, modulo 64, so that the
+  // descriptor store can tell how long a descriptor has waited. The first
+  // strobe after reset gives the first placement and does not step it.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       reference_subframe <= '0;
@@ -381,8 +376,10 @@ module ulp_ingest
       reference_known    <= 1'b0;
     end else begin
       reference_subframe <= strobe_subframe;
-      reference_count    <= strobe_count;
       reference_known    <= strobe_known;
+      if (reference_known) begin
+        reference_count <= reference_count + {2'd0, subframe_step(strobe_subframe, reference_subframe)};
+      end
     end
   end
 
