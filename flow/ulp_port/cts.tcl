@@ -17,7 +17,7 @@ set spare_clocks [detach_spare_clocks]
 # of the flops that talk to it. They come off before the tree and go on a leaf after it.
 set macro_clocks [detach_macro_clocks]
 
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_leaf_sinks \
   {*}[tree_bound_args $cts_max_skew $cts_max_slew]
 
 attach_macro_clocks $macro_clocks

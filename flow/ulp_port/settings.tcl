@@ -78,6 +78,10 @@ set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3}
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_wire_layers {M4 M5}
+# Leaves are filled up to 22 sinks, as the trees of release 1.2 held 21 to 27. Left to
+# itself the tree builder gave this netlist leaves of about 13 sinks and 95 buffers on
+# core_clk, against 58 with the bound, and 0.14 mW more clock power (run port-23).
+set cts_leaf_sinks 22
 # 10 ps under the 80 ps that both clocks may spread, kept for the fast corner and
 # the detailed route, which the tree builder does not see.
 set cts_max_skew 70
