@@ -119,8 +119,8 @@ reason = "level request and acknowledge of the ring access, and the core's in-re
 # Unread inputs
 [[allow]]
 what = "unread_input"
-names = ["desc_data[0]"]
-reason = "a reserved bit of the descriptor, which the interface specification has the design ignore; the store writes the descriptor's late mark in its place"
+names = ["desc_data[0]", "desc_data[1]", "desc_data[2]", "desc_data[3]", "desc_data[4]", "desc_data[5]", "desc_data[6]"]
+reason = "the reserved bits of the descriptor, which the interface specification has the design ignore; the store writes the descriptor's late mark in bit 0 and the subframe count in bits 6:1 in their place"
 
 # Scan
 [[inserted]]
