@@ -53,8 +53,9 @@ proc detach_macro_clocks {{macro_pins {}}} {
 
 # Each pin goes onto the leaf net, among those of its former flops, whose driver is nearest.
 # With lead above 0, the own buffer is fed that many levels further up the tree, but never
-# from above the clock gate of its region, so that the macro is clocked a buffer stage or
-# more ahead of its registers.
+# from above the clock gate or the trunk tap of its region, so that the macro is clocked a
+# buffer stage or more ahead of its registers. The descriptor store's SRAM, whose leaf
+# stood two levels below its tap, was once fed from the trunk itself (run top-65).
 # With own_buffer set, the pin gets a buffer of its own instead: a twin of that leaf's
 # driver on the same input net, placed beside the pin, so that the macro's clock arrives
 # with the leaf's registers while its pin load stays off the leaf. An SRAM's clock pin
@@ -127,7 +128,8 @@ proc attach_macro_clocks {detached {own_buffer 0} {lead 0}} {
       if {$upper eq "NULL"} {
         error "macro clock: no driver $step levels above [$leaf_driver getName]"
       }
-      if {[string match ICG* [[[$upper getInst] getMaster] getName]]} {
+      if {[string match ICG* [[[$upper getInst] getMaster] getName]] ||
+          [regexp {^clk_(gate_)?tap_[0-9]+$} [[$upper getInst] getName]]} {
         break
       }
       set upper_inputs [lmap term [[$upper getInst] getITerms] {
