@@ -580,6 +580,38 @@ violations at the end of the route.
      - 7,981
      - 0
      - 428.60 x 198.18 um (release 1.1's pins), 56,535 cells with spares and ties
+   * - ``port-23``
+     - final, GDS
+     - n.a. / n.a. / +105.6 routed, after eco
+     - 0
+     - +12.2, worst of both corners
+     - 189
+     - 0
+     - 87.804 x 83.16 um, 21,245 cells with spares and ties, leaves of up to 22 sinks
+   * - ``top-64``
+     - final
+     - n.a. / n.a. / +16.0 routed, after eco
+     - 0
+     - +13.1 routed
+     - not read
+     - not read
+     - 428.60 x 198.18 um, aged air times (``7427681``) on ``port-23``
+   * - ``top-65``
+     - final, GDS
+     - n.a. / n.a. / +37.5 routed, after eco
+     - 0
+     - +12.6 routed
+     - 12,297
+     - 0
+     - 428.60 x 198.18 um, 57,829 cells with spares and ties, subframe count off the pins
+   * - ``top-66``
+     - final, GDS
+     - n.a. / n.a. / +38.8 routed, after eco
+     - 0
+     - +13.1 routed
+     - 11,144
+     - 0
+     - 428.60 x 198.18 um, 57,240 cells with spares and ties, SRAM clock buffer under its tap
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -689,4 +721,6 @@ clocks and review R8, runs ``port-12`` to ``port-20`` and ``top-50`` to
 ``top-61``), ``release-1.2.rst`` (the release 1.2 run and the first run
 before it), ``top-62.rst`` (six RTL faults mended and both levels laid out
 again, runs ``port-21`` and ``top-62``), ``top-63.rst`` (outline and pins
-of release 1.1 in both floorplans, runs ``port-22`` and ``top-63``).
+of release 1.1 in both floorplans, runs ``port-22`` and ``top-63``),
+``top-64.rst`` (aged air times, the partition's clock leaves and the SRAM
+clock buffers, runs ``port-23`` and ``top-64`` to ``top-66``).

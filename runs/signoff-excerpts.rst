@@ -4,6 +4,155 @@ Sign-off report excerpts
 Lines from the sign-off command's runs of both levels, and from continuous
 integration. Each run names the commit whose tree it judged.
 
+Whole sign-off at 78e5d4e
+-------------------------
+
+The layouts of runs ``port-23`` and ``top-66``, built from RTL at 6 threads
+in a build folder that started empty, judged on the tree of commit
+``78e5d4e`` (``make signoff`` with the figures recorded, 8 sign-off threads;
+record ``top-64``). The run wrote ``runs/signoff.csv``, so its ``record``
+check was not applicable.
+
+``ulp_port``, whole run::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 14 s
+   PASS  grid         7 of 7 items passed, 20 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 28 s
+   PASS  macros       7 of 7 items passed, 53 s
+   PASS  design       14 of 14 items passed, 53 s
+   PASS  crossings    10 of 10 items passed, 82 s
+   PASS  parasitics   3 of 3 items passed, 84 s
+   PASS  electrical   13 of 13 items passed, 85 s
+   PASS  slack        48 of 48 items passed, 86 s
+   PASS  corners      11 of 11 items passed, 86 s
+   PASS  equiv        6 of 6 items passed, 89 s
+   PASS  lvs          7 of 7 items passed, 97 s
+   PASS  routing      5 of 5 items passed, 209 s
+   PASS  constrained  19 of 19 items passed, 505 s
+   PASS  clocks       16 of 16 items passed, 505 s
+   PASS  exceptions   3 of 3 items passed, 505 s
+   PASS  sdc          23 of 23 items passed, 505 s
+   PASS  coverage     3 of 3 items passed, 667 s
+   PASS  bench        16 of 16 items passed, 730 s
+   PASS  rtl          6 of 6 items passed, 815 s
+   PASS  drc          3 of 3 items passed, 878 s
+   PASS  power        4 of 4 items passed, 976 s
+   PASS  ir           2 of 2 items passed, 1030 s
+   PASS  gatesim      24 of 24 items passed, 1202 s
+   PASS  mutants      2 of 2 items passed, 1281 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_port_busy_pct=100 synth_cells=18499 die_area_um2=7301.8 core_area_um2=6937.2 cell_area_um2=3750 wire_length_um=1.3413e+05 power_mw=9.1929 period_ns=1 setup_slack_ns=0.10727 hold_slack_ns=0.011671 timed_endpoints=24528 exceptions=36 excepted_endpoints=364 max_delays_ns=1
+   SIGNOFF PASS ulp_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+``ulp_top``, whole run::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  structure    7 of 7 items passed, 43 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 130 s
+   PASS  crossings    6 of 6 items passed, 141 s
+   PASS  rtl          6 of 6 items passed, 201 s
+   PASS  bench        20 of 20 items passed, 262 s
+   PASS  equiv        6 of 6 items passed, 266 s
+   PASS  lvs          7 of 7 items passed, 493 s
+   PASS  grid         7 of 7 items passed, 585 s
+   PASS  parasitics   3 of 3 items passed, 632 s
+   PASS  electrical   13 of 13 items passed, 632 s
+   PASS  slack        42 of 42 items passed, 634 s
+   PASS  corners      11 of 11 items passed, 634 s
+   PASS  placement    4 of 4 items passed, 698 s
+   PASS  coverage     3 of 3 items passed, 952 s
+   PASS  constrained  19 of 19 items passed, 1148 s
+   PASS  clocks       16 of 16 items passed, 1149 s
+   PASS  exceptions   3 of 3 items passed, 1149 s
+   PASS  sdc          27 of 27 items passed, 1150 s
+   PASS  power        8 of 8 items passed, 1336 s
+   PASS  ir           2 of 2 items passed, 1636 s
+   PASS  macros       15 of 15 items passed, 1832 s
+   PASS  gatesim      24 of 24 items passed, 2065 s
+   PASS  routing      5 of 5 items passed, 2081 s
+   PASS  drc          3 of 3 items passed, 2435 s
+   PASS  mutants      2 of 2 items passed, 2524 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_port_busy_pct=100 synth_cells=43853 die_area_um2=84940 core_area_um2=83590 cell_area_um2=9365.5 wire_length_um=1.2407e+06 power_mw=198.7 period_ns=1 setup_slack_ns=0.047222 hold_slack_ns=0.012821 timed_endpoints=63796 exceptions=20 excepted_endpoints=388 max_delays_ns=1
+   SIGNOFF PASS ulp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Steps of ``make signoff``::
+
+   == ulp_port-gds 01:15
+   PASS ulp_port-gds
+   == ulp_top-gds 01:15, beside ulp_port-signoff
+   == ulp_port-signoff 01:15
+   PASS ulp_port-signoff
+   PASS ulp_top-gds
+   == ulp_top-signoff 01:36
+   PASS ulp_top-signoff
+   == frozen 02:18
+   PASS frozen
+   == scan-shift-ulp_port 02:21
+   PASS scan-shift-ulp_port
+   == scan-shift-ulp_top 02:21
+   PASS scan-shift-ulp_top
+   == reset-xcheck 02:22
+   PASS reset-xcheck
+   == reset-xcheck-netlist 02:22
+   PASS reset-xcheck-netlist
+   == ulp_port-measure 02:22
+   PASS ulp_port-measure
+   == ulp_top-measure 02:22
+   PASS ulp_top-measure
+   == flat-timing 02:22
+   PASS flat-timing
+   == handoff 02:23
+   PASS handoff
+   13 passed, 0 failed 02:23
+
+Continuous integration (``.ci/run``) in a fresh clone of ``78e5d4e`` with an
+empty ``HOME``, while the sign-off above ran beside it::
+
+   == ulp_top-function
+   PASS ulp_top-function
+   == ulp_port-function
+   PASS ulp_port-function
+   == model
+   PASS model
+   == spare-check
+   PASS spare-check
+   == ulp_port-place
+   PASS ulp_port-place
+   == ulp_port-equivalence
+   PASS ulp_port-equivalence
+   == ulp_port-early
+   PASS ulp_port-early
+   == ulp_port-check
+   PASS ulp_port-check
+   == ulp_top-synth
+   PASS ulp_top-synth
+   == ulp_top-early
+   PASS ulp_top-early
+   == ulp_port-views
+   PASS ulp_port-views
+   == ulp_top-place
+   PASS ulp_top-place
+   == ulp_top-check
+   PASS ulp_top-check
+   13 passed, 0 failed
+   ci rc 0 in 878 s
+
 Rebuild at 081e200
 ------------------
 
