@@ -852,6 +852,15 @@ each argued below. Coverage was 99.59% of lines (1,939 of 1,947) and 99.54%
 of branches (874 of 878) at the top, and 100% of the partition's 669 lines
 and 311 branches.
 
+The whole sign-off on commit ``78e5d4e`` (the aged air times, the run
+``waiting_air`` and runs ``port-23`` and ``top-66``) drew the same survivors
+at both levels: the top's draw caught 28 of 30 and all 20 in control logic,
+and the partition's 29 of 30 and 19 of 20. Coverage was 99.60% of lines
+(1,969 of 1,977) and 99.55% of branches (887 of 891) at the top, with the
+eight lines and four branches uncovered in the dealer, the register node, the
+ring node and the walker's default case, none of them in the new code, and
+100% in the partition.
+
 .. list-table::
    :header-rows: 1
 
@@ -1281,6 +1290,14 @@ section's window counted but no frame sent, and the two waiting sections
 with none of the three windows counted. The gaps of 1 to 4, the held beats
 4 subframes before the section and the two sections 2 and 1 subframes back
 passed. With the RTL of commit ``7427681`` every part passes.
+
+The run issues its strobes closer together than they come on air, which the
+design cannot tell while the stall time-out is off. It reads ``WINDOWS_DONE``
+once the later section's frame has come, so it checks that a waiting
+section's window was counted by then, not the cycle in which it was counted.
+No run keeps a descriptor in the store for 64 subframes, where its count
+comes round, and no run lets a beat go stale inside a window that is already
+open, which the interface specification leaves in that window.
 
 Every run passes.
 
