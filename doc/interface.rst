@@ -269,10 +269,10 @@ without frames once such a beat arrives. A beat that waits in the ingest until
 the strobe is more than four subframes past it, behind a full ring for
 example, passes no section and opens no window. If its window was open by
 then, the beat still belongs to it, and otherwise it is written to the ring
-and never sent. The store keeps a count of strobe subframes, modulo 64, with
-each descriptor, so one that is still in the store 64 subframes after it was
-accepted is placed by its subframe number alone again. That takes an RE stream
-idle for more than 50 subframes while descriptors keep coming.
+and never sent. A section stays aged however long it waits. Its wait is
+counted in the subframes that the strobes step through from its acceptance,
+and a section that is still in the store 64 or 128 subframes later is aged
+just as one is after ten. It is never placed by its subframe number again.
 
 For example, with one slot per subframe, a section at subframe 2, slot 0,
 symbol 3 is sent, and then only strobes follow for seven subframes. A

@@ -6,7 +6,8 @@
 // already passed among the accepted beats is marked in reserved bit 0 as it
 // is written, for the walker to discard, and reserved bits 6:1 take the
 // strobe count, so that the walker can tell one that waited here until it
-// was stale.
+// was stale. The count wraps, so the store also marks a head that has waited
+// longer than the count can tell.
 module ulp_desc_store
   import ulp_pkg::*;
 (
@@ -30,6 +31,7 @@ module ulp_desc_store
   // Walker
   output logic        head_valid,
   output logic [63:0] head_data,
+  output logic        head_aged,
   input  logic        head_take,
   output logic        busy
 );
@@ -49,6 +51,15 @@ module ulp_desc_store
   logic [63:0] ram_read_data;
   logic [3:0]  in_offset;
   logic        in_late;
+  logic [5:0]  mark_count;
+  logic        mark_due;
+  logic        leaving;
+  logic [7:0]  aged;
+  logic [7:0]  older;
+  logic [7:0]  newer;
+  logic [7:0]  aged_left;
+  logic [7:0]  older_left;
+  logic [7:0]  newer_left;
 
   // Pin register
   always_ff @(posedge core_clk) begin
@@ -136,6 +147,51 @@ module ulp_desc_store
     end
   end
 
+  // Waiting time
+  // Queued descriptors are counted in three groups by when they were written:
+  // since the last mark, between the last two marks, and earlier. A mark is
+  // set once the count has moved 16 subframes, so the two young groups are
+  // never more than 48 subframes old and their count difference is exact.
+  // The oldest group has waited at least 16 subframes, longer than any air
+  // time that a descriptor can name stays ahead, so its head is stale.
+  assign mark_due = (reference_count - mark_count) >= 6'd16;
+  assign leaving  = head_valid && head_take;
+
+  always_comb begin
+    aged_left  = aged;
+    older_left = older;
+    newer_left = newer;
+    if (leaving) begin
+      if (aged != 8'd0) begin
+        aged_left = aged - 8'd1;
+      end else if (older != 8'd0) begin
+        older_left = older - 8'd1;
+      end else begin
+        newer_left = newer - 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      mark_count <= '0;
+      aged       <= '0;
+      older      <= '0;
+      newer      <= '0;
+    end else if (mark_due) begin
+      mark_count <= reference_count;
+      aged       <= aged_left + older_left;
+      older      <= newer_left;
+      newer      <= {7'd0, in_valid};
+    end else begin
+      aged       <= aged_left;
+      older      <= older_left;
+      newer      <= newer_left + {7'd0, in_valid};
+    end
+  end
+
+  assign head_aged = aged != 8'd0;
+
   assign busy = in_valid || (stored != 8'd0) || read_inflight || head_valid;
 
   // Checks
@@ -154,5 +210,9 @@ module ulp_desc_store
   head_free_for_read: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(read_inflight && head_valid))
     else $error("descriptor read into a full head register");
+
+  groups_cover_queue: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    aged + older + newer == stored + {7'd0, read_inflight} + {7'd0, head_valid})
+    else $error("descriptor age groups disagree with the queue");
 
 endmodule

@@ -28,8 +28,8 @@ package ulp_pkg;
 
   // An air time placed at offset now, seen first elapsed strobe subframes
   // ago, has wrapped and is stale when the two sum past the last offset. The
-  // elapsed count is modulo 64, so this holds for 64 subframes from the first
-  // sight.
+  // elapsed count is modulo 64, so it is read only for air times seen within
+  // the last 48 subframes.
   function automatic logic count_stale(input logic [3:0] offset, input logic [5:0] elapsed);
     count_stale = ({3'd0, offset} + {1'b0, elapsed}) > 7'd9;
   endfunction

@@ -143,6 +143,7 @@ module ulp_top #(
   // Descriptors
   logic              desc_head_valid;
   logic [63:0]       desc_head_data;
+  logic              desc_head_aged;
   logic              desc_take;
   logic              store_busy;
 
@@ -327,6 +328,7 @@ module ulp_top #(
     .accepted_recent (accepted_recent),
     .head_valid    (desc_head_valid),
     .head_data     (desc_head_data),
+    .head_aged     (desc_head_aged),
     .head_take     (desc_take),
     .busy          (store_busy)
   );
@@ -419,6 +421,7 @@ module ulp_top #(
     .rst_n            (unit_rst_n[RST_WALKER]),
     .desc_valid       (desc_head_valid),
     .desc_data        (desc_head_data),
+    .desc_aged        (desc_head_aged),
     .store_busy       (store_busy),
     .desc_take        (desc_take),
     .target_valid     (target_valid),

@@ -18,6 +18,7 @@ module ulp_walker
   // Descriptor store
   input  logic              desc_valid,
   input  logic [63:0]       desc_data,
+  input  logic              desc_aged,
   input  logic              store_busy,
   output logic              desc_take,
 
@@ -254,7 +255,7 @@ module ulp_walker
   // One that waited in the store until it was stale came in time, and it is
   // never overtaken.
   assign desc_offset    = air_offset(desc_time[13:10], reference_subframe);
-  assign desc_stale     = count_stale(desc_offset, reference_count - desc_date);
+  assign desc_stale     = desc_aged || count_stale(desc_offset, reference_count - desc_date);
   assign desc_overtaken = last_recent && !desc_stale
                           && ({last_offset, last_time[9:0], last_prb} > {desc_offset, desc_time[9:0], desc_start});
   assign desc_passed    = desc_late || desc_overtaken;
