@@ -128,7 +128,7 @@
       "+test=ring",
       "+test=tdd",
       "+test=descriptors+idle_gap+late_descriptor",
-      "+test=stall+out_of_service+stall_queue+waiting_air",
+      "+test=stall+out_of_service+stall_queue+waiting_air+waiting_long",
       "+test=reset_core+reset_port",
       "+test=reset_gated+reset_abort+reset_pair"
     ]

@@ -198,7 +198,7 @@ first full pass; every other row closes with the trial netlist.
        beat that waits until the strobe is more than four subframes past it
        is aged, so that it is neither taken for one five subframes ahead nor
        matched to the next frame's data.
-     - ``+test=limits``, ``+test=stall+out_of_service+stall_queue+waiting_air``
+     - ``+test=limits``, ``+test=stall+out_of_service+stall_queue+waiting_air+waiting_long``
    * - R15
      - Window energy is compared with a threshold that does not scale with the
        window. A 100-PRB section cut as 40, 40 and 20 PRBs, with energy 1 per

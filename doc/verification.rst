@@ -258,7 +258,7 @@ The top-level testbench (``tb/ulp_tb.sv``, module ``ulp_tb``) was written from
 the Interface specification without reading the RTL. It instantiates
 ``ulp_top`` once as ``dut``, with no parameter override, and sees only its
 pins. A run is chosen with ``+test=NAME``. Six runs replay a case folder of the
-reference model and compare every beat. The other fourteen make their own stimulus,
+reference model and compare every beat. The other fifteen make their own stimulus,
 because their outcome depends on timing (resets, stalls, gating and
 back-pressure), and check the frames with a scoreboard of their own. A run
 stops at the first failed check. It prints its counts per port and then
@@ -267,15 +267,15 @@ stops at the first failed check. It prints its counts per port and then
 The sign-off command takes at most twelve runs, so ``design.json`` joins
 runs of one theme with ``+``: ``reset_core+reset_port``,
 ``descriptors+idle_gap+late_descriptor``,
-``stall+out_of_service+stall_queue+waiting_air`` and
+``stall+out_of_service+stall_queue+waiting_air+waiting_long`` and
 ``reset_gated+reset_abort+reset_pair``. Names joined with ``+`` are
 carried out in turn in one simulation, each on the state that the one before
 left, and a case run cannot be joined. Both reset runs end with every port
 quiet and the counters read, so ``reset_port`` starts much as it does alone.
-``out_of_service``, ``stall_queue`` and ``waiting_air`` begin with a core
-reset of their own, so that dealing starts at port 0.
+``out_of_service``, ``stall_queue``, ``waiting_air`` and ``waiting_long``
+begin with a core reset of their own, so that dealing starts at port 0.
 
-Each of the fourteen runs with its own stimulus is an ``initial`` block of
+Each of the fifteen runs with its own stimulus is an ``initial`` block of
 its own, which the main block starts by name through an event and waits for.
 The simulator inlines every task and function into the process that calls
 it and makes one C++ coroutine of each process, and with every run in the
@@ -638,6 +638,22 @@ Runs
        or up to five subframes ahead, and a third section 2 or 6 to 9
        subframes after the first. Both windows count without frames and not
        in ``DESC_DROPPED``, and the third section is sent.
+   * - ``waiting_long``
+     - own
+     - All four ports in service with ``tready`` high, one slot per
+       subframe. A 2-PRB section at symbol 3 whose beats never come, and a
+       second such section taken 1 to 5 subframes ahead of its strobe, or
+       in a later subframe than the first, at or one subframe after its own
+       strobe. In every other part a third section on PRBs 2 and 3 of the
+       second one's symbol waits behind it in the store. Strobes alone then
+       run for 64 to 73, 127, 128 or 129 subframes after the second section
+       was taken (in the first part 64, with the second section 5 ahead), up
+       to a section of layer 1 with its beats, and on to a section of layer
+       2 at the second one's subframe number. Each of these two sections
+       must go out under its own section ID and frame, with the waiting
+       windows counted in ``WINDOWS_DONE`` without frames by then and
+       ``DESC_DROPPED`` unchanged. The run ends with every port quiet and
+       the counters read.
    * - ``reset_abort``
      - own
      - One port alone in service and a core reset in mid-frame, five times:

@@ -3463,6 +3463,106 @@ module ulp_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // waiting_long: descriptors that wait 64 subframes or more in the store
+  // ---------------------------------------------------------------------------
+
+  // Ports 0 to 3 send with tready high, one slot per subframe. Each part
+  // leaves two sections without beats, the second taken some subframes
+  // ahead of its strobe or just after it, and then only strobes come for
+  // 64 to 73 or about 128 subframes. The first part, a wait of 64 with the
+  // second section 5 subframes ahead, lost a section when the store counted
+  // the wait modulo 64.
+  task automatic run_waiting_long();
+    int waits [13] = '{64, 65, 66, 67, 68, 69, 70, 71, 72, 73, 127, 128, 129};
+    int leads [13] = '{5, -1, 0, -1, 1, -1, 2, 3, 4, 5, 0, 3, -1};
+
+    watchdog_cycles = core_cycle + 80000;
+    for (int p = 0; p < 4; p++) set_tready(p, 2'd0, 32'h0);
+    fresh_start(4'hf);
+    air_now.slot = 6'd0;
+    air_now.symbol = 4'd13;
+
+    for (int i = 0; i < 13 && !failed; i++) section_after_long_wait(i, waits[i], leads[i]);
+
+    wait_frames_done(5000);
+    wait_quiet(200, 20000);
+    check_counters(1);
+    air_now = next_slot(air_now);
+  endtask
+
+  // Section A at symbol 3 and section B after it, neither with beats. B is
+  // taken lead subframes ahead of its strobe, or with a lead of 0 or -1 one
+  // or two subframes after A, at or after its own strobe. Odd parts add a
+  // third section on PRBs 2 and 3 of B's symbol, which then waits in the
+  // SRAM while B waits at the walker's head. Strobes alone follow up to
+  // section C, wait subframes after B was taken, and then up to section D
+  // at the next subframe with B's subframe number, where a store that took
+  // B for a fresh descriptor would send D's beats under B. A and B count
+  // in WINDOWS_DONE without frames, and C and D are sent.
+  task automatic section_after_long_wait(input int part, input int wait_subframes, input int lead);
+    section_t    sections[$];
+    airtime_t    first_air;
+    airtime_t    second_air;
+    airtime_t    accept;
+    airtime_t    air;
+    int          id;
+    int          gap;
+    int          job;
+    string       taken;
+    string       what;
+
+    if (lead > 1) taken = $sformatf("%0d subframes ahead of its symbol", lead);
+    else if (lead == 1) taken = "1 subframe ahead of its symbol";
+    else if (lead == 0) taken = "after its own strobe";
+    else taken = "1 subframe after its own strobe";
+    what = $sformatf("descriptor taken %s, then %0d subframes of strobes alone", taken, wait_subframes);
+    $display("waiting_long: %s", what);
+    id = 1900 + 5 * part;
+
+    first_air = subframes_later(air_now, 1);
+    first_air.symbol = 4'd3;
+    accept = (lead > 0) ? first_air : subframes_later(first_air, 1 - lead);
+    second_air = subframes_later(accept, lead);
+
+    // A and B, without beats
+    strobe_through(first_air);
+    sections.push_back(make_section(id, 0, 2, 0, 8));
+    plan_symbol(first_air, sections, 16'h0000, 0, 1);
+    drive_desc(descriptor(sections[0], first_air));
+    strobe_through(accept);
+    sections.delete();
+    sections.push_back(make_section(id + 1, 0, 2, 1, 9));
+    if (part % 2 == 1) sections.push_back(make_section(id + 2, 2, 2, 1, 10));
+    plan_symbol(second_air, sections, 16'h0000, 0, 1);
+    foreach (sections[s]) drive_desc(descriptor(sections[s], second_air));
+
+    // C on layer 1
+    air = subframes_later(accept, wait_subframes);
+    strobe_through(air);
+    sections.delete();
+    sections.push_back(make_section(id + 3, 0, 2, 0, 8));
+    job = jobs.size();
+    plan_symbol(air, sections, 16'h0002, 0, 1);
+    drive_desc(descriptor(sections[0], air));
+    stream(air, 16'h0002, 0, 1);
+    expect_sent(what, job);
+    if (failed) return;
+
+    // D on layer 2, at B's subframe number
+    gap = (int'(second_air.subframe) - int'(air.subframe) + 10) % 10;
+    if (gap == 0) gap = 10;
+    air = subframes_later(air, gap);
+    strobe_through(air);
+    sections.delete();
+    sections.push_back(make_section(id + 4, 0, 2, 0, 8));
+    job = jobs.size();
+    plan_symbol(air, sections, 16'h0004, 0, 1);
+    drive_desc(descriptor(sections[0], air));
+    stream(air, 16'h0004, 0, 1);
+    expect_sent($sformatf("%s and %0d more to the waiting section's subframe number", what, gap), job);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // reset_abort: the frame in flight when core_rst_n falls
   // ---------------------------------------------------------------------------
 
@@ -3648,6 +3748,7 @@ module ulp_tb;
   initial forever begin @(run_go); if (run_name == "reset_abort") begin run_reset_abort(); run_busy = 0; end end
   initial forever begin @(run_go); if (run_name == "reset_pair") begin run_reset_pair(); run_busy = 0; end end
   initial forever begin @(run_go); if (run_name == "waiting_air") begin run_waiting_air(); run_busy = 0; end end
+  initial forever begin @(run_go); if (run_name == "waiting_long") begin run_waiting_long(); run_busy = 0; end end
 
   // Runs with their own stimulus may be joined with '+' (reset_core+reset_port)
   // and then follow each other in one simulation, on the state the last left.
@@ -3669,7 +3770,7 @@ module ulp_tb;
       case (names[i])
         "ring", "tdd", "descriptors", "stall", "reset_core", "reset_port", "reset_gated",
         "out_of_service", "stall_queue", "idle_gap", "late_descriptor", "reset_abort",
-        "reset_pair", "waiting_air": begin
+        "reset_pair", "waiting_air", "waiting_long": begin
           run_name = names[i];
           run_busy = 1;
           -> run_go;
