@@ -48,6 +48,11 @@ and the generated cases avoid the situations marked "not in the cases".
    * - A descriptor that breaks the arrival order
      - checked again when the section before it closes, and discarded if
        that section's closing beat lies past its first PRB (not in the cases)
+   * - A section or a descriptor that waits until the strobe is more than
+       four subframes past it
+     - placed by its subframe number against the latest strobe, not aged
+       (not in the cases, and checked by ``waiting_air`` and
+       ``waiting_long``)
    * - Bytes of the last beat beyond ``tkeep``
      - 0
 
@@ -1311,9 +1316,21 @@ The run issues its strobes closer together than they come on air, which the
 design cannot tell while the stall time-out is off. It reads ``WINDOWS_DONE``
 once the later section's frame has come, so it checks that a waiting
 section's window was counted by then, not the cycle in which it was counted.
-No run keeps a descriptor in the store for 64 subframes, where its count
-comes round, and no run lets a beat go stale inside a window that is already
-open, which the interface specification leaves in that window.
+No run lets a beat go stale inside a window that is already open, which the
+interface specification leaves in that window.
+
+The ``waiting_long`` run failed on the RTL of commit ``ce52a26``, whose store
+judged a waiting descriptor by a strobe count kept modulo 64. Its first part
+(a wait of 64 subframes, the second section taken five subframes ahead)
+ended with::
+
+   BENCH FAIL stall+out_of_service+stall_queue+waiting_air+waiting_long: descriptor taken 5 subframes ahead of its symbol, then 64 subframes of strobes alone: eAxC 711f seq 0 section 76f 26/5/0/3 PRB 0+2 W8    BFP not sent within 3000 cycles, WINDOWS_DONE 1 (expected 3), DESC_DROPPED 0 (expected 0)
+
+Run alone after a core reset, the parts with waits of 64, 65, 67, 69, 128
+and 129 failed there, and at 69 and 129 the later section's beats went out
+under the waiting section's ID. The other parts passed on that RTL, so for
+this fault they add coverage only. With the RTL of commit ``a0b4937`` every
+part passes.
 
 Every run passes.
 
