@@ -54,12 +54,9 @@ module ulp_desc_store
   logic [5:0]  mark_count;
   logic        mark_due;
   logic        leaving;
+  logic [7:0]  queued;
+  logic [7:0]  held;
   logic [7:0]  aged;
-  logic [7:0]  older;
-  logic [7:0]  newer;
-  logic [7:0]  aged_left;
-  logic [7:0]  older_left;
-  logic [7:0]  newer_left;
 
   // Pin register
   always_ff @(posedge core_clk) begin
@@ -148,45 +145,31 @@ module ulp_desc_store
   end
 
   // Waiting time
-  // Queued descriptors are counted in three groups by when they were written:
-  // since the last mark, between the last two marks, and earlier. A mark is
-  // set once the count has moved 16 subframes, so the two young groups are
-  // never more than 48 subframes old and their count difference is exact.
-  // The oldest group has waited at least 16 subframes, longer than any air
-  // time that a descriptor can name stays ahead, so its head is stale.
+  // At each mark, set once the count has moved 16 subframes, the store notes how
+  // many descriptors it holds. Those it held at the mark before the last have
+  // waited at least 16 subframes, longer than any air time that a descriptor can
+  // name stays ahead, so a head among them is stale. Every other descriptor came
+  // after that mark, at most 48 subframes ago, and its count difference is exact.
   assign mark_due = (reference_count - mark_count) >= 6'd16;
   assign leaving  = head_valid && head_take;
-
-  always_comb begin
-    aged_left  = aged;
-    older_left = older;
-    newer_left = newer;
-    if (leaving) begin
-      if (aged != 8'd0) begin
-        aged_left = aged - 8'd1;
-      end else if (older != 8'd0) begin
-        older_left = older - 8'd1;
-      end else begin
-        newer_left = newer - 8'd1;
-      end
-    end
-  end
+  assign queued   = stored + {7'd0, read_inflight} + {7'd0, head_valid};
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       mark_count <= '0;
+      held       <= '0;
       aged       <= '0;
-      older      <= '0;
-      newer      <= '0;
     end else if (mark_due) begin
       mark_count <= reference_count;
-      aged       <= aged_left + older_left;
-      older      <= newer_left;
-      newer      <= {7'd0, in_valid};
-    end else begin
-      aged       <= aged_left;
-      older      <= older_left;
-      newer      <= newer_left + {7'd0, in_valid};
+      held       <= queued - {7'd0, leaving};
+      aged       <= held - {7'd0, leaving && (held != 8'd0)};
+    end else if (leaving) begin
+      if (held != 8'd0) begin
+        held <= held - 8'd1;
+      end
+      if (aged != 8'd0) begin
+        aged <= aged - 8'd1;
+      end
     end
   end
 
@@ -211,8 +194,8 @@ module ulp_desc_store
     !(read_inflight && head_valid))
     else $error("descriptor read into a full head register");
 
-  groups_cover_queue: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
-    aged + older + newer == stored + {7'd0, read_inflight} + {7'd0, head_valid})
-    else $error("descriptor age groups disagree with the queue");
+  marks_within_queue: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    (aged <= held) && (held <= queued))
+    else $error("descriptor marks exceed the queue");
 
 endmodule
