@@ -39,8 +39,12 @@ if {[info exists eco_clock_max_slew]} {
 
 # The functional constraints hold scan_en at 0, which hides the slew on the scan-enable
 # tree from the repair, and sign-off checks the slew of every pin in each mode. The
-# first repair runs with scan_en free, so that it also sees that tree.
-unset_case_analysis [get_ports scan_en]
+# first repair runs with scan_en free, so that it also sees that tree, and with the
+# other ports that the level's settings name.
+if {![info exists eco_free_ports]} {
+  set eco_free_ports scan_en
+}
+unset_case_analysis [get_ports $eco_free_ports]
 set_max_transition $eco_max_slew [current_design]
 set margins [list -hold_margin $eco_hold_margin]
 if {[info exists eco_setup_margin]} {

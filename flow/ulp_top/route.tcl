@@ -11,16 +11,10 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file $::env(STAGE_OUT).congestion.rpt -allow_congestion -verbose
 
-# Repair on routed wires, as at the global-route stage: with the trees in, the long
-# register-to-register wires of the channel come out longer than placement saw them.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(STAGE_OUT).congestion.rpt -allow_congestion
-check_placement
-
+# No repair on the global routes. Timing there read 35 to 110 ps worse than on the
+# extracted wires, and the 1,200 or so cells that the repair put in for slew and setup
+# stayed to the end (runs top-69 and top-70). The routed repair works on extracted
+# wires instead.
 estimate_parasitics -global_routing
 report_stage route_global
 file rename -force $::env(STAGE_OUT).metrics $::env(STAGE_OUT).global.metrics

@@ -241,9 +241,16 @@ set route_time_limit 2400
 # with commit 7b74480.
 set eco_hold_margin 10
 # The routed repair holds every signal edge to 290 ps at the slow corner, 10% inside
-# the cells' 320 ps limit. The slowest edge of release 1.0 was 310.5 ps, on a scan
-# enable pin of the top (sign-off of run top-47).
-set eco_max_slew 290
+# the cells' 320 ps limit, as sign-off reads it. The slowest edge of release 1.0 was
+# 310.5 ps, on a scan enable pin of the top (sign-off of run top-47). Sign-off's
+# extraction puts up to 8% more load on a long net than the router's, and an input
+# register's edge that the routed repair held to 284.7 ps read 304.9 ps there (run
+# top-71), so the repair aims at 270 ps.
+set eco_max_slew 270
+# test_mode reaches every partition and clock gate, and is held at 0 by the functional
+# constraints as well. Without a repair on the global routes, its tree kept the
+# buffers of placement and its edge reached 309 ps at port 3's pin (run top-70).
+set eco_free_ports {scan_en test_mode}
 # Setup keeps 15 ps in hand as well. The ingest's energy stage ends paths from
 # registers of two taps, and the hold buffers on the short one took its long one
 # from +40.4 ps at route to +4.1 ps in flat timing; with the margin it kept +16.4 ps
