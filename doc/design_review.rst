@@ -197,7 +197,8 @@ first full pass; every other row closes with the trial netlist.
        passed is discarded and counted in ``DESC_DROPPED``. A section or a
        beat that waits until the strobe is more than four subframes past it
        is aged, so that it is neither taken for one five subframes ahead nor
-       matched to the next frame's data.
+       matched to the next frame's data. It stays aged however long it waits,
+       64 subframes or more in the descriptor store included.
      - ``+test=limits``, ``+test=stall+out_of_service+stall_queue+waiting_air+waiting_long``
    * - R15
      - Window energy is compared with a threshold that does not scale with the
