@@ -612,6 +612,54 @@ violations at the end of the route.
      - 11,144
      - 0
      - 428.60 x 198.18 um, 57,240 cells with spares and ties, SRAM clock buffer under its tap
+   * - ``top-67``
+     - final, GDS
+     - n.a. / n.a. / +17.1 routed, after eco
+     - 0
+     - +12.5 routed
+     - 16,640
+     - 0
+     - 428.60 x 198.18 um, 58,607 cells with spares and ties, store of ``a0b4937`` in three groups
+   * - ``top-68``
+     - eco
+     - n.a. / n.a. / +51.2 routed, after eco
+     - 0
+     - +12.7 routed
+     - 17,111
+     - 0
+     - 428.60 x 198.18 um, 58,659 cells with spares and ties, trial: the router gives slack beyond its target for area
+   * - ``top-69``
+     - eco
+     - n.a. / n.a. / +50.8 routed, after eco
+     - 0
+     - +12.3 routed
+     - 14,208
+     - 0
+     - 428.60 x 198.18 um, 58,440 cells with spares and ties, store of ``d6058e6`` in two counts
+   * - ``top-70``
+     - final, GDS
+     - n.a. / n.a. / +21.9 routed, after eco
+     - 0
+     - +10.2 routed
+     - 14,247
+     - 0
+     - 428.60 x 198.18 um, 57,210 cells with spares and ties, no repair on the route stage's global routes
+   * - ``top-71``
+     - final, GDS
+     - n.a. / n.a. / +25.0 routed, after eco
+     - 0
+     - +10.1 routed
+     - 14,247
+     - 0
+     - 428.60 x 198.18 um, 57,209 cells with spares and ties, ``test_mode`` free in the first routed repair
+   * - ``top-72``
+     - final, GDS
+     - n.a. / n.a. / +51.6 routed, after eco
+     - 0
+     - +12.3 routed
+     - 14,247
+     - 0
+     - 428.60 x 198.18 um, 57,341 cells with spares and ties, routed repair aims at 270 ps edges (``04dccd7``)
 
 The top's runs place ``ulp_top`` with the partition as a black box, timed by
 the partition's slow Liberty view from its placed database, so their slack
@@ -645,8 +693,8 @@ Pictures
 --------
 
 ``ulp_top.png`` and ``ulp_port.png`` are generated files. ``make pictures``
-draws them from the final DEFs of runs ``top-47`` and ``port-10`` (the layouts
-that the release run rebuilt bit for bit), at 2,000
+draws them from the final DEFs of the build folder, here those of runs
+``top-72`` and ``port-23`` from the whole sign-off on ``04dccd7``, at 2,000
 pixels across, then reduces them to 1,000 pixels and 256 colours. The top's
 picture shows the four partitions (pink), the sixteen banks in their eight
 facing pairs and the descriptor SRAM (green, under short names), and the
@@ -723,4 +771,6 @@ before it), ``top-62.rst`` (six RTL faults mended and both levels laid out
 again, runs ``port-21`` and ``top-62``), ``top-63.rst`` (outline and pins
 of release 1.1 in both floorplans, runs ``port-22`` and ``top-63``),
 ``top-64.rst`` (aged air times, the partition's clock leaves and the SRAM
-clock buffers, runs ``port-23`` and ``top-64`` to ``top-66``).
+clock buffers, runs ``port-23`` and ``top-64`` to ``top-66``), ``top-67.rst``
+(descriptors that wait 64 subframes, the top's cell count and the route
+stage's repair, runs ``top-67`` to ``top-72``).

@@ -14,16 +14,16 @@ ulp_port,synth_cells,18499
 ulp_port,timed_endpoints,24528
 ulp_port,wire_length_um,134127
 ulp_top,bench_port_busy_pct,100
-ulp_top,cell_area_um2,9365.52
+ulp_top,cell_area_um2,9419.51
 ulp_top,core_area_um2,83590.4
 ulp_top,die_area_um2,84939.6
 ulp_top,excepted_endpoints,388
 ulp_top,exceptions,20
-ulp_top,hold_slack_ns,0.012821
+ulp_top,hold_slack_ns,0.0118
 ulp_top,max_delays_ns,1
 ulp_top,period_ns,1
-ulp_top,power_mw,198.699
-ulp_top,setup_slack_ns,0.047222
-ulp_top,synth_cells,43853
-ulp_top,timed_endpoints,63796
-ulp_top,wire_length_um,1.24072e+06
+ulp_top,power_mw,199.249
+ulp_top,setup_slack_ns,0.063268
+ulp_top,synth_cells,43930
+ulp_top,timed_endpoints,63900
+ulp_top,wire_length_um,1.27769e+06
