@@ -18,9 +18,9 @@ Figures of the hand-off run
 
 Every figure below that a layout run measured stands in this table, with the
 run that gave it. The views were built by ``make signoff`` on commit
-``78e5d4e`` in a build folder that started empty (``signoff-78e5d4e``,
-record ``top-64`` in ``runs/``), whose layouts are those of runs ``port-23``
-and ``top-66``. Die, partition places, pins and bumps are
+``04dccd7`` at 8 threads (``signoff-04dccd7``,
+record ``top-67`` in ``runs/``), whose layouts are those of runs ``port-23``
+and ``top-72``. Die, partition places, pins and bumps are
 release 1.1's, as the ``frozen`` check of that run shows. The reference
 register arrivals were read from the routed top with its extracted
 parasitics and the functional mode file, in a timing session outside the
@@ -36,81 +36,81 @@ flow.
      - Source
    * - ``ulp_top`` die
      - 428.598 x 198.180 um (2.16:1)
-     - ``signoff-78e5d4e``
+     - ``signoff-04dccd7``
      - LEF ``SIZE``
    * - ``ulp_port`` die
      - 87.804 x 83.160 um
-     - ``signoff-78e5d4e``
+     - ``signoff-04dccd7``
      - LEF ``SIZE``
    * - partitions in the top, lower left corners
      - x = 50.112, 141.264, 231.984 and 323.136 um for ``u_port0`` to
        ``u_port3``, y = 108.810 um, all unmirrored
-     - ``signoff-78e5d4e``
+     - ``signoff-04dccd7``
      - final DEF
    * - signal pins of ``ulp_top``, N / E / S / W
      - 312 / 38 / 26 / 237, 613 in all
-     - ``signoff-78e5d4e``
+     - ``signoff-04dccd7``
      - ``ulp_top.pins.txt``
    * - signal pins of ``ulp_port``, N / S
      - 78 / 321, 399 in all
-     - ``signoff-78e5d4e``
+     - ``signoff-04dccd7``
      - ``ulp_port.pins.txt``
    * - ``core_clk`` and ``core_rst_n`` pin centres
      - (428.556, 1.980) and (428.556, 3.516) um
-     - ``signoff-78e5d4e``
+     - ``signoff-04dccd7``
      - ``ulp_top.pins.txt``
    * - bump centres
      - x = 19.899 + 43.2 i um (i = 0 to 9), y = 12.690 + 43.2 j um (j = 0
        to 4), VDD where i + j is even and VSS elsewhere
-     - ``signoff-78e5d4e``
+     - ``signoff-04dccd7``
      - ``flow/ulp_top/bumps.py`` on the grid
    * - ``core_clk`` insertion, pin to any sink / to the farthest register of
        ``u_port0``
-     - 501.8 / 476.3 ps (limit 595 ps)
-     - ``signoff-78e5d4e``
+     - 512.9 / 491.5 ps (limit 595 ps)
+     - ``signoff-04dccd7``
      - ``make ulp_top-measure``
    * - ``core_clk`` late arrival at the registers
-     - 438.0 to 501.8 ps (skew 63.8 ps)
-     - ``signoff-78e5d4e``
+     - 438.2 to 512.9 ps (skew 74.7 ps)
+     - ``signoff-04dccd7``
      - ``make ulp_top-measure``
    * - reference register of the ``core_clk`` port budgets
-     - ``u_bank_field.g_bank[7].g_present.u_slice.out_owner[2]``, clocked
-       at 414.4 ps early and 475.6 ps late (mean late arrival of the top's
-       own ``core_clk`` registers 477.7 ps)
-     - ``signoff-78e5d4e``
+     - ``u_energy.energy_high[300]``, clocked at 421.5 ps early and
+       488.9 ps late (mean late arrival of the top's own ``core_clk``
+       registers 489.3 ps)
+     - ``signoff-04dccd7``
      - hand-off SDC, clock session
    * - ``ring_clk`` late arrival at the registers; reference register
-     - 171.6 to 182.2 ps; ``u_reg_node.u_ring.buffer[1][12]`` at
-       153.6 ps early and 179.6 ps late
-     - ``signoff-78e5d4e``
+     - 324.0 to 345.2 ps; ``u_reg_node.u_ring.buffer[0][15]`` at
+       291.0 ps early and 333.3 ps late
+     - ``signoff-04dccd7``
      - hand-off SDC, clock session
    * - ``port_clkP`` insertion / skew in each partition
-     - 174.8 to 175.5 / 29.9 ps (limits 350 / 80 ps)
-     - ``signoff-78e5d4e``
+     - 174.8 to 175.3 / 29.9 ps (limits 350 / 80 ps)
+     - ``signoff-04dccd7``
      - ``make ulp_top-measure``
    * - trunk
-     - 4 trunk buffers, 12 taps, no delay buffer before any gate (the
-       flow's gate delay stage chose none); partition gates (``ICGx2``)
-       clocked at 241 to 256 ps, bank group gates (``ICGx5``) at 296 to
-       340 ps
-     - ``signoff-78e5d4e``
+     - 4 trunk buffers, 12 taps, one delay buffer before partition 3's
+       gate (the flow's gate delay stage chose it) and none before the
+       others; partition gates (``ICGx2``) clocked at 243 to 270 ps, bank
+       group gates (``ICGx5``) at 316 to 343 ps
+     - ``signoff-04dccd7``
      - ``ulp_top.trunk.txt``
    * - regional gate enable setup slack
-     - 480 to 627 ps
-     - ``signoff-78e5d4e``
+     - 528 to 600 ps
+     - ``signoff-04dccd7``
      - ``ulp_top.trunk.txt``
    * - sign-off slack, setup at the slow corner / hold at the fast one
-     - +47.2 / +12.8 ps (top), +107.3 / +11.7 ps (partition), estimates
-     - ``signoff-78e5d4e``
+     - +63.3 / +11.8 ps (top), +107.3 / +11.7 ps (partition), estimates
+     - ``signoff-04dccd7``
      - sign-off ``slack``
    * - static drop, VDD / VSS, typical corner at 0.7 V
      - 1.45% / 1.39% (top), 0.36% / 0.32% (partition), estimates
-     - ``signoff-78e5d4e``
+     - ``signoff-04dccd7``
      - sign-off ``ir``
    * - power, estimate
-     - 198.7 mW with each partition at 9.19 mW, about 284 mA a rail at
+     - 199.2 mW with each partition at 9.19 mW, about 285 mA a rail at
        0.7 V or 11.4 mA a bump
-     - ``signoff-78e5d4e``
+     - ``signoff-04dccd7``
      - sign-off ``power``
 
 Arrivals are at the slow corner (SS, 0.63 V, 100 C) on extracted

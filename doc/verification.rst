@@ -51,8 +51,8 @@ and the generated cases avoid the situations marked "not in the cases".
    * - A section or a descriptor that waits until the strobe is more than
        four subframes past it
      - placed by its subframe number against the latest strobe, not aged
-       (not in the cases, and checked by ``waiting_air`` and
-       ``waiting_long``)
+       (the runs ``waiting_air`` and ``waiting_long`` check the block
+       there)
    * - Bytes of the last beat beyond ``tkeep``
      - 0
 
@@ -873,14 +873,14 @@ each argued below. Coverage was 99.59% of lines (1,939 of 1,947) and 99.54%
 of branches (874 of 878) at the top, and 100% of the partition's 669 lines
 and 311 branches.
 
-The whole sign-off on commit ``78e5d4e`` (the aged air times, the run
-``waiting_air`` and runs ``port-23`` and ``top-66``) drew the same survivors
-at both levels: the top's draw caught 28 of 30 and all 20 in control logic,
-and the partition's 29 of 30 and 19 of 20. Coverage was 99.60% of lines
-(1,969 of 1,977) and 99.55% of branches (887 of 891) at the top, with the
-eight lines and four branches uncovered in the dealer, the register node, the
-ring node and the walker's default case, none of them in the new code, and
-100% in the partition.
+The whole sign-off on commit ``04dccd7`` (the descriptor store's two counts,
+the run ``waiting_long`` and runs ``port-23`` and ``top-72``) drew the same
+survivors at both levels: the top's draw caught 28 of 30 and all 20 in
+control logic, and the partition's 29 of 30 and 19 of 20. Coverage was
+99.60% of lines (1,983 of 1,991) and 99.56% of branches (895 of 899) at the
+top, with the eight lines and four branches uncovered in the dealer, the
+register node, the ring node and the walker's default case, none of them in
+the new code, and 100% in the partition.
 
 .. list-table::
    :header-rows: 1
@@ -1329,8 +1329,8 @@ ended with::
 Run alone after a core reset, the parts with waits of 64, 65, 67, 69, 128
 and 129 failed there, and at 69 and 129 the later section's beats went out
 under the waiting section's ID. The other parts passed on that RTL, so for
-this fault they add coverage only. With the RTL of commit ``a0b4937`` every
-part passes.
+this fault they add coverage only. With the RTL of commits ``a0b4937`` and
+``d6058e6`` every part passes.
 
 Every run passes.
 
