@@ -196,6 +196,9 @@ fresh clone of ``04dccd7`` with an empty ``HOME`` in 14 minutes, beside it.
      - 14,247 tracks
 
 The top's power rose by 0.55 mW, which was not split by class, and its hold
-at the fast corner fell by 1.0 ps. Not run on this
-tree: the release bars (``signoff run --release``), and DRC beyond the
-default draw of windows (36 of the partition's 81, 172 of the top's 860).
+at the fast corner fell by 1.0 ps. Each level's sign-off then ran again under
+the release bars (``signoff run --release``, 06:08 to 07:21), which compare
+every figure with the record just written: SIGNOFF PASS with 28 checks in the
+partition and 30 at the top, ``record`` 16 of 16 items at both. Not run on
+this tree: DRC beyond the default draw of windows (36 of the partition's 81,
+172 of the top's 860).
