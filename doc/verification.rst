@@ -481,7 +481,13 @@ Runs
        is not applied. With traffic on all ports, a ring reset after a
        request's second beat, a read in the first cycle after it (answered
        correctly or not taken), and a ring reset two cycles before a write's
-       response, whose write must still land.
+       response, whose write must still land. Last, with the ports quiet, a
+       partition write and a top read are each timed and then sent again
+       with a ring reset (10 and 8 cycles) that acts halfway between the last
+       beat and the timed response, while the core side holds the access.
+       Neither may be answered, the write must land, and the four accesses
+       after each reset must be answered exactly, the first of them on the
+       fourth edge after the release.
    * - ``tdd``
      - own
      - ``TDD_PERIOD`` 2 with slot 0 uplink. There are 18 uplink slots with all
@@ -722,8 +728,8 @@ machine, so it varies by about a fifth from run to run.
      - 1.2
      - pass
    * - ``ring``
-     - 91,428
-     - 2.4
+     - 93,338
+     - 2.1
      - pass
    * - ``tdd``
      - 19,186
@@ -783,6 +789,14 @@ The last part of ``stall``, added for the ``core_empty`` mutant of the draw
 on commit ``e448e3f``, costs 1,860 cycles. In the build of ``make sim``,
 ``stall`` now takes 157,188 cycles and every other run the cycles of its
 row. The new ``stall`` also passes in the four-state simulator with seed 1.
+
+The row of ``ring`` comes from the sign-off command's bench check after the
+ring resets at the core side were added to ``ring`` (see "Coverage and
+mutants"). Two such checks took 28.9 and 35.4 s for the twelve runs, and
+2.1 and 2.8 s for ``ring``, on a machine shared with other work. Built with
+the same flags, ``ring`` took 1.67 to 2.79 s of CPU time before that part
+and 1.70 to 2.76 s after it, over six runs each, so the part's cost is lost
+in the spread.
 
 Every run also passes in the four-state simulator, with seed 1 (before the
 fix of R18, ``reset_gated`` failed there in the same way). Each RTL module
@@ -1113,6 +1127,29 @@ first section only once the store is full, and no descriptor is lost, since
 every section still precedes its REs. Only the pattern shows it::
 
    BENCH FAIL descriptors: desc_ready from the first offer into the empty store was 1111111111111111, not 1110011001111111
+
+The reset of the ring node's request level, left out by hand on a scratch
+copy of the RTL, passed every run until the last part of ``ring`` was
+added. A ring reset that comes while the core side holds an access then
+leaves the request up. The core side keeps its acknowledge up until the
+request falls, which never happens, so the node refuses every later request
+with the error bit. The two earlier ring resets of ``ring`` miss this,
+because one acts before the request rises and the other after it has
+fallen. The last part times a partition write and a top read, which the
+bench sees answered 7 and 6 ``ring_clk`` cycles after their last beat, and
+sends each again with a ring reset that acts on the third edge after the
+last beat. Without the reset of the request the run ends with::
+
+   BENCH FAIL ring: ring: read of 000 after a ring reset cut a write at the core side answered with 1600 00000000, not 1400 554c5001
+
+The part costs 1,910 cycles. A scratch copy of the bench moved the reset to
+each edge from the first to the sixth after the last beat. The fault showed
+on the second to fifth edge for the write and on the second to fourth for
+the read, so the part keeps at least one cycle of margin on each side. On
+the RTL every offset passed except the first edge for the write, which is
+the edge that raises the request, and there the write was lost. The interface
+specification does not say on which edge an access counts as passed to the
+core side, so the bench does not reset on that edge.
 
 Five survivors of an earlier draw led to tests: each port's own stall
 time-out in ``stall``, a descriptor a subframe ahead in ``descriptors``, and

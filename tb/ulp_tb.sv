@@ -1398,6 +1398,80 @@ module ulp_tb;
     return value;
   endfunction
 
+  // Ring reset while the core side holds an access. The crossing has no
+  // stated latency, so the same access is timed first (a write with the
+  // opposite data, so that the read-back tells the two apart), and the reset
+  // then acts halfway between the last beat and the start of that response.
+  // That leaves a ring cycle or more on either side against a shift in the
+  // phase of core_clk.
+  task automatic ring_reset_at_core(input bit write, input logic [8:0] address, input logic [31:0] value,
+                                    input int reset_cycles);
+    ring_frame_t response;
+    bit          arrived;
+    logic [15:0] header;
+    logic [31:0] timed;
+    string       kind;
+    int          finished;
+    int          delay;
+
+    header = {4'd1, write, 2'b00, address};
+    timed = write ? ~value : 32'h0;
+    kind = write ? "write" : "read";
+    if (ring_responses.size() != 0) fail("ring: response without a request");
+    ring_edge();
+    ring_send(header, timed, 0);
+    finished = ring_cycle;
+    ring_wait_response(100, response, arrived);
+    delay = response.start - finished;
+    if (!arrived || response.header !== (header | 16'h0400) || response.data !== (write ? timed : value)
+        || delay < 4) begin
+      fail($sformatf("ring: %s of %03h to be timed answered with %04h %08h after %0d cycles",
+                     kind, address, response.header, response.data, delay));
+    end
+    $display("ring reset at the core side: %s of %03h answered after %0d cycles, reset %0d cycles after its last beat",
+             kind, address, delay, (delay - 2) / 2 + 1);
+    if (write) model_register_write(address, timed);
+
+    ring_idle(5);
+    ring_send(header, write ? value : 32'h0, 0);
+    ring_idle((delay - 2) / 2);
+    ring_rst_n <= 1'b0;
+    ring_idle(reset_cycles);
+    ring_rst_n <= 1'b1;
+    if (write) model_register_write(address, value);
+
+    // The next frame starts on the fourth edge after the release
+    ring_idle(3);
+  endtask
+
+  // Access after a ring reset that cut one at the core side. A node left
+  // busy refuses it, and one that still sends the cut response answers
+  // with the wrong header or data.
+  task automatic access_after_cut(input string cut, input bit write, input logic [8:0] address,
+                                  input logic [31:0] data, input logic [31:0] want);
+    ring_frame_t response;
+    bit          arrived;
+    logic [15:0] header;
+    string       kind;
+
+    header = {4'd1, write, 2'b00, address};
+    kind = write ? "write" : "read";
+    if (ring_responses.size() != 0) begin
+      fail($sformatf("ring: %s cut by ring reset at the core side was answered with %04h %08h",
+                     cut, ring_responses[0].header, ring_responses[0].data));
+    end
+    ring_send(header, data, 0);
+    ring_wait_response(100, response, arrived);
+    if (!arrived) begin
+      fail($sformatf("ring: no response to %s of %03h after a ring reset cut %s at the core side",
+                     kind, address, cut));
+    end else if (response.header !== (header | 16'h0400) || response.data !== want) begin
+      fail($sformatf("ring: %s of %03h after a ring reset cut %s at the core side answered with %04h %08h, not %04h %08h",
+                     kind, address, cut, response.header, response.data, header | 16'h0400, want));
+    end
+    if (write) model_register_write(address, data);
+  endtask
+
   task automatic run_ring();
     logic [8:0]  neighbour;
     logic [8:0]  probes [$];
@@ -1563,6 +1637,23 @@ module ulp_tb;
     wait_frames_done(40000);
     core_idle(500);
     check_counters(1);
+
+    // Ring reset with a partition write at the core side
+    ring_reset_at_core(1, port_register(2, 3), 32'h92de_f3a5, 10);
+    access_after_cut("a write", 0, 9'h000, 32'h0, 32'h554c5001);
+    access_after_cut("a write", 0, port_register(2, 3), 32'h0, 32'h92de_f3a5);
+    access_after_cut("a write", 1, port_register(1, 1), 32'h0f1e_2d3c, 32'h0f1e_2d3c);
+    access_after_cut("a write", 0, port_register(1, 1), 32'h0, 32'h0f1e_2d3c);
+
+    // Shortest ring reset with a top read at the core side
+    ring_reset_at_core(0, 9'h015, {16'h0, model_eaxc[5]}, 8);
+    access_after_cut("a read", 1, 9'h016, 32'h0000_4c3b, 32'h0000_4c3b);
+    access_after_cut("a read", 0, 9'h015, 32'h0, {16'h0, model_eaxc[5]});
+    access_after_cut("a read", 0, 9'h016, 32'h0, 32'h0000_4c3b);
+    access_after_cut("a read", 0, port_register(2, 3), 32'h0, 32'h92de_f3a5);
+    ring_idle(20);
+    if (ring_responses.size() != 0) fail("ring: response without a request after the cut accesses");
+    core_edge();
   endtask
 
   // ---------------------------------------------------------------------------
