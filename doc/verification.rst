@@ -896,6 +896,13 @@ top, with the eight lines and four branches uncovered in the dealer, the
 register node, the ring node and the walker's default case, none of them in
 the new code, and 100% in the partition.
 
+The whole sign-off on commit ``0d645e6`` (the ring resets at the core side
+added to ``ring``, on unchanged RTL and layouts) drew the same mutants with
+the same outcome at both levels, and coverage stayed at the same lines and
+branches. The fault that the new part catches is not among the drawn
+mutants, and the line it removes was covered before, because every run
+resets the ring at its start.
+
 .. list-table::
    :header-rows: 1
 
