@@ -93,8 +93,26 @@ No port accepts a transfer while the logic behind it is in reset.
 
 ``ring_rst_n``
   The ring node's ``ring_clk`` side returns to reset and forgets a frame in
-  progress. A register access already passed to the core side completes there,
-  and its response is discarded. ``ring_out_valid`` is 0 while in reset. The node takes
+  progress. A request is still in progress at the ``ring_clk`` edge after the
+  one that takes its last beat, so a ring reset that falls 1 ns or more before
+  that edge forgets it, and one that falls 1 ns or more after that edge does
+  not. A register access already passed to the core side completes there, and
+  its response is discarded. A request that waits out a core reset is
+  forgotten by a ring reset that falls a ``ring_clk`` cycle or more before
+  ``core_rst_n`` rises, and is carried out if the ring reset falls two
+  ``ring_clk`` cycles or more after it. In between, either can happen.
+  Timed on the routed top built from commit ``0d645e6`` at the slow and fast
+  corners, the reset reaches the node's request register 0.10 to 0.30 ns after
+  the pin falls, and ``ring_clk`` reaches it 0.17 to 0.33 ns after the pin's
+  edge. A reset that falls more than 0.06 ns before that edge is therefore
+  seen at it, and one that falls more than 0.13 ns after it is not, well
+  inside the 1 ns. After a core reset the core side
+  takes a waiting request only if its synchronizer still sees the request 4.9
+  to 6.2 ns after ``core_rst_n`` rises. A ring reset takes the request down at
+  the next ``ring_clk`` edge, so the request is gone at the core side 0.16 to
+  10.5 ns after the ring reset falls. The two figures leave 4.4 ns to spare
+  before the rise and 14.0 ns after it.
+  ``ring_out_valid`` is 0 while in reset. The node takes
   no frame until it has seen one idle ``ring_clk`` cycle after its reset ends,
   so the tail of a cut frame is never read as a header. A frame can therefore
   start from the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, after an

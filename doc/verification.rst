@@ -1153,10 +1153,10 @@ The part costs 1,910 cycles. A scratch copy of the bench moved the reset to
 each edge from the first to the sixth after the last beat. The fault showed
 on the second to fifth edge for the write and on the second to fourth for
 the read, so the part keeps at least one cycle of margin on each side. On
-the RTL every offset passed except the first edge for the write, which is
-the edge that raises the request, and there the write was lost. The interface
-specification does not say on which edge an access counts as passed to the
-core side, so the bench does not reset on that edge.
+the RTL every offset passed except the first edge for the write. That is the
+edge that raises the request, and the interface specification has a ring
+reset at that edge forget the request, so the write was lost as specified.
+The bench therefore does not reset on that edge.
 
 Five survivors of an earlier draw led to tests: each port's own stall
 time-out in ``stall``, a descriptor a subframe ahead in ``descriptors``, and
@@ -1384,5 +1384,7 @@ read-latency and grant-to-address rules, which are assertions in the RTL
 because the bench may not reach inside the design. For the same reason it
 does not see which ports are free and clean at a deal, and checks the
 dealing rule only through what the ports send (see "Which port takes a
-job"). Gate-level runs are left to the sign-off command and have not been run
-here.
+job"). No run resets the ring while a request waits out a core reset, so
+the outcome that the interface specification gives for that case rests on
+the RTL and on static timing of the routed top alone. Gate-level runs are
+left to the sign-off command and have not been run here.
